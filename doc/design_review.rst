@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below comes with a
+concrete failing case, and every one was found to stand. The plan carries each
+fix, and no requirement was eased. The cycle-level refinement that followed
+was reviewed in the same way (DR-12 to DR-15). DR-16 to DR-18 are our own,
+found while writing the specification.
+
+Severity is high for wrong or lost output or a missed target, medium for a
+target at risk or a large cost, and low for a budget that needed correcting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A new at level 0 of contract 2 starts a shift. A strategy on contracts
+       2 to 5 is taken in that cycle, reads levels 0 and 1 before the move and
+       level 2 after it, and publishes one level twice
+     - high
+     - the ladder is busy from the cycle before the first write to the last,
+       and the trigger skips and the walker cancels any strategy with a leg on it
+     - bench run walk_update, with this case
+   * - DR-2
+     - ``imp_ready`` low for 12 cycles fills a two-entry buffer while two
+       steps are still in the price pipeline. Both are lost, one with ``last``
+     - high
+     - credits: a step starts only with a buffer entry reserved, six entries
+       a side
+     - bench run backpressure
+   * - DR-3
+     - A 4-leg pack with one leg emptied every step: fetch, read and capture
+       before the next step starts give 5 cycles a level, 7 when the other
+       walker wants the same bank
+     - high
+     - fixed three-cycle port rotation per bank, steps aligned to the
+       walker's own cycle, a fetched level needed only by the next stage 3
+     - bench run throughput, ``level_interval_cycles``
+   * - DR-4
+     - A new best bid makes the engine read 15 and write 16 words before the
+       strategy is dirty, about 50 cycles to the first record
+     - high
+     - circular ladders with a head pointer, so a level-0 new or delete is one
+       write and a head step, and other shifts move the shorter side
+     - bench run latency, ``top_latency_cycles``
+   * - DR-5
+     - With 12 bank-bound slots a 12-leg bundle on contracts 5 to 16 cannot be
+       loaded
+     - medium
+     - build 20 slots. With fewer, the walker would first get a read multiplexer for its
+       upper slots first
+     - first synthesis at 20 slots, cell count recorded
+   * - DR-6
+     - Offer legs 100, 100, 100, 101 with tick 4 give 100 instead of 104,
+       and four legs at 0xFFFF_FFF0 with tick 128 wrap past 2^32
+     - high
+     - offers divide the sum plus ``n * tick - 1``, then truncate, with a defined
+       overflow record
+     - exhaustive price stage test, bench run prices
+   * - DR-7
+     - Software writes definitions 0 and 1 with the core in reset. The
+       second write waits for the whole reset and the bus deadlocks
+     - high
+     - four-phase handshake. The fabric abandons a copy and completes writes
+       while the core is in reset, and copies all 24 after it
+     - bench runs core_reset and fabric_reset
+   * - DR-8
+     - At 52% over the L the arms start near 60% and grow past 65% after
+       repair. Five SRAMs across an arm leave 4.8 um channels for 137 nets
+     - medium
+     - utilization over the L, no quarter above about 60%, mirrored SRAM
+       pairs on channels of at least 8 um holding only wrapper registers
+     - per-quarter utilization at placement, zero global-route overflow
+   * - DR-9
+     - A write with ``leg_count = 21`` completes OKAY, because the ready is
+       already high when the data arrives and a combinational check needs
+       2,687 ps of a 2,500 ps period
+     - medium
+     - every definition write takes one wait state, then OKAY or ERROR
+     - bench run ahb, with out-of-range writes
+   * - DR-10
+     - SRAM hold of 63 ps against 34 to 47 ps of flop clock-to-output at FF
+       leaves all 730 SRAM inputs short, and the kit bars its hold buffers
+     - medium
+     - each SRAM clocked 40 to 60 ps early by a skew target
+     - FF hold after the clock tree, count of buffers at SRAM pins
+   * - DR-11
+     - The kit's don't-use list holds the scan flops and clock gates, and the
+       set-up may only tighten it
+     - high
+     - they stay barred from the optimizer and are placed only by the scan
+       stage and the ``clock_gate`` wrapper
+     - the set-up's own check, seen to fail on a loosened list
+   * - DR-12
+     - Sustained updates keep one of a 20-leg bundle's legs busy most of the
+       time, so its walks are always skipped or cancelled
+     - medium
+     - a skipped or cancelled strategy is protected: updates to its ladders
+       wait until it has been walked to its end
+     - bench run starvation
+   * - DR-13
+     - A fabric reset clears the request and the payload on one edge while
+       the core is capturing, and the core loads a corrupt definition
+     - high
+     - the payload register is not reset and is reloaded only while the
+       synchronized acknowledge is low, and the minimum fabric reset outlasts any
+       pending capture
+     - bench run fabric_reset, in each cycle of a transfer
+   * - DR-14
+     - Reset assertion reaches synchronous-reset flops at different edges,
+       and an output record that was already taken is corrupted
+     - high
+     - two ordinary flops after each synchronizer, and only their output is
+       distributed. Their cycles count in the minimum reset length
+     - bench run core_reset in mid-traffic
+   * - DR-15
+     - A walk starts during the post-reset clear and publishes ladder
+       contents from before the reset
+     - high
+     - all 80 ladders count as busy until every bank has finished its clear
+     - bench run core_reset, with walks pending
+   * - DR-16
+     - The load budget of 6 cycles leaves out the wait of up to 2 cycles for
+       the walker's own port cycle before the first step, so the budget of
+       20 could be 22
+     - low
+     - none needed. The price pipeline to the output buffer is 7 cycles, not
+       8, and the load with its wait is at most 7, so the worst case stays
+       at 20 of 24
+     - bench run latency, ``top_latency_cycles``
+   * - DR-17
+     - A core reset shorter than the fabric's synchronizer can miss is not
+       seen by the fabric. The shadow stays all disabled and nothing is
+       copied again
+     - high
+     - a minimum core reset of 16 core cycles, which the fabric always sees
+     - bench run core_reset at the minimum length
+   * - DR-18
+     - A protected strategy holds the head of a bank's queue. When that queue
+       fills, ``upd_ready`` falls for every bank for up to one walk
+     - medium
+     - none, because the hold ends with the walk or an output stall. The
+       sustained figure is measured
+     - bench run workload, ``update_interval_cycles``

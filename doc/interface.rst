@@ -1,0 +1,623 @@
+========================
+Implied pricer interface
+========================
+
+The implied pricer takes level updates from the market-data decoder on the
+``upd_`` link, gives implied levels to the trigger block on the ``imp_`` link,
+and holds its 24 strategy definitions in registers on an AHB-Lite slave. This
+document gives what is seen at those ports and registers, fully enough to
+verify the block from. The internal organisation and the budgets behind these
+rules are in the block's specification (*Implied pricer specification*).
+
+All cycles are ``clk_core`` cycles unless a port of the fabric clock is meant.
+
+Top ports
+=========
+
+Timing budgets are the external delays of the specification, counted from the
+mean clock arrival at the block's registers (minimum 0 in every case). Every
+port is registered at the boundary. The reset value is the value that the port
+holds while its domain is in reset (see `Resets at the ports`_).
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+   :widths: 17 7 7 11 12 20 26
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset value
+     - Budget
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - 
+     - 1.2412 ns in ``func``, 10 ns in ``shift``
+     - core clock, 805.66 MHz
+   * - ``clk_fabric``
+     - in
+     - 1
+     - 
+     - 
+     - 2.5 ns in ``func``, 10 ns in ``shift``
+     - fabric clock, 400 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - 
+     - asynchronous, at most 1.2412 ns to the synchronizer
+     - core reset, active low, at least 16 core cycles
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - 
+     - asynchronous, at most 1.2412 ns to the synchronizer
+     - fabric reset, active low, at least 8 fabric cycles
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - 
+     - 0 in ``func`` and 1 in ``shift``, by case analysis
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - 
+     - 0 in ``func`` and 1 in ``shift``, by case analysis
+     - test mode, the reset pins drive the resets directly
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - core (0 to 14), fabric (15)
+     - 
+     - 2.5 ns in ``shift``, 20% of the period in ``func``
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - core (0 to 14), fabric (15)
+     - 0 in the RTL
+     - 2.5 ns in ``shift``, 20% of the period in ``func``
+     - scan chain outputs, tied low in the RTL and driven by each chain's
+       last flop after scan insertion
+
+.. list-table:: Decoder and trigger links
+   :header-rows: 1
+   :widths: 17 7 7 11 12 20 26
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset value
+     - Budget
+     - Meaning
+   * - ``upd_valid``
+     - in
+     - 1
+     - core
+     - 
+     - in 435 ps
+     - an update is presented
+   * - ``upd_data[76:0]``
+     - in
+     - 77
+     - core
+     - 
+     - in 435 ps
+     - the update (`Update link`_)
+   * - ``upd_ready``
+     - out
+     - 1
+     - core
+     - 0
+     - out 435 ps, 4 fF
+     - the block takes an update at this edge if ``upd_valid`` is high
+   * - ``imp_valid``
+     - out
+     - 1
+     - core
+     - 0
+     - out 560 ps, 4 fF
+     - an implied record is presented
+   * - ``imp_data[75:0]``
+     - out
+     - 76
+     - core
+     - 0
+     - out 560 ps, 4 fF
+     - the record (`Implied record link`_)
+   * - ``imp_ready``
+     - in
+     - 1
+     - core
+     - 
+     - in 560 ps
+     - the trigger block takes the record at this edge
+
+.. list-table:: AHB-Lite slave (fabric clock)
+   :header-rows: 1
+   :widths: 17 7 7 11 12 20 26
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset value
+     - Budget
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fabric
+     - 
+     - in 1.25 ns
+     - slave select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - 12
+     - fabric
+     - 
+     - in 1.25 ns
+     - byte address
+   * - ``ahb_htrans[1:0]``
+     - in
+     - 2
+     - fabric
+     - 
+     - in 1.25 ns
+     - transfer type (NONSEQ and SEQ are transfers)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fabric
+     - 
+     - in 1.25 ns
+     - 1 for a write
+   * - ``ahb_hsize[2:0]``
+     - in
+     - 3
+     - fabric
+     - 
+     - in 1.25 ns
+     - transfer size, only 2 (word) is served
+   * - ``ahb_hburst[2:0]``
+     - in
+     - 3
+     - fabric
+     - 
+     - in 1.25 ns
+     - not used, every beat is taken as a single transfer
+   * - ``ahb_hprot[3:0]``
+     - in
+     - 4
+     - fabric
+     - 
+     - in 1.25 ns
+     - not used
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - 32
+     - fabric
+     - 
+     - in 1.25 ns
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - 
+     - in 1.25 ns
+     - the bus's ready, an address phase is taken only when it is high
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - 32
+     - fabric
+     - 0
+     - out 1.25 ns, 8 fF
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - 1
+     - out 1.25 ns, 8 fF
+     - 0 extends the data phase
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - 0
+     - out 1.25 ns, 8 fF
+     - 1 for ERROR
+
+The decoder and trigger links are driven by a ``BUFx4_ASAP7_75t_L`` outside the
+block, and the same cell drives every other input. In ``shift`` every port has
+a budget of 2.5 ns in and out, with 8 fF of load on outputs.
+
+Update link
+===========
+
+.. list-table:: ``upd_data`` fields
+   :header-rows: 1
+   :widths: 15 18 67
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 76:75
+     - ``action``
+     - 0 new, 1 change, 2 delete, 3 reserved
+   * - 74
+     - ``side``
+     - 0 bid, 1 offer
+   * - 73:68
+     - ``contract``
+     - 0 to 39
+   * - 67:64
+     - ``level``
+     - level of the ladder, 0 is the best
+   * - 63:32
+     - ``price``
+     - unsigned, in the exchange's price unit
+   * - 31:0
+     - ``qty``
+     - unsigned quantity, 0 is not a level
+
+Transfer rules:
+
+- The block takes an update at a rising edge at which ``upd_valid`` and
+  ``upd_ready`` are both high.
+- ``upd_ready`` is a register and does not depend on ``upd_valid`` in the same
+  cycle. When it is high, the update presented in that cycle is taken.
+- The block can take one update a cycle while its bank queues have room. An
+  update whose bank queue is full keeps ``upd_ready`` low for every bank until
+  that queue has room.
+- ``upd_ready`` is low while the core is in reset and during the post-reset
+  clear.
+
+Actions on a ladder with ``count`` filled levels (levels 0 to count - 1):
+
+- New at level L with L <= count inserts the word at L. Levels L and below
+  move down one, and when the ladder was full the old level 15 is dropped. At
+  L = 15 of a full ladder this overwrites level 15.
+- Change at level L < count overwrites level L.
+- Delete at level L < count removes level L. Levels below it move up one and
+  the last filled level becomes empty. Its price and quantity are ignored.
+
+Updates to one ladder are applied in the order taken. An update that changes a
+ladder makes every enabled strategy that covers the contract dirty on that
+side, so a fresh walk follows.
+
+Malformed updates
+-----------------
+
+A malformed update is taken like any other (the transfer completes) and then
+dropped. It changes no ladder, marks nothing dirty, cancels no walk and gives
+no record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Update
+     - Outcome
+   * - ``contract`` above 39
+     - dropped
+   * - ``action`` 3 (reserved)
+     - dropped
+   * - new or change with ``qty`` 0
+     - dropped
+   * - new at a level above ``count`` (a gap below it)
+     - dropped
+   * - change or delete at a level at or above ``count``
+     - dropped
+   * - new at level L <= ``count`` of a full ladder
+     - taken, the old level 15 is dropped
+
+Implied record link
+===================
+
+.. list-table:: ``imp_data`` fields
+   :header-rows: 1
+   :widths: 15 18 67
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 75
+     - ``side``
+     - 0 bid, 1 offer
+   * - 74:70
+     - ``strategy``
+     - definition index, 0 to 23
+   * - 69:66
+     - ``level``
+     - index of the record within its walk, 0 to 15
+   * - 65
+     - ``first``
+     - the first record of a walk, from which the trigger block replaces
+       the strategy's book on this side
+   * - 64
+     - ``last``
+     - the last record of a complete walk
+   * - 63:32
+     - ``price``
+     - the implied price, a multiple of the strategy tick
+   * - 31:0
+     - ``qty``
+     - the implied quantity
+
+Transfer rules:
+
+- ``imp_valid`` and ``imp_data`` come from registers. Once ``imp_valid`` is
+  high, both hold until a rising edge at which ``imp_ready`` is high. Only a
+  core reset withdraws a record.
+- ``imp_valid`` does not wait for ``imp_ready``. ``imp_ready`` may stay low for
+  any number of cycles and no record is lost.
+- The records of one side come in walk order and the walks of one side never
+  interleave. Records of the two sides interleave, taken in turn when both
+  sides have one.
+
+Records of a walk:
+
+- A walk of strategy i on side s gives records with ``level`` 0, 1, 2 and so
+  on, the first with ``first = 1``. The last record of a complete walk has
+  ``last = 1``. A walk gives at most 16 records.
+- A disabled strategy, or an enabled one with an empty level 0 on some leg,
+  gives one empty record with ``first = 1``, ``last = 1``, ``level = 0``,
+  ``price = 0`` and ``qty = 0``.
+- A cancelled walk stops without a record with ``last = 1``. Its records sent
+  before the cancel stand until the fresh walk of the same strategy and side,
+  which starts with ``first = 1``.
+- The price of a bid record is the mean of the legs' current prices rounded
+  down to the tick. The price of an offer record is the mean rounded up to
+  the tick.
+- An offer whose rounded price would exceed 2^32 - 1 gives a record with
+  ``price = 0xFFFF_FFFF`` and ``qty = 0`` in its place. The walk goes on, and
+  ``first``, ``last`` and ``level`` are as for any record.
+
+AHB-Lite register map
+=====================
+
+The slave serves word transfers only. A transfer is an address phase with
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high at a rising edge of
+``clk_fabric``. IDLE and BUSY get OKAY with no wait state.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 18 14 10 14 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000 + 4i, i = 0 to 23
+     - ``DEF[i]``
+     - read, write
+     - 0x0000_0000
+     - definition of strategy i
+   * - 0x100
+     - ``ID``
+     - read
+     - 0x4950_0100
+     - block identity
+   * - 0x104
+     - ``STATUS``
+     - read
+     - 0x0000_0005
+     - state of the core and of the copy to it
+
+Every other address, and every address with ``ahb_haddr[1:0]`` not zero, is
+unmapped.
+
+.. list-table:: ``DEF[i]`` fields
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 31
+     - ``enable``
+     - 0
+     - the strategy is priced
+   * - 18:16
+     - ``tick_log2``
+     - 0
+     - the strategy tick is 2^tick_log2 price units
+   * - 12:8
+     - ``leg_count``
+     - 0
+     - number of legs, 4 to 20
+   * - 5:0
+     - ``first_leg``
+     - 0
+     - the first contract (the legs are ``first_leg`` to
+       ``first_leg + leg_count - 1``)
+   * - others
+     - 
+     - 0
+     - read as 0, writes ignored
+
+A definition is valid when ``enable`` is 0 (any field values are stored), or
+when ``enable`` is 1 with ``4 <= leg_count <= 20`` and
+``first_leg + leg_count <= 40``. A write of an invalid definition gets ERROR and
+leaves the register unchanged.
+
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
+   :widths: 12 25 63
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ``core_reset``
+     - the core is in reset, as seen by the fabric through its synchronizer
+   * - 1
+     - ``copy_busy``
+     - a definition copy to the core is in flight (the fabric's request or
+       its synchronized acknowledge is high)
+   * - 2
+     - ``resend``
+     - the copy of all 24 definitions after a reset is in progress; it
+       falls when the copy of ``DEF[23]`` starts, and bit 1 stays high until
+       that copy is acknowledged
+   * - 31:3
+     - 
+     - read as 0
+
+After a fabric reset ``STATUS`` reads 0x0000_0005 until the fabric sees the core
+out of reset, two to three fabric cycles later when the core is running. Bit 2
+then stays high until the copy of ``DEF[23]`` starts.
+
+Responses and wait states
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Transfer
+     - Data phase
+   * - read of ``DEF[i]``, ``ID`` or ``STATUS``
+     - no wait state, OKAY, the register's value
+   * - write of a valid definition, no copy in flight or the core in reset
+     - one wait state while the data is registered and checked, then OKAY
+   * - write of a valid definition while an earlier copy is in flight and
+       the core is out of reset
+     - the wait state, then further wait states until that copy is
+       acknowledged (at most one copy round trip, about 8 fabric cycles),
+       then OKAY
+   * - write of an invalid definition
+     - the wait state, then the two-cycle ERROR, and no copy is started
+   * - write to ``ID`` or ``STATUS``
+     - two-cycle ERROR
+   * - any transfer to an unmapped address, or with ``ahb_hsize`` other than 2
+     - two-cycle ERROR
+
+The two-cycle ERROR drives ``ahb_hresp = 1`` with ``ahb_hreadyout = 0`` in its
+first cycle and ``ahb_hresp = 1`` with ``ahb_hreadyout = 1`` in its second. A
+register takes a written value in the cycle the write completes with OKAY, and
+a read in the next transfer returns it. Each completed definition write starts
+one copy of that definition to the core.
+
+Resets at the ports
+===================
+
+Let e_a be the first rising edge of a domain's clock after its reset pin falls,
+and e_b the first edge that samples the pin high again. The domain's registers
+are reset at every edge from e_(a+2) to e_(b+3). Before e_(a+2) the domain
+still works, and from e_(b+4) it runs again, so a transfer whose address or
+valid is presented in the cycle after e_(b+3) is taken. e_(b+3) is the fourth or
+fifth edge after the pin rises. The minimum pulse is 16 core cycles for
+``rst_core_n`` and 8 fabric cycles for ``rst_fabric_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - Core reset alone
+     - Fabric reset alone
+   * - ``upd_``
+     - ``upd_ready`` is 0 in reset and stays 0 for the 128-cycle clear, 133
+       cycles from the pin's rise. An update taken before the reset reached
+       the input register is lost
+     - no effect
+   * - ``imp_``
+     - ``imp_valid`` is 0 in reset. A record not yet taken is withdrawn at the
+       edge that resets the output register. After the clear, every
+       strategy is walked on both sides, first with empty records for the
+       strategies not yet copied again
+     - no effect on the link, but each strategy gives an empty record on both
+       sides as its disabled definition reaches the core
+   * - ``ahb_``
+     - served as usual, with ``STATUS.core_reset`` at 1. Definition writes
+       complete without waiting for a copy. After the release all 24 definitions are
+       copied again (``STATUS.resend``)
+     - ``ahb_hreadyout = 1``, ``ahb_hresp = 0`` and ``ahb_hrdata = 0``. No
+       address phase is taken, so a transfer in reset has no effect. All
+       definitions read 0 after it
+   * - ``scan_out``
+     - as the chains' last flops
+     - as the chains' last flops
+
+An AHB transfer whose data phase is cut by the fabric reset completes with
+OKAY and has no lasting effect, because the reset clears the definitions.
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, this is the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - an update and a walker fetch on one bank
+     - the bank's port cycles rotate over three phases, one each for the bid
+       walker, the offer walker and the update engine. A walker's step fetch
+       is never delayed, and the engine waits for its own phase or a free
+       cycle. A fetch from the ladder under update belongs to a walk that is
+       cancelled, so its data is never used
+   * - two updates to one ladder
+     - applied one after the other in the order taken. Each makes the covering
+       strategies dirty when it completes, and a walk that starts between
+       them is cancelled by the second
+   * - updates to different banks
+     - applied independently, and the order in which their walks follow is
+       free
+   * - an update to a ladder of a strategy being walked
+     - the walk is cancelled. Records sent before the cancel stand, no record
+       with ``last`` follows, and a fresh walk on the updated ladder starts
+       with ``first = 1`` after the update completes
+   * - updates that keep a leg of a long strategy busy
+     - a skipped or cancelled strategy is protected: queued updates to its
+       ladders wait (and can hold ``upd_ready`` low) until it has been walked
+       to its end
+   * - a definition written during its walk
+     - both sides' walks of that strategy are cancelled, and a fresh walk with the
+       new definition follows on both sides (an empty record if it is
+       disabled)
+   * - records of both sides in one cycle
+     - both are kept and the sides take the link in turn. The order between
+       sides is free, and the order within a side is kept
+   * - two definition writes in a row
+     - the second waits until the first's copy is acknowledged, and the core
+       takes them in order
+   * - a read of a definition while its copy is in flight
+     - no wait, and the read returns the written value
+   * - a definition write during the copy of all 24 after a reset
+     - the write waits only for the copy in flight. Its own copy goes next,
+       then the sequence goes on in index order, and the core ends with the
+       written value
+   * - an AHB access during the fabric reset
+     - not taken (see `Resets at the ports`_)
+   * - an AHB access during the core reset
+     - served, and a definition write completes after its wait state and is
+       copied after the core's reset ends
+   * - a fabric reset during a definition copy
+     - a capture that the core had started completes with the old definition,
+       which is then replaced by the disabled copy
+   * - a core reset during a record transfer
+     - the record is either taken before the reset edge or withdrawn whole
+   * - an update during the post-reset clear
+     - not taken, ``upd_ready`` is 0
+   * - malformed updates
+     - taken and dropped (`Malformed updates`_)
+   * - an offer that rounds past 2^32 - 1
+     - the record has ``price = 0xFFFF_FFFF`` and ``qty = 0``, and the walk
+       goes on

@@ -1,0 +1,1289 @@
+=============================
+Implied pricer specification
+=============================
+
+The design
+==========
+
+The implied pricer turns the outright order books of 40 quarterly interest-rate
+futures into implied price levels for packs and bundles. A strategy is a run of
+4 to 20 consecutive contracts, and up to 24 of them are defined over AHB-Lite.
+The market-data decoder sends level updates on the ``upd_`` link. We keep a
+16-level bid ladder and a 16-level offer ladder for every contract in ten
+single-port SRAMs and apply each update by read-modify-write. When a ladder
+changes, every enabled strategy that covers that contract is marked dirty on
+that side. One walker per side then walks the strategy's legs level by level.
+Each step takes the smallest quantity left across the legs, consumes it from
+every leg and moves on the legs that ran out. The price of a step is the mean
+of the legs' current prices, rounded down to the strategy tick for a bid and up
+for an offer. The walk's levels leave on the ``imp_`` link for the trigger
+block.
+
+The core logic runs on ``clk_core`` at 805.66 MHz. The AHB-Lite slave and the
+master copy of the definitions run on ``clk_fabric`` at 400 MHz, which is
+asynchronous to the core. The block is one flat level, ``implied_pricer``, on
+ASAP7, of about 50,000 placed instances and ten ``fakeram7_128x64`` macros.
+
+What the ports and registers show is specified in the interface
+specification (*Implied pricer interface*). This document gives the internal
+organisation, the budgets, the floorplan, clocks, resets and test, and the
+verification plan.
+
+Targets
+-------
+
+These are the block's targets. The port budgets are in the interface
+specification, section *Top ports*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Target
+   * - Core clock
+     - 805.66 MHz (1.2412 ns) at SS, 0.63 V, 100 C, with 5% OCV
+   * - Fabric clock
+     - 400 MHz (2.5 ns), asynchronous to the core
+   * - Scan shift
+     - both clocks at 100 MHz (10 ns)
+   * - Clock uncertainty
+     - 37 ps for setup, 8 ps for hold
+   * - Corners
+     - setup and hold at SS, hold also at FF
+   * - Latency
+     - at most 24 core cycles from a change at a leg's top level to the
+       first implied level, without contention
+   * - Walk throughput
+     - one implied level every three cycles on each side, both sides at
+       once, for 4 to 20 legs with at most one leg advancing per step
+   * - Update throughput
+     - one update every 16 cycles sustained, spread across contracts
+   * - Size
+     - about 50,000 placed instances and ten SRAMs
+   * - Vt mix
+     - LVT unrestricted, SLVT at most 35% of instances
+   * - Static IR drop
+     - at most 2% per rail, with 3 mW for each SRAM at full access
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power only
+   * - Utilization
+     - 52% over the L-shaped outline at the start of placement
+   * - Flow
+     - a setup margin for every stage from this block's measured
+       degradation, routing closed at zero slack or better, and global-route
+       parasitics within 5% of extraction (total net capacitance and delay
+       of the 200 worst paths)
+
+Units and pipeline
+==================
+
+The data flows from the decoder through ingest into the banks, from the banks
+into the two walkers, and from the walkers' price stages through the output
+arbiter to the trigger block. Definitions enter on the fabric clock and cross
+into a shadow copy in the core.
+
+::
+
+   upd_ --> ingest --> ladder_bank x10  (SRAM, port arbiter, update engine)
+                        |  read data          | busy, done      ^ hold
+                        |                     v                 |
+                        |                  trigger -------------+
+                        |                     | offer, cancel   ^
+                        v                     v                 | shadow
+                  walker bid, walker offer (20 slots each)      | definitions
+                        | records (price_stage inside)          |
+                        v                                       |
+                   out_arbiter --> imp_                         |
+                                                                |
+   ahb_ --> ahb_regs (fabric) --> def_crossing (both clocks) ---+
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 14 12 54
+
+   * - Module
+     - Instances
+     - Clock
+     - Job
+   * - ``ingest``
+     - 1
+     - core
+     - input register on ``upd_``, drops, decode of contract to bank and
+       row, dispatch to the bank's queue
+   * - ``ladder_bank``
+     - 10 (``g_bank[b].u_bank``)
+     - core
+     - the SRAM of contracts b, b + 10, b + 20, b + 30, the port arbiter,
+       the update queue of two entries and the update engine
+   * - ``trigger``
+     - 1
+     - core
+     - dirty bits, busy tracking, protection, selection of the next
+       strategy per side, cancel, and the shadow definitions' use
+   * - ``walker``
+     - 2 (``u_walker_bid``, ``u_walker_offer``)
+     - core
+     - load, step control and minimum tree over ``LEG_SLOTS`` leg slots
+   * - ``leg_slot``
+     - 20 per walker
+     - core
+     - one leg's current and next level and its remaining quantity
+   * - ``price_stage``
+     - 1 per walker
+     - core
+     - sum, offer bias, reciprocal multiply, tick truncation
+   * - ``out_arbiter``
+     - 1
+     - core
+     - output buffers with credits, round-robin onto ``imp_``
+   * - ``ahb_regs``
+     - 1
+     - fabric
+     - AHB-Lite slave, master copy of the 24 definitions, ID and STATUS
+   * - ``def_crossing``
+     - 1
+     - both
+     - four-phase copy of definitions into the core's shadow, core reset
+       seen by the fabric
+   * - wrappers
+     - 
+     - 
+     - ``ladder_sram``, ``clock_gate``, ``sync_2ff``, ``reset_sync``, the
+       only modules that hold kit cells
+
+Every register has a synchronous reset from its domain's distributed reset,
+because the kit's scan flops have no asynchronous reset. Only the first two
+stages of ``reset_sync`` are cleared asynchronously. ``LEG_SLOTS`` is 20. The
+range 12 to 20 is allowed by the requirements, but slots are bound to banks,
+so fewer slots could not load every bundle that fits them (see *Review
+table*, DR-5).
+
+Ingest
+------
+
+The input register takes an update when ``upd_valid`` and ``upd_ready`` are
+both high. In the next cycle ingest drops the malformed kinds that it can
+judge alone (a contract above 39, the reserved action, a new or change with
+zero quantity), finds the bank (contract mod 10) and row (contract div 10) in a
+40-entry table and pushes the update into that bank's queue from registers.
+
+- ``upd_ready`` is a register. It is high when the input register will be
+  empty in the next cycle and no clear is running, so ingest takes at most one
+  update every two cycles.
+- An update stays in the input register while its bank's queue is full, or
+  while that bank was pushed in the previous cycle (the queue's full flag is a
+  register and one cycle late). ``upd_ready`` then stays low and updates for
+  every bank wait.
+- ``upd_ready`` is low in reset, in the first cycle after it and while any
+  bank runs its post-reset clear.
+
+Ladder banks and the update engine
+----------------------------------
+
+Each bank holds eight ladders (four contracts, two sides) of 16 words. Every
+ladder is a circular buffer with a 4-bit head pointer and a 5-bit level count,
+both in registers of the bank's engine. Level L of a ladder is the word at
+``(head + L) mod 16``. Every word outside the filled levels is kept empty, so
+a walker that reads past the last level reads an empty word.
+
+The queue holds two entries in order. An update that reaches an empty queue
+while the engine is idle is decided in the cycle it arrives. At the decision
+the engine drops an update that the ladder's count rules out (a new above the
+level count, a change or delete at or above it) without any access. It does
+not start an update whose ladder is held by the trigger; that entry and the one
+behind it wait. Otherwise it applies the update as follows.
+
+- A change overwrites its level with one write.
+- A new at level 0 decrements the head and writes the new word at the new
+  head. When the ladder was full, this drops the old level 15.
+- A delete at level 0 writes an empty word at the old head and increments the
+  head.
+- A new or delete at level L from 1 to 15 moves the shorter side of the ladder
+  by one word. A new at L moves the upper side (levels 0 to L - 1, head - 1)
+  when ``L <= min(count, 15) - L``, else the lower side. A delete at L moves
+  the upper side (head + 1) when ``L <= count - 1 - L``, else the lower side.
+  The engine then writes the new word, or the empty word at the freed end.
+- A new at level 15 of a full ladder overwrites level 15, and a delete of the
+  last level writes one empty word. Both are single writes.
+
+Moving a word takes a read, a cycle in which the SRAM output is captured
+straight into the engine's move register, and a write one word along. Each
+access needs its own port grant. With 16 levels and the shorter side chosen,
+no update moves more than 7 words.
+
+The ladder is busy from the cycle after the decision to the cycle of its final
+write. The first write comes at least one cycle after busy rises, so every
+read up to the cycle in which busy rises sees the old ladder. The head and the
+count change at the end of the final write. In the next cycle the engine
+pulses ``upd_done`` with the ladder's row and side, and busy is low in that
+cycle, so two jobs always have a cycle without busy between them. The next
+entry can be decided in that same cycle, with the new head and count.
+
+After a core reset every bank runs its clear. ``clear_active`` is 1 in reset,
+and the bank writes the empty word to addresses 0 to 127 in the 128 cycles
+after reset, then drops ``clear_active``. No job starts and no walker is
+granted the port while it is high. All heads and counts start at zero.
+
+Trigger and selection
+---------------------
+
+The trigger keeps a 40-bit leg mask for each strategy, rewritten from the
+shadow definition in the cycle after its ``def_update`` (all zero when the
+strategy is disabled). A strategy is busy on a side when a bank shows a busy
+ladder of that side on one of its legs. It also keeps a dirty bit for each
+strategy and side (24 x 2). A bit is set by
+
+- ``upd_done`` on contract c and side s, for every enabled shadow definition
+  with ``first_leg <= c < first_leg + leg_count``, on side s only,
+- a ``def_update`` of the strategy, on both sides,
+- the core reset, on all 48.
+
+The bit is cleared when the walker takes the strategy, and a set in the same
+cycle wins.
+
+Each side's offer is a register, computed only while that side's walker is not
+walking and no clear runs. A candidate is dirty, has no busy leg, and had no
+``def_update`` in this or the previous cycle. The protected strategy goes
+first if it is a candidate. Otherwise the offer is the first candidate after
+the last one taken, in round-robin order from strategy 0 after reset. An idle
+walker takes the offer in the cycle it appears. The offer comes two cycles
+after ``upd_done`` and three cycles after ``def_update`` (the mask is
+rewritten first). It is withdrawn in a cycle with a cancel and in the cycle
+after a take.
+
+The trigger raises ``walk_cancel`` in the cycle after any cycle in which the
+side is walking (from the cycle of the take) and a leg of the walked strategy
+is busy, or the strategy has a ``def_update``. The cancel therefore covers a
+busy rise in the very cycle of the take. It stays high while the condition
+holds, and the walker acts on its first cycle. The cancelled strategy is made
+dirty again by the event that cancelled it, so a fresh walk follows.
+
+Protection of skipped and cancelled strategies
+----------------------------------------------
+
+Under sustained updates a long bundle could be skipped or cancelled on every
+try, since one of its twenty legs is busy most of the time. We protect it.
+Each side has at most one protected strategy. It is the strategy whose walk an
+update cancelled, or the first dirty candidate (in round-robin order) that was
+skipped for a busy leg while the walker was looking, if the side has none.
+
+- One cycle after protection is set, the trigger raises ``hold_mask`` (bit
+  ``side * 40 + contract``) for every leg of the protected strategy.
+- A bank does not start a queued update whose ladder is held. An update that
+  is already running finishes, and the queue keeps its order.
+- The protected strategy is offered first as soon as none of its legs is busy,
+  and is walked to its end. A cancelled protected walk keeps its protection.
+- Protection ends when its walk ends without a cancel, on a ``def_update`` of
+  the strategy, and while the walker waits for an output credit. It is not
+  set while the walker waits for a credit. ``hold_mask`` falls one cycle
+  later.
+
+A held update waits for at most one walk on each side, and a walker that waits
+for a credit releases its hold, so the hold cannot deadlock.
+
+Walkers and leg slots
+---------------------
+
+Slots are bound to banks. Slot k reads bank ``k mod 10`` only. A strategy of
+consecutive contracts with at most 20 legs has at most two legs in any bank.
+For bank b and a strategy from contract f with n legs, the bank's first
+contract is ``c0 = f + ((b - f) mod 10)``. Slot b takes c0 when
+``c0 < f + n``, and slot b + 10 takes ``c0 + 10`` when ``c0 + 10 < f + n``.
+Each bank's read data therefore goes to two slots of each walker and no
+crossbar is needed. The two slots of a bank and their pair logic form the
+walker's bank group, placed beside the bank.
+
+A walk runs in three parts.
+
+- Load. The walker takes the offered strategy (``walk_take``) and binds its
+  slots in the next cycle. Every active slot then reads level 0 into its
+  current level and level 1 into its next level, up to four reads a bank.
+  The reads use consecutive cycles while the port is free, level 0 of both
+  slots first and the lower slot first.
+- Steps. The first step starts in the walker's first own port cycle after
+  every current level has been captured. Each step gives one record.
+- End. The walk ends after 16 records, after a step in which an advancing
+  leg has no next level (its next level is empty, or it was at level 15),
+  or when it is cancelled. The record of the last step carries ``last``.
+
+A disabled strategy, or one with an empty level 0 on some leg, gives a single
+empty record instead of a walk. It takes a credit and passes through the price
+pipeline like any record. A step starts only when the walker holds an output
+credit for its record and every active slot is ready, which means that its next
+level is valid, or its fetch is in flight or granted in that cycle.
+
+The step recurrence (remaining quantity, minimum, subtract) is three register
+stages, fixed by the requirement, so one level takes three cycles. The price of
+a step is computed alongside it from the legs' current prices at that step,
+and its pipeline runs on after the step's stage 3.
+
+.. list-table:: Walker step and price stage (cycle t is stage 1, the walker's own port cycle)
+   :header-rows: 1
+   :widths: 11 13 76
+
+   * - Cycle
+     - Where
+     - Work, registered at the end of the cycle
+   * - t (S1)
+     - bank groups
+     - minimum of the two slots' remaining quantities, partial price sum of
+       the two slots (33 bits), ready and empty tests. The fetch requested in
+       the previous stage 3 is the bank's access of this cycle.
+   * - t + 1 (S2)
+     - elbow
+     - 10-way minimum m by comparison in parallel (the lower bank wins a tie),
+       broadcast to the slots, and the step decision (all ready, credit held,
+       not cancelled). Price stage 1 reduces the ten partial sums to
+       carry-save form. The word fetched for a slot that advanced in the
+       previous step is on the bank's read data and is captured as its next
+       level.
+   * - t + 2 (S3)
+     - slots
+     - every active slot subtracts m, and a slot that reaches zero advances
+       (current takes next) and requests its level + 2 for the next step's
+       stage 1. The record is committed unless cancelled. Price stage 2
+       forms the sum S plus the offer bias and looks up the reciprocal.
+   * - t + 3
+     - elbow
+     - end-of-walk test (an advancing slot without a next level sets
+       ``last``), and price stage 3, the three partial products of the
+       biased sum and the reciprocal
+   * - t + 4
+     - elbow
+     - price stage 4, the sum of the products shifted right by 41, tick
+       truncation, offer overflow test
+   * - t + 5
+     - elbow
+     - record assembly (the empty and overflow records force their fields)
+   * - t + 6
+     - ``out_arbiter``
+     - record written into its side's buffer
+   * - t + 7
+     - ``out_arbiter``
+     - buffer head moved into the ``imp_`` output register
+   * - t + 8
+     - port
+     - ``imp_valid`` high with the record
+
+Two advances in one bank need two accesses in the same step. The upper slot's
+fetch then waits for a free port cycle, and the next step is held one step, so
+that interval is six cycles.
+
+``LEG_SLOTS`` is built and tested at 20 only. With fewer slots a strategy
+with a leg on a missing upper slot gives the empty record, a defined outcome
+rather than a wrong price.
+
+Price stage
+-----------
+
+The price stage computes the mean of the current prices of the active legs,
+rounded to the tick ``2^t`` (``t = tick_log2``), for each step.
+
+- S is the sum of the current prices (37 bits).
+- Bids use ``q = floor(S / n)``. Offers use ``q = floor((S + n * 2^t - 1) / n)``,
+  a bias of at most 2,559.
+- The price is q with its low t bits cleared. This rounds bids down and offers
+  up to the tick.
+- An offer whose rounded price exceeds 2^32 - 1 gives a record with the price
+  ``0xFFFF_FFFF`` and quantity 0, and the walk goes on.
+
+The division is a multiply by ``R(n) = ceil(2^41 / n)``, at most 40 bits,
+from a table of 17 entries (n = 4 to 20), followed by a shift right by 41.
+Let ``e(n) = R(n) * n - 2^41``, so ``0 <= e(n) < n``. X is the biased sum (S
+for a bid, ``S + n * 2^t - 1`` for an offer). For ``X = q * n + r`` the product is ``X / n + X * e(n) / (n * 2^41)``, and its floor is q whenever
+``r + X * e(n) / 2^41 < n``. That holds for every remainder when
+``X * e(n) < 2^41``. The largest biased sum is
+``X_max(n) = n * (2^32 - 1) + n * 2^7 - 1``, and the table shows that
+``X_max(n) * e(n) / 2^41`` stays below 0.5 for every n. The quotient is
+therefore exact for every sum in range and every leg count. A shift of 40 fails
+this bound for some n, so 41 is the smallest common shift. The product is
+below 2^74.
+
+.. list-table:: Reciprocal table
+   :header-rows: 1
+   :widths: 10 35 10 45
+
+   * - n
+     - R(n)
+     - e(n)
+     - X_max(n) * e(n) / 2^41
+   * - 4
+     - 549,755,813,888
+     - 0
+     - 0.000
+   * - 5
+     - 439,804,651,111
+     - 3
+     - 0.029
+   * - 6
+     - 366,503,875,926
+     - 4
+     - 0.047
+   * - 7
+     - 314,146,179,365
+     - 3
+     - 0.041
+   * - 8
+     - 274,877,906,944
+     - 0
+     - 0.000
+   * - 9
+     - 244,335,917,284
+     - 4
+     - 0.070
+   * - 10
+     - 219,902,325,556
+     - 8
+     - 0.156
+   * - 11
+     - 199,911,205,051
+     - 9
+     - 0.193
+   * - 12
+     - 183,251,937,963
+     - 4
+     - 0.094
+   * - 13
+     - 169,155,635,043
+     - 7
+     - 0.178
+   * - 14
+     - 157,073,089,683
+     - 10
+     - 0.273
+   * - 15
+     - 146,601,550,371
+     - 13
+     - 0.381
+   * - 16
+     - 137,438,953,472
+     - 0
+     - 0.000
+   * - 17
+     - 129,354,309,151
+     - 15
+     - 0.498
+   * - 18
+     - 122,167,958,642
+     - 4
+     - 0.141
+   * - 19
+     - 115,738,066,082
+     - 6
+     - 0.223
+   * - 20
+     - 109,951,162,778
+     - 8
+     - 0.313
+
+A script in the unit tests reads the shift, the table and the product width
+from the RTL and checks this bound. It fails on a table with one entry raised
+or lowered by one. The bench's run prices and an exhaustive test over leg
+count, tick and remainder at both ends of the price range check the rounding
+against the reference model.
+
+The multiply is pipelined, never a multicycle path, and takes one input every
+three cycles.
+
+Output arbiter
+--------------
+
+Each side has an output buffer of six entries (``OUT_DEPTH``). A walker holds
+six credits after reset and spends one at the step decision (stage 2). It gets
+the credit back in the cycle after its entry leaves the buffer, or in stage 3
+when a cancel drops the step. No record already in the price pipeline can
+therefore be lost, however long ``imp_ready`` stays low. The arbiter takes the
+two sides in round-robin order onto the output register, which loads when it
+is empty or when ``imp_ready`` is high.
+
+With ``imp_ready`` high a credit comes back eight cycles after it was spent, so
+at most three steps of one walk are in flight at three cycles a step, and six
+credits never stall a walk.
+
+Definitions and the crossing
+----------------------------
+
+``ahb_regs`` holds the master copy of the 24 definitions on the fabric clock.
+``def_crossing`` copies each written definition into the core's shadow copy by
+a four-phase request and acknowledge handshake, with both levels through
+``sync_2ff``.
+
+- The payload (index and 15-bit entry) sits in a fabric register that is not
+  reset. It is reloaded only while the synchronized acknowledge is low, so it
+  is stable whenever the core may capture it.
+- The core captures the payload when its synchronized request rises, writes
+  the shadow entry, pulses ``def_update`` with the index for the trigger and
+  raises the acknowledge.
+- A write waits for an earlier copy in flight, but only while the core is out
+  of reset. The core reset is synchronized into the fabric domain. While it
+  is asserted, the fabric abandons any copy, returns its request to idle and
+  completes writes without waiting.
+- After a core reset ends, the fabric copies all 24 definitions again. After a
+  fabric reset, all definitions are disabled and the fabric copies all 24
+  disabled definitions to the core. These copies go in index order. A bus
+  write that completes between two of them is copied next, and the sequence
+  then goes on.
+
+A copy on an idle crossing writes the shadow entry about 3.8 ns after the
+request rises. The fabric sees the crossing busy for 7 fabric cycles
+(17.5 ns), so copies can follow one every 8 fabric cycles (20 ns).
+
+Data formats
+============
+
+The bit layouts of the update, the implied record and the definition register
+are in the interface specification, sections *Update link*, *Implied record
+link* and *AHB-Lite register map*. Inside the block we use these formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Format
+   * - Ladder word
+     - 64 bits, ``{price[31:0], qty[31:0]}``, unsigned. ``qty == 0`` marks
+       an empty level, and the levels of a ladder are contiguous from level 0
+   * - SRAM address
+     - 7 bits, ``{row[1:0], side, (head + level) mod 16}`` with row =
+       contract div 10 and side 0 for bid
+   * - Ladder state
+     - per ladder in the engine, ``head[3:0]`` and ``count[4:0]`` (0 to 16)
+   * - Shadow definition
+     - 15 bits, ``{enable, tick_log2[2:0], leg_count[4:0], first_leg[5:0]}``,
+       and the table holds entry i at bits ``[15*i +: 15]``
+   * - Copy payload
+     - 20 bits, ``{index[4:0], entry[14:0]}``
+   * - Queue entry
+     - ``{action[1:0], side, row[1:0], level[3:0], price[31:0], qty[31:0]}``
+
+Latency budget
+==============
+
+The latency runs from the cycle in which an update at level 0 (new, change or
+delete) is accepted, ``upd_valid && upd_ready``, to the cycle in which
+``imp_valid`` first shows a record of the resulting walk with ``first`` set.
+The budget assumes no contention: the walker of that side is idle, nothing else
+is queued and ``imp_ready`` is high.
+
+.. list-table:: Latency of a change at a leg's top level
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Part
+     - Cycles
+     - Content
+   * - Input register
+     - 1
+     - the update is captured on ``upd_``
+   * - Dispatch
+     - 1
+     - drops, decode, push into the bank queue
+   * - Write and head step
+     - 1
+     - a level-0 new, change or delete is one write (and a head step)
+   * - Dirty and select
+     - 2
+     - ``upd_done`` sets the dirty bit, and the trigger offers the strategy,
+       which the idle walker takes in the same cycle
+   * - Load
+     - 4 to 7
+     - from the take to the first stage 1: binding, up to four reads a bank,
+       the SRAM access and capture, and the wait for the walker's own port
+       cycle (4 with at most one leg a bank, 7 with two)
+   * - Minimum and price stage
+     - 7
+     - from stage 1 to the record's entry in the output buffer (cycles t to
+       t + 6 of the stage table)
+   * - Output register
+     - 1
+     - the record moves from the buffer to the ``imp_`` register, and
+       ``imp_valid`` is high in the next cycle
+   * - Total
+     - 17 to 20
+     - against 24
+
+The worst case is 1 + 1 + 1 + 2 + 7 + 7 + 1 = 20 cycles, which leaves 4 cycles.
+The walker's own bench measured 12 to 15 cycles from the take to
+``imp_valid``, which is the last three rows, with the other side idle. The
+top-level bench measures the figure ``top_latency_cycles`` over new, change
+and delete at level 0.
+
+Throughput budgets
+==================
+
+Walk
+----
+
+A walker gives one record every three cycles while at most one leg advances
+per step.
+
+- A fetched level is needed only by the next step's stage 3. It is requested
+  at the end of stage 3, read in the walker's own port cycle (the next
+  stage 1), captured at the end of stage 2 and used in stage 3.
+- Stage 1 is always the walker's own port cycle (phase 0 for bid, 1 for
+  offer), so the fetch is never delayed by the other walker or the engine.
+- One advance needs one access in one bank, so the step interval is three
+  cycles at any leg count from 4 to 20. Two advances in the same bank need two
+  accesses. The second uses a free cycle if there is one, else the next step
+  waits three cycles.
+- The two sides own different port cycles and run in parallel. The output link
+  takes one record a cycle, more than the two records per three cycles that
+  both walkers give together.
+
+Updates
+-------
+
+The decoder offers one update every 16 cycles, spread across contracts, so each
+of the ten banks sees one update every 160 cycles on average. Ingest accepts
+up to one update a cycle while the target queues have room. The engine needs
+the following port accesses, each in a port cycle that it owns or that both
+walkers leave free.
+
+.. list-table:: Engine accesses per update
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Action
+     - Accesses
+     - Cycles, walkers idle / both walking
+   * - change
+     - 1
+     - 1 / 3
+   * - new or delete at level 0
+     - 1 (and a head step)
+     - 1 / 3
+   * - new or delete at level L, shift of w words (w = min of the two sides)
+     - 2w + 1
+     - 2w + 1 / 3(2w + 1)
+   * - worst case, shift of 8 words
+     - 17
+     - 17 / 51
+   * - dropped by the count rules
+     - 0
+     - 1 / 1
+
+At the worst case a bank serves one update every 51 cycles while both walkers
+use every one of their port cycles. The two-entry queue absorbs the spread
+stream, whose mean load on a bank is 51 / 160, about a third. A stream that
+sends every update to one bank with 8-word shifts is held to one per 51 cycles
+by ``upd_ready``. That is outside the requirement, which spreads updates across
+contracts. The bench measures ``update_interval_cycles`` over a sustained
+stream spread across contracts.
+
+Bank port schedule
+==================
+
+Every bank and every walker keeps its own phase counter, 0 to 2, cleared by
+the core reset, so all of them are in step. A port cycle is the cycle in which
+the SRAM's pins carry the access. Its read data is on the bank's read data in
+the next cycle and is captured at the end of that cycle.
+
+.. list-table:: Three-cycle rotation, the same in every bank
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Phase
+     - Owner
+     - When the owner does not request
+     - Use
+   * - 0
+     - bid walker
+     - offer walker, then the engine
+     - bid fetches and loads
+   * - 1
+     - offer walker
+     - bid walker, then the engine
+     - offer fetches and loads
+   * - 2
+     - update engine
+     - bid walker, then offer walker
+     - reads and writes of updates, the post-reset clear
+
+Within one walker the lower slot of a bank (slot b) goes before the upper one
+(slot b + 10). The bank grants a request in the cycle it is made, and tags the
+read data in the next cycle with the side and the slot. Walker requests come
+from registers and are held until granted.
+
+Floorplan
+=========
+
+The outline is an L. Its bounding box is W by H with W : H = 1.5 : 1, and its
+north-east quarter is cut out for the decoder. The three remaining quarters,
+each W/2 by H/2, are the west arm (north-west), the elbow (south-west) and the
+east arm (south-east). The die is the six-cornered L itself, and rows exist
+only inside it. The notch also carries a hard placement blockage and routing
+obstructions on M1 to M9, 0.2 um inside its edges, so it holds no cells,
+signal wires or power straps of this block. The block's LEF shows the L.
+
+Utilization is the area of standard cells, taps and SRAMs over the area of the
+L, which is ``3/4 * W * H = 1.125 H^2``. The plan started from 8,000 to
+10,000 um2 of cells and 3,612 um2 of SRAM (ten macros of 16.72 x 21.6 um). The
+leg slots and engines are about 70% of the cells and sit in the arms, so no
+quarter may be above about 60% while the L is at 52%. We size the outline
+from the measured area.
+
+- H is the square root of (cells + scan flop growth + taps + SRAMs) /
+  0.52 / 1.125, rounded to 2.16 um, so that both SRAM rows sit on the row grid
+  and the M4 tracks.
+- W/2 is 0.75 H on a 0.432 um grid, and the core margin is 2.16 um.
+- The outline is derived again from the first placed area of the final RTL and
+  fixed at RTL freeze. The utilization of the L and of each quarter is
+  measured by the project's script at the start of placement.
+
+The first placement of the whole RTL gave these figures. They are not final
+until RTL freeze.
+
+.. list-table:: Trial placement (84,784 cells, 16,429 registers)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - core bounding box
+     - 255.744 x 170.640 um
+   * - die bounding box
+     - 260.064 x 174.960 um
+   * - area of the L
+     - 32,730 um2
+   * - SRAM pin channel
+     - 13.82 um
+   * - utilization of the L at the start of placement
+     - 51.6%
+   * - after placement, L, west arm, elbow, east arm
+     - 53.0%, 54.3%, 49.8%, 54.7%
+   * - global-route overflow
+     - 0, tightest at the inner corner
+
+The cell count is well above the plan's estimate of 50,000 and within the
+specification's ceiling of 100,000. Banded regions for the leg slots were tried
+and dropped, because they kept other cells out of the arms and overfilled the
+elbow.
+
+Regions, from the data flow
+---------------------------
+
+- Ingest sits at the inner corner of the L, next to the ``upd_`` pins.
+- Banks 0 to 4 are in the west arm with their SRAMs in a row along its north
+  edge, west to east. Banks 5 to 9 are in the east arm with their SRAMs along
+  its south edge in the same order.
+- The SRAMs of each row are oriented MY, R0, MY, R0, R0. Banks 0 and 1, 2 and
+  3, 5 and 6, 7 and 8 face each other's pin edge (the macro's west side, M4)
+  across a shared channel. Banks 4 and 9 face the back of banks 3 and 8 across
+  a channel of their own. Each channel is ``floor((W/2 - 5 * 16.72 - 2) / 3)``
+  wide on a 0.432 um grid, and at least 8 um.
+- Each channel is an exclusive region. It holds only the SRAM's input
+  multiplexers and the bank registers that drive the SRAM's pins through at
+  most one buffer. This is the only placement bound of the flow.
+- Each bank's engine and its four leg slots (two a side) sit in the band beside
+  its SRAM, toward the arm's inner edge.
+- The elbow holds both walkers' minimum-tree roots and step control, both
+  price stages, the trigger and the output arbiter, with the output arbiter on
+  the south edge.
+- ``ahb_regs`` and ``def_crossing`` sit on the west side of the elbow.
+- If an arm is still above about 60%, a bank pair moves into the elbow.
+
+The wires that cross the inner corner are the update dispatch (low rate, and
+it may be pipelined), the walkers' per-bank minimum and price partials and the
+broadcast of each step's minimum. Apart from the channels, the units reach
+these regions without placement bounds.
+
+::
+
+          0                     W/2                     W
+     H    +----------------------+
+      S   | S0:S1  S2:S3:S4      u
+      S   | bank 0-4 engines     u    notch (decoder)
+      S   | and leg slots        u    no rows, cells,
+      C   |      west arm        u    wires or straps
+      C   |               ingest u
+    H/2   +----------------------+uuuuuuuuuuuuuuuuuuuuuuu+
+      A   | ahb_regs             |       east arm        |
+      A   | def_crossing         |   bank 5-9 engines    |
+      A   | walker roots, price  |   and leg slots       |
+      A   | trigger, out_arbiter |  S5:S6  S7:S8:S9      |
+     0    +------iiiiiiiiii------+-----------------------+
+
+   S scan_   C clocks, resets   A ahb_   u upd_   i imp_
+   Sn SRAM of bank n   : pin channel
+
+The flow draws the placed block to ``runs/placed.png``.
+
+.. figure:: ../runs/placed.png
+   :width: 60%
+
+   The placed block, as the flow draws it.
+
+Pin plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 24
+
+   * - Group
+     - Edge
+     - Pins
+     - Layer
+   * - ``upd_``
+     - the notch's two inner edges, from 2 um past the inner corner, at
+       0.192 um pitch
+     - 79
+     - M4 on the vertical edge, M5 on the horizontal edge
+   * - ``imp_``
+     - south edge of the elbow
+     - 78
+     - M5
+   * - ``ahb_``
+     - west edge of the elbow
+     - 93
+     - M4
+   * - clocks and resets
+     - middle of the west edge
+     - 4
+     - M4
+   * - ``scan_``
+     - west edge of the west arm
+     - 34
+     - M4
+
+The ``upd_`` pins end 0.072 um inside the notch's edges. The router's checker
+counts the notch as an obstruction, and pins that touch it gave two spacing
+markers each. The block's LEF shows them 0.072 um inside the L's edge.
+
+Power grid
+----------
+
+- M1 rails, doubled by M2 follow-pins.
+- M5 straps 0.12 um wide and M6 straps 0.288 um wide, at 5.4 um pitch.
+- M7 at 0.544 um width and 10.8 um pitch, M8 and M9 at 1.6 um width and 21.6 um
+  pitch, with the supply pins on M9.
+- Over every SRAM the M5 straps reach its M4 supply pins.
+- Taps every 25 um in a checkerboard, with end caps. Rows keep 1.08 um from
+  the SRAMs.
+
+The static drop is held to 2% per rail with 3 mW for each SRAM at full access.
+
+Clocking
+========
+
+``clk_core`` and ``clk_fabric`` enter on the west edge and are asynchronous to
+each other. Each has its own tree.
+
+- The core tree reaches every core register and the clock pins of the ten
+  SRAMs. The fabric tree reaches ``ahb_regs`` and the fabric half of
+  ``def_crossing``.
+- The SRAM needs 50 ps of input hold at every corner (55 ps with its 10%
+  derate), more than a flop's clock-to-output at FF. We therefore clock each
+  SRAM 40 to 60 ps ahead of the registers that drive it, as a skew target of
+  the clock tree. The read path, with about 900 ps to spare after a
+  clock-to-output of about 240 ps, absorbs it. Hold buffers at the SRAM pins
+  are an exception, and their count is reported after the clock tree.
+- Every SRAM output goes straight into a register of its own bank.
+- The only paths between the clocks are the definition handshake (request,
+  acknowledge, the payload qualified by the request) and the core reset into
+  the fabric. Each carries a maximum delay of one core period (1.2412 ns) and
+  no hold check, and so does each reset pin to its synchronizer.
+- In ``shift`` both clocks run at 100 MHz.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_fabric_n`` are active low. Each is asserted
+asynchronously and released through a ``reset_sync`` in its own domain
+(``u_core_reset``, ``u_fabric_reset``). A ``reset_sync`` has two synchronizer
+stages with asynchronous clear, then two ordinary flops, and only the second
+flop's output is distributed. Every register therefore sees the reset assert
+and release on a clock edge. In ``scan_mode`` the pin replaces the synchronizer
+output ahead of the two flops.
+
+What each reset alone does
+--------------------------
+
+- The core reset clears every core register: ingest, the bank queues, the
+  engines' heads and counts, the dirty bits (then all set), the walkers, the
+  price stages, the output buffers (credits full) and the shadow definitions
+  (all disabled). After it ends, each bank clears its SRAM, all ladders are
+  busy until every clear has finished, and ``upd_ready`` stays low until then.
+  The fabric sees the core reset, abandons a copy in flight, completes writes
+  without waiting and, after the release, copies all 24 definitions again.
+- The fabric reset clears ``ahb_regs`` (all definitions disabled) and the
+  fabric half of ``def_crossing`` except the payload register. After it ends,
+  the fabric copies all 24 disabled definitions to the core. The core keeps
+  its ladders and goes on running. Each strategy is made dirty as its disabled
+  definition arrives, and gives an empty record.
+
+The state of every port during and after each reset is in the interface
+specification, section *Resets at the ports*.
+
+Reset timing
+------------
+
+We write T_c for the core period (1.2412 ns), T_f for the fabric period
+(2.5 ns) and D for the specification's bound on every crossing path, one core
+period (1.2412 ns). A change that leaves its source at time t0 reaches the
+second stage of a synchronizer by ``t0 + D + 2T``, in the period T of the
+receiving clock, and the logic behind it acts one edge later.
+
+Let e_a be the first edge after a reset pin falls, and e_b the first edge that
+samples it high again. The first distribution flop takes 0 at e_a, so the
+distributed reset is low from e_(a+1), registers are reset at every edge from
+e_(a+2) to e_(b+3), and the domain runs again from e_(b+4). A pin that is low
+for P keeps the distributed reset low for ``b - a + 2 >= floor(P / T) + 2``
+cycles. Every register has a synchronous reset (the copy payload has none), so
+a single edge with the reset low clears every pipeline. The handshake between
+the clocks is what sets the minimum length.
+
+The core reset must keep the core's request synchronizer in reset until the
+fabric has seen the reset and dropped its request. Otherwise the core could
+capture a copy that the fabric has abandoned, or miss the rise of the fabric's
+next request and lose that copy.
+
+.. list-table:: ``rst_core_n``, counted from e_(a+1) of the core clock
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - ns
+     - Core cycles
+     - Fabric cycles
+   * - the core reset reaches the fabric's second stage, D + 2T_f
+     - 6.24
+     - 5.03
+     - 2.50
+   * - the fabric drops its request at its next edge, T_f
+     - 2.50
+     - 2.01
+     - 1.00
+   * - the low request reaches the core's first stage, D
+     - 1.24
+     - 1.00
+     - 0.50
+   * - sum, 2D + 3T_f
+     - 9.98
+     - 8.04
+     - 3.99
+   * - the core samples the request again from e_(b+4), so
+       ``(b + 3 - a) T_c >= 9.98 ns`` and ``b - a >= 6``
+     - 7.45
+     - 6
+     - 2.98
+   * - specified minimum, more than twice that
+     - 19.86
+     - 16
+     - 7.94
+
+At 16 cycles the distributed core reset is low for at least 18 core cycles
+(22.3 ns), far longer than a fabric period, so the fabric always sees it.
+
+The fabric reset must leave the core time to see the request low and drop its
+acknowledge before the fabric's acknowledge synchronizer samples again.
+Otherwise a stale acknowledge would end the next copy early.
+
+.. list-table:: ``rst_fabric_n``, counted from e_(a+2) of the fabric clock
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - ns
+     - Fabric cycles
+     - Core cycles
+   * - the request, cleared at e_(a+2), reaches the core's second stage,
+       D + 2T_c
+     - 3.72
+     - 1.49
+     - 3.00
+   * - the core drops its acknowledge at its next edge, T_c
+     - 1.24
+     - 0.50
+     - 1.00
+   * - the low acknowledge reaches the fabric's first stage, D
+     - 1.24
+     - 0.50
+     - 1.00
+   * - sum, 2D + 3T_c
+     - 6.21
+     - 2.48
+     - 5.00
+   * - the fabric samples the acknowledge again from e_(b+4), so
+       ``(b + 2 - a) T_f >= 6.21 ns`` and ``b - a >= 1``
+     - 2.50
+     - 1
+     - 2.01
+   * - specified minimum
+     - 20.00
+     - 8
+     - 16.11
+
+A capture that is under way when the fabric reset arrives takes the old
+payload, because the payload is not reset and cannot change before e_(b+6),
+when the fabric has seen the core ready again.
+
+Both resets may be asserted together, each for at least its own minimum, and
+released in either order. The unit bench of the fabric and the crossing tests
+each reset at its specified minimum and at the derived bounds (6 core cycles,
+1 fabric cycle), at every core-cycle offset of a copy. In simulation, which
+has no wire delay or metastability, a core reset of one or two cycles already
+breaks the handshake.
+
+The post-reset clear and the copy of all 24 definitions run after the release
+and need no length of the pulse. A reset during the clear restarts it. The
+clear takes 128 cycles from e_(b+4), so ``upd_ready`` can first be high about
+133 core cycles after ``rst_core_n`` rises (165 ns, 66 fabric cycles). The
+copies go one every 8 fabric cycles (20 ns), so all 24 take about 480 ns
+(387 core cycles), and a strategy stays disabled in the core until its copy
+arrives.
+
+Scan and clock gating
+=====================
+
+All flops are scan flops except the two synchronizer stages of each
+``sync_2ff`` and ``reset_sync``. There are 16 chains, ``scan_in[i]`` to
+``scan_out[i]``.
+
+- Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_fabric``
+  flops, so no chain crosses a clock domain.
+- The flops are swapped for their scan twins after the power grid, and the
+  chains are stitched after a first global placement. Each domain's flops
+  are ordered along a Hilbert curve over the die, and the core's order is cut
+  into 15 equal pieces.
+- The 15 core chains are balanced to within 5% of each other. The fabric
+  chain holds every fabric flop (about 445 in the trial netlist, against about
+  1,027 in each core chain). It cannot be balanced with the core chains
+  without a lockup latch between asynchronous clocks, so the 5% bound applies
+  to the core chains.
+- The scan flops invert in shift. The stitch writes a chain file with the
+  inversion count at every position, which the scan shift simulation uses.
+- In ``shift`` we set ``scan_en = 1`` and ``scan_mode = 1`` by case analysis
+  and hold both resets high, and in ``func`` both are 0.
+- The RTL declares the scan ports and ties ``scan_out`` low. The scan stage
+  connects them.
+
+The kit's don't-use list bars the scan flops and the clock gates from the
+optimizer. They stay barred, and only the scan stage and the ``clock_gate``
+wrapper place them.
+
+Clock gates sit behind ``clock_gate`` (test enable tied to ``scan_en``) and
+gate whole register groups. There are 53 of them.
+
+- One in each leg slot (40).
+- One in each bank (10), for the update engine, its queue and the head and
+  count table.
+- One in each price stage (2).
+- One in ``def_crossing`` (1), for the shadow definitions.
+
+The gating efficiency is reported from the workload's activity.
+
+Verification plan
+=================
+
+The testbench is self-checking and works at the top level. It is written from
+this specification and the interface specification by an engineer other than
+the RTL's author, around a transaction-level reference model in
+SystemVerilog. It checks every record on ``imp_`` against the model and every
+AHB response against the register rules. It has at most 12 runs, under 40
+seconds together, each with a watchdog.
+
+Reference model
+---------------
+
+The model keeps the 80 ladders, the 24 definitions and the dirty bits, and
+applies each accepted update in order. For every walk that the block starts it
+computes the records from the ladder contents at the walk's start, with the
+rounding and overflow rules of this document. A walk that the block cancels is
+checked only for the records it delivered before the cancel.
+
+Bench figures
+-------------
+
+Each figure is measured by a monitor in the bench, on the run that prints it,
+as a line ``FIGURE name value``. The sign-off holds each to its goal under the
+name ``bench_`` followed by the figure's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 58 15
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``level_interval_cycles``
+     - the largest number of cycles between two successive records of one walk
+       on one side, taken over walks of 4 to 20 legs in which no step advanced
+       more than one leg and ``imp_ready`` stayed high, while both sides were
+       walking
+     - at most 3
+   * - ``update_interval_cycles``
+     - the number of cycles per accepted update, over a sustained stream
+       offered at one update every 16 cycles and spread across contracts
+     - at most 16
+   * - ``top_latency_cycles``
+     - the largest latency as defined in *Latency budget* over the run
+     - at most 24
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - workload
+     - sustained updates spread across contracts with both sides walking,
+       ``update_interval_cycles`` and the activity for power
+   * - throughput
+     - walks of 4 and 20 legs with one advance per step on both sides and on
+       the same banks, ``level_interval_cycles``
+   * - latency
+     - new, change and delete at level 0 with the walker idle,
+       ``top_latency_cycles``
+   * - walk_update
+     - updates at every level on legs of strategies being walked, and the
+       directed case of DR-1
+   * - backpressure
+     - ``imp_ready`` low for 1 to 20 cycles at every phase of a walk, and at
+       random
+   * - prices
+     - extreme prices, every leg count and tick, offer overflow
+   * - malformed
+     - contracts above 39, the reserved action, level gaps, zero quantity
+   * - ahb
+     - AHB-Lite protocol checker, every register, bad sizes and addresses,
+       out-of-range definitions, writes during a copy
+   * - core_reset
+     - core reset alone in mid-traffic and at the minimum length, definition
+       writes during it, an access in the first cycle after it
+   * - fabric_reset
+     - fabric reset alone in mid-traffic, in each cycle of a definition
+       transfer, at the minimum length, an access in the first cycle after it
+   * - both_resets
+     - both resets together at the minimum length from a random start state
+   * - starvation
+     - sustained updates on the legs of a 20-leg bundle, and every dirty strategy
+       is walked within a bound
+
+Other checks outside the bench are a scan shift simulation through every chain,
+a four-state simulation in which no control output is unknown after reset,
+and the exhaustive test of the price stage.
+
+Review table
+============
+
+Every finding of the design review has a test or run that covers it. The states
+are those of the current run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 40 15
+
+   * - Id
+     - Finding
+     - Covered by
+     - State
+   * - DR-1
+     - a walk that starts during a ladder shift reads a half-moved ladder
+     - bench run walk_update, with the directed case
+     - planned
+   * - DR-2
+     - records in the price pipeline are lost under output back-pressure
+     - bench run backpressure
+     - planned
+   * - DR-3
+     - the step start rule and the bank arbiter give 5 to 7 cycles per level
+     - bench run throughput, ``level_interval_cycles``
+     - planned
+   * - DR-4
+     - new and delete at level 0 take about 50 cycles against 24
+     - bench run latency, ``top_latency_cycles``
+     - planned
+   * - DR-5
+     - fewer than 20 bank-bound slots cannot load bundles that fit them
+     - the first synthesis at 20 slots, cell count recorded
+     - planned
+   * - DR-6
+     - offers round one tick too low and wrap at the top of the range
+     - exhaustive price stage test and bench run prices
+     - planned
+   * - DR-7
+     - the AHB bus is held while the core is in reset
+     - bench runs core_reset and fabric_reset
+     - planned
+   * - DR-8
+     - the arms are far denser than 52% and the SRAM channels too narrow
+     - per-quarter utilization at placement, global-route overflow
+     - planned
+   * - DR-9
+     - an AHB ERROR on bad write data needs a wait state
+     - bench run ahb
+     - planned
+   * - DR-10
+     - SRAM input hold at FF would need about 1,000 hold buffers
+     - FF hold after the clock tree, count of buffers at SRAM pins
+     - planned
+   * - DR-11
+     - the kit's don't-use list bars scan flops and clock gates
+     - the technology set-up's check, seen to fail on a loosened list
+     - planned
+
+Second review
+-------------
+
+The cycle-level refinement of the plan was reviewed in the same way. Its four
+findings are settled in the sections above, and the table gives their coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 40 15
+
+   * - Id
+     - Finding
+     - Covered by
+     - State
+   * - DR-12
+     - under sustained updates long bundles are skipped or cancelled on every
+       try and never priced
+     - bench run starvation
+     - planned
+   * - DR-13
+     - a fabric reset during a definition copy can load a corrupt definition
+     - bench run fabric_reset, reset in each cycle of a transfer
+     - planned
+   * - DR-14
+     - reset assertion reaching synchronous-reset flops at different times
+       can corrupt an accepted output record
+     - bench run core_reset in mid-traffic, and the crossing check's reset rule
+     - planned
+   * - DR-15
+     - walkers can publish pre-reset ladder contents during the post-reset
+       clear
+     - bench run core_reset, walks pending at the reset
+     - planned
+
+Findings of our own
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 40 15
+
+   * - Id
+     - Finding
+     - Covered by
+     - State
+   * - DR-16
+     - the load budget leaves out the wait for the walker's own port cycle
+     - bench run latency, ``top_latency_cycles``
+     - planned
+   * - DR-17
+     - a core reset too short for the fabric to see leaves every shadow
+       definition disabled and no copy is sent
+     - bench run core_reset at the minimum length
+     - planned
+   * - DR-18
+     - a held update blocks its bank's queue and, when the queue fills, the
+       whole ``upd_`` link, for up to one walk
+     - bench run workload, ``update_interval_cycles``
+     - planned
