@@ -1,0 +1,102 @@
+// Record buffers of both sides and the round-robin output register of the imp_ link.
+module out_arbiter #(
+    parameter OUT_DEPTH = 6
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        bid_rec_valid,
+    input  wire [75:0] bid_rec_data,
+    output reg         bid_credit_return,
+    input  wire        offer_rec_valid,
+    input  wire [75:0] offer_rec_data,
+    output reg         offer_credit_return,
+    output reg         imp_valid,
+    output reg  [75:0] imp_data,
+    input  wire        imp_ready
+);
+
+    localparam [2:0] LAST_ENTRY = OUT_DEPTH - 1;
+
+    // BUFFERS
+    // The walkers hold one credit for every free entry, so a push never meets a full buffer.
+    wire [1:0]   push;
+    wire [1:0]   pop;
+    wire [1:0]   nonempty;
+    wire [151:0] push_data;
+    wire [151:0] head;
+
+    assign push = {offer_rec_valid, bid_rec_valid};
+    assign push_data = {offer_rec_data, bid_rec_data};
+
+    genvar s;
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : g_buffer
+            reg [75:0] entry [0:OUT_DEPTH-1];
+            reg [2:0]  write_pointer;
+            reg [2:0]  read_pointer;
+            reg [2:0]  count;
+
+            assign nonempty[s] = (count != 3'd0);
+            // the clamp keeps the read inside the buffer for pointer values that never occur
+            assign head[76*s +: 76] = entry[(read_pointer > LAST_ENTRY) ? 3'd0 : read_pointer];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    write_pointer <= 3'd0;
+                    read_pointer <= 3'd0;
+                    count <= 3'd0;
+                end else begin
+                    if (push[s]) begin
+                        write_pointer <= (write_pointer == LAST_ENTRY) ? 3'd0 : write_pointer + 3'd1;
+                    end
+                    if (pop[s]) begin
+                        read_pointer <= (read_pointer == LAST_ENTRY) ? 3'd0 : read_pointer + 3'd1;
+                    end
+                    count <= count + {2'd0, push[s]} - {2'd0, pop[s]};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (push[s]) begin
+                    entry[write_pointer] <= push_data[76*s +: 76];
+                end
+            end
+        end
+    endgenerate
+
+    // ROUND ROBIN
+    reg  last_bid;
+    wire load;
+    wire pick_offer;
+
+    assign load = ~imp_valid | imp_ready;
+    assign pick_offer = nonempty[1] & (~nonempty[0] | last_bid);
+    assign pop[0] = load & nonempty[0] & ~pick_offer;
+    assign pop[1] = load & pick_offer;
+
+    // OUTPUT REGISTER
+    // imp_ready reaches only the load enable of this register and the buffer pointers.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            imp_valid <= 1'b0;
+            imp_data <= 76'd0;
+            last_bid <= 1'b0;
+            bid_credit_return <= 1'b0;
+            offer_credit_return <= 1'b0;
+        end else begin
+            bid_credit_return <= pop[0];
+            offer_credit_return <= pop[1];
+            if (load) begin
+                imp_valid <= |nonempty;
+            end
+            if (pop[0]) begin
+                imp_data <= head[0 +: 76];
+                last_bid <= 1'b1;
+            end else if (pop[1]) begin
+                imp_data <= head[76 +: 76];
+                last_bid <= 1'b0;
+            end
+        end
+    end
+
+endmodule

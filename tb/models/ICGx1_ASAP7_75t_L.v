@@ -1,0 +1,21 @@
+// Simulation model of the kit's integrated clock gate, latch open while CLK is low.
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    /* verilator lint_off LATCH */
+    always @(*) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+    /* verilator lint_on LATCH */
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
