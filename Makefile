@@ -1,0 +1,144 @@
+TOP = implied_pricer
+BUILD = build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+RTL = $(sort $(wildcard rtl/*.v))
+SDC_FUNC = constraints/implied_pricer_func.sdc
+SDC_SHIFT = constraints/implied_pricer_shift.sdc
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+TECH_DIR = $(BUILD)/tech
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR = $(BUILD)/equiv
+EARLY_DIR = $(BUILD)/early
+TEST_DIR = $(BUILD)/test
+STAMPS = $(BUILD)/stamps
+TECH_STAMP = $(STAMPS)/tech.md5
+NETLIST_STAMP = $(STAMPS)/synth.md5
+OPENROAD = openroad
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# Layout stages, where present
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+LAYOUT_TARGETS = layout layout-picture
+LAYOUT_CI_TARGETS = layout
+endif
+
+.PHONY: all tech synth counts early equiv test tech-check tech-cases ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: tech synth counts early equiv $(LAYOUT_TARGETS)
+
+ci: test synth counts early equiv $(LAYOUT_CI_TARGETS)
+
+# CONTENT STAMPS
+# A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
+# stage redone, only when that content changes, whatever the files' dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; md5sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# TECHNOLOGY SET-UP
+TECH_COMMAND = tclsh flow/tech/generate.tcl $(PLATFORM_DIR) $(TECH_DIR)
+TECH_INPUTS = flow/tech/generate.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
+              $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+              $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TECH_FILES = $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layers.tcl
+
+$(STAMPS)/tech.md5: FORCE
+	$(call content_stamp,$(TECH_COMMAND),$(TECH_INPUTS))
+
+$(TECH_FILES) &: $(STAMPS)/tech.md5
+	$(TECH_COMMAND)
+
+tech: $(TECH_FILES)
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(SYNTH_TOOL_INPUTS)
+
+$(STAMPS)/synth.md5: $(TECH_FILES) FORCE
+	$(call content_stamp,$(SYNTH_COMMAND),$(SYNTH_INPUTS))
+
+$(NETLIST): $(STAMPS)/synth.md5
+	@rm -rf $(SYNTH_DIR)/stages
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# CELLS BY UNIT
+COUNTS_COMMAND = tclsh flow/unit_counts.tcl $(TECH_DIR) $(NETLIST) $(SYNTH_DIR)/unit_counts.txt
+
+$(STAMPS)/counts.md5: $(NETLIST) FORCE
+	$(call content_stamp,$(COUNTS_COMMAND),flow/unit_counts.tcl $(NETLIST) $(TECH_DIR)/tech.tcl)
+
+$(SYNTH_DIR)/unit_counts.txt: $(STAMPS)/counts.md5
+	$(COUNTS_COMMAND)
+
+counts: $(SYNTH_DIR)/unit_counts.txt
+
+# EARLY SIGN-OFF
+# Constraints and their exceptions in every mode and corner, on the synthesized netlist
+EARLY_COMMAND = signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(EARLY_DIR)
+EARLY_INPUTS = $(SIGNOFF_CONFIG) $(wildcard signoff/*.toml) $(wildcard design.json) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
+
+$(STAMPS)/early.md5: $(NETLIST) FORCE
+	$(call content_stamp,$(EARLY_COMMAND),$(EARLY_INPUTS))
+
+$(BUILD)/early.log: $(STAMPS)/early.md5
+	@mkdir -p $(@D)
+	$(EARLY_COMMAND) > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@tail -3 $@.new
+	@mv $@.new $@
+
+early: $(BUILD)/early.log
+
+# EQUIVALENCE
+$(STAMPS)/equiv.md5: $(NETLIST) FORCE
+	$(call content_stamp,$(EQUIV_COMMAND),$(RTL) $(NETLIST) $(TECH_DIR)/tech.tcl $(EQUIV_TOOL_INPUTS))
+
+$(BUILD)/equiv.log: $(STAMPS)/equiv.md5
+	$(EQUIV_COMMAND) > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@tail -3 $@.new
+	@mv $@.new $@
+
+equiv: $(BUILD)/equiv.log
+
+# TESTS
+# The set-up's own check passes on the generated set-up, and fails on each loosened case of
+# tests/cases/tech_setup: RULE.FILE.tcl is appended to FILE.tcl of a copy and must fail RULE.
+TECH_CASES = $(sort $(wildcard tests/cases/tech_setup/*.tcl))
+
+test: tech-check tech-cases
+
+tech-check: $(TECH_FILES)
+	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
+
+tech-cases: $(TECH_FILES)
+	@test -n "$(TECH_CASES)" || { echo "no cases in tests/cases/tech_setup"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(TECH_CASES); do \
+	    name=$$(basename $$case .tcl); rule=$${name%%.*}; file=$${name#*.}.tcl; \
+	    copy=$(TEST_DIR)/tech_setup/$$name; \
+	    rm -rf $$copy; mkdir -p $$copy; cp $(TECH_FILES) $$copy/; cat $$case >> $$copy/$$file; \
+	    if tclsh flow/tech/check.tcl $(PLATFORM_DIR) $$copy > $$copy/check.txt 2>&1; then \
+	        echo "FAIL $$name: the check passed a loosened set-up"; failed=$$((failed + 1)); \
+	    elif grep -q "^FAIL $$rule:" $$copy/check.txt; then \
+	        echo "pass $$name: $$(grep -m1 "^FAIL $$rule:" $$copy/check.txt)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$name: the check failed, but not on $$rule"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+clean:
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/equiv.log $(BUILD)/early.log $(EARLY_DIR) $(TEST_DIR) $(STAMPS)

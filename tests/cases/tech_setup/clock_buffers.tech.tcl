@@ -1,0 +1,1 @@
+lappend clock_buffers BUFx4_ASAP7_75t_SL
