@@ -9,8 +9,8 @@ fix, and no requirement was eased. The cycle-level refinement that followed
 was reviewed in the same way (DR-12 to DR-15). DR-16 to DR-18 are our own,
 found while writing the specification.
 
-Severity is high for wrong or lost output or a missed target, medium for a
-target at risk or a large cost, and low for a budget that needed correcting.
+Severity is high for wrong or lost output or a missed target, and medium for
+a target at risk or a large cost.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ target at risk or a large cost, and low for a budget that needed correcting.
      - high
      - the ladder is busy from the cycle before the first write to the last,
        and the trigger skips and the walker cancels any strategy with a leg on it
-     - bench run walk_update, with this case
+     - bench run shifts, with this case
    * - DR-2
      - ``imp_ready`` low for 12 cycles fills a two-entry buffer while two
        steps are still in the price pipeline. Both are lost, one with ``last``
@@ -64,14 +64,14 @@ target at risk or a large cost, and low for a budget that needed correcting.
      - high
      - offers divide the sum plus ``n * tick - 1``, then truncate, with a defined
        overflow record
-     - exhaustive price stage test, bench run prices
+     - unit bench of the price stage, bench run prices
    * - DR-7
      - Software writes definitions 0 and 1 with the core in reset. The
        second write waits for the whole reset and the bus deadlocks
      - high
      - four-phase handshake. The fabric abandons a copy and completes writes
        while the core is in reset, and copies all 24 after it
-     - bench runs core_reset and fabric_reset
+     - bench runs resets and ahb
    * - DR-8
      - At 52% over the L the arms start near 60% and grow past 65% after
        repair. Five SRAMs across an arm leave 4.8 um channels for 137 nets
@@ -113,36 +113,39 @@ target at risk or a large cost, and low for a budget that needed correcting.
      - the payload register is not reset and is reloaded only while the
        synchronized acknowledge is low, and the minimum fabric reset outlasts any
        pending capture
-     - bench run fabric_reset, in each cycle of a transfer
+     - bench run resets, in each cycle of a transfer
    * - DR-14
      - Reset assertion reaches synchronous-reset flops at different edges,
        and an output record that was already taken is corrupted
      - high
      - two ordinary flops after each synchronizer, and only their output is
        distributed. Their cycles count in the minimum reset length
-     - bench run core_reset in mid-traffic
+     - bench run resets in mid-traffic
    * - DR-15
      - A walk starts during the post-reset clear and publishes ladder
        contents from before the reset
      - high
      - all 80 ladders count as busy until every bank has finished its clear
-     - bench run core_reset, with walks pending
+     - bench run resets, with walks pending
    * - DR-16
-     - The load budget of 6 cycles leaves out the wait of up to 2 cycles for
-       the walker's own port cycle before the first step, so the budget of
-       20 could be 22
-     - low
-     - none needed. The price pipeline to the output buffer is 7 cycles, not
-       8, and the load with its wait is at most 7, so the worst case stays
-       at 20 of 24
+     - The latency budget of 20 cycles leaves out the busy cycle before the
+       first write, the ``upd_done`` cycle and the wait for the walker's own
+       port cycle, and the price stage took a fifth register stage after
+       trial synthesis. A level-0 change on a bundle with two legs in one
+       bank takes 22 cycles
+     - medium
+     - none, because 22 meets the target of 24. The trigger counts
+       ``upd_done`` in its own cycle to win one cycle back, and at most one
+       more stage fits on this path
      - bench run latency, ``top_latency_cycles``
    * - DR-17
      - A core reset shorter than the fabric's synchronizer can miss is not
        seen by the fabric. The shadow stays all disabled and nothing is
        copied again
      - high
-     - a minimum core reset of 16 core cycles, which the fabric always sees
-     - bench run core_reset at the minimum length
+     - a specified minimum core reset of 160 core cycles, far above the
+       6 cycles that the fabric needs to see it
+     - bench run resets at the minimum length
    * - DR-18
      - A protected strategy holds the head of a bank's queue. When that queue
        fills, ``upd_ready`` falls for every bank for up to one walk

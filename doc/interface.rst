@@ -16,7 +16,10 @@ Top ports
 
 Timing budgets are the external delays of the specification, counted from the
 mean clock arrival at the block's registers (minimum 0 in every case). Every
-port is registered at the boundary. The reset value is the value that the port
+output comes straight from a register. Every input goes into a register of
+its clock through at most the logic that its budget leaves room for, and
+``imp_ready`` only enables the load of the ``imp_`` output register. The reset
+value is the value that the port
 holds while its domain is in reset (see `Resets at the ports`_).
 
 .. list-table:: Clocks, resets and scan
@@ -50,14 +53,14 @@ holds while its domain is in reset (see `Resets at the ports`_).
      - async
      - 
      - asynchronous, at most 1.2412 ns to the synchronizer
-     - core reset, active low, at least 16 core cycles
+     - core reset, active low, at least 160 core cycles
    * - ``rst_fabric_n``
      - in
      - 1
      - async
      - 
      - asynchronous, at most 1.2412 ns to the synchronizer
-     - fabric reset, active low, at least 8 fabric cycles
+     - fabric reset, active low, at least 16 fabric cycles
    * - ``scan_en``
      - in
      - 1
@@ -239,8 +242,10 @@ holds while its domain is in reset (see `Resets at the ports`_).
      - 1 for ERROR
 
 The decoder and trigger links are driven by a ``BUFx4_ASAP7_75t_L`` outside the
-block, and the same cell drives every other input. In ``shift`` every port has
-a budget of 2.5 ns in and out, with 8 fF of load on outputs.
+block, and the same cell drives every other input. Every output meets a
+transition limit of 320 ps. In ``shift`` every port has a budget of 2.5 ns in
+and out, with 8 fF of load on outputs. The reset pins have no port budget and
+are bounded only by the maximum delay to their synchronizers.
 
 Update link
 ===========
@@ -277,11 +282,11 @@ Transfer rules:
   ``upd_ready`` are both high.
 - ``upd_ready`` is a register and does not depend on ``upd_valid`` in the same
   cycle. When it is high, the update presented in that cycle is taken.
-- The block can take one update a cycle while its bank queues have room. An
-  update whose bank queue is full keeps ``upd_ready`` low for every bank until
-  that queue has room.
-- ``upd_ready`` is low while the core is in reset and during the post-reset
-  clear.
+- The block takes at most one update every two cycles. An update whose bank
+  queue is full keeps ``upd_ready`` low for every bank until that queue has
+  room.
+- ``upd_ready`` is low while the core is in reset, in the first cycle after it
+  and during the post-reset clear.
 
 Actions on a ladder with ``count`` filled levels (levels 0 to count - 1):
 
@@ -366,11 +371,24 @@ Transfer rules:
   interleave. Records of the two sides interleave, taken in turn when both
   sides have one.
 
+A strategy is walked on a side after each of these events, and several events
+before the walk starts give one walk.
+
+- An applied update on a contract that the strategy covers while enabled, on
+  the update's side.
+- A definition of the strategy reaching the core, on both sides.
+- A core reset, for every strategy on both sides.
+
 Records of a walk:
 
 - A walk of strategy i on side s gives records with ``level`` 0, 1, 2 and so
-  on, the first with ``first = 1``. The last record of a complete walk has
-  ``last = 1``. A walk gives at most 16 records.
+  on, the first with ``first = 1``. A walk gives at most 16 records.
+- Each record's quantity is the smallest quantity left across the legs at that
+  step. It is consumed from every leg, and each leg left with nothing moves to
+  its next level for the next step.
+- A complete walk ends with ``last = 1`` on its 16th record, or on the first
+  record at which a leg that ran out has no next level (its next level is
+  empty, or it was at level 15).
 - A disabled strategy, or an enabled one with an empty level 0 on some leg,
   gives one empty record with ``first = 1``, ``last = 1``, ``level = 0``,
   ``price = 0`` and ``qty = 0``.
@@ -470,7 +488,7 @@ leaves the register unchanged.
        its synchronized acknowledge is high)
    * - 2
      - ``resend``
-     - the copy of all 24 definitions after a reset is in progress; it
+     - the copy of all 24 definitions after a reset is in progress. It
        falls when the copy of ``DEF[23]`` starts, and bit 1 stays high until
        that copy is acknowledged
    * - 31:3
@@ -520,8 +538,8 @@ and e_b the first edge that samples the pin high again. The domain's registers
 are reset at every edge from e_(a+2) to e_(b+3). Before e_(a+2) the domain
 still works, and from e_(b+4) it runs again, so a transfer whose address or
 valid is presented in the cycle after e_(b+3) is taken. e_(b+3) is the fourth or
-fifth edge after the pin rises. The minimum pulse is 16 core cycles for
-``rst_core_n`` and 8 fabric cycles for ``rst_fabric_n``.
+fifth edge after the pin rises. The minimum pulse is 160 core cycles for
+``rst_core_n`` and 16 fabric cycles for ``rst_fabric_n``.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +592,10 @@ Where two requests can meet on one address or resource, this is the outcome.
        cycle. A fetch from the ladder under update belongs to a walk that is
        cancelled, so its data is never used
    * - two updates to one ladder
-     - applied one after the other in the order taken. Each makes the covering
-       strategies dirty when it completes, and a walk that starts between
-       them is cancelled by the second
+     - applied one after the other in the order taken. The second is judged
+       (including the drop rules) against the ladder as the first left it.
+       Each makes the covering strategies dirty when it completes, and a walk
+       that starts between them is cancelled by the second
    * - updates to different banks
      - applied independently, and the order in which their walks follow is
        free

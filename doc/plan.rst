@@ -191,8 +191,8 @@ The queue holds two entries in order. An update that reaches an empty queue
 while the engine is idle is decided in the cycle it arrives. At the decision
 the engine drops an update that the ladder's count rules out (a new above the
 level count, a change or delete at or above it) without any access. It does
-not start an update whose ladder is held by the trigger; that entry and the one
-behind it wait. Otherwise it applies the update as follows.
+not start an update whose ladder is held by the trigger, and that entry and the
+one behind it wait. Otherwise it applies the update as follows.
 
 - A change overwrites its level with one write.
 - A new at level 0 decrements the head and writes the new word at the new
@@ -243,11 +243,11 @@ The bit is cleared when the walker takes the strategy, and a set in the same
 cycle wins.
 
 Each side's offer is a register, computed only while that side's walker is not
-walking and no clear runs. A candidate is dirty, has no busy leg, and had no
-``def_update`` in this or the previous cycle. The protected strategy goes
-first if it is a candidate. Otherwise the offer is the first candidate after
-the last one taken, in round-robin order from strategy 0 after reset. An idle
-walker takes the offer in the cycle it appears. The offer comes two cycles
+walking and no clear runs. A candidate is dirty (an ``upd_done`` counts in its
+own cycle), has no busy leg, and had no ``def_update`` in this or the previous
+cycle. The protected strategy goes first if it is a candidate. Otherwise the
+offer is the first candidate after the last one taken, in round-robin order from strategy 0 after reset. An idle
+walker takes the offer in the cycle it appears. The offer comes one cycle
 after ``upd_done`` and three cycles after ``def_update`` (the mask is
 rewritten first). It is withdrawn in a cycle with a cancel and in the cycle
 after a take.
@@ -264,9 +264,10 @@ Protection of skipped and cancelled strategies
 
 Under sustained updates a long bundle could be skipped or cancelled on every
 try, since one of its twenty legs is busy most of the time. We protect it.
-Each side has at most one protected strategy. It is the strategy whose walk an
-update cancelled, or the first dirty candidate (in round-robin order) that was
-skipped for a busy leg while the walker was looking, if the side has none.
+Each side has at most one protected strategy. It is the strategy whose walk was
+cancelled by a busy ladder (a cancel by a new definition does not protect), or
+the first dirty candidate (in round-robin order) that was skipped for a busy
+leg while the walker was looking, if the side has none.
 
 - One cycle after protection is set, the trigger raises ``hold_mask`` (bit
   ``side * 40 + contract``) for every leg of the protected strategy.
@@ -332,37 +333,42 @@ and its pipeline runs on after the step's stage 3.
        the previous stage 3 is the bank's access of this cycle.
    * - t + 1 (S2)
      - elbow
-     - 10-way minimum m by comparison in parallel (the lower bank wins a tie),
-       broadcast to the slots, and the step decision (all ready, credit held,
-       not cancelled). Price stage 1 reduces the ten partial sums to
-       carry-save form. The word fetched for a slot that advanced in the
-       previous step is on the bank's read data and is captured as its next
-       level.
+     - 10-way minimum m from comparators in parallel (the lower bank wins a
+       tie), broadcast to the slots, and the step decision (all ready, credit
+       held, not final, not cancelled). Price stage 1 reduces the ten partial
+       sums to carry-save form and forms the offer bias. The word fetched
+       for a slot that advanced in the previous step is on the bank's read
+       data and is captured as its next level.
    * - t + 2 (S3)
      - slots
      - every active slot subtracts m, and a slot that reaches zero advances
        (current takes next) and requests its level + 2 for the next step's
        stage 1. The record is committed unless cancelled. Price stage 2
-       forms the sum S plus the offer bias and looks up the reciprocal.
+       forms the biased sum X (37 bits) and looks up the reciprocal.
    * - t + 3
      - elbow
      - end-of-walk test (an advancing slot without a next level sets
-       ``last``), and price stage 3, the three partial products of the
-       biased sum and the reciprocal
+       ``last``), and price stage 3, five products of X with one byte of the
+       reciprocal each
    * - t + 4
      - elbow
-     - price stage 4, the sum of the products shifted right by 41, tick
-       truncation, offer overflow test
+     - price stage 4, the shifted products reduced to carry-save form
+       (74 bits)
    * - t + 5
      - elbow
-     - record assembly (the empty and overflow records force their fields)
+     - price stage 5, the carry-propagate sum shifted right by 41, tick
+       truncation and the offer overflow test
    * - t + 6
-     - ``out_arbiter``
-     - record written into its side's buffer
+     - elbow
+     - record assembly (the empty and overflow records force their fields)
    * - t + 7
      - ``out_arbiter``
-     - buffer head moved into the ``imp_`` output register
+     - record written into its side's buffer
    * - t + 8
+     - ``out_arbiter``
+     - buffer head moved into the ``imp_`` output register, if it is empty or
+       ``imp_ready`` is high
+   * - t + 9
      - port
      - ``imp_valid`` high with the record
 
@@ -497,9 +503,10 @@ therefore be lost, however long ``imp_ready`` stays low. The arbiter takes the
 two sides in round-robin order onto the output register, which loads when it
 is empty or when ``imp_ready`` is high.
 
-With ``imp_ready`` high a credit comes back eight cycles after it was spent, so
-at most three steps of one walk are in flight at three cycles a step, and six
-credits never stall a walk.
+With ``imp_ready`` high a credit spent at the decision in t + 1 counts again
+at the end of t + 9, a round trip of nine cycles. At most three steps of one
+walk then hold credits at three cycles a step, and six credits never stall a
+walk.
 
 Definitions and the crossing
 ----------------------------
@@ -579,36 +586,51 @@ is queued and ``imp_ready`` is high.
      - the update is captured on ``upd_``
    * - Dispatch
      - 1
-     - drops, decode, push into the bank queue
+     - drops, decode, push into the bank queue from registers
+   * - Decision and busy
+     - 1
+     - the engine decides the update, and busy rises in the next cycle
    * - Write and head step
      - 1
      - a level-0 new, change or delete is one write (and a head step)
+   * - Done
+     - 1
+     - ``upd_done`` in the cycle after the final write
    * - Dirty and select
-     - 2
-     - ``upd_done`` sets the dirty bit, and the trigger offers the strategy,
-       which the idle walker takes in the same cycle
+     - 1
+     - ``upd_done`` counts as dirty in its own cycle, the trigger offers the
+       strategy in the next, and the idle walker takes it in that cycle
    * - Load
      - 4 to 7
      - from the take to the first stage 1: binding, up to four reads a bank,
        the SRAM access and capture, and the wait for the walker's own port
        cycle (4 with at most one leg a bank, 7 with two)
    * - Minimum and price stage
-     - 7
+     - 8
      - from stage 1 to the record's entry in the output buffer (cycles t to
-       t + 6 of the stage table)
+       t + 7 of the stage table)
    * - Output register
      - 1
-     - the record moves from the buffer to the ``imp_`` register, and
-       ``imp_valid`` is high in the next cycle
+     - the record moves into the ``imp_`` register, and ``imp_valid`` is high
+       in the next cycle
    * - Total
-     - 17 to 20
+     - 19 to 22
      - against 24
 
-The worst case is 1 + 1 + 1 + 2 + 7 + 7 + 1 = 20 cycles, which leaves 4 cycles.
-The walker's own bench measured 12 to 15 cycles from the take to
-``imp_valid``, which is the last three rows, with the other side idle. The
-top-level bench measures the figure ``top_latency_cycles`` over new, change
-and delete at level 0.
+The worst case is 1 + 1 + 1 + 1 + 1 + 1 + 7 + 8 + 1 = 22 cycles, which leaves
+two cycles. One more price stage would still fit, two would not. The budget
+holds without contention, which means that no other update is queued or
+running, both walkers are idle when the update is taken and ``imp_ready`` is
+high. The final write then gets the port at once. With the other walker
+loading on the same banks, its reads can delay this walk's load by up to four
+cycles, and with a walker requesting, the final write can wait up to two
+cycles for the port.
+
+The units' own benches measured 3 cycles from the push into the queue to
+``upd_done`` for all three level-0 actions, and 13 to 16 cycles from the take
+to ``imp_valid`` with the other side idle, which match the table. The
+top-level bench measures ``top_latency_cycles`` over new, change and delete at
+level 0.
 
 Throughput budgets
 ==================
@@ -636,47 +658,63 @@ Updates
 -------
 
 The decoder offers one update every 16 cycles, spread across contracts, so each
-of the ten banks sees one update every 160 cycles on average. Ingest accepts
-up to one update a cycle while the target queues have room. The engine needs
-the following port accesses, each in a port cycle that it owns or that both
-walkers leave free.
+of the ten banks sees one update every 160 cycles on average. Ingest takes at
+most one update every two cycles. The engine needs the following port
+accesses and cycles, counted from the decision to ``upd_done`` inclusive. A
+grant comes at once when the port is free. When both walkers use their own
+cycles in this bank, only phase 2 is left and each access waits for it.
 
-.. list-table:: Engine accesses per update
+.. list-table:: Engine cycles per update
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 40 14 23 23
 
    * - Action
      - Accesses
-     - Cycles, walkers idle / both walking
-   * - change
+     - Cycles, port free
+     - Cycles, phase 2 only
+   * - change, new or delete at level 0, other single writes
      - 1
-     - 1 / 3
-   * - new or delete at level 0
-     - 1 (and a head step)
-     - 1 / 3
-   * - new or delete at level L, shift of w words (w = min of the two sides)
-     - 2w + 1
-     - 2w + 1 / 3(2w + 1)
-   * - worst case, shift of 8 words
+     - 4
+     - up to 6
+   * - new or delete moving k words
+     - 2k + 1
+     - 3k + 4
+     - up to 6k + 6
+   * - the most that the engine moves, k = 7
+     - 15
+     - 25
+     - up to 48
+   * - a shift of 8 words, the plan's bound
      - 17
-     - 17 / 51
+     - 28
+     - up to 54
    * - dropped by the count rules
      - 0
-     - 1 / 1
+     - 1
+     - 1
 
-At the worst case a bank serves one update every 51 cycles while both walkers
-use every one of their port cycles. The two-entry queue absorbs the spread
-stream, whose mean load on a bank is 51 / 160, about a third. A stream that
-sends every update to one bank with 8-word shifts is held to one per 51 cycles
-by ``upd_ready``. That is outside the requirement, which spreads updates across
-contracts. The bench measures ``update_interval_cycles`` over a sustained
-stream spread across contracts.
+With the port free, a move of k words is the decision, the busy cycle, k
+moves of three cycles (read, capture, write), the final write and
+``upd_done``, so 2 + 3k + 1 + 1 = 3k + 4. With phase 2 only, the first access
+comes at most four cycles after the decision, each move takes six cycles up to
+the next access, and the final write and ``upd_done`` add two, so
+4 + 6k + 2 = 6k + 6 at most.
+
+Even in the worst case a bank is busy for 48 of the 160 cycles that the spread
+stream leaves it, so the two-entry queue absorbs the stream. A stream that
+sends every update to one bank with long shifts, while both walkers use the
+bank every step, is held by ``upd_ready`` to one update per 48 cycles. That is
+outside the requirement, which spreads updates across contracts. A held update
+can also stop its bank's queue for one walk (see DR-18 in *Review table*). The
+bench measures ``update_interval_cycles`` over a sustained stream spread across
+contracts.
 
 Bank port schedule
 ==================
 
-Every bank and every walker keeps its own phase counter, 0 to 2, cleared by
-the core reset, so all of them are in step. A port cycle is the cycle in which
+Every bank and every walker keeps its own phase counter, 0 to 2. It is 0 in
+reset and in the first cycle after it, then counts 1, 2, 0 and so on, so all
+of them are in step. A port cycle is the cycle in which
 the SRAM's pins carry the access. Its read data is on the bank's read data in
 the next cycle and is captured at the end of that cycle.
 
@@ -704,7 +742,8 @@ the next cycle and is captured at the end of that cycle.
 Within one walker the lower slot of a bank (slot b) goes before the upper one
 (slot b + 10). The bank grants a request in the cycle it is made, and tags the
 read data in the next cycle with the side and the slot. Walker requests come
-from registers and are held until granted.
+from registers and are held until granted. A walker's request in its own phase
+is always granted. During the post-reset clear no walker is granted.
 
 Floorplan
 =========
@@ -715,7 +754,10 @@ each W/2 by H/2, are the west arm (north-west), the elbow (south-west) and the
 east arm (south-east). The die is the six-cornered L itself, and rows exist
 only inside it. The notch also carries a hard placement blockage and routing
 obstructions on M1 to M9, 0.2 um inside its edges, so it holds no cells,
-signal wires or power straps of this block. The block's LEF shows the L.
+signal wires or power straps of this block. The block's LEF states the L
+explicitly (an overlap shape of its two rectangles, or obstructions over the
+notch on every layer), because the abstract that the router writes gives only
+the bounding box.
 
 Utilization is the area of standard cells, taps and SRAMs over the area of the
 L, which is ``3/4 * W * H = 1.125 H^2``. The plan started from 8,000 to
@@ -735,7 +777,7 @@ from the measured area.
 The first placement of the whole RTL gave these figures. They are not final
 until RTL freeze.
 
-.. list-table:: Trial placement (84,784 cells, 16,429 registers)
+.. list-table:: Trial placement (84,782 cells, 16,429 registers)
    :header-rows: 1
    :widths: 60 40
 
@@ -747,17 +789,20 @@ until RTL freeze.
      - 260.064 x 174.960 um
    * - area of the L
      - 32,730 um2
-   * - SRAM pin channel
-     - 13.82 um
+   * - SRAM pin channel, between pin edges
+     - 13.95 um
    * - utilization of the L at the start of placement
      - 51.6%
    * - after placement, L, west arm, elbow, east arm
-     - 53.0%, 54.3%, 49.8%, 54.7%
+     - 53.0%, 54.0%, 50.3%, 54.7%
    * - global-route overflow
-     - 0, tightest at the inner corner
+     - 0, tightest at the inner corner (117%)
 
 The cell count is well above the plan's estimate of 50,000 and within the
-specification's ceiling of 100,000. Banded regions for the leg slots were tried
+specification's ceiling of 100,000. The 40 leg slots are about a quarter of
+it (21,472 cells). At the synthesized cell area of 11,956 um2, 52% needs
+29,610 um2 of L, and the plan's first outline (227 x 152 um, 25,878 um2 of L)
+would have started at 59%. Banded regions for the leg slots were tried
 and dropped, because they kept other cells out of the arms and overfilled the
 elbow.
 
@@ -856,14 +901,19 @@ Power grid
 ----------
 
 - M1 rails, doubled by M2 follow-pins.
-- M5 straps 0.12 um wide and M6 straps 0.288 um wide, at 5.4 um pitch.
-- M7 at 0.544 um width and 10.8 um pitch, M8 and M9 at 1.6 um width and 21.6 um
-  pitch, with the supply pins on M9.
+- M5 straps 0.12 um wide at 2.7 um pitch, M6 straps 0.288 um wide at 5.4 um
+  pitch, M7 0.544 um wide at 5.4 um pitch.
+- M8 and M9 1.6 um wide at 21.6 um pitch, with the supply pins on M9.
 - Over every SRAM the M5 straps reach its M4 supply pins.
 - Taps every 25 um in a checkerboard, with end caps. Rows keep 1.08 um from
   the SRAMs.
 
 The static drop is held to 2% per rail with 3 mW for each SRAM at full access.
+The via stacks under the M5 straps feed the rails and set most of the drop, so
+M5 and M7 run at half the kit's pitch. An estimate on the placed design (an
+activity of 0.1, ideal clocks, the SRAMs at their Liberty power) gave a worst
+drop of 0.89% on VDD and 0.86% on VSS. It is an estimate only, since sign-off
+uses the workload's activity, the clock tree and 3 mW a SRAM.
 
 Clocking
 ========
@@ -886,6 +936,39 @@ each other. Each has its own tree.
   the fabric. Each carries a maximum delay of one core period (1.2412 ns) and
   no hold check, and so does each reset pin to its synchronizer.
 - In ``shift`` both clocks run at 100 MHz.
+
+Constraints
+-----------
+
+The constraints have two modes, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Setting
+   * - ``func``
+     - ``clk_core`` 1.2412 ns, ``clk_fabric`` 2.5 ns, ``scan_en`` and
+       ``scan_mode`` 0 by case analysis
+   * - ``shift``
+     - both clocks 10 ns, ``scan_en`` and ``scan_mode`` 1, both resets held
+       high by case analysis
+   * - uncertainty
+     - 37 ps setup, 8 ps hold, in both modes
+   * - derates
+     - 5% early and late on cells and nets, 10% on the SRAM, whose Liberty
+       is a single typical view
+   * - crossings and resets
+     - a maximum delay of 1.2412 ns without clock latency, and no hold check,
+       between the clocks both ways and from each reset pin
+   * - outputs
+     - a transition limit of 320 ps, the kit's own input-pin limit
+   * - port budgets
+     - those of the interface specification, from the mean clock arrival
+
+Synthesis works at SS with a late derate of 10%, five points above the
+layout's, and keeps every register with its name and polarity.
 
 Resets
 ======
@@ -969,13 +1052,10 @@ next request and lose that copy.
      - 7.45
      - 6
      - 2.98
-   * - specified minimum, more than twice that
-     - 19.86
-     - 16
-     - 7.94
 
-At 16 cycles the distributed core reset is low for at least 18 core cycles
-(22.3 ns), far longer than a fabric period, so the fabric always sees it.
+A pulse of 6 core cycles keeps the distributed core reset low for at least 8
+core cycles (9.9 ns), longer than a fabric period, so the fabric always sees
+it.
 
 The fabric reset must leave the core time to see the request low and drop its
 acknowledge before the fabric's acknowledge synchronizer samples again.
@@ -1011,29 +1091,89 @@ Otherwise a stale acknowledge would end the next copy early.
      - 2.50
      - 1
      - 2.01
-   * - specified minimum
-     - 20.00
-     - 8
-     - 16.11
 
 A capture that is under way when the fabric reset arrives takes the old
 payload, because the payload is not reset and cannot change before e_(b+6),
 when the fabric has seen the core ready again.
 
-Both resets may be asserted together, each for at least its own minimum, and
-released in either order. The unit bench of the fabric and the crossing tests
-each reset at its specified minimum and at the derived bounds (6 core cycles,
-1 fabric cycle), at every core-cycle offset of a copy. In simulation, which
-has no wire delay or metastability, a core reset of one or two cycles already
-breaks the handshake.
+Specified minimum lengths
+-------------------------
 
-The post-reset clear and the copy of all 24 definitions run after the release
-and need no length of the pulse. A reset during the clear restarts it. The
-clear takes 128 cycles from e_(b+4), so ``upd_ready`` can first be high about
-133 core cycles after ``rst_core_n`` rises (165 ns, 66 fabric cycles). The
-copies go one every 8 fabric cycles (20 ns), so all 24 take about 480 ns
-(387 core cycles), and a strategy stays disabled in the core until its copy
-arrives.
+The handshake alone needs 6 core cycles and 1 fabric cycle. We specify each
+minimum as the sum of what the reset restarts in its own domain and in the
+handshake, so that a pulse of the minimum length outlasts all of it: the
+synchronizer and the two distribution flops, the post-reset clear (core
+only) and one copy in flight, which is one handshake round trip of 8 fabric
+cycles (20 ns).
+
+.. list-table:: Minimum length of ``rst_core_n``
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - Core cycles
+     - Fabric cycles
+     - ns
+   * - synchronizer and two distribution flops
+     - 4
+     - 2.0
+     - 4.96
+   * - post-reset clear
+     - 128
+     - 63.6
+     - 158.87
+   * - one copy in flight, 8 T_f
+     - 16.1
+     - 8
+     - 20.00
+   * - sum
+     - 148.1
+     - 73.5
+     - 183.84
+   * - specified minimum, rounded up
+     - 160
+     - 79.4
+     - 198.59
+
+.. list-table:: Minimum length of ``rst_fabric_n``
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - Fabric cycles
+     - Core cycles
+     - ns
+   * - synchronizer and two distribution flops
+     - 4
+     - 8.1
+     - 10.00
+   * - one copy in flight, 8 T_f
+     - 8
+     - 16.1
+     - 20.00
+   * - sum
+     - 12
+     - 24.2
+     - 30.00
+   * - specified minimum, rounded up
+     - 16
+     - 32.2
+     - 40.00
+
+Both resets may be asserted together, each for at least its own minimum, and
+released in either order. The top-level bench applies each reset at exactly
+its specified minimum, alone and together, in mid-traffic and in each cycle of
+a definition transfer. The unit bench of the fabric and the crossing also
+tests the derived bounds (6 core cycles, 1 fabric cycle) at every core-cycle
+offset of a copy. In simulation, which has no wire delay or metastability, a
+core reset of one or two cycles already breaks the handshake.
+
+The clear and the copy of all 24 definitions run after the release, and a
+reset during either restarts it. The clear takes 128 cycles from e_(b+4), so
+``upd_ready`` can first be high about 133 core cycles after ``rst_core_n``
+rises (165 ns, 66 fabric cycles). The copies go one every 8 fabric cycles
+(20 ns), so all 24 take about 480 ns (387 core cycles), and a strategy stays
+disabled in the core until its copy arrives.
 
 Scan and clock gating
 =====================
@@ -1049,8 +1189,8 @@ All flops are scan flops except the two synchronizer stages of each
   are ordered along a Hilbert curve over the die, and the core's order is cut
   into 15 equal pieces.
 - The 15 core chains are balanced to within 5% of each other. The fabric
-  chain holds every fabric flop (about 445 in the trial netlist, against about
-  1,027 in each core chain). It cannot be balanced with the core chains
+  chain holds every fabric flop (445 in the trial layout, against 1,064 or
+  1,065 in each core chain). It cannot be balanced with the core chains
   without a lockup latch between asynchronous clocks, so the 5% bound applies
   to the core chains.
 - The scan flops invert in shift. The stitch writes a chain file with the
@@ -1088,11 +1228,23 @@ seconds together, each with a watchdog.
 Reference model
 ---------------
 
-The model keeps the 80 ladders, the 24 definitions and the dirty bits, and
-applies each accepted update in order. For every walk that the block starts it
-computes the records from the ladder contents at the walk's start, with the
-rounding and overflow rules of this document. A walk that the block cancels is
-checked only for the records it delivered before the cancel.
+The model is transaction level and knows no cycle of the RTL.
+
+- It applies every accepted update to its 80 ladders, with the drop rules of
+  the interface specification, and keeps each ladder's recent versions.
+- It keeps the definition registers and the values that the core's copy may
+  hold while a copy or the copy of all 24 is under way.
+- For each walk seen on ``imp_`` it takes, for every leg, the ladder versions
+  that the walk may have read. They are those written within a window before
+  the walk's first record, which grows with any output stall before it. The
+  records must equal the model's walk over one choice of versions, or a strict
+  prefix of it for a cancelled walk.
+- It keeps the trigger block's book for each strategy and side, built from the
+  records by the ``first`` rule. Once the traffic stops and no record comes for
+  a while, every book must equal the book that the final ladders and
+  definitions give, so every strategy owed a walk must have had one.
+- A core reset empties its ladders, and updates not yet written are lost.
+  After it every definition is copied again.
 
 Bench figures
 -------------
@@ -1125,55 +1277,102 @@ name ``bench_`` followed by the figure's name.
 Runs
 ----
 
+The bench has ten runs, selected by ``+test=NAME``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 82
 
    * - Run
      - Content
    * - workload
-     - sustained updates spread across contracts with both sides walking,
-       ``update_interval_cycles`` and the activity for power
+     - a built book and random strategies, a sustained stream at one update
+       every 16 cycles spread across contracts (with 3% malformed), then a
+       throughput and a latency phase. It prints ``update_interval_cycles``
+       and gives the activity for power.
    * - throughput
-     - walks of 4 and 20 legs with one advance per step on both sides and on
-       the same banks, ``level_interval_cycles``
+     - walks of 4 and 20 legs on both sides at once over the same banks, with
+       one advance per step, ``level_interval_cycles``
    * - latency
-     - new, change and delete at level 0 with the walker idle,
-       ``top_latency_cycles``
-   * - walk_update
+     - isolated new, change and delete at level 0 on legs of enabled
+       strategies, ``top_latency_cycles``, then malformed updates, which must
+       give no record
+   * - shifts
      - updates at every level on legs of strategies being walked, and the
-       directed case of DR-1
+       half-moved ladder case of DR-1
    * - backpressure
-     - ``imp_ready`` low for 1 to 20 cycles at every phase of a walk, and at
+     - ``imp_ready`` low for 1 to 20 cycles at every phase of a walk, then at
        random
    * - prices
-     - extreme prices, every leg count and tick, offer overflow
-   * - malformed
-     - contracts above 39, the reserved action, level gaps, zero quantity
+     - leg counts 4 to 20, every tick, remainders, the top of the range and
+       offer overflow
    * - ahb
-     - AHB-Lite protocol checker, every register, bad sizes and addresses,
-       out-of-range definitions, writes during a copy
-   * - core_reset
-     - core reset alone in mid-traffic and at the minimum length, definition
-       writes during it, an access in the first cycle after it
-   * - fabric_reset
-     - fabric reset alone in mid-traffic, in each cycle of a definition
-       transfer, at the minimum length, an access in the first cycle after it
-   * - both_resets
-     - both resets together at the minimum length from a random start state
+     - register map, sizes, errors, wait states and writes during the core
+       reset, with the AHB-Lite protocol checker
+   * - resets
+     - each reset alone and both together, at the specified minimum, in
+       mid-traffic and in each cycle of a definition transfer, an AHB access
+       in the first cycle after the fabric reset ends, and AHB writes during
+       the fabric reset, which must take no effect
    * - starvation
-     - sustained updates on the legs of a 20-leg bundle, and every dirty strategy
-       is walked within a bound
+     - sustained updates on the legs of a 20-leg strategy, whose walks must
+       still complete
+   * - random
+     - everything at random, with definition changes, stalls and resets
 
-Other checks outside the bench are a scan shift simulation through every chain,
-a four-state simulation in which no control output is unknown after reset,
-and the exhaustive test of the price stage.
+Unit benches
+------------
+
+Each unit also has a bench of its own under ``tests/unit``, run outside the
+sign-off's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bench
+     - Content
+   * - ``price_stage_tb``
+     - the cases of DR-6, every leg count, tick and remainder at the bottom,
+       middle and top of the price range, and random sums, for bids and
+       offers, against an exact division
+   * - ``reciprocal_bound.tcl``
+     - reads the shift, the reciprocal table and the product width from the
+       RTL and checks the exactness bound of *Price stage*
+   * - ``walker_tb``
+     - both walkers and the output arbiter on a model of the ten banks with
+       the port rules and random engine traffic, every record against a
+       direct walk, the step interval, cancels, stalls of 1 to 20 cycles and
+       the latency without contention
+   * - ``out_arbiter_tb``
+     - full rate, a lone record, random load and back-pressure
+   * - ``ladder_bank_tb``
+     - one bank with its SRAM model, every fill, action and level, random
+       updates with walker reads and hold bits, the grant rule, the busy
+       window, the access count of every job and the clear
+   * - ``trigger_tb``
+     - a cycle model of the dirty, offer, cancel and protection rules,
+       compared every cycle, and a walk owed to every strategy after the
+       traffic stops
+   * - ``ingest_tb``
+     - random and malformed updates, queue back-pressure, the clear and a
+       reset in mid-traffic
+   * - ``tb_fabric``
+     - the AHB slave and the crossing with an AHB-Lite checker, every register
+       rule, and each reset at its minimum and at the derived bounds in every
+       cycle of a copy
+
+Other checks outside the bench are a scan shift simulation through every chain
+and a four-state simulation in which no control output is unknown after
+reset.
 
 Review table
 ============
 
-Every finding of the design review has a test or run that covers it. The states
-are those of the current run.
+Every finding of the design review has a test or run that covers it. The state
+column gives the latest result of that test or run, and "planned" until it has
+run. The failing cases, severities and fixes are in the design review record
+(*Design review*).
 
 .. list-table::
    :header-rows: 1
@@ -1185,7 +1384,7 @@ are those of the current run.
      - State
    * - DR-1
      - a walk that starts during a ladder shift reads a half-moved ladder
-     - bench run walk_update, with the directed case
+     - bench run shifts, with the directed case
      - planned
    * - DR-2
      - records in the price pipeline are lost under output back-pressure
@@ -1205,11 +1404,11 @@ are those of the current run.
      - planned
    * - DR-6
      - offers round one tick too low and wrap at the top of the range
-     - exhaustive price stage test and bench run prices
+     - unit bench price_stage_tb and bench run prices
      - planned
    * - DR-7
      - the AHB bus is held while the core is in reset
-     - bench runs core_reset and fabric_reset
+     - bench runs resets and ahb
      - planned
    * - DR-8
      - the arms are far denser than 52% and the SRAM channels too narrow
@@ -1249,17 +1448,18 @@ findings are settled in the sections above, and the table gives their coverage.
      - planned
    * - DR-13
      - a fabric reset during a definition copy can load a corrupt definition
-     - bench run fabric_reset, reset in each cycle of a transfer
+     - bench run resets, and the unit bench tb_fabric
      - planned
    * - DR-14
      - reset assertion reaching synchronous-reset flops at different times
        can corrupt an accepted output record
-     - bench run core_reset in mid-traffic, and the crossing check's reset rule
+     - bench run resets in mid-traffic, and the sign-off's reset crossing
+       rule
      - planned
    * - DR-15
      - walkers can publish pre-reset ladder contents during the post-reset
        clear
-     - bench run core_reset, walks pending at the reset
+     - bench run resets, with walks pending at the reset
      - planned
 
 Findings of our own
@@ -1274,13 +1474,15 @@ Findings of our own
      - Covered by
      - State
    * - DR-16
-     - the load budget leaves out the wait for the walker's own port cycle
+     - the latency budget leaves out cycles of the engine and the load and a
+       price stage, and the worst case is 22 of 24
      - bench run latency, ``top_latency_cycles``
      - planned
    * - DR-17
      - a core reset too short for the fabric to see leaves every shadow
        definition disabled and no copy is sent
-     - bench run core_reset at the minimum length
+     - bench run resets at the minimum length, and the unit bench
+       tb_fabric at the derived bound
      - planned
    * - DR-18
      - a held update blocks its bank's queue and, when the queue fills, the
