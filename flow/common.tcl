@@ -1,0 +1,130 @@
+# SETTINGS FROM THE MAKEFILE
+foreach name {TECH_DIR NETLIST SDC_FUNC LAYOUT_DIR LAYOUT_THREADS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "layout: environment variable $name is not set"
+    }
+}
+set layout_dir $::env(LAYOUT_DIR)
+file mkdir $layout_dir/reports
+set_thread_count $::env(LAYOUT_THREADS)
+
+# TECHNOLOGY
+source $::env(TECH_DIR)/tech.tcl
+
+# Stage databases in flow order
+set stage_db(floorplan)   $layout_dir/1_floorplan.odb
+set stage_db(pdn)         $layout_dir/2_pdn.odb
+set stage_db(scan_swap)   $layout_dir/3_scan_swap.odb
+set stage_db(scan_stitch) $layout_dir/4_scan_stitch.odb
+set stage_db(place)       $layout_dir/5_place.odb
+
+# Synchronizer stages stay plain flops: the two stages of every sync_2ff and
+# the asynchronous pair of every reset_sync
+set sync_stage_patterns {*u_sync_*.stage_first* *u_sync_*.stage_second* *.sync_first* *.sync_second*}
+
+# Core outline figures shared by the stages
+set core_margin 2.16
+# Core height once the outline is frozen; empty while it is derived from the
+# netlist's measured area
+set frozen_core_height {}
+set target_utilization 0.52
+set quarter_utilization_limit 0.60
+set place_density 0.60
+
+# The layout reads the func SDC with scan_en free, so that repair buffers
+# scan_en and shift paths are timed; sign-off holds it at 0
+proc read_layout_sdc {} {
+    set ::flow_scan_free 1
+    read_sdc $::env(SDC_FUNC)
+}
+
+proc read_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+    set_dont_use $::dont_use
+}
+
+proc read_design {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+    read_libraries
+    read_verilog $::env(NETLIST)
+    link_design implied_pricer
+    read_layout_sdc
+    source $::env(TECH_DIR)/rc.tcl
+}
+
+proc read_stage {stage} {
+    read_libraries
+    read_db $::stage_db($stage)
+    read_layout_sdc
+    source $::env(TECH_DIR)/rc.tcl
+}
+
+# Scan twin of a plain flop master, or "" for a flop without one.
+# DFFHQx4 has Q, its twin only QN: the swap adds an inverter behind it.
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} $master_name -> drive vt]} {
+        return SDFHx${drive}_ASAP7_75t_$vt
+    }
+    if {[regexp {^DFFHQx4_ASAP7_75t_(.*)$} $master_name -> vt]} {
+        return SDFHx4_ASAP7_75t_$vt
+    }
+    if {[regexp {^DFFLQNx([123])_ASAP7_75t_(.*)$} $master_name -> drive vt]} {
+        return SDFLx${drive}_ASAP7_75t_$vt
+    }
+    if {[regexp {^DFFLQx4_ASAP7_75t_(.*)$} $master_name -> vt]} {
+        return SDFLx4_ASAP7_75t_$vt
+    }
+    return ""
+}
+
+proc is_flop {master} {
+    return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+proc is_buffer {master} {
+    return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_sync_stage {inst_name} {
+    foreach pattern $::sync_stage_patterns {
+        if {[string match $pattern $inst_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Quarters of the core's bounding box as {name llx lly urx ury} in microns;
+# the north-east one is the notch
+proc core_quarters {block} {
+    set scale [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set llx [expr {[$core xMin] / double($scale)}]
+    set lly [expr {[$core yMin] / double($scale)}]
+    set urx [expr {[$core xMax] / double($scale)}]
+    set ury [expr {[$core yMax] / double($scale)}]
+    set midx [expr {($llx + $urx) / 2.0}]
+    set midy [expr {($lly + $ury) / 2.0}]
+    return [list \
+        [list west_arm $llx $midy $midx $ury] \
+        [list elbow $llx $lly $midx $midy] \
+        [list east_arm $midx $lly $urx $midy] \
+        [list notch $midx $midy $urx $ury]]
+}
