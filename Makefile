@@ -26,7 +26,8 @@ include tools/tools.mk
 # Layout stages, where present
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
-LAYOUT_TARGETS = layout layout-picture
+include flow/route.mk
+LAYOUT_TARGETS = layout layout-picture route
 LAYOUT_CI_TARGETS = layout
 endif
 

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/implied_pricer.v"
 def = "build/layout/9_final.def"
-gds = "build/layout/implied_pricer.gds"
+gds = "build/layout/9_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

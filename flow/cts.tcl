@@ -1,0 +1,222 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_stage_corners place
+source $::env(TECH_DIR)/layers.tcl
+set_routing_layers -clock M5-M7
+set block [ord::get_db_block]
+set reports $layout_dir/reports
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# apart from the registers that drive them. Their clock pins leave the clock
+# net here and join the register tree after it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set clock_pin [$inst findITerm clk]
+        lappend sram_clock_pins [list $inst [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+    }
+}
+
+# CLOCK TREES
+# Clock wires are priced on M5 and routed on M5 to M7. Gated branches are
+# balanced against the free ones. Clusters span at most 60 um: wider, the
+# net that fed the west arm's five engine clock gates had 67 ps of slew at
+# the gates, over the 60 ps that sign-off allows at the typical corner.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew 45 -sink_clustering_max_diameter 60 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Each SRAM is clocked 40 to 60 ps ahead of the registers that drive its
+# inputs at the fast corner, where its hold binds, so that a register's fast
+# clock-to-output meets the SRAM's hold. A clock buffer in the SRAM's channel
+# drives its pin, and a second one beside the tap drives the wire between
+# them, so that the tree net takes one input pin. The tap is the free tree
+# net whose early arrival, once connected and timed, comes closest to the
+# aimed lead on the registers' mean. The taps move the registers' arrival a
+# little, so they are chosen twice. Timing repair later adds 10 to 20 ps to
+# the registers' arrival, so the aim is 35 ps.
+set sram_lead 35.0
+set sram_buffer [lindex $clock_buffers 2]
+set tap_buffer_cell [lindex $clock_buffers 0]
+set buffer_delay 12.0
+set wire_delay_per_um 0.1
+set dbu [$block getDbUnitsPerMicron]
+# Early arrivals, which the fast corner sets
+proc pin_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_min_rise]
+}
+# Taps only on the free tree: the nets reached from the SRAMs' own clock net
+# through clock buffers, never behind a clock gate
+proc free_tree_drivers {block net_name} {
+    set drivers {}
+    set queue [list [$block findNet $net_name]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            lappend drivers $output
+            lappend queue [$output getNet]
+        }
+    }
+    return $drivers
+}
+proc sram_channel_group {block bank} {
+    foreach group [$block getGroups] {
+        if {[regexp {^sram_channel_(.*)$} [$group getName] -> banks] && $bank in [split $banks _]} {
+            return $group
+        }
+    }
+    return NULL
+}
+
+# Buffers and driving registers of each SRAM
+foreach entry $sram_clock_pins {
+    lassign $entry sram original_net
+    set sram_name [$sram getName]
+    if {![info exists tree_drivers($original_net)]} {
+        set tree_drivers($original_net) [free_tree_drivers $block $original_net]
+    }
+    set inputs [get_pins -of_objects [get_cells $sram_name] -filter {direction == input && name != clk}]
+    set registers($sram_name) {}
+    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+        if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+            lappend registers($sram_name) [get_full_name $cell]/CLK
+        }
+    }
+    set clock_pin [$sram findITerm clk]
+    $clock_pin connect [[lindex $tree_drivers($original_net) 0] getNet]
+    lassign [$clock_pin getAvgXY] found x y
+    set side [expr {[$sram getOrient] eq "MY" ? 2.0 : -2.0}]
+    set location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]]
+    set buffer_name [get_full_name [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $sram_name/clk] \
+        -location $location -buffer_name sram_clock -net_name sram_clock]]
+    set buffer [$block findInst $buffer_name]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    regexp {g_bank\\?\[([0-9]+)\\?\]} $sram_name -> bank
+    set group($sram_name) [sram_channel_group $block $bank]
+    if {$group($sram_name) ne "NULL"} {
+        $group($sram_name) addInst $buffer
+    }
+    set tap_buffer($sram_name) [$block findInst [get_full_name [insert_buffer -buffer_cell $tap_buffer_cell \
+        -load_pins [get_pins $buffer_name/A] -buffer_name sram_clock_tap -net_name sram_clock_tap]]]
+    [[$tap_buffer($sram_name) findITerm Y] getNet] setSigType CLOCK
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Taps: the likeliest by a first guess of wire delay, then the best of them
+# as timed once connected, the tap buffer beside the tap's driver
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    foreach entry $sram_clock_pins {
+        lassign $entry sram original_net
+        set sram_name [$sram getName]
+        set target [expr {[mean_arrival $registers($sram_name)] - $sram_lead}]
+        lassign [[$sram findITerm clk] getAvgXY] found x y
+        set candidates {}
+        foreach driver $tree_drivers($original_net) {
+            lassign [$driver getAvgXY] found dx dy
+            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+            set arrival [pin_arrival [[$driver getInst] getName]/Y]
+            set guess [expr {$arrival + 2 * $buffer_delay + $wire_delay_per_um * $distance}]
+            lappend candidates [list [expr {abs($guess - $target)}] $driver]
+        }
+        set tap_input [$tap_buffer($sram_name) findITerm A]
+        set best {}
+        set best_miss 1e9
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 47] {
+            set driver [lindex $candidate 1]
+            $tap_input disconnect
+            $tap_input connect [$driver getNet]
+            lassign [$driver getAvgXY] found dx dy
+            $tap_buffer($sram_name) setLocation $dx $dy
+            estimate_parasitics -placement
+            set arrival [pin_arrival $sram_name/clk]
+            set miss [expr {$arrival <= $target ? ($target - $arrival) * 0.5 : ($arrival - $target) * 2.0}]
+            if {$miss < $best_miss} {
+                set best_miss $miss
+                set best $driver
+            }
+        }
+        $tap_input disconnect
+        $tap_input connect [$best getNet]
+        lassign [$best getAvgXY] found dx dy
+        $tap_buffer($sram_name) setLocation $dx $dy
+        set tap_net($sram_name) [[$best getNet] getName]
+    }
+}
+
+# A tap still early gets delay buffers before the SRAM's pin
+estimate_parasitics -placement
+set tap_report {}
+foreach entry $sram_clock_pins {
+    lassign $entry sram original_net
+    set sram_name [$sram getName]
+    set mean [mean_arrival $registers($sram_name)]
+    set target [expr {$mean - $sram_lead}]
+    set delays 0
+    while {$target - [pin_arrival $sram_name/clk] > 8.0 && $delays < 3} {
+        set delay [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $sram_name/clk] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay]
+        set delay [$block findInst [get_full_name $delay]]
+        [[$delay findITerm Y] getNet] setSigType CLOCK
+        if {$group($sram_name) ne "NULL"} {
+            $group($sram_name) addInst $delay
+        }
+        estimate_parasitics -placement
+        incr delays
+    }
+    lappend tap_report [list $sram_name [llength $registers($sram_name)] [format %.1f $mean] \
+        [format %.1f $target] $tap_net($sram_name) $delays]
+}
+set report [open $reports/cts_sram_taps.txt w]
+puts $report [format "%-34s %9s %9s %9s %9s %6s  %s" sram registers register target sram delays tap_net]
+foreach entry $tap_report {
+    lassign $entry sram_name count mean target net delays
+    puts $report [format "%-34s %9d %9s %9s %9.1f %6d  %s" $sram_name $count $mean $target \
+        [pin_arrival $sram_name/clk] $delays $net]
+}
+close $report
+
+# TIMING REPAIR
+# Port budgets follow the tree's mean arrival: the constraints are read
+# again now that it stands.
+set ::clock_tree_built 1
+read_layout_sdc
+estimate_parasitics -placement
+report_stage tree
+repair_design
+# Margins from the measured loss to global route: up to 25 ps of setup
+# and 12 ps of hold
+repair_timing -setup -setup_margin 25
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_check.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.rpt
+
+write_db $stage_db(cts)

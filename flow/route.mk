@@ -1,0 +1,65 @@
+# ROUTE STAGES
+# Clock tree to fill, each stage from the database of the one before and
+# redone by the content of its inputs, as the layout stages are
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
+
+.PHONY: route layout-cts layout-global-route layout-detail-route layout-finish clock-report route-picture
+
+route: layout-finish clock-report route-picture
+
+$(LAYOUT_STAMPS)/cts.md5: flow/cts.tcl $(LAYOUT_DIR)/5_place.odb $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/global_route.md5: flow/global_route.tcl $(LAYOUT_DIR)/6_cts.odb $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/detail_route.md5: flow/detail_route.tcl $(LAYOUT_DIR)/7_groute.odb $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/finish.md5: flow/finish.tcl $(LAYOUT_DIR)/8_route.odb $(ROUTE_COMMON)
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_STAMPS)/cts.md5
+	$(call layout_run,flow/cts.tcl,cts)
+
+$(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_STAMPS)/global_route.md5
+	$(call layout_run,flow/global_route.tcl,global_route)
+
+$(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.spef &: $(LAYOUT_STAMPS)/detail_route.md5
+	$(call layout_run,flow/detail_route.tcl,detail_route)
+
+$(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.def &: $(LAYOUT_STAMPS)/finish.md5
+	$(call layout_run,flow/finish.tcl,finish)
+
+# GDS
+# The kit's cell layouts merged into the final DEF by KLayout
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/9_final.gds: $(LAYOUT_DIR)/9_final.def scripts/gds_merge.py $(TECH_DIR)/tech.tcl
+	$(PYTHON_EXE) scripts/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_DIR)/tech.tcl $< $@ \
+		> $(LAYOUT_LOGS)/gds_merge.log 2>&1 || { tail -5 $(LAYOUT_LOGS)/gds_merge.log; exit 1; }
+
+layout-cts: $(LAYOUT_DIR)/6_cts.odb
+layout-global-route: $(LAYOUT_DIR)/7_groute.odb
+layout-detail-route: $(LAYOUT_DIR)/8_route.odb
+layout-finish: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.gds
+
+# CLOCK REPORT
+# Insertion delay, skew, SRAM lead and clock slew after the tree (placement
+# estimates) and on the routed design (extracted), at each corner
+CLOCK_CORNERS = slow fast typical
+CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_DIR)/reports/clock_cts_$(corner).txt \
+	$(LAYOUT_DIR)/reports/clock_route_$(corner).txt)
+
+$(LAYOUT_DIR)/reports/clock_cts_%.txt: $(LAYOUT_DIR)/6_cts.odb scripts/clock_report.tcl
+	TECH_DIR=$(TECH_DIR) SDC_FUNC=$(SDC_FUNC) CLOCK_REPORT_INPUT=$< CLOCK_REPORT_CORNER=$* \
+		CLOCK_REPORT_PARASITICS=placement CLOCK_REPORT_OUTPUT=$@ \
+		$(PNR) -exit scripts/clock_report.tcl > $(LAYOUT_LOGS)/clock_cts_$*.log 2>&1
+
+$(LAYOUT_DIR)/reports/clock_route_%.txt: $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.spef scripts/clock_report.tcl
+	TECH_DIR=$(TECH_DIR) SDC_FUNC=$(SDC_FUNC) CLOCK_REPORT_INPUT=$< CLOCK_REPORT_CORNER=$* \
+		CLOCK_REPORT_PARASITICS=$(LAYOUT_DIR)/8_route.spef CLOCK_REPORT_OUTPUT=$@ \
+		$(PNR) -exit scripts/clock_report.tcl > $(LAYOUT_LOGS)/clock_route_$*.log 2>&1
+
+clock-report: $(CLOCK_REPORTS)
+
+# PICTURE
+$(LAYOUT_DIR)/9_final.png $(LAYOUT_DIR)/9_final_congestion.png &: $(LAYOUT_DIR)/9_final.def scripts/layout_picture.tcl
+	TECH_DIR=$(TECH_DIR) PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/9_final.png \
+		CONGESTION_PNG=$(LAYOUT_DIR)/9_final_congestion.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit scripts/layout_picture.tcl > $(LAYOUT_LOGS)/route_picture.log 2>&1
+
+route-picture: $(LAYOUT_DIR)/9_final.png

@@ -1,0 +1,130 @@
+foreach name {TECH_DIR SDC_FUNC CLOCK_REPORT_INPUT CLOCK_REPORT_CORNER CLOCK_REPORT_PARASITICS CLOCK_REPORT_OUTPUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "clock_report: environment variable $name is not set"
+    }
+}
+# The corner is slow, fast or typical; parasitics are placement,
+# global_routing or a SPEF file
+source $::env(TECH_DIR)/tech.tcl
+set corner $::env(CLOCK_REPORT_CORNER)
+set libraries [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
+foreach lib $libraries {
+    read_liberty $lib
+}
+read_db $::env(CLOCK_REPORT_INPUT)
+set ::clock_tree_built 1
+set ::flow_scan_free 1
+read_sdc $::env(SDC_FUNC)
+set_case_analysis 0 [get_ports scan_en]
+source $::env(TECH_DIR)/rc.tcl
+set_wire_rc -clock -layer M5
+set parasitics $::env(CLOCK_REPORT_PARASITICS)
+if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
+    estimate_parasitics -$parasitics
+} else {
+    read_spef $parasitics
+}
+set report [open $::env(CLOCK_REPORT_OUTPUT) w]
+puts $report "corner $corner, parasitics [file tail $parasitics], rising edge, derates included"
+
+proc rise_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+proc pin_slew {pin} {
+    return [get_property $pin slew_max]
+}
+
+# INSERTION DELAY AND SKEW
+# Over the register clock pins of each clock; SRAMs are listed apart
+puts $report ""
+puts $report [format "%-11s %7s %9s %9s %9s %9s %11s" clock sinks min_ps mean_ps max_ps spread_ps max_slew_ps]
+foreach clock {clk_core clk_fabric} {
+    set arrivals {}
+    set worst_slew 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_128x64"} {
+            continue
+        }
+        lappend arrivals [rise_arrival $pin]
+        set worst_slew [expr {max($worst_slew, [pin_slew $pin])}]
+    }
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+    }
+    puts $report [format "%-11s %7d %9.1f %9.1f %9.1f %9.1f %11.1f" $clock [llength $arrivals] [lindex $arrivals 0] \
+        [expr {$sum / [llength $arrivals]}] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+        $worst_slew]
+}
+puts $report ""
+puts $report "skew between related registers (setup view, uncertainty included):"
+report_clock_skew -digits 1 > /tmp/clock_report_skew_[pid].txt
+set skew_file [open /tmp/clock_report_skew_[pid].txt]
+puts $report [string trimright [read $skew_file]]
+close $skew_file
+file delete /tmp/clock_report_skew_[pid].txt
+
+# SRAMS AGAINST THEIR DRIVING REGISTERS
+# Lead is the registers' mean clock arrival less the SRAM's. Hold buffers are
+# the buffers that hold repair put between an SRAM input and its driver.
+puts $report ""
+puts $report [format "%-34s %9s %9s %9s %7s %9s %7s" sram registers reg_ps sram_ps lead_ps slew_ps hold_buffers]
+set total_hold 0
+foreach sram [get_cells -filter {ref_name == fakeram7_128x64} *] {
+    set name [get_full_name $sram]
+    set inputs [get_pins -of_objects $sram -filter {direction == input && name != clk}]
+    set sum 0.0
+    set count 0
+    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+        if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+            set sum [expr {$sum + [rise_arrival [get_pins -of_objects $cell -filter {name == CLK}]]}]
+            incr count
+        }
+    }
+    set hold_buffers 0
+    foreach input $inputs {
+        set pin $input
+        while {1} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter {direction == output}]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+                break
+            }
+            if {[string match hold* [get_full_name $cell]]} {
+                incr hold_buffers
+            }
+            set pin [get_pins -of_objects $cell -filter {direction == input}]
+        }
+    }
+    incr total_hold $hold_buffers
+    set clock_pin [get_pins -of_objects $sram -filter {name == clk}]
+    set mean [expr {$sum / $count}]
+    set sram_arrival [rise_arrival $clock_pin]
+    puts $report [format "%-34s %9d %9.1f %9.1f %7.1f %9.1f %7d" $name $count $mean $sram_arrival \
+        [expr {$mean - $sram_arrival}] [pin_slew $clock_pin] $hold_buffers]
+}
+puts $report "hold buffers at SRAM inputs: $total_hold"
+
+# CLOCK NETWORK SLEW
+# Every pin of the clock network: buffers, gates and clock pins
+set worst_slew 0.0
+set worst_pin ""
+foreach clock {clk_core clk_fabric} {
+    foreach pin [get_fanout -from [get_ports $clock] -flat -trace_arcs all] {
+        if {![get_property $pin is_clock]} {
+            continue
+        }
+        set slew [pin_slew $pin]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+puts $report ""
+puts $report [format "worst slew in the clock network: %.1f ps at %s" $worst_slew $worst_pin]
+close $report
