@@ -31,12 +31,12 @@ LAYOUT_TARGETS = layout layout-picture route
 LAYOUT_CI_TARGETS = layout
 endif
 
-.PHONY: all tech synth counts early equiv test tech-check tech-cases ci clean FORCE
+.PHONY: all tech synth counts early equiv test tech-check tech-cases unit function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
-ci: test synth counts early equiv $(LAYOUT_CI_TARGETS)
+ci: test function synth counts early equiv $(LAYOUT_CI_TARGETS)
 
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
@@ -88,11 +88,13 @@ $(SYNTH_DIR)/unit_counts.txt: $(STAMPS)/counts.md5
 counts: $(SYNTH_DIR)/unit_counts.txt
 
 # EARLY SIGN-OFF
-# Constraints and their exceptions in every mode and corner, on the synthesized netlist
-EARLY_COMMAND = signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(EARLY_DIR)
-EARLY_INPUTS = $(SIGNOFF_CONFIG) $(wildcard signoff/*.toml) $(wildcard design.json) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
+# Constraints, their exceptions and the taps in every mode and corner, on the placed DEF
+EARLY_LAYOUT = $(BUILD)/layout/5_place.def
+EARLY_COMMAND = signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) --out $(EARLY_DIR)
+EARLY_INPUTS = $(SIGNOFF_CONFIG) $(wildcard signoff/*.toml) $(wildcard design.json) $(SDC_FUNC) $(SDC_SHIFT) \
+               $(EARLY_LAYOUT)
 
-$(STAMPS)/early.md5: $(NETLIST) FORCE
+$(STAMPS)/early.md5: $(EARLY_LAYOUT) FORCE
 	$(call content_stamp,$(EARLY_COMMAND),$(EARLY_INPUTS))
 
 $(BUILD)/early.log: $(STAMPS)/early.md5
@@ -119,7 +121,18 @@ equiv: $(BUILD)/equiv.log
 # tests/cases/tech_setup: RULE.FILE.tcl is appended to FILE.tcl of a copy and must fail RULE.
 TECH_CASES = $(sort $(wildcard tests/cases/tech_setup/*.tcl))
 
-test: tech-check tech-cases
+test: tech-check tech-cases unit
+
+# Unit benches of the RTL, one seed each
+UNIT_SEEDS = 1
+
+unit:
+	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit SEEDS="$(UNIT_SEEDS)"
+
+# FUNCTION SIGN-OFF
+# The locked limits, design.json and every run of the top-level bench
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
 
 tech-check: $(TECH_FILES)
 	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
