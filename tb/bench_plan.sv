@@ -1,0 +1,680 @@
+package bench_plan;
+
+  import pricer_model::*;
+
+  // RESET AND TIMING FIGURES OF THE SPECIFICATION
+  localparam int CORE_RESET_GRACE = 4;          // core cycles from rst_core_n low to the ports' reset state
+  localparam int FABRIC_RESET_GRACE = 4;        // fabric cycles from rst_fabric_n low to the slave's reset state
+  localparam int CORE_RESET_MINIMUM = 160;      // core cycles
+  localparam int FABRIC_RESET_MINIMUM = 16;     // fabric cycles
+  localparam int RESUME_EDGE = 4;               // a transfer presented after this edge from the pin's rise is taken
+  localparam int LATENCY_LIMIT = 200;           // core cycles to wait for the first record after an update
+
+  // STEPS
+  typedef enum int {
+    STEP_SEND, STEP_AHB, STEP_DRAIN, STEP_AHB_DRAIN, STEP_QUIESCE, STEP_CYCLES, STEP_FABRIC_CYCLES, STEP_READY,
+    STEP_RESET, STEP_WAIT_RESETS, STEP_SET, STEP_CALL, STEP_MARK_WALKS, STEP_WAIT_WALKS, STEP_SETTLE, STEP_STALL
+  } step_kind_t;
+
+  typedef enum int {
+    SET_OFFER_INTERVAL, SET_OFFER_HIGH, SET_STREAM, SET_MALFORMED, SET_INTERVAL_ACTIVE, SET_LATENCY,
+    SET_READY_RANDOM, SET_PIPELINED, SET_ISSUE_IN_RESET, SET_STREAM_CONTRACTS
+  } setting_t;
+
+  typedef enum int {
+    CALL_START, CALL_THROUGHPUT_LADDERS, CALL_CHECK_THROUGHPUT, CALL_MALFORMED, CALL_CHECK_MALFORMED,
+    CALL_HALF_MOVED_CLEAR, CALL_CHECK_LATENCY, CALL_CHECK_OFFER_ROUNDING, CALL_MARK_STARVATION,
+    CALL_CHECK_STARVATION, CALL_FIRST_ACCESS, CALL_CLEAR_AHB_QUEUE
+  } call_t;
+
+  typedef struct {
+    step_kind_t kind;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    bit [31:0] x;
+    bit [31:0] y;
+    string label;
+  } step_t;
+
+  // TESTS AS LISTS OF STEPS
+  // One process of the bench runs the steps, so that every step that waits is compiled once; the lists are
+  // built here, in class methods, which the simulator compiles once each.
+  class test_plan;
+
+    step_t steps[$];
+    bit [63:0] random_state;
+
+    function new(int seed);
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+      for (int i = 0; i < 8; i++) void'(random32());
+    endfunction
+
+    function bit [31:0] random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[47:16];
+    endfunction
+
+    function int random_below(int n);
+      if (n <= 1) return 0;
+      return int'(random32() % n);
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + random_below(high - low + 1);
+    endfunction
+
+    function bit [31:0] level_price(int contract, bit side, int level);
+      bit [31:0] base;
+      base = 32'd1_000_000 + 32'(contract) * 32'd10_000;
+      if (side == 1'b0) return base - 32'(level) * 32'd8 - 32'(random_below(8));
+      return base + 32'd100 + 32'(level) * 32'd8 + 32'(random_below(8));
+    endfunction
+
+    function void add_step(step_kind_t kind, int a = 0, int b = 0, int c = 0, int d = 0, int e = 0,
+                                     bit [31:0] x = 0, bit [31:0] y = 0, string label = "");
+      step_t s;
+      s.kind = kind;
+      s.a = a;
+      s.b = b;
+      s.c = c;
+      s.d = d;
+      s.e = e;
+      s.x = x;
+      s.y = y;
+      s.label = label;
+      steps.push_back(s);
+    endfunction
+
+    function void send(bit [1:0] action, bit side, int contract, int level, bit [31:0] price, bit [31:0] qty);
+      add_step(STEP_SEND, action, side, contract, level, 0, price, qty);
+    endfunction
+
+    function void ahb_transfer(bit write, bit [11:0] addr, bit [31:0] data, bit [2:0] size = 3'd2,
+                                         bit select = 1'b1, bit [1:0] trans = 2'b10, bit [2:0] burst = 3'd0);
+      add_step(STEP_AHB, write, size, select, trans, burst, 32'(addr), data);
+    endfunction
+
+    function void write_definition(int index, bit enable, int first, int legs, int tick_log2);
+      ahb_transfer(1'b1, 12'(index * 4), register_of_definition(enable, first, legs, tick_log2));
+    endfunction
+
+    function void drain(string where);
+      add_step(STEP_DRAIN, .label(where));
+    endfunction
+
+    function void ahb_drain();
+      add_step(STEP_AHB_DRAIN);
+    endfunction
+
+    function void quiesce(string where);
+      add_step(STEP_QUIESCE, .label(where));
+    endfunction
+
+    function void cycles(int n);
+      add_step(STEP_CYCLES, n);
+    endfunction
+
+    function void fabric_cycles(int n);
+      add_step(STEP_FABRIC_CYCLES, n);
+    endfunction
+
+    function void wait_ready(string where);
+      add_step(STEP_READY, .label(where));
+    endfunction
+
+    // which: 1 core, 2 fabric, 3 both; the plan goes on while the resets run
+    function void reset(int which, int core_length = CORE_RESET_MINIMUM,
+                                  int fabric_length = FABRIC_RESET_MINIMUM);
+      add_step(STEP_RESET, which, core_length, fabric_length);
+    endfunction
+
+    function void wait_resets();
+      add_step(STEP_WAIT_RESETS);
+    endfunction
+
+    function void set(setting_t setting, int value, int more = 0);
+      add_step(STEP_SET, setting, value, more);
+    endfunction
+
+    function void call(call_t what, bit [31:0] x = 0, bit [31:0] y = 0);
+      add_step(STEP_CALL, what, .x(x), .y(y));
+    endfunction
+
+    function void read_back_definitions();
+      for (int i = 0; i < STRATEGIES; i++) ahb_transfer(1'b0, 12'(i * 4), 32'h0);
+      ahb_drain();
+    endfunction
+
+    // Outputs are judged only once the reset has acted, since the run may start from a random state
+    function void start_up();
+      reset(3);
+      cycles(2 * CORE_RESET_GRACE + 4);
+      call(CALL_START);
+      wait_resets();
+      wait_ready("the first reset");
+    endfunction
+
+    // Levels from the worst to the best, each a new at level 0
+    function void build_ladder(int contract, bit side, int depth, bit [31:0] best, int step, int qty_low,
+                                         int qty_high);
+      for (int level = depth - 1; level >= 0; level--) begin
+        bit [31:0] price;
+        price = side ? best + 32'(level * step) : best - 32'(level * step);
+        send(2'd0, side, contract, 0, price, 32'(random_range(qty_low, qty_high)));
+      end
+    endfunction
+
+    function void build_book(int first, int last, int depth_low, int depth_high, int qty_high);
+      for (int c = first; c <= last; c++) begin
+        for (int side = 0; side < 2; side++) begin
+          build_ladder(c, side, random_range(depth_low, depth_high), 32'd1_000_000 + 32'(c) * 32'd10_000
+                       + (side ? 32'd100 : 32'd0), 8, 1, qty_high);
+        end
+      end
+    endfunction
+
+    function void define_random_strategies(int count, int contract_low, int contract_high);
+      for (int i = 0; i < count; i++) begin
+        int legs;
+        int first;
+        legs = random_range(MIN_LEGS, (contract_high - contract_low + 1 < MAX_LEGS) ? contract_high - contract_low + 1
+                                                                                    : MAX_LEGS);
+        first = random_range(contract_low, contract_high + 1 - legs);
+        write_definition(i, 1'b1, first, legs, random_below(8));
+      end
+      ahb_drain();
+    endfunction
+
+    function void disable_strategies();
+      for (int i = 0; i < STRATEGIES; i++) write_definition(i, 1'b0, 0, 0, 0);
+      ahb_drain();
+    endfunction
+
+    // TESTS
+    function void plan_workload();
+      int updates;
+      if (!$value$plusargs("updates=%d", updates)) updates = 1200;
+      start_up();
+      build_book(0, 39, 8, 16, 100_000);
+      drain("ladder build");
+      define_random_strategies(STRATEGIES, 0, 39);
+      quiesce("the strategy definitions");
+
+      // sustained stream at one update per 16 cycles
+      set(SET_OFFER_INTERVAL, 16);
+      set(SET_MALFORMED, 3);
+      set(SET_INTERVAL_ACTIVE, 1);
+      set(SET_STREAM, updates);
+      drain("the sustained stream");
+      set(SET_INTERVAL_ACTIVE, 0);
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_MALFORMED, 0);
+      quiesce("the sustained stream");
+
+      plan_throughput_phase(6);
+      plan_latency_phase();
+      quiesce("the latency phase");
+    endfunction
+
+    // Walks of 4 and 20 legs on both sides at once, over the same banks
+    function void plan_throughput_phase(int rounds);
+      disable_strategies();
+      quiesce("disabling the strategies");
+      call(CALL_THROUGHPUT_LADDERS);
+      drain("the throughput ladders");
+      write_definition(0, 1'b1, 0, 4, 0);
+      write_definition(1, 1'b1, 0, 20, 1);
+      write_definition(2, 1'b1, 20, 4, 2);
+      write_definition(3, 1'b1, 20, 20, 0);
+      ahb_drain();
+      quiesce("the throughput set-up");
+      for (int round = 0; round < rounds; round++) begin
+        int contract;
+        contract = (round % 2) ? 0 : 20;
+        send(2'd1, 1'b0, contract, 15, level_price(contract, 0, 15), 32'(random_range(1, 1_000_000)));
+        send(2'd1, 1'b1, contract, 15, level_price(contract, 1, 15), 32'(random_range(1, 1_000_000)));
+        quiesce($sformatf("throughput round %0d", round));
+      end
+    endfunction
+
+    function void plan_throughput();
+      start_up();
+      plan_throughput_phase(16);
+      call(CALL_CHECK_THROUGHPUT);
+    endfunction
+
+    // Isolated new, change and delete at level 0 on legs of enabled strategies
+    function void plan_latency_phase();
+      int contracts[8];
+      disable_strategies();
+      write_definition(0, 1'b1, 0, 4, 0);
+      write_definition(1, 1'b1, 10, 20, 3);
+      write_definition(2, 1'b1, 30, 8, 7);
+      ahb_drain();
+      quiesce("the latency set-up");
+      contracts = '{0, 3, 10, 29, 19, 30, 33, 37};
+      set(SET_LATENCY, 1);
+      foreach (contracts[x]) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int action = 0; action < 3; action++) begin
+            int c;
+            c = contracts[x];
+            if (action == 0) send(2'd0, side, c, 0, level_price(c, side, 0) + (side ? -32'd1 : 32'd1),
+                                  32'(random_range(1, 50_000)));
+            else if (action == 1) send(2'd1, side, c, 0, level_price(c, side, 0), 32'(random_range(1, 50_000)));
+            else send(2'd2, side, c, 0, 32'd0, 32'd0);
+            drain("latency");
+            cycles(LATENCY_LIMIT);
+            add_step(STEP_SETTLE);
+          end
+        end
+      end
+      set(SET_LATENCY, 0);
+    endfunction
+
+    function void plan_latency();
+      start_up();
+      build_book(0, 39, 6, 12, 100_000);
+      drain("ladder build");
+      plan_latency_phase();
+      quiesce("the latency phase");
+      call(CALL_CHECK_LATENCY, 48);
+
+      // malformed updates on legs of an enabled strategy give no record
+      write_definition(0, 1'b1, 0, 4, 0);
+      ahb_drain();
+      quiesce("the malformed set-up");
+      call(CALL_MALFORMED);
+      drain("malformed updates");
+      cycles(300);
+      call(CALL_CHECK_MALFORMED);
+      quiesce("malformed updates");
+    endfunction
+
+    // Updates at every level on legs of strategies being walked, and the half-moved ladder case
+    function void plan_shifts();
+      int updates;
+      if (!$value$plusargs("updates=%d", updates)) updates = 1500;
+      start_up();
+      build_book(0, 19, 8, 16, 100_000);
+      drain("ladder build");
+      write_definition(0, 1'b1, 0, 6, 0);
+      write_definition(1, 1'b1, 2, 4, 0);
+      write_definition(2, 1'b1, 6, 14, 2);
+      write_definition(3, 1'b1, 0, 20, 1);
+      write_definition(4, 1'b1, 12, 5, 0);
+      ahb_drain();
+      quiesce("the shift set-up");
+
+      // the bid ladder of contract 2 holds 100@5, 99@3, 98@7; strategy 1 covers contracts 2 to 5
+      call(CALL_HALF_MOVED_CLEAR);
+      send(2'd0, 1'b0, 2, 0, 32'd98, 32'd7);
+      send(2'd0, 1'b0, 2, 0, 32'd99, 32'd3);
+      send(2'd0, 1'b0, 2, 0, 32'd100, 32'd5);
+      quiesce("the half-moved ladder set-up");
+      for (int gap = 0; gap < 24; gap++) begin
+        send(2'd1, 1'b0, 3, 0, level_price(3, 0, 0), 32'(random_range(1, 100_000)));
+        drain("half-moved ladder");
+        cycles(gap);
+        send(2'd0, 1'b0, 2, gap % 3, 32'd101 - 32'(gap % 3), 32'd4);
+        drain("half-moved ladder");
+        cycles(80);
+        send(2'd2, 1'b0, 2, gap % 3, 32'd0, 32'd0);
+        drain("half-moved ladder");
+        cycles(80);
+      end
+      quiesce("the half-moved ladder case");
+
+      // random updates at every level, arriving 2 to 24 cycles apart
+      set(SET_STREAM_CONTRACTS, 0, 19);
+      set(SET_OFFER_INTERVAL, 2);
+      set(SET_OFFER_HIGH, 24);
+      set(SET_STREAM, updates);
+      drain("the shift stream");
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_OFFER_HIGH, 0);
+      set(SET_STREAM_CONTRACTS, 0, -1);
+      quiesce("the shift stream");
+    endfunction
+
+    // imp_ready low for 1 to 20 cycles at every phase of a walk, then at random
+    function void plan_backpressure();
+      start_up();
+      build_book(0, 19, 16, 16, 100_000);
+      drain("ladder build");
+      write_definition(0, 1'b1, 0, 4, 0);
+      write_definition(1, 1'b1, 0, 20, 1);
+      write_definition(2, 1'b1, 8, 8, 3);
+      ahb_drain();
+      quiesce("the back-pressure set-up");
+      for (int offset = 0; offset < 72; offset++) begin
+        int length;
+        length = 1 + (offset * 7) % 20;
+        send(2'd1, offset % 2, 8 + offset % 4, 15, level_price(8, offset % 2, 15), 32'(random_range(1, 100_000)));
+        drain("back-pressure");
+        cycles(offset);
+        add_step(STEP_STALL, length);
+        cycles(length + 120);
+      end
+      quiesce("the swept stalls");
+
+      set(SET_READY_RANDOM, 12);
+      set(SET_STREAM_CONTRACTS, 0, 19);
+      set(SET_OFFER_INTERVAL, 4);
+      set(SET_OFFER_HIGH, 20);
+      set(SET_STREAM, 600);
+      drain("random back-pressure");
+      set(SET_READY_RANDOM, 0);
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_OFFER_HIGH, 0);
+      set(SET_STREAM_CONTRACTS, 0, -1);
+      quiesce("random back-pressure");
+    endfunction
+
+    // Leg counts 4 to 20, every tick, remainders, the top of the range and offer overflow
+    function void plan_prices();
+      start_up();
+      for (int c = 0; c < 20; c++) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int level = 15; level >= 0; level--) send(2'd0, side, c, 0, random32(), 32'(random_range(1, 1000)));
+        end
+      end
+      for (int c = 20; c < 40; c++) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int level = 15; level >= 0; level--)
+            send(2'd0, side, c, 0, 32'hFFFF_FFFF - 32'(random_below(level == 0 ? 2 : 400)), 32'(random_range(1, 1000)));
+        end
+      end
+      drain("price ladders");
+      quiesce("price ladders");
+      for (int legs = MIN_LEGS; legs <= MAX_LEGS; legs++) begin
+        for (int tick = 0; tick < 8; tick++) begin
+          int index;
+          int first;
+          index = (legs * 8 + tick) % STRATEGIES;
+          first = (tick % 2) ? random_range(20, 40 - legs) : random_range(0, 20 - legs);
+          add_step(STEP_MARK_WALKS, index);
+          write_definition(index, 1'b1, first, legs, tick);
+          ahb_drain();
+          add_step(STEP_WAIT_WALKS, index);
+        end
+      end
+      quiesce("the price sweep");
+
+      // offers of 100, 100, 100 and 101 at a tick of 4 give 104; four legs at 0xFFFFFFF0 and a tick of 128 overflow
+      for (int c = 24; c < 28; c++) send(2'd1, 1'b1, c, 0, (c == 27) ? 32'd101 : 32'd100, 32'd50);
+      for (int c = 24; c < 28; c++) send(2'd1, 1'b0, c, 0, (c == 27) ? 32'd101 : 32'd100, 32'd50);
+      for (int c = 20; c < 24; c++) for (int side = 0; side < 2; side++) send(2'd1, side, c, 0, 32'hFFFF_FFF0, 32'd60);
+      for (int c = 30; c < 40; c++) for (int side = 0; side < 2; side++) send(2'd1, side, c, 0, 32'hFFFF_FFFF, 32'd70);
+      drain("price extremes");
+      disable_strategies();
+      write_definition(0, 1'b1, 24, 4, 2);
+      write_definition(1, 1'b1, 20, 4, 7);
+      write_definition(2, 1'b1, 30, 10, 7);
+      write_definition(3, 1'b1, 20, 20, 0);
+      write_definition(4, 1'b1, 30, 10, 0);
+      write_definition(5, 1'b1, 20, 8, 4);
+      ahb_drain();
+      quiesce("the price extremes");
+      call(CALL_CHECK_OFFER_ROUNDING);
+    endfunction
+
+    // Register map, sizes, errors, wait states and writes during the core reset
+    function void plan_ahb();
+      bit [11:0] unmapped[8];
+      start_up();
+      build_book(0, 19, 4, 8, 1000);
+      drain("ladder build");
+      ahb_transfer(1'b0, ID_ADDRESS, 0);
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+      read_back_definitions();
+
+      // valid and out-of-range definitions
+      write_definition(0, 1'b1, 0, 4, 0);
+      write_definition(1, 1'b1, 16, 4, 7);
+      write_definition(2, 1'b1, 0, 20, 3);
+      write_definition(3, 1'b1, 20, 20, 5);
+      ahb_drain();
+      write_definition(4, 1'b1, 0, 3, 0);
+      write_definition(4, 1'b1, 0, 21, 0);
+      write_definition(4, 1'b1, 0, 0, 0);
+      write_definition(4, 1'b1, 0, 31, 0);
+      write_definition(4, 1'b1, 21, 20, 0);
+      write_definition(4, 1'b1, 37, 4, 0);
+      write_definition(4, 1'b1, 63, 4, 0);
+      write_definition(0, 1'b1, 38, 4, 0);
+      ahb_transfer(1'b1, 12'h014, 32'hFFFF_FFFF);
+      ahb_transfer(1'b1, 12'h018, 32'h7FFF_FFFF);
+      ahb_transfer(1'b1, 12'h01C, 32'h0005_1234);
+      ahb_drain();
+      read_back_definitions();
+
+      // sizes, unmapped addresses, read-only registers, unselected and idle transfers
+      ahb_transfer(1'b1, 12'h000, 32'h8000_0408, 3'd0);
+      ahb_transfer(1'b1, 12'h000, 32'h8000_0408, 3'd1);
+      ahb_transfer(1'b1, 12'h000, 32'h8000_0408, 3'd3);
+      ahb_transfer(1'b0, 12'h004, 32'h0, 3'd0);
+      ahb_transfer(1'b0, 12'h004, 32'h0, 3'd1);
+      unmapped = '{12'h060, 12'h064, 12'h0FC, 12'h108, 12'h10C, 12'h200, 12'h800, 12'hFFC};
+      foreach (unmapped[x]) begin
+        ahb_transfer(1'b0, unmapped[x], 32'h0);
+        ahb_transfer(1'b1, unmapped[x], 32'h8000_0400);
+      end
+      ahb_transfer(1'b1, ID_ADDRESS, 32'h0);
+      ahb_transfer(1'b1, STATUS_ADDRESS, 32'h7);
+      ahb_transfer(1'b1, 12'h008, 32'h8000_0400, 3'd2, 1'b0);
+      ahb_transfer(1'b1, 12'h008, 32'h8000_0400, 3'd2, 1'b1, 2'b00);
+      ahb_transfer(1'b1, 12'h008, 32'h8000_0400, 3'd2, 1'b1, 2'b01);
+      ahb_transfer(1'b0, ID_ADDRESS, 0);
+      ahb_drain();
+      read_back_definitions();
+
+      // back-to-back transfers
+      set(SET_PIPELINED, 1);
+      write_definition(5, 1'b1, 5, 6, 1);
+      write_definition(6, 1'b1, 6, 7, 2);
+      write_definition(7, 1'b1, 7, 8, 3);
+      ahb_transfer(1'b0, 12'h000, 0);
+      ahb_transfer(1'b0, 12'h004, 0);
+      ahb_transfer(1'b0, ID_ADDRESS, 0);
+      ahb_transfer(1'b1, 12'h060, 32'h0);
+      ahb_transfer(1'b0, 12'h008, 0);
+      write_definition(8, 1'b1, 8, 9, 4);
+      ahb_transfer(1'b0, 12'h00C, 0, 3'd1);
+      ahb_transfer(1'b0, 12'h004, 0, 3'd2, 1'b1, 2'b11, 3'd1);
+      ahb_drain();
+      set(SET_PIPELINED, 0);
+      read_back_definitions();
+      quiesce("register writes");
+
+      // writes during the core reset complete with their one wait state and reach the core after it
+      reset(1, 600);
+      cycles(40);
+      for (int i = 0; i < 8; i++) write_definition(i, 1'b1, i, 4 + i, i);
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+      write_definition(9, 1'b1, 0, 4, 0);
+      ahb_drain();
+      wait_resets();
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+      wait_ready("the core reset");
+      set(SET_OFFER_INTERVAL, 16);
+      build_book(0, 19, 2, 4, 1000);
+      drain("ladder rebuild");
+      set(SET_OFFER_INTERVAL, 0);
+      read_back_definitions();
+      quiesce("writes during the core reset");
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+      ahb_drain();
+    endfunction
+
+    // Each reset alone and together in mid-traffic, in each cycle of a definition transfer
+    function void plan_resets(bit short_run);
+      start_up();
+      build_book(0, 19, 4, 10, 10_000);
+      drain("ladder build");
+      define_random_strategies(8, 0, 19);
+      quiesce("the reset set-up");
+
+      for (int kind = 1; kind <= 3; kind++) begin
+        set(SET_STREAM_CONTRACTS, 0, 19);
+        set(SET_OFFER_INTERVAL, 3);
+        set(SET_OFFER_HIGH, 12);
+        set(SET_STREAM, 400);
+        cycles(300);
+        for (int i = 0; i < 6; i++) write_definition(i, 1'b1, i, 4 + i, i);
+        if (kind != 1) call(CALL_FIRST_ACCESS, 32'h02C, register_of_definition(1'b1, 3, 9, 2));
+        reset(kind);
+        cycles(12);
+        for (int i = 6; i < 10; i++) write_definition(i, 1'b1, i, 5, 0);
+        wait_resets();
+        ahb_drain();
+        wait_ready("a reset in mid-traffic");
+        drain("mid-traffic");
+        set(SET_OFFER_INTERVAL, 0);
+        set(SET_OFFER_HIGH, 0);
+        set(SET_STREAM_CONTRACTS, 0, -1);
+        if (kind == 1) begin
+          set(SET_OFFER_INTERVAL, 16);
+          build_book(0, 19, 2, 5, 10_000);
+          drain("rebuild");
+          set(SET_OFFER_INTERVAL, 0);
+        end
+        else define_random_strategies(8, 0, 19);
+        read_back_definitions();
+        quiesce($sformatf("reset %0d in mid-traffic", kind));
+      end
+
+      // AHB writes while the fabric is in reset, and up to its fourth edge after the release, take no effect
+      reset(2, 0, 40);
+      fabric_cycles(FABRIC_RESET_GRACE + 4);
+      set(SET_ISSUE_IN_RESET, 1);
+      for (int i = 0; i < 4; i++) write_definition(i, 1'b1, 0, 4, 0);
+      fabric_cycles(12);
+      set(SET_ISSUE_IN_RESET, 0);
+      wait_resets();
+      call(CALL_CLEAR_AHB_QUEUE);
+      read_back_definitions();
+      reset(2, 0, FABRIC_RESET_MINIMUM);
+      fabric_cycles(FABRIC_RESET_MINIMUM - 6);
+      set(SET_ISSUE_IN_RESET, 1);
+      for (int i = 0; i < 10; i++) write_definition(i, 1'b1, i, 4, 1);
+      fabric_cycles(40);
+      set(SET_ISSUE_IN_RESET, 0);
+      wait_resets();
+      ahb_drain();
+      read_back_definitions();
+      quiesce("writes during the fabric reset");
+
+      // a reset in each cycle of a definition copy
+      disable_strategies();
+      for (int offset = 0; offset < (short_run ? 6 : 28); offset++) begin
+        write_definition(0, 1'b1, offset % 8, 4 + offset % 5, offset % 8);
+        ahb_drain();
+        cycles(offset);
+        reset(1);
+        wait_resets();
+        wait_ready("a core reset during a copy");
+        set(SET_OFFER_INTERVAL, 4);
+        build_book(0, 12, 2, 3, 100);
+        drain("rebuild");
+        set(SET_OFFER_INTERVAL, 0);
+        quiesce($sformatf("a core reset %0d cycles into a copy", offset));
+      end
+      for (int offset = 0; offset < (short_run ? 4 : 14); offset++) begin
+        write_definition(1, 1'b1, 4 + offset % 4, 4 + offset % 6, 7 - offset % 8);
+        ahb_drain();
+        fabric_cycles(offset);
+        reset(2);
+        wait_resets();
+        write_definition(0, 1'b1, 0, 5, 1);
+        ahb_drain();
+        quiesce($sformatf("a fabric reset %0d cycles into a copy", offset));
+      end
+      for (int offset = 0; offset < (short_run ? 3 : 8); offset++) begin
+        write_definition(2, 1'b1, offset, 4, 0);
+        ahb_drain();
+        cycles(offset * 3);
+        reset(3);
+        wait_resets();
+        wait_ready("both resets during a copy");
+        write_definition(2, 1'b1, offset, 4 + offset, 0);
+        ahb_drain();
+        set(SET_OFFER_INTERVAL, 4);
+        build_book(0, 12, 2, 3, 100);
+        drain("rebuild");
+        set(SET_OFFER_INTERVAL, 0);
+        quiesce($sformatf("both resets %0d cycles into a copy", offset * 3));
+      end
+    endfunction
+
+    // Sustained updates on the legs of a 20-leg strategy still let its walks complete
+    function void plan_starvation();
+      start_up();
+      build_book(0, 19, 10, 14, 100_000);
+      drain("ladder build");
+      write_definition(0, 1'b1, 0, 20, 0);
+      write_definition(1, 1'b1, 0, 4, 1);
+      write_definition(2, 1'b1, 10, 6, 2);
+      ahb_drain();
+      quiesce("the starvation set-up");
+      call(CALL_MARK_STARVATION);
+      set(SET_STREAM_CONTRACTS, 0, 19);
+      set(SET_OFFER_INTERVAL, 16);
+      set(SET_INTERVAL_ACTIVE, 1);
+      set(SET_STREAM, 1200);
+      drain("the starvation stream");
+      set(SET_INTERVAL_ACTIVE, 0);
+      call(CALL_CHECK_STARVATION);
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_STREAM_CONTRACTS, 0, -1);
+      quiesce("the starvation stream");
+    endfunction
+
+    // Everything at random, with definition changes, stalls and resets
+    function void plan_random();
+      start_up();
+      build_book(0, 39, 4, 16, 50_000);
+      drain("ladder build");
+      define_random_strategies(STRATEGIES, 0, 39);
+      quiesce("the random set-up");
+      for (int round = 0; round < 6; round++) begin
+        set(SET_READY_RANDOM, 6);
+        set(SET_OFFER_INTERVAL, 1);
+        set(SET_OFFER_HIGH, 12);
+        set(SET_MALFORMED, 5);
+        set(SET_STREAM, 300);
+        for (int w = 0; w < 10; w++) begin
+          cycles(random_range(20, 200));
+          if (random_below(4) == 0) ahb_transfer(1'b1, 12'(random_below(24) * 4), random32());
+          else write_definition(random_below(24), random_below(5) != 0, random_below(20), random_range(4, 20),
+                                random_below(8));
+        end
+        if (round == 2) reset(1, CORE_RESET_MINIMUM + random_below(40));
+        if (round == 3) reset(2, 0, FABRIC_RESET_MINIMUM + random_below(10));
+        if (round == 4) reset(3);
+        wait_resets();
+        drain("random stream");
+        set(SET_READY_RANDOM, 0);
+        set(SET_MALFORMED, 0);
+        set(SET_OFFER_INTERVAL, 0);
+        set(SET_OFFER_HIGH, 0);
+        if (round == 2 || round == 4) begin
+          wait_ready("a random reset");
+          disable_strategies();
+          build_book(0, 39, 4, 12, 50_000);
+          drain("ladder rebuild");
+        end
+        if (round >= 2) define_random_strategies(STRATEGIES, 0, 39);
+        read_back_definitions();
+        quiesce($sformatf("random round %0d", round));
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1064 @@
+`timescale 1ns/1ps
+
+module implied_pricer_tb;
+
+  import pricer_model::*;
+  import bench_plan::*;
+
+  // RESET AND TIMING FIGURES OF THE SPECIFICATION
+  localparam int CORE_SEEN_BY_FABRIC = 8;       // fabric cycles for the fabric to see the core reset change
+  localparam int COPY_SETTLE = 64;              // fabric cycles after which a definition copy is done
+  localparam int RESEND_SETTLE = 1200;          // fabric cycles after which the copy of all 24 is done
+  localparam int CLEAR_LIMIT = 1000;            // core cycles from a core reset release to upd_ready
+  localparam int QUIET_CYCLES = 240;            // core cycles without a record that count as quiescence
+
+  // CLOCKS
+  real core_period_ns = 1.2412;
+  real fabric_period_ns = 2.5;
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.2412;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The fabric clock starts at an offset so that its edges do not line up with the core's
+  initial begin
+    #0.377;
+    forever #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // DEVICE UNDER TEST
+  logic rst_core_n = 1'b0;
+  logic rst_fabric_n = 1'b0;
+  logic upd_valid = 1'b0;
+  logic [76:0] upd_data = '0;
+  wire upd_ready;
+  wire imp_valid;
+  wire [75:0] imp_data;
+  logic imp_ready = 1'b1;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  implied_pricer dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .upd_valid(upd_valid),
+    .upd_ready(upd_ready),
+    .upd_data(upd_data),
+    .imp_valid(imp_valid),
+    .imp_ready(imp_ready),
+    .imp_data(imp_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  bit checking = 1'b0;                          // outputs are judged once the first reset has acted
+
+  ahb_checker #(.RESET_GRACE(FABRIC_RESET_GRACE)) u_ahb_checker (
+    .clk(clk_fabric),
+    .rst_n(rst_fabric_n),
+    .enabled(checking),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hready(ahb_hready),
+    .hrdata(ahb_hrdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp)
+  );
+
+  // RUN STATE
+  // Loop bounds held in variables, so that the loops are not unrolled at every call site
+  int contract_count = CONTRACTS;
+  int strategy_count = STRATEGIES;
+  int leg_limit = MAX_LEGS;
+  int level_count = LEVELS;
+  pricer_reference model;
+  string test = "workload";
+  longint cycle = 0;                            // core cycles
+  longint fabric_cycle = 0;
+  int failures = 0;
+  bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int n);
+    if (n <= 1) return 0;
+    return int'(random32() % n);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  bit finished = 1'b0;
+
+  function automatic void fail(string message);
+    if (finished) return;
+    failures++;
+    $display("BENCH FAIL [%s] cycle %0d: %s", test, cycle, message);
+    if (failures >= 12) finish_run();
+  endfunction
+
+  // CORE RESET VIEW
+  int core_low_cycles = 0;                      // consecutive core cycles with rst_core_n low
+  longint core_release_cycle = 0;
+  int fabric_low_cycles = 0;
+  longint fabric_release_cycle = 0;
+  longint fabric_core_low_since = 0;            // fabric cycle at which the core reset was last seen low
+  longint fabric_core_high_since = 0;
+  bit core_pin_low_at_fabric = 1'b1;
+
+  // UPDATE DRIVER
+  update_t update_queue[$];
+  int offer_interval = 0;
+  int offer_interval_high = 0;                  // above offer_interval: a random interval per offer
+  longint next_offer = 0;
+  int stream_remaining = 0;
+  int stream_contracts[$];                      // empty: every contract
+  int stream_malformed_percent = 0;
+  bit stream_top_only = 1'b0;
+  int accepted_count = 0;
+  longint last_accept_cycle = -100000;
+  longint upd_stalled_since = 0;
+
+  // UPDATE INTERVAL MONITOR
+  bit interval_active = 1'b0;
+  int interval_accepts = 0;
+  longint interval_first = 0;
+  longint interval_last = 0;
+  real update_interval = 0.0;
+  bit update_interval_measured = 1'b0;
+
+  // LATENCY MONITOR
+  bit latency_enabled = 1'b0;
+  bit latency_armed = 1'b0;
+  bit latency_side = 1'b0;
+  int latency_contract = 0;
+  longint latency_start = 0;
+  int latency_largest = 0;
+  int latency_count = 0;
+  int latency_by_action[3];
+
+  // RECORD MONITOR
+  bit imp_ready_random = 1'b0;
+  int imp_ready_low_percent = 0;
+  longint imp_ready_low_until = -1;
+  longint last_ready_low_cycle = -100000;
+  longint ready_low_count = 0;
+  longint ready_low_total[1024];
+  longint last_record_cycle = -100000;
+  bit previous_stalled = 1'b0;
+  logic [75:0] previous_data = '0;
+  int records_seen = 0;
+
+  bit walk_open[2];
+  int walk_strategy[2];
+  record_t walk_records[2][WALK_RECORDS];      // fixed arrays: see the note on queues in the model
+  longint walk_times[2][WALK_RECORDS];
+  bit walk_other_open[2][WALK_RECORDS];
+  int walk_length[2];
+  longint walk_first_cycle[2];
+  bit walk_ready_dropped[2];
+  int complete_walks[STRATEGIES][2];
+  int cut_walks = 0;
+  int empty_walks = 0;
+
+  // LEVEL INTERVAL MONITOR
+  int level_interval_largest = 0;
+  int level_interval_count = 0;
+  int qualified_walks_by_legs[MAX_LEGS + 1];
+
+  // AHB DRIVER
+  typedef struct {
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    bit [11:0] addr;
+    bit [2:0] size;
+    bit [2:0] burst;
+    bit [31:0] data;
+    bit in_reset;                               // issued while the fabric reset is asserted
+  } transfer_t;
+
+  transfer_t ahb_queue[$];
+  bit ahb_pipelined = 1'b0;
+  bit ahb_issue_in_reset = 1'b0;
+  bit ahb_address_active = 1'b0;
+  transfer_t ahb_address_phase;
+  bit ahb_data_active = 1'b0;
+  transfer_t ahb_data_phase;
+  int ahb_waits = 0;
+  bit ahb_data_core_reset = 1'b0;               // the core reset was seen low as the data phase began
+  longint ahb_copy_event = -100000;             // fabric cycle of the last event that starts a copy
+  longint ahb_resend_event = -100000;
+  int ahb_completed = 0;
+  int ahb_errors_seen = 0;
+  bit [31:0] ahb_last_read = '0;
+  bit ahb_last_error = 1'b0;
+  bit first_access_pending = 1'b0;
+  transfer_t first_access;
+
+  // CHECKS OF THE PORTS WHILE THE CORE IS IN RESET
+  function automatic void check_core_reset_ports();
+    if (core_low_cycles > CORE_RESET_GRACE) begin
+      if (upd_ready !== 1'b0) fail("upd_ready is not low while the core is in reset");
+      if (imp_valid !== 1'b0) fail("imp_valid is not low while the core is in reset");
+    end
+  endfunction
+
+  // UPDATE GENERATOR
+  function automatic int stream_contract();
+    if (stream_contracts.size() == 0) return random_below(CONTRACTS);
+    return stream_contracts[random_below(stream_contracts.size())];
+  endfunction
+
+  function automatic bit [31:0] level_price(int contract, bit side, int level);
+    bit [31:0] base;
+    base = 32'd1_000_000 + 32'(contract) * 32'd10_000;
+    if (side == 1'b0) return base - 32'(level) * 32'd8 - 32'(random_below(8));
+    return base + 32'd100 + 32'(level) * 32'd8 + 32'(random_below(8));
+  endfunction
+
+  function automatic update_t malformed_update(int contract, bit side);
+    int count;
+    count = ladder_count(model.ladders[contract][side]);
+    case (random_below(6))
+      0: return make_update(2'd0, side, 40 + random_below(24), random_below(16), level_price(0, side, 0), 32'd5);
+      1: return make_update(2'd3, side, contract, random_below(16), level_price(contract, side, 0), 32'd5);
+      2: if (count < 15) return make_update(2'd0, side, contract, random_range(count + 1, 15),
+                                            level_price(contract, side, 3), 32'd7);
+         else return make_update(2'd1, side, contract, 0, level_price(contract, side, 0), 32'd0);
+      3: if (count < 16) return make_update(2'd1, side, contract, random_range(count, 15),
+                                            level_price(contract, side, 3), 32'd7);
+         else return make_update(2'd0, side, contract, 0, level_price(contract, side, 0), 32'd0);
+      4: if (count < 16) return make_update(2'd2, side, contract, random_range(count, 15), 32'd0, 32'd0);
+         else return make_update(2'd3, side, contract, 0, 32'd0, 32'd0);
+      default: return make_update(random_below(2), side, contract, random_below(count + 1),
+                                  level_price(contract, side, 0), 32'd0);
+    endcase
+  endfunction
+
+  // A valid update on the model's current ladder, every action at every level
+  function automatic update_t stream_update();
+    int contract;
+    bit side;
+    int count;
+    int choice;
+    int level;
+    bit [31:0] qty;
+    contract = stream_contract();
+    side = random_below(2);
+    count = ladder_count(model.ladders[contract][side]);
+    if (random_below(100) < stream_malformed_percent) return malformed_update(contract, side);
+    qty = 32'(random_range(1, 100_000));
+    choice = random_below(100);
+    if (count <= 4) choice = 0;
+    else if (count == 16 && choice < 40) choice = 40 + random_below(60);
+    if (choice < 40) begin
+      level = stream_top_only ? 0 : random_below(count + 1);
+      return make_update(2'd0, side, contract, level, level_price(contract, side, level), qty);
+    end
+    level = stream_top_only ? 0 : random_below(count);
+    if (choice < 72) return make_update(2'd1, side, contract, level, level_price(contract, side, level), qty);
+    return make_update(2'd2, side, contract, level, 32'd0, 32'd0);
+  endfunction
+
+  // WALK CLOSING
+  function automatic void report_walk(int side, string reason);
+    record_t expected[$];
+    $display("  walk of strategy %0d side %0d, first record at cycle %0d: %s", walk_strategy[side], side,
+             walk_first_cycle[side], reason);
+    for (int s = 0; s < walk_length[side]; s++)
+      $display("    seen     %s at cycle %0d", record_text(walk_records[side][s]), walk_times[side][s]);
+    if (walk_strategy[side] < STRATEGIES) begin
+      record_t observed[$];
+      model.latest_walk(walk_strategy[side], side, expected);
+      foreach (expected[s]) $display("    latest   %s", record_text(expected[s]));
+      for (int s = 0; s < walk_length[side]; s++) observed.push_back(walk_records[side][s]);
+      model.report_versions(side, walk_strategy[side], observed,
+                            walk_length[side] > 0 && record_last(walk_records[side][walk_length[side] - 1]),
+                            walk_first_cycle[side]);
+    end
+  endfunction
+
+  // Cycles of output stall before a walk's first record, which widen its ladder window
+  function automatic longint walk_stall(longint first);
+    longint back;
+    back = first - 400;
+    if (back < 0) back = 0;
+    if (first - back >= 1024) back = first - 1023;
+    return ready_low_total[first % 1024] - ready_low_total[back % 1024];
+  endfunction
+
+  function automatic void close_walk(int side, bit complete);
+    int advances[$];
+    string reason;
+    bit matched;
+    bit single;
+    int legs;
+    record_t observed[$];
+    for (int s = 0; s < walk_length[side]; s++) observed.push_back(walk_records[side][s]);
+    matched = model.match_walk(side, walk_strategy[side], observed, complete, walk_first_cycle[side],
+                               walk_stall(walk_first_cycle[side]), advances, legs, reason);
+    if (!matched) begin
+      fail($sformatf("%s walk of strategy %0d on side %0d does not match the model: %s",
+                     complete ? "complete" : "cut", walk_strategy[side], side, reason));
+      report_walk(side, reason);
+    end
+    else if (complete) begin
+      complete_walks[walk_strategy[side]][side]++;
+      if (walk_length[side] == 1 && record_qty(walk_records[side][0]) == 32'h0) empty_walks++;
+      single = 1'b1;
+      foreach (advances[s]) if (advances[s] > 1) single = 1'b0;
+      if (single && !walk_ready_dropped[side] && last_ready_low_cycle < walk_first_cycle[side] - 32
+          && walk_length[side] > 1) begin
+        bit counted;
+        counted = 1'b0;
+        for (int s = 1; s < walk_length[side]; s++) begin
+          if (walk_other_open[side][s - 1] && walk_other_open[side][s]) begin
+            int interval;
+            interval = int'(walk_times[side][s] - walk_times[side][s - 1]);
+            if (interval > level_interval_largest) level_interval_largest = interval;
+            level_interval_count++;
+            counted = 1'b1;
+          end
+        end
+        if (counted && legs <= MAX_LEGS) qualified_walks_by_legs[legs]++;
+      end
+    end
+    else cut_walks++;
+    walk_open[side] = 1'b0;
+    walk_length[side] = 0;
+  endfunction
+
+  function automatic void take_record(record_t r);
+    int side;
+    side = record_side(r);
+    records_seen++;
+    last_record_cycle = cycle;
+    if (record_first(r)) begin
+      if (walk_open[side]) close_walk(side, 1'b0);
+      if (record_level(r) != 0) fail($sformatf("first record with level %0d: %s", record_level(r), record_text(r)));
+      walk_open[side] = 1'b1;
+      walk_strategy[side] = record_strategy(r);
+      walk_first_cycle[side] = cycle;
+      walk_ready_dropped[side] = 1'b0;
+    end
+    else begin
+      if (!walk_open[side]) begin
+        fail($sformatf("record without an open walk on its side: %s", record_text(r)));
+        return;
+      end
+      if (record_strategy(r) != walk_strategy[side] || walk_length[side] >= WALK_RECORDS
+          || record_level(r) != record_level(walk_records[side][walk_length[side] - 1]) + 1) begin
+        fail($sformatf("record out of sequence in the walk of strategy %0d: %s", walk_strategy[side], record_text(r)));
+        report_walk(side, "sequence");
+        walk_open[side] = 1'b0;
+        walk_length[side] = 0;
+        return;
+      end
+    end
+    walk_records[side][walk_length[side]] = r;
+    walk_times[side][walk_length[side]] = cycle;
+    walk_other_open[side][walk_length[side]] = walk_open[1 - side];
+    walk_length[side]++;
+    model.book_record(r);
+    if (record_last(r)) close_walk(side, 1'b1);
+  endfunction
+
+  // CORE MONITOR AND DRIVERS
+  always @(posedge clk_core) begin
+    bit accepted;
+    bit delivered;
+
+    // reset pin
+    if (rst_core_n !== 1'b1) begin
+      core_low_cycles++;
+      if (core_low_cycles == 1 && checking) model.core_reset_asserted(cycle);
+    end
+    else if (core_low_cycles > 0) begin
+      core_low_cycles = 0;
+      core_release_cycle = cycle;
+      for (int side = 0; side < 2; side++) if (walk_open[side]) close_walk(side, 1'b0);
+      model.core_reset_released(cycle);
+      latency_armed = 1'b0;
+      previous_stalled = 1'b0;
+    end
+    if (checking) check_core_reset_ports();
+
+    // update link
+    accepted = checking && upd_valid === 1'b1 && upd_ready === 1'b1;
+    if (accepted) begin
+      accepted_count++;
+      if (core_low_cycles == 0) begin
+        int outcome;
+        outcome = model.accept_update(upd_data, cycle);
+        if (interval_active) begin
+          if (interval_accepts == 0) interval_first = cycle;
+          interval_last = cycle;
+          interval_accepts++;
+        end
+        if (latency_armed) begin
+          latency_armed = 1'b0;
+        end
+        if (latency_enabled && outcome == 2 && update_level(upd_data) == 0 && !walk_open[0] && !walk_open[1]
+            && cycle - last_record_cycle > 48 && cycle - last_accept_cycle > 48 && imp_ready === 1'b1
+            && update_queue.size() == 0) begin
+          bit covered;
+          covered = 1'b0;
+          for (int i = 0; i < strategy_count; i++)
+            if (covers(definition_of_register(model.registers[i]), update_contract(upd_data))) covered = 1'b1;
+          if (covered) begin
+            latency_armed = 1'b1;
+            latency_side = update_side(upd_data);
+            latency_contract = update_contract(upd_data);
+            latency_start = cycle;
+            latency_by_action[update_action(upd_data)]++;
+          end
+        end
+      end
+      last_accept_cycle = cycle;
+    end
+    if (upd_valid === 1'b1 && !accepted && core_low_cycles == 0) begin
+      if (cycle - upd_stalled_since > 4000 && cycle - core_release_cycle > CLEAR_LIMIT)
+        fail("upd_ready has been low for 4000 cycles with an update offered");
+    end
+    else upd_stalled_since = cycle;
+
+    // latency of an isolated top-level update
+    if (latency_armed && imp_valid === 1'b1 && imp_data[75] == latency_side && imp_data[65]) begin
+      int index;
+      index = int'(imp_data[74:70]);
+      if (index < STRATEGIES && covers(definition_of_register(model.registers[index]), latency_contract)) begin
+        int latency;
+        latency = int'(cycle - latency_start);
+        latency_count++;
+        if (latency > latency_largest) latency_largest = latency;
+        latency_armed = 1'b0;
+      end
+    end
+    if (latency_armed && cycle - latency_start > LATENCY_LIMIT) begin
+      fail($sformatf("no first record on side %0d within %0d cycles of the update to contract %0d accepted at cycle %0d",
+                     latency_side, LATENCY_LIMIT, latency_contract, latency_start));
+      latency_armed = 1'b0;
+    end
+
+    // implied link
+    if (checking && core_low_cycles == 0 && previous_stalled) begin
+      if (imp_valid !== 1'b1 || imp_data !== previous_data)
+        fail("imp_valid or imp_data changed while imp_ready was low");
+    end
+    delivered = checking && imp_valid === 1'b1 && imp_ready === 1'b1;
+    if (checking && imp_valid === 1'b1 && $isunknown(imp_data)) fail("imp_data unknown with imp_valid high");
+    if (delivered) take_record(imp_data);
+    previous_stalled = checking && imp_valid === 1'b1 && imp_ready !== 1'b1;
+    previous_data = imp_data;
+    if (checking && $isunknown({upd_ready, imp_valid}) && core_low_cycles == 0) fail("upd_ready or imp_valid unknown");
+
+    // drive the next update
+    if (upd_valid !== 1'b1 || accepted) begin
+      if (cycle >= next_offer && (update_queue.size() > 0 || stream_remaining > 0)) begin
+        update_t next;
+        if (update_queue.size() > 0) next = update_queue.pop_front();
+        else begin
+          next = stream_update();
+          stream_remaining--;
+        end
+        upd_valid <= 1'b1;
+        upd_data <= next;
+        // a fixed interval is a schedule, as a source with its own buffer keeps it; a random one is a gap
+        if (offer_interval_high > offer_interval) next_offer = cycle + random_range(offer_interval, offer_interval_high);
+        else next_offer = next_offer + offer_interval;
+      end
+      else upd_valid <= 1'b0;
+    end
+
+    // drive imp_ready
+    if (imp_ready !== 1'b1) begin
+      last_ready_low_cycle = cycle;
+      ready_low_count++;
+    end
+    ready_low_total[cycle % 1024] = ready_low_count;
+    if (imp_ready !== 1'b1) for (int side = 0; side < 2; side++) if (walk_open[side]) walk_ready_dropped[side] = 1'b1;
+    if (cycle + 1 < imp_ready_low_until) imp_ready <= 1'b0;
+    else if (imp_ready_random) begin
+      if (imp_ready === 1'b1 && random_below(100) < imp_ready_low_percent) begin
+        imp_ready_low_until = cycle + 1 + random_range(1, 20);
+        imp_ready <= 1'b0;
+      end
+      else imp_ready <= 1'b1;
+    end
+    else imp_ready <= 1'b1;
+
+    cycle++;
+  end
+
+  // AHB MASTER
+  function automatic bit fabric_quiet();
+    return fabric_cycle - ahb_copy_event > COPY_SETTLE && fabric_cycle - ahb_resend_event > RESEND_SETTLE;
+  endfunction
+
+  function automatic void complete_transfer(transfer_t t, logic response, logic [31:0] rdata, int waits, bit core_reset);
+    int index;
+    bit expect_error;
+    bit definition;
+    ahb_completed++;
+    ahb_last_error = response;
+    if (response) ahb_errors_seen++;
+    if (t.in_reset) return;
+    definition = t.addr < 12'h060 && t.addr[1:0] == 2'b00 && t.size == 3'd2;
+    index = int'(t.addr[6:2]);
+    expect_error = 1'b0;
+    if (t.size != 3'd2) expect_error = 1'b1;
+    else if (definition) expect_error = t.write && !register_valid(t.data);
+    else if (t.addr == ID_ADDRESS || t.addr == STATUS_ADDRESS) expect_error = t.write;
+    else expect_error = 1'b1;
+    if (response !== expect_error) begin
+      fail($sformatf("AHB %s of 0x%03h size %0d data 0x%08h: response %s, expected %s", t.write ? "write" : "read",
+                     t.addr, t.size, t.data, response ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+      return;
+    end
+    if (definition && t.write) begin
+      // one wait state, then OKAY or the two-cycle ERROR; more only behind a copy in flight
+      if (core_reset || fabric_quiet()) begin
+        if (waits != (expect_error ? 2 : 1))
+          fail($sformatf("AHB definition write to 0x%03h took %0d cycles with HREADYOUT low, expected %0d%s", t.addr,
+                         waits, expect_error ? 2 : 1, core_reset ? " (core in reset)" : ""));
+      end
+      else if (waits < (expect_error ? 2 : 1))
+        fail($sformatf("AHB definition write to 0x%03h without its wait state", t.addr));
+      if (!expect_error) begin
+        void'(model.register_write(index, t.data, cycle));
+        if (!core_reset) ahb_copy_event = fabric_cycle;
+      end
+    end
+    else if (expect_error) begin
+      if (waits < 1 || waits > 2) fail($sformatf("AHB ERROR to 0x%03h with %0d low cycles", t.addr, waits));
+    end
+    else if (!t.write) begin
+      bit [31:0] expected;
+      ahb_last_read = rdata;
+      if (waits > 2) fail($sformatf("AHB read of 0x%03h took %0d wait states", t.addr, waits));
+      if ($isunknown(rdata)) fail($sformatf("AHB read of 0x%03h returned unknown bits", t.addr));
+      if (definition) begin
+        expected = model.registers[index];
+        if (rdata !== expected) fail($sformatf("AHB read of definition %0d: 0x%08h, expected 0x%08h", index, rdata,
+                                               expected));
+      end
+      else if (t.addr == ID_ADDRESS) begin
+        if (rdata !== ID_VALUE) fail($sformatf("AHB read of the ID register: 0x%08h", rdata));
+      end
+      else begin
+        if (rdata[31:3] !== 29'h0) fail($sformatf("AHB STATUS 0x%08h has reserved bits set", rdata));
+        if (core_pin_low_at_fabric && fabric_cycle - fabric_core_low_since > CORE_SEEN_BY_FABRIC && rdata[0] !== 1'b1)
+          fail("AHB STATUS bit 0 low while the core is in reset");
+        if (!core_pin_low_at_fabric && fabric_cycle - fabric_core_high_since > CORE_SEEN_BY_FABRIC
+            && rdata[0] !== 1'b0) fail("AHB STATUS bit 0 high with the core out of reset");
+        if (!core_pin_low_at_fabric && fabric_quiet() && rdata[2:1] !== 2'b00)
+          fail($sformatf("AHB STATUS 0x%08h shows a copy long after the last write", rdata));
+      end
+    end
+  endfunction
+
+  function automatic void drive_address(transfer_t t);
+    ahb_hsel <= t.select;
+    ahb_htrans <= t.trans;
+    ahb_hwrite <= t.write;
+    ahb_haddr <= t.addr;
+    ahb_hsize <= t.size;
+    ahb_hburst <= t.burst;
+    ahb_hprot <= 4'(random_below(16));
+  endfunction
+
+  function automatic void drive_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+  endfunction
+
+  always @(posedge clk_fabric) begin
+    // core reset as the fabric sees it
+    if (rst_core_n !== 1'b1) begin
+      if (!core_pin_low_at_fabric) fabric_core_low_since = fabric_cycle;
+      core_pin_low_at_fabric = 1'b1;
+    end
+    else begin
+      if (core_pin_low_at_fabric) begin
+        fabric_core_high_since = fabric_cycle;
+        ahb_resend_event = fabric_cycle;
+      end
+      core_pin_low_at_fabric = 1'b0;
+    end
+
+    if (rst_fabric_n !== 1'b1) begin
+      fabric_low_cycles++;
+      if (fabric_low_cycles == 1 && checking) model.fabric_reset_asserted(cycle);
+      if (ahb_issue_in_reset && ahb_queue.size() > 0) begin
+        transfer_t t;
+        t = ahb_queue.pop_front();
+        t.in_reset = 1'b1;
+        drive_address(t);
+        if (t.write) ahb_hwdata <= t.data;
+      end
+      else begin
+        ahb_queue.delete();
+        drive_idle();
+      end
+      ahb_address_active = 1'b0;
+      ahb_data_active = 1'b0;
+      ahb_waits = 0;
+    end
+    else begin
+      if (fabric_low_cycles > 0) begin
+        fabric_low_cycles = 0;
+        fabric_release_cycle = fabric_cycle;
+        ahb_resend_event = fabric_cycle;
+      end
+      if (ahb_hready === 1'b1) begin
+        if (ahb_data_active) complete_transfer(ahb_data_phase, ahb_hresp, ahb_hrdata, ahb_waits, ahb_data_core_reset);
+        ahb_data_active = ahb_address_active;
+        ahb_data_phase = ahb_address_phase;
+        ahb_data_core_reset = core_pin_low_at_fabric && fabric_cycle - fabric_core_low_since > CORE_SEEN_BY_FABRIC;
+        ahb_waits = 0;
+        if (ahb_data_active && ahb_data_phase.write) ahb_hwdata <= ahb_data_phase.data;
+        else ahb_hwdata <= random32();
+        // the first transfer after the fabric reset is presented in the cycle after its fourth edge
+        if (first_access_pending && fabric_cycle - fabric_release_cycle + 1 >= RESUME_EDGE && !ahb_data_active) begin
+          drive_address(first_access);
+          ahb_address_phase = first_access;
+          ahb_address_active = 1'b1;
+          first_access_pending = 1'b0;
+        end
+        else if (ahb_queue.size() > 0 && (ahb_pipelined || !ahb_data_active)
+                 && (fabric_cycle - fabric_release_cycle + 1 >= RESUME_EDGE || ahb_issue_in_reset)) begin
+          transfer_t t;
+          t = ahb_queue.pop_front();
+          t.in_reset = fabric_cycle - fabric_release_cycle + 1 < RESUME_EDGE;
+          drive_address(t);
+          ahb_address_phase = t;
+          ahb_address_active = t.select && t.trans[1];
+        end
+        else begin
+          drive_idle();
+          ahb_address_active = 1'b0;
+        end
+      end
+      else ahb_waits++;
+    end
+    fabric_cycle++;
+  end
+
+  step_t plan[$];
+  int core_reset_request = 0;                   // length in core cycles of a requested core reset
+  int fabric_reset_request = 0;
+  int marked_walks[2];
+  int records_before = 0;
+  int starvation_bid = 0;
+  int starvation_offer = 0;
+
+  // RUN TIME ACTIONS
+  function automatic void apply_setting(int setting, int value, int more);
+    case (setting)
+      SET_OFFER_INTERVAL: begin
+        offer_interval = value;
+        next_offer = cycle;
+      end
+      SET_OFFER_HIGH: offer_interval_high = value;
+      SET_STREAM: begin
+        stream_remaining = value;
+        next_offer = cycle;
+      end
+      SET_MALFORMED: stream_malformed_percent = value;
+      SET_INTERVAL_ACTIVE: interval_active = value != 0;
+      SET_LATENCY: latency_enabled = value != 0;
+      SET_READY_RANDOM: begin
+        imp_ready_random = value != 0;
+        imp_ready_low_percent = value;
+      end
+      SET_PIPELINED: ahb_pipelined = value != 0;
+      SET_ISSUE_IN_RESET: ahb_issue_in_reset = value != 0;
+      SET_STREAM_CONTRACTS: begin
+        stream_contracts.delete();
+        for (int c = value; c <= more; c++) stream_contracts.push_back(c);
+      end
+      default: fail($sformatf("unknown setting %0d", setting));
+    endcase
+  endfunction
+
+  function automatic void queue_update(bit [1:0] action, bit side, int contract, int level, bit [31:0] price,
+                                       bit [31:0] qty);
+    update_queue.push_back(make_update(action, side, contract, level, price, qty));
+  endfunction
+
+  function automatic void run_call(int what, bit [31:0] x, bit [31:0] y);
+    case (what)
+      CALL_START: begin
+        checking = 1'b1;
+        model.core_reset_asserted(cycle);
+        model.fabric_reset_asserted(cycle);
+        core_low_cycles = 1;
+      end
+
+      // every ladder filled to 16 levels with quantities far apart, so that walks advance one leg a step
+      CALL_THROUGHPUT_LADDERS: begin
+        for (int c = 0; c < contract_count; c++) begin
+          for (int side = 0; side < 2; side++) begin
+            int count;
+            count = ladder_count(model.ladders[c][side]);
+            for (int level = 0; level < level_count; level++)
+              queue_update((level < count) ? 2'd1 : 2'd0, side, c, level, level_price(c, side, level),
+                           32'(random_range(1, 1_000_000)));
+          end
+        end
+      end
+      CALL_CHECK_THROUGHPUT: begin
+        if (qualified_walks_by_legs[4] == 0 || qualified_walks_by_legs[20] == 0)
+          fail($sformatf("throughput: %0d walks of 4 legs and %0d of 20 legs qualified", qualified_walks_by_legs[4],
+                         qualified_walks_by_legs[20]));
+      end
+
+      // contract above 39, reserved action, zero quantity, level gaps, on a leg of strategy 0
+      CALL_MALFORMED: begin
+        records_before = records_seen;
+        for (int side = 0; side < 2; side++) begin
+          int count;
+          count = ladder_count(model.ladders[1][side]);
+          queue_update(2'd0, side, 40, 0, 32'd5, 32'd5);
+          queue_update(2'd1, side, 63, 0, 32'd5, 32'd5);
+          queue_update(2'd3, side, 1, 0, 32'd5, 32'd5);
+          queue_update(2'd3, side, 1, 2, 32'd5, 32'd0);
+          queue_update(2'd0, side, 1, 0, 32'd5, 32'd0);
+          queue_update(2'd1, side, 1, 0, 32'd5, 32'd0);
+          if (count < 15) queue_update(2'd0, side, 1, count + 1, 32'd5, 32'd5);
+          if (count < 14) queue_update(2'd0, side, 1, 15, 32'd5, 32'd5);
+          if (count < 16) queue_update(2'd1, side, 1, count, 32'd5, 32'd5);
+          if (count < 16) queue_update(2'd2, side, 1, count, 32'd5, 32'd5);
+          if (count < 16) queue_update(2'd1, side, 1, 15, 32'd5, 32'd5);
+          if (count < 16) queue_update(2'd2, side, 1, 15, 32'd5, 32'd5);
+        end
+      end
+      CALL_CHECK_MALFORMED: begin
+        if (records_seen != records_before)
+          fail($sformatf("%0d records after updates that must be dropped", records_seen - records_before));
+        if (model.updates_dropped_port + model.updates_dropped_level < 16)
+          fail("the malformed updates were not all offered");
+      end
+
+      // empties the bid ladder of contract 2
+      CALL_HALF_MOVED_CLEAR: begin
+        for (int level = ladder_count(model.ladders[2][0]) - 1; level >= 0; level--)
+          queue_update(2'd2, 1'b0, 2, level, 32'd0, 32'd0);
+      end
+
+      CALL_CHECK_LATENCY: begin
+        if (latency_count < int'(x)) fail($sformatf("latency measured on %0d updates only", latency_count));
+      end
+      CALL_CHECK_OFFER_ROUNDING: begin
+        if (model.book_size[1] == 0 || record_price(model.books[1][0]) != 32'd104)
+          fail("the offer of legs 100, 100, 100 and 101 at a tick of 4 is not 104");
+      end
+      CALL_MARK_STARVATION: begin
+        starvation_bid = complete_walks[0][0];
+        starvation_offer = complete_walks[0][1];
+      end
+      CALL_CHECK_STARVATION: begin
+        $display("starvation: %0d bid and %0d offer walks of the 20-leg strategy completed during the stream",
+                 complete_walks[0][0] - starvation_bid, complete_walks[0][1] - starvation_offer);
+        if (complete_walks[0][0] - starvation_bid < 5 || complete_walks[0][1] - starvation_offer < 5)
+          fail("the 20-leg strategy was starved by updates on its legs");
+      end
+      CALL_FIRST_ACCESS: begin
+        first_access.select = 1'b1;
+        first_access.trans = 2'b10;
+        first_access.write = 1'b1;
+        first_access.addr = x[11:0];
+        first_access.size = 3'd2;
+        first_access.burst = 3'd0;
+        first_access.data = y;
+        first_access.in_reset = 1'b0;
+        first_access_pending = 1'b1;
+      end
+      CALL_CLEAR_AHB_QUEUE: ahb_queue.delete();
+      default: fail($sformatf("unknown call %0d", what));
+    endcase
+  endfunction
+
+  // RESETS
+  // Asserted and released on falling edges
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      if (core_reset_request > 0) begin
+        rst_core_n = 1'b0;
+        repeat (core_reset_request) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_reset_request = 0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk_fabric);
+      if (fabric_reset_request > 0) begin
+        rst_fabric_n = 1'b0;
+        repeat (fabric_reset_request) @(negedge clk_fabric);
+        rst_fabric_n = 1'b1;
+        fabric_reset_request = 0;
+      end
+    end
+  end
+
+  // PLAN RUNNER
+  task automatic run_plan();
+    while (plan.size() > 0 && !finished) begin
+      step_t s;
+      longint start;
+      s = plan.pop_front();
+      start = cycle;
+      case (s.kind)
+        STEP_SEND: queue_update(s.a[1:0], s.b[0], s.c, s.d, s.x, s.y);
+        STEP_AHB: begin
+          transfer_t t;
+          t.write = s.a[0];
+          t.size = s.b[2:0];
+          t.select = s.c[0];
+          t.trans = s.d[1:0];
+          t.burst = s.e[2:0];
+          t.addr = s.x[11:0];
+          t.data = s.y;
+          t.in_reset = 1'b0;
+          ahb_queue.push_back(t);
+        end
+        STEP_DRAIN: begin
+          while (update_queue.size() > 0 || stream_remaining > 0 || upd_valid === 1'b1) begin
+            @(posedge clk_core);
+            if (cycle - start > 200_000) begin
+              fail($sformatf("updates not taken (%s)", s.label));
+              break;
+            end
+          end
+        end
+        STEP_AHB_DRAIN: begin
+          while (ahb_queue.size() > 0 || ahb_address_active || ahb_data_active) begin
+            @(posedge clk_fabric);
+            if (cycle - start > 50_000) begin
+              fail("AHB transfers not completed");
+              break;
+            end
+          end
+          @(posedge clk_fabric);
+        end
+
+        // nothing offered, definitions copied, no record for QUIET_CYCLES: then every book is compared
+        STEP_QUIESCE: begin
+          while (update_queue.size() > 0 || stream_remaining > 0 || upd_valid === 1'b1 || ahb_queue.size() > 0
+                 || ahb_address_active || ahb_data_active || cycle - start < QUIET_CYCLES
+                 || cycle - last_record_cycle < QUIET_CYCLES || cycle - last_accept_cycle < QUIET_CYCLES
+                 || walk_open[0] || walk_open[1] || imp_valid === 1'b1) begin
+            @(posedge clk_core);
+            if (cycle - start > 100_000) begin
+              fail($sformatf("no quiescence (%s)", s.label));
+              break;
+            end
+          end
+          check_books(s.label);
+        end
+        STEP_CYCLES: repeat (s.a) @(posedge clk_core);
+        STEP_FABRIC_CYCLES: repeat (s.a) @(posedge clk_fabric);
+        STEP_READY: begin
+          while (upd_ready !== 1'b1) begin
+            @(posedge clk_core);
+            if (cycle - start > CLEAR_LIMIT + CORE_RESET_MINIMUM) begin
+              fail($sformatf("upd_ready not high %0d cycles after %s", CLEAR_LIMIT, s.label));
+              break;
+            end
+          end
+        end
+        STEP_RESET: begin
+          if (s.a[0]) core_reset_request = s.b;
+          if (s.a[1]) fabric_reset_request = s.c;
+        end
+        STEP_WAIT_RESETS: begin
+          while (core_reset_request > 0 || fabric_reset_request > 0) @(posedge clk_core);
+          @(posedge clk_core);
+        end
+        STEP_SET: apply_setting(s.a, s.b, s.c);
+        STEP_CALL: run_call(s.a, s.x, s.y);
+        STEP_MARK_WALKS: begin
+          marked_walks[0] = complete_walks[s.a][0];
+          marked_walks[1] = complete_walks[s.a][1];
+        end
+        STEP_WAIT_WALKS: begin
+          while (complete_walks[s.a][0] <= marked_walks[0] || complete_walks[s.a][1] <= marked_walks[1]) begin
+            @(posedge clk_core);
+            if (cycle - start > 20_000) begin
+              fail($sformatf("walks of strategy %0d did not come", s.a));
+              break;
+            end
+          end
+        end
+        STEP_SETTLE: begin
+          while (cycle - last_record_cycle < 64 || walk_open[0] || walk_open[1]) @(posedge clk_core);
+        end
+        STEP_STALL: imp_ready_low_until = cycle + s.a;
+        default: fail("unknown step");
+      endcase
+    end
+  endtask
+
+  function automatic void check_books(string where);
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < strategy_count; i++) begin
+      for (int side = 0; side < 2; side++) begin
+        record_t expected[$];
+        bit same;
+        int x;
+        model.final_book(i, side, expected);
+        x = i * 2 + side;
+        same = model.book_complete[x] && expected.size() == model.book_size[x];
+        for (int s = 0; s < expected.size() && same; s++) if (expected[s] != model.books[x][s]) same = 1'b0;
+        if (!same) begin
+          wrong++;
+          fail($sformatf("book of strategy %0d side %0d after %s differs from the model (%0d levels, expected %0d%s)", i,
+                         side, where, model.book_size[x], expected.size(),
+                         model.book_complete[x] ? "" : ", last walk incomplete"));
+          for (int s = 0; s < model.book_size[x]; s++) $display("    book     %s", record_text(model.books[x][s]));
+          foreach (expected[s]) $display("    model    %s", record_text(expected[s]));
+        end
+      end
+    end
+    $display("books checked after %s at cycle %0d: %0d of 48 differ", where, cycle, wrong);
+  endfunction
+
+  // FIGURES AND VERDICT
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("summary [%s]: %0d cycles, %0d updates accepted (%0d dropped at the port, %0d by the level rule), %0d records",
+             test, cycle, model.updates_accepted, model.updates_dropped_port, model.updates_dropped_level, records_seen);
+    $display("summary [%s]: %0d walks matched, %0d cut walks matched as prefixes, %0d empty, largest search %0d",
+             test, model.walks_matched, model.prefixes_matched, empty_walks, model.largest_search);
+    $display("summary [%s]: %0d AHB transfers, %0d ERROR responses, %0d AHB protocol errors", test, ahb_completed,
+             ahb_errors_seen, u_ahb_checker.errors);
+    if (level_interval_count > 0) begin
+      $display("level interval: %0d intervals over %0d walks of 4 legs and %0d of 20 legs", level_interval_count,
+               qualified_walks_by_legs[4], qualified_walks_by_legs[20]);
+      $display("FIGURE level_interval_cycles %0d", level_interval_largest);
+    end
+    if (update_interval_measured) begin
+      $display("update interval: %0d updates accepted from cycle %0d to %0d", interval_accepts, interval_first,
+               interval_last);
+      $display("FIGURE update_interval_cycles %.3f", update_interval);
+    end
+    if (latency_count > 0) begin
+      $display("latency: %0d isolated level-0 updates (%0d new, %0d change, %0d delete)", latency_count,
+               latency_by_action[0], latency_by_action[1], latency_by_action[2]);
+      $display("FIGURE top_latency_cycles %0d", latency_largest);
+    end
+    if (failures == 0 && u_ahb_checker.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures + u_ahb_checker.errors);
+    $finish;
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 600_000;
+    repeat (limit) @(posedge clk_core);
+    fail($sformatf("watchdog: the run did not finish within %0d core cycles", limit));
+    finish_run();
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    test_plan tests;
+    model = new();
+    for (int i = 0; i < STRATEGIES; i++) begin
+      complete_walks[i][0] = 0;
+      complete_walks[i][1] = 0;
+    end
+    for (int i = 0; i <= MAX_LEGS; i++) qualified_walks_by_legs[i] = 0;
+    for (int i = 0; i < 3; i++) latency_by_action[i] = 0;
+    walk_open[0] = 1'b0;
+    walk_open[1] = 1'b0;
+    walk_length[0] = 0;
+    walk_length[1] = 0;
+    for (int i = 0; i < 1024; i++) ready_low_total[i] = 0;
+    void'($value$plusargs("test=%s", test));
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    for (int i = 0; i < 8; i++) void'(random32());
+    $display("run [%s] seed %0d, core period %.4f ns, fabric period %.4f ns", test, seed, core_period_ns,
+             fabric_period_ns);
+    tests = new(seed);
+    case (test)
+      "workload": tests.plan_workload();
+      "throughput": tests.plan_throughput();
+      "latency": tests.plan_latency();
+      "shifts": tests.plan_shifts();
+      "backpressure": tests.plan_backpressure();
+      "prices": tests.plan_prices();
+      "ahb": tests.plan_ahb();
+      "resets": tests.plan_resets($test$plusargs("short"));
+      "starvation": tests.plan_starvation();
+      "random": tests.plan_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    plan = tests.steps;
+    run_plan();
+    if (interval_accepts >= 2) begin
+      update_interval = real'(interval_last - interval_first) / real'(interval_accepts - 1);
+      update_interval_measured = 1'b1;
+    end
+    finish_run();
+  end
+
+endmodule
