@@ -1370,8 +1370,8 @@ Review table
 ============
 
 Every finding of the design review has a test or run that covers it. The state
-column gives the latest result of that test or run, and "planned" until it has
-run. The failing cases, severities and fixes are in the design review record
+column gives the latest result of that test or run, with the commit that it
+ran on. The failing cases, severities and fixes are in the design review record
 (*Design review*).
 
 .. list-table::
@@ -1385,47 +1385,47 @@ run. The failing cases, severities and fixes are in the design review record
    * - DR-1
      - a walk that starts during a ladder shift reads a half-moved ladder
      - bench run shifts, with the directed case
-     - planned
+     - passes (57498f4)
    * - DR-2
      - records in the price pipeline are lost under output back-pressure
      - bench run backpressure
-     - planned
+     - passes (57498f4)
    * - DR-3
      - the step start rule and the bank arbiter give 5 to 7 cycles per level
      - bench run throughput, ``level_interval_cycles``
-     - planned
+     - 3 cycles, passes (57498f4)
    * - DR-4
      - new and delete at level 0 take about 50 cycles against 24
      - bench run latency, ``top_latency_cycles``
-     - planned
+     - 22 cycles, passes (57498f4)
    * - DR-5
      - fewer than 20 bank-bound slots cannot load bundles that fit them
      - the first synthesis at 20 slots, cell count recorded
-     - planned
+     - 84,782 cells at 20 slots; kept at 20 (5fac726)
    * - DR-6
      - offers round one tick too low and wrap at the top of the range
      - unit bench price_stage_tb and bench run prices
-     - planned
+     - passes (57498f4)
    * - DR-7
      - the AHB bus is held while the core is in reset
      - bench runs resets and ahb
-     - planned
+     - passes (57498f4)
    * - DR-8
      - the arms are far denser than 52% and the SRAM channels too narrow
      - per-quarter utilization at placement, global-route overflow
-     - planned
+     - 54.0, 50.3 and 54.7%, no overflow (5fac726)
    * - DR-9
      - an AHB ERROR on bad write data needs a wait state
      - bench run ahb
-     - planned
+     - passes (57498f4)
    * - DR-10
      - SRAM input hold at FF would need about 1,000 hold buffers
      - FF hold after the clock tree, count of buffers at SRAM pins
-     - planned
+     - 27 buffers; banks 4, 7, 8, 9 outside 40 to 60 ps (8a99966)
    * - DR-11
      - the kit's don't-use list bars scan flops and clock gates
      - the technology set-up's check, seen to fail on a loosened list
-     - planned
+     - passes, six loosened cases fail (5fac726)
 
 Second review
 -------------
@@ -1445,22 +1445,22 @@ findings are settled in the sections above, and the table gives their coverage.
      - under sustained updates long bundles are skipped or cancelled on every
        try and never priced
      - bench run starvation
-     - planned
+     - passes (57498f4)
    * - DR-13
      - a fabric reset during a definition copy can load a corrupt definition
      - bench run resets, and the unit bench tb_fabric
-     - planned
+     - passes (57498f4)
    * - DR-14
      - reset assertion reaching synchronous-reset flops at different times
        can corrupt an accepted output record
      - bench run resets in mid-traffic, and the sign-off's reset crossing
        rule
-     - planned
+     - bench passes (57498f4); crossing entries not yet written
    * - DR-15
      - walkers can publish pre-reset ladder contents during the post-reset
        clear
      - bench run resets, with walks pending at the reset
-     - planned
+     - passes (57498f4)
 
 Findings of our own
 -------------------
@@ -1477,15 +1477,15 @@ Findings of our own
      - the latency budget leaves out cycles of the engine and the load and a
        price stage, and the worst case is 22 of 24
      - bench run latency, ``top_latency_cycles``
-     - planned
+     - 22 cycles, passes (57498f4)
    * - DR-17
      - a core reset too short for the fabric to see leaves every shadow
        definition disabled and no copy is sent
      - bench run resets at the minimum length, and the unit bench
        tb_fabric at the derived bound
-     - planned
+     - passes (57498f4)
    * - DR-18
      - a held update blocks its bank's queue and, when the queue fills, the
        whole ``upd_`` link, for up to one walk
      - bench run workload, ``update_interval_cycles``
-     - planned
+     - 16 cycles, passes (57498f4)

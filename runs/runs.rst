@@ -18,7 +18,7 @@ commit and the command that made it.
      - DRC
      - Instances
      - Cell area (um2)
-   * - Trial placement (:doc:`trial_placement`)
+   * - Trial placement (``trial_placement.rst``)
      - 5fac726
      - ``make ci`` in a clean clone
      - detailed placement, global route for congestion
@@ -29,7 +29,7 @@ commit and the command that made it.
      - not routed
      - 95,257 placed (84,782 synthesized)
      - 11,956 synthesized standard cells
-   * - First route (:doc:`first_route`)
+   * - First route (``first_route.rst``)
      - 8a99966
      - ``make route LAYOUT_THREADS=8`` in a clean clone
      - detailed route and fill, GDS
