@@ -26,6 +26,7 @@ FABRIC_FILES  = tb_fabric.sv ahb_lite_checker.sv $(RTL)/ahb_regs.v $(RTL)/def_cr
 all: ladder_bank trigger ingest walker price_stage out_arbiter fabric reciprocal
 
 $(BUILD)/%/sim:
+	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module $*_tb -Mdir $(BUILD)/$* -o sim $(FILES)
 
 $(BUILD)/ladder_bank/sim: FILES = $(BANK_FILES)
@@ -43,6 +44,7 @@ $(BUILD)/out_arbiter/sim: $(ARBITER_FILES)
 
 # The fabric bench's top is tb_fabric
 $(BUILD)/fabric/sim: $(FABRIC_FILES)
+	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) -Wno-TIMESCALEMOD --top-module tb_fabric -Mdir $(BUILD)/fabric -o sim $(FABRIC_FILES)
 
 ladder_bank trigger ingest walker price_stage out_arbiter fabric: %: $(BUILD)/%/sim
