@@ -130,9 +130,9 @@ unit:
 	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit SEEDS="$(UNIT_SEEDS)"
 
 # FUNCTION SIGN-OFF
-# The locked limits, design.json and every run of the top-level bench
+# The locked limits, design.json, every run of the top-level bench, its coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 tech-check: $(TECH_FILES)
 	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
