@@ -27,7 +27,8 @@ include tools/tools.mk
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/route.mk
-LAYOUT_TARGETS = layout layout-picture route
+include flow/views.mk
+LAYOUT_TARGETS = layout layout-picture route views
 LAYOUT_CI_TARGETS = layout
 endif
 

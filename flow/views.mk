@@ -1,0 +1,113 @@
+# HAND-OFF VIEWS
+# From the finished layout: GDS, abstract LEF with the L outline, netlists,
+# SDC by mode, and for each corner the extracted SPEF and a timing model,
+# each corner in an OpenROAD session of its own
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CORNERS = slow typical fast
+VIEWS_THREADS ?= 4
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_ENV = TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_FINAL = $(LAYOUT_DIR)/9_final.odb
+STA = sta
+OPENROAD ?= openroad
+
+VIEWS = $(VIEWS_DIR)/implied_pricer.gds $(VIEWS_DIR)/implied_pricer.lef \
+	$(VIEWS_DIR)/implied_pricer.v $(VIEWS_DIR)/implied_pricer_pg.v \
+	$(VIEWS_DIR)/implied_pricer_func.sdc $(VIEWS_DIR)/implied_pricer_shift.sdc \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/implied_pricer_$(corner).lib $(VIEWS_DIR)/implied_pricer_$(corner).spef)
+VIEWS_CHECKS = $(VIEWS_DIR)/check/lef.txt $(VIEWS_DIR)/check/liberty.txt
+
+.PHONY: views rc-correlation rc-correlation-cases
+
+views: $(VIEWS) $(VIEWS_CHECKS)
+
+define views_run
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) $(1) $(PNR) -exit $(2) > $(VIEWS_LOGS)/$(3).log 2>&1 || \
+		{ tail -20 $(VIEWS_LOGS)/$(3).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/implied_pricer.gds: $(LAYOUT_DIR)/9_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/implied_pricer.lef $(VIEWS_DIR)/implied_pricer.v $(VIEWS_DIR)/implied_pricer_pg.v &: \
+		$(VIEWS_FINAL) flow/views.tcl $(TECH_FILES)
+	$(call views_run,,flow/views.tcl,views)
+
+# The SDC of each mode as write_sdc resolves it on the final layout, port
+# budgets included, so that it needs no helper of the flow
+$(VIEWS_DIR)/implied_pricer_%.sdc: constraints/implied_pricer_%.sdc $(VIEWS_FINAL) flow/views_sdc.tcl $(TECH_FILES)
+	$(call views_run,VIEWS_MODE_SDC=$< VIEWS_SDC_OUTPUT=$@,flow/views_sdc.tcl,sdc_$*)
+
+# The timing models are written from the functional SDC without
+# set_driving_cell, which write_timing_model counts into every arc
+$(VIEWS_DIR)/work/timing_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -q 'set_driving_cell' $@
+
+$(VIEWS_DIR)/implied_pricer_%.lib $(VIEWS_DIR)/implied_pricer_%.spef &: $(VIEWS_FINAL) flow/views_corner.tcl \
+		$(VIEWS_DIR)/work/timing_model.sdc $(TECH_FILES)
+	$(call views_run,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/work/timing_model.sdc,flow/views_corner.tcl,corner_$*)
+
+# READ-BACK CHECKS
+# The LEF in a fresh session of the flow's tool and of OpenROAD itself,
+# against the netlist's ports and the layout's L; every Liberty in OpenSTA
+# against the ports, with clock to output growing from the fast corner to
+# the slow one
+$(VIEWS_DIR)/check/lef.txt: $(VIEWS_DIR)/implied_pricer.lef $(VIEWS_DIR)/implied_pricer.v flow/views_check_lef.tcl
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) $(PNR) -exit flow/views_check_lef.tcl > $@.new 2>&1 || { grep -E '^FAIL|Error' $@.new; exit 1; }
+	$(VIEWS_ENV) $(OPENROAD) -no_init -exit flow/views_check_lef.tcl >> $@.new 2>&1 || \
+		{ grep -E '^FAIL|Error' $@.new; exit 1; }
+	@grep '^views_check_lef' $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/check/liberty.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/implied_pricer_$(corner).lib) \
+		$(VIEWS_DIR)/implied_pricer.v flow/views_check_liberty.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" $(STA) -no_init -exit flow/views_check_liberty.tcl \
+		> $@.new 2>&1 || { grep -E '^FAIL|Error' $@.new; exit 1; }
+	@grep -E '^views_check_liberty|latest' $@.new
+	@mv $@.new $@
+
+# RC CORRELATION
+# Global-route estimate against the OpenRCX SPEF of the routed design, on
+# the same database: wire capacitance of the signal nets and data path
+# delay of the 200 worst setup paths at the slow corner, each within 5%
+RC_DIR ?= $(BUILD)/rc
+RC_ENV = TECH_DIR=$(TECH_DIR) RC_DATABASE=$(LAYOUT_DIR)/8_route.odb RC_SPEF=$(LAYOUT_DIR)/8_route.spef \
+	RC_SDC=$(SDC_FUNC) RC_THREADS=$(VIEWS_THREADS)
+RC_INPUTS = $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.spef scripts/rc_correlation.tcl $(SDC_FUNC) $(TECH_FILES)
+
+$(RC_DIR)/rc_correlation.txt: $(RC_INPUTS)
+	@mkdir -p $(RC_DIR)
+	$(RC_ENV) RC_REPORT=$@.new $(PNR) -exit scripts/rc_correlation.tcl > $(RC_DIR)/rc_correlation.log 2>&1 || \
+		{ cat $@.new 2>/dev/null || tail -20 $(RC_DIR)/rc_correlation.log; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+rc-correlation: $(RC_DIR)/rc_correlation.txt
+
+# The script fails on each case of tests/cases/rc_correlation: FIGURE.NAME.tcl
+# changes the estimate's RC and must fail the figure FIGURE
+RC_CASES = $(sort $(wildcard tests/cases/rc_correlation/*.tcl))
+
+rc-correlation-cases: $(RC_INPUTS)
+	@test -n "$(RC_CASES)" || { echo "no cases in tests/cases/rc_correlation"; exit 1; }
+	@mkdir -p $(RC_DIR)/cases
+	@passed=0; failed=0; \
+	for case in $(RC_CASES); do \
+	    name=$$(basename $$case .tcl); figure=$${name%%.*}; report=$(RC_DIR)/cases/$$name.txt; \
+	    rm -f $$report; \
+	    if $(RC_ENV) RC_ADJUST=$$case RC_REPORT=$$report $(PNR) -exit scripts/rc_correlation.tcl \
+	            > $(RC_DIR)/cases/$$name.log 2>&1; then \
+	        echo "FAIL $$name: the correlation passed a changed estimate"; failed=$$((failed + 1)); \
+	    elif grep -q "^FAIL $$figure:" $$report 2>/dev/null; then \
+	        echo "pass $$name: $$(grep -m1 "^FAIL $$figure:" $$report)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$name: the script failed, but not on $$figure"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
