@@ -29,7 +29,7 @@ include flow/layout.mk
 include flow/route.mk
 include flow/views.mk
 LAYOUT_TARGETS = layout layout-picture route views
-LAYOUT_CI_TARGETS = layout
+LAYOUT_CI_TARGETS = layout utilization-case
 endif
 
 .PHONY: all tech synth counts early equiv test tech-check tech-cases unit function ci clean FORCE
@@ -122,7 +122,7 @@ equiv: $(BUILD)/equiv.log
 # tests/cases/tech_setup: RULE.FILE.tcl is appended to FILE.tcl of a copy and must fail RULE.
 TECH_CASES = $(sort $(wildcard tests/cases/tech_setup/*.tcl))
 
-test: tech-check tech-cases unit
+test: tech-check tech-cases unit xcheck xcheck-case vt-share-case
 
 # Unit benches of the RTL, one seed each
 UNIT_SEEDS = 1
@@ -157,3 +157,6 @@ tech-cases: $(TECH_FILES)
 
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/equiv.log $(BUILD)/early.log $(EARLY_DIR) $(TEST_DIR) $(STAMPS)
+
+# Project checks that sign-off does not make
+include tests/checks.mk

@@ -15,3 +15,6 @@ EQUIV_TOOL_INPUTS = tools/equiv.tcl tools/tools.mk
 # LAYOUT AND SIMULATION
 PNR = laypnr
 SIM = poppy
+
+# Four-state run of the RTL; the argument is a file list
+XCHECK_SIM_COMMAND = $(SIM) sim --seed 1 --threads 1 --top xcheck_tb -f $(1)

@@ -1,0 +1,124 @@
+# PROJECT CHECKS
+# Targets that sign-off does not measure: a scan shift through every chain of
+# the routed netlist, a four-state run of the RTL from reset, the SLVT share
+# and the utilization of each quarter. Each check has a bad input in
+# tests/cases/ that it must fail, with the line in NAME.expect.
+CHECKS_DIR = $(BUILD)/dft
+CHECKS_THREADS ?= 3
+CHECKS_DATABASE = $(LAYOUT_DIR)/9_final.odb
+CHECKS_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
+VERILATOR ?= verilator
+YOSYS ?= yosys
+
+.PHONY: checks checks-ci checks-cases scan-flush scan-flush-case vt-share vt-share-case xcheck xcheck-case \
+	utilization-case
+
+# Whole checks on the routed layout, and those that need only the RTL, the
+# set-up or the placed design
+checks: scan-flush vt-share xcheck checks-cases
+checks-ci: xcheck xcheck-case vt-share-case utilization-case
+checks-cases: scan-flush-case vt-share-case xcheck-case utilization-case
+
+# A case passes when its check exits non-zero and prints the expected line
+# Arguments: name, command, log, expect file
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@test -f $(4) || { echo "FAIL $(1): no $(4)"; exit 1; }
+	@if $(2) > $(3) 2>&1; then \
+	    echo "FAIL $(1): the check passed a bad input (log $(3))"; exit 1; \
+	elif grep -q -E -f $(4) $(3); then \
+	    echo "pass $(1): $$(grep -m1 -E -f $(4) $(3))"; \
+	else \
+	    tail -5 $(3); echo "FAIL $(1): the check failed, but not as $(4) expects"; exit 1; \
+	fi
+endef
+
+# SCAN FLUSH
+# Cell models from the slow libraries, the routed netlist without physical
+# cells, and a bench that shifts a pattern through all 16 chains at once
+SCAN_BENCH = tests/scan/scan_flush_tb.sv tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v
+SCAN_VFLAGS = --binary -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	--top-module scan_flush_tb
+SCAN_CASE = tests/cases/scan_flush/chain_7_skips_a_flop.tcl
+
+$(CHECKS_DIR)/cells.v: tests/scan/cell_models.tcl $(TECH_FILES)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp TECH_DIR=$(TECH_DIR) SCAN_CELL_MODELS=$@ $(YOSYS) -q -c tests/scan/cell_models.tcl
+
+$(CHECKS_DIR)/scan/final.v: $(CHECKS_DATABASE) tests/scan/netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DATABASE=$< SCAN_NETLIST=$@ $(PNR) -threads 1 -exit tests/scan/netlist.tcl > $(@D)/netlist.log 2>&1 || \
+		{ tail -5 $(@D)/netlist.log; exit 1; }
+
+$(CHECKS_DIR)/scan_case/final.v: $(CHECKS_DATABASE) $(CHECKS_CHAINS) tests/scan/netlist.tcl $(SCAN_CASE)
+	@mkdir -p $(@D)
+	SCAN_DATABASE=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(CHECKS_CHAINS) SCAN_CASE=$(SCAN_CASE) \
+		$(PNR) -threads 1 -exit tests/scan/netlist.tcl > $(@D)/netlist.log 2>&1 || \
+		{ tail -5 $(@D)/netlist.log; exit 1; }
+
+$(CHECKS_DIR)/%/obj/sim: $(CHECKS_DIR)/%/final.v $(CHECKS_DIR)/cells.v $(SCAN_BENCH)
+	$(VERILATOR) $(SCAN_VFLAGS) -Mdir $(@D) -o sim $(SCAN_BENCH) $(CHECKS_DIR)/cells.v $< \
+		> $(CHECKS_DIR)/$*/build.log 2>&1 || { grep -m5 %Error $(CHECKS_DIR)/$*/build.log; exit 1; }
+
+scan-flush: $(CHECKS_DIR)/scan/obj/sim $(CHECKS_CHAINS)
+	$< +chains=$(CHECKS_CHAINS) > $(CHECKS_DIR)/scan/run.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan/run.log; exit 1; }
+	@grep -E '^(chain|PASS)' $(CHECKS_DIR)/scan/run.log
+
+scan-flush-case: $(CHECKS_DIR)/scan_case/obj/sim $(CHECKS_CHAINS)
+	$(call expect_failure,scan-flush-case,$< +chains=$(CHECKS_CHAINS),$(CHECKS_DIR)/scan_case/run.log,$(SCAN_CASE:.tcl=.expect))
+
+# SLVT SHARE
+vt-share: $(CHECKS_DATABASE)
+	@mkdir -p $(CHECKS_DIR)
+	VT_INPUT=$< VT_REPORT=$(CHECKS_DIR)/vt_share.txt TECH_DIR=$(TECH_DIR) $(PNR) -threads 1 -exit scripts/vt_share.tcl \
+		> $(CHECKS_DIR)/vt_share.log 2>&1 || { tail -5 $(CHECKS_DIR)/vt_share.log; exit 1; }
+	@grep -E '^(vt_share|PASS)' $(CHECKS_DIR)/vt_share.log
+
+VT_CASE = tests/cases/vt_share/slvt_heavy.def
+
+vt-share-case: $(TECH_FILES)
+	$(call expect_failure,vt-share-case,VT_INPUT=$(VT_CASE) VT_REPORT=$(CHECKS_DIR)/vt_case/vt_share.txt \
+		TECH_DIR=$(TECH_DIR) $(PNR) -threads 1 -exit scripts/vt_share.tcl,$(CHECKS_DIR)/vt_case/run.log,$(VT_CASE:.def=.expect))
+
+# FOUR-STATE CHECK
+# The RTL from unknown registers through the bench's reset sequence, idle
+# inputs and a short stimulus. XCHECK_SIM_COMMAND (the simulator's command
+# with a file list as its argument) comes from tools/tools.mk.
+XCHECK_BENCH = $(RTL) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v tests/xcheck/xcheck_tb.sv
+XCHECK_CASE = tests/cases/xcheck/out_arbiter_valid_without_reset.patch
+
+xcheck: $(XCHECK_BENCH)
+	@test -n '$(call XCHECK_SIM_COMMAND,x)' || { echo "FAIL xcheck: XCHECK_SIM_COMMAND is not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@printf '%s\n' $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck/files.f
+	$(call XCHECK_SIM_COMMAND,$(CHECKS_DIR)/xcheck/files.f) > $(CHECKS_DIR)/xcheck/run.log 2>&1 || \
+		{ grep -E '^FAIL' $(CHECKS_DIR)/xcheck/run.log || tail -10 $(CHECKS_DIR)/xcheck/run.log; exit 1; }
+	@grep -E '^PASS' $(CHECKS_DIR)/xcheck/run.log
+
+# The case is a patch to a copy of the RTL
+xcheck-case: $(XCHECK_BENCH) $(XCHECK_CASE)
+	@test -n '$(call XCHECK_SIM_COMMAND,x)' || { echo "FAIL xcheck-case: XCHECK_SIM_COMMAND is not set"; exit 1; }
+	@rm -rf $(CHECKS_DIR)/xcheck_case
+	@mkdir -p $(CHECKS_DIR)/xcheck_case
+	@cp -r rtl $(CHECKS_DIR)/xcheck_case/
+	patch -s -p1 -d $(CHECKS_DIR)/xcheck_case < $(XCHECK_CASE)
+	@printf '%s\n' $(addprefix $(CHECKS_DIR)/xcheck_case/,$(RTL)) $(filter-out $(RTL),$(XCHECK_BENCH)) \
+		> $(CHECKS_DIR)/xcheck_case/files.f
+	$(call expect_failure,xcheck-case,$(call XCHECK_SIM_COMMAND,$(CHECKS_DIR)/xcheck_case/files.f),$(CHECKS_DIR)/xcheck_case/run.log,$(XCHECK_CASE:.patch=.expect))
+
+# UTILIZATION BY QUARTER
+# The floorplan check holds each quarter of the placed design to its limit;
+# the case moves the elbow's cells into the west arm of a copy
+UTILIZATION_CASE = tests/cases/utilization/west_arm_crowded.tcl
+UTILIZATION_CASE_DB = $(CHECKS_DIR)/utilization_case/west_arm_crowded.odb
+
+$(UTILIZATION_CASE_DB): $(LAYOUT_DIR)/5_place.odb $(UTILIZATION_CASE) tests/utilization/apply_case.tcl
+	@mkdir -p $(@D)
+	CASE_DATABASE=$< CASE_SCRIPT=$(UTILIZATION_CASE) CASE_OUTPUT=$@ $(PNR) -threads 1 -exit tests/utilization/apply_case.tcl \
+		> $(@D)/apply.log 2>&1 || { tail -5 $(@D)/apply.log; exit 1; }
+
+utilization-case: $(UTILIZATION_CASE_DB) $(LAYOUT_DIR)/reports/utilization_start.txt
+	$(call expect_failure,utilization-case,TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
+		LAYOUT_DIR=$(CHECKS_DIR)/utilization_case LAYOUT_THREADS=1 CHECK_INPUT=$(UTILIZATION_CASE_DB) \
+		CHECK_CHAINS=$(CHECKS_CHAINS) CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt \
+		$(PNR) -exit scripts/check_floorplan.tcl,$(CHECKS_DIR)/utilization_case/run.log,$(UTILIZATION_CASE:.tcl=.expect))
