@@ -28,16 +28,16 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/route.mk
 include flow/views.mk
-LAYOUT_TARGETS = layout layout-picture route views
-LAYOUT_CI_TARGETS = layout utilization-case
+LAYOUT_TARGETS = layout equiv-placed layout-picture route views
+LAYOUT_CI_TARGETS = layout equiv-placed utilization-case
 endif
 
-.PHONY: all tech synth counts early equiv test tech-check tech-cases unit function ci clean FORCE
+.PHONY: all tech synth counts early equiv equiv-placed equiv-placed-cases test tech-check tech-cases unit function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
-ci: test function synth counts early equiv $(LAYOUT_CI_TARGETS)
+ci: test function synth counts early $(LAYOUT_CI_TARGETS)
 
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
@@ -117,6 +117,38 @@ $(BUILD)/equiv.log: $(STAMPS)/equiv.md5
 
 equiv: $(BUILD)/equiv.log
 
+# EQUIVALENCE OF THE PLACED NETLIST
+# The netlist of the last database that CI builds, written from a copy of it and proved equal to the
+# RTL; a case that edits a copy of that netlist must fail the proof
+EQUIV_PLACED_DIR = $(BUILD)/equiv-placed
+EQUIV_PLACED_LOG = $(BUILD)/equiv_placed.log
+PLACED_NETLIST = $(EQUIV_PLACED_DIR)/$(TOP)_placed.v
+PLACED_NETLIST_SCRIPT = flow/placed_netlist.tcl
+PLACED_NETLIST_COMMAND = TECH_DIR=$(TECH_DIR) PLACED_DB=$(EQUIV_PLACED_DIR)/5_place.odb \
+	PLACED_NETLIST=$(PLACED_NETLIST) $(PNR) -exit $(PLACED_NETLIST_SCRIPT)
+
+$(STAMPS)/placed_netlist.md5: $(LAYOUT_DIR)/5_place.odb FORCE
+	$(call content_stamp,$(PLACED_NETLIST_COMMAND),$(PLACED_NETLIST_SCRIPT) $(LAYOUT_DIR)/5_place.odb $(TECH_DIR)/tech.tcl)
+
+$(PLACED_NETLIST): $(STAMPS)/placed_netlist.md5
+	@mkdir -p $(EQUIV_PLACED_DIR)
+	cp $(LAYOUT_DIR)/5_place.odb $(EQUIV_PLACED_DIR)/5_place.odb
+	$(PLACED_NETLIST_COMMAND) > $(EQUIV_PLACED_DIR)/placed_netlist.log 2>&1 || \
+		{ tail -20 $(EQUIV_PLACED_DIR)/placed_netlist.log; exit 1; }
+
+$(STAMPS)/equiv_placed.md5: $(PLACED_NETLIST) $(NETLIST) FORCE
+	$(call content_stamp,$(EQUIV_PLACED_COMMAND),$(RTL) $(PLACED_NETLIST) $(NETLIST) $(TECH_DIR)/tech.tcl $(EQUIV_PLACED_TOOL_INPUTS))
+
+$(EQUIV_PLACED_LOG): $(STAMPS)/equiv_placed.md5
+	$(EQUIV_PLACED_COMMAND) > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@tail -3 $@.new
+	@mv $@.new $@
+
+equiv-placed: $(EQUIV_PLACED_LOG)
+
+equiv-placed-cases: $(PLACED_NETLIST)
+	$(EQUIV_CASES_COMMAND)
+
 # TESTS
 # The set-up's own check passes on the generated set-up, and fails on each loosened case of
 # tests/cases/tech_setup: RULE.FILE.tcl is appended to FILE.tcl of a copy and must fail RULE.
@@ -156,7 +188,7 @@ tech-cases: $(TECH_FILES)
 	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/equiv.log $(BUILD)/early.log $(EARLY_DIR) $(TEST_DIR) $(STAMPS)
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/equiv.log $(EQUIV_PLACED_DIR) $(EQUIV_PLACED_LOG) $(BUILD)/early.log $(EARLY_DIR) $(TEST_DIR) $(STAMPS)
 
 # Project checks that sign-off does not make
 include tests/checks.mk

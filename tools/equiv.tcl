@@ -1,5 +1,5 @@
-lassign $argv tech synth run top threads wall
-set sources [lrange $argv 6 end]
+lassign $argv tech netlist stages run top threads wall held removed
+set sources [lrange $argv 9 end]
 source $tech/tech.tcl
 
 # RUN FOLDER
@@ -8,14 +8,44 @@ source $tech/tech.tcl
 set run [file normalize $run]
 file delete -force $run
 file mkdir $run/in
-file copy [file normalize $synth/implied_pricer.v] $run/in/net.v
-file copy [file normalize $synth/stages] $run/in/stages
+file copy [file normalize $stages] $run/in/stages
 set sources [lmap source $sources { file normalize $source }]
+
+# NETLIST COPY
+# Removed outputs become plain wires of the copy, so their drivers stay and nothing else changes
+if {[llength $removed] == 0} {
+    file copy [file normalize $netlist] $run/in/net.v
+} else {
+    set file [open $netlist]
+    set text [read $file]
+    close $file
+    if {![regexp -indices "module $top\\s*\\((\[^;\]*)\\);" $text -> header]} {
+        error "equiv: no port list of module $top in $netlist"
+    }
+    set ports [lmap port [split [string range $text {*}$header] ,] { string trim $port }]
+    foreach port $removed {
+        if {$port ni $ports} {
+            error "equiv: $netlist has no port $port to remove"
+        }
+        set ports [lsearch -all -inline -exact -not $ports $port]
+    }
+    set text [string replace $text {*}$header "\n    [join $ports ",\n    "]"]
+    foreach port $removed {
+        set declaration "\\n\\s*output\\s+(\\\[\[0-9\]+:\[0-9\]+\\\]\\s*)?$port\\s*;"
+        if {[regsub $declaration $text "\n wire \\1$port;" text] != 1} {
+            error "equiv: no output declaration of $port in $netlist"
+        }
+    }
+    set file [open $run/in/net.v w]
+    puts -nonewline $file $text
+    close $file
+}
 cd $run
 
 # REFERENCE
 set reference [list gatesyn ref --top $top --findings in/findings.txt -o in/ref.v]
 foreach library $slow_libs { lappend reference --lib $library }
+foreach port $removed { lappend reference --remove-port $port }
 exec {*}$reference {*}$sources >@ stdout 2>@ stderr
 
 # Under golden_x free the netlist must agree whatever an x of the reference holds: the stricter claim.
@@ -36,6 +66,9 @@ puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk_core', 'clk_fabric'\]"
 puts $job "control_rule: off"
+if {[llength $held] > 0} {
+    puts $job "constants: \{[join [lmap port $held { string cat "$port: 0" }] {, }]\}"
+}
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $threads"
 puts $job "budget_wall_s: $wall"
@@ -52,7 +85,8 @@ if {$status} {
     if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} { set code [lindex [dict get $options -errorcode] 2] }
 }
 set result [open result.txt w]
-puts $result "eqcheck exit $code (golden_x $golden_x)"
+puts $result "eqcheck exit $code (golden_x $golden_x, held at 0: [expr {[llength $held] ? $held : "none"}],\
+    removed: [expr {[llength $removed] ? $removed : "none"}])"
 close $result
 puts "equiv: eqcheck exit $code"
 exit [expr {$code != 0}]
