@@ -192,3 +192,25 @@ clean:
 
 # Project checks that sign-off does not make
 include tests/checks.mk
+
+# WHOLE SIGN-OFF
+# From a clean checkout: every build to GDS and the views, the project's own
+# checks on the routed layout, then the sign-off command over every group.
+# All parts run even when one fails; the target fails if any did.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_DIR = $(BUILD)/signoff/whole
+OWN_CHECKS = checks rc-correlation rc-correlation-cases clock-report equiv-placed-cases
+
+.PHONY: signoff signoff-record
+
+signoff: all
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	tail -1 $(BUILD)/signoff.log; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The same run, writing its figures to runs/signoff.csv for the record check
+signoff-record: all
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_DIR) > $(BUILD)/signoff.log 2>&1; \
+	status=$$?; tail -1 $(BUILD)/signoff.log; exit $$status
