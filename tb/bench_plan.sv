@@ -9,11 +9,18 @@ package bench_plan;
   localparam int FABRIC_RESET_MINIMUM = 16;     // fabric cycles
   localparam int RESUME_EDGE = 4;               // a transfer presented after this edge from the pin's rise is taken
   localparam int LATENCY_LIMIT = 200;           // core cycles to wait for the first record after an update
+  localparam int LEVEL_INTERVAL_GOAL = 3;       // core cycles between records of one walk
+  localparam int UPDATE_INTERVAL_GOAL = 16;     // core cycles per accepted update
+  localparam int LATENCY_GOAL = 24;             // core cycles from a top-level update to the first record
+  localparam int LATENCY_BUDGET = 22;           // the specification's worst case without contention
+  localparam int LONG_STALL = 100;              // core cycles of imp_ready low that fill both record buffers
+  localparam int OUT_DEPTH = 6;                 // record buffer entries a side
 
   // STEPS
   typedef enum int {
     STEP_SEND, STEP_AHB, STEP_DRAIN, STEP_AHB_DRAIN, STEP_QUIESCE, STEP_CYCLES, STEP_FABRIC_CYCLES, STEP_READY,
-    STEP_RESET, STEP_WAIT_RESETS, STEP_SET, STEP_CALL, STEP_MARK_WALKS, STEP_WAIT_WALKS, STEP_SETTLE, STEP_STALL
+    STEP_RESET, STEP_WAIT_RESETS, STEP_SET, STEP_CALL, STEP_MARK_WALKS, STEP_WAIT_WALKS, STEP_SETTLE, STEP_STALL,
+    STEP_WAIT_OPEN
   } step_kind_t;
 
   typedef enum int {
@@ -24,7 +31,10 @@ package bench_plan;
   typedef enum int {
     CALL_START, CALL_THROUGHPUT_LADDERS, CALL_CHECK_THROUGHPUT, CALL_MALFORMED, CALL_CHECK_MALFORMED,
     CALL_HALF_MOVED_CLEAR, CALL_CHECK_LATENCY, CALL_CHECK_OFFER_ROUNDING, CALL_MARK_STARVATION,
-    CALL_CHECK_STARVATION, CALL_FIRST_ACCESS, CALL_CLEAR_AHB_QUEUE
+    CALL_CHECK_STARVATION, CALL_FIRST_ACCESS, CALL_CLEAR_AHB_QUEUE, CALL_DEEP_LADDERS, CALL_MARK_SOLO,
+    CALL_CHECK_SOLO, CALL_MARK_ORDER, CALL_CHECK_ORDER, CALL_ARM_ALTERNATION, CALL_CHECK_ALTERNATION,
+    CALL_MARK_PROTECTION, CALL_CHECK_PROTECTION, CALL_WIDE_QUANTITIES, CALL_MARK_ACCEPTS, CALL_CHECK_ACCEPTS,
+    CALL_SHALLOW_LADDERS
   } call_t;
 
   typedef struct {
@@ -205,15 +215,31 @@ package bench_plan;
       define_random_strategies(STRATEGIES, 0, 39);
       quiesce("the strategy definitions");
 
-      // sustained stream at one update per 16 cycles
+      // sustained stream at one update per 16 cycles, with short output stalls, status polls, read-back and
+      // an occasional definition change over the bus
       set(SET_OFFER_INTERVAL, 16);
       set(SET_MALFORMED, 3);
+      set(SET_READY_RANDOM, 1, 4);
       set(SET_INTERVAL_ACTIVE, 1);
       set(SET_STREAM, updates);
+      for (int chunk = 0; chunk < updates / 100; chunk++) begin
+        cycles(1500);
+        ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+        ahb_transfer(1'b0, 12'(random_below(STRATEGIES) * 4), 0);
+        ahb_transfer(1'b0, 12'(random_below(STRATEGIES) * 4), 0);
+        if (chunk % 3 == 2) begin
+          int legs;
+          legs = random_range(MIN_LEGS, MAX_LEGS);
+          write_definition(random_below(STRATEGIES), 1'b1, random_below(CONTRACTS + 1 - legs), legs, random_below(8));
+        end
+      end
       drain("the sustained stream");
       set(SET_INTERVAL_ACTIVE, 0);
+      set(SET_READY_RANDOM, 0);
       set(SET_OFFER_INTERVAL, 0);
       set(SET_MALFORMED, 0);
+      ahb_transfer(1'b0, ID_ADDRESS, 0);
+      read_back_definitions();
       quiesce("the sustained stream");
 
       plan_throughput_phase(6);
@@ -246,6 +272,83 @@ package bench_plan;
       start_up();
       plan_throughput_phase(16);
       call(CALL_CHECK_THROUGHPUT);
+      plan_order_phase();
+      plan_deep_phase();
+    endfunction
+
+    // Walk order of each side, and the output order after a stall that fills both record buffers.
+    // Every strategy has 20 legs and covers contract 19, so one update there makes all 24 dirty at once.
+    function void plan_order_phase();
+      int last_taken[2];
+      disable_strategies();
+      quiesce("disabling the strategies");
+      for (int i = 0; i < STRATEGIES; i++) write_definition(i, 1'b1, i % 20, 20, i % 8);
+      ahb_drain();
+      quiesce("the order set-up");
+      last_taken = '{22, 15};
+      foreach (last_taken[x]) begin
+        int s;
+        s = last_taken[x];
+        write_definition(s, 1'b1, s % 20, 20, s % 8);
+        ahb_drain();
+        quiesce($sformatf("the walk of strategy %0d", s));
+        call(CALL_MARK_ORDER, 19);
+        send(2'd1, 1'b0, 19, 0, level_price(19, 0, 0), 32'(random_range(1, 1_000_000)));
+        send(2'd1, 1'b1, 19, 0, level_price(19, 1, 0), 32'(random_range(1, 1_000_000)));
+        quiesce($sformatf("the walks after strategy %0d", s));
+        call(CALL_CHECK_ORDER);
+      end
+
+      // both walkers run long walks while imp_ready is low, then the buffers drain in turn
+      send(2'd1, 1'b0, 19, 0, level_price(19, 0, 0), 32'(random_range(1, 1_000_000)));
+      send(2'd1, 1'b1, 19, 0, level_price(19, 1, 0), 32'(random_range(1, 1_000_000)));
+      add_step(STEP_WAIT_OPEN);
+      cycles(20);
+      add_step(STEP_STALL, LONG_STALL);
+      call(CALL_ARM_ALTERNATION);
+      cycles(LONG_STALL + 40);
+      call(CALL_CHECK_ALTERNATION);
+      quiesce("the output order after a long stall");
+
+      // updates on every contract cancel walks of 20 legs on both sides while others load
+      set(SET_STREAM_CONTRACTS, 0, 39);
+      set(SET_OFFER_INTERVAL, 2);
+      set(SET_OFFER_HIGH, 10);
+      set(SET_STREAM, 500);
+      drain("the cancel stream");
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_OFFER_HIGH, 0);
+      set(SET_STREAM_CONTRACTS, 0, -1);
+      quiesce("the cancel stream");
+    endfunction
+
+    // Every leg advances at every step: equal quantities on 16 levels, so each slot reaches level 15. Each side
+    // walks alone first: the second access of a bank then finds a free port cycle and holds the step one step.
+    function void plan_deep_phase();
+      int contracts[3];
+      disable_strategies();
+      quiesce("disabling the strategies");
+      call(CALL_DEEP_LADDERS, 0, 29);
+      drain("the deep ladders");
+      write_definition(0, 1'b1, 0, 20, 0);
+      write_definition(1, 1'b1, 5, 20, 1);
+      write_definition(2, 1'b1, 10, 20, 0);
+      ahb_drain();
+      quiesce("the deep set-up");
+      contracts = '{0, 12, 25};
+      for (int side = 0; side < 2; side++) begin
+        call(CALL_MARK_SOLO, side);
+        foreach (contracts[x]) begin
+          send(2'd1, side, contracts[x], 0, level_price(contracts[x], side, 0), 32'd7);
+          quiesce($sformatf("a deep walk on side %0d", side));
+        end
+        call(CALL_CHECK_SOLO, side);
+      end
+      foreach (contracts[x]) begin
+        send(2'd1, 1'b0, contracts[x], 0, level_price(contracts[x], 0, 0), 32'd7);
+        send(2'd1, 1'b1, contracts[x], 0, level_price(contracts[x], 1, 0), 32'd7);
+        quiesce("deep walks on both sides");
+      end
     endfunction
 
     // Isolated new, change and delete at level 0 on legs of enabled strategies
@@ -294,6 +397,23 @@ package bench_plan;
       cycles(300);
       call(CALL_CHECK_MALFORMED);
       quiesce("malformed updates");
+      plan_cover_phase();
+    endfunction
+
+    // Every strategy covers every contract once, and an update there alone must give a walk of each of them
+    function void plan_cover_phase();
+      call(CALL_SHALLOW_LADDERS);
+      drain("shallow ladders");
+      for (int half = 0; half < 2; half++) begin
+        for (int i = 0; i < STRATEGIES; i++) write_definition(i, 1'b1, half * 20, 20, i % 8);
+        ahb_drain();
+        quiesce("the cover set-up");
+        for (int c = half * 20; c < half * 20 + 20; c++) begin
+          send(2'd1, 1'b0, c, 0, level_price(c, 0, 0), 32'(random_range(1, 1000)));
+          send(2'd1, 1'b1, c, 0, level_price(c, 1, 0), 32'(random_range(1, 1000)));
+          quiesce($sformatf("an update on contract %0d", c));
+        end
+      end
     endfunction
 
     // Updates at every level on legs of strategies being walked, and the half-moved ladder case
@@ -422,6 +542,18 @@ package bench_plan;
       ahb_drain();
       quiesce("the price extremes");
       call(CALL_CHECK_OFFER_ROUNDING);
+
+      // quantities over the whole 32-bit range, at the prices already in the ladders
+      call(CALL_WIDE_QUANTITIES, 0, 39);
+      drain("wide quantities");
+      disable_strategies();
+      write_definition(0, 1'b1, 0, 20, 0);
+      write_definition(1, 1'b1, 20, 20, 3);
+      write_definition(2, 1'b1, 10, 20, 1);
+      write_definition(3, 1'b1, 3, 17, 0);
+      write_definition(4, 1'b1, 31, 9, 2);
+      ahb_drain();
+      quiesce("wide quantities");
     endfunction
 
     // Register map, sizes, errors, wait states and writes during the core reset
@@ -629,10 +761,40 @@ package bench_plan;
       set(SET_STREAM, 1200);
       drain("the starvation stream");
       set(SET_INTERVAL_ACTIVE, 0);
-      call(CALL_CHECK_STARVATION);
+      call(CALL_CHECK_STARVATION, 5);
       set(SET_OFFER_INTERVAL, 0);
-      set(SET_STREAM_CONTRACTS, 0, -1);
       quiesce("the starvation stream");
+
+      // A denser stream on the legs of the 20-leg strategy alone, which cancels nearly every walk. The first
+      // cancelled or skipped walk protects the strategy, so its next walk completes: no two cut walks in a row.
+      write_definition(1, 1'b0, 0, 4, 1);
+      write_definition(2, 1'b0, 10, 6, 2);
+      ahb_drain();
+      quiesce("the dense set-up");
+      call(CALL_MARK_STARVATION);
+      call(CALL_MARK_PROTECTION, 0);
+      set(SET_OFFER_INTERVAL, 2);
+      set(SET_OFFER_HIGH, 6);
+      set(SET_STREAM, 600);
+      drain("the dense stream");
+      call(CALL_CHECK_STARVATION, 5);
+      call(CALL_CHECK_PROTECTION);
+
+      // A walker that waits for an output credit releases its hold, so a long stall of the output link does not
+      // stop the updates on the legs of the protected strategy
+      set(SET_OFFER_INTERVAL, 4);
+      set(SET_OFFER_HIGH, 8);
+      set(SET_STREAM, 400);
+      cycles(300);
+      add_step(STEP_STALL, 700);
+      call(CALL_MARK_ACCEPTS);
+      cycles(600);
+      call(CALL_CHECK_ACCEPTS, 40);
+      drain("the stream during an output stall");
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_OFFER_HIGH, 0);
+      set(SET_STREAM_CONTRACTS, 0, -1);
+      quiesce("the stream during an output stall");
     endfunction
 
     // Everything at random, with definition changes, stalls and resets

@@ -136,12 +136,13 @@ module implied_pricer_tb;
   endfunction
 
   bit finished = 1'b0;
+  bit give_up = 1'b0;                           // enough failures: the run ends at the next core edge
 
   function automatic void fail(string message);
     if (finished) return;
     failures++;
     $display("BENCH FAIL [%s] cycle %0d: %s", test, cycle, message);
-    if (failures >= 12) finish_run();
+    if (failures >= 12) give_up = 1'b1;
   endfunction
 
   // CORE RESET VIEW
@@ -187,6 +188,7 @@ module implied_pricer_tb;
   // RECORD MONITOR
   bit imp_ready_random = 1'b0;
   int imp_ready_low_percent = 0;
+  int imp_ready_low_longest = 20;               // core cycles
   longint imp_ready_low_until = -1;
   longint last_ready_low_cycle = -100000;
   longint ready_low_count = 0;
@@ -207,6 +209,38 @@ module implied_pricer_tb;
   int complete_walks[STRATEGIES][2];
   int cut_walks = 0;
   int empty_walks = 0;
+
+  // WALK ORDER MONITOR
+  int last_taken[2];                            // strategy of the latest walk started on each side
+  bit order_marked[2];
+  int order_expected[2][STRATEGIES];
+  int order_expected_count[2];
+  int order_seen[2][64];
+  int order_seen_count[2];
+
+  // OUTPUT ORDER MONITOR
+  int ready_low_run = 0;                        // core cycles with imp_ready low, up to the previous cycle
+  bit alternation_armed = 1'b0;
+  bit alternation_capturing = 1'b0;
+  int alternation_count = 0;
+  bit alternation_sides[2 * OUT_DEPTH];
+  longint alternation_cycles[2 * OUT_DEPTH];
+
+  // DIRTY MONITOR
+  longint walk_due[STRATEGIES][2];              // acceptance cycle of an update still waiting for its walk, or -1
+  int accepts_marked = 0;
+
+  // PROTECTION MONITOR
+  bit protection_watch = 1'b0;
+  int protection_strategy = 0;
+  int cuts_in_a_row[2];
+  int protection_cuts[2];
+  int protection_completes[2];
+
+  // SINGLE WALKER INTERVAL MONITOR
+  bit solo_marked[2];
+  int solo_walks[2];
+  int solo_largest[2];
 
   // LEVEL INTERVAL MONITOR
   int level_interval_largest = 0;
@@ -352,6 +386,20 @@ module implied_pricer_tb;
     end
     else if (complete) begin
       complete_walks[walk_strategy[side]][side]++;
+      if (walk_first_cycle[side] > walk_due[walk_strategy[side]][side]) walk_due[walk_strategy[side]][side] = -1;
+      if (solo_marked[side] && walk_length[side] > 1) begin
+        bit alone;
+        alone = !walk_ready_dropped[side] && last_ready_low_cycle < walk_first_cycle[side] - 32;
+        for (int s = 0; s < walk_length[side]; s++) if (walk_other_open[side][s]) alone = 1'b0;
+        if (alone) begin
+          solo_walks[side]++;
+          for (int s = 1; s < walk_length[side]; s++) begin
+            int interval;
+            interval = int'(walk_times[side][s] - walk_times[side][s - 1]);
+            if (interval > solo_largest[side]) solo_largest[side] = interval;
+          end
+        end
+      end
       if (walk_length[side] == 1 && record_qty(walk_records[side][0]) == 32'h0) empty_walks++;
       single = 1'b1;
       foreach (advances[s]) if (advances[s] > 1) single = 1'b0;
@@ -372,6 +420,21 @@ module implied_pricer_tb;
       end
     end
     else cut_walks++;
+
+    // a cut walk protects its strategy when it is the only one enabled, so the next walk completes
+    if (protection_watch && walk_strategy[side] == protection_strategy) begin
+      if (complete) begin
+        protection_completes[side]++;
+        cuts_in_a_row[side] = 0;
+      end
+      else begin
+        protection_cuts[side]++;
+        cuts_in_a_row[side]++;
+        if (cuts_in_a_row[side] == 2)
+          fail($sformatf("two walks of strategy %0d on side %0d cut in a row, the second one while protected",
+                         protection_strategy, side));
+      end
+    end
     walk_open[side] = 1'b0;
     walk_length[side] = 0;
   endfunction
@@ -386,6 +449,11 @@ module implied_pricer_tb;
       if (record_level(r) != 0) fail($sformatf("first record with level %0d: %s", record_level(r), record_text(r)));
       walk_open[side] = 1'b1;
       walk_strategy[side] = record_strategy(r);
+      last_taken[side] = record_strategy(r);
+      if (order_marked[side] && order_seen_count[side] < 64) begin
+        order_seen[side][order_seen_count[side]] = record_strategy(r);
+        order_seen_count[side]++;
+      end
       walk_first_cycle[side] = cycle;
       walk_ready_dropped[side] = 1'b0;
     end
@@ -425,6 +493,7 @@ module implied_pricer_tb;
       core_low_cycles = 0;
       core_release_cycle = cycle;
       for (int side = 0; side < 2; side++) if (walk_open[side]) close_walk(side, 1'b0);
+      for (int side = 0; side < 2; side++) last_taken[side] = strategy_count - 1;
       model.core_reset_released(cycle);
       latency_armed = 1'b0;
       previous_stalled = 1'b0;
@@ -438,6 +507,12 @@ module implied_pricer_tb;
       if (core_low_cycles == 0) begin
         int outcome;
         outcome = model.accept_update(upd_data, cycle);
+        if (outcome == 2) begin
+          for (int i = 0; i < strategy_count; i++)
+            if (walk_due[i][update_side(upd_data)] < 0
+                && covers(definition_of_register(model.registers[i]), update_contract(upd_data)))
+              walk_due[i][update_side(upd_data)] = cycle;
+        end
         if (interval_active) begin
           if (interval_accepts == 0) interval_first = cycle;
           interval_last = cycle;
@@ -496,6 +571,19 @@ module implied_pricer_tb;
     delivered = checking && imp_valid === 1'b1 && imp_ready === 1'b1;
     if (checking && imp_valid === 1'b1 && $isunknown(imp_data)) fail("imp_data unknown with imp_valid high");
     if (delivered) take_record(imp_data);
+
+    // the records that follow a long stall, which filled both buffers
+    if (delivered && alternation_armed && !alternation_capturing && ready_low_run >= LONG_STALL - 8) begin
+      alternation_capturing = 1'b1;
+      alternation_count = 0;
+    end
+    if (delivered && alternation_capturing && alternation_count < 2 * OUT_DEPTH) begin
+      alternation_sides[alternation_count] = imp_data[75];
+      alternation_cycles[alternation_count] = cycle;
+      alternation_count++;
+    end
+    if (imp_ready !== 1'b1) ready_low_run++;
+    else ready_low_run = 0;
     previous_stalled = checking && imp_valid === 1'b1 && imp_ready !== 1'b1;
     previous_data = imp_data;
     if (checking && $isunknown({upd_ready, imp_valid}) && core_low_cycles == 0) fail("upd_ready or imp_valid unknown");
@@ -528,7 +616,7 @@ module implied_pricer_tb;
     if (cycle + 1 < imp_ready_low_until) imp_ready <= 1'b0;
     else if (imp_ready_random) begin
       if (imp_ready === 1'b1 && random_below(100) < imp_ready_low_percent) begin
-        imp_ready_low_until = cycle + 1 + random_range(1, 20);
+        imp_ready_low_until = cycle + 1 + random_range(1, imp_ready_low_longest);
         imp_ready <= 1'b0;
       end
       else imp_ready <= 1'b1;
@@ -719,6 +807,7 @@ module implied_pricer_tb;
       SET_READY_RANDOM: begin
         imp_ready_random = value != 0;
         imp_ready_low_percent = value;
+        imp_ready_low_longest = (more > 0) ? more : 20;
       end
       SET_PIPELINED: ahb_pipelined = value != 0;
       SET_ISSUE_IN_RESET: ahb_issue_in_reset = value != 0;
@@ -809,7 +898,7 @@ module implied_pricer_tb;
       CALL_CHECK_STARVATION: begin
         $display("starvation: %0d bid and %0d offer walks of the 20-leg strategy completed during the stream",
                  complete_walks[0][0] - starvation_bid, complete_walks[0][1] - starvation_offer);
-        if (complete_walks[0][0] - starvation_bid < 5 || complete_walks[0][1] - starvation_offer < 5)
+        if (complete_walks[0][0] - starvation_bid < int'(x) || complete_walks[0][1] - starvation_offer < int'(x))
           fail("the 20-leg strategy was starved by updates on its legs");
       end
       CALL_FIRST_ACCESS: begin
@@ -824,6 +913,137 @@ module implied_pricer_tb;
         first_access_pending = 1'b1;
       end
       CALL_CLEAR_AHB_QUEUE: ahb_queue.delete();
+      CALL_MARK_ACCEPTS: accepts_marked = accepted_count;
+      CALL_CHECK_ACCEPTS: begin
+        $display("%0d updates accepted during the output stall", accepted_count - accepts_marked);
+        if (accepted_count - accepts_marked < int'(x))
+          fail($sformatf("%0d updates accepted during a long output stall, expected at least %0d",
+                         accepted_count - accepts_marked, x));
+      end
+
+      // every ladder cut to its level 0, so that walks are one record long
+      CALL_SHALLOW_LADDERS: begin
+        for (int c = 0; c < contract_count; c++) begin
+          for (int side = 0; side < 2; side++) begin
+            int count;
+            count = ladder_count(model.ladders[c][side]);
+            if (count == 0) queue_update(2'd0, side, c, 0, level_price(c, side, 0), 32'd100);
+            for (int level = count - 1; level >= 1; level--) queue_update(2'd2, side, c, level, 32'd0, 32'd0);
+          end
+        end
+      end
+
+      // new quantities from the whole 32-bit range at every level of the contracts x to y, prices kept
+      CALL_WIDE_QUANTITIES: begin
+        for (int c = int'(x); c <= int'(y); c++) begin
+          for (int side = 0; side < 2; side++) begin
+            int count;
+            count = ladder_count(model.ladders[c][side]);
+            for (int level = 0; level < count; level++)
+              queue_update(2'd1, side, c, level, model.ladders[c][side][level][63:32], random32() | 32'h1);
+          end
+        end
+      end
+      CALL_MARK_PROTECTION: begin
+        protection_watch = 1'b1;
+        protection_strategy = int'(x);
+        for (int side = 0; side < 2; side++) begin
+          cuts_in_a_row[side] = 0;
+          protection_cuts[side] = 0;
+          protection_completes[side] = 0;
+        end
+      end
+      CALL_CHECK_PROTECTION: begin
+        $display("protection: strategy %0d, %0d complete and %0d cut walks on the bid side, %0d and %0d on the offer side",
+                 protection_strategy, protection_completes[0], protection_cuts[0], protection_completes[1],
+                 protection_cuts[1]);
+        protection_watch = 1'b0;
+      end
+
+      // every level of the contracts x to y on both sides with the same quantity
+      CALL_DEEP_LADDERS: begin
+        for (int c = int'(x); c <= int'(y); c++) begin
+          for (int side = 0; side < 2; side++) begin
+            int count;
+            count = ladder_count(model.ladders[c][side]);
+            for (int level = 0; level < level_count; level++)
+              queue_update((level < count) ? 2'd1 : 2'd0, side, c, level, level_price(c, side, level), 32'd7);
+          end
+        end
+      end
+
+      // walks of one side while the other side and the update engines are idle
+      CALL_MARK_SOLO: begin
+        solo_marked[x[0]] = 1'b1;
+        solo_walks[x[0]] = 0;
+        solo_largest[x[0]] = 0;
+      end
+      CALL_CHECK_SOLO: begin
+        $display("side %0d walking alone: %0d walks, largest interval %0d cycles", x[0], solo_walks[x[0]],
+                 solo_largest[x[0]]);
+        if (solo_walks[x[0]] == 0) fail($sformatf("no walk on side %0d alone was measured", x[0]));
+        else if (solo_largest[x[0]] > 2 * LEVEL_INTERVAL_GOAL)
+          fail($sformatf("side %0d walking alone took %0d cycles for a level, with a free port cycle for every fetch",
+                         x[0], solo_largest[x[0]]));
+        solo_marked[x[0]] = 1'b0;
+      end
+
+      // round robin: the dirty strategies covering contract x, in index order after the last one taken
+      CALL_MARK_ORDER: begin
+        for (int side = 0; side < 2; side++) begin
+          order_marked[side] = 1'b1;
+          order_seen_count[side] = 0;
+          order_expected_count[side] = 0;
+          for (int k = 1; k <= strategy_count; k++) begin
+            int index;
+            index = (last_taken[side] + k) % strategy_count;
+            if (covers(definition_of_register(model.registers[index]), int'(x))) begin
+              order_expected[side][order_expected_count[side]] = index;
+              order_expected_count[side]++;
+            end
+          end
+        end
+      end
+      CALL_CHECK_ORDER: begin
+        for (int side = 0; side < 2; side++) begin
+          bit same;
+          string seen_text;
+          string expected_text;
+          same = order_seen_count[side] == order_expected_count[side];
+          seen_text = "";
+          expected_text = "";
+          for (int k = 0; k < order_seen_count[side]; k++) begin
+            seen_text = $sformatf("%s %0d", seen_text, order_seen[side][k]);
+            if (k < order_expected_count[side] && order_seen[side][k] != order_expected[side][k]) same = 1'b0;
+          end
+          for (int k = 0; k < order_expected_count[side]; k++)
+            expected_text = $sformatf("%s %0d", expected_text, order_expected[side][k]);
+          if (!same) fail($sformatf("walks on side %0d in the order%s, expected%s", side, seen_text, expected_text));
+          order_marked[side] = 1'b0;
+        end
+      end
+
+      // after the stall the buffers alternate, one record a cycle
+      CALL_ARM_ALTERNATION: begin
+        alternation_armed = 1'b1;
+        alternation_capturing = 1'b0;
+        alternation_count = 0;
+      end
+      CALL_CHECK_ALTERNATION: begin
+        bit alternating;
+        string text;
+        alternating = alternation_count == 2 * OUT_DEPTH;
+        text = "";
+        for (int k = 0; k < alternation_count; k++) begin
+          text = $sformatf("%s %0d@%0d", text, alternation_sides[k], alternation_cycles[k]);
+          if (k > 0 && (alternation_sides[k] == alternation_sides[k - 1]
+                        || alternation_cycles[k] != alternation_cycles[k - 1] + 1)) alternating = 1'b0;
+        end
+        $display("records after a stall of %0d cycles (side@cycle):%s", LONG_STALL, text);
+        if (!alternating) fail("after a long stall the records of the two sides did not alternate one a cycle");
+        alternation_armed = 1'b0;
+        alternation_capturing = 1'b0;
+      end
       default: fail($sformatf("unknown call %0d", what));
     endcase
   endfunction
@@ -947,6 +1167,15 @@ module implied_pricer_tb;
           while (cycle - last_record_cycle < 64 || walk_open[0] || walk_open[1]) @(posedge clk_core);
         end
         STEP_STALL: imp_ready_low_until = cycle + s.a;
+        STEP_WAIT_OPEN: begin
+          while (!(walk_open[0] && walk_open[1])) begin
+            @(posedge clk_core);
+            if (cycle - start > 5_000) begin
+              fail("no walks open on both sides");
+              break;
+            end
+          end
+        end
         default: fail("unknown step");
       endcase
     end
@@ -965,21 +1194,51 @@ module implied_pricer_tb;
         same = model.book_complete[x] && expected.size() == model.book_size[x];
         for (int s = 0; s < expected.size() && same; s++) if (expected[s] != model.books[x][s]) same = 1'b0;
         if (!same) begin
+          string state;
+          if (model.book_complete[x]) state = "";
+          else state = ", last walk incomplete";
           wrong++;
           fail($sformatf("book of strategy %0d side %0d after %s differs from the model (%0d levels, expected %0d%s)", i,
-                         side, where, model.book_size[x], expected.size(),
-                         model.book_complete[x] ? "" : ", last walk incomplete"));
+                         side, where, model.book_size[x], expected.size(), state));
           for (int s = 0; s < model.book_size[x]; s++) $display("    book     %s", record_text(model.books[x][s]));
           foreach (expected[s]) $display("    model    %s", record_text(expected[s]));
         end
       end
     end
     $display("books checked after %s at cycle %0d: %0d of 48 differ", where, cycle, wrong);
+
+    // every applied update on a leg of an enabled strategy is followed by a complete walk of it
+    for (int i = 0; i < strategy_count; i++) begin
+      for (int side = 0; side < 2; side++) begin
+        if (walk_due[i][side] >= 0) begin
+          fail($sformatf("no complete walk of strategy %0d on side %0d after the update on its leg accepted at cycle %0d",
+                         i, side, walk_due[i][side]));
+          walk_due[i][side] = -1;
+        end
+      end
+    end
   endfunction
 
   // FIGURES AND VERDICT
+  bit figures_judged = 1'b0;
+
+  // The figures are requirements, so a run that measures one over its goal fails
+  function automatic void judge_figures();
+    figures_judged = 1'b1;
+    if (level_interval_count > 0 && level_interval_largest > LEVEL_INTERVAL_GOAL)
+      fail($sformatf("level interval of %0d cycles, goal %0d", level_interval_largest, LEVEL_INTERVAL_GOAL));
+    if (update_interval_measured && update_interval > real'(UPDATE_INTERVAL_GOAL))
+      fail($sformatf("update interval of %.3f cycles, goal %0d", update_interval, UPDATE_INTERVAL_GOAL));
+    if (latency_count > 0 && latency_largest > LATENCY_GOAL)
+      fail($sformatf("top-level latency of %0d cycles, goal %0d", latency_largest, LATENCY_GOAL));
+    else if (latency_count > 0 && latency_largest > LATENCY_BUDGET)
+      fail($sformatf("top-level latency of %0d cycles, over the specification's worst case of %0d without contention",
+                     latency_largest, LATENCY_BUDGET));
+  endfunction
+
   function automatic void finish_run();
     if (finished) return;
+    if (!figures_judged) judge_figures();
     finished = 1'b1;
     $display("summary [%s]: %0d cycles, %0d updates accepted (%0d dropped at the port, %0d by the level rule), %0d records",
              test, cycle, model.updates_accepted, model.updates_dropped_port, model.updates_dropped_level, records_seen);
@@ -1007,6 +1266,8 @@ module implied_pricer_tb;
     $finish;
   endfunction
 
+  always @(posedge clk_core) if (give_up) finish_run();
+
   // WATCHDOG
   initial begin
     longint limit;
@@ -1029,6 +1290,19 @@ module implied_pricer_tb;
     for (int i = 0; i < 3; i++) latency_by_action[i] = 0;
     walk_open[0] = 1'b0;
     walk_open[1] = 1'b0;
+    for (int i = 0; i < STRATEGIES; i++) begin
+      walk_due[i][0] = -1;
+      walk_due[i][1] = -1;
+    end
+    for (int side = 0; side < 2; side++) begin
+      last_taken[side] = strategy_count - 1;
+      order_marked[side] = 1'b0;
+      order_seen_count[side] = 0;
+      order_expected_count[side] = 0;
+      solo_marked[side] = 1'b0;
+      solo_walks[side] = 0;
+      solo_largest[side] = 0;
+    end
     walk_length[0] = 0;
     walk_length[1] = 0;
     for (int i = 0; i < 1024; i++) ready_low_total[i] = 0;
