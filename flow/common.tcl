@@ -24,9 +24,9 @@ set sync_stage_patterns {*u_sync_*.stage_first* *u_sync_*.stage_second* *.sync_f
 
 # Core outline figures shared by the stages
 set core_margin 2.16
-# Core height once the outline is frozen; empty while it is derived from the
-# netlist's measured area
-set frozen_core_height {}
+# Core height, fixed with the RTL at freeze; empty would derive it again from
+# the netlist's measured area
+set frozen_core_height 170.64
 set target_utilization 0.52
 set quarter_utilization_limit 0.60
 set place_density 0.60
@@ -109,6 +109,27 @@ proc is_sync_stage {inst_name} {
         }
     }
     return 0
+}
+
+# Index of a point on a Hilbert curve over a 1024 x 1024 grid: flops that are
+# near on the curve are near on the die, so cut pieces of it make short chains
+proc hilbert_index {x y} {
+    set index 0
+    for {set s 512} {$s > 0} {set s [expr {$s / 2}]} {
+        set rx [expr {($x & $s) > 0}]
+        set ry [expr {($y & $s) > 0}]
+        set index [expr {$index + $s * $s * ((3 * $rx) ^ $ry)}]
+        if {$ry == 0} {
+            if {$rx == 1} {
+                set x [expr {1023 - $x}]
+                set y [expr {1023 - $y}]
+            }
+            set swap $x
+            set x $y
+            set y $swap
+        }
+    }
+    return $index
 }
 
 # Quarters of the core's bounding box as {name llx lly urx ury} in microns;

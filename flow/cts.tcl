@@ -27,6 +27,93 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew 45 -sink_clustering_max_diameter 60 -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# SCAN ORDER BY CLOCK LEAF
+# A shift path between two leaves of the tree needs hold buffers for the skew
+# between them. Each chain keeps its flops and its ends and now runs through
+# the flops of one leaf net before the next: leaves by the curve's index of
+# their centre, flops of a leaf by their own index. Buffers that placement
+# put on the old shift wires and that drive nothing else go.
+set die [$block getDieArea]
+set span [expr {max([$die dx], [$die dy])}]
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set flop_named([string map {\\ ""} [$inst getName]]) $inst
+    }
+}
+set chain_file [open $layout_dir/scan_chains.txt]
+while {[gets $chain_file line] >= 0} {
+    if {[string index $line 0] ne "#"} {
+        lassign $line chain position name clock
+        lappend chain_flops($chain) $flop_named($name)
+        set chain_clock($chain) $clock
+    }
+}
+close $chain_file
+set order [open $layout_dir/scan_chains_cts.txt w]
+puts $order "# chain position instance clock inversions"
+foreach chain [lsort -integer [array names chain_flops]] {
+    set flops $chain_flops($chain)
+    set input_net [[[lindex $flops 0] findITerm SI] getNet]
+    set output_buffer [[net_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]] getInst]
+    set output_pin [$output_buffer findITerm A]
+    array unset leaf_x
+    array unset leaf_y
+    set items {}
+    foreach inst $flops {
+        set box [$inst getBBox]
+        set x [expr {int(1023.0 * ([$box xCenter] - [$die xMin]) / $span)}]
+        set y [expr {int(1023.0 * ([$box yCenter] - [$die yMin]) / $span)}]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        lappend items [list $leaf [hilbert_index $x $y] $inst]
+        lappend leaf_x($leaf) $x
+        lappend leaf_y($leaf) $y
+    }
+    foreach leaf [array names leaf_x] {
+        set count [llength $leaf_x($leaf)]
+        set leaf_index($leaf) [hilbert_index [expr {[tcl::mathop::+ {*}$leaf_x($leaf)] / $count}] \
+            [expr {[tcl::mathop::+ {*}$leaf_y($leaf)] / $count}]]
+    }
+    set items [lmap item $items {linsert $item 0 $leaf_index([lindex $item 0])}]
+    set items [lsort -integer -index 2 $items]
+    set items [lsort -index 1 $items]
+    set items [lsort -integer -index 0 $items]
+
+    set old_nets {}
+    set previous $input_net
+    set position 0
+    foreach item $items {
+        set inst [lindex $item 3]
+        set scan_input [$inst findITerm SI]
+        lappend old_nets [$scan_input getNet]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        incr position
+        puts $order "$chain $position [string map {\\ ""} [$inst getName]] $chain_clock($chain) $position"
+    }
+    lappend old_nets [$output_pin getNet]
+    $output_buffer setDoNotTouch 0
+    $output_pin disconnect
+    $output_pin connect $previous
+    $output_buffer setDoNotTouch 1
+
+    # Buffers left without loads, back along each old shift wire
+    foreach net $old_nets {
+        while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]] || [[$driver getInst] isDoNotTouch]} {
+                break
+            }
+            set buffer [$driver getInst]
+            set feed [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set net $feed
+        }
+    }
+}
+close $order
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
@@ -37,11 +124,16 @@ estimate_parasitics -placement
 # them, so that the tree net takes one input pin. The tap is the free tree
 # net whose early arrival, once connected and timed, comes closest to the
 # aimed lead on the registers' mean. The taps move the registers' arrival a
-# little, so they are chosen twice. Timing repair later adds 10 to 20 ps to
-# the registers' arrival, so the aim is 35 ps.
-set sram_lead 35.0
+# little, so they are chosen twice. The aim, 45 ps, errs early: hold repair
+# here sees these leads, and the global route stage trims each lead with
+# delay buffers on routed estimates. A tap more than 60 um from its SRAM
+# drives the wire with a stronger buffer, as the east arm's SRAMs are far
+# from every early net.
+set sram_lead 45.0
 set sram_buffer [lindex $clock_buffers 2]
 set tap_buffer_cell [lindex $clock_buffers 0]
+set far_tap_buffer_cell [lindex $clock_buffers 3]
+set far_tap_distance 60.0
 set buffer_delay 12.0
 set wire_delay_per_um 0.1
 set dbu [$block getDbUnitsPerMicron]
@@ -50,7 +142,8 @@ proc pin_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_min_rise]
 }
 # Taps only on the free tree: the nets reached from the SRAMs' own clock net
-# through clock buffers, never behind a clock gate
+# through clock buffers, never behind a clock gate. Not on the port's net: a
+# tap's load there slows the root buffer and so the whole tree.
 proc free_tree_drivers {block net_name} {
     set drivers {}
     set queue [list [$block findNet $net_name]]
@@ -134,30 +227,80 @@ foreach pass {1 2} {
             set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
             set arrival [pin_arrival [[$driver getInst] getName]/Y]
             set guess [expr {$arrival + 2 * $buffer_delay + $wire_delay_per_um * $distance}]
-            lappend candidates [list [expr {abs($guess - $target)}] $driver]
+            lappend candidates [list [expr {abs($guess - $target)}] $driver $distance]
         }
         set tap_input [$tap_buffer($sram_name) findITerm A]
         set best {}
         set best_miss 1e9
         foreach candidate [lrange [lsort -real -index 0 $candidates] 0 47] {
-            set driver [lindex $candidate 1]
+            lassign $candidate miss driver distance
             $tap_input disconnect
             $tap_input connect [$driver getNet]
             lassign [$driver getAvgXY] found dx dy
             $tap_buffer($sram_name) setLocation $dx $dy
+            replace_cell [$tap_buffer($sram_name) getName] \
+                [expr {$distance > $far_tap_distance ? $far_tap_buffer_cell : $tap_buffer_cell}]
             estimate_parasitics -placement
             set arrival [pin_arrival $sram_name/clk]
             set miss [expr {$arrival <= $target ? ($target - $arrival) * 0.5 : ($arrival - $target) * 2.0}]
             if {$miss < $best_miss} {
                 set best_miss $miss
                 set best $driver
+                set best_distance $distance
             }
         }
         $tap_input disconnect
         $tap_input connect [$best getNet]
         lassign [$best getAvgXY] found dx dy
         $tap_buffer($sram_name) setLocation $dx $dy
+        replace_cell [$tap_buffer($sram_name) getName] \
+            [expr {$best_distance > $far_tap_distance ? $far_tap_buffer_cell : $tap_buffer_cell}]
         set tap_net($sram_name) [[$best getNet] getName]
+    }
+}
+
+# A tap still late and far from its SRAM gets repeaters on its wire, one
+# for each 80 um, kept only where they bring the SRAM's clock earlier
+set repeater_spacing 80.0
+estimate_parasitics -placement
+foreach entry $sram_clock_pins {
+    lassign $entry sram original_net
+    set sram_name [$sram getName]
+    set target [expr {[mean_arrival $registers($sram_name)] - $sram_lead}]
+    set before [pin_arrival $sram_name/clk]
+    set tap_output [$tap_buffer($sram_name) findITerm Y]
+    lassign [$tap_output getAvgXY] found tx ty
+    lassign [[$sram findITerm clk] getAvgXY] found x y
+    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+    set count [expr {int($distance / $repeater_spacing)}]
+    if {$before <= $target + 4.0 || $count == 0} {
+        continue
+    }
+    set repeaters {}
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set share [expr {double($step) / ($count + 1)}]
+        set location [list [expr {($tx + $share * ($x - $tx)) / $dbu}] [expr {($ty + $share * ($y - $ty)) / $dbu}]]
+        set repeater [insert_buffer -buffer_cell $far_tap_buffer_cell -net [get_nets [[$tap_output getNet] getName]] \
+            -location $location -buffer_name sram_clock_repeater -net_name sram_clock_repeater]
+        set repeater [$block findInst [get_full_name $repeater]]
+        [[$repeater findITerm Y] getNet] setSigType CLOCK
+        lappend repeaters $repeater
+    }
+    estimate_parasitics -placement
+    if {[pin_arrival $sram_name/clk] >= $before} {
+        foreach repeater $repeaters {
+            set input_net [[$repeater findITerm A] getNet]
+            set output_net [[$repeater findITerm Y] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] ne $repeater} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $output_net
+        }
+        estimate_parasitics -placement
     }
 }
 
@@ -170,7 +313,7 @@ foreach entry $sram_clock_pins {
     set mean [mean_arrival $registers($sram_name)]
     set target [expr {$mean - $sram_lead}]
     set delays 0
-    while {$target - [pin_arrival $sram_name/clk] > 8.0 && $delays < 3} {
+    while {$target - [pin_arrival $sram_name/clk] > 12.0 && $delays < 3} {
         set delay [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $sram_name/clk] \
             -buffer_name sram_clock_delay -net_name sram_clock_delay]
         set delay [$block findInst [get_full_name $delay]]
@@ -192,6 +335,20 @@ foreach entry $tap_report {
         [pin_arrival $sram_name/clk] $delays $net]
 }
 close $report
+
+# Repair would move the tap buffers off their tap nets, towards the SRAMs,
+# and hang the long wire on the tree net: the SRAM branches stay as built
+foreach entry $sram_clock_pins {
+    set iterm [[lindex $entry 0] findITerm clk]
+    while {1} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL" || ![string match sram_clock* [[$driver getInst] getName]]} {
+            break
+        }
+        [$driver getInst] setDoNotTouch 1
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
 
 # TIMING REPAIR
 # Port budgets follow the tree's mean arrival: the constraints are read

@@ -8,11 +8,78 @@ source $::env(TECH_DIR)/layers.tcl
 # overflow, so cells need no swelling for wires.
 global_placement -timing_driven -virtual_cts -density $place_density
 
+# PORT BUFFERS
+# Every port that switches meets one buffer beside its pin. buffer_ports
+# leaves out the clock inputs, which enter the tree's root buffer, and inputs
+# under case analysis (scan_mode), which get theirs from insert_buffer.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $hold_buffer -load_pins $load_pins -load_pins_on_diff_nets \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_buffer -net_name port_buffer
+}
+
+# Each port buffer stands at its pin; legalization moves it to the next site.
+# Repair leaves it and the port's net alone from here on, so that it stays
+# there and no hold buffer comes between it and the pin.
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu)}]
+    [lindex $buffers 0] setLocation $x $y
+    [lindex $buffers 0] setDoNotTouch 1
+    $net setDoNotTouch 1
+    lappend port_buffers [lindex $buffers 0]
+}
+
 # REPAIR AND LEGALIZATION
-# scan_en reaches every scan flop and gets its buffer tree here
+# scan_en reaches every scan flop and gets its buffer tree here. The setup
+# margin is the stage's, 45 ps for the clock tree still to come; only cells
+# of the paths under it change.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 45 -few_cells
 detailed_placement
+# Port buffers stay by their pins, where wire length would pull them away
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus LOCKED
+}
 improve_placement
 check_placement -verbose -report_file_name $layout_dir/reports/place_check.rpt
 

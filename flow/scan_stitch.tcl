@@ -36,25 +36,31 @@ proc clock_port {net} {
     return ""
 }
 
-# Index of a point on a Hilbert curve over a 1024 x 1024 grid: flops that are
-# near on the curve are near on the die, so cut pieces of it make short chains
-proc hilbert_index {x y} {
-    set index 0
-    for {set s 512} {$s > 0} {set s [expr {$s / 2}]} {
-        set rx [expr {($x & $s) > 0}]
-        set ry [expr {($y & $s) > 0}]
-        set index [expr {$index + $s * $s * ((3 * $rx) ^ $ry)}]
-        if {$ry == 0} {
-            if {$rx == 1} {
-                set x [expr {1023 - $x}]
-                set y [expr {1023 - $y}]
-            }
-            set swap $x
-            set x $y
-            set y $swap
+# Clock gate that feeds a flop, or its clock port for an ungated flop. The
+# tree builds each gate's branch apart, so neighbours on two branches are
+# clocked apart by up to the tree's spread.
+proc clock_branch {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        if {![is_buffer [$inst getMaster]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
         }
     }
-    return $index
+    return ""
 }
 
 set die [$block getDieArea]
@@ -73,14 +79,40 @@ foreach inst [$block getInsts] {
     set y [expr {int(1023.0 * ([$box yCenter] - [$die yMin]) / $span)}]
     # Falling-edge flops come first in their chain, so that a shift moves each bit once
     set edge_rank [expr {[string match SDFL* [[$inst getMaster] getName]] ? 0 : 1}]
-    lappend domain_flops($clock) [list $edge_rank [hilbert_index $x $y] $inst]
+    set branch [clock_branch [[$inst findITerm CLK] getNet]]
+    lappend domain_flops($clock) [list $edge_rank [hilbert_index $x $y] $inst $branch]
+    lappend branch_x($branch) $x
+    lappend branch_y($branch) $y
+}
+
+# ORDER
+# A shift path between two clock branches needs hold buffers for the skew
+# between them, so each chain runs through one branch before the next:
+# branches by the curve's index of their centre, flops of a branch by their
+# own index
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+foreach branch [array names branch_x] {
+    set branch_index($branch) [hilbert_index [expr {int([mean $branch_x($branch)])}] \
+        [expr {int([mean $branch_y($branch)])}]]
+}
+foreach clock [array names domain_flops] {
+    set ordered {}
+    foreach item $domain_flops($clock) {
+        lappend ordered [linsert $item 0 $branch_index([lindex $item 3])]
+    }
+    set ordered [lsort -integer -index 2 $ordered]
+    set ordered [lsort -index 4 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set domain_flops($clock) [lmap item $ordered {lrange $item 1 end}]
 }
 
 # CHAINS
-# Fifteen chains share the clk_core flops in equal pieces of the curve;
+# Fifteen chains share the clk_core flops in equal pieces of that order;
 # chain 15 holds the clk_fabric flops
 set chains {}
-set core_flops [lsort -integer -index 1 $domain_flops(clk_core)]
+set core_flops $domain_flops(clk_core)
 set core_count [llength $core_flops]
 set core_chains 15
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -88,7 +120,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
     lappend chains [list clk_core [lrange $core_flops $first $last]]
 }
-lappend chains [list clk_fabric [lsort -integer -index 1 $domain_flops(clk_fabric)]]
+lappend chains [list clk_fabric $domain_flops(clk_fabric)]
 
 # STITCH
 # SI takes the previous flop's QN; the scan flops invert in shift (QN = !SI)

@@ -6,7 +6,8 @@
 CHECKS_DIR = $(BUILD)/dft
 CHECKS_THREADS ?= 3
 CHECKS_DATABASE = $(LAYOUT_DIR)/9_final.odb
-CHECKS_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
+# Chain order of the routed design, as the clock-tree stage leaves it
+CHECKS_CHAINS = $(LAYOUT_DIR)/scan_chains_cts.txt
 VERILATOR ?= verilator
 YOSYS ?= yosys
 
