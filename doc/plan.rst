@@ -648,8 +648,8 @@ per step.
   offer), so the fetch is never delayed by the other walker or the engine.
 - One advance needs one access in one bank, so the step interval is three
   cycles at any leg count from 4 to 20. Two advances in the same bank need two
-  accesses. The second uses a free cycle if there is one, else the next step
-  waits three cycles.
+  accesses. The second waits for a free port cycle and the next step is held
+  one step, so that interval is six cycles, even with the engine idle.
 - The two sides own different port cycles and run in parallel. The output link
   takes one record a cycle, more than the two records per three cycles that
   both walkers give together.
@@ -805,6 +805,36 @@ it (21,472 cells). At the synthesized cell area of 11,956 um2, 52% needs
 would have started at 59%. Banded regions for the leg slots were tried
 and dropped, because they kept other cells out of the arms and overfilled the
 elbow.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 023222c, the last commit that changed ``rtl/``. The first whole sign-off
+run on the routed layout (``runs/first_signoff.rst``) called for no change to it: structure, equivalence
+with the RTL, gate simulation and crossings pass, and setup and hold are met in both modes at every
+corner. After freeze an RTL change needs a reason from a report, a review or a failing test.
+
+The outline is fixed with the RTL, as built by the floorplan stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - die bounding box
+     - 260.064 x 174.960 um (1.486 : 1)
+   * - die area, the L
+     - 34,590.8 um2
+   * - core bounding box
+     - 255.744 x 170.640 um (1.499 : 1)
+   * - core area, the L
+     - 32,730.1 um2
+   * - notch, north-east corner of the die
+     - from (132.192, 89.640) um to the die's corner
+
+``flow/common.tcl`` holds the frozen core height, so the floorplan no longer derives it from the
+netlist's area.
 
 Regions, from the data flow
 ---------------------------
@@ -1219,9 +1249,8 @@ Verification plan
 =================
 
 The testbench is self-checking and works at the top level. It is written from
-this specification and the interface specification by an engineer other than
-the RTL's author, around a transaction-level reference model in
-SystemVerilog. It checks every record on ``imp_`` against the model and every
+this specification and the interface specification, not from the RTL,
+around a transaction-level reference model in SystemVerilog. It checks every record on ``imp_`` against the model and every
 AHB response against the register rules. It has at most 12 runs, under 40
 seconds together, each with a watchdog.
 
@@ -1277,7 +1306,8 @@ name ``bench_`` followed by the figure's name.
 Runs
 ----
 
-The bench has ten runs, selected by ``+test=NAME``.
+The bench has ten tests, selected by ``+test=NAME``, in eleven runs: random
+also runs with a second seed, and resets with a short, randomly initialised start.
 
 .. list-table::
    :header-rows: 1
@@ -1319,6 +1349,40 @@ The bench has ten runs, selected by ``+test=NAME``.
        still complete
    * - random
      - everything at random, with definition changes, stalls and resets
+
+Every run also fails when a figure passes its goal, or when a latency passes
+22 cycles, the worst case of *Latency budget* without contention.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic. The
+checks below were added for survivors of earlier draws, each at the ports.
+
+- Full output buffers on both sides must drain alternately, one record a
+  cycle (throughput).
+- With every strategy dirty, walks follow the round-robin order from a
+  chosen last strategy (throughput).
+- A deep walk takes every leg through all 16 levels (throughput).
+- A lone 20-leg strategy under a dense stream is protected on both sides
+  (starvation).
+- A dense stream with cancels on 24 strategies of 20 legs (throughput).
+- Quantities over the whole 32-bit range (prices), a complete walk after each
+  update on an enabled strategy (latency), and a 700-cycle output stall
+  during a dense stream (backpressure).
+
+Three mutants survive over the two draws that we ran (seeds 1 and 2), and we
+found no input at the ports that shows them.
+
+- A leg slot's ``wait_current`` enable: ``want_current`` is 0 in every load
+  cycle, so the changed enable loads nothing. A proof of the sign-off showed
+  it equivalent in one run and gave no answer within its limit in another.
+- The core reset on the request synchronizer's first stage: the fabric drops
+  the request within a few fabric cycles of seeing the core reset, and the
+  stage, still clocked, is 0 long before the 160-cycle reset ends.
+- A leg slot's ``wait_next`` ignoring ``stop``: the extra wait loads the
+  next-level registers of a slot that is already inactive, and the next load
+  clears them before any use.
 
 Unit benches
 ------------
