@@ -1477,7 +1477,7 @@ ran on. The failing cases, severities and fixes are in the design review record
    * - DR-8
      - the arms are far denser than 52% and the SRAM channels too narrow
      - per-quarter utilization at placement, global-route overflow
-     - 54.0, 50.3 and 54.7%, no overflow (5fac726)
+     - 54.3, 50.1 and 55.3%, no overflow (7e7c2cf)
    * - DR-9
      - an AHB ERROR on bad write data needs a wait state
      - bench run ahb
@@ -1485,7 +1485,8 @@ ran on. The failing cases, severities and fixes are in the design review record
    * - DR-10
      - SRAM input hold at FF would need about 1,000 hold buffers
      - FF hold after the clock tree, count of buffers at SRAM pins
-     - 27 buffers; banks 4, 7, 8, 9 outside 40 to 60 ps (8a99966)
+     - 103 buffers at SRAM inputs; nine banks of ten in 40 to 60 ps at FF,
+       two at SS (7e7c2cf); listed as pending
    * - DR-11
      - the kit's don't-use list bars scan flops and clock gates
      - the technology set-up's check, seen to fail on a loosened list

@@ -36,7 +36,7 @@ $(VIEWS_DIR)/implied_pricer.lef $(VIEWS_DIR)/implied_pricer.v $(VIEWS_DIR)/impli
 	$(call views_run,,flow/views.tcl,views)
 
 # The SDC of each mode as write_sdc resolves it on the final layout, port
-# budgets included, so that it needs no helper of the flow
+# budgets included, so that it needs none of the flow's procedures
 $(VIEWS_DIR)/implied_pricer_%.sdc: constraints/implied_pricer_%.sdc $(VIEWS_FINAL) flow/views_sdc.tcl $(TECH_FILES)
 	$(call views_run,VIEWS_MODE_SDC=$< VIEWS_SDC_OUTPUT=$@,flow/views_sdc.tcl,sdc_$*)
 

@@ -37,6 +37,23 @@ The capacitance and the mean delay meet the specification. The worst path does n
 over 5%, all from ``imp_ready`` into the output arbiter's ``imp_data`` registers. The estimate is
 pessimistic on nearly every path: the mean difference is +1.64% and the mean absolute one 1.68%.
 
+Second route
+------------
+
+``make signoff`` runs the same script on the layout of the second route (commit 7e7c2cf,
+``second_route.rst``):
+
+.. code-block:: text
+
+   pass capacitance: +1.88 % wire capacitance over 95301 signal nets (estimate 115573.7 fF, OpenRCX 113446.4 fF)
+   pass delay_mean: +0.97 % mean data path delay over the 200 worst setup paths (mean absolute 0.97 %)
+   FAIL delay_worst: +5.44 % at u_walker_offer.step_minimum[0]$_DFFE_PP_/D; 1 of 200 paths over 5 %
+
+   clock nets: +9.75 % wire capacitance over 851 nets (estimate 4441.7 fF, OpenRCX 4047.2 fF)
+
+With the ``imp_ready`` paths repaired at placement, the worst paths are now the walkers' minimum trees,
+and one of the 200 is over 5%. The cause is the same, and the miss stays listed in ``signoff/pending``.
+
 Diagnosis
 ---------
 
@@ -75,16 +92,18 @@ Check of the script
 -------------------
 
 ``make rc-correlation-cases`` runs the script on each case in ``tests/cases/rc_correlation``, which
-changes the estimate's RC after the set-up is read. Each must fail on the figure that its name gives:
+changes the estimate's RC after the set-up is read. Each must fail on the figure that its name gives
+(second route's layout):
 
 .. code-block:: text
 
-   pass capacitance.layers_high: FAIL capacitance: +12.11 % wire capacitance over 98527 signal nets (estimate 128699.0 fF, OpenRCX 114794.6 fF)
-   pass delay_mean.layers_resistive: FAIL delay_mean: +5.52 % mean data path delay over the 200 worst setup paths (mean absolute 5.52 %)
+   pass capacitance.layers_high: FAIL capacitance: +12.06 % wire capacitance over 95301 signal nets (estimate 127131.1 fF, OpenRCX 113446.4 fF)
+   pass delay_mean.layers_resistive: FAIL delay_mean: +7.71 % mean data path delay over the 200 worst setup paths (mean absolute 7.74 %)
    cases: 2 passed, 0 failed
 
-Every layer's capacitance 10% high fails the capacitance figure. Tripling every layer's resistance is
-needed before the mean delay fails: the 200 worst paths are dominated by cells.
+Every layer's capacitance 10% high fails the capacitance figure. Every layer's resistance ten times the
+set-up's must fail the mean delay: the 200 worst paths are dominated by cells, and on the second
+route's layout three times no longer did (+2.06%).
 
 Not checked
 -----------

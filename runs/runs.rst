@@ -40,3 +40,17 @@ commit and the command that made it.
      - 0 (router's checker)
      - 99,673 with taps
      - 17,794.6 with SRAMs
+   * - Second route (``second_route.rst``)
+     - 7e7c2cf
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - detailed route and fill, GDS, views, whole sign-off
+     - +116.0 (SS, extracted)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (router's checker)
+     - 96,505 with taps
+     - 17,606.5 with SRAMs
+
+The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
+RC correlation of that layout in ``rc_correlation.rst``.
