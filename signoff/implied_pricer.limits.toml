@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 instances
+cells = 100000                 # ceiling: twice the first estimate of 50,000 instances; 84,772 synthesized at LEG_SLOTS 20
 
 [limits]
 ir_drop_pct = 2.0              # static drop per rail
@@ -90,3 +90,8 @@ max = 16
 [[goal]]
 figure = "bench_top_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: bounding box 260.064 x 174.960 um of the L
+[[goal]]
+figure = "die_area_um2"
+max = 45500.8
