@@ -7,7 +7,8 @@ and read only the requirements and the plan. Each finding below comes with a
 concrete failing case, and every one was found to stand. The plan carries each
 fix, and no requirement was eased. The cycle-level refinement that followed
 was reviewed in the same way (DR-12 to DR-15). DR-16 to DR-18 are our own,
-found while writing the specification.
+found while writing the specification, and DR-19 to DR-22 came from the
+first full pass through layout and sign-off.
 
 Severity is high for wrong or lost output or a missed target, and medium for
 a target at risk or a large cost.
@@ -90,7 +91,7 @@ a target at risk or a large cost.
      - SRAM hold of 63 ps against 34 to 47 ps of flop clock-to-output at FF
        leaves all 730 SRAM inputs short, and the kit bars its hold buffers
      - medium
-     - each SRAM clocked 40 to 60 ps early by a skew target
+     - each SRAM clocked 40 to 60 ps early at FF by a skew target (DR-19)
      - FF hold after the clock tree, count of buffers at SRAM pins
    * - DR-11
      - The kit's don't-use list holds the scan flops and clock gates, and the
@@ -153,3 +154,39 @@ a target at risk or a large cost.
      - none, because the hold ends with the walk or an output stall. The
        sustained figure is measured
      - bench run workload, ``update_interval_cycles``
+   * - DR-19
+     - The second route's SRAM clock leads are 36.7 to 55.5 ps at FF and 52.0
+       to 78.7 ps at SS. A lead scales with gate delay, 1.26 to 1.71 times
+       from FF to SS, so a lead of 40 ps at FF becomes 50 to 68 ps at SS
+     - medium
+     - the 40 to 60 ps window applies at FF, where SRAM hold binds. At TT
+       and SS the lead is reported, and setup at the SRAM inputs is judged by
+       sign-off
+     - the FF window check of ``scripts/clock_report.tcl`` in
+       ``make signoff``, and its failing case
+   * - DR-20
+     - One of the second route's 200 worst setup paths is 5.44% slower with
+       the global-route estimate than extracted. The excess sits on long,
+       heavily loaded nets, where the estimate's via resistance dominates (a
+       repair inverter with 62 loads and 137 ps of estimated slew at SS)
+     - medium
+     - fanout, slew and wire-length limits on signal nets in every repair
+       stage. The set-up's R and C stay at or above the kit's (in progress)
+     - ``make rc-correlation``
+   * - DR-21
+     - The stage margins were set from the first route and no script held a
+       run to them. The second route lost 40.6 ps of hold from the clock tree
+       to global route against a 12 ps margin, and no check failed
+     - medium
+     - the schedule derived again from the measured losses, kept in one
+       file that the stages and a check read (in progress)
+     - ``make stage-margins``, with cases that must fail
+   * - DR-22
+     - Hold at FF falls from +12.0 ps after the tree's repair to -28.6 ps at
+       the first global route of the second route. The likely cause is the
+       tree stage's estimate of the clock wires, which also misses the SRAM
+       leads by up to 30 ps
+     - medium
+     - a clock estimate at the tree stage that follows the routed clock nets
+       (in progress)
+     - hold loss from the tree to global route in ``make stage-margins``

@@ -538,8 +538,7 @@ and e_b the first edge that samples the pin high again. The domain's registers
 are reset at every edge from e_(a+2) to e_(b+3). Before e_(a+2) the domain
 still works, and from e_(b+4) it runs again, so a transfer whose address or
 valid is presented in the cycle after e_(b+3) is taken. e_(b+3) is the fourth or
-fifth edge after the pin rises. The minimum pulse is 160 core cycles for
-``rst_core_n`` and 16 fabric cycles for ``rst_fabric_n``.
+fifth edge after the pin rises. The minimum pulses are in `Top ports`_.
 
 .. list-table::
    :header-rows: 1

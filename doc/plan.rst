@@ -22,7 +22,7 @@ block.
 The core logic runs on ``clk_core`` at 805.66 MHz. The AHB-Lite slave and the
 master copy of the definitions run on ``clk_fabric`` at 400 MHz, which is
 asynchronous to the core. The block is one flat level, ``implied_pricer``, on
-ASAP7, of about 50,000 placed instances and ten ``fakeram7_128x64`` macros.
+ASAP7, with ten ``fakeram7_128x64`` macros.
 
 What the ports and registers show is specified in the interface
 specification (*Implied pricer interface*). This document gives the internal
@@ -60,7 +60,8 @@ specification, section *Top ports*.
    * - Update throughput
      - one update every 16 cycles sustained, spread across contracts
    * - Size
-     - about 50,000 placed instances and ten SRAMs
+     - the built size, 84,772 standard cells and ten SRAMs after synthesis
+       (*Size*)
    * - Vt mix
      - LVT unrestricted, SLVT at most 35% of instances
    * - Static IR drop
@@ -74,6 +75,9 @@ specification, section *Top ports*.
        degradation, routing closed at zero slack or better, and global-route
        parasitics within 5% of extraction (total net capacitance and delay
        of the 200 worst paths)
+   * - Technology set-up
+     - generated from the installed kit at build time, and only tightening
+       it
 
 Units and pipeline
 ==================
@@ -154,10 +158,76 @@ into a shadow copy in the core.
 
 Every register has a synchronous reset from its domain's distributed reset,
 because the kit's scan flops have no asynchronous reset. Only the first two
-stages of ``reset_sync`` are cleared asynchronously. ``LEG_SLOTS`` is 20. The
-range 12 to 20 is allowed by the requirements, but slots are bound to banks,
-so fewer slots could not load every bundle that fits them (see *Review
-table*, DR-5).
+stages of ``reset_sync`` are cleared asynchronously.
+
+Size
+----
+
+``LEG_SLOTS`` is 20. The requirements allow 12 to 20, but slots are bound to
+banks, so fewer slots could not load every bundle that fits them (DR-5). The
+throughput target holds for bundles of up to 20 legs only with 20 slots, and
+12 slots would save about 10% of the cells at the cost of a read multiplexer
+for the upper slots at the inner corner. We keep 20, and the planned size is
+the built one.
+
+.. list-table:: Synthesized cells by unit (frozen RTL)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Registers
+     - Share of cells
+   * - 40 leg slots
+     - 21,472
+     - 5,640
+     - 25%
+   * - walker control, both
+     - 22,612
+     - 2,178
+     - 27%
+   * - price stages, both
+     - 8,942
+     - 1,173
+     - 11%
+   * - ten ladder banks, with the SRAMs
+     - 16,989
+     - 4,110
+     - 20%
+   * - trigger
+     - 7,522
+     - 1,316
+     - 9%
+   * - output arbiter
+     - 3,054
+     - 1,010
+     - 4%
+   * - AHB registers and definition crossing
+     - 2,929
+     - 832
+     - 3%
+   * - ingest, reset synchronizers and top
+     - 1,262
+     - 170
+     - 1%
+   * - total
+     - 84,782
+     - 16,429
+     - 
+
+The routed block has 96,505 instances: the netlist's 92,268, of which the
+layout added 7,926 (repair, hold, port and clock buffers), and 4,237 tap and
+end-cap cells.
+
+The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
+came before the cycle-level design and was not split by unit. The walkers
+hold 63% of the built cells. Each carries 32-bit quantities and prices for 20
+legs through the three-stage step, and stage 2 compares all 45 pairs of bank
+minima at once to finish the minimum in one cycle. The walker control is
+larger than its 20 slots because the slots' subtract and advance were
+optimized across the module border and carry the walker's name. The run
+record *Size* breaks each walker's control down by the register groups that
+its cells feed, with the commands that make the breakdown.
 
 Ingest
 ------
@@ -175,8 +245,6 @@ zero quantity), finds the bank (contract mod 10) and row (contract div 10) in a
   while that bank was pushed in the previous cycle (the queue's full flag is a
   register and one cycle late). ``upd_ready`` then stays low and updates for
   every bank wait.
-- ``upd_ready`` is low in reset, in the first cycle after it and while any
-  bank runs its post-reset clear.
 
 Ladder banks and the update engine
 ----------------------------------
@@ -372,13 +440,10 @@ and its pipeline runs on after the step's stage 3.
      - port
      - ``imp_valid`` high with the record
 
-Two advances in one bank need two accesses in the same step. The upper slot's
-fetch then waits for a free port cycle, and the next step is held one step, so
-that interval is six cycles.
-
-``LEG_SLOTS`` is built and tested at 20 only. With fewer slots a strategy
-with a leg on a missing upper slot gives the empty record, a defined outcome
-rather than a wrong price.
+Two advances in one bank hold the next step (*Throughput budgets*). Were
+``LEG_SLOTS`` below 20, a strategy with a leg on a missing upper slot would
+give the empty record, a defined outcome rather than a wrong price. Only 20 is
+built and tested.
 
 Price stage
 -----------
@@ -745,6 +810,110 @@ read data in the next cycle with the side and the slot. Walker requests come
 from registers and are held until granted. A walker's request in its own phase
 is always granted. During the post-reset clear no walker is granted.
 
+Technology set-up
+=================
+
+``flow/tech/generate.tcl`` writes the technology set-up into the build folder
+from the installed ASAP7 platform, every time one of its inputs changes. The
+flow and synthesis take the kit's views, cell lists, layers and RC from these
+files.
+
+- It evaluates the platform's ``config.mk`` with make itself, with LVT and
+  SLVT in use, and takes from it the technology and cell LEFs, the Liberty
+  files of the slow, fast and typical corners, the don't-use list, the tie,
+  hold-buffer, tap and fill cells, the site, the GDS files, the extraction
+  rules and the routing layer ranges (signals M2 to M7, clocks M4 to M7).
+- It runs the platform's RC script and its track script in a safe
+  interpreter that records each ``set_layer_rc``, ``set_wire_rc`` and
+  ``make_tracks`` command, and writes them out unchanged.
+- It adds five don't-use patterns to the kit's list: the plain flops with Q
+  and no scan twin (``DFFHQx4``, ``DFFLQx4``), the latches (lockup latches
+  come from the scan stage) and every SLVT flop, so that all registers are
+  LVT. The kit's list, with the scan flops and clock gates, stays whole, so
+  those reach the netlist only through the scan stage and the
+  ``clock_gate`` wrapper (DR-11).
+- It adds the clock buffer list (LVT ``BUFx4`` to ``BUFx16f``, with
+  ``BUFx16f`` at the root), M8 and M9 as the power layers, and a resistance
+  for M8 and M9. The RC script gives these layers none, which stops the
+  grid's drop analysis, so we take the extraction rules' sheet figure at
+  minimum width.
+
+Its check, ``flow/tech/check.tcl`` (``make tech-check``), reads the kit afresh
+(the same ``config.mk``, RC script, track script and extraction rules, and
+every slow-corner Liberty file of LVT, RVT and SLVT) and holds the generated
+files to these rules. Each rule fails with the cells, layers or values that
+break it.
+
+.. list-table:: Rules of the set-up's check
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Rule
+     - The set-up passes when
+   * - ``variables``
+     - ``tech.tcl`` sets every name that the flow reads
+   * - ``dont_use_superset``
+     - every cell that the kit's list bars is barred here too
+   * - ``dont_use_scan_and_gates``
+     - scan flops, clock gates and the flops without a scan twin stay barred
+   * - ``vt``
+     - only LVT and SLVT are in use, LVT first, and no free flop is SLVT
+   * - ``views``
+     - the LEF and Liberty lists are the kit's own for each corner, LVT
+       first and the SRAM's view last
+   * - ``tie_cells``
+     - the tie cells are the kit's
+   * - ``hold_buffers``, ``clock_buffers``
+     - each listed cell is a buffer of the kit that the don't-use list leaves
+       free, LVT only for the clock
+   * - ``tap_site_fill``
+     - tap cell, site and fill cells are the kit's
+   * - ``layers``
+     - signal and clock ranges stay within the kit's and at or below M7, and
+       power is M8 and M9
+   * - ``tracks``
+     - every layer keeps a grid of the kit's offsets at the kit's pitch or a
+       whole multiple of it, and has no other
+   * - ``rc``
+     - no layer, via or wire resistance or capacitance is below the kit's
+       figure (the RC script's, and the extraction rules' for M8 and M9)
+
+So the set-up can bar more cells, use fewer layers, coarser tracks and higher
+R and C, and never the reverse. ``make tech-cases`` appends each case of
+``tests/cases/tech_setup`` to a copy of the set-up and passes only when the
+check fails on the rule that the case names.
+
+.. list-table:: Loosened cases, each failing its rule
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Change to a copy of the set-up
+   * - ``dont_use_superset``
+     - a don't-use list without the kit's ``*xp*`` and ``ICG*`` patterns
+   * - ``hold_buffers``
+     - the hold buffer ``HB1xp67_ASAP7_75t_L``, which the kit bars
+   * - ``clock_buffers``
+     - an SLVT clock buffer
+   * - ``layers``
+     - signals routed up to M8
+   * - ``rc``
+     - M3 resistance below the kit's (0.030 against 0.0363)
+   * - ``tracks``
+     - M3 tracks at half the kit's pitch across the layer
+
+Stage margins
+-------------
+
+Each layout stage repairs setup to a margin above zero, and the stages from
+the clock tree on repair hold likewise. A stage's margin covers the largest
+loss of slack that this block has shown from that stage to the next, over
+runs of the same placement, rounded up, and routing closes at zero or better.
+The losses and the schedule are in the run records *First route* and *Stage
+margin schedule*. The margins are set in one file, ``flow/margins.tcl``,
+which the stage scripts take as their repair targets and which
+``make stage-margins`` reads to hold every stage of a run to its margin.
+
 Floorplan
 =========
 
@@ -759,64 +928,44 @@ explicitly (an overlap shape of its two rectangles, or obstructions over the
 notch on every layer), because the abstract that the router writes gives only
 the bounding box.
 
+Sizes
+-----
+
 Utilization is the area of standard cells, taps and SRAMs over the area of the
-L, which is ``3/4 * W * H = 1.125 H^2``. The plan started from 8,000 to
-10,000 um2 of cells and 3,612 um2 of SRAM (ten macros of 16.72 x 21.6 um). The
-leg slots and engines are about 70% of the cells and sit in the arms, so no
-quarter may be above about 60% while the L is at 52%. We size the outline
-from the measured area.
+L. The core's L is ``3/4 * W * H = 1.125 H^2``. The floorplan stage derives
+the outline from the measured area, and the sizes follow from it.
 
-- H is the square root of (cells + scan flop growth + taps + SRAMs) /
-  0.52 / 1.125, rounded to 2.16 um, so that both SRAM rows sit on the row grid
-  and the M4 tracks.
-- W/2 is 0.75 H on a 0.432 um grid, and the core margin is 2.16 um.
-- The outline is derived again from the first placed area of the final RTL and
-  fixed at RTL freeze. The utilization of the L and of each quarter is
-  measured by the project's script at the start of placement.
-
-The first placement of the whole RTL gave these figures. They are not final
-until RTL freeze.
-
-.. list-table:: Trial placement (84,782 cells, 16,429 registers)
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - core bounding box
-     - 255.744 x 170.640 um
-   * - die bounding box
-     - 260.064 x 174.960 um
-   * - area of the L
-     - 32,730 um2
-   * - SRAM pin channel, between pin edges
-     - 13.95 um
-   * - utilization of the L at the start of placement
-     - 51.6%
-   * - after placement, L, west arm, elbow, east arm
-     - 53.0%, 54.0%, 50.3%, 54.7%
-   * - global-route overflow
-     - 0, tightest at the inner corner (117%)
-
-The cell count is well above the plan's estimate of 50,000 and within the
-specification's ceiling of 100,000. The 40 leg slots are about a quarter of
-it (21,472 cells). At the synthesized cell area of 11,956 um2, 52% needs
-29,610 um2 of L, and the plan's first outline (227 x 152 um, 25,878 um2 of L)
-would have started at 59%. Banded regions for the leg slots were tried
-and dropped, because they kept other cells out of the arms and overfilled the
-elbow.
+- Height. H is the square root of (cells + scan flop growth + taps + SRAMs)
+  / 0.52 / 1.125, taken to whichever neighbouring multiple of 2.16 um comes
+  closer to 52%, so that both SRAM rows (21.6 um high) sit on the row grid and
+  the M4 tracks. The scan flops replace the plain ones after the floorplan,
+  so their extra area is counted here. The taps depend on the outline, so the
+  stage works the height out twice.
+- Width. W/2 is 0.75 H on a 0.432 um grid, a common step of the site and the
+  M4 and M5 tracks. The core margin is 2.16 um.
+- Freeze. The final RTL's area gave H = 170.64 um (79 x 2.16 um) and
+  W/2 = 127.872 um, with 51.6% of the L filled at the start of placement. The
+  outline below is fixed with the RTL, and ``flow/common.tcl`` holds the
+  frozen height, so the floorplan no longer derives it.
+- Quarters. The leg slots and engines sit in the arms, so the arms fill
+  faster than the elbow. The placement script measures each quarter at the
+  start of placement, and no quarter may be above about 60%.
+- SRAM channels. The three pin channels of an arm's SRAM row share what its
+  five SRAMs (16.72 um wide each) and 2 um leave of W/2, and each must be at
+  least 8 um (DR-8), which holds for W/2 of 109.6 um and more. The frozen
+  outline gives 13.95 um between pin edges.
 
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 023222c, the last commit that changed ``rtl/``. The first whole sign-off
-run on the routed layout (``runs/first_signoff.rst``) called for no change to it: structure, equivalence
-with the RTL, gate simulation and crossings pass, and setup and hold are met in both modes at every
-corner. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 023222c, the last commit that changed ``rtl/``.
+The first whole sign-off run on the routed layout (run record *First
+whole sign-off*) called for no change to it: structure, equivalence with the RTL,
+gate simulation and crossings pass, and setup and hold are met in both modes
+at every corner. After freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
-The outline is fixed with the RTL, as built by the floorplan stage:
-
-.. list-table::
+.. list-table:: Outline, fixed at RTL freeze
    :header-rows: 1
    :widths: 50 50
 
@@ -832,9 +981,6 @@ The outline is fixed with the RTL, as built by the floorplan stage:
      - 32,730.1 um2
    * - notch, north-east corner of the die
      - from (132.192, 89.640) um to the die's corner
-
-``flow/common.tcl`` holds the frozen core height, so the floorplan no longer derives it from the
-netlist's area.
 
 Regions, from the data flow
 ---------------------------
@@ -862,7 +1008,9 @@ Regions, from the data flow
 The wires that cross the inner corner are the update dispatch (low rate, and
 it may be pipelined), the walkers' per-bank minimum and price partials and the
 broadcast of each step's minimum. Apart from the channels, the units reach
-these regions without placement bounds.
+these regions without placement bounds. Banded regions for the leg slots were
+tried and dropped, because they kept other cells out of the arms and overfilled
+the elbow.
 
 ::
 
@@ -938,7 +1086,6 @@ Power grid
 - Taps every 25 um in a checkerboard, with end caps. Rows keep 1.08 um from
   the SRAMs.
 
-The static drop is held to 2% per rail with 3 mW for each SRAM at full access.
 The via stacks under the M5 straps feed the rails and set most of the drop, so
 M5 and M7 run at half the kit's pitch. An estimate on the placed design (an
 activity of 0.1, ideal clocks, the SRAMs at their Liberty power) gave a worst
@@ -956,16 +1103,19 @@ each other. Each has its own tree.
   ``def_crossing``.
 - The SRAM needs 50 ps of input hold at every corner (55 ps with its 10%
   derate), more than a flop's clock-to-output at FF. We therefore clock each
-  SRAM 40 to 60 ps ahead of the registers that drive it, as a skew target of
-  the clock tree. The read path, with about 900 ps to spare after a
-  clock-to-output of about 240 ps, absorbs it. Hold buffers at the SRAM pins
-  are an exception, and their count is reported after the clock tree.
+  SRAM ahead of the registers that drive it, by 40 to 60 ps at FF, where SRAM
+  hold binds, as a skew target of the clock tree. The lead is taken from the
+  mean clock arrival of the SRAM's driving registers. The read path, with
+  about 900 ps to spare after a clock-to-output of about 240 ps, absorbs it.
+  Hold buffers at the SRAM pins are an exception, and their count is reported
+  after the clock tree.
+- A lead scales with gate delay, 1.26 to 1.71 times from FF to SS, so no
+  single lead fits 40 to 60 ps at every corner. At TT and SS the lead is
+  reported, and setup at the SRAM inputs is judged by sign-off (DR-19).
 - Every SRAM output goes straight into a register of its own bank.
 - The only paths between the clocks are the definition handshake (request,
   acknowledge, the payload qualified by the request) and the core reset into
-  the fabric. Each carries a maximum delay of one core period (1.2412 ns) and
-  no hold check, and so does each reset pin to its synchronizer.
-- In ``shift`` both clocks run at 100 MHz.
+  the fabric. Their bound is in *Constraints*.
 
 Constraints
 -----------
@@ -985,7 +1135,7 @@ The constraints have two modes, arranged by clock and interface.
      - both clocks 10 ns, ``scan_en`` and ``scan_mode`` 1, both resets held
        high by case analysis
    * - uncertainty
-     - 37 ps setup, 8 ps hold, in both modes
+     - as in *Targets*, in both modes
    * - derates
      - 5% early and late on cells and nets, 10% on the SRAM, whose Liberty
        is a single typical view
@@ -993,7 +1143,8 @@ The constraints have two modes, arranged by clock and interface.
      - a maximum delay of 1.2412 ns without clock latency, and no hold check,
        between the clocks both ways and from each reset pin
    * - outputs
-     - a transition limit of 320 ps, the kit's own input-pin limit
+     - the transition limit of the interface specification, which is the
+       kit's own input-pin limit
    * - port budgets
      - those of the interface specification, from the mean clock arrival
 
@@ -1039,10 +1190,9 @@ period (1.2412 ns). A change that leaves its source at time t0 reaches the
 second stage of a synchronizer by ``t0 + D + 2T``, in the period T of the
 receiving clock, and the logic behind it acts one edge later.
 
-Let e_a be the first edge after a reset pin falls, and e_b the first edge that
-samples it high again. The first distribution flop takes 0 at e_a, so the
-distributed reset is low from e_(a+1), registers are reset at every edge from
-e_(a+2) to e_(b+3), and the domain runs again from e_(b+4). A pin that is low
+With e_a and e_b as in the interface specification (*Resets at the ports*),
+the first distribution flop takes 0 at e_a, so the distributed reset is low
+from e_(a+1) and the registers are reset from e_(a+2). A pin that is low
 for P keeps the distributed reset low for ``b - a + 2 >= floor(P / T) + 2``
 cycles. Every register has a synchronous reset (the copy payload has none), so
 a single edge with the reset low clears every pipeline. The handshake between
@@ -1201,9 +1351,9 @@ core reset of one or two cycles already breaks the handshake.
 The clear and the copy of all 24 definitions run after the release, and a
 reset during either restarts it. The clear takes 128 cycles from e_(b+4), so
 ``upd_ready`` can first be high about 133 core cycles after ``rst_core_n``
-rises (165 ns, 66 fabric cycles). The copies go one every 8 fabric cycles
-(20 ns), so all 24 take about 480 ns (387 core cycles), and a strategy stays
-disabled in the core until its copy arrives.
+rises (165 ns, 66 fabric cycles). The copies of all 24 take about 480 ns
+(387 core cycles), and a strategy stays disabled in the core until its copy
+arrives.
 
 Scan and clock gating
 =====================
@@ -1229,10 +1379,6 @@ All flops are scan flops except the two synchronizer stages of each
   and hold both resets high, and in ``func`` both are 0.
 - The RTL declares the scan ports and ties ``scan_out`` low. The scan stage
   connects them.
-
-The kit's don't-use list bars the scan flops and the clock gates from the
-optimizer. They stay barred, and only the scan stage and the ``clock_gate``
-wrapper place them.
 
 Clock gates sit behind ``clock_gate`` (test enable tied to ``scan_en``) and
 gate whole register groups. There are 53 of them.
@@ -1464,8 +1610,9 @@ ran on. The failing cases, severities and fixes are in the design review record
      - 22 cycles, passes (57498f4)
    * - DR-5
      - fewer than 20 bank-bound slots cannot load bundles that fit them
-     - the first synthesis at 20 slots, cell count recorded
-     - 84,782 cells at 20 slots; kept at 20 (5fac726)
+     - the first synthesis at 20 slots, cell count recorded (*Size*)
+     - 84,772 standard cells and ten SRAMs at 20 slots; kept at 20
+       (5fac726)
    * - DR-6
      - offers round one tick too low and wrap at the top of the range
      - unit bench price_stage_tb and bench run prices
@@ -1485,8 +1632,8 @@ ran on. The failing cases, severities and fixes are in the design review record
    * - DR-10
      - SRAM input hold at FF would need about 1,000 hold buffers
      - FF hold after the clock tree, count of buffers at SRAM pins
-     - 103 buffers at SRAM inputs; nine banks of ten in 40 to 60 ps at FF,
-       two at SS (7e7c2cf); listed as pending
+     - 103 buffers at SRAM inputs; nine banks of ten in 40 to 60 ps at FF
+       (7e7c2cf); listed as pending, window corrected by DR-19
    * - DR-11
      - the kit's don't-use list bars scan flops and clock gates
      - the technology set-up's check, seen to fail on a loosened list
@@ -1554,3 +1701,24 @@ Findings of our own
        whole ``upd_`` link, for up to one walk
      - bench run workload, ``update_interval_cycles``
      - 16 cycles, passes (57498f4)
+   * - DR-19
+     - no single SRAM clock lead fits 40 to 60 ps at every corner
+     - the FF window check of ``scripts/clock_report.tcl`` in
+       ``make signoff``, and its failing case
+     - open, in progress
+   * - DR-20
+     - long, heavily loaded signal nets put a worst path over the RC
+       correlation's 5%
+     - fanout, slew and wire-length limits in the repair stages,
+       ``make rc-correlation``
+     - open, in progress
+   * - DR-21
+     - no check holds a run to the stage margin schedule
+     - the schedule derived again, ``make stage-margins`` and its cases
+     - open, in progress
+   * - DR-22
+     - hold falls by 40.6 ps from the clock tree to global route, against a
+       12 ps margin
+     - the clock estimate at the tree stage, hold loss in
+       ``make stage-margins``
+     - open, in progress

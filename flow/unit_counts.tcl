@@ -21,17 +21,28 @@ foreach library $slow_libs {
 }
 
 # UNITS
-# The first pattern that matches an instance's flat name gives its unit
+# The first pattern that matches an instance's flat name gives its unit. Cells that the layout adds
+# have flat names of their own and are grouped by kind.
 set patterns {
     {^(u_walker_(?:bid|offer)\.g_slot\[[0-9]+\])\.}
     {^(u_walker_(?:bid|offer)\.u_price)\.}
     {^(g_bank\[[0-9]+\])\.}
     {^([A-Za-z0-9_]+)\.}
 }
+set added {
+    {layout: clock tree}      {^clkbuf_}
+    {layout: SRAM clock taps} {^sram_clock}
+    {layout: hold buffers}    {^hold[0-9]+$}
+    {layout: port buffers}    {^(input|output|port_buffer)[0-9]+$}
+    {layout: repair buffers}  {^(rebuffer|load_slew|remap)[0-9]+$}
+}
 proc unit_of {name} {
-    global patterns
+    global patterns added
     foreach pattern $patterns {
         if {[regexp $pattern $name -> unit]} { return $unit }
+    }
+    foreach {unit pattern} $added {
+        if {[regexp $pattern $name]} { return $unit }
     }
     return top
 }
@@ -45,7 +56,8 @@ proc add {unit key value} {
 set text [read_text $netlist]
 set counts [dict create]
 set unknown {}
-foreach {all cell name} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+)\s+\\?(\S+)\s+\($} $text] {
+# Instances as synthesis writes them (pins on the lines below) or as the layout writes them
+foreach {all cell name} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+)\s+\\?(\S+)\s+\((?:\s*$|\.)} $text] {
     if {$cell in {module input output wire assign}} continue
     if {![dict exists $area $cell]} { lappend unknown $cell; continue }
     set unit [unit_of $name]
