@@ -111,3 +111,54 @@ rc-correlation-cases: $(RC_INPUTS)
 	    fi; \
 	done; \
 	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# SCAN CHAIN ORDER
+# The order that the clock-tree stage leaves, with the inversion count at
+# every position, for the tester's patterns
+$(VIEWS_DIR)/implied_pricer_scan_chains.txt: $(LAYOUT_DIR)/scan_chains_cts.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS_DIR)/implied_pricer_scan_chains.txt
+
+# INTEGRATION PIN TABLES
+# doc/integration_pins.rst holds the outline and pin tables of the built
+# LEF. The check fails when the committed file differs from fresh tables.
+# Each case NAME.tcl in tests/cases/integration_pins changes a copy of the
+# LEF, and the comparison must fail on it with a line that NAME.expect matches.
+INTEGRATION_DIR ?= $(BUILD)/integration
+INTEGRATION_LEF ?= $(VIEWS_DIR)/implied_pricer.lef
+INTEGRATION_PINS = doc/integration_pins.rst
+INTEGRATION_CASES = $(sort $(wildcard tests/cases/integration_pins/*.tcl))
+
+.PHONY: integration-pins integration-pins-check integration-pins-cases
+
+integration-pins: $(INTEGRATION_LEF) scripts/lef_pins.tcl
+	tclsh scripts/lef_pins.tcl $(INTEGRATION_LEF) $(INTEGRATION_PINS)
+
+integration-pins-check: $(INTEGRATION_LEF) scripts/lef_pins.tcl
+	tclsh scripts/lef_pins.tcl $(INTEGRATION_LEF) $(INTEGRATION_DIR)/integration_pins.rst $(INTEGRATION_PINS)
+
+# Each case is compared with the tables of the unchanged LEF, so that it
+# fails on its own change whatever the committed file holds
+integration-pins-cases: $(INTEGRATION_LEF) scripts/lef_pins.tcl
+	@test -n "$(INTEGRATION_CASES)" || { echo "FAIL integration-pins-cases: no cases in tests/cases/integration_pins"; exit 1; }
+	@mkdir -p $(INTEGRATION_DIR)/cases
+	tclsh scripts/lef_pins.tcl $(INTEGRATION_LEF) $(INTEGRATION_DIR)/cases/reference.rst
+	@passed=0; failed=0; \
+	for case in $(INTEGRATION_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(INTEGRATION_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -f $$work.lef $$work.rst $$work.log; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! tclsh $$case $(INTEGRATION_LEF) $$work.lef > $$work.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif tclsh scripts/lef_pins.tcl $$work.lef $$work.rst $(INTEGRATION_DIR)/cases/reference.rst >> $$work.log 2>&1; then \
+	        echo "FAIL $$name: the check passed a changed LEF (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work.log; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work.log)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
