@@ -76,3 +76,70 @@ from = ["rst_fabric_n"]
 to = ["u_fabric_reset.drive_first"]
 modes = ["func"]
 reason = "the pin reaches the first distribution flop only through the scan-mode select, which func holds at the synchronizer's output"
+
+# PLANTED FAULTS
+# One for each review finding that a bench covers, and a synchronizer cut short for the crossing check
+[[fault]]
+patch = "tests/cases/faults/dr01_walk_not_cancelled_on_busy_leg.patch"
+fails = "bench:run/test=shifts"
+
+[[fault]]
+patch = "tests/cases/faults/dr02_step_without_credit.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/cases/faults/dr03_step_waits_for_next_level.patch"
+fails = "bench:run/test=throughput"
+
+[[fault]]
+patch = "tests/cases/faults/dr04_new_moves_levels_below.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/cases/faults/dr06_offer_rounds_down.patch"
+fails = "bench:run/test=prices"
+
+[[fault]]
+patch = "tests/cases/faults/dr07_write_waits_for_core.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/cases/faults/dr09_write_without_wait_state.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/cases/faults/dr12_updates_not_held.patch"
+fails = "bench:run/test=starvation"
+
+[[fault]]
+patch = "tests/cases/faults/dr13_payload_reset_by_fabric.patch"
+command = "make -C tests/unit fabric SEEDS=1"
+says = "FAIL: payload captured within one core cycle of its change"
+
+[[fault]]
+patch = "tests/cases/faults/dr14_reset_without_distribution.patch"
+build = "make synth && openroad -exit -no_init tests/cases/faults/netlist_def.tcl"
+fails = "crossings:unlisted/func"
+
+# The unit bench prints its first errors only to its log
+[[fault]]
+patch = "tests/cases/faults/dr15_walk_during_clear.patch"
+command = "make -C tests/unit trigger SEEDS=1 || { grep -h -m1 'offer during the clear' build/unit/trigger/run_1.log; exit 1; }"
+says = "ERROR: offer during the clear"
+
+[[fault]]
+patch = "tests/cases/faults/dr16_done_update_not_counted.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/cases/faults/dr17_core_reset_unseen.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/dr18_hold_kept_after_walk.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/sync_2ff_one_stage.patch"
+build = "make synth && openroad -exit -no_init tests/cases/faults/netlist_def.tcl"
+fails = "crossings:synchroniser/u_def_crossing.request"

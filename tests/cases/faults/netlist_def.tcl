@@ -1,0 +1,13 @@
+source build/tech/tech.tcl
+foreach library $slow_libs {
+    read_liberty $library
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_verilog build/synth/implied_pricer.v
+link_design implied_pricer
+
+# Unplaced, where the sign-off reads the final layout
+write_def build/layout/9_final.def
