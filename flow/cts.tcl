@@ -357,7 +357,10 @@ set ::clock_tree_built 1
 read_layout_sdc
 estimate_parasitics -placement
 report_stage tree
-repair_design
+# Setup repair below sizes cells across the design, down as well, and made
+# weak drivers of slow nets before the limits were set
+source [file join [file dirname [info script]] net_limits.tcl]
+repair_design -max_wire_length $signal_max_wire_length
 # Margins from the measured loss to global route: up to 25 ps of setup
 # and 12 ps of hold
 repair_timing -setup -setup_margin 25

@@ -127,7 +127,8 @@ foreach sram [get_cells -filter {ref_name == fakeram7_128x64} *] {
 }
 close $lead_report
 
-repair_design
+source [file join [file dirname [info script]] net_limits.tcl]
+repair_design -max_wire_length $signal_max_wire_length
 # Margins from the measured loss to detailed route: setup none, hold up
 # to 3 ps
 repair_timing -setup -setup_margin 5

@@ -73,7 +73,8 @@ foreach bterm [$block getBTerms] {
 # margin is the stage's, 45 ps for the clock tree still to come; only cells
 # of the paths under it change.
 estimate_parasitics -placement
-repair_design
+source [file join [file dirname [info script]] net_limits.tcl]
+repair_design -max_wire_length $signal_max_wire_length
 repair_timing -setup -setup_margin 45 -few_cells
 detailed_placement
 # Port buffers stay by their pins, where wire length would pull them away
