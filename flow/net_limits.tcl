@@ -13,5 +13,5 @@ set signal_max_fanout 48
 # Nets over 80 um added 3 to 7 ps each
 set signal_max_wire_length 80
 
-set_max_transition $signal_max_slew [current_design]
+set_max_transition -data_path $signal_max_slew [all_clocks]
 set_max_fanout $signal_max_fanout [current_design]
