@@ -357,8 +357,8 @@ set ::clock_tree_built 1
 read_layout_sdc
 estimate_parasitics -placement
 report_stage tree
-# Setup repair below sizes cells across the design, down as well, and made
-# weak drivers of slow nets before the limits were set
+# Setup repair below sizes cells across the design, down as well; the
+# limits keep it from weakening the drivers of slow nets
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
 # Margins from the measured loss to global route: up to 25 ps of setup
