@@ -136,12 +136,12 @@ Over all nets of the second route's 200 paths, those with over 120 ps of slew ad
 average, and those with over 80 um of wire 3 to 7 ps. Heavily loaded nets with strong drivers (33 to 45
 loads) added nothing on average, so load count alone is not the cause at these sizes.
 
-These nets come from three places. Synthesis maps to the smallest cells (``FAx1``, ``INVx1``,
-``SDFHx1``), and under the libraries' 320 ps limit placement repair leaves them, however far their loads
-are spread. Timing-driven global placement buffers nets (5,654 ``rebuffer`` cells). The clock tree
-stage's setup repair then sizes cells across the design, and on the second route it downsized 1,251 and
-moved 5,177 to LVT: ``rebuffer2157`` went from ``INVx2`` SLVT with 76 ps of slew at placement to
-``INVx1`` LVT with 135 ps.
+These nets come from three places. Synthesis leaves many drivers at the smallest size (``FAx1``,
+``INVx1``, ``SDFHx1``), and under the libraries' 320 ps limit placement repair leaves them, however far
+their loads are spread. Timing-driven global placement buffers nets (5,654 ``rebuffer`` cells). The
+clock tree stage's setup repair then sizes cells across the design, and on the second route it
+downsized 1,251 and changed the Vt of 5,177: ``rebuffer2157`` went from ``INVx2`` SLVT with 76 ps of
+slew at placement to ``INVx1`` LVT with 135 ps.
 
 Limits
 ------
