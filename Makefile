@@ -154,7 +154,7 @@ equiv-placed-cases: $(PLACED_NETLIST)
 # tests/cases/tech_setup: RULE.FILE.tcl is appended to FILE.tcl of a copy and must fail RULE.
 TECH_CASES = $(sort $(wildcard tests/cases/tech_setup/*.tcl))
 
-test: tech-check tech-cases unit xcheck xcheck-case vt-share-case
+test: tech-check tech-cases unit xcheck xcheck-case vt-share-case stage-margins-cases
 
 # Unit benches of the RTL, one seed each
 UNIT_SEEDS = 1
@@ -201,7 +201,7 @@ include tests/checks.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR = $(BUILD)/signoff/whole
-OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases
+OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases
 
 .PHONY: signoff
 

@@ -123,3 +123,35 @@ utilization-case: $(UTILIZATION_CASE_DB) $(LAYOUT_DIR)/reports/utilization_start
 		LAYOUT_DIR=$(CHECKS_DIR)/utilization_case LAYOUT_THREADS=1 CHECK_INPUT=$(UTILIZATION_CASE_DB) \
 		CHECK_CHAINS=$(CHECKS_CHAINS) CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt \
 		$(PNR) -exit scripts/check_floorplan.tcl,$(CHECKS_DIR)/utilization_case/run.log,$(UTILIZATION_CASE:.tcl=.expect))
+
+# STAGE MARGINS
+# Each stage of the run against flow/margins.tcl, the schedule that the
+# stage scripts repair to. Each case in tests/cases/stage_margins is a report
+# set, with a margins.tcl of its own where the schedule is the fault, and
+# must fail with the line in NAME.expect.
+STAGE_MARGINS_DIR = $(BUILD)/stage_margins
+STAGE_MARGINS_CASES = $(sort $(patsubst %/,%,$(wildcard tests/cases/stage_margins/*/)))
+
+.PHONY: stage-margins stage-margins-cases
+
+stage-margins: $(LAYOUT_DIR)/8_route.odb
+	tclsh scripts/stage_margins.tcl flow/margins.tcl $(LAYOUT_DIR)/reports
+
+stage-margins-cases:
+	@test -n "$(STAGE_MARGINS_CASES)" || { echo "FAIL stage-margins-cases: no cases in tests/cases/stage_margins"; exit 1; }
+	@mkdir -p $(STAGE_MARGINS_DIR)
+	@passed=0; failed=0; \
+	for case in $(STAGE_MARGINS_CASES); do \
+	    name=$$(basename $$case); log=$(STAGE_MARGINS_DIR)/$$name.log; margins=flow/margins.tcl; \
+	    if [ -f $$case/margins.tcl ]; then margins=$$case/margins.tcl; fi; \
+	    if [ ! -f $$case.expect ]; then \
+	        echo "FAIL $$name: no $$case.expect"; failed=$$((failed + 1)); \
+	    elif tclsh scripts/stage_margins.tcl $$margins $$case > $$log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad report set (log $$log)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$case.expect $$log; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$case.expect $$log)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$name: the check failed, but not as $$name.expect says (log $$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,174 @@
+Stage margin schedule
+=====================
+
+Placement, the clock tree and global route each repair timing to a margin that covers what the next
+stage will lose, and the detailed route must close at zero or better. The margins are set in
+``flow/margins.tcl``. The stage scripts take their repair targets from it, and
+``scripts/stage_margins.tcl`` holds every stage of a run to it (``make stage-margins``, one of the checks
+of ``make signoff``).
+
+Measure
+-------
+
+A stage's figure is its worst setup and hold slack over the slow and fast corners, from
+``reports/timing_STAGE.txt`` (``place_wns.rpt`` and ``place_func_wns.rpt`` for placement). The reports
+give two views: as repaired, with ``scan_en`` free, and as the functional mode reads it, with ``scan_en``
+at 0. The worse view counts. The loss of a step is the figure at the end of a stage minus the first figure
+of the next, before that stage repairs anything:
+
+* placement to the tree (``timing_tree.txt``), setup only, since placement times ideal clocks;
+* the repaired tree to the first global route (``timing_groute_first.txt``);
+* the repaired global route to the extracted detailed route.
+
+The check prints each step's loss beside its verdicts. A margin is the largest loss of its step, rounded
+up to the next picosecond.
+
+Runs
+----
+
+Every run below starts from the second route's scan-stitched database and runs ``make
+layout-detail-route LAYOUT_THREADS=4`` in a build area of its own. Runs A to U take the stage scripts of
+commit 0272059 (those of the second route), and runs V, W and V2 those of commit baa020d, which limits
+slew, fanout and wire length at every repair stage and so gives other placements. The changes tried:
+
+1. the repair targets are read from ``flow/margins.tcl``;
+2. after each hold repair at the tree and at global route, hold is repaired again with ``scan_en`` at 0;
+3. each stage reads the constraints once parasitics exist: after the tree's placement estimate, after the
+   first global route's estimate and after the SPEF;
+4. in runs C to G only, the tree and global route also read the constraints again before their final
+   report;
+5. in run V2 only, hold repair aims 1 ps over its margin.
+
+The second route is the ``make signoff`` run of commit 7e7c2cf, at six threads. Its scripts at four and
+eight threads gave the same reports to the last digit, so the thread count adds no spread. The margin
+for placement chooses the placement, so runs were made at placement margins of 39, 45 and 59 ps.
+
+Loss by step, in ps; a negative loss is a gain:
+
+============ ========== ========================== ======= ========== ========= ========= =========
+Run          Changes    Margins (place, tree,      Place   Tree to    Tree to   Global to Global to
+                        global route)              to tree global,    global,   detailed, detailed,
+                                                           setup      hold      setup     hold
+============ ========== ========================== ======= ========== ========= ========= =========
+second route none       45, 25/12, 5/3             38.6    21.6       40.6      -23.6     6.5
+A            1          39, 22/41, 0/7             58.1    -14.5      31.3      -14.7     1.5
+B            1, 2       59, 22/12, 0/7             39.2    14.7       20.4      9.8       14.6
+C            1 to 4     59, 22/12, 0/7             39.2    14.7       9.5       -18.5     -0.5
+D            1 to 4     45, 22/12, 0/7             38.6    10.1       11.5      -19.1     1.4
+E            1 to 4     39, 22/12, 0/7             58.1    -3.0       5.1       -5.5      0.3
+F, G         1 to 4     59, 15/12, 0/2 and 4/2     39.2    4.2        7.2       3.1       -0.7
+H39          1 to 3     39, 15/12, 4/2             58.1    4.8        8.8       -9.6      0.4
+H45          1 to 3     45, 15/12, 4/2             38.6    -1.6       25.3      -4.7      5.4
+H59          1 to 3     59, 15/12, 4/2             39.2    18.1       7.2       2.9       -0.7
+R45          1 to 3     45, 15/26, 4/6             38.6    -10.6      45.4      -11.7     7.6
+S            1 to 3     59, 22/12, 10/8            39.2    14.7       9.5       -18.6     -0.5
+S45          1 to 3     45, 22/12, 10/8            38.6    10.1       24.4      -19.0     1.3
+T            1 to 3     59, 19/12, 4/8             39.2    2.0        7.0       -2.0      -0.4
+T45          1 to 3     45, 19/12, 4/8             38.6    21.5       25.9      -10.0     3.8
+U            1 to 3     59, 22/12, 4/8             39.2    14.7       9.5       -18.6     -0.5
+W            none       45, 25/12, 5/3             45.5    3.8        4.8       -10.0     0.9
+V            1 to 3     59, 22/12, 4/8             36.4    19.1       9.3       -14.0     2.9
+V2           1 to 3, 5  59, 22/12, 4/8             36.4    18.7       12.5      -6.5      3.8
+============ ========== ========================== ======= ========== ========= ========= =========
+
+Causes
+------
+
+Port budgets. The constraints count every port budget from the clock arrival at one register, which is
+picked as the tree's mean when the constraints are read. The stage scripts of commit 0272059 read them
+right after loading a database, before any parasitics exist, so the register is picked on a tree without
+wires. At the second route's first global route the worst hold paths are ports (``scan_in[7]`` into a
+scan input at the slow corner, -28.6 ps, then ``upd_data`` into ``u_ingest``); read again on the
+global-route parasitics, the same database gives -16.5 ps. On the routed layout of run B, reading the
+constraints after the SPEF moves setup from +99.0 to +120.2 ps and hold from -4.0 to +11.2 ps. Change 3
+removes that offset. The pick still moves when repair resizes cells near the tree's leaves. In run D the
+tree's database, read again right after its repair, showed -0.9 ps on ``upd_data`` into
+``u_ingest.held_data`` where the repair had left +12.0 ps. Change 4 made this a failure of the tree stage
+itself, so we dropped it, and the move now shows as loss at the next stage.
+
+Functional view. With ``scan_en`` held at 0 some cells time faster arcs than with it free. On the worst
+functional hold path after the tree of run A, a full adder's ``CI`` to ``SN`` arc took -7.5 ps against
++7.8 ps. The repair saw the free view only, and functional hold stayed 10.6 ps under it (+8.0 against
++18.6 ps). Change 2 repairs both views, which then agree at every stage of every run that has it.
+
+Tree hold margin. The rule gives 41 ps from the second route. In run A, 27,629 endpoints were under it
+and repair stopped at its buffer limit after 19,091 hold buffers. Setup after the tree fell to +39.6 ps
+(+52.7 and +76.9 ps in runs E and H39, the same placement at 12 ps), and the loss to global route was
+still 31.3 ps. At 26 ps (run R45), 14,951 hold buffers went in and the loss grew from 25.3 ps (H45, the
+same placement at 12 ps) to 45.4 ps. The loss sits in the port budgets and grows with the margin, so a
+margin at the tree cannot cover it. Global route repairs hold on its own parasitics.
+
+Legalization. The tree's hold repair ends at its margin, and the legalization after it can take a little
+back: run V ended its repair at +12.03 ps and reported +11.9 ps after the legalization that follows,
+under its 12 ps margin. Change 5 aims the repair 1 ps higher, and run V2 reports +13.0 ps.
+
+Schedule
+--------
+
+From every run with change 3 (C to V2), which the schedule is meant for:
+
+=============== ============ =========== ==============================================================
+Stage           Setup margin Hold margin From
+=============== ============ =========== ==============================================================
+placement       59 ps        none        58.1 ps, placement margin 39 (H39; also A, E)
+clock tree      22 ps        12 ps       setup 21.5 ps (T45); hold not from the loss (above), unchanged
+global route    4 ps         8 ps        setup 3.1 ps (F, G), hold 7.6 ps (R45)
+detailed route  0            0           the specification
+=============== ============ =========== ==============================================================
+
+Against the old schedule (45, 25/12, 5/3) placement rises by 14 ps, because the smaller placement
+margin of run A gave a larger loss to the tree. Global route needs less setup margin, as the detailed
+route gains setup in most runs and loses at most 3.1 ps. Its hold margin rises from 3 to 8 ps.
+
+Three runs of a clock-tree experiment on the second route's placement (not in this commit) lost 40.7 to
+42.7 ps of setup to the tree, gained setup to global route and lost 4.1 to 22.6 ps of hold there, and
+2.5 to 5.8 ps of hold to the detailed route: inside the schedule but for the tree's hold. Without
+change 2, their functional hold after the tree was +11.3 ps, under its 12 ps margin.
+
+Runs without change 3 show other losses, such as 9.8 ps of setup and 14.6 ps of hold from global route
+to the detailed route in run B, read before the SPEF. From those runs (the second route, A, B and W) the
+schedule would be 59, 22/41 and 10/15, and the tree's hold margin is not reachable.
+
+Final run
+---------
+
+The best current run is V2: the stage scripts of commit baa020d with changes 1 to 3 and 5 and the
+schedule above, to the detailed route. The check passes on it:
+
+=============== ============ ====== ============ ====== =======
+Stage           Setup (ps)   Margin Hold (ps)    Margin Verdict
+=============== ============ ====== ============ ====== =======
+placement       +66.5        59     .            none   pass
+clock tree      +63.7        22     +13.0        12     pass
+global route    +45.0        4      +10.7        8      pass
+detailed route  +51.5        0      +6.9         0      pass
+=============== ============ ====== ============ ====== =======
+
+Both views give the same figure at every stage. Hold repair adds 781 buffers at the tree and 339 at
+global route, and the router's DRC report is empty.
+
+**Final run, to be filled in**: the figures of the run that signs off, from the lines of
+``build/signoff/stage-margins.log`` that ``make signoff`` writes, with its commit.
+
+The check
+---------
+
+``make stage-margins`` runs the script on ``build/layout/reports``. It fails on a stage under its margin,
+a route under zero, a missing or empty report, a line it cannot parse, a report of another stage, a
+detailed route whose cell count differs from its global route's, and a schedule without a setup margin
+for every stage. ``make stage-margins-cases`` runs it on each report set in
+``tests/cases/stage_margins`` and passes only where it fails with the line in the case's ``.expect``
+file. The sets are copies of the second route's reports with one change each, taken from real reports
+where one exists (the first route's placement figure of +26.3 ps, a clock-tree report of an earlier run
+with +7.3 ps of functional hold). It takes well under a second, so ``make ci`` runs it too.
+
+Not measured
+------------
+
+* The schedule rests on one netlist and floorplan and five placements; thread counts of 4 to 8 gave the
+  same figures. With the net limits of commit baa020d, a 45 ps placement margin gave a placement figure
+  of +51.3 ps (run W) and 59 ps gave +66.5 ps (V, V2).
+* Setup loss from placement to the tree compares worst paths, which are not the same paths.
+* Shift mode (``scan_en`` at 1) is not reported by the stages; sign-off times it.
+* Run V2 stops after the detailed route: fill, the views and sign-off were not run on it. The run that
+  will sign off is not among these runs, so its figures go in the line above.
