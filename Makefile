@@ -86,7 +86,16 @@ $(STAMPS)/counts.md5: $(NETLIST) FORCE
 $(SYNTH_DIR)/unit_counts.txt: $(STAMPS)/counts.md5
 	$(COUNTS_COMMAND)
 
-counts: $(SYNTH_DIR)/unit_counts.txt
+# Walker control by function
+WALKER_PARTS_COMMAND = tclsh flow/walker_parts.tcl $(TECH_DIR) $(NETLIST) $(SYNTH_DIR)/walker_parts.txt
+
+$(STAMPS)/walker_parts.md5: $(NETLIST) FORCE
+	$(call content_stamp,$(WALKER_PARTS_COMMAND),flow/walker_parts.tcl $(NETLIST) $(TECH_DIR)/tech.tcl)
+
+$(SYNTH_DIR)/walker_parts.txt: $(STAMPS)/walker_parts.md5
+	$(WALKER_PARTS_COMMAND)
+
+counts: $(SYNTH_DIR)/unit_counts.txt $(SYNTH_DIR)/walker_parts.txt
 
 # EARLY SIGN-OFF
 # Constraints, their exceptions and the taps in every mode and corner, on the placed DEF
