@@ -29,14 +29,14 @@ a target at risk or a large cost.
      - high
      - the ladder is busy from the cycle before the first write to the last,
        and the trigger skips and the walker cancels any strategy with a leg on it
-     - bench run shifts, with this case
+     - bench run shifts, with this case; planted fault ``dr01_walk_not_cancelled_on_busy_leg``
    * - DR-2
      - ``imp_ready`` low for 12 cycles fills a two-entry buffer while two
        steps are still in the price pipeline. Both are lost, one with ``last``
      - high
      - credits: a step starts only with a buffer entry reserved, six entries
        a side
-     - bench run backpressure
+     - bench run backpressure; planted fault ``dr02_step_without_credit``
    * - DR-3
      - A 4-leg pack with one leg emptied every step: fetch, read and capture
        before the next step starts give 5 cycles a level, 7 when the other
@@ -44,14 +44,14 @@ a target at risk or a large cost.
      - high
      - fixed three-cycle port rotation per bank, steps aligned to the
        walker's own cycle, a fetched level needed only by the next stage 3
-     - bench run throughput, ``level_interval_cycles``
+     - bench run throughput, ``level_interval_cycles``; planted fault ``dr03_step_waits_for_next_level``
    * - DR-4
      - A new best bid makes the engine read 15 and write 16 words before the
        strategy is dirty, about 50 cycles to the first record
      - high
      - circular ladders with a head pointer, so a level-0 new or delete is one
        write and a head step, and other shifts move the shorter side
-     - bench run latency, ``top_latency_cycles``
+     - bench run latency, ``top_latency_cycles``; planted fault ``dr04_new_moves_levels_below``
    * - DR-5
      - With 12 bank-bound slots a 12-leg bundle on contracts 5 to 16 cannot be
        loaded
@@ -65,14 +65,14 @@ a target at risk or a large cost.
      - high
      - offers divide the sum plus ``n * tick - 1``, then truncate, with a defined
        overflow record
-     - unit bench of the price stage, bench run prices
+     - unit bench of the price stage, bench run prices; planted fault ``dr06_offer_rounds_down``
    * - DR-7
      - Software writes definitions 0 and 1 with the core in reset. The
        second write waits for the whole reset and the bus deadlocks
      - high
      - four-phase handshake. The fabric abandons a copy and completes writes
        while the core is in reset, and copies all 24 after it
-     - bench runs resets and ahb
+     - bench runs resets and ahb; planted fault ``dr07_write_waits_for_core``
    * - DR-8
      - At 52% over the L the arms start near 60% and grow past 65% after
        repair. Five SRAMs across an arm leave 4.8 um channels for 137 nets
@@ -86,7 +86,7 @@ a target at risk or a large cost.
        2,687 ps of a 2,500 ps period
      - medium
      - every definition write takes one wait state, then OKAY or ERROR
-     - bench run ahb, with out-of-range writes
+     - bench run ahb, with out-of-range writes; planted fault ``dr09_write_without_wait_state``
    * - DR-10
      - SRAM hold of 63 ps against 34 to 47 ps of flop clock-to-output at FF
        leaves all 730 SRAM inputs short, and the kit bars its hold buffers
@@ -106,7 +106,7 @@ a target at risk or a large cost.
      - medium
      - a skipped or cancelled strategy is protected: updates to its ladders
        wait until it has been walked to its end
-     - bench run starvation
+     - bench run starvation; planted fault ``dr12_updates_not_held``
    * - DR-13
      - A fabric reset clears the request and the payload on one edge while
        the core is capturing, and the core loads a corrupt definition
@@ -114,20 +114,20 @@ a target at risk or a large cost.
      - the payload register is not reset and is reloaded only while the
        synchronized acknowledge is low, and the minimum fabric reset outlasts any
        pending capture
-     - bench run resets, in each cycle of a transfer
+     - bench run resets, in each cycle of a transfer; planted fault ``dr13_payload_reset_by_fabric`` (caught by tb_fabric only)
    * - DR-14
      - Reset assertion reaches synchronous-reset flops at different edges,
        and an output record that was already taken is corrupted
      - high
      - two ordinary flops after each synchronizer, and only their output is
        distributed. Their cycles count in the minimum reset length
-     - bench run resets in mid-traffic
+     - bench run resets in mid-traffic; planted fault ``dr14_reset_without_distribution`` (caught by the crossing check)
    * - DR-15
      - A walk starts during the post-reset clear and publishes ladder
        contents from before the reset
      - high
      - all 80 ladders count as busy until every bank has finished its clear
-     - bench run resets, with walks pending
+     - bench run resets, with walks pending; planted fault ``dr15_walk_during_clear`` (caught by trigger_tb only)
    * - DR-16
      - The latency budget of 20 cycles leaves out the busy cycle before the
        first write, the ``upd_done`` cycle and the wait for the walker's own
@@ -138,7 +138,7 @@ a target at risk or a large cost.
      - none, because 22 meets the target of 24. The trigger counts
        ``upd_done`` in its own cycle to win one cycle back, and at most one
        more stage fits on this path
-     - bench run latency, ``top_latency_cycles``
+     - bench run latency, ``top_latency_cycles``; planted fault ``dr16_done_update_not_counted``
    * - DR-17
      - A core reset shorter than the fabric's synchronizer can miss is not
        seen by the fabric. The shadow stays all disabled and nothing is
@@ -146,14 +146,14 @@ a target at risk or a large cost.
      - high
      - a specified minimum core reset of 160 core cycles, far above the
        6 cycles that the fabric needs to see it
-     - bench run resets at the minimum length
+     - bench run resets at the minimum length; planted fault ``dr17_core_reset_unseen``
    * - DR-18
      - A protected strategy holds the head of a bank's queue. When that queue
        fills, ``upd_ready`` falls for every bank for up to one walk
      - medium
      - none, because the hold ends with the walk or an output stall. The
        sustained figure is measured
-     - bench run workload, ``update_interval_cycles``
+     - bench run workload, ``update_interval_cycles``; planted fault ``dr18_hold_kept_after_walk``
    * - DR-19
      - The second route's SRAM clock leads are 36.7 to 55.5 ps at FF and 52.0
        to 78.7 ps at SS. A lead scales with gate delay, 1.26 to 1.71 times

@@ -1594,19 +1594,19 @@ ran on. The failing cases, severities and fixes are in the design review record
      - State
    * - DR-1
      - a walk that starts during a ladder shift reads a half-moved ladder
-     - bench run shifts, with the directed case
+     - bench run shifts, with the directed case; planted fault ``dr01_walk_not_cancelled_on_busy_leg``
      - passes (57498f4)
    * - DR-2
      - records in the price pipeline are lost under output back-pressure
-     - bench run backpressure
+     - bench run backpressure; planted fault ``dr02_step_without_credit``
      - passes (57498f4)
    * - DR-3
      - the step start rule and the bank arbiter give 5 to 7 cycles per level
-     - bench run throughput, ``level_interval_cycles``
+     - bench run throughput, ``level_interval_cycles``; planted fault ``dr03_step_waits_for_next_level``
      - 3 cycles, passes (57498f4)
    * - DR-4
      - new and delete at level 0 take about 50 cycles against 24
-     - bench run latency, ``top_latency_cycles``
+     - bench run latency, ``top_latency_cycles``; planted fault ``dr04_new_moves_levels_below``
      - 22 cycles, passes (57498f4)
    * - DR-5
      - fewer than 20 bank-bound slots cannot load bundles that fit them
@@ -1615,11 +1615,11 @@ ran on. The failing cases, severities and fixes are in the design review record
        (5fac726)
    * - DR-6
      - offers round one tick too low and wrap at the top of the range
-     - unit bench price_stage_tb and bench run prices
+     - unit bench price_stage_tb and bench run prices; planted fault ``dr06_offer_rounds_down``
      - passes (57498f4)
    * - DR-7
      - the AHB bus is held while the core is in reset
-     - bench runs resets and ahb
+     - bench runs resets and ahb; planted fault ``dr07_write_waits_for_core``
      - passes (57498f4)
    * - DR-8
      - the arms are far denser than 52% and the SRAM channels too narrow
@@ -1627,7 +1627,7 @@ ran on. The failing cases, severities and fixes are in the design review record
      - 54.3, 50.1 and 55.3%, no overflow (7e7c2cf)
    * - DR-9
      - an AHB ERROR on bad write data needs a wait state
-     - bench run ahb
+     - bench run ahb; planted fault ``dr09_write_without_wait_state``
      - passes (57498f4)
    * - DR-10
      - SRAM input hold at FF would need about 1,000 hold buffers
@@ -1656,22 +1656,22 @@ findings are settled in the sections above, and the table gives their coverage.
    * - DR-12
      - under sustained updates long bundles are skipped or cancelled on every
        try and never priced
-     - bench run starvation
+     - bench run starvation; planted fault ``dr12_updates_not_held``
      - passes (57498f4)
    * - DR-13
      - a fabric reset during a definition copy can load a corrupt definition
-     - bench run resets, and the unit bench tb_fabric
+     - bench run resets, and the unit bench tb_fabric; planted fault ``dr13_payload_reset_by_fabric`` (caught by tb_fabric only)
      - passes (57498f4)
    * - DR-14
      - reset assertion reaching synchronous-reset flops at different times
        can corrupt an accepted output record
      - bench run resets in mid-traffic, and the sign-off's reset crossing
-       rule
+       rule; planted fault ``dr14_reset_without_distribution`` (caught by the crossing check)
      - bench passes (57498f4); crossing entries not yet written
    * - DR-15
      - walkers can publish pre-reset ladder contents during the post-reset
        clear
-     - bench run resets, with walks pending at the reset
+     - bench run resets, with walks pending at the reset; planted fault ``dr15_walk_during_clear`` (caught by trigger_tb only)
      - passes (57498f4)
 
 Findings of our own
@@ -1688,18 +1688,18 @@ Findings of our own
    * - DR-16
      - the latency budget leaves out cycles of the engine and the load and a
        price stage, and the worst case is 22 of 24
-     - bench run latency, ``top_latency_cycles``
+     - bench run latency, ``top_latency_cycles``; planted fault ``dr16_done_update_not_counted``
      - 22 cycles, passes (57498f4)
    * - DR-17
      - a core reset too short for the fabric to see leaves every shadow
        definition disabled and no copy is sent
      - bench run resets at the minimum length, and the unit bench
-       tb_fabric at the derived bound
+       tb_fabric at the derived bound; planted fault ``dr17_core_reset_unseen``
      - passes (57498f4)
    * - DR-18
      - a held update blocks its bank's queue and, when the queue fills, the
        whole ``upd_`` link, for up to one walk
-     - bench run workload, ``update_interval_cycles``
+     - bench run workload, ``update_interval_cycles``; planted fault ``dr18_hold_kept_after_walk``
      - 16 cycles, passes (57498f4)
    * - DR-19
      - no single SRAM clock lead fits 40 to 60 ps at every corner
