@@ -25,8 +25,12 @@ where the ``upd_`` pins are, so the update link crosses no routing channel.
 
 - The block has no rows, cells, wires or straps in the notch, and the LEF
   leaves the notch free on every layer.
-- Nothing of the chip may be routed over the block. The LEF obstructs every
-  layer over the whole L, from the device layers to M9 and the Pad layer.
+- Nothing of the chip but its supply grid may be routed over the block. The
+  LEF obstructs every layer over the whole L from the device layers to M8,
+  and M9 over the L less the supply pin shapes. It leaves the Pad layer
+  unobstructed, because the block has no shape on it and the chip's grid
+  reaches the straps from there (see `Power`_). The LEF therefore does not
+  keep the chip's signal routes off Pad over the block.
 - The LEF states the L twice: by the obstructions, which stop at the notch,
   and by a polygon on the OVERLAP layer. The kit's technology LEF has no
   OVERLAP layer, so OpenROAD's reader drops the polygon with a warning. A
@@ -58,9 +62,15 @@ the M1 rails and the SRAMs' M4 supply pins (``flow/pdn.tcl``). Those lie
 under the obstructions and are no pins. The chip's grid meets the block only
 at the M9 straps.
 
-M9 and the Pad layer are obstructed over the whole L, the straps included, so
-the chip's grid cannot drop vias onto the straps from above. It must join them
-on M9 at their x positions. We have not tried this in a chip flow.
+The 24 straps are all that the block has on M9, and it has nothing on the Pad
+layer (``flow/views.tcl`` fails otherwise). The LEF obstructs M9 over the L
+less the strap pin shapes and leaves Pad unobstructed, so every strap is open
+from above. The chip joins VDD and VSS at the straps, by vias from Pad (Pad
+runs horizontal over the vertical straps) or by M9 shapes of its own that lie
+on the pin shapes. On M9 the obstruction closes each strap at its ends, 2.151
+um from the south edge and 1 um (east arm) or 2.151 um (west arm) from the
+north edges, so an M9 strap of the chip that abuts the block at its edge does
+not reach the block's straps. We have not tried either joint in a chip flow.
 
 The sign-off measures the static drop at TT (0.70 V) with the activity of the
 bench's workload (64.98 mW in all) and 3 mW for each SRAM at full access. It
@@ -367,11 +377,15 @@ Views
      - the sign-off's DRC and LVS read the same file and pass
    * - LEF, ``implied_pricer.lef``
      - ``flow/views.tcl``: the router's abstract with every layer in use
-       obstructed, clipped to the L, and the OVERLAP polygon
+       obstructed, clipped to the L, M9 less the supply pin shapes, and the
+       OVERLAP polygon
      - ``flow/views_check_lef.tcl`` in a fresh session of the router and of
        OpenROAD: 288 pins against the netlist's ports and directions, the
-       size against the die, obstructions over exactly the L on each of 20
-       layers, the polygon against the die, no pin in the notch. Passes
+       size against the die, obstructions over exactly the L on each of 19
+       layers (on M9 less the supply pins), no obstruction over a supply pin
+       on M9, V9 or Pad, the polygon against the die, no pin in the notch.
+       Passes. ``make views-check-lef-cases`` runs it on three changed
+       copies of the LEF, and each must fail
    * - netlists, ``implied_pricer.v`` and ``implied_pricer_pg.v``
      - ``flow/views.tcl``: without the physical-only cells, and with
        supplies
@@ -422,5 +436,7 @@ Caveats
 - The 94 drivers without parasitics in the SPEF are ``CON`` outputs of adder
   cells that drive no load and have no wire. We counted them on the final
   layout in a session of our own.
-- The joint of the chip's grid to the M9 straps under the block's
-  obstructions is untried (see `Power`_).
+- The joint of the chip's grid to the M9 straps, by Pad to M9 vias or M9
+  shapes on the pin shapes, is untried in a chip flow (see `Power`_). The LEF
+  leaves Pad open over the whole L, so a chip router may take signals over
+  the block on Pad.

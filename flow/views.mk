@@ -64,6 +64,33 @@ $(VIEWS_DIR)/check/lef.txt: $(VIEWS_DIR)/implied_pricer.lef $(VIEWS_DIR)/implied
 	@grep '^views_check_lef' $@.new
 	@mv $@.new $@
 
+# Each case NAME.tcl in tests/cases/views_check_lef changes a copy of the
+# LEF, and the LEF check must fail on it with a line that NAME.expect matches
+VIEWS_LEF_CASES = $(sort $(wildcard tests/cases/views_check_lef/*.tcl))
+
+.PHONY: views-check-lef-cases
+
+views-check-lef-cases: $(VIEWS_DIR)/implied_pricer.lef $(VIEWS_DIR)/implied_pricer.v flow/views_check_lef.tcl
+	@test -n "$(VIEWS_LEF_CASES)" || { echo "FAIL views-check-lef-cases: no cases in tests/cases/views_check_lef"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(VIEWS_LEF_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(VIEWS_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -rf $$work; mkdir -p $$work; ln -s $(abspath $(VIEWS_DIR)/implied_pricer.v) $$work/implied_pricer.v; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! tclsh $$case $(VIEWS_DIR)/implied_pricer.lef $$work/implied_pricer.lef > $$work/case.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work/case.log)"; failed=$$((failed + 1)); \
+	    elif $(VIEWS_ENV) VIEWS_DIR=$$work $(PNR) -exit flow/views_check_lef.tcl > $$work/check.txt 2>&1; then \
+	        echo "FAIL $$name: the check passed a changed LEF ($$work/check.txt)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work/check.txt; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work/check.txt)"; passed=$$((passed + 1)); \
+	    else \
+	        grep -E '^FAIL|Error' $$work/check.txt | head -5; \
+	        echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 $(VIEWS_DIR)/check/liberty.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/implied_pricer_$(corner).lib) \
 		$(VIEWS_DIR)/implied_pricer.v flow/views_check_liberty.tcl
 	@mkdir -p $(@D)

@@ -93,7 +93,24 @@ if {[$abstract getWidth] != $die_right || [$abstract getHeight] != $die_top} {
     fail "abstract size [$abstract getWidth] x [$abstract getHeight] against the die $die_right x $die_top"
 }
 
-# Obstructions stay out of the notch and cover the rest of the die on each layer
+# Supply pin shapes by layer
+set supply_area {}
+set supply_shapes {}
+foreach mterm [$abstract getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            lappend supply_shapes [list [$mterm getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict incr supply_area [$layer getName] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+        }
+    }
+}
+
+# Obstructions stay out of the notch and cover the rest of the die on each
+# layer, less the supply pin shapes
 set covered {}
 foreach box [$abstract getObstructions] {
     set layer [[$box getTechLayer] getName]
@@ -104,12 +121,60 @@ foreach box [$abstract getObstructions] {
 }
 set outline_area [expr {$die_right * $die_top - ($die_right - $notch_left) * ($die_top - $notch_bottom)}]
 dict for {layer area} $covered {
-    if {$area != $outline_area} {
-        fail "obstructions on $layer cover $area of the L's $outline_area dbu2"
+    set open [expr {[dict exists $supply_area $layer] ? [dict get $supply_area $layer] : 0}]
+    if {$area != $outline_area - $open} {
+        fail "obstructions on $layer cover $area of the L's $outline_area dbu2, less $open of supply pins"
     }
 }
 if {[dict size $covered] == 0} {
     fail "the abstract has no obstruction"
+}
+
+# SUPPLY PINS
+# The chip reaches each supply pin shape on its own layer or by a via from
+# the routing layer above, so no obstruction on those three layers may
+# overlap it
+set reachable 0
+set pin_layers {}
+foreach shape $supply_shapes {
+    lassign $shape name layer left bottom right top
+    dict set pin_layers [$layer getName] 1
+    set layers [list [$layer getName]]
+    set upper [$layer getUpperLayer]
+    while {$upper ne "NULL"} {
+        lappend layers [$upper getName]
+        if {[$upper getType] eq "ROUTING"} {
+            break
+        }
+        set upper [$upper getUpperLayer]
+    }
+    set blocked 0
+    foreach box [$abstract getObstructions] {
+        if {[[$box getTechLayer] getName] ni $layers} {
+            continue
+        }
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+            fail "supply pin $name ($left $bottom $right $top) on [$layer getName] lies under an obstruction on\
+                [[$box getTechLayer] getName]: [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            set blocked 1
+        }
+    }
+    if {!$blocked} {
+        incr reachable
+    }
+}
+if {[llength $supply_shapes] == 0} {
+    fail "the abstract has no supply pin shape"
+}
+
+# Every routing layer up to the supply pins' is obstructed
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && ![dict exists $covered [$layer getName]]} {
+        fail "routing layer [$layer getName] has no obstruction"
+    }
+    if {[dict exists $pin_layers [$layer getName]]} {
+        break
+    }
 }
 
 # The kit's technology LEF has no OVERLAP layer, so the reader drops the
@@ -138,6 +203,8 @@ set signal_count [dict size $pins]
 puts [format "views_check_lef: %d signal pins against %d ports, %d layers obstructed over the L, notch from (%.3f, %.3f)" \
     $signal_count [dict size $ports] [dict size $covered] [expr {$notch_left / double($scale)}] \
     [expr {$notch_bottom / double($scale)}]]
+puts [format "views_check_lef: %d of %d supply pin shapes on %s clear of obstructions on their layer and the two above" \
+    $reachable [llength $supply_shapes] [join [dict keys $pin_layers] {, }]]
 if {$failed} {
     puts "views_check_lef: FAIL ($failed)"
     exit 1
