@@ -210,7 +210,8 @@ include tests/checks.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR = $(BUILD)/signoff/whole
-OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases
+OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
+    integration-pins-check integration-pins-cases views-check-lef-cases
 
 .PHONY: signoff
 
