@@ -117,38 +117,33 @@ close $order
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
-# Each SRAM is clocked 40 to 60 ps ahead of the registers that drive its
-# inputs at the fast corner, where its hold binds, so that a register's fast
-# clock-to-output meets the SRAM's hold. A clock buffer in the SRAM's channel
-# drives its pin, and a second one beside the tap drives the wire between
-# them, so that the tree net takes one input pin. The tap is the free tree
-# net whose early arrival, once connected and timed, comes closest to the
-# aimed lead on the registers' mean. The taps move the registers' arrival a
-# little, so they are chosen twice. The aim, 45 ps, errs early: hold repair
-# here sees these leads, and the global route stage trims each lead with
-# delay buffers on routed estimates. A tap more than 60 um from its SRAM
-# drives the wire with a stronger buffer, as the east arm's SRAMs are far
-# from every early net.
-set sram_lead 45.0
+# Each SRAM is clocked ahead of the registers that drive its inputs, so that
+# a register's fast clock-to-output meets the SRAM's hold, which binds at the
+# fast corner. A clock buffer in the SRAM's channel drives its pin, and a
+# second one beside the tap drives the wire between them, so that the tree
+# net takes one input pin. The tap is the free tree net whose arrival, once
+# connected and timed, comes closest to the aimed lead; delay buffers and the
+# sizes of the two buffers then trim the lead. The taps move the registers'
+# arrival a little, so they are chosen twice. A tap more than 60 um from its
+# SRAM drives the wire with a stronger buffer, as the east arm's SRAMs are
+# far from every early net.
 set sram_buffer [lindex $clock_buffers 2]
 set tap_buffer_cell [lindex $clock_buffers 0]
 set far_tap_buffer_cell [lindex $clock_buffers 3]
 set far_tap_distance 60.0
+set longest_tap_wire 160.0
 set buffer_delay 12.0
 set wire_delay_per_um 0.1
 set dbu [$block getDbUnitsPerMicron]
-# Early arrivals, which the fast corner sets
-proc pin_arrival {pin_name} {
-    return [get_property [get_pins $pin_name] arrival_min_rise]
-}
 # Taps only on the free tree: the nets reached from the SRAMs' own clock net
 # through clock buffers, never behind a clock gate. Not on the port's net: a
-# tap's load there slows the root buffer and so the whole tree.
+# tap's load there slows the root buffer and so the whole tree. Each driver
+# comes with its depth, 0 for the root buffer.
 proc free_tree_drivers {block net_name} {
     set drivers {}
-    set queue [list [$block findNet $net_name]]
+    set queue [list [list [$block findNet $net_name] 0]]
     while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net depth
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -156,8 +151,8 @@ proc free_tree_drivers {block net_name} {
                 continue
             }
             set output [$inst findITerm Y]
-            lappend drivers $output
-            lappend queue [$output getNet]
+            lappend drivers [list $output $depth]
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
         }
     }
     return $drivers
@@ -170,6 +165,16 @@ proc sram_channel_group {block bank} {
     }
     return NULL
 }
+# insert_buffer puts a new buffer in the region of its loads. The tap buffer
+# and the repeaters belong beside the tap and on the wire: left in the
+# channel's region, legalization would drag them to the SRAM and hang the
+# long wire on the tree net, which slowed the whole tree by 36 ps.
+proc leave_region {inst} {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+    }
+}
 
 # Buffers and driving registers of each SRAM
 foreach entry $sram_clock_pins {
@@ -178,15 +183,9 @@ foreach entry $sram_clock_pins {
     if {![info exists tree_drivers($original_net)]} {
         set tree_drivers($original_net) [free_tree_drivers $block $original_net]
     }
-    set inputs [get_pins -of_objects [get_cells $sram_name] -filter {direction == input && name != clk}]
-    set registers($sram_name) {}
-    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
-        if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
-            lappend registers($sram_name) [get_full_name $cell]/CLK
-        }
-    }
+    set registers($sram_name) [sram_driving_registers $sram_name]
     set clock_pin [$sram findITerm clk]
-    $clock_pin connect [[lindex $tree_drivers($original_net) 0] getNet]
+    $clock_pin connect [[lindex $tree_drivers($original_net) 0 0] getNet]
     lassign [$clock_pin getAvgXY] found x y
     set side [expr {[$sram getOrient] eq "MY" ? 2.0 : -2.0}]
     set location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]]
@@ -201,58 +200,100 @@ foreach entry $sram_clock_pins {
     }
     set tap_buffer($sram_name) [$block findInst [get_full_name [insert_buffer -buffer_cell $tap_buffer_cell \
         -load_pins [get_pins $buffer_name/A] -buffer_name sram_clock_tap -net_name sram_clock_tap]]]
+    leave_region $tap_buffer($sram_name)
+    lassign [[lindex $tree_drivers($original_net) 0 0] getAvgXY] found dx dy
+    $tap_buffer($sram_name) setLocation $dx $dy
     [[$tap_buffer($sram_name) findITerm Y] getNet] setSigType CLOCK
 }
 
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [pin_arrival $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
+# Taps: the likeliest by a first guess of wire delay, and the nets of the
+# first two levels, whose long wires the guess prices too low, then the best
+# of them as timed once connected. The tap buffer stands beside the pin of
+# the tap net nearest the SRAM, so that the branch shares the net's own
+# wire: the centre buffer's net reaches into the east arm. On the root's net
+# the tap stays beside the root buffer, as five taps at its far end slowed
+# the whole tree by 17 ps. A tap wire over 160 um is taken only if there is
+# no other: those from the root to the east arm missed extraction by 8 to
+# 14 ps in each estimate.
+# The search times early arrivals, which update faster than the late ones;
+# the late lead is about 1.1 times the early one, the ratio of the derates.
+# A tap that leaves the SRAM early can be trimmed by delay buffers, a late
+# one only by repeaters, so a late miss counts four times an early one.
+set early_lead_aim [expr {$sram_lead_aim * 0.95 / 1.05}]
+proc early_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_min_rise]
 }
-
-# Taps: the likeliest by a first guess of wire delay, then the best of them
-# as timed once connected, the tap buffer beside the tap's driver
+proc mean_early_arrival {pin_names} {
+    set sum 0.0
+    foreach pin_name $pin_names {
+        set sum [expr {$sum + [early_arrival $pin_name]}]
+    }
+    return [expr {$sum / [llength $pin_names]}]
+}
 foreach pass {1 2} {
     estimate_parasitics -placement
     foreach entry $sram_clock_pins {
         lassign $entry sram original_net
         set sram_name [$sram getName]
-        set target [expr {[mean_arrival $registers($sram_name)] - $sram_lead}]
+        set target [expr {[mean_early_arrival $registers($sram_name)] - $early_lead_aim}]
         lassign [[$sram findITerm clk] getAvgXY] found x y
-        set candidates {}
-        foreach driver $tree_drivers($original_net) {
-            lassign [$driver getAvgXY] found dx dy
-            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-            set arrival [pin_arrival [[$driver getInst] getName]/Y]
+        set guessed {}
+        set trunk {}
+        set too_long {}
+        foreach entry_driver $tree_drivers($original_net) {
+            lassign $entry_driver driver depth
+            set nearest $driver
+            set distance 1e12
+            foreach iterm [[$driver getNet] getITerms] {
+                if {[string match sram_clock* [[$iterm getInst] getName]] || ($depth == 0 && $iterm ne $driver)} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found px py
+                set pin_distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+                if {$pin_distance < $distance} {
+                    set distance $pin_distance
+                    set nearest $iterm
+                    set spot [list $px $py]
+                }
+            }
+            set arrival [early_arrival [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]
             set guess [expr {$arrival + 2 * $buffer_delay + $wire_delay_per_um * $distance}]
-            lappend candidates [list [expr {abs($guess - $target)}] $driver $distance]
+            set candidate [list [expr {abs($guess - $target)}] $driver $distance $spot]
+            if {$distance > $longest_tap_wire} {
+                lappend too_long $candidate
+            } elseif {$depth <= 1} {
+                lappend trunk $candidate
+            } else {
+                lappend guessed $candidate
+            }
         }
         set tap_input [$tap_buffer($sram_name) findITerm A]
         set best {}
         set best_miss 1e9
-        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 47] {
-            lassign $candidate miss driver distance
+        set timed [concat $trunk [lrange [lsort -real -index 0 $guessed] 0 47]]
+        if {[llength $timed] == 0} {
+            set timed [lrange [lsort -real -index 0 $too_long] 0 47]
+        }
+        foreach candidate $timed {
+            lassign $candidate miss driver distance spot
             $tap_input disconnect
             $tap_input connect [$driver getNet]
-            lassign [$driver getAvgXY] found dx dy
-            $tap_buffer($sram_name) setLocation $dx $dy
+            $tap_buffer($sram_name) setLocation {*}$spot
             replace_cell [$tap_buffer($sram_name) getName] \
                 [expr {$distance > $far_tap_distance ? $far_tap_buffer_cell : $tap_buffer_cell}]
             estimate_parasitics -placement
-            set arrival [pin_arrival $sram_name/clk]
+            set arrival [early_arrival $sram_name/clk]
             set miss [expr {$arrival <= $target ? ($target - $arrival) * 0.5 : ($arrival - $target) * 2.0}]
             if {$miss < $best_miss} {
                 set best_miss $miss
                 set best $driver
                 set best_distance $distance
+                set best_spot $spot
             }
         }
         $tap_input disconnect
         $tap_input connect [$best getNet]
-        lassign [$best getAvgXY] found dx dy
-        $tap_buffer($sram_name) setLocation $dx $dy
+        $tap_buffer($sram_name) setLocation {*}$best_spot
         replace_cell [$tap_buffer($sram_name) getName] \
             [expr {$best_distance > $far_tap_distance ? $far_tap_buffer_cell : $tap_buffer_cell}]
         set tap_net($sram_name) [[$best getNet] getName]
@@ -266,8 +307,8 @@ estimate_parasitics -placement
 foreach entry $sram_clock_pins {
     lassign $entry sram original_net
     set sram_name [$sram getName]
-    set target [expr {[mean_arrival $registers($sram_name)] - $sram_lead}]
-    set before [pin_arrival $sram_name/clk]
+    set target [expr {[mean_early_arrival $registers($sram_name)] - $early_lead_aim}]
+    set before [early_arrival $sram_name/clk]
     set tap_output [$tap_buffer($sram_name) findITerm Y]
     lassign [$tap_output getAvgXY] found tx ty
     lassign [[$sram findITerm clk] getAvgXY] found x y
@@ -283,11 +324,12 @@ foreach entry $sram_clock_pins {
         set repeater [insert_buffer -buffer_cell $far_tap_buffer_cell -net [get_nets [[$tap_output getNet] getName]] \
             -location $location -buffer_name sram_clock_repeater -net_name sram_clock_repeater]
         set repeater [$block findInst [get_full_name $repeater]]
+        leave_region $repeater
         [[$repeater findITerm Y] getNet] setSigType CLOCK
         lappend repeaters $repeater
     }
     estimate_parasitics -placement
-    if {[pin_arrival $sram_name/clk] >= $before} {
+    if {[early_arrival $sram_name/clk] >= $before} {
         foreach repeater $repeaters {
             set input_net [[$repeater findITerm A] getNet]
             set output_net [[$repeater findITerm Y] getNet]
@@ -304,49 +346,31 @@ foreach entry $sram_clock_pins {
     }
 }
 
-# A tap still early gets delay buffers before the SRAM's pin
-estimate_parasitics -placement
+# Lead trim on the late arrivals of the fast corner
 set tap_report {}
 foreach entry $sram_clock_pins {
     lassign $entry sram original_net
     set sram_name [$sram getName]
-    set mean [mean_arrival $registers($sram_name)]
-    set target [expr {$mean - $sram_lead}]
-    set delays 0
-    while {$target - [pin_arrival $sram_name/clk] > 12.0 && $delays < 3} {
-        set delay [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $sram_name/clk] \
-            -buffer_name sram_clock_delay -net_name sram_clock_delay]
-        set delay [$block findInst [get_full_name $delay]]
-        [[$delay findITerm Y] getNet] setSigType CLOCK
-        if {$group($sram_name) ne "NULL"} {
-            $group($sram_name) addInst $delay
-        }
-        estimate_parasitics -placement
-        incr delays
-    }
-    lappend tap_report [list $sram_name [llength $registers($sram_name)] [format %.1f $mean] \
-        [format %.1f $target] $tap_net($sram_name) $delays]
+    lassign [trim_sram_lead $block $sram_name $registers($sram_name) placement] delays lead
+    set branch [sram_clock_branch $block $sram_name]
+    lappend tap_report [list $sram_name [llength $registers($sram_name)] \
+        [format %.1f [mean_fast_arrival $registers($sram_name)]] [format %.1f [fast_arrival $sram_name/clk]] \
+        [format %.1f $lead] $delays [[[lindex $branch $delays] getMaster] getName] \
+        [[[lindex $branch end] getMaster] getName] $tap_net($sram_name)]
 }
 set report [open $reports/cts_sram_taps.txt w]
-puts $report [format "%-34s %9s %9s %9s %9s %6s  %s" sram registers register target sram delays tap_net]
+puts $report "fast corner, late arrivals, placement estimates; lead aimed at $sram_lead_aim ps"
+puts $report [format "%-34s %9s %9s %9s %7s %6s  %-20s %-20s %s" sram registers reg_ps sram_ps lead_ps delays \
+    channel_buffer tap_buffer tap_net]
 foreach entry $tap_report {
-    lassign $entry sram_name count mean target net delays
-    puts $report [format "%-34s %9d %9s %9s %9.1f %6d  %s" $sram_name $count $mean $target \
-        [pin_arrival $sram_name/clk] $delays $net]
+    puts $report [format "%-34s %9d %9s %9s %7s %6d  %-20s %-20s %s" {*}$entry]
 }
 close $report
 
-# Repair would move the tap buffers off their tap nets, towards the SRAMs,
-# and hang the long wire on the tree net: the SRAM branches stay as built
+# Repair would resize the branch's buffers: they stay as built
 foreach entry $sram_clock_pins {
-    set iterm [[lindex $entry 0] findITerm clk]
-    while {1} {
-        set driver [net_driver [$iterm getNet]]
-        if {$driver eq "NULL" || ![string match sram_clock* [[$driver getInst] getName]]} {
-            break
-        }
-        [$driver getInst] setDoNotTouch 1
-        set iterm [[$driver getInst] findITerm A]
+    foreach inst [sram_clock_branch $block [[lindex $entry 0] getName]] {
+        $inst setDoNotTouch 1
     }
 }
 
