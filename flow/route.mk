@@ -3,7 +3,8 @@
 # redone by the content of its inputs, as the layout stages are
 ROUTE_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
 
-.PHONY: route layout-cts layout-global-route layout-detail-route layout-finish clock-report route-picture
+.PHONY: route layout-cts layout-global-route layout-detail-route layout-finish clock-report clock-lead \
+	clock-lead-cases route-picture
 
 route: layout-finish clock-report route-picture
 
@@ -57,6 +58,46 @@ $(LAYOUT_DIR)/reports/clock_route_%.txt: $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)
 		$(PNR) -exit scripts/clock_report.tcl > $(LAYOUT_LOGS)/clock_route_$*.log 2>&1
 
 clock-report: $(CLOCK_REPORTS)
+
+# SRAM CLOCK LEAD
+# Every SRAM's lead on its driving registers, on the routed and extracted
+# layout at the fast corner, where SRAM hold binds: the target fails on a
+# lead outside the window. Each case of tests/cases/clock_lead shifts an
+# SRAM's clock and must fail with the line of its .expect file.
+CLOCK_LEAD_WINDOW = 40 60
+CLOCK_LEAD_DIR = $(BUILD)/clock_lead
+CLOCK_LEAD_INPUTS = $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.spef scripts/clock_report.tcl $(SDC_FUNC) $(TECH_FILES)
+CLOCK_LEAD_ENV = TECH_DIR=$(TECH_DIR) SDC_FUNC=$(SDC_FUNC) CLOCK_REPORT_INPUT=$(LAYOUT_DIR)/8_route.odb \
+	CLOCK_REPORT_CORNER=fast CLOCK_REPORT_PARASITICS=$(LAYOUT_DIR)/8_route.spef \
+	CLOCK_REPORT_LEAD_WINDOW="$(CLOCK_LEAD_WINDOW)"
+CLOCK_LEAD_CASES = $(sort $(wildcard tests/cases/clock_lead/*.tcl))
+
+clock-lead: $(CLOCK_LEAD_INPUTS)
+	@mkdir -p $(CLOCK_LEAD_DIR)
+	@$(CLOCK_LEAD_ENV) CLOCK_REPORT_OUTPUT=$(CLOCK_LEAD_DIR)/clock_lead.txt \
+		$(PNR) -exit scripts/clock_report.tcl > $(CLOCK_LEAD_DIR)/clock_lead.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) sram_lead' $(CLOCK_LEAD_DIR)/clock_lead.txt 2>/dev/null || tail -5 $(CLOCK_LEAD_DIR)/clock_lead.log; \
+	exit $$status
+
+clock-lead-cases: $(CLOCK_LEAD_INPUTS)
+	@test -n "$(CLOCK_LEAD_CASES)" || { echo "no cases in tests/cases/clock_lead"; exit 1; }
+	@mkdir -p $(CLOCK_LEAD_DIR)/cases
+	@passed=0; failed=0; \
+	for case in $(CLOCK_LEAD_CASES); do \
+	    name=$$(basename $$case .tcl); report=$(CLOCK_LEAD_DIR)/cases/$$name.txt; expect=$${case%.tcl}.expect; \
+	    rm -f $$report; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif $(CLOCK_LEAD_ENV) CLOCK_REPORT_CASE=$$case CLOCK_REPORT_OUTPUT=$$report \
+	            $(PNR) -exit scripts/clock_report.tcl > $(CLOCK_LEAD_DIR)/cases/$$name.log 2>&1; then \
+	        echo "FAIL $$name: the lead check passed a shifted clock"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$report 2>/dev/null; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$report)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PICTURE
 $(LAYOUT_DIR)/9_final.png $(LAYOUT_DIR)/9_final_congestion.png &: $(LAYOUT_DIR)/9_final.def scripts/layout_picture.tcl

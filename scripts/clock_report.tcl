@@ -24,6 +24,18 @@ if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
 } else {
     read_spef $parasitics
 }
+# A test case shifts a clock arrival here
+if {[info exists ::env(CLOCK_REPORT_CASE)] && $::env(CLOCK_REPORT_CASE) ne ""} {
+    source $::env(CLOCK_REPORT_CASE)
+}
+# The SRAM lead is judged where a window is given, as "low high" in ps
+set window {}
+if {[info exists ::env(CLOCK_REPORT_LEAD_WINDOW)] && $::env(CLOCK_REPORT_LEAD_WINDOW) ne ""} {
+    set window $::env(CLOCK_REPORT_LEAD_WINDOW)
+    if {[llength $window] != 2 || ![string is double [lindex $window 0]] || ![string is double [lindex $window 1]]} {
+        error "clock_report: CLOCK_REPORT_LEAD_WINDOW is not two numbers: $window"
+    }
+}
 set report [open $::env(CLOCK_REPORT_OUTPUT) w]
 puts $report "corner $corner, parasitics [file tail $parasitics], rising edge, derates included"
 
@@ -71,6 +83,7 @@ file delete /tmp/clock_report_skew_[pid].txt
 puts $report ""
 puts $report [format "%-34s %9s %9s %9s %7s %9s %7s" sram registers reg_ps sram_ps lead_ps slew_ps hold_buffers]
 set total_hold 0
+set leads {}
 foreach sram [get_cells -filter {ref_name == fakeram7_128x64} *] {
     set name [get_full_name $sram]
     set inputs [get_pins -of_objects $sram -filter {direction == input && name != clk}]
@@ -101,13 +114,40 @@ foreach sram [get_cells -filter {ref_name == fakeram7_128x64} *] {
         }
     }
     incr total_hold $hold_buffers
+    if {$count == 0} {
+        error "clock_report: no register drives $name"
+    }
     set clock_pin [get_pins -of_objects $sram -filter {name == clk}]
     set mean [expr {$sum / $count}]
     set sram_arrival [rise_arrival $clock_pin]
+    lappend leads [list $name [expr {$mean - $sram_arrival}]]
     puts $report [format "%-34s %9d %9.1f %9.1f %7.1f %9.1f %7d" $name $count $mean $sram_arrival \
         [expr {$mean - $sram_arrival}] [pin_slew $clock_pin] $hold_buffers]
 }
 puts $report "hold buffers at SRAM inputs: $total_hold"
+
+# LEAD WINDOW
+set misses 0
+if {[llength $window] == 2} {
+    lassign $window low high
+    puts $report ""
+    if {[llength $leads] == 0} {
+        puts $report "FAIL sram_lead: no SRAM found"
+        incr misses
+    }
+    foreach entry $leads {
+        lassign $entry name lead
+        if {$lead < $low || $lead > $high} {
+            puts $report [format "FAIL sram_lead: %s leads by %.1f ps at %s, outside %g to %g" $name $lead $corner $low $high]
+            incr misses
+        }
+    }
+    if {$misses == 0} {
+        set sorted [lsort -real [lmap entry $leads {lindex $entry 1}]]
+        puts $report [format "PASS sram_lead: %d SRAMs lead by %.1f to %.1f ps at %s, within %g to %g" [llength $leads] \
+            [lindex $sorted 0] [lindex $sorted end] $corner $low $high]
+    }
+}
 
 # CLOCK NETWORK SLEW
 # Every pin of the clock network: buffers, gates and clock pins
@@ -128,3 +168,7 @@ foreach clock {clk_core clk_fabric} {
 puts $report ""
 puts $report [format "worst slew in the clock network: %.1f ps at %s" $worst_slew $worst_pin]
 close $report
+if {$misses > 0} {
+    puts "clock_report: FAIL ($misses SRAM leads outside $window ps)"
+    exit 1
+}
