@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_stage_corners place
 source $::env(TECH_DIR)/layers.tcl
@@ -376,19 +377,26 @@ foreach entry $sram_clock_pins {
 
 # TIMING REPAIR
 # Port budgets follow the tree's mean arrival: the constraints are read
-# again now that it stands.
+# again now that it stands, after the estimate, since the register that the
+# budgets count from is picked on the clock arrivals of that moment.
 set ::clock_tree_built 1
-read_layout_sdc
 estimate_parasitics -placement
+read_layout_sdc
 report_stage tree
 # Setup repair below sizes cells across the design, down as well; the
 # limits keep it from weakening the drivers of slow nets
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
-# Margins from the measured loss to global route: up to 25 ps of setup
-# and 12 ps of hold
-repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin $stage_margin(cts,setup)
+# Legalization after the repair moved hold by 0.1 ps in one run, so hold
+# repair aims 1 ps over the margin
+set hold_target [expr {$stage_margin(cts,hold) + 1}]
+repair_timing -hold -hold_margin $hold_target
+# With scan_en at 0, as func mode reads it, some cells time faster arcs
+# than with it free (FAx1 CI to SN), so hold is repaired in that view too
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_target
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.rpt
 global_connect

@@ -21,6 +21,8 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/8_route.spef
 read_spef -corner slow $layout_dir/8_route.spef
 read_spef -corner fast $layout_dir/8_route.spef
+# Port budgets on the extracted arrivals, as at global route
+read_layout_sdc
 report_stage detail_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \

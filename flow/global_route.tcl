@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_stage_corners cts
 source $::env(TECH_DIR)/layers.tcl
@@ -10,6 +11,9 @@ set reports $layout_dir/reports
 # The route stops with an error where overflow is left.
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Port budgets count from a register picked on the parasitics present when
+# the constraints are read: read them again now that there are some
+read_layout_sdc
 report_stage groute_first
 
 # REPAIR
@@ -51,10 +55,13 @@ estimate_parasitics -global_routing
 
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
-# Margins from the measured loss to detailed route: setup none, hold up
-# to 3 ps
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin $stage_margin(global_route,setup)
+# Hold 1 ps over the margin and in func mode's view too, as at the tree
+set hold_target [expr {$stage_margin(global_route,hold) + 1}]
+repair_timing -hold -hold_margin $hold_target
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_target
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 check_placement -verbose -report_file_name $reports/groute_check.rpt

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 read_stage scan_stitch
 source $::env(TECH_DIR)/layers.tcl
 
@@ -70,12 +71,12 @@ foreach bterm [$block getBTerms] {
 
 # REPAIR AND LEGALIZATION
 # scan_en reaches every scan flop and gets its buffer tree here. The setup
-# margin is the stage's, 45 ps for the clock tree still to come; only cells
-# of the paths under it change.
+# margin is the stage's, for the clock tree still to come; only cells of the
+# paths under it change.
 estimate_parasitics -placement
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
-repair_timing -setup -setup_margin 45 -few_cells
+repair_timing -setup -setup_margin $stage_margin(place,setup) -few_cells
 detailed_placement
 # Port buffers stay by their pins, where wire length would pull them away
 foreach buffer $port_buffers {

@@ -8,8 +8,8 @@ ROUTE_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
 
 route: layout-finish clock-report route-picture
 
-$(LAYOUT_STAMPS)/cts.md5: flow/cts.tcl flow/net_limits.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(ROUTE_COMMON)
-$(LAYOUT_STAMPS)/global_route.md5: flow/global_route.tcl flow/net_limits.tcl $(LAYOUT_DIR)/6_cts.odb $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/cts.md5: flow/cts.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/global_route.md5: flow/global_route.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/6_cts.odb $(ROUTE_COMMON)
 $(LAYOUT_STAMPS)/detail_route.md5: flow/detail_route.tcl $(LAYOUT_DIR)/7_groute.odb $(ROUTE_COMMON)
 $(LAYOUT_STAMPS)/finish.md5: flow/finish.tcl $(LAYOUT_DIR)/8_route.odb $(ROUTE_COMMON)
 
