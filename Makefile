@@ -211,7 +211,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR = $(BUILD)/signoff/whole
 OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
-    integration-pins-check integration-pins-cases views-check-lef-cases
+    integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases
 
 .PHONY: signoff
 
