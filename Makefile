@@ -86,7 +86,16 @@ $(STAMPS)/counts.md5: $(NETLIST) FORCE
 $(SYNTH_DIR)/unit_counts.txt: $(STAMPS)/counts.md5
 	$(COUNTS_COMMAND)
 
-counts: $(SYNTH_DIR)/unit_counts.txt
+# Walker control by function
+WALKER_PARTS_COMMAND = tclsh flow/walker_parts.tcl $(TECH_DIR) $(NETLIST) $(SYNTH_DIR)/walker_parts.txt
+
+$(STAMPS)/walker_parts.md5: $(NETLIST) FORCE
+	$(call content_stamp,$(WALKER_PARTS_COMMAND),flow/walker_parts.tcl $(NETLIST) $(TECH_DIR)/tech.tcl)
+
+$(SYNTH_DIR)/walker_parts.txt: $(STAMPS)/walker_parts.md5
+	$(WALKER_PARTS_COMMAND)
+
+counts: $(SYNTH_DIR)/unit_counts.txt $(SYNTH_DIR)/walker_parts.txt
 
 # EARLY SIGN-OFF
 # Constraints, their exceptions and the taps in every mode and corner, on the placed DEF
@@ -154,7 +163,7 @@ equiv-placed-cases: $(PLACED_NETLIST)
 # tests/cases/tech_setup: RULE.FILE.tcl is appended to FILE.tcl of a copy and must fail RULE.
 TECH_CASES = $(sort $(wildcard tests/cases/tech_setup/*.tcl))
 
-test: tech-check tech-cases unit xcheck xcheck-case vt-share-case
+test: tech-check tech-cases unit xcheck xcheck-case vt-share-case stage-margins-cases
 
 # Unit benches of the RTL, one seed each
 UNIT_SEEDS = 1
@@ -201,7 +210,8 @@ include tests/checks.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR = $(BUILD)/signoff/whole
-OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases
+OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
+    integration-pins-check integration-pins-cases views-check-lef-cases
 
 .PHONY: signoff
 

@@ -49,7 +49,8 @@ source $::env(TECH_DIR)/rc.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 
-repair_design
+source [file join [file dirname [info script]] net_limits.tcl]
+repair_design -max_wire_length $signal_max_wire_length
 # Margins from the measured loss to detailed route: setup none, hold up
 # to 3 ps
 repair_timing -setup -setup_margin 5

@@ -64,6 +64,33 @@ $(VIEWS_DIR)/check/lef.txt: $(VIEWS_DIR)/implied_pricer.lef $(VIEWS_DIR)/implied
 	@grep '^views_check_lef' $@.new
 	@mv $@.new $@
 
+# Each case NAME.tcl in tests/cases/views_check_lef changes a copy of the
+# LEF, and the LEF check must fail on it with a line that NAME.expect matches
+VIEWS_LEF_CASES = $(sort $(wildcard tests/cases/views_check_lef/*.tcl))
+
+.PHONY: views-check-lef-cases
+
+views-check-lef-cases: $(VIEWS_DIR)/implied_pricer.lef $(VIEWS_DIR)/implied_pricer.v flow/views_check_lef.tcl
+	@test -n "$(VIEWS_LEF_CASES)" || { echo "FAIL views-check-lef-cases: no cases in tests/cases/views_check_lef"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(VIEWS_LEF_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(VIEWS_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -rf $$work; mkdir -p $$work; ln -s $(abspath $(VIEWS_DIR)/implied_pricer.v) $$work/implied_pricer.v; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! tclsh $$case $(VIEWS_DIR)/implied_pricer.lef $$work/implied_pricer.lef > $$work/case.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work/case.log)"; failed=$$((failed + 1)); \
+	    elif $(VIEWS_ENV) VIEWS_DIR=$$work $(PNR) -exit flow/views_check_lef.tcl > $$work/check.txt 2>&1; then \
+	        echo "FAIL $$name: the check passed a changed LEF ($$work/check.txt)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work/check.txt; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work/check.txt)"; passed=$$((passed + 1)); \
+	    else \
+	        grep -E '^FAIL|Error' $$work/check.txt | head -5; \
+	        echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 $(VIEWS_DIR)/check/liberty.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/implied_pricer_$(corner).lib) \
 		$(VIEWS_DIR)/implied_pricer.v flow/views_check_liberty.tcl
 	@mkdir -p $(@D)
@@ -108,6 +135,57 @@ rc-correlation-cases: $(RC_INPUTS)
 	        echo "pass $$name: $$(grep -m1 "^FAIL $$figure:" $$report)"; passed=$$((passed + 1)); \
 	    else \
 	        echo "FAIL $$name: the script failed, but not on $$figure"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# SCAN CHAIN ORDER
+# The order that the clock-tree stage leaves, with the inversion count at
+# every position, for the tester's patterns
+$(VIEWS_DIR)/implied_pricer_scan_chains.txt: $(LAYOUT_DIR)/scan_chains_cts.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS_DIR)/implied_pricer_scan_chains.txt
+
+# INTEGRATION PIN TABLES
+# doc/integration_pins.rst holds the outline and pin tables of the built
+# LEF. The check fails when the committed file differs from fresh tables.
+# Each case NAME.tcl in tests/cases/integration_pins changes a copy of the
+# LEF, and the comparison must fail on it with a line that NAME.expect matches.
+INTEGRATION_DIR ?= $(BUILD)/integration
+INTEGRATION_LEF ?= $(VIEWS_DIR)/implied_pricer.lef
+INTEGRATION_PINS = doc/integration_pins.rst
+INTEGRATION_CASES = $(sort $(wildcard tests/cases/integration_pins/*.tcl))
+
+.PHONY: integration-pins integration-pins-check integration-pins-cases
+
+integration-pins: $(INTEGRATION_LEF) scripts/lef_pins.tcl
+	tclsh scripts/lef_pins.tcl $(INTEGRATION_LEF) $(INTEGRATION_PINS)
+
+integration-pins-check: $(INTEGRATION_LEF) scripts/lef_pins.tcl
+	tclsh scripts/lef_pins.tcl $(INTEGRATION_LEF) $(INTEGRATION_DIR)/integration_pins.rst $(INTEGRATION_PINS)
+
+# Each case is compared with the tables of the unchanged LEF, so that it
+# fails on its own change whatever the committed file holds
+integration-pins-cases: $(INTEGRATION_LEF) scripts/lef_pins.tcl
+	@test -n "$(INTEGRATION_CASES)" || { echo "FAIL integration-pins-cases: no cases in tests/cases/integration_pins"; exit 1; }
+	@mkdir -p $(INTEGRATION_DIR)/cases
+	tclsh scripts/lef_pins.tcl $(INTEGRATION_LEF) $(INTEGRATION_DIR)/cases/reference.rst
+	@passed=0; failed=0; \
+	for case in $(INTEGRATION_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(INTEGRATION_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -f $$work.lef $$work.rst $$work.log; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! tclsh $$case $(INTEGRATION_LEF) $$work.lef > $$work.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif tclsh scripts/lef_pins.tcl $$work.lef $$work.rst $(INTEGRATION_DIR)/cases/reference.rst >> $$work.log 2>&1; then \
+	        echo "FAIL $$name: the check passed a changed LEF (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work.log; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work.log)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
 	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
