@@ -133,7 +133,6 @@ set tap_buffer_cell [lindex $clock_buffers 0]
 set far_tap_buffer_cell [lindex $clock_buffers 3]
 set far_tap_distance 60.0
 set longest_tap_wire 160.0
-set late_tap_allowance 5.0
 set buffer_delay 12.0
 set wire_delay_per_um 0.1
 set dbu [$block getDbUnitsPerMicron]
@@ -214,9 +213,9 @@ foreach entry $sram_clock_pins {
 # the tap net nearest the SRAM, so that the branch shares the net's own
 # wire: the centre buffer's net reaches into the east arm. On the root's net
 # the tap stays beside the root buffer, as five taps at its far end slowed
-# the whole tree by 17 ps. A tap wire over 160 um is tried only where no
-# shorter one comes within 5 ps of the aim on the late side: those from the
-# root to the east arm missed extraction by 8 to 14 ps in each estimate.
+# the whole tree by 17 ps. A tap wire over 160 um is taken only if there is
+# no other: those from the root to the east arm missed extraction by 8 to
+# 14 ps in each estimate.
 # The search times early arrivals, which update faster than the late ones;
 # the late lead is about 1.1 times the early one, the ratio of the derates.
 # A tap that leaves the SRAM early can be trimmed by delay buffers, a late
@@ -273,14 +272,10 @@ foreach pass {1 2} {
         set best {}
         set best_miss 1e9
         set timed [concat $trunk [lrange [lsort -real -index 0 $guessed] 0 47]]
-        set long_timed [lrange [lsort -real -index 0 $too_long] 0 47]
-        foreach candidate [concat $timed {long} $long_timed] {
-            if {$candidate eq "long"} {
-                if {$best ne "" && $best_arrival <= $target + $late_tap_allowance} {
-                    break
-                }
-                continue
-            }
+        if {[llength $timed] == 0} {
+            set timed [lrange [lsort -real -index 0 $too_long] 0 47]
+        }
+        foreach candidate $timed {
             lassign $candidate miss driver distance spot
             $tap_input disconnect
             $tap_input connect [$driver getNet]
@@ -295,7 +290,6 @@ foreach pass {1 2} {
                 set best $driver
                 set best_distance $distance
                 set best_spot $spot
-                set best_arrival $arrival
             }
         }
         $tap_input disconnect
