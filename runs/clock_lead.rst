@@ -53,8 +53,7 @@ Fix
 - The tap buffer and the repeaters leave the channel's region as soon as they are made, and the tap
   buffer stands beside the pin of the tap net nearest its SRAM, so that the branch shares the net's own
   wire. On the root's net the tap stays beside the root buffer (five taps at its far end slowed the tree by
-  17 ps), and a tap wire over 160 um is taken only where no shorter one serves (see below for the rule
-  of commit 8edb5a8).
+  17 ps), and a tap wire over 160 um is taken only where no shorter tap exists.
 - The lead is aimed at 50 ps, the centre of the window, on the late arrivals of the fast corner, as the
   clock report measures it. The tree stage chooses the tap on early arrivals, then tries each count of
   delay buffers from none to three with the best size of the channel buffer (and, without delay buffers,
@@ -160,46 +159,56 @@ The worst hold at FF is no longer at an SRAM input (the second route's was +4.4 
 the flow's SPEF in a session of our own, the worst hold at each SRAM's inputs at FF is 21.0 to 31.0 ps.
 Setup at SS fell from +125.3 to +97.8 ps, and port register skew from 19.7 to 12.0 ps.
 
-With the net limits of main
----------------------------
+With the net limits and the margin schedule
+-------------------------------------------
 
-Commit 8edb5a8 merges main, whose placement, tree and global-route stages now repair long and slow nets
-to limits, and changes the placement. There the root buffer stands in the die's centre, and no tap under
-160 um brought banks 8 and 9 within the window (38.2 and 39.6 ps). The tree stage now also times longer
-taps where the best shorter one leaves the SRAM more than 5 ps late of the aim. ``make route
-LAYOUT_THREADS=4``, ``make clock-lead`` and ``make clock-lead-cases`` at that commit:
+Later commits repair long and slow nets to limits at placement, tree and global route, take the
+stage margins from ``flow/margins.tcl`` and change the placement. The tree and global-route stages of
+this record run there unchanged; each new placement gives another tree.
+
+- At the merge of commit 2b354f9 the root buffer stood in the die's centre, and no tap under 160 um
+  brought banks 8 and 9 into the window (38.2 and 39.6 ps at FF).
+- Commit 8edb5a8 then timed taps over 160 um where the best shorter one left the SRAM more than 5 ps late
+  of the aim. On that placement every lead came within 44.0 to 52.5 ps, with 48 hold buffers at the inputs
+  of banks 0 and 9. At the next merge (commit e6217d7) it moved banks 5 and 6 onto root taps of 213 and
+  222 um, which the estimates priced 9 ps off: bank 5 led by 39.9 ps with 60 hold buffers at its inputs.
+  Commit 84c96be takes the rule back.
+
+``make route LAYOUT_THREADS=4``, ``make clock-lead`` and ``make clock-lead-cases`` at commit 84c96be,
+whose flow scripts are those of commit 7371fa0:
 
 .. code-block:: text
 
-   PASS sram_lead: 10 SRAMs lead by 44.0 to 52.5 ps at fast, within 40 to 60
-   pass bank0_clock_early: FAIL sram_lead: g_bank[0].u_bank.u_sram.u_macro leads by 83.1 ps at fast, outside 40 to 60
-   pass bank5_clock_late: FAIL sram_lead: g_bank[5].u_bank.u_sram.u_macro leads by 23.3 ps at fast, outside 40 to 60
+   PASS sram_lead: 10 SRAMs lead by 46.7 to 53.7 ps at fast, within 40 to 60
+   pass bank0_clock_early: FAIL sram_lead: g_bank[0].u_bank.u_sram.u_macro leads by 121.5 ps at fast, outside 40 to 60
+   pass bank5_clock_late: FAIL sram_lead: g_bank[5].u_bank.u_sram.u_macro leads by 27.7 ps at fast, outside 40 to 60
+   PASS stage_margins: 4 stages at or above their margins, the route at or above zero
 
 ====== ================================================================
 Corner Lead, banks 0 to 9
 ====== ================================================================
-FF     52.2, 47.5, 51.7, 52.5, 49.5, 47.3, 46.2, 48.1, 47.2, 44.0
-TT     63.2, 58.1, 61.4, 62.1, 59.6, 57.0, 54.3, 59.9, 60.4, 57.5
-SS     85.0, 79.3, 80.6, 81.2, 80.3, 76.0, 70.3, 81.2, 84.9, 82.9
+FF     48.5, 50.1, 53.7, 53.2, 49.5, 50.0, 49.9, 49.5, 49.2, 46.7
+TT     54.6, 56.3, 66.1, 62.9, 63.9, 62.6, 60.8, 60.3, 59.7, 60.1
+SS     69.0, 71.1, 91.1, 81.8, 91.9, 86.5, 82.7, 81.1, 80.2, 85.4
 ====== ================================================================
 
-Hold buffers at SRAM inputs: 11, 0, 0, 0, 0, 0, 0, 0, 0, 37 (48); 712 in the whole design. Banks 0 and 9
-have the longest tap wires from the centre's root, which the set-up's global-route estimate prices late,
-so the global-route stage's hold repair padded their inputs. Clock tree at FF: mean 166.4 ps, spread
-17.0 ps; worst slew in the network 45.7 ps at TT.
+No hold buffer stands at an SRAM input; 608 hold buffers in the whole design. Clock tree at FF: mean
+167.7 ps, spread 32.8 ps.
 
 ===================================== ====== ======
 Stage                                 WNS    Hold
 ===================================== ====== ======
-tree, before repair                   +7.6   -28.7
-clock tree, repaired                  +75.2  +11.5
-first global route, before repair     +74.7  +5.3
-global route, repaired                +102.7 +11.6
-detailed route, extracted             +115.1 +10.8
+tree, before repair                   +26.4  -26.6
+clock tree, repaired                  +75.8  +13.0
+first global route, before repair     +72.9  +7.6
+global route, repaired                +108.1 +10.7
+detailed route, extracted             +120.2 +10.5
 ===================================== ====== ======
 
-The hold loss is 6.2 ps from the tree to the first global route and 0.8 ps from global to detailed route.
-Global route left no overflow, and the router no violation.
+The hold loss is 5.4 ps from the tree to the first global route and 0.2 ps from global to detailed route.
+The worst slew in the clock network is 76.4 ps at TT, at bank 9's engine clock gate: the tree builder put
+three clock gates, up to 133 um apart, on one leaf net (``clknet_leaf_1_clk_core``). Register clock pins
+see at most 33.4 ps.
 
 Not done
 --------
@@ -210,8 +219,11 @@ Not done
   before, set from the losses of the first route; the losses above would allow less.
 - The long scan wires above are still priced slow at the tree stage; the tree stage's hold repair does
   not see their global routes.
-- No whole sign-off run was made on either layout, only the three timing groups on the first.
-- The 48 hold buffers at banks 0 and 9 with main's placement are the kind this work set out to remove;
-  their cause is the set-up's estimate of long tap wires at the global-route stage's hold repair.
+- No whole sign-off run was made on any of these layouts, only the three timing groups on the first.
+- A tap wire of 200 um or more, from the root to the far arm, is priced 8 to 14 ps off extraction by
+  every estimate we have, and the global-route stage's hold repair pads the inputs of its SRAM. Placements
+  that leave an SRAM no shorter tap are not yet served.
+- The 133 um leaf net to three clock gates, with 76.4 ps of slew at TT, is not mended; sign-off's clock
+  slew check reads register clock pins only.
 - The lead at TT and SS is reported only. At SS bank 3 leads by 91.7 ps; sign-off's setup at SS, which
   covers the SRAM input paths, passed with it.
