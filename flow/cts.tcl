@@ -29,6 +29,46 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew 45 -sink_clustering_max_diameter 60 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# LONG CLOCK BRANCHES
+# Clustering bounds the register leaves only. Above them the tree builder can
+# hang clock gates far apart on one net: one buffer drove the gates of bank 2,
+# bank 9 and the bid price stage over 117 um of wire, and bank 9's gate saw
+# 76 ps of slew at the typical corner, over the 60 ps that sign-off allows at
+# clock pins. A gate or register further than 80 um from its driver gets a
+# repeater halfway along its branch; the tree's own buffers are balanced by
+# the builder and keep their branches.
+set clock_branch_limit 80.0
+set dbu [$block getDbUnitsPerMicron]
+set far_loads {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [is_buffer [[$iterm getInst] getMaster]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $clock_branch_limit} {
+            lappend far_loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {($x + $driver_x) / 2.0 / $dbu}] \
+                [expr {($y + $driver_y) / 2.0 / $dbu}]]
+        }
+    }
+}
+foreach load $far_loads {
+    lassign $load pin_name x y
+    set repeater [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $pin_name] \
+        -location [list $x $y] -buffer_name clock_branch -net_name clock_branch]
+    [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet] setSigType CLOCK
+    puts "cts: repeater [get_full_name $repeater] at ([format %.1f $x], [format %.1f $y]) for $pin_name"
+}
+puts "cts: [llength $far_loads] clock gates and registers over $clock_branch_limit um from their drivers"
+
 # SCAN ORDER BY CLOCK LEAF
 # A shift path between two leaves of the tree needs hold buffers for the skew
 # between them. Each chain keeps its flops and its ends and now runs through
