@@ -51,6 +51,62 @@ commit and the command that made it.
      - 0 (router's checker)
      - 96,505 with taps
      - 17,606.5 with SRAMs
+   * - Net limits (``rc_correlation.rst``)
+     - e3ac83a
+     - ``make layout route LAYOUT_THREADS=4``, ``make rc-correlation``
+     - detailed route and fill
+     - +101.1 (SS, extracted)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 (router's checker)
+     - 104,077 with taps
+     - 18,435.9 with SRAMs
+   * - SRAM clock taps (``clock_lead.rst``)
+     - 413182d
+     - ``make route LAYOUT_THREADS=4``, ``make clock-lead``
+     - detailed route and fill; sign-off slack, clocks, electrical
+     - +88.4 (SS, extracted); sign-off +97.8
+     - 0
+     - +9.0 (FF); sign-off +10.1
+     - 0
+     - 0 (router's checker)
+     - 96,152 with taps
+     - 17,587.2 with SRAMs
+   * - Margin schedule, run V2 (``margin_schedule.rst``)
+     - baa020d with the stage-script changes of 43cc82a
+     - ``make layout-detail-route LAYOUT_THREADS=4``
+     - detailed route
+     - +51.5 (SS, extracted)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router's checker)
+     - see the record
+     - .
+   * - Merged flow
+     - 280db81
+     - ``make layout route LAYOUT_THREADS=6``, ``make checks``, ``make rc-correlation``, ``make clock-lead``,
+       ``make stage-margins``
+     - detailed route and fill, GDS
+     - +120.2 (SS, extracted)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 (router's checker)
+     - 103,464 with taps
+     - 18,431.9 with SRAMs
+   * - Clock branch repeaters (``release_1_0.rst``)
+     - 35d7c67
+     - ``make route LAYOUT_THREADS=6``, ``make clock-lead``, ``make rc-correlation``, ``make stage-margins``
+     - detailed route and fill, GDS
+     - +85.0 (SS, extracted)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 (router's checker)
+     - 103,385 with taps
+     - 18,397.6 with SRAMs
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
