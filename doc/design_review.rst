@@ -171,7 +171,8 @@ a target at risk or a large cost.
        repair inverter with 62 loads and 137 ps of estimated slew at SS)
      - medium
      - fanout, slew and wire-length limits on signal nets in every repair
-       stage. The set-up's R and C stay at or above the kit's (in progress)
+       stage (120 ps, 48 loads, 80 um). The set-up's R and C stay at or above
+       the kit's
      - ``make rc-correlation``
    * - DR-21
      - The stage margins were set from the first route and no script held a
@@ -179,14 +180,15 @@ a target at risk or a large cost.
        to global route against a 12 ps margin, and no check failed
      - medium
      - the schedule derived again from the measured losses, kept in one
-       file that the stages and a check read (in progress)
+       file that the stages and a check read
      - ``make stage-margins``, with cases that must fail
    * - DR-22
-     - Hold at FF falls from +12.0 ps after the tree's repair to -28.6 ps at
-       the first global route of the second route. The likely cause is the
-       tree stage's estimate of the clock wires, which also misses the SRAM
-       leads by up to 30 ps
+     - Hold falls from +12.0 ps after the tree's repair to -28.6 ps at the
+       first global route of the second route. Legalization had pulled the
+       ten SRAM tap buffers into their channels, which hung long tap wires
+       on the root's nets and slowed the tree by 36 ps after the taps and the
+       port budgets were chosen
      - medium
-     - a clock estimate at the tree stage that follows the routed clock nets
-       (in progress)
+     - tap buffers kept beside their taps, and the constraints read once
+       parasitics exist at each stage
      - hold loss from the tree to global route in ``make stage-margins``

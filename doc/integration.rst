@@ -112,7 +112,7 @@ pins, counted from the clock pin with its driving cell, derates included
 (``scripts/clock_report.tcl`` on the routed layout). The ten SRAMs are clocked
 ahead of their registers by design and are left out.
 
-.. list-table:: Clock trees, second route
+.. list-table:: Clock trees, release layout
    :header-rows: 1
 
    * - Clock
@@ -124,46 +124,49 @@ ahead of their registers by design and are left out.
      - Clock-pin slew (ps)
    * - ``clk_core``
      - SS
-     - 306.7
-     - 323.5
-     - 347.4
-     - 40.7
-     - 46.6
+     - 253.5
+     - 271.7
+     - 290.1
+     - 36.6
+     - 46.1
    * - ``clk_core``
      - TT
-     - 232.3
-     - 248.2
-     - 272.1
-     - 39.8
-     - 32.7
+     - 189.1
+     - 204.0
+     - 219.8
+     - 30.7
+     - 33.5
    * - ``clk_core``
      - FF
-     - 190.9
-     - 206.7
-     - 230.3
-     - 39.4
-     - 26.2
+     - 152.8
+     - 166.8
+     - 182.7
+     - 30.0
+     - 28.1
    * - ``clk_fabric``
      - SS
-     - 82.9
+     - 83.1
      - 84.3
-     - 85.7
-     - 2.8
-     - 39.0
+     - 85.6
+     - 2.6
+     - 39.2
    * - ``clk_fabric``
      - TT
-     - 59.9
-     - 61.5
-     - 63.3
-     - 3.4
-     - 27.5
+     - 61.2
+     - 62.7
+     - 63.9
+     - 2.6
+     - 28.9
    * - ``clk_fabric``
      - FF
-     - 47.0
-     - 48.9
-     - 50.9
-     - 3.9
-     - 22.0
+     - 49.2
+     - 50.8
+     - 51.9
+     - 2.8
+     - 24.1
+
+The worst slew anywhere in the core's clock network, clock gate inputs included, is 57.2 ps at
+TT (``u_walker_offer.g_slot[15].u_slot.u_gate.u_icg/CLK``).
 
 Every port budget counts from the mean arrival at the block's registers,
 taken midway between the early and the late arrival, so about 5% below the

@@ -215,9 +215,11 @@ the built one.
      - 16,429
      - 
 
-The routed block has 96,505 instances: the netlist's 92,268, of which the
-layout added 7,926 (repair, hold, port and clock buffers), and 4,237 tap and
-end-cap cells.
+The routed block of the second route had 96,505 instances: the netlist's
+92,268, of which the layout added 7,926 (repair, hold, port and clock
+buffers), and 4,237 tap and end-cap cells. The signal-net limits of DR-20 add
+buffers, and the release layout has 103,385 instances with the same 4,237
+tap and end-cap cells.
 
 The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
 came before the cycle-level design and was not split by unit. The walkers
@@ -1624,7 +1626,7 @@ ran on. The failing cases, severities and fixes are in the design review record
    * - DR-8
      - the arms are far denser than 52% and the SRAM channels too narrow
      - per-quarter utilization at placement, global-route overflow
-     - 54.3, 50.1 and 55.3%, no overflow (7e7c2cf)
+     - 55.7, 51.5 and 56.7%, no overflow (35d7c67)
    * - DR-9
      - an AHB ERROR on bad write data needs a wait state
      - bench run ahb; planted fault ``dr09_write_without_wait_state``
@@ -1632,8 +1634,8 @@ ran on. The failing cases, severities and fixes are in the design review record
    * - DR-10
      - SRAM input hold at FF would need about 1,000 hold buffers
      - FF hold after the clock tree, count of buffers at SRAM pins
-     - 103 buffers at SRAM inputs; nine banks of ten in 40 to 60 ps at FF
-       (7e7c2cf); listed as pending, window corrected by DR-19
+     - 15 buffers at SRAM inputs, all at bank 0; every bank in 41.7 to
+       51.3 ps at FF (35d7c67); window corrected by DR-19
    * - DR-11
      - the kit's don't-use list bars scan flops and clock gates
      - the technology set-up's check, seen to fail on a loosened list
@@ -1667,7 +1669,7 @@ findings are settled in the sections above, and the table gives their coverage.
        can corrupt an accepted output record
      - bench run resets in mid-traffic, and the sign-off's reset crossing
        rule; planted fault ``dr14_reset_without_distribution`` (caught by the crossing check)
-     - bench passes (57498f4); crossing entries not yet written
+     - bench passes (57498f4); crossings 8 of 8 (35d7c67)
    * - DR-15
      - walkers can publish pre-reset ladder contents during the post-reset
        clear
@@ -1705,20 +1707,20 @@ Findings of our own
      - no single SRAM clock lead fits 40 to 60 ps at every corner
      - the FF window check of ``scripts/clock_report.tcl`` in
        ``make signoff``, and its failing case
-     - open, in progress
+     - ten banks 41.7 to 51.3 ps at FF; its two cases fail (35d7c67)
    * - DR-20
      - long, heavily loaded signal nets put a worst path over the RC
        correlation's 5%
      - fanout, slew and wire-length limits in the repair stages,
        ``make rc-correlation``
-     - open, in progress
+     - worst path +4.09%, none of 200 over 5% (35d7c67)
    * - DR-21
      - no check holds a run to the stage margin schedule
      - the schedule derived again, ``make stage-margins`` and its cases
-     - open, in progress
+     - every stage at or above its margin; eleven cases fail (35d7c67)
    * - DR-22
      - hold falls by 40.6 ps from the clock tree to global route, against a
        12 ps margin
-     - the clock estimate at the tree stage, hold loss in
+     - tap buffers kept beside their taps, hold loss in
        ``make stage-margins``
-     - open, in progress
+     - loss 4.8 ps, against 12 (35d7c67)

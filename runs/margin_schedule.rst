@@ -132,23 +132,27 @@ schedule would be 59, 22/41 and 10/15, and the tree's hold margin is not reachab
 Final run
 ---------
 
-The best current run is V2: the stage scripts of commit baa020d with changes 1 to 3 and 5 and the
-schedule above, to the detailed route. The check passes on it:
+The release layout (commit 35d7c67, ``make signoff``; ``release_1_0.rst``) has every change above, the
+SRAM tap rules of ``clock_lead.rst`` and the clock branch repeaters. ``make stage-margins`` on its
+reports:
 
-=============== ============ ====== ============ ====== =======
-Stage           Setup (ps)   Margin Hold (ps)    Margin Verdict
-=============== ============ ====== ============ ====== =======
-placement       +66.5        59     .            none   pass
-clock tree      +63.7        22     +13.0        12     pass
-global route    +45.0        4      +10.7        8      pass
-detailed route  +51.5        0      +6.9         0      pass
-=============== ============ ====== ============ ====== =======
+.. code-block:: text
 
-Both views give the same figure at every stage. Hold repair adds 781 buffers at the tree and 339 at
-global route, and the router's DRC report is empty.
+   pass place setup: +66.5 ps (layout +66.5, func +66.5), margin 59 ps
+   pass cts setup: +53.5 ps (layout +53.5, func +53.5), margin 22 ps
+   pass cts hold: +13.0 ps (layout +13.0, func +13.0), margin 12 ps
+   pass global_route setup: +71.4 ps (layout +71.4, func +71.4), margin 4 ps
+   pass global_route hold: +10.5 ps (layout +10.5, func +10.5), margin 8 ps
+   pass detail_route setup: +85.0 ps (layout +85.0, func +85.0), margin 0 ps, route closes at 0 or better
+   pass detail_route hold: +9.4 ps (layout +9.4, func +9.4), margin 0 ps, route closes at 0 or better
+   loss place to tree: setup +56.1 ps
+   loss cts to groute_first: setup +1.8 ps, hold +4.8 ps
+   loss global_route to detail_route: setup -13.6 ps, hold +1.1 ps
+   PASS stage_margins: 4 stages at or above their margins, the route at or above zero
 
-**Final run, to be filled in**: the figures of the run that signs off, from the lines of
-``build/signoff/stage-margins.log`` that ``make signoff`` writes, with its commit.
+With the tap buffers kept beside their taps, the tree's hold loss to global route is 4.1 to 5.4 ps in
+the runs that have that change (``clock_lead.rst`` and this one), under the 12 ps margin that the tree
+keeps. Every loss of this run lies inside the schedule.
 
 The check
 ---------
@@ -170,5 +174,5 @@ Not measured
   of +51.3 ps (run W) and 59 ps gave +66.5 ps (V, V2).
 * Setup loss from placement to the tree compares worst paths, which are not the same paths.
 * Shift mode (``scan_en`` at 1) is not reported by the stages; sign-off times it.
-* Run V2 stops after the detailed route: fill, the views and sign-off were not run on it. The run that
-  will sign off is not among these runs, so its figures go in the line above.
+* Run V2 stops after the detailed route: fill, the views and sign-off were not run on it. The release
+  layout is not among the runs that set the schedule; its losses are checked against it above.

@@ -3,8 +3,9 @@ RC correlation
 
 The specification asks that global-route parasitics stay within 5% of the OpenRCX extraction, in total
 net capacitance and in delay on the 200 worst paths. We measure both with ``scripts/rc_correlation.tcl``
-by ``make rc-correlation``, on the routed layout of the commit that adds this record
-(``make layout route LAYOUT_THREADS=4``).
+by ``make rc-correlation``. The figures of the release layout come from ``make signoff`` at commit
+35d7c67 (``release_1_0.rst``); the attempts below were routed with ``make layout route LAYOUT_THREADS=4``
+at commits 21ccbb7 to e3ac83a.
 
 Method
 ------
@@ -24,26 +25,29 @@ One session at the slow corner, functional mode, with the routed database ``8_ro
 Result
 ------
 
+On the release layout:
+
 .. code-block:: text
 
-   pass capacitance: +0.92 % wire capacitance over 102883 signal nets (estimate 115939.6 fF, OpenRCX 114885.7 fF)
-   pass delay_mean: +1.36 % mean data path delay over the 200 worst setup paths (mean absolute 1.36 %)
-   pass delay_worst: +2.95 % at u_walker_bid.bank_partial[329]$_SDFF_PP0_/D; 0 of 200 paths over 5 %
+   pass capacitance: +1.39 % wire capacitance over 102238 signal nets (estimate 115414.4 fF, OpenRCX 113832.8 fF)
+   pass delay_mean: +1.25 % mean data path delay over the 200 worst setup paths (mean absolute 1.25 %)
+   pass delay_worst: +4.09 % at u_trigger.g_side[0].protected_index[1]$_DFFE_PP_/D; 0 of 200 paths over 5 %
 
-   clock nets: +10.45 % wire capacitance over 841 nets (estimate 4504.5 fF, OpenRCX 4078.2 fF)
-   slack: -11.3 ps mean change from OpenRCX to the estimate over the same paths
+=============================================== ================ ================ ================
+Figure                                          Second route     Net limits       Release layout
+                                                (7e7c2cf)        (e3ac83a)        (35d7c67)
+=============================================== ================ ================ ================
+wire capacitance, signal nets                   +1.88%           +0.92%           +1.39%
+data path delay, mean of the 200 worst paths    +0.97%           +1.36%           +1.25%
+data path delay, worst path                     +5.44%           +2.95%           +4.09%
+paths over 5%                                   1                0                0
+slow or long nets on the 200 worst paths        60               3                not listed
+instances with taps                             96,505           104,077          103,385
+setup WNS at SS and hold at FF, detailed route  +116.0, +5.0 ps  +101.1, +10.7 ps +85.0, +9.4 ps
+=============================================== ================ ================ ================
 
-=============================================== ============================ ============================
-Figure                                          Second route (7e7c2cf)       With the net limits
-=============================================== ============================ ============================
-wire capacitance, signal nets                   +1.88%                       +0.92%
-data path delay, mean of the 200 worst paths    +0.97%                       +1.36%
-data path delay, worst path                     +5.44%                       +2.95%
-paths over 5%                                   1                            0
-slow or long nets on the 200 worst paths        60                           3
-instances with taps                             96,505                       104,077
-setup WNS at SS and hold at FF, detailed route  +116.0, +5.0 ps              +101.1, +10.7 ps
-=============================================== ============================ ============================
+The release layout adds the SRAM tap rules of ``clock_lead.rst``, the margins of
+``margin_schedule.rst`` and clock branch repeaters to the net limits.
 
 Cause
 -----
@@ -56,11 +60,12 @@ tighten the kit, so we keep its RC and remove the nets on which the extra resist
 
 On the second route the excess sat on a few nets of each worst path. On the worst one, three weak
 inverters (``u_walker_offer._14637_`` with 49 um of wire, ``rebuffer2157`` and ``rebuffer2158`` with
-15 and 14 loads) added 29.8 of the 47.6 ps. Each net of the 200 paths is listed below when its slew
+15 and 14 loads) added 29.8 of the 47.6 ps. A net of the 200 paths counts when its slew
 at the path's load is over 100 ps on either side, its routed wire over 80 um, or its loads over 32.
 Excess is the estimate's delay less the extraction's, over the driving cell and the wire to the
-path's load, in ps. The list was taken in a session like the script's, on the same database, SPEF
-and paths, by a query that is not part of the repository.
+path's load, in ps. The ten largest of the second route's 60 are below, with the three left by the
+limits. The list was taken in a session like the script's, on the same database, SPEF and paths, by a
+query that is not part of the repository, and was not taken again on the release layout.
 
 .. code-block:: text
 
@@ -76,56 +81,7 @@ and paths, by a query that is not part of the repository.
    u_walker_bid.g_slot[18].u_slot.active$_SDFFE_PP0P_ SDFHx3_ASAP7_75t_L      39   39.2    150.0   157.2    7.4    15.0     7.6
    u_walker_bid._22225_                               FAx1_ASAP7_75t_SL        1   14.1    110.4   126.3    1.2     1.5     7.6
    u_walker_bid._23478_                               AO32x1_ASAP7_75t_L       1   41.4     88.7   103.7    3.2     2.9     7.5
-   rebuffer675                                        BUFx5_ASAP7_75t_SL       9   97.1     61.2    73.7    5.6    10.3     7.1
-   rebuffer683                                        BUFx3_ASAP7_75t_SL      12   91.7     80.5    96.9   11.2    13.8     6.6
-   u_walker_bid._13757_                               INVx1_ASAP7_75t_L       17   14.7    140.6   148.0    1.0     0.9     6.5
-   rebuffer3248                                       INVx2_ASAP7_75t_SL      10   61.2     92.4   103.0    2.2     3.4     5.5
-   rebuffer1600                                       INVx1_ASAP7_75t_SL       8   27.6    100.8   111.4    2.2     3.3     5.4
-   u_walker_offer._15798_                             INVx1_ASAP7_75t_SL      11   28.2    123.2   134.0    0.7     1.3     5.2
-   rebuffer2985                                       BUFx3_ASAP7_75t_SL      16   79.7     93.3   105.5    6.6    10.4     4.8
-   _3006_                                             INVx1_ASAP7_75t_L        6   30.0    100.0   111.9    0.3     0.2     4.7
-   rebuffer2158                                       INVx1_ASAP7_75t_L       14   15.7    136.8   143.8    1.3     1.7     4.6
-   rebuffer1601                                       INVx3_ASAP7_75t_L        6   83.3    103.7   111.5   14.1    15.9     4.3
-   u_walker_bid._13873_                               INVx1_ASAP7_75t_L        1   49.2    134.5   141.4    8.3    11.3     4.2
-   rebuffer709                                        INVx4_ASAP7_75t_SL      10  109.4     86.3    98.8   15.3    21.3     4.1
-   rebuffer7045                                       BUFx3_ASAP7_75t_L       31   37.0     92.9   100.6    5.1    13.8     4.1
-   u_walker_offer._13800_                             INVx3_ASAP7_75t_SL      32   49.5    115.2   122.7    6.3    11.4     3.7
-   rebuffer680                                        BUFx3_ASAP7_75t_SL       5   91.3     67.1    80.7    0.3     0.8     3.6
-   rebuffer1203                                       INVx1_ASAP7_75t_L       14   19.2    146.9   151.0    2.8     2.9     3.6
-   u_walker_bid.step_minimum[4]$_DFFE_PP_             SDFHx2_ASAP7_75t_L       6  109.1    159.1   179.7    4.6     7.7     3.1
-   rebuffer1089                                       INVx1_ASAP7_75t_L       13   13.2    118.6   123.3    1.0     1.0     3.1
-   rebuffer7206                                       INVx1_ASAP7_75t_SL      19   20.1    135.9   143.0    1.8     1.9     2.9
-   u_walker_bid.g_slot[16].u_slot.active$_SDFFE_PP0P_ SDFHx3_ASAP7_75t_L      37   55.2    161.1   161.3    6.6     8.8     2.2
-   u_walker_bid._22348_                               OA21x2_ASAP7_75t_SL     32   32.6    122.8   127.2    7.1     9.5     2.1
-   u_walker_offer.u_price._05782_                     INVx1_ASAP7_75t_L       13    6.2    113.6   117.2    0.6     1.1     2.0
-   u_walker_bid._23324_                               FAx1_ASAP7_75t_SL        1    8.9     99.1   102.2    0.8     1.6     2.0
-   u_walker_bid._16051_                               INVx1_ASAP7_75t_SL      13   11.3    107.1   111.3    2.9     3.4     2.0
-   u_walker_offer.u_price._06219_                     INVx1_ASAP7_75t_SL      13    5.0     98.9   101.7    0.4     0.6     1.9
-   rebuffer3270                                       INVx1_ASAP7_75t_SL      14   13.4    111.7   114.6    1.5     1.5     1.5
-   rebuffer2991                                       BUFx3_ASAP7_75t_SL      35   27.2    101.3   101.5    5.1     8.1     1.4
-   u_walker_offer._23666_                             FAx1_ASAP7_75t_SL        1   31.8    178.5   179.8    2.3     1.9     1.2
-   u_walker_offer.u_price._09319_                     FAx1_ASAP7_75t_L         2    1.0    100.0   100.8    0.1     0.2     0.8
-   u_walker_bid.bank_minimum[287]$_DFF_P_             SDFHx1_ASAP7_75t_L       3   31.5     88.4   103.9    1.9     2.4     0.5
-   u_walker_bid.g_slot[0].u_slot.active$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_L       6   22.4    107.0   111.6    0.7     1.0     0.3
-   u_walker_offer.u_price._08805_                     FAx1_ASAP7_75t_L         3    1.2    135.8   136.5    0.2     0.2     0.2
-   u_walker_bid._16419_                               AO32x2_ASAP7_75t_SL     32   19.3    116.6   118.4    0.6     0.6     0.2
-   u_out_arbiter._3582_                               OR3x4_ASAP7_75t_SL      36   56.7     85.0    92.6    0.9     1.4     0.2
-   rebuffer1628                                       INVx1_ASAP7_75t_SL       4   48.3    148.7   142.8    8.0     7.4     0.2
-   rebuffer2982                                       BUFx6f_ASAP7_75t_L      35   36.3     62.9    65.6    5.7     7.4     0.0
-   u_walker_bid.g_slot[8].u_slot.active$_SDFFE_PP0P_  SDFHx3_ASAP7_75t_L      24   29.7    106.6   110.7    1.3     1.1    -0.2
-   rebuffer6876                                       BUFx3_ASAP7_75t_SL      33   39.5    100.8   106.4    4.8     9.1    -0.2
-   u_walker_bid._14058_                               INVx4_ASAP7_75t_SL      42   52.9    107.5   113.6    0.7     2.8    -0.4
-   u_walker_offer.u_price._05874_                     AND2x2_ASAP7_75t_SL     29   29.1    118.5   118.3    1.2     1.7    -1.1
-   u_walker_bid.u_price._06468_                       OR3x4_ASAP7_75t_SL      37   59.5     89.1    91.5    3.6     4.8    -1.1
-   u_walker_bid.u_price._06457_                       OR3x2_ASAP7_75t_SL      26   35.7    106.3   109.2    1.6     0.6    -1.1
-   u_walker_bid.u_price._08907_                       FAx1_ASAP7_75t_L         3    1.2    131.2   128.9    0.2     0.3    -1.4
-   u_walker_offer.u_price._05741_                     INVx2_ASAP7_75t_SL      31   30.5    118.6   117.6    1.7     0.9    -2.1
-   u_walker_bid._14059_                               INVx4_ASAP7_75t_SL      40   47.1     98.4   101.7    4.5     6.1    -3.2
-   u_walker_bid.u_price._07183_                       OR2x4_ASAP7_75t_SL      42   36.1     80.6    81.8    0.6     0.8    -3.3
-   u_walker_offer.u_price._07296_                     AND2x4_ASAP7_75t_SL     38   33.2     76.1    77.9    1.6     1.6    -3.5
-   rebuffer3237                                       BUFx4_ASAP7_75t_SL      35   43.0     85.5    88.1    1.9     2.5    -5.4
-   rebuffer2979                                       INVx8_ASAP7_75t_SL      45   59.1     62.3    65.1    3.3     1.0    -5.6
-   u_walker_offer._22774_                             FAx1_ASAP7_75t_L         1   10.9    127.7   114.6    0.6     0.7    -8.8
+   ... 50 more, down to -8.8 ps
 
    with the net limits (3 nets)
    load_slew8680                                      BUFx10_ASAP7_75t_L       5  110.6     37.5    47.5    4.6     8.3     5.7
@@ -292,10 +248,6 @@ Not checked
 * Hold paths and the fast corner: the specification names the 200 worst paths, which we read as setup
   paths at the slow corner, where the stage margins are set.
 * Coupling: the SPEF's coupling capacitance is read as capacitance to ground, as in the flow's timing.
-* The whole sign-off run on this layout has not been made; its slew, capacitance and fanout check reads
-  the libraries' limits, not these.
-* The loss from placement to the tree is now 45.5 ps, 0.5 ps over the placement stage's 45 ps margin,
-  although the tree stage still starts at +5.8 ps.
-* The SRAM clock lead moved with the layout: at FF bank 7 leads by 27.6 ps, and 276 hold buffers stand at
-  SRAM inputs (``reports/clock_route_fast.txt``). It stays under ``sram_clock_lead`` in
-  ``signoff/pending``.
+* The margin to 5% is not large: the worst path moved by 1.7 points between two runs of one attempt and
+  sits at +4.09% on the release layout. The excess left is on wires of 20 to 50 um between buffers,
+  which the limits do not change.
