@@ -10,9 +10,10 @@ floorplan are in the block's specification (*Implied pricer specification*),
 and every port and register in the interface specification (*Implied pricer
 interface*).
 
-Measured figures come from the whole sign-off run of the second route,
-``make signoff SIGNOFF_FLAGS=--record`` at commit 7e7c2cf
-(``runs/second_route.rst``), unless a line says otherwise. The outline, supply
+Measured figures come from the whole sign-off run of release 1.0,
+``make signoff SIGNOFF_FLAGS=--record`` at commit 35d7c67, whose layout the
+release commit 3aa86e2 keeps (``runs/release_1_0.rst``), unless a line says
+otherwise. The outline, supply
 and pin tables are generated from the block's LEF (see `Views`_).
 
 Outline and pins
@@ -73,13 +74,13 @@ north edges, so an M9 strap of the chip that abuts the block at its edge does
 not reach the block's straps. We have not tried either joint in a chip flow.
 
 The sign-off measures the static drop at TT (0.70 V) with the activity of the
-bench's workload (64.98 mW in all) and 3 mW for each SRAM at full access. It
+bench's workload (65.05 mW in all) and 3 mW for each SRAM at full access. It
 feeds each net at its M9 pins, so the figures run from the pins to the cells.
 The chip's drop from its supply to the pins adds to them. With the
 specification's 2% a rail for the whole path, the block takes half of the
 VDD budget and three fifths of the VSS budget.
 
-.. list-table:: Static drop, second route
+.. list-table:: Static drop, release 1.0
    :header-rows: 1
 
    * - Rail
@@ -174,7 +175,7 @@ late figures of the table. The chip's tree must therefore balance the
 registers that talk to the block (the decoder, the trigger block and the
 AHB-Lite fabric) against the block's clock pin plus this mean, at each
 corner. The spread about the mean is the block's
-own. Its port registers stay within 19.7 ps of the mean, against the
+own. Its port registers stay within 15.4 ps of the mean, against the
 sign-off's 62.1 ps. The Liberty models carry the tree as minimum and maximum
 clock tree path arcs on both clock pins, which a chip's clock tree tool can
 read as the pins' insertion delay.
@@ -331,7 +332,7 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Every
 flop is a scan flop except the synchronizer stages. No chain crosses between
 the clocks, so the fabric chain is shorter than the core chains.
 
-.. list-table:: Chains, second route
+.. list-table:: Chains, release 1.0
    :header-rows: 1
 
    * - Chains
@@ -422,23 +423,19 @@ same parasitics under different names.
 Caveats
 =======
 
-- The block is not signed off. Every group of the sign-off passes, but two of
-  the block's own targets are missed: the RC correlation on one path and the
-  SRAM clock lead in some banks. Both stand in ``signoff/pending`` with their
-  figures.
 - The kit has no drawn layout of the SRAM (``fakeram7_128x64``), so the GDS
   holds its abstract only. The SRAM also has a single typical timing view,
   used at every corner with a doubled derate. Figures that rest on the SRAM are
-  estimates: timing of the paths into and out of it (the worst hold path at FF
-  ends at bank 5's SRAM), its clock lead and its power, and with that the
+  estimates: timing of the paths into and out of it, its clock lead and its power, and with that the
   static drop.
 - The kit's extraction rules and technology LEF give vias no resistance, so
   the SPEF and every extracted figure count none. The global-route estimate,
-  which does, is up to 5.44% slower on one of the 200 worst paths
+  which does, is up to 4.09% slower on one of the 200 worst paths
   (``runs/rc_correlation.rst``).
 - The 94 drivers without parasitics in the SPEF are ``CON`` outputs of adder
-  cells that drive no load and have no wire. We counted them on the final
-  layout in a session of our own.
+  cells that drive no load and have no wire. We counted them on the second
+  route's layout in a session of our own; the release layout's views report
+  the same number, not traced again.
 - The joint of the chip's grid to the M9 straps, by Pad to M9 vias or M9
   shapes on the pin shapes, is untried in a chip flow (see `Power`_). The LEF
   leaves Pad open over the whole L, so a chip router may take signals over

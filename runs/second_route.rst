@@ -30,7 +30,7 @@ Stages
 ------
 
 Setup at SS and hold at FF in ps (``build/layout/reports/timing_*.txt``), layout view with ``scan_en``
-free. Cells include 1,965 taps.
+free. Cells include 4,237 tap and end-cap cells (1,965 taps and 2,272 end caps).
 
 ===================================== ====== ======= ======== ========== ========
 Stage                                 WNS    Hold    Overflow Violations Cells
