@@ -107,6 +107,17 @@ commit and the command that made it.
      - 0 (router's checker)
      - 103,385 with taps
      - 18,397.6 with SRAMs
+   * - Release 1.0 (``release_1_0.rst``)
+     - 35d7c67, then 3aa86e2
+     - ``make signoff SIGNOFF_FLAGS=--record``, then ``SIGNOFF_FLAGS=--release``, clean checkouts
+     - detailed route and fill, GDS, views, whole sign-off; SIGNOFF PASS in both
+     - +85.0 (SS, extracted); sign-off +94.9
+     - 0
+     - +9.4 (FF); sign-off +9.6
+     - 0
+     - 0 (router's checker); sign-off drc passes
+     - 103,385 with taps
+     - 18,397.6 with SRAMs
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
