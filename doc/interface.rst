@@ -306,7 +306,7 @@ Malformed updates
 
 A malformed update is taken like any other (the transfer completes) and then
 dropped. It changes no ladder, marks nothing dirty, cancels no walk and gives
-no record.
+no record, and it sets ``STATUS.dropped`` (`Dropped flag`_).
 
 .. list-table::
    :header-rows: 1
@@ -426,13 +426,13 @@ The slave serves word transfers only. A transfer is an address phase with
    * - 0x100
      - ``ID``
      - read
-     - 0x4950_0100
-     - block identity
+     - 0x4950_0101
+     - block identity, revision 1 in bits 7:0 (release 1.0 read 0x4950_0100)
    * - 0x104
      - ``STATUS``
-     - read
+     - read, write
      - 0x0000_0005
-     - state of the core and of the copy to it
+     - state of the core and of the copy to it, and the dropped flag
 
 Every other address, and every address with ``ahb_haddr[1:0]`` not zero, is
 unmapped.
@@ -491,13 +491,50 @@ leaves the register unchanged.
      - the copy of all 24 definitions after a reset is in progress. It
        falls when the copy of ``DEF[23]`` starts, and bit 1 stays high until
        that copy is acknowledged
-   * - 31:3
+   * - 3
+     - ``dropped``
+     - the core has dropped a malformed update (a row of `Malformed
+       updates`_ whose outcome is "dropped") since the flag was last cleared.
+       A write with bit 3 at 1 clears it, and the other bits of a write are
+       ignored
+   * - 31:4
      - 
      - read as 0
 
 After a fabric reset ``STATUS`` reads 0x0000_0005 until the fabric sees the core
 out of reset, two to three fabric cycles later when the core is running. Bit 2
 then stays high until the copy of ``DEF[23]`` starts.
+
+Dropped flag
+------------
+
+Every drop sets ``STATUS.dropped``, which stays set until software clears it,
+because a dropped update may leave a ladder that differs from the exchange's
+book. The drop's core cycle is the cycle after the update is taken on ``upd_``
+for the first three rows of `Malformed updates`_ (contract, action,
+quantity), which ingest judges. A new, change or delete that does not fit the
+ladder's count is dropped when it reaches the head of its bank's queue with
+the bank's update engine idle, which for an idle bank is the second cycle
+after the update is taken.
+
+- With no earlier notice in flight, the flag is set at the third rising edge
+  of ``clk_fabric`` after the end of the core cycle that follows the drop's
+  cycle, or at the fourth where the synchronizer's first stage resolves
+  late. A ``STATUS`` read whose address phase ends at that edge already
+  returns it.
+- In every case the flag is set no later than 19 fabric cycles (47.5 ns)
+  after the end of the drop's core cycle, and never before the drop. So a
+  ``STATUS`` read whose address phase ends 19 fabric cycles or more after a
+  drop returns bit 3 at 1, unless a clear took effect after the flag was set
+  for that drop. The bound is derived in the specification (*Dropped updates
+  and their notice*).
+- A clear takes effect at the edge that ends the data phase of the
+  ``STATUS`` write. Where a drop's notice sets the flag at that same edge,
+  the flag stays set. A read in the transfer after the clear, whose address
+  phase is the write's data phase, returns the cleared flag.
+- A drop may set the flag twice, when it comes while an earlier drop's
+  notice is in flight. The flag is never set without a drop in the 19 fabric
+  cycles before.
 
 Responses and wait states
 -------------------------
@@ -519,7 +556,9 @@ Responses and wait states
        then OKAY
    * - write of an invalid definition
      - the wait state, then the two-cycle ERROR, and no copy is started
-   * - write to ``ID`` or ``STATUS``
+   * - write to ``STATUS``
+     - no wait state, OKAY. Bit 3 at 1 clears ``STATUS.dropped``
+   * - write to ``ID``
      - two-cycle ERROR
    * - any transfer to an unmapped address, or with ``ahb_hsize`` other than 2
      - two-cycle ERROR
@@ -566,12 +605,29 @@ fifth edge after the pin rises. The minimum pulses are in `Top ports`_.
      - ``ahb_hreadyout = 1``, ``ahb_hresp = 0`` and ``ahb_hrdata = 0``. No
        address phase is taken, so a transfer in reset has no effect. All
        definitions read 0 after it
+   * - ``STATUS.dropped``
+     - keeps its value: the core reset never sets it and never clears it. A
+       drop whose notice the fabric has not seen when the reset reaches the
+       core's registers (e_(a+2)) may be lost, and so may a drop that waits
+       behind that notice. The reset empties every ladder, so the book that
+       software rebuilds after it is not affected by those drops
+     - 0 from e_(a+2) of ``clk_fabric``, and 0 in the first cycle after the
+       reset ends. A drop whose notice has not set the flag when the reset
+       reaches the fabric's registers is not lost: the core holds its notice
+       through the reset, and the flag is set within 19 fabric cycles after
+       e_(b+4). A drop whose notice set the flag before e_(a+2) is not
+       reported again
    * - ``scan_out``
      - as the chains' last flops
      - as the chains' last flops
 
 An AHB transfer whose data phase is cut by the fabric reset completes with
 OKAY and has no lasting effect, because the reset clears the definitions.
+
+With both resets together, each for at least its minimum, ``STATUS.dropped``
+reads 0 after both have ended until a drop after the core reset is reported.
+Every notice in flight is withdrawn by the core reset before the fabric runs
+again.
 
 Requests that meet
 ==================
@@ -635,7 +691,21 @@ Where two requests can meet on one address or resource, this is the outcome.
    * - an update during the post-reset clear
      - not taken, ``upd_ready`` is 0
    * - malformed updates
-     - taken and dropped (`Malformed updates`_)
+     - taken and dropped (`Malformed updates`_), and ``STATUS.dropped`` is set
+       (`Dropped flag`_)
+   * - malformed updates in a row, one every second core cycle, and drops in
+       ingest and in several banks in one cycle
+     - one flag for all of them. Drops that come while a notice is in flight
+       wait for the next notice, so each one is reported within the bound
+   * - a drop and a ``STATUS`` clear in the same fabric cycle
+     - the flag is set after the clear, because a drop's notice reaches the
+       flag at least two fabric cycles after the drop
+   * - a drop's notice and a clear at the same fabric edge
+     - the flag stays set
+   * - a ``STATUS`` read in the data phase of a clear
+     - the read returns bit 3 as the clear leaves it
+   * - a ``STATUS`` write that also sets bits other than 3
+     - OKAY, and those bits are ignored
    * - an offer that rounds past 2^32 - 1
      - the record has ``price = 0xFFFF_FFFF`` and ``qty = 0``, and the walk
        goes on

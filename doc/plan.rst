@@ -17,7 +17,8 @@ Each step takes the smallest quantity left across the legs, consumes it from
 every leg and moves on the legs that ran out. The price of a step is the mean
 of the legs' current prices, rounded down to the strategy tick for a bid and up
 for an offer. The walk's levels leave on the ``imp_`` link for the trigger
-block.
+block. A malformed update is dropped, and ``STATUS.dropped`` tells software
+that a ladder may no longer match the exchange's book.
 
 The core logic runs on ``clk_core`` at 805.66 MHz. The AHB-Lite slave and the
 master copy of the definitions run on ``clk_fabric`` at 400 MHz, which is
@@ -101,6 +102,9 @@ into a shadow copy in the core.
                    out_arbiter --> imp_                         |
                                                                 |
    ahb_ --> ahb_regs (fabric) --> def_crossing (both clocks) ---+
+               ^
+               | STATUS.dropped
+   ingest, ladder_bank x10 --> drop_crossing (both clocks)
 
 .. list-table:: Units
    :header-rows: 1
@@ -150,6 +154,11 @@ into a shadow copy in the core.
      - both
      - four-phase copy of definitions into the core's shadow, core reset
        seen by the fabric
+   * - ``drop_crossing``
+     - 1
+     - both
+     - four-phase notice of dropped updates from the core to
+       ``STATUS.dropped``
    * - wrappers
      - 
      - 
@@ -602,6 +611,130 @@ a four-phase request and acknowledge handshake, with both levels through
 A copy on an idle crossing writes the shadow entry about 3.8 ns after the
 request rises. The fabric sees the crossing busy for 7 fabric cycles
 (17.5 ns), so copies can follow one every 8 fabric cycles (20 ns).
+
+Dropped updates and their notice
+--------------------------------
+
+Release 1.1 adds ``STATUS.dropped`` (interface specification, *Dropped
+flag*). A dropped update may leave a ladder that differs from the exchange's
+book, so software must learn of every drop.
+
+- Ingest and each bank register a one-cycle pulse, ``update_dropped``, in the
+  cycle after a drop. Ingest drops in the cycle after it takes an update, and
+  a bank when the update reaches the head of its queue with the engine idle.
+  The bank's pulse register runs on the free core clock, because the engine
+  clock can stop in the cycle after a drop.
+- ``drop_crossing`` takes the OR of the eleven pulses. With no notice in
+  flight, the next core edge raises ``notice``, a level that enters the
+  fabric through ``sync_2ff``. A drop while a notice is in flight sets
+  ``pending``, and the next notice starts as soon as the last one is
+  complete. No drop is lost, and drops in a row share a notice.
+- The fabric registers the synchronized notice as ``seen``, which returns
+  to the core through a second ``sync_2ff`` as the acknowledge. The rise of
+  the notice (the synchronized level high with ``seen`` still low) sets the
+  flag. The core lowers ``notice`` on the acknowledge, and raises no new one
+  until the acknowledge has fallen: a four-phase handshake, as for the
+  definitions.
+- ``ahb_regs`` holds the flag. A ``STATUS`` write is registered in its
+  address phase and takes ``ahb_hwdata[3]`` in its only data cycle. The
+  flag's next value is ``drop_seen | (dropped & ~clear)``, so a set and a
+  clear at one edge leave it set. Reads return that next value in bit 3, so
+  the transfer after a clear reads the cleared flag, as for every register.
+- We did not use a toggle. After a core reset alone the core's toggle would
+  restart at 0 while the fabric's copy could be 1, which reads as a notice.
+  With the handshake only a rising notice sets the flag, and a core reset
+  only lowers the notice.
+
+The resets act on the notice as follows.
+
+- A core reset clears ``notice``, ``pending`` and the acknowledge
+  synchronizer, and leaves the flag as it is. A notice that the fabric has
+  not yet seen is withdrawn, so drops in the last few cycles before the
+  reset can go unreported. The reset empties every ladder, which software
+  rebuilds after it in any case. A stale acknowledge can still be high for a
+  few cycles after the release, and the core waits for it to fall before its
+  next notice.
+- A fabric reset clears ``seen``, the notice synchronizer and the flag. The
+  core keeps its notice high and unanswered through the reset, and the
+  fabric sees it once the reset ends, so a drop that has not yet set the flag
+  is reported after the reset. A notice that set the flag before the reset
+  reached the fabric's registers is answered, because ``seen`` is high for at
+  least one fabric cycle, which two core edges sample at the specified
+  clocks. The core then lowers it, and that drop is not reported again.
+- With both resets, the core reset reaches the core's registers (within
+  3T_c of its pin's fall) before the fabric runs again (at least 3T_f after
+  its pin's rise), so every notice is withdrawn and the flag reads 0 after
+  both.
+- Neither minimum reset length grows. The notice waits through either reset,
+  and a stale acknowledge only delays the next notice.
+
+Bound of the flag
+-----------------
+
+We use D and the periods of *Reset timing*, with one edge more for a first
+stage that resolves late: a level that changes at t0 is at the output of the
+second stage by ``t0 + D + 3T``, and the register behind it acts by
+``t0 + D + 4T``. Times count from the end of the drop's core cycle, when its
+pulse register rises. The worst case is a drop in the cycle after a notice
+was raised, which must wait for that whole handshake.
+
+.. list-table:: From a drop to the flag
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - ns
+     - Fabric cycles
+     - Core cycles
+   * - with no notice in flight: the notice rises at the next core edge,
+       T_c, and sets the flag, D + 4T_f
+     - 12.48
+     - 4.99
+     - 10.06
+   * - worst case: the notice in flight is seen and ``seen`` rises,
+       D + 4T_f
+     - 11.24
+     - 4.50
+     - 9.06
+   * - the acknowledge reaches the core, which lowers the notice, D + 4T_c
+     - 6.21
+     - 2.48
+     - 5.00
+   * - the low notice reaches the fabric, which lowers ``seen``, D + 4T_f
+     - 11.24
+     - 4.50
+     - 9.06
+   * - the low acknowledge reaches the core, which raises the pending
+       notice, D + 4T_c
+     - 6.21
+     - 2.48
+     - 5.00
+   * - that notice sets the flag, D + 4T_f
+     - 11.24
+     - 4.50
+     - 9.06
+   * - worst case sum, 5D + 12T_f + 8T_c
+     - 46.14
+     - 18.45
+     - 37.17
+
+The specified bound is 19 fabric cycles (47.5 ns). In the bench, with no wire
+delay and no metastability, each crossing takes at most 3T of its receiving
+clock, so the flag comes within ``T_c + 3T_f`` (3.5 fabric cycles) on an
+idle crossing and within ``9T_f + 6T_c`` (12.0) in the worst case.
+
+The bound is ``13T_c + 12T_f`` at other clock ratios, since D is one core
+period. With the fabric at 400 MHz it is 15.3 fabric cycles for a core four
+times as fast as the fabric (T_c = 0.625 ns), 18.5 at the specified clocks
+and 25 for a core as slow as the fabric. The fabric-reset rule above needs
+two core edges inside one fabric cycle, T_c < T_f / 2 (1.2412 against
+1.25 ns). A slower core can miss a one-cycle ``seen`` and report the drop a
+second time after the fabric reset, which is harmless.
+
+Drops come at most once every two core cycles from ingest, and every bank can
+drop in the same cycle. Each drop either raises a notice or sets ``pending``,
+which only a new notice clears, so the rate of drops changes only how many
+share a notice.
 
 Data formats
 ============
@@ -1381,6 +1514,9 @@ All flops are scan flops except the two synchronizer stages of each
   and hold both resets high, and in ``func`` both are 0.
 - The RTL declares the scan ports and ties ``scan_out`` low. The scan stage
   connects them.
+- Release 1.1's flops are scan flops too, but for the two synchronizers of
+  ``drop_crossing``. The ECO makes them scan flops and adds them at the end of
+  a chain of their own clock, so the chains still keep to one domain.
 
 Clock gates sit behind ``clock_gate`` (test enable tied to ``scan_en``) and
 gate whole register groups. There are 53 of them.
@@ -1450,11 +1586,17 @@ name ``bench_`` followed by the figure's name.
    * - ``top_latency_cycles``
      - the largest latency as defined in *Latency budget* over the run
      - at most 24
+   * - ``drop_flag_fabric_cycles``
+     - the largest number of fabric cycles from the end of a drop's core
+       cycle to the end of the address phase of the first ``STATUS`` read
+       that returns the flag, with ``STATUS`` read in every cycle and no
+       clear in between
+     - at most 19
 
 Runs
 ----
 
-The bench has ten tests, selected by ``+test=NAME``, in eleven runs: random
+The bench has eleven tests, selected by ``+test=NAME``, in twelve runs: random
 also runs with a second seed, and resets with a short, randomly initialised start.
 
 .. list-table::
@@ -1485,8 +1627,10 @@ also runs with a second seed, and resets with a short, randomly initialised star
      - leg counts 4 to 20, every tick, remainders, the top of the range and
        offer overflow
    * - ahb
-     - register map, sizes, errors, wait states and writes during the core
-       reset, with the AHB-Lite protocol checker
+     - register map (``ID`` 0x4950_0101), sizes, errors, wait states, the
+       ``STATUS`` write's OKAY with no wait state and the ``ID`` write's
+       ERROR, and writes during the core reset, with the AHB-Lite protocol
+       checker
    * - resets
      - each reset alone and both together, at the specified minimum, in
        mid-traffic and in each cycle of a definition transfer, an AHB access
@@ -1497,6 +1641,16 @@ also runs with a second seed, and resets with a short, randomly initialised star
        still complete
    * - random
      - everything at random, with definition changes, stalls and resets
+   * - drops
+     - ``STATUS.dropped``: each malformed class sets the flag, at the edge of
+       *Dropped flag* when the crossing is idle and within the bound in every
+       case; the clear; a clear in the drop's fabric cycle and at the edge
+       where the notice arrives; drops every second core cycle; a core reset
+       alone in mid-traffic with the flag set and with it clear; a fabric
+       reset alone with a notice in flight; a read in the first cycle after
+       each reset ends; both resets at their minimum, alone and together,
+       from a random start and in each cycle of the notice's handshake.
+       It prints ``drop_flag_fabric_cycles``
 
 Every run also fails when a figure passes its goal, or when a latency passes
 22 cycles, the worst case of *Latency budget* without contention.
@@ -1573,6 +1727,13 @@ sign-off's bench.
      - the AHB slave and the crossing with an AHB-Lite checker, every register
        rule, and each reset at its minimum and at the derived bounds in every
        cycle of a copy
+   * - ``drop_crossing_tb``
+     - the drop notice alone at core periods of 0.625, 1.2412 and 2.5 ns
+       against the 2.5 ns fabric: drops at random and every second cycle,
+       the set time against ``T_c + 3T_f`` on an idle crossing and
+       ``9T_f + 6T_c`` in any case, no drop left unreported, no set without a
+       drop, and each reset alone and both together at random points of the
+       handshake
 
 Other checks outside the bench are a scan shift simulation through every chain
 and a four-state simulation in which no control output is unknown after
