@@ -4,6 +4,7 @@ SYNTH = gatesyn
 SYNTH_THREADS = 4
 SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(TECH_DIR) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(RTL)
 SYNTH_TOOL_INPUTS = tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl
+ECO_SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(TECH_DIR) $(ECO_SYNTH_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(ECO_RTL)
 
 # EQUIVALENCE
 # RTL against the synthesized netlist, guided by synthesis's stages; both clocks listed. The two quoted
