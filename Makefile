@@ -202,6 +202,51 @@ clean:
 # Project checks that sign-off does not make
 include tests/checks.mk
 
+# ECO SOURCES
+# Release 1.0's RTL, bench and unit benches stay as they are. The ECO's
+# patches in eco/ are applied to a copy in $(ECO_SRC), which the ECO's
+# synthesis, benches and sign-off configuration read.
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v tests/unit/*))
+ECO_NEW_RTL = drop_crossing.v
+ECO_RTL = $(sort $(RTL:rtl/%=$(ECO_SRC)/rtl/%) $(addprefix $(ECO_SRC)/rtl/,$(ECO_NEW_RTL)))
+ECO_SRC_STAMP = $(ECO_SRC)/patched.md5
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-src eco-synth
+
+$(STAMPS)/eco_src.md5: FORCE
+	$(call content_stamp,patch -p1,$(ECO_PATCHES) $(ECO_COPIED))
+
+$(ECO_SRC_STAMP): $(STAMPS)/eco_src.md5
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp --parents -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "FAIL eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	@for file in $(ECO_RTL); do test -f $$file || { echo "FAIL eco-src: no $$file"; exit 1; }; done
+	cp $< $@
+
+$(ECO_RTL): $(ECO_SRC_STAMP)
+
+eco-src: $(ECO_SRC_STAMP)
+
+# The patched RTL through release 1.0's synthesis script
+$(STAMPS)/eco_synth.md5: $(ECO_SRC_STAMP) $(TECH_FILES) FORCE
+	$(call content_stamp,$(ECO_SYNTH_COMMAND),$(ECO_RTL) $(SDC_FUNC) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(SYNTH_TOOL_INPUTS))
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.md5
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
 # WHOLE SIGN-OFF
 # From a clean checkout: every build to GDS and the views, then the sign-off
 # command over every group beside the project's own checks on the routed
