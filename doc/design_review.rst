@@ -8,10 +8,16 @@ concrete failing case, and every one was found to stand. The plan carries each
 fix, and no requirement was eased. The cycle-level refinement that followed
 was reviewed in the same way (DR-12 to DR-15). DR-16 to DR-18 are our own,
 found while writing the specification, and DR-19 to DR-22 came from the
-first full pass through layout and sign-off.
+first full pass through layout and sign-off. The plan for release 1.1, the
+dropped flag, was reviewed in the same way before its bench and its ECO were
+written, by a reviewer who had no part in the change and read only the
+requirements and the plan for it (DR-23 to DR-29). Each finding was checked
+against the plan and stands; the fixes are all in the specifications, and
+the RTL needed none.
 
-Severity is high for wrong or lost output or a missed target, and medium for
-a target at risk or a large cost.
+Severity is high for wrong or lost output or a missed target, medium for a
+target at risk or a large cost, and low for a statement that is wrong or
+unclear but does no harm.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +198,72 @@ a target at risk or a large cost.
      - tap buffers kept beside their taps, and the constraints read once
        parasitics exist at each stage
      - hold loss from the tree to global route in ``make stage-margins``
+   * - DR-23
+     - A drop sets the flag and ``seen`` at 7.0 ns, and a fabric reset reaches
+       the fabric's registers at 9.5 ns and clears both. The core still sees
+       the one-cycle ``seen`` and lowers its notice, so after the reset the
+       flag reads 0, while the ladder that the drop left stays. One fabric
+       cycle earlier, the same drop is reported again after the reset
+     - medium
+     - the fabric reset clears the flag, as asked. The interface
+       specification now says that after a fabric reset the flag tells
+       nothing of earlier drops, and software treats every ladder as
+       unverified (rebuild, or also reset the core)
+     - bench run drops, the flag at 0 in the first read after each fabric
+       reset; the rule for software in the integration notes
+   * - DR-24
+     - The reset tests are placed only in each cycle of a definition
+       transfer. No run resets either domain in each cycle of the notice
+       handshake (about 18 core cycles, longer with ``pending`` set) or checks
+       the outcomes of *Resets at the ports* for it
+     - medium
+     - each reset alone and both together, at the minimum, in every core
+       cycle of a notice handshake, with and without a drop waiting, with
+       the flag checked against *Resets at the ports*
+     - bench run drops; unit bench ``drop_crossing_tb``, resets at random
+       points of the handshake
+   * - DR-25
+     - The bound, "no drop is lost" and "never set without a drop" are stated
+       without the resets. A fabric reset held from -10 to 240 ns over a drop
+       at 0 gives a read of 0 at 250 ns and a set with no drop before it. A
+       core reset at 14.0 ns clears a drop waiting in ``pending`` behind a
+       notice that the fabric saw at 11.24 ns, which the list of lost drops
+       left out (up to 37 core cycles, not "the last few")
+     - low
+     - each statement holds outside a reset of either domain, and the core
+       reset's row names drops behind a seen notice, up to 37 core cycles
+       before e_(a+2)
+     - bench run drops and ``drop_crossing_tb`` check the bound and the
+       no-set rule only outside resets
+   * - DR-26
+     - Software reads the flag set by drop A, drop B sets it again while
+       software rebuilds, and the clear written after the rebuild erases B.
+       No order was given
+     - low
+     - software clears first and rebuilds after it, stated in the interface
+       specification and the integration notes
+     - none; a rule for software
+   * - DR-27
+     - "The fourth edge where the first stage resolves late" leaves out path
+       delay: a notice that reaches the first stage 0.8 ns after its rise,
+       past a fabric edge 0.3 ns after it, is set at the fourth edge with no
+       metastability
+     - low
+     - the fourth edge is given for a notice that reaches the first stage
+       too late for the first edge, by path delay or late resolution
+     - none; the bound already covers it
+   * - DR-28
+     - The claim that two core edges sample a one-cycle ``seen`` leaves 17.6
+       ps of margin on a 2.5 ns pulse, and the limit given for slower cores
+       (T_c < T_f / 2) was wrong: one clean edge is all that is needed
+     - low
+     - the rule is stated as one core edge inside the pulse clear of the
+       sampling window
+     - none; a miss only reports a drop again
+   * - DR-29
+     - The worst case was worded as a drop in the cycle after a notice was
+       raised, which waits 44.89 ns. The worst is a drop in the cycle that
+       ends as the notice rises, 46.14 ns, which the table's figure gives
+     - low
+     - the wording follows the table
+     - ``drop_crossing_tb``, the measured worst against ``9T_f + 6T_c``

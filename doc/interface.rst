@@ -503,7 +503,9 @@ leaves the register unchanged.
 
 After a fabric reset ``STATUS`` reads 0x0000_0005 until the fabric sees the core
 out of reset, two to three fabric cycles later when the core is running. Bit 2
-then stays high until the copy of ``DEF[23]`` starts.
+then stays high until the copy of ``DEF[23]`` starts. Bit 3 can rise in that
+time where the core held a notice through the reset, so the value can also
+read 0x0000_000D.
 
 Dropped flag
 ------------
@@ -519,22 +521,27 @@ after the update is taken.
 
 - With no earlier notice in flight, the flag is set at the third rising edge
   of ``clk_fabric`` after the end of the core cycle that follows the drop's
-  cycle, or at the fourth where the synchronizer's first stage resolves
-  late. A ``STATUS`` read whose address phase ends at that edge already
-  returns it.
-- In every case the flag is set no later than 19 fabric cycles (47.5 ns)
-  after the end of the drop's core cycle, and never before the drop. So a
-  ``STATUS`` read whose address phase ends 19 fabric cycles or more after a
-  drop returns bit 3 at 1, unless a clear took effect after the flag was set
-  for that drop. The bound is derived in the specification (*Dropped updates
-  and their notice*).
+  cycle. It is set at the fourth where the notice reaches the synchronizer's
+  first stage too late for the first edge, through path delay or late
+  resolution, which simulation does not show. A ``STATUS`` read whose
+  address phase ends at that edge already returns it.
+- Outside a reset of either domain (see `Resets at the ports`_), the flag is
+  set no later than 19 fabric cycles (47.5 ns) after the end of the drop's
+  core cycle, and never before the drop. So a ``STATUS`` read whose address
+  phase ends 19 fabric cycles or more after a drop returns bit 3 at 1, unless
+  a clear took effect after the flag was set for that drop. The bound is
+  derived in the specification (*Bound of the flag*).
 - A clear takes effect at the edge that ends the data phase of the
   ``STATUS`` write. Where a drop's notice sets the flag at that same edge,
   the flag stays set. A read in the transfer after the clear, whose address
   phase is the write's data phase, returns the cleared flag.
 - A drop may set the flag twice, when it comes while an earlier drop's
-  notice is in flight. The flag is never set without a drop in the 19 fabric
-  cycles before.
+  notice is in flight. Outside a reset, the flag is never set without a drop
+  in the 19 fabric cycles before.
+- Software clears the flag first and then rebuilds its books. A drop before
+  the clear's edge is then covered by the rebuild, and a later drop sets the
+  flag again. A clear written after the rebuild can erase a drop that came
+  during it.
 
 Responses and wait states
 -------------------------
@@ -607,16 +614,20 @@ fifth edge after the pin rises. The minimum pulses are in `Top ports`_.
        definitions read 0 after it
    * - ``STATUS.dropped``
      - keeps its value: the core reset never sets it and never clears it. A
-       drop whose notice the fabric has not seen when the reset reaches the
-       core's registers (e_(a+2)) may be lost, and so may a drop that waits
-       behind that notice. The reset empties every ladder, so the book that
-       software rebuilds after it is not affected by those drops
+       drop whose notice, or the pending notice raised after it, the fabric
+       has not seen when the reset reaches the core's registers (e_(a+2)) may
+       be lost. That covers drops up to 37 core cycles before e_(a+2). The
+       reset empties every ladder, so the book that software rebuilds after
+       it is not affected by those drops
      - 0 from e_(a+2) of ``clk_fabric``, and 0 in the first cycle after the
        reset ends. A drop whose notice has not set the flag when the reset
        reaches the fabric's registers is not lost: the core holds its notice
        through the reset, and the flag is set within 19 fabric cycles after
        e_(b+4). A drop whose notice set the flag before e_(a+2) is not
-       reported again
+       reported again. The ladders keep every drop through a fabric reset, so
+       after it the flag tells nothing of earlier drops: software that
+       resets the fabric alone treats every ladder as unverified, and
+       rebuilds the books or also resets the core
    * - ``scan_out``
      - as the chains' last flops
      - as the chains' last flops

@@ -628,7 +628,8 @@ book, so software must learn of every drop.
   flight, the next core edge raises ``notice``, a level that enters the
   fabric through ``sync_2ff``. A drop while a notice is in flight sets
   ``pending``, and the next notice starts as soon as the last one is
-  complete. No drop is lost, and drops in a row share a notice.
+  complete. Outside a reset no drop is lost, and drops in a row share a
+  notice.
 - The fabric registers the synchronized notice as ``seen``, which returns
   to the core through a second ``sync_2ff`` as the acknowledge. The rise of
   the notice (the synchronized level high with ``seen`` still low) sets the
@@ -649,18 +650,23 @@ The resets act on the notice as follows.
 
 - A core reset clears ``notice``, ``pending`` and the acknowledge
   synchronizer, and leaves the flag as it is. A notice that the fabric has
-  not yet seen is withdrawn, so drops in the last few cycles before the
+  not yet seen is withdrawn, and so is ``pending`` behind a notice that was
+  seen, so drops up to 37 core cycles (the worst case below) before the
   reset can go unreported. The reset empties every ladder, which software
-  rebuilds after it in any case. A stale acknowledge can still be high for a
-  few cycles after the release, and the core waits for it to fall before its
-  next notice.
+  rebuilds after it in any case. The fabric lowers ``seen`` within
+  D + 4T_f (11.24 ns) of the withdrawal, long before the 128-cycle clear
+  lets a drop in again, and the core would in any case wait for a stale
+  acknowledge to fall before its next notice.
 - A fabric reset clears ``seen``, the notice synchronizer and the flag. The
   core keeps its notice high and unanswered through the reset, and the
   fabric sees it once the reset ends, so a drop that has not yet set the flag
   is reported after the reset. A notice that set the flag before the reset
   reached the fabric's registers is answered, because ``seen`` is high for at
-  least one fabric cycle, which two core edges sample at the specified
-  clocks. The core then lowers it, and that drop is not reported again.
+  least one fabric period, so one core edge samples it clear of the sampling
+  window while T_c is less than T_f minus that window. The core then lowers
+  it, and that drop is not reported again. The fabric reset clears a flag
+  that the ladders still stand behind, so software that resets the fabric
+  alone must treat every ladder as unverified (DR-23).
 - With both resets, the core reset reaches the core's registers (within
   3T_c of its pin's fall) before the fabric runs again (at least 3T_f after
   its pin's rise), so every notice is withdrawn and the flag reads 0 after
@@ -675,8 +681,10 @@ We use D and the periods of *Reset timing*, with one edge more for a first
 stage that resolves late: a level that changes at t0 is at the output of the
 second stage by ``t0 + D + 3T``, and the register behind it acts by
 ``t0 + D + 4T``. Times count from the end of the drop's core cycle, when its
-pulse register rises. The worst case is a drop in the cycle after a notice
-was raised, which must wait for that whole handshake.
+pulse register rises. The worst case is a drop in the cycle that ends as an
+earlier drop's notice rises, which must wait for that whole handshake. A
+reset of either domain suspends the bound (interface specification,
+*Resets at the ports*).
 
 .. list-table:: From a drop to the flag
    :header-rows: 1
@@ -726,10 +734,10 @@ idle crossing and within ``9T_f + 6T_c`` (12.0) in the worst case.
 The bound is ``13T_c + 12T_f`` at other clock ratios, since D is one core
 period. With the fabric at 400 MHz it is 15.3 fabric cycles for a core four
 times as fast as the fabric (T_c = 0.625 ns), 18.5 at the specified clocks
-and 25 for a core as slow as the fabric. The fabric-reset rule above needs
-two core edges inside one fabric cycle, T_c < T_f / 2 (1.2412 against
-1.25 ns). A slower core can miss a one-cycle ``seen`` and report the drop a
-second time after the fabric reset, which is harmless.
+and 25 for a core as slow as the fabric. The fabric-reset rule above holds
+while one core edge falls inside a one-period ``seen`` clear of the sampling
+window. A core too slow for that could miss it and report the drop a second
+time after the fabric reset, which is harmless.
 
 Drops come at most once every two core cycles from ingest, and every bank can
 drop in the same cycle. Each drop either raises a notice or sets ``pending``,
@@ -1649,7 +1657,8 @@ also runs with a second seed, and resets with a short, randomly initialised star
        alone in mid-traffic with the flag set and with it clear; a fabric
        reset alone with a notice in flight; a read in the first cycle after
        each reset ends; both resets at their minimum, alone and together,
-       from a random start and in each cycle of the notice's handshake.
+       from a random start and in each cycle of the notice's handshake, with
+       and without a drop waiting behind it (DR-24).
        It prints ``drop_flag_fabric_cycles``
 
 Every run also fails when a figure passes its goal, or when a latency passes
