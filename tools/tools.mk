@@ -38,3 +38,12 @@ SIM = poppy
 
 # Four-state run of the RTL; the argument is a file list
 XCHECK_SIM_COMMAND = $(SIM) sim --seed 1 --threads 1 --top xcheck_tb -f $(1)
+
+# ECO EQUIVALENCE
+# Release 1.1's patched RTL against its synthesized netlist, and against the netlist of the ECO'd
+# database with scan held off as for the placed netlist
+ECO_EQUIV_COMMAND = tclsh tools/equiv.tcl $(TECH_DIR) $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages \
+	$(ECO_CHECKS_DIR)/equiv $(TOP) $(EQUIV_THREADS) $(EQUIV_WALL_S) '' '' $(ECO_RTL)
+ECO_EQUIV_ROUTED_COMMAND = tclsh tools/equiv.tcl $(TECH_DIR) $(ECO_ROUTED_NETLIST) $(ECO_SYNTH_DIR)/stages \
+	$(ECO_CHECKS_DIR)/equiv-routed/check $(TOP) $(EQUIV_THREADS) $(EQUIV_WALL_S) \
+	'$(EQUIV_PLACED_HELD)' '$(EQUIV_PLACED_REMOVED)' $(ECO_RTL)
