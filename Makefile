@@ -32,12 +32,12 @@ LAYOUT_TARGETS = layout equiv-placed layout-picture route views
 LAYOUT_CI_TARGETS = layout equiv-placed utilization-case
 endif
 
-.PHONY: all tech synth counts early equiv equiv-placed equiv-placed-cases test tech-check tech-cases unit function ci clean FORCE
+.PHONY: all tech synth counts early equiv equiv-placed equiv-placed-cases test tech-check tech-cases unit function function-eco ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
-ci: test function synth counts early $(LAYOUT_CI_TARGETS)
+ci: test function function-eco synth counts early $(LAYOUT_CI_TARGETS)
 
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
@@ -176,6 +176,10 @@ unit:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# The same on release 1.1, with the patched RTL and bench
+function-eco: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-eco
+
 tech-check: $(TECH_FILES)
 	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
 
@@ -247,28 +251,52 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.md5
 
 eco-synth: $(ECO_NETLIST)
 
+# ECO STAGES, VIEWS AND CHECKS
+ifneq ($(wildcard flow/eco.mk),)
+include flow/eco.mk
+endif
+include flow/eco_views.mk
+include tests/eco_checks.mk
+
 # WHOLE SIGN-OFF
 # From a clean checkout: every build to GDS and the views, then the sign-off
 # command over every group beside the project's own checks on the routed
 # layout. All parts run even when one fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# `make signoff` signs off release 1.1, the ECO'd block that is handed off,
+# after rebuilding release 1.0's database; `make signoff-1.0` signs off
+# release 1.0 with its own configuration.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_DIR = $(BUILD)/signoff/whole
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
 OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
     integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases
+ECO_OWN_CHECKS = eco-checks eco-equiv eco-equiv-routed eco-clock-lead eco-clock-lead-cases \
+    eco-integration-pins-check eco-integration-pins-cases views-check-lef-cases eco-unit
 
-.PHONY: signoff
-
-signoff: all
-	@mkdir -p $(BUILD)/signoff
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \
-	    > $(BUILD)/signoff/whole.log 2>&1 & run=$$!; \
+# Arguments: configuration, log folder, project checks
+define whole_signoff
+	@mkdir -p $(2)
+	@signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2)/report \
+	    > $(2)/whole.log 2>&1 & run=$$!; \
 	failed=""; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
-	    tail -3 $(BUILD)/signoff/$$check.log; \
+	for check in $(3); do \
+	    $(MAKE) --no-print-directory $$check > $(2)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    tail -3 $(2)/$$check.log; \
 	done; \
 	wait $$run || failed="$$failed signoff"; \
-	tail -1 $(BUILD)/signoff/whole.log; \
+	tail -1 $(2)/whole.log; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endef
+
+.PHONY: signoff signoff-1.0 eco-unit
+
+signoff: all eco eco-views
+	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),$(BUILD)/signoff/eco,$(ECO_OWN_CHECKS))
+
+signoff-1.0: all
+	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release_1_0,$(OWN_CHECKS))
+
+# Release 1.1's unit benches, from the patched copy of tests/unit
+eco-unit: $(ECO_SRC_STAMP)
+	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)"

@@ -4,8 +4,8 @@ design = "eco/design.json"
 
 [files]
 synth = "build/eco/synth/implied_pricer.v"
-def = "build/eco/layout/eco_final.def"
-gds = "build/eco/layout/eco_final.gds"
+def = "build/eco/final/9_final.def"
+gds = "build/eco/final/9_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -83,3 +83,15 @@ to = ["u_fabric_reset.drive_first"]
 modes = ["func"]
 reason = "the pin reaches the first distribution flop only through the scan-mode select, which func holds at the synchronizer's output"
 
+
+# PLANTED FAULTS
+# Each is planted in the patched copy of the sources, after make has made it
+[[fault]]
+name = "core_reset_sets_flag"
+build = "make eco-src && patch -s -p1 -d build/eco/src < tests/cases/faults/eco/core_reset_sets_flag.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+name = "notice_one_stage"
+build = "make eco-src && patch -s -p1 -d build/eco/src < tests/cases/faults/eco/notice_one_stage.patch && make eco-synth && openroad -exit -no_init tests/cases/faults/eco/netlist_def.tcl"
+fails = "crossings:synchroniser/u_drop_crossing.notice"
