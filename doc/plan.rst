@@ -654,9 +654,11 @@ The resets act on the notice as follows.
   seen, so drops up to 37 core cycles (the worst case below) before the
   reset can go unreported. The reset empties every ladder, which software
   rebuilds after it in any case. The fabric lowers ``seen`` within
-  D + 4T_f (11.24 ns) of the withdrawal, long before the 128-cycle clear
-  lets a drop in again, and the core would in any case wait for a stale
-  acknowledge to fall before its next notice.
+  D + 4T_f (11.24 ns) of the withdrawal, well inside the minimum reset, and
+  the 128-cycle clear lets no drop in before then. The acknowledge
+  synchronizer is reset with the core, so a core reset far below the
+  minimum could let a new notice meet a stale acknowledge and end early;
+  the unit bench shows that loss with an 8-cycle reset at T_c = 0.625 ns.
 - A fabric reset clears ``seen``, the notice synchronizer and the flag. The
   core keeps its notice high and unanswered through the reset, and the
   fabric sees it once the reset ends, so a drop that has not yet set the flag
