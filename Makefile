@@ -37,7 +37,7 @@ endif
 
 all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
-ci: test function function-eco synth counts early $(LAYOUT_CI_TARGETS)
+ci: test function function-eco eco-unit-changed synth counts early $(LAYOUT_CI_TARGETS)
 
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
@@ -289,7 +289,7 @@ define whole_signoff
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
 
-.PHONY: signoff signoff-1.0 eco-unit
+.PHONY: signoff signoff-1.0 eco-unit eco-unit-changed
 
 signoff: all eco eco-views
 	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),$(BUILD)/signoff/eco,$(ECO_OWN_CHECKS))
@@ -297,6 +297,12 @@ signoff: all eco eco-views
 signoff-1.0: all
 	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release_1_0,$(OWN_CHECKS))
 
-# Release 1.1's unit benches, from the patched copy of tests/unit
+# Release 1.1's unit benches, from the patched copy of tests/unit; CI runs
+# the two whose bench the patch changes
+ECO_UNIT_TARGETS ?= all
+
 eco-unit: $(ECO_SRC_STAMP)
-	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)"
+	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" $(ECO_UNIT_TARGETS)
+
+eco-unit-changed:
+	$(MAKE) eco-unit ECO_UNIT_TARGETS="drop_crossing fabric"

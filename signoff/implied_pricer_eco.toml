@@ -84,6 +84,58 @@ modes = ["func"]
 reason = "the pin reaches the first distribution flop only through the scan-mode select, which func holds at the synchronizer's output"
 
 
+# FROZEN
+# Release 1.0's routed and filled database, from which the ECO starts
+[frozen]
+start = "build/layout/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # the new flops, each a new sink of its clock tree
+    "g_bank[0].u_bank.update_dropped$_SDFF_PP0_", "g_bank[1].u_bank.update_dropped$_SDFF_PP0_",
+    "g_bank[2].u_bank.update_dropped$_SDFF_PP0_", "g_bank[3].u_bank.update_dropped$_SDFF_PP0_",
+    "g_bank[4].u_bank.update_dropped$_SDFF_PP0_", "g_bank[5].u_bank.update_dropped$_SDFF_PP0_",
+    "g_bank[6].u_bank.update_dropped$_SDFF_PP0_", "g_bank[7].u_bank.update_dropped$_SDFF_PP0_",
+    "g_bank[8].u_bank.update_dropped$_SDFF_PP0_", "g_bank[9].u_bank.update_dropped$_SDFF_PP0_",
+    "u_ahb_regs.dropped$_DFF_P_", "u_ahb_regs.status_write_phase$_DFF_P_",
+    "u_drop_crossing.notice$_SDFFE_PP0P_", "u_drop_crossing.pending$_SDFFE_PP0P_",
+    "u_drop_crossing.seen$_SDFF_PP0_", "u_drop_crossing.u_sync_notice.stage_first$_SDFF_PP0_",
+    "u_drop_crossing.u_sync_notice.stage_second$_SDFF_PP0_",
+    "u_drop_crossing.u_sync_seen.stage_first$_SDFF_PP0_",
+    "u_drop_crossing.u_sync_seen.stage_second$_SDFF_PP0_", "u_ingest.update_dropped$_SDFF_PP0_",
+    # the gates of the old ID, STATUS and response logic in ahb_regs, left without loads and removed
+    "u_ahb_regs._1500_", "u_ahb_regs._1501_", "u_ahb_regs._1502_", "u_ahb_regs._1503_", "u_ahb_regs._1504_",
+    "u_ahb_regs._1505_", "u_ahb_regs._1506_", "u_ahb_regs._1507_", "u_ahb_regs._1508_", "u_ahb_regs._1509_",
+    "u_ahb_regs._1510_", "u_ahb_regs._1530_", "u_ahb_regs._1531_", "u_ahb_regs._1532_", "u_ahb_regs._1533_",
+    "u_ahb_regs._1534_", "u_ahb_regs._1535_", "u_ahb_regs._1536_", "u_ahb_regs._1537_", "u_ahb_regs._1538_",
+    "u_ahb_regs._1539_", "u_ahb_regs._1540_", "u_ahb_regs._1706_", "u_ahb_regs._1724_", "u_ahb_regs._2046_",
+    "u_ahb_regs._2047_", "u_ahb_regs._2048_", "u_ahb_regs._2156_", "u_ahb_regs._2157_", "u_ahb_regs._2158_",
+    "u_ahb_regs._2159_", "u_ahb_regs._2160_", "u_ahb_regs._2161_", "u_ahb_regs._2162_", "u_ahb_regs._2176_",
+    "u_ahb_regs._2179_"
+]
+reason = "release 1.1 is an ECO on release 1.0's routed database: its 20 new flops join the clock tree at existing leaves, and the 36 gates of ahb_regs that the new cones replace are removed"
+
+# ECO TARGETS
+# Derived in the ECO's run record. The patch is the 623 cells that the ECO
+# takes from the patched netlist (20 registers and 603 cone cells): cells
+# added, hold and repair buffers included, stay within twice that. No
+# unchanged cell moves or changes size. The edit touches 1,633 nets, and the
+# router may move as many neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 1246
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3266
+
 # PLANTED FAULTS
 # Each is planted in the patched copy of the sources, after make has made it
 [[fault]]
