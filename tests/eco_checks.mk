@@ -24,8 +24,11 @@ eco-scan-flush: $(ECO_FINAL_ODB) $(ECO_CHAINS)
 eco-vt-share: $(ECO_FINAL_ODB)
 	$(ECO_SUBMAKE) vt-share CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DATABASE=$(ECO_FINAL_ODB)
 
+# The bench's file list is given whole: the release's RTL list names the
+# sources that make copies, and must not change
 eco-xcheck: $(ECO_RTL)
-	$(ECO_SUBMAKE) xcheck CHECKS_DIR=$(ECO_CHECKS_DIR) RTL="$(ECO_RTL)"
+	$(ECO_SUBMAKE) xcheck CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    XCHECK_BENCH="$(ECO_RTL) $(filter-out $(RTL),$(XCHECK_BENCH))"
 
 # The cases that fail each check on a bad input, on the ECO's inputs where they take a layout
 eco-checks-cases: $(ECO_FINAL_ODB) $(ECO_CHAINS)
