@@ -304,5 +304,5 @@ ECO_UNIT_TARGETS ?= all
 eco-unit: $(ECO_SRC_STAMP)
 	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" $(ECO_UNIT_TARGETS)
 
-eco-unit-changed:
-	$(MAKE) eco-unit ECO_UNIT_TARGETS="drop_crossing fabric"
+eco-unit-changed: $(ECO_SRC_STAMP)
+	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" drop_crossing fabric
