@@ -255,8 +255,8 @@ eco-synth: $(ECO_NETLIST)
 ifneq ($(wildcard flow/eco.mk),)
 include flow/eco.mk
 endif
-include flow/eco_views.mk
 include tests/eco_checks.mk
+include flow/eco_views.mk
 
 # WHOLE SIGN-OFF
 # From a clean checkout: every build to GDS and the views, then the sign-off

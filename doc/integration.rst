@@ -10,11 +10,17 @@ floorplan are in the block's specification (*Implied pricer specification*),
 and every port and register in the interface specification (*Implied pricer
 interface*).
 
-Measured figures come from the whole sign-off run of release 1.0,
+The block handed off is release 1.1, an ECO on release 1.0's routed
+database that adds ``STATUS.dropped`` and the identity 0x4950_0101 (see
+`Registers for software`_). The ECO keeps every port, pin, the outline, the
+grid and every unchanged cell's place, and adds 857 cells
+(``runs/eco_release_1_1.rst``). Figures that the ECO changes (timing, power,
+IR drop, scan chains, SRAM leads) are release 1.1's and say so. The others
+come from the whole sign-off run of release 1.0,
 ``make signoff SIGNOFF_FLAGS=--record`` at commit 35d7c67, whose layout the
-release commit 3aa86e2 keeps (``runs/release_1_0.rst``), unless a line says
-otherwise. The outline, supply
-and pin tables are generated from the block's LEF (see `Views`_).
+release commit 3aa86e2 keeps (``runs/release_1_0.rst``). The outline, supply
+and pin tables are generated from the block's LEF (see `Views`_), and are
+the same for both releases.
 
 Outline and pins
 ================
@@ -217,6 +223,26 @@ ports the chip sees the following.
 In ``scan_mode`` the reset pins drive the resets directly, past the
 synchronizers, and the tester holds both high while it shifts.
 
+Registers for software
+======================
+
+Release 1.1 reads 0x4950_0101 from ``ID`` (release 1.0 read 0x4950_0100),
+so software can tell the two apart. ``STATUS`` bit 3, ``dropped``, is set
+when the core drops a malformed update, and a ``STATUS`` write with bit 3 at
+1 clears it. The write completes with OKAY and no wait state, and its other
+bits are ignored. A write to ``ID`` still gets the two-cycle ERROR. The
+timing and the reset rules are in the interface specification, *Dropped
+flag* and *Resets at the ports*.
+
+- A read 19 fabric cycles (47.5 ns) or more after a drop returns the flag
+  set, outside a reset of either domain.
+- Software clears the flag first and rebuilds its books after the clear. A
+  clear written after the rebuild can erase a drop that came during it.
+- A core reset leaves the flag as it is, and empties every ladder.
+- A fabric reset clears the flag, but the ladders keep what earlier drops
+  did. After a fabric reset alone, software treats every ladder as
+  unverified: it rebuilds the books, or also resets the core.
+
 Port budgets and constraints
 ============================
 
@@ -332,7 +358,7 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Every
 flop is a scan flop except the synchronizer stages. No chain crosses between
 the clocks, so the fabric chain is shorter than the core chains.
 
-.. list-table:: Chains, release 1.0
+.. list-table:: Chains, release 1.1
    :header-rows: 1
 
    * - Chains
@@ -341,12 +367,15 @@ the clocks, so the fabric chain is shorter than the core chains.
    * - 0
      - ``clk_core``
      - 1,064
-   * - 1 to 14
+   * - 1, 3 to 14
      - ``clk_core``
      - 1,065 each
+   * - 2
+     - ``clk_core``
+     - 1,078, with release 1.1's 13 core flops at its end
    * - 15
      - ``clk_fabric``
-     - 445
+     - 448, with release 1.1's three fabric flops at its end
 
 Both clocks shift at 100 MHz, with ``scan_en`` and ``scan_mode`` at 1. In
 functional mode both are 0. ``scan_en`` also opens every clock gate.
@@ -357,16 +386,21 @@ scan stage stitches the chains by location after global placement
 (``flow/scan_stitch.tcl``, ``scan_chains.txt``). The clock tree stage then
 orders each chain by clock leaf with the same flops and ends
 (``flow/cts.tcl``), and writes ``build/layout/scan_chains_cts.txt``, which
-``make views`` copies to ``implied_pricer_scan_chains.txt``. ``make checks``
-shifts a pattern through all 16 chains of the routed netlist in that order
-and passes (21,757 bits checked). We have made no test patterns beyond that
+``make views`` copies to ``implied_pricer_scan_chains.txt``. The ECO appends
+its flops to chains 2 and 15 and writes the order of release 1.1
+(``build/eco/final/scan_chains_cts.txt``). ``make eco-checks`` shifts a
+pattern through all 16 chains of release 1.1's routed netlist in that order
+and passes (22,157 bits checked). We have made no test patterns beyond that
 shift.
 
 Views
 =====
 
-``make views`` builds every view into ``build/views`` from the final layout
-(``flow/views.mk``), and each file also has its own target there.
+``make eco-views`` builds every view of release 1.1 into ``build/eco/views``
+from the ECO'd database, with the scripts below (``flow/eco_views.mk``).
+``make views`` builds release 1.0's into ``build/views`` from its final
+layout (``flow/views.mk``), and each file also has its own target there.
+The read-back checks below run on both.
 
 .. list-table::
    :header-rows: 1
