@@ -1896,3 +1896,36 @@ Findings of our own
      - tap buffers kept beside their taps, hold loss in
        ``make stage-margins``
      - loss 4.8 ps, against 12 (35d7c67)
+   * - DR-23
+     - a fabric reset clears a flag that the ladders still stand behind
+     - bench run drops (the flag at 0 in the first read after each fabric
+       reset), the rule for software in the integration notes
+     - passes (6e8b1df)
+   * - DR-24
+     - no reset test in each cycle of the notice handshake
+     - bench run drops, each reset and both over every cycle of a
+       handshake, with and without a drop waiting; unit bench
+       ``drop_crossing_tb``
+     - passes (6e8b1df)
+   * - DR-25
+     - the bound and the no-loss rules stated without the resets
+     - bench run drops and ``drop_crossing_tb``, which hold the bound and the
+       no-set rule outside resets
+     - passes (6e8b1df)
+   * - DR-26
+     - no order given for the clear and the rebuild
+     - none; a rule for software in the interface specification and the
+       integration notes
+     - stated
+   * - DR-27
+     - the fourth edge left out path delay
+     - none; wording, within the bound
+     - stated
+   * - DR-28
+     - the one-cycle ``seen`` rule rested on two core edges
+     - none; wording, a miss only reports a drop again
+     - stated
+   * - DR-29
+     - the worst case was worded one core cycle early
+     - ``drop_crossing_tb``, the measured worst against ``9T_f + 6T_c``
+     - 26.24 ns against 29.95 at T_c = 1.2412 ns, passes (8b02048)

@@ -115,6 +115,94 @@ Sign-off's figures, power and IR drop are in *Sign-off* below.
 Sign-off
 --------
 
+``make signoff SIGNOFF_FLAGS=--record`` at commit 6e8b1df (in the working tree, whose only changes were
+to documents), beside an up-to-date build, took 54 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS implied_pricer-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and every project check of ``make signoff`` passed (make exit 0). It wrote the ``implied_pricer-eco``
+rows of ``runs/signoff.csv``; release 1.0's rows stay as they were.
+
+Worst paths, by mode and corner, against release 1.0's sign-off:
+
+.. code-block:: text
+
+   setup/func/SS  0.093319 ns (1.0: 0.094853) u_walker_offer.step_minimum[1]$_DFFE_PP_/QN to u_walker_offer.g_slot[0].u_slot.remaining[31]$_DFFE_PP_/D
+   setup/func/TT  0.27851 ns  (1.0: 0.27897)  imp_ready to u_out_arbiter.imp_data[52]$_SDFFE_PP0P_/D
+   setup/func/FF  0.35992 ns  (1.0: 0.36035)  imp_ready to u_out_arbiter.imp_data[52]$_SDFFE_PP0P_/D
+   hold/func/SS   0.023266 ns (1.0: 0.023048) scan_in[15] to u_ahb_regs.definition[15][3]$_DFFE_PP_/SI
+   hold/func/TT   0.013686 ns (1.0: 0.01358)  (same path)
+   hold/func/FF   0.009718 ns (1.0: 0.009599) (same path)
+   setup/shift/SS 0.67286 ns  (1.0: 0.7104)   u_core_reset.drive_second$_DFF_P_/QN to u_def_crossing.u_sync_core_reset.stage_first$_SDFF_PP0_/D
+
+No path fails in any mode or corner, so the total negative slack is 0 everywhere, as in release 1.0.
+
+Power and IR drop (workload run with malformed updates, func, TT):
+
+.. code-block:: text
+
+   total 65.11 mW on the run test=workload, mode func, corner TT      (1.0: 65.05 mW)
+   annotated 100 % (at least 95), of 429111 pins
+   drop/VDD 1.0067 % (at most 2), 7.05 mV at g_bank[1].u_bank.u_sram.u_macro (41.192, 162)       (1.0: 1.0066 %)
+   drop/VSS 1.2224 % (at most 2), 8.56 mV at g_bank[4].u_bank.u_sram.u_macro (119.384, 161.616)  (1.0: 1.2224 %)
+
+Both rest on the SRAM's abstract and typical-only view, so they are estimates.
+
+Clocks: 16,459 clock pins. The clock-pin slew is 43.6 ps at TT (release 1.0: 32.5), at the clock pin of
+``g_bank[9].u_bank.update_dropped``, one of the new flops, against 60. Port register skew is 15.4 ps at
+SS, as in release 1.0. DRC ran 258 rules with no judged marker, LVS found no short and no open, the
+router's rules hold, the crossings check finds the new synchronizers (``synchroniser/u_drop_crossing.notice``,
+2 crossings) and no unlisted crossing, and ``equiv`` and ``rtl`` pass. ``rtl`` leaves 406 of 50,199
+compare points to random simulation, all arithmetic, as in release 1.0.
+
+Bench, coverage, mutants and faults on the patched sources: 12 runs pass, also as gate-level runs of the
+patched netlist and the ECO'd database from three random starts and from all ones;
+``drop_flag_fabric_cycles`` is 7.95; lines 99.765% and branches 99.516%; 30 of 30 and 20 of 20
+mutants caught; both planted faults caught:
+
+.. code-block:: text
+
+   core_reset_sets_flag pass caught by bench:run/test=drops: BENCH FAIL [drops] cycle 299: STATUS.dropped reads 1 at fabric cycle 147 with no drop that may have set it since the last clear or reset
+   notice_one_stage pass caught by crossings:synchroniser/u_drop_crossing.notice: u_drop_crossing.notice to u_drop_crossing.notice_sync: stage 1 of 2 (u_drop_crossing.notice_sync) must feed one f...
+
+Project checks
+--------------
+
+``make signoff`` runs the project's checks on release 1.1's database, views and patched RTL beside the
+sign-off command (``build/signoff/eco/*.log``):
+
+.. code-block:: text
+
+   PASS scan_flush: 16 chains, 448 to 1078 flops, 22157 bits checked
+   PASS vt_share: SLVT is 2.21% of the instances (2.12% with taps), at most 35%
+   PASS xcheck: control outputs known over 2666 core and 1323 fabric cycles from reset, 75 records
+   PASS sram_lead: 10 SRAMs lead by 42.0 to 51.4 ps at fast, within 40 to 60
+   PASS integration_pins: doc/integration_pins.rst is the table of build/eco/views/implied_pricer.lef (288 signal and 2 supply pins)
+   views_check_lef: pass        (build/eco/views)
+   views_check_liberty: pass    (build/eco/views)
+   equiv: eqcheck exit 0        (patched RTL against the patched netlist)
+   equiv: eqcheck exit 0        (patched RTL against the ECO'd database's netlist, scan_en at 0)
+   PASS drop_crossing_tb, UNIT PASS (every unit bench on the patched sources)
+
+Each check's cases failed as they must, on the ECO's inputs where they take a layout: scan flush, SLVT
+share, four-state, SRAM lead (2) and pin table (2). The LEF check's three cases run on release 1.0's LEF,
+whose pins and outline the ECO keeps. The proof of the ECO'd netlist fails against release 1.0's
+netlist as it must (at ``ahb_hrdata[0]``, run by hand into ``build/eco/work``).
+
+Three of release 1.0's project checks do not apply to the ECO, and were not run on it:
+
+- The RC correlation compares the flow's global-route estimate with extraction over the whole design.
+  The ECO routes 1,829 of some 102,000 signal nets again and keeps the rest of release 1.0's wiring, so
+  release 1.0's correlation (``rc_correlation.rst``) stands for the flow, and the ECO's own timing
+  is judged on the extracted SPEF.
+- The stage margins hold the placement, tree and global-route stages of a new layout. The ECO has no
+  such stages. Its patch met the global-route margins (+161.8 ps setup and +13.0 ps hold against 4 and
+  8), and its route closes at +83.4 ps and +9.6 ps, at or above zero.
+- The utilization by quarter and the placed-netlist cases are release 1.0's placement checks; the ECO
+  moves no placed cell.
+
 Spare cells
 -----------
 

@@ -118,6 +118,28 @@ commit and the command that made it.
      - 0 (router's checker); sign-off drc passes
      - 103,385 with taps
      - 18,397.6 with SRAMs
+   * - Release 1.1 ECO (``eco_release_1_1.rst``)
+     - c1b946e (flow), 8b02048 (patches)
+     - ``make eco`` from release 1.0's ``9_final.odb``
+     - incremental route of the patch, fill, GDS
+     - +83.4 (SS, extracted)
+     - 0
+     - +9.6 (FF)
+     - 0 (incremental global route)
+     - 0 (router's checker)
+     - 104,206 with taps (857 added, 36 removed)
+     - 18,518.6 with SRAMs
+   * - Release 1.1 recording run (``eco_release_1_1.rst``)
+     - 6e8b1df
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - ECO, views, whole sign-off of ``implied_pricer_eco.toml``; SIGNOFF PASS
+     - +83.4; sign-off +93.3
+     - 0
+     - +9.6; sign-off +9.7
+     - 0
+     - 0; sign-off drc passes
+     - 104,206 with taps
+     - 18,518.6 with SRAMs
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.

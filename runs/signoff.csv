@@ -15,3 +15,20 @@ implied_pricer,setup_slack_ns,0.094853
 implied_pricer,synth_cells,84772
 implied_pricer,timed_endpoints,67418
 implied_pricer,wire_length_um,660900
+implied_pricer-eco,bench_drop_flag_fabric_cycles,7.95
+implied_pricer-eco,bench_level_interval_cycles,3
+implied_pricer-eco,bench_top_latency_cycles,22
+implied_pricer-eco,bench_update_interval_cycles,16
+implied_pricer-eco,cell_area_um2,14753.8
+implied_pricer-eco,core_area_um2,43640.2
+implied_pricer-eco,die_area_um2,45500.8
+implied_pricer-eco,excepted_endpoints,116
+implied_pricer-eco,exceptions,15
+implied_pricer-eco,hold_slack_ns,0.009718
+implied_pricer-eco,max_delays_ns,1.2412
+implied_pricer-eco,period_ns,1.2412
+implied_pricer-eco,power_mw,65.1059
+implied_pricer-eco,setup_slack_ns,0.093319
+implied_pricer-eco,synth_cells,85182
+implied_pricer-eco,timed_endpoints,67490
+implied_pricer-eco,wire_length_um,686709
