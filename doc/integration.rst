@@ -80,13 +80,14 @@ north edges, so an M9 strap of the chip that abuts the block at its edge does
 not reach the block's straps. We have not tried either joint in a chip flow.
 
 The sign-off measures the static drop at TT (0.70 V) with the activity of the
-bench's workload (65.05 mW in all) and 3 mW for each SRAM at full access. It
+bench's workload (65.11 mW in all in release 1.1, 65.05 mW in release 1.0) and
+3 mW for each SRAM at full access. It
 feeds each net at its M9 pins, so the figures run from the pins to the cells.
 The chip's drop from its supply to the pins adds to them. With the
 specification's 2% a rail for the whole path, the block takes half of the
 VDD budget and three fifths of the VSS budget.
 
-.. list-table:: Static drop, release 1.0
+.. list-table:: Static drop, release 1.1 (release 1.0's to the last digit shown)
    :header-rows: 1
 
    * - Rail
@@ -119,7 +120,7 @@ pins, counted from the clock pin with its driving cell, derates included
 (``scripts/clock_report.tcl`` on the routed layout). The ten SRAMs are clocked
 ahead of their registers by design and are left out.
 
-.. list-table:: Clock trees, release layout
+.. list-table:: Clock trees, release 1.1
    :header-rows: 1
 
    * - Clock
@@ -131,49 +132,52 @@ ahead of their registers by design and are left out.
      - Clock-pin slew (ps)
    * - ``clk_core``
      - SS
-     - 253.5
-     - 271.7
-     - 290.1
-     - 36.6
-     - 46.1
+     - 254.2
+     - 272.6
+     - 291.1
+     - 37.0
+     - 63.5
    * - ``clk_core``
      - TT
-     - 189.1
-     - 204.0
-     - 219.8
-     - 30.7
-     - 33.5
+     - 189.6
+     - 204.7
+     - 221.0
+     - 31.4
+     - 45.2
    * - ``clk_core``
      - FF
-     - 152.8
-     - 166.8
-     - 182.7
-     - 30.0
-     - 28.1
+     - 153.0
+     - 167.3
+     - 183.7
+     - 30.8
+     - 36.4
    * - ``clk_fabric``
      - SS
-     - 83.1
-     - 84.3
-     - 85.6
-     - 2.6
+     - 83.3
+     - 84.7
+     - 86.4
+     - 3.1
      - 39.2
    * - ``clk_fabric``
      - TT
-     - 61.2
-     - 62.7
-     - 63.9
-     - 2.6
+     - 61.4
+     - 63.0
+     - 64.4
+     - 3.0
      - 28.9
    * - ``clk_fabric``
      - FF
-     - 49.2
-     - 50.8
-     - 51.9
-     - 2.8
-     - 24.1
+     - 49.3
+     - 51.0
+     - 52.4
+     - 3.1
+     - 24.9
 
-The worst slew anywhere in the core's clock network, clock gate inputs included, is 57.2 ps at
-TT (``u_walker_offer.g_slot[15].u_slot.u_gate.u_icg/CLK``).
+The table is ``scripts/clock_report.tcl`` on release 1.1's routed database and SPEF, one corner per
+session. The worst slew anywhere in the core's clock network, clock gate inputs included, is 57.5 ps at
+TT (``u_walker_offer.g_slot[15].u_slot.u_gate.u_icg/CLK``; 57.2 ps in release 1.0). The clock-pin slew
+of ``clk_core`` rose from 33.5 to 45.2 ps at TT, at the ECO's new flops on an existing leaf; sign-off
+reads 43.6 ps there, against its 60.
 
 Every port budget counts from the mean arrival at the block's registers,
 taken midway between the early and the late arrival, so about 5% below the
