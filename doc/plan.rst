@@ -1684,7 +1684,12 @@ checks below were added for survivors of earlier draws, each at the ports.
   update on an enabled strategy (latency), and a 700-cycle output stall
   during a dense stream (backpressure).
 
-Three mutants survive over the two draws that we ran (seeds 1 and 2), and we
+On release 1.1's patched RTL the default draw catches 30 of 30 and 20 of 20,
+after a check was added for one survivor (the shadow table's clock gate
+enable in ``def_crossing``: while ``STATUS.resend`` reads 1 after a core
+reset, strategy 23 may give only empty records, in the ahb run). Draws with
+seeds 2 and 3 leave survivors only in release 1.0's logic. Three mutants
+survive over the two draws that we ran on release 1.0 (seeds 1 and 2), and we
 found no input at the ports that shows them.
 
 - A leg slot's ``wait_current`` enable: ``want_current`` is 0 in every load

@@ -157,6 +157,17 @@ router's rules hold, the crossings check finds the new synchronizers (``synchron
 2 crossings) and no unlisted crossing, and ``equiv`` and ``rtl`` pass. ``rtl`` leaves 406 of 50,199
 compare points to random simulation, all arithmetic, as in release 1.0.
 
+SRAM clock lead on the mean of its 202 driving registers, in ps, banks 0 to 9
+(``scripts/clock_report.tcl`` on the ECO'd database, one corner per session; the window applies at FF):
+
+====== ===========================================================
+Corner Lead
+====== ===========================================================
+FF     42.0, 46.5, 48.1, 45.6, 51.4, 49.8, 49.4, 48.7, 48.9, 47.0
+TT     45.8, 56.3, 57.7, 52.9, 65.9, 62.2, 60.1, 59.2, 59.4, 63.3
+SS     55.9, 76.1, 76.8, 67.7, 94.0, 86.1, 81.8, 79.6, 79.7, 93.3
+====== ===========================================================
+
 Bench, coverage, mutants and faults on the patched sources: 12 runs pass, also as gate-level runs of the
 patched netlist and the ECO'd database from three random starts and from all ones;
 ``drop_flag_fabric_cycles`` is 7.95; lines 99.765% and branches 99.516%; 30 of 30 and 20 of 20
