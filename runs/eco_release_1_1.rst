@@ -125,6 +125,19 @@ to documents), beside an up-to-date build, took 54 minutes:
 and every project check of ``make signoff`` passed (make exit 0). It wrote the ``implied_pricer-eco``
 rows of ``runs/signoff.csv``; release 1.0's rows stay as they were.
 
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of db19db4, whose build was
+made there from an empty folder at 6e8b1df (27 minutes for ``make all eco eco-views``); the two commits
+differ only in documents and ``runs/signoff.csv``. The sign-off took 46 minutes beside a CI run:
+
+.. code-block:: text
+
+   SIGNOFF PASS implied_pricer-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  record       19 of 19 items passed
+
+Every figure equals the recording run's, and every project check passed (make exit 0). The clean clone
+rebuilt release 1.0's routed DEF (md5 6db46c27), the patched netlist (md5 06c2438f) and the ECO'd
+routed and final DEF (md5 7392a23f and d973b0c3) of the working tree.
+
 Worst paths, by mode and corner, against release 1.0's sign-off:
 
 .. code-block:: text

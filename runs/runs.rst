@@ -129,10 +129,10 @@ commit and the command that made it.
      - 0 (router's checker)
      - 104,206 with taps (857 added, 36 removed)
      - 18,518.6 with SRAMs
-   * - Release 1.1 recording run (``eco_release_1_1.rst``)
-     - 6e8b1df
-     - ``make signoff SIGNOFF_FLAGS=--record``
-     - ECO, views, whole sign-off of ``implied_pricer_eco.toml``; SIGNOFF PASS
+   * - Release 1.1 (``eco_release_1_1.rst``)
+     - 6e8b1df, then db19db4
+     - ``make signoff SIGNOFF_FLAGS=--record``, then ``SIGNOFF_FLAGS=--release`` in a clean clone
+     - ECO, views, whole sign-off of ``implied_pricer_eco.toml``; SIGNOFF PASS in both
      - +83.4; sign-off +93.3
      - 0
      - +9.6; sign-off +9.7
