@@ -32,12 +32,12 @@ LAYOUT_TARGETS = layout equiv-placed layout-picture route views
 LAYOUT_CI_TARGETS = layout equiv-placed utilization-case
 endif
 
-.PHONY: all tech synth counts early equiv equiv-placed equiv-placed-cases test tech-check tech-cases unit function function-eco ci clean FORCE
+.PHONY: all tech synth counts early equiv equiv-placed equiv-placed-cases test tech-check tech-cases unit function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
-ci: test function function-eco eco-unit-changed synth counts early $(LAYOUT_CI_TARGETS)
+ci: test function synth counts early $(LAYOUT_CI_TARGETS)
 
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
@@ -176,10 +176,6 @@ unit:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# The same on release 1.1, with the patched RTL and bench
-function-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-eco
-
 tech-check: $(TECH_FILES)
 	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
 
@@ -207,14 +203,15 @@ clean:
 include tests/checks.mk
 
 # ECO SOURCES
-# Release 1.0's RTL, bench and unit benches stay as they are. The ECO's
+# The released RTL, bench and unit benches stay as they are. An ECO's
 # patches in eco/ are applied to a copy in $(ECO_SRC), which the ECO's
-# synthesis, benches and sign-off configuration read.
+# synthesis, benches and sign-off configuration read. ECO_NEW_RTL names the
+# files that the patches add.
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v tests/unit/*))
-ECO_NEW_RTL = drop_crossing.v
+ECO_NEW_RTL =
 ECO_RTL = $(sort $(RTL:rtl/%=$(ECO_SRC)/rtl/%) $(addprefix $(ECO_SRC)/rtl/,$(ECO_NEW_RTL)))
 ECO_SRC_STAMP = $(ECO_SRC)/patched.md5
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -263,16 +260,10 @@ include flow/eco_views.mk
 # command over every group beside the project's own checks on the routed
 # layout. All parts run even when one fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# `make signoff` signs off release 1.1, the ECO'd block that is handed off,
-# after rebuilding release 1.0's database; `make signoff-1.0` signs off
-# release 1.0 with its own configuration.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
 OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
     integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases
-ECO_OWN_CHECKS = eco-checks eco-equiv eco-equiv-routed eco-clock-lead eco-clock-lead-cases \
-    eco-integration-pins-check eco-integration-pins-cases views-check-lef-cases eco-unit
 
 # Arguments: configuration, log folder, project checks
 define whole_signoff
@@ -289,20 +280,13 @@ define whole_signoff
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
 
-.PHONY: signoff signoff-1.0 eco-unit eco-unit-changed
+.PHONY: signoff eco-unit
 
-signoff: all eco eco-views
-	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),$(BUILD)/signoff/eco,$(ECO_OWN_CHECKS))
+signoff: all
+	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release,$(OWN_CHECKS))
 
-signoff-1.0: all
-	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release_1_0,$(OWN_CHECKS))
-
-# Release 1.1's unit benches, from the patched copy of tests/unit; CI runs
-# the two whose bench the patch changes
+# An ECO's unit benches, from the patched copy of tests/unit
 ECO_UNIT_TARGETS ?= all
 
 eco-unit: $(ECO_SRC_STAMP)
 	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" $(ECO_UNIT_TARGETS)
-
-eco-unit-changed: $(ECO_SRC_STAMP)
-	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" drop_crossing fabric

@@ -12,8 +12,10 @@
     "rtl/price_stage.v",
     "rtl/walker.v",
     "rtl/out_arbiter.v",
+    "rtl/revision_tie.v",
     "rtl/ahb_regs.v",
     "rtl/def_crossing.v",
+    "rtl/drop_crossing.v",
     "rtl/implied_pricer.v"
   ],
   "inc": [],
@@ -64,7 +66,8 @@
       "+test=resets",
       "+test=starvation",
       "+test=random +seed=2",
-      "+test=resets +short +seed=3 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +short +seed=3 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=drops"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,10 +22,14 @@ module ahb_regs (
     output wire [4:0]  copy_index,
     output wire [14:0] copy_entry,
     input  wire        copy_busy,
-    input  wire        core_ready
+    input  wire        core_ready,
+
+    // DROP NOTICE
+    input  wire        drop_seen
 );
 
-    localparam [31:0] IDENTITY = 32'h4950_0100;
+    localparam [15:0] PART = 16'h4950;
+    localparam [7:0]  BASE_RELEASE = 8'h02;
     localparam [4:0]  LAST_DEFINITION = 5'd23;
 
     // ADDRESS PHASE DECODE
@@ -42,7 +46,7 @@ module ahb_regs (
     assign address_definition = (ahb_haddr[11:7] == 5'd0) & (ahb_haddr[6:2] <= LAST_DEFINITION) & (ahb_haddr[1:0] == 2'd0);
     assign address_identity = ahb_haddr == 12'h100;
     assign address_status = ahb_haddr == 12'h104;
-    assign access_error = ~size_word | ~(address_definition | ((address_identity | address_status) & ~ahb_hwrite));
+    assign access_error = ~size_word | ~(address_definition | address_status | (address_identity & ~ahb_hwrite));
     assign definition_write = address_definition & ahb_hwrite;
 
     // WRITE DATA CHECK
@@ -170,10 +174,47 @@ module ahb_regs (
     assign copy_index = write_copy ? write_index : resend_index;
     assign copy_entry = write_copy ? commit_entry : resend_entry;
 
+    // DROPPED FLAG
+    // A STATUS write has no wait state, so its data is taken in its only data cycle
+    reg  status_write_phase;
+    reg  dropped;
+    wire dropped_clear;
+    wire dropped_next;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            status_write_phase <= 1'b0;
+        end else begin
+            status_write_phase <= transfer & address_status & ahb_hwrite & size_word;
+        end
+    end
+
+    // A notice and a clear in the same cycle leave the flag set
+    assign dropped_clear = status_write_phase & ahb_hwdata[3];
+    assign dropped_next = drop_seen | (dropped & ~dropped_clear);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dropped <= 1'b0;
+        end else begin
+            dropped <= dropped_next;
+        end
+    end
+
     // READ DATA
     reg  [14:0] read_entry;
+    wire [7:0]  metal_revision;
+    wire [31:0] identity;
     wire [31:0] status;
     integer     select;
+
+    revision_tie #(
+        .VALUE (8'h00)
+    ) u_revision (
+        .revision (metal_revision)
+    );
+
+    assign identity = {PART, BASE_RELEASE, metal_revision};
 
     always @(*) begin
         read_entry = 15'd0;
@@ -184,7 +225,8 @@ module ahb_regs (
         end
     end
 
-    assign status = {29'd0, resend_active, copy_busy, ~core_ready};
+    // A read in the data cycle of a clear returns the cleared flag
+    assign status = {28'd0, dropped_next, resend_active, copy_busy, ~core_ready};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -193,7 +235,7 @@ module ahb_regs (
             if (address_definition) begin
                 ahb_hrdata <= {read_entry[14], 12'd0, read_entry[13:11], 3'd0, read_entry[10:6], 2'd0, read_entry[5:0]};
             end else if (address_identity) begin
-                ahb_hrdata <= IDENTITY;
+                ahb_hrdata <= identity;
             end else if (address_status) begin
                 ahb_hrdata <= status;
             end

@@ -76,6 +76,7 @@ module implied_pricer #(
     wire [9:0]  q_full;
     wire [9:0]  bank_clear_active;
     wire        clear_active;
+    wire        ingest_dropped;
 
     assign clear_active = |bank_clear_active;
 
@@ -93,7 +94,8 @@ module implied_pricer #(
         .q_level      (q_level),
         .q_price      (q_price),
         .q_qty        (q_qty),
-        .q_full       (q_full)
+        .q_full       (q_full),
+        .update_dropped (ingest_dropped)
     );
 
     // LADDER BANKS
@@ -119,6 +121,7 @@ module implied_pricer #(
     wire [19:0]  bank_done_row;
     wire [9:0]   bank_done_side;
     wire [79:0]  hold_mask;
+    wire [9:0]   bank_dropped;
 
     genvar b;
     generate
@@ -159,7 +162,8 @@ module implied_pricer #(
                 .done_row             (bank_done_row[2 * b +: 2]),
                 .done_side            (bank_done_side[b]),
                 .clear_active         (bank_clear_active[b]),
-                .hold_mask            (hold_mask)
+                .hold_mask            (hold_mask),
+                .update_dropped       (bank_dropped[b])
             );
         end
     endgenerate
@@ -312,6 +316,21 @@ module implied_pricer #(
         .imp_ready           (imp_ready)
     );
 
+    // DROP NOTICE
+    wire drop;
+    wire drop_seen;
+
+    assign drop = ingest_dropped | (|bank_dropped);
+
+    drop_crossing u_drop_crossing (
+        .clk_core     (clk_core),
+        .core_rst_n   (core_rst_n),
+        .drop         (drop),
+        .clk_fabric   (clk_fabric),
+        .fabric_rst_n (fabric_rst_n),
+        .drop_seen    (drop_seen)
+    );
+
     // DEFINITIONS
     wire        copy_start;
     wire [4:0]  copy_index;
@@ -336,7 +355,8 @@ module implied_pricer #(
         .copy_index    (copy_index),
         .copy_entry    (copy_entry),
         .copy_busy     (copy_busy),
-        .core_ready    (core_ready)
+        .core_ready    (core_ready),
+        .drop_seen     (drop_seen)
     );
 
     def_crossing u_def_crossing (

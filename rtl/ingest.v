@@ -18,7 +18,9 @@ module ingest (
     output reg  [3:0]  q_level,
     output reg  [31:0] q_price,
     output reg  [31:0] q_qty,
-    input  wire [9:0]  q_full
+    input  wire [9:0]  q_full,
+
+    output reg         update_dropped  // a malformed update left in the cycle before
 );
 
     localparam ACTION_DELETE   = 2'd2;
@@ -122,6 +124,14 @@ module ingest (
 
     assign zero_quantity = (qty == 32'd0) & (action != ACTION_DELETE);
     assign drop = ~contract_valid | (action == ACTION_RESERVED) | zero_quantity;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            update_dropped <= 1'b0;
+        end else begin
+            update_dropped <= held_valid & drop;
+        end
+    end
 
     // DISPATCH
     // The queue full flag comes back one cycle late, so a bank pushed in the

@@ -44,7 +44,9 @@ module ladder_bank #(
     output wire [1:0]  done_row,
     output wire        done_side,
     output reg         clear_active,
-    input  wire [79:0] hold_mask
+    input  wire [79:0] hold_mask,
+
+    output reg         update_dropped  // an update was dropped in the cycle before
 );
 
     localparam ACTION_NEW      = 2'd0;
@@ -251,6 +253,15 @@ module ladder_bank #(
     assign engine_free = ~clear_active & (state == STATE_IDLE);
     assign start       = engine_free & candidate_valid & ~candidate_drop & ~candidate_held;
     assign take        = engine_free & candidate_valid & (candidate_drop | ~candidate_held);
+
+    // On the free clock, as the engine clock may stop after a drop
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            update_dropped <= 1'b0;
+        end else begin
+            update_dropped <= engine_free & candidate_valid & candidate_drop;
+        end
+    end
 
     always @(posedge engine_clk) begin
         if (!rst_n) begin

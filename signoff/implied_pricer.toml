@@ -44,6 +44,11 @@ from = ["u_def_crossing.request", "u_def_crossing.acknowledge", "u_core_reset.dr
 reason = "levels of the four-phase definition handshake, and the core reset as the fabric side sees it, each into a two-flop synchronizer (sync_2ff)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_drop_crossing.notice", "u_drop_crossing.seen"]
+reason = "levels of the four-phase drop notice, the core's notice into the fabric and the fabric's seen back to the core, each into a two-flop synchronizer (sync_2ff)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_def_crossing.payload"]
 to = ["u_def_crossing.capture"]
@@ -143,3 +148,12 @@ fails = "bench:run/test=workload"
 patch = "tests/cases/faults/sync_2ff_one_stage.patch"
 build = "make synth && openroad -exit -no_init tests/cases/faults/netlist_def.tcl"
 fails = "crossings:synchroniser/u_def_crossing.request"
+
+[[fault]]
+patch = "tests/cases/faults/drop_core_reset_sets_flag.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/drop_notice_one_stage.patch"
+build = "make synth && openroad -exit -no_init tests/cases/faults/netlist_def.tcl"
+fails = "crossings:synchroniser/u_drop_crossing.notice"

@@ -1,6 +1,9 @@
 module ahb_checker #(
   parameter int RESET_GRACE = 4,                // fabric cycles from reset assertion to the slave's reset state
-  parameter int WAIT_LIMIT = 256
+  parameter int WAIT_LIMIT = 256,
+  parameter bit [11:0] ID_ADDRESS = 12'h100,
+  parameter bit [11:0] STATUS_ADDRESS = 12'h104,
+  parameter bit [31:0] ID_VALUE = 32'h0
 ) (
   input logic clk,
   input logic rst_n,
@@ -30,6 +33,8 @@ module ahb_checker #(
   bit [2:0] held_size = '0;
   bit held_sel = 1'b0;
   int waits = 0;
+  bit [11:0] data_addr = '0;
+  bit [2:0] data_size = '0;
   int errors = 0;
   int transfers = 0;
   int error_responses = 0;
@@ -75,6 +80,25 @@ module ahb_checker #(
       end
       previous_error_first <= (hresp === 1'b1 && hreadyout === 1'b0);
 
+      // ID AND STATUS
+      // a STATUS write completes in its first data cycle with OKAY, an ID write gets the two-cycle ERROR, and
+      // the ID reads its value with no wait state
+      if (data_phase && data_size == 3'd2 && data_addr == STATUS_ADDRESS && data_write && waits == 0
+          && !(hreadyout === 1'b1 && hresp === 1'b0)) begin
+        errors <= errors + 1;
+        $error("AHB: STATUS write without a zero-wait OKAY (HREADYOUT %b HRESP %b)", hreadyout, hresp);
+      end
+      if (data_phase && data_size == 3'd2 && data_addr == ID_ADDRESS && data_write && waits == 0
+          && !(hreadyout === 1'b0 && hresp === 1'b1)) begin
+        errors <= errors + 1;
+        $error("AHB: ID write without the first ERROR cycle (HREADYOUT %b HRESP %b)", hreadyout, hresp);
+      end
+      if (data_phase && data_size == 3'd2 && data_addr == ID_ADDRESS && !data_write
+          && !(hreadyout === 1'b1 && hresp === 1'b0 && hrdata === ID_VALUE)) begin
+        errors <= errors + 1;
+        $error("AHB: ID read gave HREADYOUT %b HRESP %b HRDATA 0x%08h", hreadyout, hresp, hrdata);
+      end
+
       // WAIT STATES
       if (hreadyout === 1'b0) begin
         waits <= waits + 1;
@@ -98,6 +122,8 @@ module ahb_checker #(
       if (hready === 1'b1) begin
         data_phase <= hsel === 1'b1 && htrans[1] === 1'b1;
         data_write <= hwrite;
+        data_addr <= haddr;
+        data_size <= hsize;
         if (hsel === 1'b1 && htrans[1] === 1'b1) transfers <= transfers + 1;
         if (hresp === 1'b1) error_responses <= error_responses + 1;
       end

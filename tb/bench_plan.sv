@@ -25,7 +25,7 @@ package bench_plan;
 
   typedef enum int {
     SET_OFFER_INTERVAL, SET_OFFER_HIGH, SET_STREAM, SET_MALFORMED, SET_INTERVAL_ACTIVE, SET_LATENCY,
-    SET_READY_RANDOM, SET_PIPELINED, SET_ISSUE_IN_RESET, SET_STREAM_CONTRACTS
+    SET_READY_RANDOM, SET_PIPELINED, SET_ISSUE_IN_RESET, SET_STREAM_CONTRACTS, SET_STATUS_POLL, SET_CLEAR_PERIOD
   } setting_t;
 
   typedef enum int {
@@ -34,7 +34,8 @@ package bench_plan;
     CALL_CHECK_STARVATION, CALL_FIRST_ACCESS, CALL_CLEAR_AHB_QUEUE, CALL_DEEP_LADDERS, CALL_MARK_SOLO,
     CALL_CHECK_SOLO, CALL_MARK_ORDER, CALL_CHECK_ORDER, CALL_ARM_ALTERNATION, CALL_CHECK_ALTERNATION,
     CALL_MARK_PROTECTION, CALL_CHECK_PROTECTION, CALL_WIDE_QUANTITIES, CALL_MARK_ACCEPTS, CALL_CHECK_ACCEPTS,
-    CALL_SHALLOW_LADDERS
+    CALL_SHALLOW_LADDERS, CALL_SCHEDULE_CLEAR, CALL_CHECK_FLAG, CALL_CHECK_FLAG_SEEN, CALL_CHECK_DROPS,
+    CALL_MARK_SHADOW, CALL_CHECK_SHADOW
   } call_t;
 
   typedef struct {
@@ -155,6 +156,18 @@ package bench_plan;
       add_step(STEP_CALL, what, .x(x), .y(y));
     endfunction
 
+    // STATUS writes: bit 3 clears the dropped flag, the other bits are ignored
+    function void clear_flag();
+      ahb_transfer(1'b1, STATUS_ADDRESS, (random32() & ~32'h8) | 32'h8);
+      ahb_drain();
+    endfunction
+
+    function void check_flag(bit expected);
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+      ahb_drain();
+      call(CALL_CHECK_FLAG, expected);
+    endfunction
+
     function void read_back_definitions();
       for (int i = 0; i < STRATEGIES; i++) ahb_transfer(1'b0, 12'(i * 4), 32'h0);
       ahb_drain();
@@ -234,6 +247,8 @@ package bench_plan;
         end
       end
       drain("the sustained stream");
+      check_flag(1'b1);
+      call(CALL_CHECK_FLAG_SEEN);
       set(SET_INTERVAL_ACTIVE, 0);
       set(SET_READY_RANDOM, 0);
       set(SET_OFFER_INTERVAL, 0);
@@ -396,6 +411,7 @@ package bench_plan;
       drain("malformed updates");
       cycles(300);
       call(CALL_CHECK_MALFORMED);
+      check_flag(1'b1);
       quiesce("malformed updates");
       plan_cover_phase();
     endfunction
@@ -598,7 +614,11 @@ package bench_plan;
         ahb_transfer(1'b1, unmapped[x], 32'h8000_0400);
       end
       ahb_transfer(1'b1, ID_ADDRESS, 32'h0);
+      ahb_transfer(1'b1, ID_ADDRESS, 32'hFFFF_FFFF);
       ahb_transfer(1'b1, STATUS_ADDRESS, 32'h7);
+      ahb_transfer(1'b1, STATUS_ADDRESS, 32'hFFFF_FFF7);
+      ahb_transfer(1'b1, STATUS_ADDRESS, 32'hFFFF_FFFF);
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
       ahb_transfer(1'b1, 12'h008, 32'h8000_0400, 3'd2, 1'b0);
       ahb_transfer(1'b1, 12'h008, 32'h8000_0400, 3'd2, 1'b1, 2'b00);
       ahb_transfer(1'b1, 12'h008, 32'h8000_0400, 3'd2, 1'b1, 2'b01);
@@ -619,6 +639,11 @@ package bench_plan;
       write_definition(8, 1'b1, 8, 9, 4);
       ahb_transfer(1'b0, 12'h00C, 0, 3'd1);
       ahb_transfer(1'b0, 12'h004, 0, 3'd2, 1'b1, 2'b11, 3'd1);
+      ahb_transfer(1'b1, STATUS_ADDRESS, 32'h8);
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+      ahb_transfer(1'b1, ID_ADDRESS, 32'h8);
+      ahb_transfer(1'b1, STATUS_ADDRESS, 32'h0);
+      ahb_transfer(1'b0, ID_ADDRESS, 0);
       ahb_drain();
       set(SET_PIPELINED, 0);
       read_back_definitions();
@@ -642,11 +667,33 @@ package bench_plan;
       quiesce("writes during the core reset");
       ahb_transfer(1'b0, STATUS_ADDRESS, 0);
       ahb_drain();
+
+      // after a core reset a strategy stays disabled in the core until its copy arrives; writes to DEF[0]
+      // during the copy of all 24 are copied between them and hold back the copy of DEF[23]
+      write_definition(23, 1'b1, 0, 4, 0);
+      ahb_drain();
+      quiesce("strategy 23 on contracts 0 to 3");
+      set(SET_STATUS_POLL, 1);
+      reset(1);
+      wait_resets();
+      call(CALL_MARK_SHADOW, 23);
+      for (int i = 0; i < 16; i++) write_definition(0, 1'b1, i % 8, 4, 0);
+      wait_ready("the core reset before the copy of strategy 23");
+      build_book(0, 3, 2, 2, 1000);
+      drain("the legs of strategy 23");
+      for (int side = 0; side < 2; side++) send(2'd1, side, 0, 0, level_price(0, side, 0), 32'd3);
+      drain("an update on a leg of strategy 23");
+      cycles(400);
+      call(CALL_CHECK_SHADOW);
+      ahb_drain();
+      set(SET_STATUS_POLL, 0);
+      quiesce("the copy of strategy 23");
     endfunction
 
     // Each reset alone and together in mid-traffic, in each cycle of a definition transfer
     function void plan_resets(bit short_run);
       start_up();
+      check_flag(1'b0);
       build_book(0, 19, 4, 10, 10_000);
       drain("ladder build");
       define_random_strategies(8, 0, 19);
@@ -678,6 +725,7 @@ package bench_plan;
         end
         else define_random_strategies(8, 0, 19);
         read_back_definitions();
+        ahb_transfer(1'b0, STATUS_ADDRESS, 0);
         quiesce($sformatf("reset %0d in mid-traffic", kind));
       end
 
@@ -812,6 +860,8 @@ package bench_plan;
         set(SET_STREAM, 300);
         for (int w = 0; w < 10; w++) begin
           cycles(random_range(20, 200));
+          if (w % 3 == 0) ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+          if (w == 5) ahb_transfer(1'b1, STATUS_ADDRESS, 32'h8);
           if (random_below(4) == 0) ahb_transfer(1'b1, 12'(random_below(24) * 4), random32());
           else write_definition(random_below(24), random_below(5) != 0, random_below(20), random_range(4, 20),
                                 random_below(8));
@@ -835,6 +885,204 @@ package bench_plan;
         read_back_definitions();
         quiesce($sformatf("random round %0d", round));
       end
+    endfunction
+
+    // STATUS.dropped: every malformed class, the clear against the notice, drops in a row, and each reset
+    // with a notice in flight. STATUS is read in every fabric cycle that the plan leaves free.
+    function void plan_drops();
+      start_up();
+      set(SET_STATUS_POLL, 1);
+      check_flag(1'b0);
+
+      // contracts 1 to 9 hold 4 levels a side and contract 10 holds 16; no strategy is enabled, so the banks
+      // are idle and every drop's core cycle is known
+      for (int c = 1; c <= 10; c++) begin
+        for (int side = 0; side < 2; side++)
+          build_ladder(c, side, (c == 10) ? 16 : 4, 32'd1_000_000 + 32'(c) * 32'd10_000 + (side ? 32'd100 : 32'd0), 8,
+                       1, 1000);
+      end
+      drain("the drop ladders");
+      cycles(300);
+      check_flag(1'b0);
+
+      // EACH MALFORMED CLASS
+      for (int side = 0; side < 2; side++) begin
+        for (int kind = 0; kind < 11; kind++) begin
+          case (kind)
+            0: send(2'd0, side, 40, 0, 32'd5, 32'd5);
+            1: send(2'd1, side, 63, 0, 32'd5, 32'd5);
+            2: send(2'd3, side, 2, 0, 32'd5, 32'd5);
+            3: send(2'd0, side, 3, 0, 32'd5, 32'd0);
+            4: send(2'd1, side, 4, 1, 32'd5, 32'd0);
+            5: send(2'd0, side, 5, 5, 32'd5, 32'd5);
+            6: send(2'd0, side, 6, 15, 32'd5, 32'd5);
+            7: send(2'd1, side, 7, 4, 32'd5, 32'd5);
+            8: send(2'd1, side, 8, 15, 32'd5, 32'd5);
+            9: send(2'd2, side, 9, 4, 32'd0, 32'd0);
+            default: send(2'd2, side, 1, 11, 32'd0, 32'd0);
+          endcase
+          cycles(100);
+          check_flag(1'b1);
+          if (kind == 5) begin
+            ahb_transfer(1'b1, STATUS_ADDRESS, 32'hFFFF_FFF7);
+            check_flag(1'b1);
+          end
+          clear_flag();
+          cycles(100);
+          check_flag(1'b0);
+        end
+      end
+
+      // updates that are taken: a new on a full ladder drops its level 15 but is no drop, a delete without
+      // quantity, a new at level 15 of 15
+      send(2'd0, 1'b0, 10, 3, 32'd1_099_990, 32'd9);
+      send(2'd2, 1'b1, 10, 2, 32'd0, 32'd0);
+      send(2'd0, 1'b1, 10, 15, 32'd1_100_300, 32'd9);
+      send(2'd1, 1'b0, 10, 0, 32'd1_100_001, 32'd4);
+      drain("updates that are taken");
+      cycles(100);
+      check_flag(1'b0);
+
+      // CLEAR AGAINST A LONE DROP
+      // before the drop, in its fabric cycle, at the edge of its notice and after it
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int lead = 2; lead <= 22; lead++) begin
+          call(CALL_SCHEDULE_CLEAR, lead);
+          cycles(phase);
+          send(2'd3, 1'(lead % 2), 2, 0, 32'd5, 32'd5);
+          cycles(110);
+          clear_flag();
+        end
+      end
+
+      // A DROP BEHIND A NOTICE IN FLIGHT
+      // the clear undoes the first notice's set, and the second drop's own notice must set the flag again
+      for (int gap = 2; gap <= 24; gap += 2) begin
+        for (int lead = 6; lead <= 12; lead += 2) begin
+          call(CALL_SCHEDULE_CLEAR, lead);
+          send(2'd3, 1'b0, 2, 0, 32'd5, 32'd5);
+          cycles(gap);
+          send(2'd0, 1'b1, 45, 0, 32'd5, 32'd5);
+          cycles(110);
+          clear_flag();
+        end
+      end
+
+      // DROPS EVERY SECOND CORE CYCLE
+      // in ingest and in the banks, alone and under clears every 11, 23 and 29 fabric cycles
+      set(SET_STREAM_CONTRACTS, 1, 9);
+      set(SET_MALFORMED, 100);
+      set(SET_OFFER_INTERVAL, 2);
+      set(SET_STREAM, 120);
+      drain("a burst of drops");
+      cycles(60);
+      check_flag(1'b1);
+      clear_flag();
+      cycles(60);
+      check_flag(1'b0);
+      for (int period = 11; period <= 29; period += 6) begin
+        set(SET_CLEAR_PERIOD, period == 17 ? 23 : period);
+        set(SET_STREAM, 200);
+        drain("drops under clears");
+        set(SET_CLEAR_PERIOD, 0);
+        cycles(60);
+        check_flag(1'b1);
+        clear_flag();
+      end
+      set(SET_MALFORMED, 0);
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_STREAM_CONTRACTS, 0, -1);
+      cycles(100);
+      check_flag(1'b0);
+
+      // CORE RESET ALONE IN MID-TRAFFIC
+      // the flag keeps its value: set before the reset, and clear with no drop in flight
+      send(2'd3, 1'b0, 2, 0, 32'd5, 32'd5);
+      cycles(100);
+      check_flag(1'b1);
+      for (int flag = 1; flag >= 0; flag--) begin
+        set(SET_STREAM_CONTRACTS, 0, 9);
+        set(SET_OFFER_INTERVAL, 3);
+        set(SET_OFFER_HIGH, 8);
+        set(SET_STREAM, 200);
+        cycles(200);
+        check_flag(1'(flag));
+        reset(1);
+        cycles(80);
+        check_flag(1'(flag));
+        wait_resets();
+        check_flag(1'(flag));
+        // the update offered through the reset was made for the ladders before it, and may now be a drop
+        wait_ready("a core reset in mid-traffic");
+        drain("mid-traffic");
+        cycles(100);
+        clear_flag();
+        cycles(100);
+        check_flag(1'b0);
+      end
+      set(SET_OFFER_INTERVAL, 0);
+      set(SET_OFFER_HIGH, 0);
+      set(SET_STREAM_CONTRACTS, 0, -1);
+
+      // CORE RESET IN EACH CYCLE OF THE NOTICE HANDSHAKE
+      // one drop, or a second one behind its notice; either may be lost, and a lone drop afterwards sets the flag
+      // at its edge
+      for (int offset = 0; offset < 28; offset++) begin
+        send(2'd3, 1'(offset % 2), 2, 0, 32'd5, 32'd5);
+        if (offset % 2 == 1) begin
+          cycles(4);
+          send(2'd0, 1'b0, 47, 0, 32'd5, 32'd5);
+        end
+        drain("a drop before a core reset");
+        cycles(offset);
+        reset(1);
+        wait_resets();
+        clear_flag();
+        wait_ready("a core reset after a drop");
+        check_flag(1'b0);
+        send(2'd0, 1'b0, 50, 0, 32'd5, 32'd5);
+        cycles(60);
+        check_flag(1'b1);
+        clear_flag();
+      end
+
+      // FABRIC RESET ALONE WITH A NOTICE IN FLIGHT
+      // a drop not yet reported before the reset is reported after it, and so is a drop during the reset
+      for (int offset = 0; offset < 28; offset++) begin
+        send(2'd3, 1'(offset % 2), 2, 0, 32'd5, 32'd5);
+        cycles(offset);
+        reset(2);
+        if (offset % 3 == 2) begin
+          fabric_cycles(6 + offset / 3);
+          send(2'd0, 1'b1, 52, 0, 32'd5, 32'd5);
+        end
+        wait_resets();
+        fabric_cycles(40);
+        clear_flag();
+        cycles(100);
+        check_flag(1'b0);
+      end
+
+      // BOTH RESETS IN EACH CYCLE OF THE NOTICE HANDSHAKE
+      // every notice is withdrawn, so the flag reads 0 after both until a new drop
+      for (int offset = 0; offset < 28; offset += 2) begin
+        send(2'd3, 1'(offset % 2), 2, 0, 32'd5, 32'd5);
+        if (offset % 4 == 2) begin
+          cycles(4);
+          send(2'd0, 1'b0, 47, 0, 32'd5, 32'd5);
+        end
+        drain("a drop before both resets");
+        cycles(offset);
+        reset(3);
+        wait_resets();
+        wait_ready("both resets after a drop");
+        check_flag(1'b0);
+        send(2'd0, 1'b1, 50, 0, 32'd5, 32'd5);
+        cycles(60);
+        check_flag(1'b1);
+        clear_flag();
+      end
+      call(CALL_CHECK_DROPS);
     endfunction
 
   endclass

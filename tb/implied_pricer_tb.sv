@@ -88,7 +88,8 @@ module implied_pricer_tb;
 
   bit checking = 1'b0;                          // outputs are judged once the first reset has acted
 
-  ahb_checker #(.RESET_GRACE(FABRIC_RESET_GRACE)) u_ahb_checker (
+  ahb_checker #(.RESET_GRACE(FABRIC_RESET_GRACE), .ID_ADDRESS(ID_ADDRESS), .STATUS_ADDRESS(STATUS_ADDRESS),
+                .ID_VALUE(ID_VALUE)) u_ahb_checker (
     .clk(clk_fabric),
     .rst_n(rst_fabric_n),
     .enabled(checking),
@@ -230,6 +231,13 @@ module implied_pricer_tb;
   longint walk_due[STRATEGIES][2];              // acceptance cycle of an update still waiting for its walk, or -1
   int accepts_marked = 0;
 
+  // SHADOW MONITOR
+  // While STATUS.resend reads 1 after a core reset, the copy of DEF[23] has not started, so the core still holds
+  // strategy 23 disabled and its walks are single empty records
+  bit shadow_watch = 1'b0;
+  int shadow_strategy = 0;
+  int shadow_walks = 0;
+
   // PROTECTION MONITOR
   bit protection_watch = 1'b0;
   int protection_strategy = 0;
@@ -257,6 +265,11 @@ module implied_pricer_tb;
     bit [2:0] burst;
     bit [31:0] data;
     bit in_reset;                               // issued while the fabric reset is asserted
+    bit poll;                                   // a STATUS read of the poll, not from the queue
+    bit flag_must;                              // STATUS.dropped must read 1 after the address phase
+    bit flag_may;                               // STATUS.dropped may read 1
+    longint address_edge;                       // fabric cycle whose edge ends the address phase
+    longint address_ps;
   } transfer_t;
 
   transfer_t ahb_queue[$];
@@ -276,6 +289,58 @@ module implied_pricer_tb;
   bit ahb_last_error = 1'b0;
   bit first_access_pending = 1'b0;
   transfer_t first_access;
+
+  // DROPPED FLAG MONITOR
+  localparam longint ISOLATION_PS = 100_000;    // a drop this long after the latest one finds the crossing idle
+  localparam longint RESET_QUIET_PS = 100_000;  // and this long after either reset pin was low
+  localparam longint LEVEL_WAIT_PS = 2_500_000; // a level drop behind a busy bank is judged within this
+  localparam int BANK_IDLE_CYCLES = 200;        // a bank with no applied update for this long is idle
+  localparam int WALK_IDLE_CYCLES = 2000;       // and no strategy enabled for this long holds a ladder
+  typedef struct {
+    longint due;                                // core cycle whose edge ends the drop's core cycle
+    longint take_ps;
+    bit timed;
+  } drop_pending_t;
+  drop_flag_reference flag_model;
+  drop_pending_t drop_pending[$];
+  longint bank_applied[BANKS];
+  bit strategies_enabled = 1'b0;
+  longint last_enabled_cycle = -100000;
+  longint core_edge_ps = 0;
+  longint core_period_ps = 0;
+  longint fabric_period_ps = 0;
+  longint last_fabric_ps = -1;
+  longint previous_active_ps = -1;             // latest fabric edge out of reset
+  longint last_drop_late_ps = -1_000_000_000;
+  longint last_reset_low_ps = 0;
+  longint last_core_reset_effect_ps = -1;
+  longint last_drop_ps = -1;                   // end of the latest timed drop's core cycle
+  bit last_drop_isolated = 1'b0;
+  int flag_low_edges = 0;
+  bit flag_reset_acted = 1'b0;
+  longint flag_release_edge = -100;
+  bit fabric_in_reset_edge = 1'b0;
+  bit status_poll = 1'b0;
+  int clear_period = 0;
+  longint next_periodic_clear = 0;
+  longint clear_target = -1;                   // fabric cycle at which a scheduled clear ends its data phase
+  bit [31:0] clear_data = 32'h8;
+  longint last_clear_edge = -100;
+  longint last_status_edge = -100;
+  longint poll_run_start_ps = 0;
+  bit last_status_read = 1'b0;
+  int status_reads = 0;
+  int status_reads_set = 0;
+  int clears_done = 0;
+  int clears_in_drop_cycle = 0;
+  int clears_at_notice_edge = 0;
+  int reads_after_clear = 0;
+  int first_reads_after_reset = 0;
+  int held_through_reset = 0;
+  bit last_status_resend = 1'b0;
+  longint figure_drops[$];                     // ends of timed drops' core cycles, waiting for the flag
+  longint drop_flag_largest_ps = 0;
+  int drop_flag_count = 0;
 
   // CHECKS OF THE PORTS WHILE THE CORE IS IN RESET
   function automatic void check_core_reset_ports();
@@ -439,6 +504,57 @@ module implied_pricer_tb;
     walk_length[side] = 0;
   endfunction
 
+  // Set at each clock edge. In this simulator $realtime inside an expression gives whole time units, so it is
+  // first copied to a real.
+  real now_ns = 0.0;
+  longint time_ps = 0;
+
+  function automatic longint now_ps();
+    return time_ps;
+  endfunction
+
+  // A drop's core cycle is the one after the take in ingest, the second after it in an idle bank
+  function automatic void note_drop(int outcome);
+    drop_pending_t d;
+    int bank;
+    bank = update_contract(upd_data) % BANKS;
+    if (outcome == 2) begin
+      bank_applied[bank] = cycle;
+      return;
+    end
+    d.take_ps = now_ps();
+    if (outcome == 0) begin
+      d.due = cycle + 1;
+      d.timed = 1'b1;
+    end
+    else begin
+      d.due = cycle + 2;
+      d.timed = !strategies_enabled && cycle - last_enabled_cycle > WALK_IDLE_CYCLES
+                && cycle - bank_applied[bank] > BANK_IDLE_CYCLES;
+    end
+    drop_pending.push_back(d);
+  endfunction
+
+  function automatic void stamp_drops();
+    while (drop_pending.size() > 0 && drop_pending[0].due <= cycle) begin
+      drop_pending_t d;
+      longint late;
+      bit isolated;
+      bit withdrawn;
+      d = drop_pending.pop_front();
+      late = d.timed ? now_ps() : now_ps() + LEVEL_WAIT_PS;
+      withdrawn = last_core_reset_effect_ps >= d.take_ps;
+      isolated = d.timed && now_ps() - last_drop_late_ps > ISOLATION_PS && now_ps() - last_reset_low_ps > RESET_QUIET_PS;
+      flag_model.add_drop(now_ps(), late, core_period_ps, d.timed, isolated, withdrawn);
+      if (late > last_drop_late_ps) last_drop_late_ps = late;
+      if (d.timed && !withdrawn) begin
+        figure_drops.push_back(now_ps());
+        last_drop_ps = now_ps();
+        last_drop_isolated = isolated;
+      end
+    end
+  endfunction
+
   function automatic void take_record(record_t r);
     int side;
     side = record_side(r);
@@ -446,6 +562,12 @@ module implied_pricer_tb;
     last_record_cycle = cycle;
     if (record_first(r)) begin
       if (walk_open[side]) close_walk(side, 1'b0);
+      if (shadow_watch && last_status_resend && record_strategy(r) == shadow_strategy) begin
+        shadow_walks++;
+        if (!record_last(r) || record_qty(r) != 32'h0)
+          fail($sformatf("strategy %0d walked with a definition before its copy after the core reset: %s",
+                         shadow_strategy, record_text(r)));
+      end
       if (record_level(r) != 0) fail($sformatf("first record with level %0d: %s", record_level(r), record_text(r)));
       walk_open[side] = 1'b1;
       walk_strategy[side] = record_strategy(r);
@@ -483,11 +605,19 @@ module implied_pricer_tb;
   always @(posedge clk_core) begin
     bit accepted;
     bit delivered;
+    now_ns = $realtime;
+    time_ps = longint'(now_ns * 1000.0);
 
     // reset pin
     if (rst_core_n !== 1'b1) begin
       core_low_cycles++;
       if (core_low_cycles == 1 && checking) model.core_reset_asserted(cycle);
+      last_reset_low_ps = now_ps();
+      // the core's registers are reset from the third edge: notices in flight may be withdrawn
+      if (core_low_cycles == 3) begin
+        flag_model.core_reset_effect(fabric_in_reset_edge);
+        last_core_reset_effect_ps = now_ps();
+      end
     end
     else if (core_low_cycles > 0) begin
       core_low_cycles = 0;
@@ -499,6 +629,10 @@ module implied_pricer_tb;
       previous_stalled = 1'b0;
     end
     if (checking) check_core_reset_ports();
+    if (core_edge_ps > 0) core_period_ps = now_ps() - core_edge_ps;
+    core_edge_ps = now_ps();
+    if (strategies_enabled) last_enabled_cycle = cycle;
+    stamp_drops();
 
     // update link
     accepted = checking && upd_valid === 1'b1 && upd_ready === 1'b1;
@@ -507,6 +641,7 @@ module implied_pricer_tb;
       if (core_low_cycles == 0) begin
         int outcome;
         outcome = model.accept_update(upd_data, cycle);
+        note_drop(outcome);
         if (outcome == 2) begin
           for (int i = 0; i < strategy_count; i++)
             if (walk_due[i][update_side(upd_data)] < 0
@@ -627,8 +762,56 @@ module implied_pricer_tb;
   end
 
   // AHB MASTER
+  // Transfers of the plan still to complete; the STATUS poll does not count
+  function automatic bit ahb_busy();
+    return ahb_queue.size() > 0 || (ahb_address_active && !ahb_address_phase.poll)
+           || (ahb_data_active && !ahb_data_phase.poll);
+  endfunction
+
+  function automatic void note_enabled();
+    strategies_enabled = 1'b0;
+    for (int i = 0; i < strategy_count; i++) if (model.registers[i][31]) strategies_enabled = 1'b1;
+    if (strategies_enabled) last_enabled_cycle = cycle;
+  endfunction
+
   function automatic bit fabric_quiet();
     return fabric_cycle - ahb_copy_event > COPY_SETTLE && fabric_cycle - ahb_resend_event > RESEND_SETTLE;
+  endfunction
+
+  // Time of the edge that ends fabric cycle n
+  function automatic longint address_ps_of(longint n);
+    return flag_model.fabric_first_ps + n * fabric_period_ps;
+  endfunction
+
+  // STATUS.dropped against the flag model, and the figure: reads in every cycle from before a drop, no clear
+  function automatic void judge_dropped(transfer_t t, logic dropped);
+    status_reads++;
+    if (dropped === 1'b1) status_reads_set++;
+    last_status_read = dropped === 1'b1;
+    if (t.flag_must && dropped !== 1'b1)
+      fail($sformatf("%s %0d, %0d fabric cycles or more after a drop and no clear since",
+                     "STATUS.dropped reads 0 at fabric cycle", t.address_edge, FLAG_BOUND_FABRIC));
+    if (!t.flag_may && dropped !== 1'b0)
+      fail($sformatf("%s %0d with no drop that may have set it since the last clear or reset",
+                     "STATUS.dropped reads 1 at fabric cycle", t.address_edge));
+    if (t.address_edge == last_clear_edge) reads_after_clear++;
+    if (t.address_edge == flag_release_edge + RESUME_EDGE) begin
+      first_reads_after_reset++;
+      if (dropped !== 1'b0) fail("STATUS.dropped is not 0 in the first cycle after the fabric reset");
+    end
+    if (t.address_edge != last_status_edge + 1) poll_run_start_ps = t.address_ps;
+    last_status_edge = t.address_edge;
+    for (int i = figure_drops.size() - 1; i >= 0; i--) begin
+      longint first_edge;
+      first_edge = flag_model.third_edge_after(figure_drops[i], 1'b0) - 2 * fabric_period_ps;
+      if (poll_run_start_ps > first_edge || t.address_ps - figure_drops[i] > 4 * FLAG_BOUND_FABRIC * fabric_period_ps)
+        figure_drops.delete(i);
+      else if (dropped === 1'b1 && t.address_ps > figure_drops[i]) begin
+        if (t.address_ps - figure_drops[i] > drop_flag_largest_ps) drop_flag_largest_ps = t.address_ps - figure_drops[i];
+        drop_flag_count++;
+        figure_drops.delete(i);
+      end
+    end
   endfunction
 
   function automatic void complete_transfer(transfer_t t, logic response, logic [31:0] rdata, int waits, bit core_reset);
@@ -644,7 +827,8 @@ module implied_pricer_tb;
     expect_error = 1'b0;
     if (t.size != 3'd2) expect_error = 1'b1;
     else if (definition) expect_error = t.write && !register_valid(t.data);
-    else if (t.addr == ID_ADDRESS || t.addr == STATUS_ADDRESS) expect_error = t.write;
+    else if (t.addr == ID_ADDRESS) expect_error = t.write;
+    else if (t.addr == STATUS_ADDRESS) expect_error = 1'b0;
     else expect_error = 1'b1;
     if (response !== expect_error) begin
       fail($sformatf("AHB %s of 0x%03h size %0d data 0x%08h: response %s, expected %s", t.write ? "write" : "read",
@@ -662,11 +846,24 @@ module implied_pricer_tb;
         fail($sformatf("AHB definition write to 0x%03h without its wait state", t.addr));
       if (!expect_error) begin
         void'(model.register_write(index, t.data, cycle));
+        note_enabled();
         if (!core_reset) ahb_copy_event = fabric_cycle;
       end
     end
     else if (expect_error) begin
       if (waits < 1 || waits > 2) fail($sformatf("AHB ERROR to 0x%03h with %0d low cycles", t.addr, waits));
+    end
+    else if (t.write) begin
+      // STATUS: OKAY with no wait state; bit 3 clears the flag
+      if (waits != 0) fail($sformatf("AHB STATUS write took %0d wait states", waits));
+      if (t.data[STATUS_DROPPED]) begin
+        clears_done++;
+        if (last_drop_ps >= 0 && address_ps_of(fabric_cycle) >= last_drop_ps
+            && address_ps_of(fabric_cycle) - fabric_period_ps < last_drop_ps) clears_in_drop_cycle++;
+        if (last_drop_isolated && last_drop_ps >= 0
+            && address_ps_of(fabric_cycle) == flag_model.third_edge_after(last_drop_ps + core_period_ps, 1'b0))
+          clears_at_notice_edge++;
+      end
     end
     else if (!t.write) begin
       bit [31:0] expected;
@@ -682,11 +879,18 @@ module implied_pricer_tb;
         if (rdata !== ID_VALUE) fail($sformatf("AHB read of the ID register: 0x%08h", rdata));
       end
       else begin
-        if (rdata[31:3] !== 29'h0) fail($sformatf("AHB STATUS 0x%08h has reserved bits set", rdata));
+        if (rdata[31:4] !== 28'h0) fail($sformatf("AHB STATUS 0x%08h has reserved bits set", rdata));
+        judge_dropped(t, rdata[STATUS_DROPPED]);
+        last_status_resend = rdata[2];
         if (core_pin_low_at_fabric && fabric_cycle - fabric_core_low_since > CORE_SEEN_BY_FABRIC && rdata[0] !== 1'b1)
           fail("AHB STATUS bit 0 low while the core is in reset");
+        // after a fabric reset bit 0 stays high until the fabric sees the core running again
         if (!core_pin_low_at_fabric && fabric_cycle - fabric_core_high_since > CORE_SEEN_BY_FABRIC
-            && rdata[0] !== 1'b0) fail("AHB STATUS bit 0 high with the core out of reset");
+            && fabric_cycle - fabric_release_cycle > CORE_SEEN_BY_FABRIC && rdata[0] !== 1'b0)
+          fail("AHB STATUS bit 0 high with the core out of reset");
+        if (t.address_edge == fabric_release_cycle + RESUME_EDGE && fabric_release_cycle > 0 && !core_pin_low_at_fabric
+            && fabric_cycle - fabric_core_high_since > CORE_SEEN_BY_FABRIC && rdata !== 32'h5)
+          fail($sformatf("AHB STATUS 0x%08h in the first cycle after the fabric reset, expected 0x00000005", rdata));
         if (!core_pin_low_at_fabric && fabric_quiet() && rdata[2:1] !== 2'b00)
           fail($sformatf("AHB STATUS 0x%08h shows a copy long after the last write", rdata));
       end
@@ -709,7 +913,63 @@ module implied_pricer_tb;
     ahb_hwrite <= 1'b0;
   endfunction
 
+  // The fabric's registers are reset from the third edge with the pin low to the fourth with it high
+  function automatic void flag_edge();
+    bit clear;
+    longint now;
+    now = now_ps();
+    if (last_fabric_ps < 0) flag_model.fabric_first_ps = now;
+    else if (fabric_period_ps == 0) begin
+      fabric_period_ps = now - last_fabric_ps;
+      flag_model.fabric_period_ps = fabric_period_ps;
+    end
+    last_fabric_ps = now;
+    if (rst_fabric_n !== 1'b1) begin
+      last_reset_low_ps = now;
+      flag_low_edges++;
+      if (flag_low_edges >= 3) flag_reset_acted = 1'b1;
+      fabric_in_reset_edge = flag_low_edges >= 3;
+    end
+    else begin
+      if (flag_low_edges > 0) flag_release_edge = fabric_cycle;
+      flag_low_edges = 0;
+      fabric_in_reset_edge = flag_reset_acted && fabric_cycle <= flag_release_edge + 3;
+      if (fabric_cycle >= flag_release_edge + 3) flag_reset_acted = 1'b0;
+    end
+    clear = rst_fabric_n === 1'b1 && ahb_hready === 1'b1 && ahb_data_active && ahb_data_phase.write
+            && !ahb_data_phase.in_reset && ahb_data_phase.addr == STATUS_ADDRESS && ahb_data_phase.size == 3'd2
+            && ahb_hresp === 1'b0 && ahb_data_phase.data[STATUS_DROPPED];
+    if (clear) last_clear_edge = fabric_cycle;
+    if (fabric_in_reset_edge) begin
+      flag_model.fabric_edge(now, clear, 1'b1, previous_active_ps);
+      if (flag_low_edges == 3) for (int i = 0; i < flag_model.drop_count; i++) if (flag_model.drops[i].certain)
+        held_through_reset++;
+    end
+    else begin
+      flag_model.fabric_edge(now, clear, 1'b0, previous_active_ps);
+      previous_active_ps = now;
+    end
+  endfunction
+
+  function automatic transfer_t status_transfer(bit write, bit [31:0] data);
+    transfer_t t;
+    t.select = 1'b1;
+    t.trans = 2'b10;
+    t.write = write;
+    t.addr = STATUS_ADDRESS;
+    t.size = 3'd2;
+    t.burst = 3'd0;
+    t.data = data;
+    t.in_reset = 1'b0;
+    t.poll = !write;
+    return t;
+  endfunction
+
   always @(posedge clk_fabric) begin
+    now_ns = $realtime;
+    time_ps = longint'(now_ns * 1000.0);
+    flag_edge();
+
     // core reset as the fabric sees it
     if (rst_core_n !== 1'b1) begin
       if (!core_pin_low_at_fabric) fabric_core_low_since = fabric_cycle;
@@ -725,7 +985,10 @@ module implied_pricer_tb;
 
     if (rst_fabric_n !== 1'b1) begin
       fabric_low_cycles++;
-      if (fabric_low_cycles == 1 && checking) model.fabric_reset_asserted(cycle);
+      if (fabric_low_cycles == 1 && checking) begin
+        model.fabric_reset_asserted(cycle);
+        note_enabled();
+      end
       if (ahb_issue_in_reset && ahb_queue.size() > 0) begin
         transfer_t t;
         t = ahb_queue.pop_front();
@@ -751,6 +1014,10 @@ module implied_pricer_tb;
         if (ahb_data_active) complete_transfer(ahb_data_phase, ahb_hresp, ahb_hrdata, ahb_waits, ahb_data_core_reset);
         ahb_data_active = ahb_address_active;
         ahb_data_phase = ahb_address_phase;
+        ahb_data_phase.flag_must = flag_model.must;
+        ahb_data_phase.flag_may = flag_model.may;
+        ahb_data_phase.address_edge = fabric_cycle;
+        ahb_data_phase.address_ps = now_ps();
         ahb_data_core_reset = core_pin_low_at_fabric && fabric_cycle - fabric_core_low_since > CORE_SEEN_BY_FABRIC;
         ahb_waits = 0;
         if (ahb_data_active && ahb_data_phase.write) ahb_hwdata <= ahb_data_phase.data;
@@ -762,14 +1029,36 @@ module implied_pricer_tb;
           ahb_address_active = 1'b1;
           first_access_pending = 1'b0;
         end
-        else if (ahb_queue.size() > 0 && (ahb_pipelined || !ahb_data_active)
+        // a clear scheduled to end its data phase at a given edge, or one every clear_period cycles
+        else if (fabric_cycle - fabric_release_cycle + 1 >= RESUME_EDGE
+                 && ((clear_target >= 0 && fabric_cycle + 2 >= clear_target)
+                     || (clear_period > 0 && fabric_cycle >= next_periodic_clear))) begin
+          transfer_t t;
+          if (clear_target >= 0 && fabric_cycle + 2 > clear_target)
+            fail($sformatf("the clear scheduled for fabric cycle %0d could not be issued", clear_target));
+          if (clear_target >= 0 && fabric_cycle + 2 >= clear_target) clear_target = -1;
+          else next_periodic_clear = fabric_cycle + clear_period;
+          t = status_transfer(1'b1, clear_data | (random32() & ~(32'h1 << STATUS_DROPPED)));
+          drive_address(t);
+          ahb_address_phase = t;
+          ahb_address_active = 1'b1;
+        end
+        else if (ahb_queue.size() > 0 && (ahb_pipelined || !ahb_data_active || status_poll)
                  && (fabric_cycle - fabric_release_cycle + 1 >= RESUME_EDGE || ahb_issue_in_reset)) begin
           transfer_t t;
           t = ahb_queue.pop_front();
           t.in_reset = fabric_cycle - fabric_release_cycle + 1 < RESUME_EDGE;
+          t.poll = 1'b0;
           drive_address(t);
           ahb_address_phase = t;
           ahb_address_active = t.select && t.trans[1];
+        end
+        else if (status_poll && fabric_cycle - fabric_release_cycle + 1 >= RESUME_EDGE) begin
+          transfer_t t;
+          t = status_transfer(1'b0, 32'h0);
+          drive_address(t);
+          ahb_address_phase = t;
+          ahb_address_active = 1'b1;
         end
         else begin
           drive_idle();
@@ -811,6 +1100,11 @@ module implied_pricer_tb;
       end
       SET_PIPELINED: ahb_pipelined = value != 0;
       SET_ISSUE_IN_RESET: ahb_issue_in_reset = value != 0;
+      SET_STATUS_POLL: status_poll = value != 0;
+      SET_CLEAR_PERIOD: begin
+        clear_period = value;
+        next_periodic_clear = fabric_cycle;
+      end
       SET_STREAM_CONTRACTS: begin
         stream_contracts.delete();
         for (int c = value; c <= more; c++) stream_contracts.push_back(c);
@@ -910,9 +1204,52 @@ module implied_pricer_tb;
         first_access.burst = 3'd0;
         first_access.data = y;
         first_access.in_reset = 1'b0;
+        first_access.poll = 1'b0;
         first_access_pending = 1'b1;
       end
       CALL_CLEAR_AHB_QUEUE: ahb_queue.delete();
+
+      // a clear whose data phase ends x fabric edges from now
+      CALL_SCHEDULE_CLEAR: begin
+        clear_target = fabric_cycle + longint'(x);
+        clear_data = 32'h1 << STATUS_DROPPED;
+      end
+      CALL_CHECK_FLAG: begin
+        if (status_reads == 0) fail("no STATUS read to check the dropped flag");
+        else if (last_status_read != x[0])
+          fail($sformatf("STATUS.dropped read %0d, expected %0d (%s)", last_status_read, x[0],
+                         x[0] ? "a drop must set it" : "nothing may set it"));
+      end
+      CALL_CHECK_FLAG_SEEN: begin
+        $display("dropped flag: %0d of %0d STATUS reads returned it, %0d drops", status_reads_set, status_reads,
+                 flag_model.drops_seen);
+        if (status_reads_set == 0) fail("STATUS.dropped was never seen set");
+      end
+      CALL_MARK_SHADOW: begin
+        shadow_watch = 1'b1;
+        shadow_strategy = int'(x);
+        shadow_walks = 0;
+      end
+      CALL_CHECK_SHADOW: begin
+        $display("shadow: %0d walks of strategy %0d while STATUS.resend read 1", shadow_walks, shadow_strategy);
+        if (shadow_walks == 0)
+          fail($sformatf("no walk of strategy %0d was seen during the copy of all 24", shadow_strategy));
+        shadow_watch = 1'b0;
+      end
+      CALL_CHECK_DROPS: begin
+        $display("drops: %0d drops, %0d timed, %0d on an idle crossing, %0d withdrawn by a core reset",
+                 flag_model.drops_seen, flag_model.drops_timed, flag_model.drops_isolated, flag_model.drops_withdrawn);
+        $display("drops: %0d held through a fabric reset, %0d first reads after a fabric reset", held_through_reset,
+                 first_reads_after_reset);
+        $display("drops: %0d STATUS reads, %0d clears, %0d in the drop's fabric cycle, %0d at the notice edge",
+                 status_reads, clears_done, clears_in_drop_cycle, clears_at_notice_edge);
+        $display("drops: %0d reads in the data phase of a clear", reads_after_clear);
+        if (flag_model.drops_isolated == 0 || clears_in_drop_cycle == 0 || clears_at_notice_edge == 0
+            || reads_after_clear == 0 || first_reads_after_reset == 0 || held_through_reset == 0
+            || flag_model.drops_withdrawn == 0 || drop_flag_count == 0)
+          fail("the drops run did not reach every case of the dropped flag");
+        if (flag_model.overflows > 0) fail("more drops in flight than the flag model holds");
+      end
       CALL_MARK_ACCEPTS: accepts_marked = accepted_count;
       CALL_CHECK_ACCEPTS: begin
         $display("%0d updates accepted during the output stall", accepted_count - accepts_marked);
@@ -1105,7 +1442,7 @@ module implied_pricer_tb;
           end
         end
         STEP_AHB_DRAIN: begin
-          while (ahb_queue.size() > 0 || ahb_address_active || ahb_data_active) begin
+          while (ahb_busy()) begin
             @(posedge clk_fabric);
             if (cycle - start > 50_000) begin
               fail("AHB transfers not completed");
@@ -1117,8 +1454,8 @@ module implied_pricer_tb;
 
         // nothing offered, definitions copied, no record for QUIET_CYCLES: then every book is compared
         STEP_QUIESCE: begin
-          while (update_queue.size() > 0 || stream_remaining > 0 || upd_valid === 1'b1 || ahb_queue.size() > 0
-                 || ahb_address_active || ahb_data_active || cycle - start < QUIET_CYCLES
+          while (update_queue.size() > 0 || stream_remaining > 0 || upd_valid === 1'b1 || ahb_busy()
+                 || cycle - start < QUIET_CYCLES
                  || cycle - last_record_cycle < QUIET_CYCLES || cycle - last_accept_cycle < QUIET_CYCLES
                  || walk_open[0] || walk_open[1] || imp_valid === 1'b1) begin
             @(posedge clk_core);
@@ -1222,6 +1559,10 @@ module implied_pricer_tb;
   // FIGURES AND VERDICT
   bit figures_judged = 1'b0;
 
+  function automatic real drop_flag_cycles();
+    return real'(drop_flag_largest_ps) / real'(fabric_period_ps);
+  endfunction
+
   // The figures are requirements, so a run that measures one over its goal fails
   function automatic void judge_figures();
     figures_judged = 1'b1;
@@ -1229,6 +1570,9 @@ module implied_pricer_tb;
       fail($sformatf("level interval of %0d cycles, goal %0d", level_interval_largest, LEVEL_INTERVAL_GOAL));
     if (update_interval_measured && update_interval > real'(UPDATE_INTERVAL_GOAL))
       fail($sformatf("update interval of %.3f cycles, goal %0d", update_interval, UPDATE_INTERVAL_GOAL));
+    if (test == "drops" && drop_flag_count == 0) fail("drop_flag_fabric_cycles was not measured");
+    if (drop_flag_count > 0 && drop_flag_largest_ps > longint'(FLAG_BOUND_FABRIC) * fabric_period_ps)
+      fail($sformatf("dropped flag %.2f fabric cycles after the drop, bound %0d", drop_flag_cycles(), FLAG_BOUND_FABRIC));
     if (latency_count > 0 && latency_largest > LATENCY_GOAL)
       fail($sformatf("top-level latency of %0d cycles, goal %0d", latency_largest, LATENCY_GOAL));
     else if (latency_count > 0 && latency_largest > LATENCY_BUDGET)
@@ -1261,6 +1605,13 @@ module implied_pricer_tb;
                latency_by_action[0], latency_by_action[1], latency_by_action[2]);
       $display("FIGURE top_latency_cycles %0d", latency_largest);
     end
+    if (flag_model.drops_seen > 0 || status_reads > 0)
+      $display("summary [%s]: %0d drops (%0d timed), %0d STATUS reads (%0d with the flag), %0d clears", test,
+               flag_model.drops_seen, flag_model.drops_timed, status_reads, status_reads_set, clears_done);
+    if (drop_flag_count > 0) begin
+      $display("dropped flag: %0d drops measured with STATUS read in every cycle", drop_flag_count);
+      $display("FIGURE drop_flag_fabric_cycles %.2f", drop_flag_cycles());
+    end
     if (failures == 0 && u_ahb_checker.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures + u_ahb_checker.errors);
     $finish;
@@ -1282,6 +1633,8 @@ module implied_pricer_tb;
     int seed;
     test_plan tests;
     model = new();
+    flag_model = new();
+    for (int b = 0; b < BANKS; b++) bank_applied[b] = -100000;
     for (int i = 0; i < STRATEGIES; i++) begin
       complete_walks[i][0] = 0;
       complete_walks[i][1] = 0;
@@ -1324,6 +1677,7 @@ module implied_pricer_tb;
       "resets": tests.plan_resets($test$plusargs("short"));
       "starvation": tests.plan_starvation();
       "random": tests.plan_random();
+      "drops": tests.plan_drops();
       default: fail($sformatf("unknown test %s", test));
     endcase
     plan = tests.steps;

@@ -26,9 +26,13 @@ package pricer_model;
   typedef bit [76:0] update_t;                  // upd_data layout
 
   localparam bit [31:0] DEFINITION_MASK = 32'h8007_1F3F;
-  localparam bit [31:0] ID_VALUE = 32'h4950_0100;
+  localparam bit [31:0] ID_VALUE = 32'h4950_0200;
   localparam bit [11:0] ID_ADDRESS = 12'h100;
   localparam bit [11:0] STATUS_ADDRESS = 12'h104;
+  localparam int STATUS_DROPPED = 3;            // STATUS bit of the dropped flag
+
+  // Bound of the dropped flag, from the end of the drop's core cycle
+  localparam int FLAG_BOUND_FABRIC = 19;        // fabric cycles
 
   typedef struct {
     longint cycle;
@@ -39,6 +43,14 @@ package pricer_model;
     longint cycle;
     definition_t definition;
   } definition_version_t;
+
+  // One drop as the flag sees it: the fabric edges, in ps, at which its own notice may set the flag
+  typedef struct {
+    longint low;
+    longint high;
+    bit certain;                                // sets the flag in the window, and no clear can have undone it
+    bit withdrawn;                              // a core reset took effect while its notice was in flight
+  } drop_window_t;
 
   // FIELDS
   function automatic bit [1:0] update_action(update_t u);
@@ -682,6 +694,123 @@ package pricer_model;
         legs[i] = (i < definition_leg_count(d) && contract < CONTRACTS) ? ladders[contract][side] : '0;
       end
       walk(d, side, index, legs, records, steps);
+    endfunction
+
+  endclass
+
+  // DROPPED FLAG
+  // What STATUS.dropped may read at each fabric edge, from the drops and the clears and resets. A drop's own
+  // notice is raised after its pulse, so it sets the flag at the third fabric edge after the core cycle that
+  // follows the drop or later, and within the bound. A clear at an edge undoes only the sets before that edge.
+  class drop_flag_reference;
+
+    localparam int DROP_LIMIT = 512;
+
+    drop_window_t drops[DROP_LIMIT];
+    int drop_count;
+    bit must;                                   // the flag reads 1 after the latest edge
+    bit may;                                    // the flag may read 1 after the latest edge
+    longint fabric_first_ps;
+    longint fabric_period_ps;
+    int drops_seen;
+    int drops_timed;                            // drops whose core cycle the bench knows
+    int drops_isolated;                         // drops on an idle crossing, with the set edge exact
+    int drops_withdrawn;
+    int overflows;
+
+    function new();
+      drop_count = 0;
+      must = 1'b0;
+      may = 1'b0;
+      fabric_first_ps = 0;
+      fabric_period_ps = 2500;
+      drops_seen = 0;
+      drops_timed = 0;
+      drops_isolated = 0;
+      drops_withdrawn = 0;
+      overflows = 0;
+    endfunction
+
+    // Time of the third fabric edge after t, counting an edge at t itself when loose
+    function longint third_edge_after(longint t, bit loose);
+      longint k;
+      if (t < fabric_first_ps) k = 0;
+      else begin
+        k = (t - fabric_first_ps) / fabric_period_ps;
+        if (!(loose && fabric_first_ps + k * fabric_period_ps == t)) k = k + 1;
+      end
+      return fabric_first_ps + (k + 2) * fabric_period_ps;
+    endfunction
+
+    // early and late bound the end of the drop's core cycle; next is the core period
+    function void add_drop(longint early, longint late, longint core_period, bit timed, bit isolated,
+                           bit withdrawn);
+      drop_window_t d;
+      drops_seen++;
+      if (timed) drops_timed++;
+      d.low = third_edge_after(early + core_period, 1'b1);
+      if (timed && isolated && !withdrawn) begin
+        d.high = third_edge_after(late + core_period, 1'b0);
+        drops_isolated++;
+      end
+      else d.high = late + longint'(FLAG_BOUND_FABRIC) * fabric_period_ps;
+      d.certain = timed && !withdrawn;
+      d.withdrawn = withdrawn;
+      if (withdrawn) drops_withdrawn++;
+      if (drop_count >= DROP_LIMIT) begin
+        overflows++;
+        return;
+      end
+      drops[drop_count] = d;
+      drop_count++;
+    endfunction
+
+    function void remove(int i);
+      drops[i] = drops[drop_count - 1];
+      drop_count--;
+    endfunction
+
+    // The core reset reached the core's registers: notices in flight may be withdrawn. With the fabric in reset
+    // they are withdrawn before the fabric runs again, so they never set the flag.
+    function void core_reset_effect(bit fabric_in_reset);
+      for (int i = drop_count - 1; i >= 0; i--) begin
+        if (fabric_in_reset) remove(i);
+        else begin
+          if (!drops[i].withdrawn) drops_withdrawn++;
+          drops[i].certain = 1'b0;
+          drops[i].withdrawn = 1'b1;
+        end
+      end
+    endfunction
+
+    // One rising edge of clk_fabric at time now. clear: a STATUS write with bit 3 ends its data phase here.
+    // in_reset: the fabric's registers are reset at this edge. previous: the latest earlier edge out of reset.
+    function void fabric_edge(longint now, bit clear, bit in_reset, longint previous);
+      if (clear || in_reset) begin
+        for (int i = drop_count - 1; i >= 0; i--) begin
+          if (drops[i].high < now || (in_reset && drops[i].withdrawn)) remove(i);
+          else begin
+            if (drops[i].low <= previous) drops[i].certain = 1'b0;
+            // the core holds the notice through a fabric reset, and it is seen within the bound after it
+            if (in_reset) begin
+              if (drops[i].low < now + fabric_period_ps + fabric_period_ps / 2)
+                drops[i].low = now + fabric_period_ps + fabric_period_ps / 2;
+              if (drops[i].high < now + longint'(FLAG_BOUND_FABRIC + 1) * fabric_period_ps)
+                drops[i].high = now + longint'(FLAG_BOUND_FABRIC + 1) * fabric_period_ps;
+            end
+          end
+        end
+        must = 1'b0;
+        may = 1'b0;
+      end
+      if (in_reset) return;
+      for (int i = drop_count - 1; i >= 0; i--) begin
+        if (drops[i].low <= now) may = 1'b1;
+        if (drops[i].high <= now) begin
+          if (drops[i].certain) must = 1'b1;
+          remove(i);
+        end
+      end
     endfunction
 
   endclass

@@ -37,7 +37,8 @@ endef
 # SCAN FLUSH
 # Cell models from the slow libraries, the routed netlist without physical
 # cells, and a bench that shifts a pattern through all 16 chains at once
-SCAN_BENCH = tests/scan/scan_flush_tb.sv tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v
+SCAN_BENCH = tests/scan/scan_flush_tb.sv tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v \
+    tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v
 SCAN_VFLAGS = --binary -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	--top-module scan_flush_tb
 SCAN_CASE = tests/cases/scan_flush/chain_7_skips_a_flop.tcl
@@ -85,7 +86,8 @@ vt-share-case: $(TECH_FILES)
 # The RTL from unknown registers through the bench's reset sequence, idle
 # inputs and a short stimulus. XCHECK_SIM_COMMAND (the simulator's command
 # with a file list as its argument) comes from tools/tools.mk.
-XCHECK_BENCH = $(RTL) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v tests/xcheck/xcheck_tb.sv
+XCHECK_BENCH = $(RTL) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v tb/models/TIEHIx1_ASAP7_75t_L.v \
+    tb/models/TIELOx1_ASAP7_75t_L.v tests/xcheck/xcheck_tb.sv
 XCHECK_CASE = tests/cases/xcheck/out_arbiter_valid_without_reset.patch
 
 xcheck: $(XCHECK_BENCH)

@@ -18,12 +18,14 @@ WALKER_FILES  = walker_tb.sv $(RTL)/walker.v $(RTL)/leg_slot.v $(RTL)/price_stag
                 $(GATE_FILES)
 PRICE_FILES   = price_stage_tb.sv $(RTL)/price_stage.v $(GATE_FILES)
 ARBITER_FILES = out_arbiter_tb.sv $(RTL)/out_arbiter.v
+DROP_FILES    = drop_crossing_tb.sv $(RTL)/drop_crossing.v $(RTL)/sync_2ff.v
 FABRIC_FILES  = tb_fabric.sv ahb_lite_checker.sv $(RTL)/ahb_regs.v $(RTL)/def_crossing.v $(RTL)/sync_2ff.v \
-                $(RTL)/reset_sync.v $(GATE_FILES)
+                $(RTL)/reset_sync.v $(RTL)/revision_tie.v $(MODELS)/TIEHIx1_ASAP7_75t_L.v \
+                $(MODELS)/TIELOx1_ASAP7_75t_L.v $(GATE_FILES)
 
-.PHONY: all ladder_bank trigger ingest walker price_stage out_arbiter fabric reciprocal
+.PHONY: all ladder_bank trigger ingest walker price_stage out_arbiter drop_crossing fabric reciprocal
 
-all: ladder_bank trigger ingest walker price_stage out_arbiter fabric reciprocal
+all: ladder_bank trigger ingest walker price_stage out_arbiter drop_crossing fabric reciprocal
 
 $(BUILD)/%/sim:
 	@mkdir -p $(@D)
@@ -41,13 +43,15 @@ $(BUILD)/price_stage/sim: FILES = $(PRICE_FILES)
 $(BUILD)/price_stage/sim: $(PRICE_FILES)
 $(BUILD)/out_arbiter/sim: FILES = $(ARBITER_FILES)
 $(BUILD)/out_arbiter/sim: $(ARBITER_FILES)
+$(BUILD)/drop_crossing/sim: FILES = $(DROP_FILES)
+$(BUILD)/drop_crossing/sim: $(DROP_FILES)
 
 # The fabric bench's top is tb_fabric
 $(BUILD)/fabric/sim: $(FABRIC_FILES)
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) -Wno-TIMESCALEMOD --top-module tb_fabric -Mdir $(BUILD)/fabric -o sim $(FABRIC_FILES)
 
-ladder_bank trigger ingest walker price_stage out_arbiter fabric: %: $(BUILD)/%/sim
+ladder_bank trigger ingest walker price_stage out_arbiter drop_crossing fabric: %: $(BUILD)/%/sim
 	@for seed in $(SEEDS); do \
 	    $(BUILD)/$*/sim +verilator+seed+$$seed > $(BUILD)/$*/run_$$seed.log 2>&1 || \
 	    { tail -n 20 $(BUILD)/$*/run_$$seed.log; echo "$* seed $$seed failed"; exit 1; }; \

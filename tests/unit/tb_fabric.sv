@@ -55,6 +55,7 @@ module tb_fabric;
     wire [359:0] def_table;
     wire        def_update;
     wire [4:0]  def_index;
+    reg         drop_seen;
 
     ahb_regs u_ahb_regs (
         .clk           (clk_fabric),
@@ -73,7 +74,8 @@ module tb_fabric;
         .copy_index    (copy_index),
         .copy_entry    (copy_entry),
         .copy_busy     (copy_busy),
-        .core_ready    (core_ready)
+        .core_ready    (core_ready),
+        .drop_seen     (drop_seen)
     );
 
     def_crossing u_def_crossing (
@@ -140,7 +142,8 @@ module tb_fabric;
     function automatic bit expect_error(input bit write, input [11:0] addr, input [2:0] size, input [31:0] data);
         if (size != 3'b010) expect_error = 1;
         else if (is_definition(addr)) expect_error = write && invalid_data(data);
-        else if (addr == 12'h100 || addr == 12'h104) expect_error = write;
+        else if (addr == 12'h100) expect_error = write;
+        else if (addr == 12'h104) expect_error = 0;
         else expect_error = 1;
     endfunction
 
@@ -174,6 +177,10 @@ module tb_fabric;
     reg [31:0] data_data;
     integer    data_waits;
 
+    function automatic bit is_status_write(input bit write, input [11:0] addr, input [2:0] size);
+        is_status_write = write && addr == 12'h104 && size == 3'b010;
+    endfunction
+
     // last completed transfer and counts
     reg        last_resp;
     reg [31:0] last_rdata;
@@ -187,6 +194,37 @@ module tb_fabric;
     reg        expect_ready;
     reg        expect_status_valid;
     reg [31:0] expect_status;
+
+    // DROPPED FLAG MODEL
+    // The flag after an edge is drop_seen | (flag & ~clear); a read returns the
+    // value after the edge that ends its address phase
+    reg        model_dropped;
+    reg        model_dropped_next;
+    reg        status_clear;
+    reg        data_dropped;
+    integer    drop_percent;
+    integer    status_reads;
+    integer    dropped_reads;
+
+    initial begin
+        model_dropped = 0;
+        drop_percent = 0;
+        status_reads = 0;
+        dropped_reads = 0;
+        drop_seen = 0;
+    end
+
+    // Random notices only while drop_percent is set; directed ones change at a falling edge
+    always @(posedge clk_fabric) begin
+        if (drop_percent > 0) drop_seen <= $urandom_range(0, 99) < drop_percent;
+    end
+
+    task automatic pulse_drop_seen;
+        @(negedge clk_fabric);
+        drop_seen = 1'b1;
+        @(negedge clk_fabric);
+        drop_seen = 1'b0;
+    endtask
 
     initial begin
         queue_head = 0;
@@ -245,6 +283,9 @@ module tb_fabric;
             error_count = error_count + 1;
             // a bad definition write has its own wait state ahead of the two ERROR cycles
             if (data_waits != ((data_write && is_definition(data_addr) && data_size == 3'b010) ? 2 : 1)) fail("ERROR response not of two cycles");
+        end else if (data_write && data_addr == 12'h104) begin
+            okay_writes = okay_writes + 1;
+            if (data_waits != 0) fail("STATUS write with a wait state");
         end else if (data_write) begin
             okay_writes = okay_writes + 1;
             if (data_waits < 1) fail("definition write without its wait state");
@@ -256,15 +297,28 @@ module tb_fabric;
                 $display("%t read %h got %h expected %h", $realtime, data_addr, hrdata, word_of(model[data_addr[6:2]]));
                 fail("definition read data");
             end
-            if (data_addr == 12'h100 && hrdata != 32'h4950_0100) fail("identity");
-            if (data_addr == 12'h104 && expect_status_valid && hrdata != expect_status) begin
-                $display("%t status %h expected %h", $realtime, hrdata, expect_status);
-                fail("status");
+            if (data_addr == 12'h100 && hrdata != 32'h4950_0200) fail("identity");
+            if (data_addr == 12'h104) begin
+                status_reads = status_reads + 1;
+                if (data_dropped) dropped_reads = dropped_reads + 1;
+                if (hrdata[31:4] != 0) fail("STATUS bits 31:4 not zero");
+                if (hrdata[3] != data_dropped) begin
+                    $display("%t status %h, dropped expected %0d", $realtime, hrdata, data_dropped);
+                    fail("STATUS.dropped");
+                end
+                if (expect_status_valid && hrdata[2:0] != expect_status[2:0]) begin
+                    $display("%t status %h expected %h", $realtime, hrdata, expect_status);
+                    fail("status");
+                end
             end
         end
     endtask
 
     always @(posedge clk_fabric) begin
+        // a STATUS write clears in its only data cycle, which ends at this edge
+        status_clear = hreadyout && data_valid && is_status_write(data_write, data_addr, data_size) && data_data[3];
+        model_dropped_next = fabric_rst_n && (drop_seen || (model_dropped && !status_clear));
+        model_dropped = model_dropped_next;
         if (!fabric_rst_n) begin
             if (address_valid || data_valid) abandoned = abandoned + 1;
             expect_ready = 0;
@@ -292,6 +346,7 @@ module tb_fabric;
                 data_size = address_size;
                 data_data = address_data;
                 data_waits = 0;
+                data_dropped = model_dropped_next;
                 hwdata <= address_write ? address_data : $urandom;
                 -> address_accepted;
             end else begin
@@ -462,7 +517,8 @@ module tb_fabric;
     reg [31:0] word;
 
     initial begin
-        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        // the unit Makefile passes the seed as a simulator option
+        if (!$value$plusargs("seed=%d", seed) && !$value$plusargs("verilator+seed+%d", seed)) seed = 1;
         // second rounds use the derived lower bounds, 6 core and 1 fabric cycles
         if (!$value$plusargs("short_core_reset=%d", short_core_reset)) short_core_reset = 6;
         if (!$value$plusargs("short_fabric_reset=%d", short_fabric_reset)) short_fabric_reset = 1;
@@ -536,6 +592,72 @@ module tb_fabric;
         for (step = 0; step < 4; step = step + 1) push(0, {5'd0, 5'(step), 2'd0}, 3'b010, 0);
         drain();
         settle_and_compare("errors");
+
+        $display("%t PHASE %0s", $realtime, "Dropped flag");
+        // Set by drop_seen, kept by writes without bit 3 and by a STATUS write that gets ERROR
+        pulse_drop_seen();
+        push(0, 12'h104, 3'b010, 0);
+        drain();
+        if (last_rdata[3] !== 1'b1) fail("flag not set by drop_seen");
+        push(1, 12'h104, 3'b010, 32'hFFFF_FFF7);
+        push(0, 12'h104, 3'b010, 0);
+        drain();
+        if (last_rdata[3] !== 1'b1) fail("flag cleared by a write with bit 3 at 0");
+        push(1, 12'h104, 3'b000, 32'h0000_0008);
+        push(1, 12'h104, 3'b001, 32'h0000_0008);
+        push(0, 12'h104, 3'b010, 0);
+        drain();
+        if (last_rdata[3] !== 1'b1) fail("flag cleared by a STATUS write that got ERROR");
+        // A read in the data phase of a clear returns the cleared flag
+        push(1, 12'h104, 3'b010, 32'h0000_0008);
+        push(0, 12'h104, 3'b010, 0);
+        drain();
+        if (last_rdata[3] !== 1'b0) fail("read in the data phase of a clear did not return the cleared flag");
+        // A set and a clear at one edge leave the flag set, from either state
+        for (step = 0; step < 2; step = step + 1) begin
+            if (step == 1) pulse_drop_seen();
+            push(1, 12'h104, 3'b010, 32'h0000_0008);
+            push(0, 12'h104, 3'b010, 0);
+            @(address_accepted);
+            @(negedge clk_fabric);
+            drop_seen = 1'b1;
+            @(negedge clk_fabric);
+            drop_seen = 1'b0;
+            drain();
+            if (last_rdata[3] !== 1'b1) fail("a set and a clear at one edge did not leave the flag set");
+            push(1, 12'h104, 3'b010, 32'h0000_0008);
+            drain();
+        end
+        // A read whose address phase ends at the set edge returns the flag
+        push(0, 12'h104, 3'b010, 0);
+        @(negedge clk_fabric);
+        while (!(hsel && htrans[1])) @(negedge clk_fabric);
+        drop_seen = 1'b1;
+        @(negedge clk_fabric);
+        drop_seen = 1'b0;
+        drain();
+        if (last_rdata[3] !== 1'b1) fail("read at the set edge did not return the flag");
+        // A core reset keeps the flag
+        core_reset_pulse(CORE_RESET_CYCLES);
+        settle_and_compare("dropped flag core reset");
+        push(0, 12'h104, 3'b010, 0);
+        drain();
+        if (last_rdata[3] !== 1'b1) fail("core reset changed the flag");
+        // A fabric reset clears it, also with drop_seen high through the reset
+        fork
+            fabric_reset_pulse(FABRIC_RESET_CYCLES);
+            begin
+                @(negedge clk_fabric);
+                drop_seen = 1'b1;
+                @(negedge fabric_rst_n);
+                @(posedge fabric_rst_n);
+                drop_seen = 1'b0;
+            end
+        join
+        queue_head = queue_tail;
+        push(0, 12'h104, 3'b010, 0);
+        settle_and_compare("dropped flag fabric reset");
+        if (last_rdata[3] !== 1'b0) fail("flag not cleared by the fabric reset");
 
         $display("%t PHASE %0s", $realtime, "Back-to-back writes");
         // Back-to-back writes hold the bus while a copy is in flight
@@ -624,11 +746,17 @@ module tb_fabric;
         end
 
         $display("%t PHASE %0s", $realtime, "Random traffic with random resets");
-        // Random traffic with random resets
+        // Random traffic with random resets and random notices
+        drop_percent = 2;
         for (round = 0; round < 40; round = round + 1) begin
             for (step = 0; step < 8; step = step + 1) begin
-                case ($urandom_range(0, 5))
+                case ($urandom_range(0, 7))
                     0: push(0, 12'h104, 3'b010, 0);
+                    6: push(1, 12'h104, 3'b010, $urandom);
+                    7: begin
+                        push(1, 12'h104, 3'b010, 32'h0000_0008);
+                        push(0, 12'h104, 3'b010, 0);
+                    end
                     1: push(1, 12'($urandom_range(0, 12'h110)) & 12'hFFC, 3'b010, $urandom);
                     2: push(0, random_definition_address(), 3'($urandom_range(0, 2)), 0);
                     default: push(1, random_definition_address(), 3'b010, random_valid($urandom_range(0, 1)));
@@ -645,9 +773,12 @@ module tb_fabric;
             endcase
             settle_and_compare("random");
         end
+        drop_percent = 0;
 
         $display("completed %0d transfers, %0d abandoned by reset, %0d OKAY writes, %0d ERROR, %0d copies, %0d def_update",
                  completed, abandoned, okay_writes, error_count, copies, updates);
+        $display("%0d STATUS reads checked, %0d of them with the dropped flag set", status_reads, dropped_reads);
+        if (dropped_reads < 10 || status_reads - dropped_reads < 10) fail("too few STATUS reads with the flag set or clear");
         if (errors == 0 && checker_errors == 0) $display("UNIT PASS");
         else $error("UNIT FAIL: %0d bench errors, %0d protocol errors", errors, checker_errors);
         $finish;
