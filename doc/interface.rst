@@ -426,8 +426,8 @@ The slave serves word transfers only. A transfer is an address phase with
    * - 0x100
      - ``ID``
      - read
-     - 0x4950_0101
-     - block identity, revision 1 in bits 7:0 (release 1.0 read 0x4950_0100)
+     - 0x4950_0200
+     - block identity and release (`ID fields`_)
    * - 0x104
      - ``STATUS``
      - read, write
@@ -436,6 +436,31 @@ The slave serves word transfers only. A transfer is an address phase with
 
 Every other address, and every address with ``ahb_haddr[1:0]`` not zero, is
 unmapped.
+
+ID fields
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Bits
+     - Field
+     - Content
+   * - 31:16
+     - part
+     - 0x4950
+   * - 15:8
+     - base-layer release
+     - 2 for release 2.0
+   * - 7:0
+     - metal revision
+     - 0 for release 2.0, one more for each metal-only release on the same
+       base layers
+
+Release 1.0 read 0x4950_0100 and release 1.1 read 0x4950_0101. A metal-only
+release changes bits 7:0 only, by rewiring tie cells, and its ID is the only
+value that software needs to tell the two apart.
 
 .. list-table:: ``DEF[i]`` fields
    :header-rows: 1

@@ -615,8 +615,8 @@ request rises. The fabric sees the crossing busy for 7 fabric cycles
 Dropped updates and their notice
 --------------------------------
 
-Release 1.1 adds ``STATUS.dropped`` (interface specification, *Dropped
-flag*). A dropped update may leave a ladder that differs from the exchange's
+``STATUS.dropped`` (interface specification, *Dropped flag*) tells software
+of malformed updates that were dropped. A dropped update may leave a ladder that differs from the exchange's
 book, so software must learn of every drop.
 
 - Ingest and each bank register a one-cycle pulse, ``update_dropped``, in the
@@ -1110,6 +1110,12 @@ gate simulation and crossings pass, and setup and hold are met in both modes
 at every corner. After freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
+Release 2.0 lifts the freeze for three reasons, each named in its commit:
+release 1.1's change, which went in as an ECO and is now part of the RTL, the
+metal revision field of ``ID`` (*Spare cells and the metal revision*), and any
+fix that a failing test or a review finding asks for. The outline, pins, pin
+order, layers, limits and targets stay as release 1.0 fixed them.
+
 .. list-table:: Outline, fixed at RTL freeze
    :header-rows: 1
    :widths: 50 50
@@ -1524,9 +1530,9 @@ All flops are scan flops except the two synchronizer stages of each
   and hold both resets high, and in ``func`` both are 0.
 - The RTL declares the scan ports and ties ``scan_out`` low. The scan stage
   connects them.
-- Release 1.1's flops are scan flops too, but for the two synchronizers of
-  ``drop_crossing``. The ECO makes them scan flops and adds them at the end of
-  a chain of their own clock, so the chains still keep to one domain.
+- The flops of ``drop_crossing`` are scan flops too, but for the stages of its
+  two synchronizers.
+- The spare flops (*Spare cells*) are scan flops on the chains of their clock.
 
 Clock gates sit behind ``clock_gate`` (test enable tied to ``scan_en``) and
 gate whole register groups. There are 53 of them.
@@ -1538,6 +1544,168 @@ gate whole register groups. There are 53 of them.
 - One in ``def_crossing`` (1), for the shadow definitions.
 
 The gating efficiency is reported from the workload's activity.
+
+Spare cells and the metal revision
+==================================
+
+Release 2.0 carries spare cells and a metal revision field, so that later
+fixes can go in on metal and vias alone. A metal-only change rewires cells
+that are already placed, and keeps every base layer of the release.
+
+Metal revision
+--------------
+
+``ID`` bits 7:0 hold the metal revision (doc/interface.rst, *Registers*). They
+come from ``revision_tie`` in ``ahb_regs`` (``u_ahb_regs.u_revision``), which
+has one tie-high and one tie-low cell for each bit (``g_bit[i].u_tie_high``,
+``g_bit[i].u_tie_low``). The bit's net leaves one of them, and the other has
+no load. Both carry ``dont_touch`` from the RTL, so synthesis keeps the unread
+cell and shares neither with any other constant.
+
+- The layout places the eight pairs abutted, in one block next to the read
+  multiplexer cells that the tie nets reach. The cells are fixed, and they
+  and their nets are under ``dont_touch``, so no repair buffers the nets.
+- To turn bit i, a metal-only change cuts the bit's wire at the pin of one
+  cell and joins it to the pin of the other cell of the pair, 0.3 um away on
+  M1 and M2.
+- The revision counts metal-only releases of one base-layer release: 0 for
+  release 2.0, 1 for the first metal-only release, and so on. Release 1.0
+  read 0x4950_0100 and release 1.1 read 0x4950_0101.
+
+Spare cells
+-----------
+
+Spare cells stand in groups. A group holds one spare of each kind below,
+some doubled, and one more tie-low cell that ties every spare input of the
+group. Spare outputs are open, but a spare flop's output drives the scan
+input of the next flop of its chain.
+
+.. list-table:: One group
+   :header-rows: 1
+   :widths: 14 24 10 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - inv
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity, and AND and OR from NAND and NOR
+   * - buf
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - a hold or slew fix on a rewired net (the flow's hold buffer)
+   * - nand2
+     - ``NAND2x2_ASAP7_75t_L``
+     - 2
+     - any small function
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - any small function
+   * - aoi21
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - a term added to a condition
+   * - oai21
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - a term added to a condition
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - compare, count and parity bits
+   * - mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a two-input multiplexer with one of the inverters, since the kit
+       has no multiplexer cell; it also holds a spare flop's value
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register bit on ``clk_core``; groups beside the fabric logic have
+       a second one on ``clk_fabric``
+   * - tie_high, tie_low
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - a constant for a changed input
+
+The mix follows from the changes that this block has needed. Release 1.1's
+change took 20 flops in 12 places (one in each bank engine, in ingest, and in
+``ahb_regs`` and ``drop_crossing``) and 603 gates, most of them AND, OR and
+AND-OR cells of three to eight inputs, each of which takes one or two NAND,
+NOR, AOI or OAI cells and an inverter. A change of that size needs new base
+layers again. The spares are sized for fixes a tenth of it: a term in a
+decode or a condition, an inverted enable, a pipeline bit or a flag in one
+place. Such a fix takes a flop and five to ten gates near the logic that it
+changes, which is what a group and its neighbour hold.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+- A base grid of groups covers the L: 8 columns at W/8 and 6 rows at H/6, a
+  group at each point inside the core's L, 36 in all. The nearest group is
+  then at most 21.4 um from any point of the core, inside the 25 um that we
+  allow from every standard cell to its nearest group of each kind.
+- A grid point that falls on an SRAM, its keep-out or a pin channel moves to
+  the nearest free place in the rows, so the measure is taken on the placed
+  groups, not on the grid.
+- One more group stands at the centre of each unit where fixes are likeliest,
+  found by querying the unit's cells after the first global placement: each
+  bank's engine outside its channel (10), ingest, ``ahb_regs``, the two
+  crossings, each walker's step control and price stage, the trigger and the
+  output arbiter. The ``ahb_regs`` and crossing groups carry the second,
+  fabric flop.
+- That is about 53 groups of 16 cells, about 800 spares: near 1% of the
+  85,200 synthesized standard cells. The flow's report gives the count by
+  kind.
+
+Spare flops on the clock tree and the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is useful only if a metal change can clock it and keep it on a
+chain. We put every spare flop on the free (ungated) tree of its clock and on
+a chain of its domain from the start. Its data input is tied low and its scan
+enable is ``scan_en``. A metal change then moves only the data input and the
+output, and neither the tree nor the chains change.
+
+- Cost in clock power: one clock pin and its share of a leaf for each of
+  about 55 flops, against 16,450 register bits (0.3%). The sign-off power
+  figure of release 2.0 against release 1.1 gives the measured cost.
+- Cost in scan: about 53 more bits over the 15 core chains and two on the
+  fabric chain, shifted in every pattern.
+- The other choice, a flop tied off with its clock pin low, costs nothing
+  until it is used. Its use then adds a sink to a clock leaf and cuts a chain
+  twice, so the tree's skew and the chain's order change in the metal change.
+  We do not take it.
+- A fix that needs a gated register uses a spare flop on the free tree with
+  the mux spare holding its value while the enable is low.
+
+Creation and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``flow/spare_cells.tcl`` makes the groups in the scan stitch stage, after
+  its first global placement, so that the spare flops are stitched by location
+  with the others. It finds the units by the names of their cells, places each
+  group in one row at legal sites clear of taps, SRAM keep-outs, the pin
+  channels' regions and the notch, and fixes it there. The placement stage then
+  places the logic around the groups. The same script places the revision
+  pairs.
+- Spare gates, ties and their tie nets are under ``dont_touch`` from the
+  start, so no repair sizes, moves or buffers them. The tree builder refuses
+  a sink under ``dont_touch``, so the spare flops get it once the tree is built.
+  Before that they are fixed in place, and the optimizer cannot resize them
+  because scan flops are on its don't-use list.
+- The spares connect to the supplies like every cell, stand in the DEF, the
+  GDS and the netlist written from the layout, and LVS compares them as placed
+  cells. Fill goes around them.
+- In the equivalence runs ``scan_en`` is held at 0. The spare gates reach no
+  output, and a spare flop's output reaches only a scan input, so the spares
+  are outside every compare point.
+- The integration notes list every spare and revision cell, generated from the
+  routed layout (*Spare cells* in the integration notes).
+
 
 Verification plan
 =================
