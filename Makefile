@@ -223,6 +223,7 @@ $(STAMPS)/eco_src.md5: FORCE
 	$(call content_stamp,patch -p1,$(ECO_PATCHES) $(ECO_COPIED))
 
 $(ECO_SRC_STAMP): $(STAMPS)/eco_src.md5
+	@test -n "$(ECO_PATCHES)" || { echo "FAIL eco-src: no ECO patch in eco/"; exit 1; }
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp --parents -r $(ECO_COPIED) $(ECO_SRC)/

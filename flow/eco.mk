@@ -1,5 +1,5 @@
 # ECO STAGES
-# The patched RTL's change taken into a copy of release 1.0's routed
+# The patched RTL's change taken into a copy of the release's routed
 # database, which stays as it is. The patch's endpoints come from a
 # comparison of the two synthesized netlists, their cones from the patched
 # one; the edit, placement of the new cells, their repair and the
@@ -17,7 +17,7 @@ ECO_ENV = TECH_DIR=$(TECH_DIR) NETLIST=$(ECO_NETLIST) SDC_FUNC=$(SDC_FUNC) \
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS)
 ECO_COMMON = $(ROUTE_COMMON) flow/margins.tcl flow/net_limits.tcl
 
-# Release 1.0's routed design and its extraction
+# The release's routed design and its extraction
 ECO_START_DB = $(LAYOUT_DIR)/9_final.odb
 ECO_START_DEF = $(LAYOUT_DIR)/9_final.def
 ECO_START_SPEF = $(LAYOUT_DIR)/8_route.spef

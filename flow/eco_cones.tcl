@@ -12,8 +12,8 @@ source $::env(TECH_DIR)/tech.tcl
 # - on a routed database (ECO_CONES_DATABASE), it lists the signature of the
 #   function of every net that logic drives, over registers, ports and macro
 #   pins;
-# - on the patched netlist with the compare points that differ from release
-#   1.0, it writes the patch: the new and changed endpoints, their fan-in
+# - on the patched netlist with the compare points that differ from the
+#   release, it writes the patch: the new and changed endpoints, their fan-in
 #   cones as cells and nets, and the new registers. A cone stops at a leaf:
 #   a register, port or macro pin, or a net of the database with the same
 #   signature, which the patch then reuses.
@@ -425,7 +425,7 @@ foreach entry $changed {
 
 # PATCH
 set output [open $::env(ECO_CONES_OUTPUT) w]
-puts $output "# Patch of $design_name against release 1.0, written by flow/eco_cones.tcl"
+puts $output "# Patch of $design_name against the release, written by flow/eco_cones.tcl"
 puts $output "# endpoint status kind name pin net; register name instance master clock;"
 puts $output "# cell name master {pin net ...}; leaf net kind name pin, kind register, port, macro, constant or net"
 foreach entry $changed {

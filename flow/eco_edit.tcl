@@ -12,7 +12,7 @@ set reports $layout_dir/reports
 file mkdir $work
 
 # RELEASE DATABASE
-# Release 1.0's routed and filled database, timed on its own extraction
+# The release's routed and filled database, timed on its own extraction
 read_corner_libraries
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
@@ -678,7 +678,7 @@ foreach chain [lsort -integer [array names chain_new]] {
     $output_buffer setDoNotTouch $touch_flag
 }
 
-# The chain file of the ECO: release 1.0's order with the new flops at the ends
+# The chain file of the ECO: the release's order with the new flops at the ends
 set order [open $layout_dir/scan_chains_eco.txt w]
 set chain_file [open $::env(ECO_CHAINS)]
 set lines {}

@@ -1,7 +1,7 @@
 lassign $argv start_def eco_def edit_record reports logs output
 
 # ECO REPORT
-# Release 1.0's final DEF against the ECO's: cells added, removed, resized
+# The release's final DEF against the ECO's: cells added, removed, resized
 # and moved, fill, nets rerouted; then the edit record, the extracted timing
 # at both corners, the router's checks and the run time of each stage. Read
 # in tclsh, one DEF after the other.
@@ -155,7 +155,7 @@ set final_check [violations $reports/eco_final_route_check.rpt]
 
 # REPORT
 set out [open $output w]
-puts $out "ECO of release 1.0: [file tail $start_def] against [file tail $eco_def]"
+puts $out "ECO of the release: [file tail $start_def] against [file tail $eco_def]"
 puts $out ""
 puts $out "cells"
 puts $out [format "  %-36s %d" cells_added [dict get $counts added]]

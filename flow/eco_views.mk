@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS OF THE ECO'D BLOCK
-# The views of release 1.1, written by the release's view scripts from the
+# The views of the ECO'd block, written by the release's view scripts from the
 # ECO'd database in $(ECO_FINAL_DIR), each corner in a session of its own
 ECO_VIEWS_ENV = TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
 ECO_VIEWS_LOGS = $(ECO_VIEWS_DIR)/logs

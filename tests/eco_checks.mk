@@ -1,6 +1,6 @@
 # PROJECT CHECKS ON THE ECO'D BLOCK
-# The checks of tests/checks.mk and the SRAM clock lead, run again on release
-# 1.1: the ECO'd database with its chain file, the patched RTL and netlist,
+# The checks of tests/checks.mk and the SRAM clock lead, run again on the
+# ECO'd block: its database with its chain file, the patched RTL and netlist,
 # and the views written from that database. Each runs the release's own
 # script through a make of its own with the ECO's inputs, so that the
 # release's files and folders are never touched.
