@@ -14,6 +14,9 @@ written, by a reviewer who had no part in the change and read only the
 requirements and the plan for it (DR-23 to DR-29). Each finding was checked
 against the plan and stands; the fixes are all in the specifications, and
 the RTL needed none.
+The plan for release 2.0's spare cells and metal revision, and for the fold
+of release 1.1 into the sources, was reviewed the same way before the
+layout work (DR-30 to DR-35).
 
 Severity is high for wrong or lost output or a missed target, medium for a
 target at risk or a large cost, and low for a statement that is wrong or
@@ -267,3 +270,55 @@ unclear but does no harm.
      - low
      - the wording follows the table
      - ``drop_crossing_tb``, the measured worst against ``9T_f + 6T_c``
+   * - DR-30
+     - The RTL's ``dont_touch`` ends at synthesis. In the layout, repair
+       replaces the eight loaded revision ties with ties of its own and
+       deletes the eight unread ones, so the first metal-only release has
+       nothing to turn, and the ID still reads right
+     - high
+     - the revision cells and their nets get ``dont_touch`` as soon as the
+       netlist is read, and the stage stops unless it finds all 16
+     - floorplan and scan check: 16 revision cells in 8 abutted pairs, the
+       loaded cell of each as ``VALUE`` gives, with a case that must fail
+   * - DR-31
+     - Turning bit 0 (0x4950_0201) is one short jumper, but the next
+       equivalence run fails at ``ahb_hrdata[0]`` against the unchanged RTL,
+       the benches fail on the ID, and nothing shows that the change was
+       metal-only
+     - medium
+     - the plan names the metal-only release's patches (``VALUE``, the
+       model's and ``tb_fabric``'s ID), its equivalence run against the
+       patched RTL and a frozen table that allows no cell added, moved or
+       resized; the interface gives the field split
+     - the first metal-only ECO's sign-off; not run in this release
+   * - DR-32
+     - A spare flop used for a gated register with a reset needs a hold mux,
+       a reset term and the enable and reset nets, and under its spare name
+       the equivalence run cannot pair it with the RTL's register
+     - medium
+     - the plan gives the recipe, and the ECO script renames the used spare to
+       the register's RTL name
+     - the first metal-only ECO's equivalence run; not run in this release
+   * - DR-33
+     - Grid groups that fall on the SRAM rows move out of them, and cells in
+       the pin channels are then 25.1 to 28.3 um from the nearest group
+     - medium
+     - a group in each of the six channels, inside the channel's region; the
+       distance is measured on the placed cells
+     - floorplan and scan check: the largest distance from a standard cell to
+       each kind, at most 25 um, with a case of a removed group that must fail
+   * - DR-34
+     - The plan's counts did not add up (56 groups, 899 cells, 59 flops, 13
+       places of release 1.1's flops), and its power cost compared two whole
+       layouts
+     - low
+     - counts taken from the built layout; the spares' own power is reported
+     - the flow's spare report; the release record
+   * - DR-35
+     - The bench plan still expected ID 0x4950_0101, the freeze commit was
+       named as the last change to ``rtl/``, release 1.1's ID read as a metal
+       revision of 1.0, and *Mutants* described release 1.1's patched RTL
+     - low
+     - wording fixed; the field split holds from release 2.0 on
+     - bench run ahb on the new ID; a mutant draw on release 2.0's RTL
+

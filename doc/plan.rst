@@ -1103,7 +1103,7 @@ the outline from the measured area, and the sizes follow from it.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 023222c, the last commit that changed ``rtl/``.
+Release 1.0's RTL was frozen at commit 023222c.
 The first whole sign-off run on the routed layout (run record *First
 whole sign-off*) called for no change to it: structure, equivalence with the RTL,
 gate simulation and crossings pass, and setup and hold are met in both modes
@@ -1569,8 +1569,14 @@ cell and shares neither with any other constant.
   cell and joins it to the pin of the other cell of the pair, 0.3 um away on
   M1 and M2.
 - The revision counts metal-only releases of one base-layer release: 0 for
-  release 2.0, 1 for the first metal-only release, and so on. Release 1.0
-  read 0x4950_0100 and release 1.1 read 0x4950_0101.
+  release 2.0, 1 for the first metal-only release, and so on. The field split
+  holds from release 2.0 on. Release 1.0 read 0x4950_0100 and release 1.1,
+  which changed base layers, read 0x4950_0101.
+- A metal-only release that turns a bit is an ECO like any other (DR-31). Its
+  patches in ``eco/`` change ``VALUE`` of ``u_revision`` and the ID that the
+  reference model and ``tb_fabric`` expect, its equivalence run proves the
+  rewired netlist against the patched RTL, and its sign-off configuration
+  has a frozen table that allows no cell added, moved or resized.
 
 Spare cells
 -----------
@@ -1632,7 +1638,7 @@ input of the next flop of its chain.
      - a constant for a changed input
 
 The mix follows from the changes that this block has needed. Release 1.1's
-change took 20 flops in 12 places (one in each bank engine, in ingest, and in
+change took 20 flops in 13 places (one in each bank engine, in ingest, and in
 ``ahb_regs`` and ``drop_crossing``) and 603 gates, most of them AND, OR and
 AND-OR cells of three to eight inputs, each of which takes one or two NAND,
 NOR, AOI or OAI cells and an inverter. A change of that size needs new base
@@ -1650,16 +1656,22 @@ Count and spread
   allow from every standard cell to its nearest group of each kind.
 - A grid point that falls on an SRAM, its keep-out or a pin channel moves to
   the nearest free place in the rows, so the measure is taken on the placed
-  groups, not on the grid.
+  groups, not on the grid. Cells in the pin channels would then be up to
+  28 um from a group (DR-33), so each of the six channels holds a group of
+  its own, inside the channel's region.
+- The distance is taken between centres, in a straight line. A wire to a
+  spare can be up to 1.4 times as long.
 - One more group stands at the centre of each unit where fixes are likeliest,
   found by querying the unit's cells after the first global placement: each
   bank's engine outside its channel (10), ingest, ``ahb_regs``, the two
   crossings, each walker's step control and price stage, the trigger and the
   output arbiter. The ``ahb_regs`` and crossing groups carry the second,
   fabric flop.
-- That is about 53 groups of 16 cells, about 800 spares: near 1% of the
-  85,200 synthesized standard cells. The flow's report gives the count by
-  kind.
+- That is 62 groups (36 on the grid, 6 in the channels and 20 at the units)
+  of 15 spares and one input tie, and a second flop in three of them: 933
+  spares and 62 input ties, 1.1% of the 85,201 synthesized standard cells,
+  and about 110 um2 of area. The flow's report gives the count by kind of the
+  built layout.
 
 Spare flops on the clock tree and the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1670,17 +1682,26 @@ a chain of its domain from the start. Its data input is tied low and its scan
 enable is ``scan_en``. A metal change then moves only the data input and the
 output, and neither the tree nor the chains change.
 
-- Cost in clock power: one clock pin and its share of a leaf for each of
-  about 55 flops, against 16,450 register bits (0.3%). The sign-off power
-  figure of release 2.0 against release 1.1 gives the measured cost.
-- Cost in scan: about 53 more bits over the 15 core chains and two on the
-  fabric chain, shifted in every pattern.
+- Cost in clock power: one clock pin and its share of a leaf for each of the
+  65 spare flops, which are clocked in every cycle, unlike most registers of
+  the block, which sit behind clock gates. The power of the spare instances
+  themselves is given in the release record (DR-34), since a comparison of
+  two whole layouts mixes it with everything else that changed.
+- Cost in scan: 62 more bits over the 15 core chains and three on the fabric
+  chain, shifted in every pattern.
 - The other choice, a flop tied off with its clock pin low, costs nothing
   until it is used. Its use then adds a sink to a clock leaf and cuts a chain
   twice, so the tree's skew and the chain's order change in the metal change.
   We do not take it.
 - A fix that needs a gated register uses a spare flop on the free tree with
-  the mux spare holding its value while the enable is low.
+  the mux spare holding its value while the enable is low. A scan flop has no
+  reset, so a register that must clear in reset also takes the reset into its
+  data input (a NAND2 or NOR2 spare). The enable and the reset nets are then
+  wired to the group too (DR-32).
+- The flop stores its data input, and ``QN`` gives the complement, as for
+  every scan flop of the block. The ECO script renames the used spare to the
+  RTL register's name, so that the equivalence run pairs it by name, and the
+  patched RTL writes the register on the free clock with an explicit enable.
 
 Creation and protection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2102,3 +2123,28 @@ Findings of our own
      - the worst case was worded one core cycle early
      - ``drop_crossing_tb``, the measured worst against ``9T_f + 6T_c``
      - 26.24 ns against 29.95 at T_c = 1.2412 ns, passes (8b02048)
+   * - DR-30
+     - the layout's repair replaces or deletes the revision ties
+     - floorplan and scan check of the revision pairs, with its case
+     - open
+   * - DR-31
+     - turning a revision bit needs patches and checks that were not named
+     - the first metal-only ECO's sign-off
+     - not run in this release
+   * - DR-32
+     - a used spare flop needs a hold mux, a reset term and a name that the
+       equivalence run can pair
+     - the first metal-only ECO's equivalence run
+     - not run in this release
+   * - DR-33
+     - cells in the SRAM pin channels are over 25 um from a group
+     - floorplan and scan check of the spares' reach, with its case
+     - open
+   * - DR-34
+     - the spare counts did not add up, and the power cost compared layouts
+     - the flow's spare report and the release record
+     - open
+   * - DR-35
+     - stale ID, freeze commit and mutant wording after the fold
+     - bench run ahb; a mutant draw on release 2.0's RTL
+     - open

@@ -56,8 +56,32 @@ proc read_design {} {
     read_libraries
     read_verilog $::env(NETLIST)
     link_design implied_pricer
+    hold_revision_ties
     read_layout_sdc
     source $::env(TECH_DIR)/rc.tcl
+}
+
+# The metal revision's tie cells and their nets stay as synthesized from the
+# first stage on. Repair would otherwise put ties of its own in their place
+# and drop the unread cell of each pair.
+proc hold_revision_ties {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {*u_revision.*} [$inst getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr held
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+    if {$held != 16} {
+        error "read_design: $held revision tie cells in the netlist, not 16"
+    }
 }
 
 proc read_stage {stage} {
