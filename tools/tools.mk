@@ -47,3 +47,13 @@ ECO_EQUIV_COMMAND = tclsh tools/equiv.tcl $(TECH_DIR) $(ECO_NETLIST) $(ECO_SYNTH
 ECO_EQUIV_ROUTED_COMMAND = tclsh tools/equiv.tcl $(TECH_DIR) $(ECO_ROUTED_NETLIST) $(ECO_SYNTH_DIR)/stages \
 	$(ECO_CHECKS_DIR)/equiv-routed/check $(TOP) $(EQUIV_THREADS) $(EQUIV_WALL_S) \
 	'$(EQUIV_PLACED_HELD)' '$(EQUIV_PLACED_REMOVED)' $(ECO_RTL)
+
+# METAL REVISION TURN
+# The RTL with the revision turned, synthesized for its hints alone; a netlist with one revision bit
+# turned, against an RTL list with the hints of its synthesis. Arguments: run folder name, hints
+# folder, RTL files.
+REVISION_SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(TECH_DIR) $(REVISION_DIR)/synth $(SDC_FUNC) $(SYNTH_THREADS) \
+	$(REVISION_TURNED_RTL)
+REVISION_EQUIV_COMMAND = tclsh tools/equiv.tcl $(TECH_DIR) $(REVISION_NETLIST) $(2) \
+	$(REVISION_DIR)/$(1) $(TOP) $(EQUIV_THREADS) $(EQUIV_WALL_S) \
+	'$(EQUIV_PLACED_HELD)' '$(EQUIV_PLACED_REMOVED)' $(3)
