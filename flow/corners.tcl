@@ -96,8 +96,8 @@ proc sram_lead {sram_name clock_pins} {
     return [expr {[mean_fast_arrival $clock_pins] - [fast_arrival $sram_name/clk]}]
 }
 
-# Buffers from the SRAM's clock pin back to the tree: delay buffers, the
-# channel buffer, repeaters, the tap buffer
+# Buffers from the SRAM's clock pin back to the tree: the channel buffer,
+# delay buffers, repeaters, the tap buffer
 proc sram_clock_branch {block sram_name} {
     set branch {}
     set iterm [[$block findInst $sram_name] findITerm clk]
@@ -109,114 +109,4 @@ proc sram_clock_branch {block sram_name} {
         lappend branch [$driver getInst]
         set iterm [[$driver getInst] findITerm A]
     }
-}
-
-# The channel buffer, and with it, where named, the tap buffer take the
-# clock buffer size that brings the lead closest to the aim; returns the
-# lead. The channel buffer drives the SRAM alone, so the registers' mean
-# stays while it is sized. The tap buffer loads a tree net, and is only
-# made stronger: a weak one on a long wire was priced 18 ps slow against
-# extraction.
-proc size_sram_branch {block sram_name clock_pins estimate buffers} {
-    set branch [sram_clock_branch $block $sram_name]
-    set register_mean [mean_fast_arrival $clock_pins]
-    foreach which $buffers {
-        set cells $::clock_buffers
-        if {$which eq "tap"} {
-            set inst [lindex $branch end]
-            set cells [lrange $cells [lsearch $cells [[$inst getMaster] getName]] end]
-        } else {
-            foreach inst $branch {
-                if {![string match sram_clock_delay* [$inst getName]]} {
-                    break
-                }
-            }
-        }
-        set touch [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        set best_cell [[$inst getMaster] getName]
-        set best_miss 1e9
-        foreach cell $cells {
-            replace_cell [$inst getName] $cell
-            estimate_parasitics -$estimate
-            if {$which eq "tap"} {
-                set register_mean [mean_fast_arrival $clock_pins]
-            }
-            set miss [expr {abs($register_mean - [fast_arrival $sram_name/clk] - $::sram_lead_aim)}]
-            if {$miss < $best_miss} {
-                set best_miss $miss
-                set best_cell $cell
-            }
-        }
-        replace_cell [$inst getName] $best_cell
-        $inst setDoNotTouch $touch
-    }
-    estimate_parasitics -$estimate
-    return [sram_lead $sram_name $clock_pins]
-}
-
-# Delay buffer next to the SRAM's pin, in the channel buffer's region
-proc add_sram_delay {block sram_name} {
-    set region [[lindex [sram_clock_branch $block $sram_name] 0] getGroup]
-    set delay [insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins [get_pins $sram_name/clk] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay]
-    set delay [$block findInst [get_full_name $delay]]
-    [[$delay findITerm Y] getNet] setSigType CLOCK
-    if {$region ne "NULL" && [$delay getGroup] eq "NULL"} {
-        $region addInst $delay
-    }
-    $delay setDoNotTouch 1
-}
-
-proc remove_sram_delay {block sram_name} {
-    set delay [lindex [sram_clock_branch $block $sram_name] 0]
-    set pin_net [[$delay findITerm Y] getNet]
-    set feed_net [[$delay findITerm A] getNet]
-    set load [[$block findInst $sram_name] findITerm clk]
-    $delay setDoNotTouch 0
-    [$delay findITerm A] disconnect
-    $load disconnect
-    $load connect $feed_net
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $pin_net
-}
-
-# LEAD TRIM
-# One delay buffer before the SRAM's pin moves the lead by more than the
-# sizes of the channel buffer do, so each count of delay buffers, from none
-# up, gets its best channel size, until the lead falls below the aim; the
-# count and size closest to the aim are kept. Without delay buffers the
-# tap buffer is sized too. Returns the delay count and the lead.
-proc trim_sram_lead {block sram_name clock_pins estimate} {
-    while {[string match sram_clock_delay* [[lindex [sram_clock_branch $block $sram_name] 0] getName]]} {
-        remove_sram_delay $block $sram_name
-    }
-    set trials {}
-    set delays 0
-    while {1} {
-        set lead [size_sram_branch $block $sram_name $clock_pins $estimate channel]
-        if {$delays == 0 && $lead < $::sram_lead_aim} {
-            set lead [size_sram_branch $block $sram_name $clock_pins $estimate {tap channel}]
-        }
-        set branch [sram_clock_branch $block $sram_name]
-        lappend trials [list [expr {abs($lead - $::sram_lead_aim)}] $delays \
-            [[[lindex $branch $delays] getMaster] getName]]
-        if {$lead <= $::sram_lead_aim || $delays == 3} {
-            break
-        }
-        add_sram_delay $block $sram_name
-        incr delays
-    }
-    lassign [lindex [lsort -real -index 0 $trials] 0] miss best_delays channel_cell
-    while {$delays > $best_delays} {
-        remove_sram_delay $block $sram_name
-        incr delays -1
-    }
-    set channel_buffer [lindex [sram_clock_branch $block $sram_name] $delays]
-    set touch [$channel_buffer isDoNotTouch]
-    $channel_buffer setDoNotTouch 0
-    replace_cell [$channel_buffer getName] $channel_cell
-    $channel_buffer setDoNotTouch $touch
-    estimate_parasitics -$estimate
-    return [list $delays [sram_lead $sram_name $clock_pins]]
 }

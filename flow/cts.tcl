@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] margins.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] sram_branch.tcl]
 read_stage_corners place
 source $::env(TECH_DIR)/layers.tcl
 set_routing_layers -clock M5-M7
@@ -25,8 +26,12 @@ foreach inst [$block getInsts] {
 # balanced against the free ones. Clusters span at most 60 um: wider, the
 # net that fed the west arm's five engine clock gates had 67 ps of slew at
 # the gates, over the 60 ps that sign-off allows at the typical corner.
+# The slew aim binds the register pins only. Above them, no cell of the tree
+# is more than 60 um from its driver: without a bound the centre buffer's
+# net spanned 254 um to six loads and had 121 ps of slew at the slow corner,
+# and 80 um still left 67 ps at the leg slots' clock gates.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew 45 -sink_clustering_max_diameter 60 -apply_ndr none
+    -max_slew 45 -sink_clustering_max_diameter 60 -distance_between_buffers 60 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # LONG CLOCK BRANCHES
@@ -157,6 +162,16 @@ foreach chain [lsort -integer [array names chain_flops]] {
 close $order
 estimate_parasitics -placement
 
+# SPARE FLOPS
+# Sinks of the tree and re-ordered on their chains by now; dont_touch keeps
+# repair from sizing, moving or buffering them from here on. The builder and
+# the re-order refuse a flop under dont_touch, so it comes only now.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [is_flop [$inst getMaster]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # SRAM CLOCK TAPS
 # Each SRAM is clocked ahead of the registers that drive its inputs, so that
 # a register's fast clock-to-output meets the SRAM's hold, which binds at the
@@ -170,12 +185,15 @@ estimate_parasitics -placement
 # far from every early net.
 set sram_buffer [lindex $clock_buffers 2]
 set tap_buffer_cell [lindex $clock_buffers 0]
-set far_tap_buffer_cell [lindex $clock_buffers 3]
-set far_tap_distance 60.0
 set longest_tap_wire 160.0
 set buffer_delay 12.0
 set wire_delay_per_um 0.1
 set dbu [$block getDbUnitsPerMicron]
+# Taps and leads are timed on estimates with the kit's extraction rules, as
+# the global-route stage times them. With the set-up's own values the tree
+# stage left leads up to 6 ps under what global route then measured, and
+# with the rules within 3 ps.
+set_extraction_rules_file $rcx_rules
 # Taps only on the free tree: the nets reached from the SRAMs' own clock net
 # through clock buffers, never behind a clock gate. Not on the port's net: a
 # tap's load there slows the root buffer and so the whole tree. Each driver
@@ -260,7 +278,22 @@ foreach entry $sram_clock_pins {
 # the late lead is about 1.1 times the early one, the ratio of the derates.
 # A tap that leaves the SRAM early can be trimmed by delay buffers, a late
 # one only by repeaters, so a late miss counts four times an early one.
+# A tap that takes its tree net's slowest pin over 50 ps at the slow corner
+# is taken only if there is no other: the five east-arm taps at the far end
+# of the centre buffer's net brought it to 60.4 ps once routed, and with 55
+# ps here four of them still left 57.4 ps.
 set early_lead_aim [expr {$sram_lead_aim * 0.95 / 1.05}]
+set tap_net_slew_limit 50.0
+proc tap_net_slew {net} {
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    return $slew
+}
 proc early_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_min_rise]
 }
@@ -321,10 +354,13 @@ foreach pass {1 2} {
             $tap_input connect [$driver getNet]
             $tap_buffer($sram_name) setLocation {*}$spot
             replace_cell [$tap_buffer($sram_name) getName] \
-                [expr {$distance > $far_tap_distance ? $far_tap_buffer_cell : $tap_buffer_cell}]
+                [lindex [tap_buffer_cells $distance] 0]
             estimate_parasitics -placement
             set arrival [early_arrival $sram_name/clk]
             set miss [expr {$arrival <= $target ? ($target - $arrival) * 0.5 : ($arrival - $target) * 2.0}]
+            if {[tap_net_slew [$driver getNet]] > $tap_net_slew_limit} {
+                set miss [expr {$miss + 1000.0}]
+            }
             if {$miss < $best_miss} {
                 set best_miss $miss
                 set best $driver
@@ -336,26 +372,31 @@ foreach pass {1 2} {
         $tap_input connect [$best getNet]
         $tap_buffer($sram_name) setLocation {*}$best_spot
         replace_cell [$tap_buffer($sram_name) getName] \
-            [expr {$best_distance > $far_tap_distance ? $far_tap_buffer_cell : $tap_buffer_cell}]
+            [lindex [tap_buffer_cells $best_distance] 0]
         set tap_net($sram_name) [[$best getNet] getName]
     }
 }
 
-# A tap still late and far from its SRAM gets repeaters on its wire, one
-# for each 80 um, kept only where they bring the SRAM's clock earlier
+# A tap wire gets repeaters, one for each 80 um, where the tap is still
+# late and far from its SRAM, kept only where they bring the SRAM's clock
+# earlier, and where the wire's slew at the channel buffer is over 50 ps at
+# the slow corner, kept always: a 153 um wire from a root tap had 72 ps.
 set repeater_spacing 80.0
+set branch_slew_limit 50.0
 estimate_parasitics -placement
 foreach entry $sram_clock_pins {
     lassign $entry sram original_net
     set sram_name [$sram getName]
     set target [expr {[mean_early_arrival $registers($sram_name)] - $early_lead_aim}]
     set before [early_arrival $sram_name/clk]
+    set channel_input [get_pins [[lindex [sram_clock_branch $block $sram_name] 0] getName]/A]
+    set slow [expr {[get_property $channel_input slew_max] > $branch_slew_limit}]
     set tap_output [$tap_buffer($sram_name) findITerm Y]
     lassign [$tap_output getAvgXY] found tx ty
     lassign [[$sram findITerm clk] getAvgXY] found x y
     set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
     set count [expr {int($distance / $repeater_spacing)}]
-    if {$before <= $target + 4.0 || $count == 0} {
+    if {($before <= $target + 4.0 && !$slow) || $count == 0} {
         continue
     }
     set repeaters {}
@@ -370,7 +411,7 @@ foreach entry $sram_clock_pins {
         lappend repeaters $repeater
     }
     estimate_parasitics -placement
-    if {[early_arrival $sram_name/clk] >= $before} {
+    if {!$slow && [early_arrival $sram_name/clk] >= $before} {
         foreach repeater $repeaters {
             set input_net [[$repeater findITerm A] getNet]
             set output_net [[$repeater findITerm Y] getNet]
@@ -388,23 +429,34 @@ foreach entry $sram_clock_pins {
 }
 
 # Lead trim on the late arrivals of the fast corner
-set tap_report {}
 foreach entry $sram_clock_pins {
-    lassign $entry sram original_net
-    set sram_name [$sram getName]
-    lassign [trim_sram_lead $block $sram_name $registers($sram_name) placement] delays lead
-    set branch [sram_clock_branch $block $sram_name]
-    lappend tap_report [list $sram_name [llength $registers($sram_name)] \
-        [format %.1f [mean_fast_arrival $registers($sram_name)]] [format %.1f [fast_arrival $sram_name/clk]] \
-        [format %.1f $lead] $delays [[[lindex $branch $delays] getMaster] getName] \
-        [[[lindex $branch end] getMaster] getName] $tap_net($sram_name)]
+    set sram_name [[lindex $entry 0] getName]
+    set trimmed_lead($sram_name) [trim_sram_branch $block $sram_name $registers($sram_name) placement $sram_most_delays]
+}
+
+# Legalization moved branch cells enough to shift a lead by up to 3 ps.
+# The leads are timed again where the cells now stand, and any lead more
+# than 1 ps off the aim is trimmed once more without new cells.
+detailed_placement
+estimate_parasitics -placement
+foreach entry $sram_clock_pins {
+    set sram_name [[lindex $entry 0] getName]
+    if {abs([sram_lead $sram_name $registers($sram_name)] - $sram_lead_aim) > 1.0} {
+        trim_sram_branch $block $sram_name $registers($sram_name) placement 0
+    }
 }
 set report [open $reports/cts_sram_taps.txt w]
-puts $report "fast corner, late arrivals, placement estimates; lead aimed at $sram_lead_aim ps"
-puts $report [format "%-34s %9s %9s %9s %7s %6s  %-20s %-20s %s" sram registers reg_ps sram_ps lead_ps delays \
-    channel_buffer tap_buffer tap_net]
-foreach entry $tap_report {
-    puts $report [format "%-34s %9d %9s %9s %7s %6d  %-20s %-20s %s" {*}$entry]
+puts $report "fast corner, late arrivals, placement estimates with the extraction rules; lead aimed at $sram_lead_aim ps"
+puts $report [format "%-34s %9s %9s %9s %7s %7s %6s  %-20s %-20s %s" sram registers reg_ps sram_ps trimmed lead_ps \
+    delays channel_buffer tap_buffer tap_net]
+foreach entry $sram_clock_pins {
+    set sram_name [[lindex $entry 0] getName]
+    set branch [sram_clock_branch $block $sram_name]
+    puts $report [format "%-34s %9d %9.1f %9.1f %7.1f %7.1f %6d  %-20s %-20s %s" $sram_name \
+        [llength $registers($sram_name)] [mean_fast_arrival $registers($sram_name)] [fast_arrival $sram_name/clk] \
+        $trimmed_lead($sram_name) [sram_lead $sram_name $registers($sram_name)] \
+        [llength [sram_branch_delays $block $sram_name]] [[[lindex $branch 0] getMaster] getName] \
+        [[[lindex $branch end] getMaster] getName] $tap_net($sram_name)]
 }
 close $report
 
@@ -416,9 +468,12 @@ foreach entry $sram_clock_pins {
 }
 
 # TIMING REPAIR
+# Repair goes on with the set-up's own wire values, as before the taps.
 # Port budgets follow the tree's mean arrival: the constraints are read
 # again now that it stands, after the estimate, since the register that the
 # budgets count from is picked on the clock arrivals of that moment.
+source $::env(TECH_DIR)/rc.tcl
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_layout_sdc

@@ -150,23 +150,107 @@ if {[llength $window] == 2} {
 }
 
 # CLOCK NETWORK SLEW
-# Every pin of the clock network: buffers, gates and clock pins
-set worst_slew 0.0
-set worst_pin ""
+# Every pin of each clock's network, walked net by net from its port: inputs
+# and outputs of buffers and inverters, CLK and GCLK of clock gates, register
+# and SRAM clock pins. A cell of any other kind on a clock net stops the
+# report, as its pins would go unmeasured.
+set block [ord::get_db_block]
+set network_pins {}
 foreach clock {clk_core clk_fabric} {
-    foreach pin [get_fanout -from [get_ports $clock] -flat -trace_arcs all] {
-        if {![get_property $pin is_clock]} {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "clock_report: no net at the port $clock"
+    }
+    set nets [list [$port getNet]]
+    set visited [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $visited [$net getName]]} {
             continue
         }
-        set slew [pin_slew $pin]
-        if {$slew > $worst_slew} {
-            set worst_slew $slew
-            set worst_pin [get_full_name $pin]
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+            set output ""
+            if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
+                set kind sram
+            } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set kind register
+            } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set kind gate
+                set output GCLK
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
+                set kind inverter
+                set output Y
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set kind buffer
+                set output Y
+            } else {
+                error "clock_report: $pin_name ($master) on the clock net [$net getName] is not a buffer, inverter, clock gate, register or SRAM clock pin"
+            }
+            lappend network_pins [list $clock $kind $pin_name]
+            if {$output ne ""} {
+                set output_iterm [$inst findITerm $output]
+                if {$output_iterm eq "NULL" || [$output_iterm getNet] eq "NULL"} {
+                    continue
+                }
+                lappend network_pins [list $clock ${kind}_output [$inst getName]/$output]
+                lappend nets [$output_iterm getNet]
+            }
         }
     }
 }
+set pin_slews {}
+foreach entry $network_pins {
+    lassign $entry clock kind pin_name
+    set pin [get_pins [string map {\\ ""} $pin_name]]
+    if {[llength $pin] != 1} {
+        error "clock_report: no timing pin for $pin_name"
+    }
+    set slew [pin_slew $pin]
+    if {![string is double -strict $slew]} {
+        error "clock_report: no slew at $pin_name"
+    }
+    lappend pin_slews [list $clock $kind [get_full_name $pin] $slew]
+}
+set pin_slews [lsort -real -decreasing -index 3 $pin_slews]
+foreach clock {clk_core clk_fabric} {
+    if {[llength [lsearch -all -index 1 [lsearch -all -inline -index 0 $pin_slews $clock] register]] == 0} {
+        error "clock_report: the walk from $clock reached no register"
+    }
+}
+set kind_names [dict create buffer "buffer input" buffer_output "buffer output" inverter "inverter input" \
+    inverter_output "inverter output" gate "clock gate CLK" gate_output "clock gate GCLK" register "register clock" \
+    sram "SRAM clock"]
 puts $report ""
-puts $report [format "worst slew in the clock network: %.1f ps at %s" $worst_slew $worst_pin]
+puts $report "slew at every pin of the clock network, by kind of pin:"
+puts $report [format "%-11s %-16s %7s %9s  %s" clock kind pins worst_ps worst_pin]
+foreach clock {clk_core clk_fabric} {
+    dict for {kind kind_name} $kind_names {
+        set entries [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $pin_slews $clock] $kind]
+        if {[llength $entries] == 0} {
+            continue
+        }
+        lassign [lindex $entries 0] clock kind worst_pin worst
+        puts $report [format "%-11s %-16s %7d %9.1f  %s" $clock $kind_name [llength $entries] $worst $worst_pin]
+    }
+}
+lassign [lindex $pin_slews 0] clock kind worst_pin worst_slew
+puts $report ""
+puts $report [format "worst slew in the clock network: %.1f ps at %s (%s)" $worst_slew $worst_pin [dict get $kind_names $kind]]
+puts $report ""
+puts $report "slew at every pin of the clock network, slowest first:"
+puts $report [format "%9s  %-11s %-16s %s" slew_ps clock kind pin]
+foreach entry $pin_slews {
+    lassign $entry clock kind pin_name slew
+    puts $report [format "%9.1f  %-11s %-16s %s" $slew $clock [dict get $kind_names $kind] $pin_name]
+}
 close $report
 if {$misses > 0} {
     puts "clock_report: FAIL ($misses SRAM leads outside $window ps)"

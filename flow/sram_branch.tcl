@@ -1,0 +1,148 @@
+# SRAM CLOCK BRANCH TRIM
+# An SRAM's branch runs from its tap buffer on a tree net, over the tap wire
+# and any repeaters, through its delay buffers to the channel buffer beside
+# the SRAM's clock pin. The channel buffer always drives the pin: the
+# smallest clock buffer into the pin's 25 fF had 84 ps of slew at its output
+# at the slow corner, so the channel buffer takes the three largest sizes,
+# and delay buffers stand before it in the channel.
+set sram_channel_cells [lrange $clock_buffers 2 end]
+set sram_delay_cell [lindex $clock_buffers 0]
+set sram_most_delays 4
+
+# Tap buffer sizes by the length of the tap wire. Over 100 um only the
+# strongest: the set-up's estimate, which the repairs use, priced bank 0's
+# 142 um wire behind the next size 4 ps slower than the extraction rules
+# did, and global route's hold repair put four buffers at its inputs.
+set far_tap_buffer_cell [lindex $clock_buffers 3]
+set far_tap_distance 60.0
+set long_tap_distance 100.0
+
+proc tap_buffer_cells {distance} {
+    if {$distance > $::long_tap_distance} {
+        return [lrange $::clock_buffers end end]
+    }
+    if {$distance > $::far_tap_distance} {
+        return [lrange $::clock_buffers [lsearch $::clock_buffers $::far_tap_buffer_cell] end]
+    }
+    return $::clock_buffers
+}
+
+proc sram_branch_delays {block sram_name} {
+    return [lsearch -all -inline -glob [lmap inst [sram_clock_branch $block $sram_name] {$inst getName}] sram_clock_delay*]
+}
+
+proc resize_branch_cell {inst cell} {
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $cell
+    $inst setDoNotTouch $touch
+}
+
+# A delay buffer on the channel buffer's spot and in its region; returns it
+proc add_sram_branch_delay {block sram_name} {
+    set channel [lindex [sram_clock_branch $block $sram_name] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$channel getLocation] x y
+    set touch [$channel isDoNotTouch]
+    $channel setDoNotTouch 0
+    set delay [insert_buffer -buffer_cell $::sram_delay_cell -load_pins [get_pins [$channel getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay]
+    $channel setDoNotTouch $touch
+    set delay [$block findInst [get_full_name $delay]]
+    [[$delay findITerm Y] getNet] setSigType CLOCK
+    set region [$channel getGroup]
+    if {$region ne "NULL" && [$delay getGroup] eq "NULL"} {
+        $region addInst $delay
+    }
+    $delay setDoNotTouch 1
+    return $delay
+}
+
+# The delay buffer next to the channel buffer leaves the branch. It is
+# first only bypassed, so that a trial can put it back where it stands.
+proc bypass_sram_branch_delay {block sram_name} {
+    set channel [lindex [sram_clock_branch $block $sram_name] 0]
+    set input [$channel findITerm A]
+    set delay [[net_driver [$input getNet]] getInst]
+    set touch [$channel isDoNotTouch]
+    $channel setDoNotTouch 0
+    $input disconnect
+    $input connect [[$delay findITerm A] getNet]
+    $channel setDoNotTouch $touch
+    return $delay
+}
+
+proc restore_sram_branch_delay {block sram_name delay} {
+    set channel [lindex [sram_clock_branch $block $sram_name] 0]
+    set input [$channel findITerm A]
+    set touch [$channel isDoNotTouch]
+    $channel setDoNotTouch 0
+    $input disconnect
+    $input connect [[$delay findITerm Y] getNet]
+    $channel setDoNotTouch $touch
+}
+
+proc remove_sram_branch_delay {delay} {
+    set output_net [[$delay findITerm Y] getNet]
+    $delay setDoNotTouch 0
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+}
+
+# LEAD TRIM
+# Every count of delay buffers, from none up, is timed with every size of
+# the channel buffer and of the tap buffer, and the closest to the aim is
+# kept; counts stop once every size leaves the SRAM late. Standing delay
+# buffers are first only bypassed, so that each count puts them back where
+# they stand. Up to new_delays more are added: none at global route, where
+# a new cell could not be timed where legalization will put it. The tap
+# buffer takes the sizes that its wire's length allows. Returns the lead.
+proc trim_sram_branch {block sram_name clock_pins estimate new_delays} {
+    set branch [sram_clock_branch $block $sram_name]
+    set channel [lindex $branch 0]
+    set tap [lindex $branch end]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$tap findITerm Y] getAvgXY] found tx ty
+    lassign [[[lindex $branch end-1] findITerm A] getAvgXY] found wx wy
+    set tap_cells [tap_buffer_cells [expr {(abs($tx - $wx) + abs($ty - $wy)) / double($dbu)}]]
+    set bypassed {}
+    while {[llength [sram_branch_delays $block $sram_name]] > 0} {
+        lappend bypassed [bypass_sram_branch_delay $block $sram_name]
+    }
+    set standing [llength $bypassed]
+    set trials {}
+    for {set delays 0} {$delays <= $standing + $new_delays && $delays <= $::sram_most_delays} {incr delays} {
+        if {$delays > 0 && $delays <= $standing} {
+            restore_sram_branch_delay $block $sram_name [lindex $bypassed end]
+            set bypassed [lrange $bypassed 0 end-1]
+        } elseif {$delays > $standing} {
+            add_sram_branch_delay $block $sram_name
+        }
+        set latest -1e9
+        foreach tap_cell $tap_cells {
+            resize_branch_cell $tap $tap_cell
+            foreach channel_cell $::sram_channel_cells {
+                resize_branch_cell $channel $channel_cell
+                estimate_parasitics -$estimate
+                set lead [sram_lead $sram_name $clock_pins]
+                lappend trials [list [expr {abs($lead - $::sram_lead_aim)}] $delays $tap_cell $channel_cell]
+                set latest [expr {max($latest, $lead)}]
+            }
+        }
+        if {$latest < $::sram_lead_aim} {
+            break
+        }
+    }
+    foreach delay $bypassed {
+        remove_sram_branch_delay $delay
+    }
+    lassign [lindex [lsort -real -index 0 $trials] 0] miss best_delays tap_cell channel_cell
+    while {[llength [sram_branch_delays $block $sram_name]] > $best_delays} {
+        remove_sram_branch_delay [bypass_sram_branch_delay $block $sram_name]
+    }
+    resize_branch_cell $tap $tap_cell
+    resize_branch_cell $channel $channel_cell
+    estimate_parasitics -$estimate
+    return [sram_lead $sram_name $clock_pins]
+}
