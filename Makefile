@@ -29,7 +29,7 @@ include flow/layout.mk
 include flow/route.mk
 include flow/views.mk
 LAYOUT_TARGETS = layout equiv-placed layout-picture route views
-LAYOUT_CI_TARGETS = layout equiv-placed utilization-case
+LAYOUT_CI_TARGETS = layout equiv-placed utilization-case spare-cells-cases
 endif
 
 .PHONY: all tech synth counts early equiv equiv-placed equiv-placed-cases test tech-check tech-cases unit function ci clean FORCE
@@ -201,6 +201,7 @@ clean:
 
 # Project checks that sign-off does not make
 include tests/checks.mk
+include tests/revision_checks.mk
 
 # ECO SOURCES
 # The released RTL, bench and unit benches stay as they are. An ECO's
@@ -264,7 +265,8 @@ include flow/eco_views.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
-    integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases
+    integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases \
+    spare-table-check spare-table-cases revision-turn
 
 # Arguments: configuration, log folder, project checks
 define whole_signoff

@@ -304,9 +304,13 @@ unclear but does no harm.
        the pin channels are then 25.1 to 28.3 um from the nearest group
      - medium
      - a group in each of the six channels, inside the channel's region; the
-       distance is measured on the placed cells
+       distance is measured on the placed cells. On the built layout the
+       channel cells were 13.8 to 19.4 um from a group without their own
+       (the moved grid groups and the bank groups stand near them), and 11.3
+       to 11.9 um with it
      - floorplan and scan check: the largest distance from a standard cell to
-       each kind, at most 25 um, with a case of a removed group that must fail
+       each kind, at most 25 um, and a group in every channel, with cases of
+       a removed grid group and of removed channel groups that must fail
    * - DR-34
      - The plan's counts did not add up (56 groups, 899 cells, 59 flops, 13
        places of release 1.1's flops), and its power cost compared two whole

@@ -1667,11 +1667,13 @@ Count and spread
   crossings, each walker's step control and price stage, the trigger and the
   output arbiter. The ``ahb_regs`` and crossing groups carry the second,
   fabric flop.
+- A ``clk_fabric`` register more than 20 um from a fabric flop gets one in
+  its nearest group. In release 2.0 that adds one to grid group g16, for a
+  register 32 um from the other three.
 - That is 62 groups (36 on the grid, 6 in the channels and 20 at the units)
-  of 15 spares and one input tie, and a second flop in three of them: 933
-  spares and 62 input ties, 1.1% of the 85,201 synthesized standard cells,
-  and about 110 um2 of area. The flow's report gives the count by kind of the
-  built layout.
+  of 15 spares and one input tie, and four fabric flops: 934 spares and 62
+  input ties, 1.1% of the 85,201 synthesized standard cells, and 111 um2 of
+  area. The flow's report gives the count by kind of the built layout.
 
 Spare flops on the clock tree and the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1683,11 +1685,11 @@ enable is ``scan_en``. A metal change then moves only the data input and the
 output, and neither the tree nor the chains change.
 
 - Cost in clock power: one clock pin and its share of a leaf for each of the
-  65 spare flops, which are clocked in every cycle, unlike most registers of
+  66 spare flops, which are clocked in every cycle, unlike most registers of
   the block, which sit behind clock gates. The power of the spare instances
   themselves is given in the release record (DR-34), since a comparison of
   two whole layouts mixes it with everything else that changed.
-- Cost in scan: 62 more bits over the 15 core chains and three on the fabric
+- Cost in scan: 62 more bits over the 15 core chains and four on the fabric
   chain, shifted in every pattern.
 - The other choice, a flop tied off with its clock pin low, costs nothing
   until it is used. Its use then adds a sink to a clock leaf and cuts a chain
@@ -1714,8 +1716,9 @@ Creation and protection
   places the logic around the groups. The same script places the revision
   pairs.
 - Spare gates, ties and their tie nets are under ``dont_touch`` from the
-  start, so no repair sizes, moves or buffers them. The tree builder refuses
-  a sink under ``dont_touch``, so the spare flops get it once the tree is built.
+  start, so no repair sizes, moves or buffers them. The tree builder and the
+  tree stage's scan re-order refuse a flop under ``dont_touch``, so the spare
+  flops get it right after the re-order.
   Before that they are fixed in place, and the optimizer cannot resize them
   because scan flops are on its don't-use list.
 - The spares connect to the supplies like every cell, stand in the DEF, the

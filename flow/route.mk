@@ -8,8 +8,8 @@ ROUTE_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
 
 route: layout-finish clock-report route-picture
 
-$(LAYOUT_STAMPS)/cts.md5: flow/cts.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(ROUTE_COMMON)
-$(LAYOUT_STAMPS)/global_route.md5: flow/global_route.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/6_cts.odb $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/cts.md5: flow/cts.tcl flow/sram_branch.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/global_route.md5: flow/global_route.tcl flow/sram_branch.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/6_cts.odb $(ROUTE_COMMON)
 $(LAYOUT_STAMPS)/detail_route.md5: flow/detail_route.tcl $(LAYOUT_DIR)/7_groute.odb $(ROUTE_COMMON)
 $(LAYOUT_STAMPS)/finish.md5: flow/finish.tcl $(LAYOUT_DIR)/8_route.odb $(ROUTE_COMMON)
 
@@ -106,3 +106,49 @@ $(LAYOUT_DIR)/9_final.png $(LAYOUT_DIR)/9_final_congestion.png &: $(LAYOUT_DIR)/
 		$(OPENROAD) -exit scripts/layout_picture.tcl > $(LAYOUT_LOGS)/route_picture.log 2>&1
 
 route-picture: $(LAYOUT_DIR)/9_final.png
+
+# SPARE TABLE
+# doc/spare_cells.csv lists every spare and revision tie cell of the routed
+# layout. The check fails when the committed file differs from a fresh
+# table. Each case NAME.tcl in tests/cases/spare_cells/table edits the
+# layout as it is read, and its table must fail the comparison with the
+# table of the unchanged layout with a line that NAME.expect matches.
+SPARE_TABLE = doc/spare_cells.csv
+SPARE_TABLE_DIR = $(BUILD)/spare_table
+SPARE_TABLE_CASES = $(sort $(wildcard tests/cases/spare_cells/table/*.tcl))
+
+.PHONY: spare-table spare-table-check spare-table-cases
+
+spare-table: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
+	SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE) $(PNR) -threads 1 -exit scripts/spare_table.tcl
+
+spare-table-check: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
+	@mkdir -p $(SPARE_TABLE_DIR)
+	@SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/spare_cells.csv SPARE_TABLE_COMMITTED=$(SPARE_TABLE) \
+		$(PNR) -threads 1 -exit scripts/spare_table.tcl > $(SPARE_TABLE_DIR)/check.log 2>&1; status=$$?; \
+	grep -A20 -E '^(PASS|FAIL) spare_table' $(SPARE_TABLE_DIR)/check.log || tail -5 $(SPARE_TABLE_DIR)/check.log; \
+	exit $$status
+
+spare-table-cases: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
+	@test -n "$(SPARE_TABLE_CASES)" || { echo "FAIL spare-table-cases: no cases in tests/cases/spare_cells/table"; exit 1; }
+	@mkdir -p $(SPARE_TABLE_DIR)/cases
+	@SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/cases/reference.csv \
+		$(PNR) -threads 1 -exit scripts/spare_table.tcl > $(SPARE_TABLE_DIR)/cases/reference.log 2>&1 || \
+		{ tail -5 $(SPARE_TABLE_DIR)/cases/reference.log; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(SPARE_TABLE_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(SPARE_TABLE_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -f $$work.csv $$work.log; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif SPARE_TABLE_INPUT=$< SPARE_TABLE_CASE=$$case SPARE_TABLE_OUTPUT=$$work.csv \
+	            SPARE_TABLE_COMMITTED=$(SPARE_TABLE_DIR)/cases/reference.csv \
+	            $(PNR) -threads 1 -exit scripts/spare_table.tcl > $$work.log 2>&1; then \
+	        echo "FAIL $$name: the check passed a changed layout (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work.log; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work.log)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0

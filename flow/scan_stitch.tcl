@@ -63,6 +63,11 @@ proc clock_branch {net} {
     return ""
 }
 
+# SPARE CELLS
+# Placed and fixed before the stitch, so that the spare flops join the
+# chains of their clock by location
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set die [$block getDieArea]
 set span [expr {max([$die dx], [$die dy])}]
 array set domain_flops {clk_core {} clk_fabric {}}

@@ -196,7 +196,8 @@ for {set bank 0} {$bank < 10} {incr bank} {
 }
 
 # Pin channels: between the pair's facing pin edges, and in front of the
-# fifth bank's pins; only the wrappers' cells, registers and taps sit inside
+# fifth bank's pins; only the wrappers' cells, registers, taps and the
+# channel's own spare group, a member of the region's group, sit inside
 foreach {left right} {0 1 2 3 3 4 5 6 7 8 8 9} {
     if {![info exists sram_box($left)] || ![info exists sram_box($right)]} {
         continue
@@ -214,16 +215,26 @@ foreach region [$block getRegions] {
         fault "region [$region getName] is not exclusive"
     }
     set region_box [lindex [$region getBoundaries] 0]
+    set region_group [lindex [$region getGroups] 0]
+    set channel_spares 0
     foreach inst [$block getInsts] {
         set inst_box [$inst getBBox]
         if {[$inst_box xMin] >= [$region_box xMin] && [$inst_box xMax] <= [$region_box xMax] &&
             [$inst_box yMin] >= [$region_box yMin] && [$inst_box yMax] <= [$region_box yMax]} {
             set master [$inst getMaster]
             set wrapper [regexp {^g_bank\\?\[\d+\\?\]\.u_bank\.u_sram\.} [$inst getName]]
-            if {!$wrapper && ![is_flop $master] && ![string match TAPCELL* [$master getName]] && ![is_buffer $master]} {
+            if {[string match spare_* [$inst getName]]} {
+                if {[$inst getGroup] ne $region_group} {
+                    fault "spare [$inst getName] sits in [$region getName] outside the region's group"
+                }
+                incr channel_spares
+            } elseif {!$wrapper && ![is_flop $master] && ![string match TAPCELL* [$master getName]] && ![is_buffer $master]} {
                 fault "[$inst getName] ([$master getName]) sits in [$region getName]"
             }
         }
+    }
+    if {$channel_spares == 0} {
+        fault "no spare group sits in [$region getName]"
     }
 }
 
@@ -316,6 +327,248 @@ if {[llength $lengths] == 15} {
     puts "check: clk_core chains $shortest to $longest flops, clk_fabric chain [llength $chain_members(15)] flops"
 }
 
+# SPARE CELLS
+# The plan's spares: 36 groups on the base grid, 6 in the pin channels and
+# 20 at the units, each with the kinds below, and a fabric flop in at least
+# the ahb_regs and the two crossing groups. Every standard cell lies within
+# 25 um of a group that holds each kind; for the fabric flop, every register
+# of clk_fabric.
+set spare_plan {
+    inv INVx2_ASAP7_75t_L 124
+    buf BUFx2_ASAP7_75t_L 124
+    nand2 NAND2x2_ASAP7_75t_L 124
+    nor2 NOR2x1_ASAP7_75t_L 124
+    aoi21 AOI21x1_ASAP7_75t_L 62
+    oai21 OAI21x1_ASAP7_75t_L 62
+    xor2 XOR2x1_ASAP7_75t_L 62
+    mux AO22x1_ASAP7_75t_L 62
+    input_tie TIELOx1_ASAP7_75t_L 62
+    tie_high TIEHIx1_ASAP7_75t_L 62
+    tie_low TIELOx1_ASAP7_75t_L 62
+    flop SDFHx1_ASAP7_75t_L 62
+    fabric_flop SDFHx1_ASAP7_75t_L 3
+}
+set spare_reach 25.0
+set kind_names {}
+foreach {kind cell count} $spare_plan {
+    lappend kind_names $kind
+    set spare_cell($kind) $cell
+    set spare_count($kind) 0
+}
+set spare_pattern "^spare_(.+?)_([join $kind_names |])_\\d+\$"
+
+# Clock port of a register, back through buffers and clock gates
+proc register_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set driver_inst [$driver getInst]
+        if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+            set net [[$driver_inst findITerm CLK] getNet]
+        } elseif {[is_buffer [$driver_inst getMaster]]} {
+            set net [[$driver_inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set cell_points {}
+set fabric_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[regexp $spare_pattern $name -> group kind]} {
+        if {[$master getName] ne $spare_cell($kind)} {
+            fault "spare $name is [$master getName], not $spare_cell($kind)"
+            continue
+        }
+        if {![$inst isFixed]} {
+            fault "spare $name is not fixed ([$inst getPlacementStatus])"
+        }
+        incr spare_count($kind)
+        lappend group_boxes($group) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend group_kinds($group) $kind
+        continue
+    }
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* $name]} {
+        continue
+    }
+    lappend cell_points [list [$box xCenter] [$box yCenter]]
+    if {[$inst findITerm CLK] ne "NULL" && [register_clock $inst] eq "clk_fabric"} {
+        lappend fabric_points [list [$box xCenter] [$box yCenter]]
+    }
+}
+
+# Group centres by kind; kinds held by the same groups share one measure
+foreach group [array names group_boxes] {
+    set boxes $group_boxes($group)
+    set llx [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set lly [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set urx [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set ury [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set group_centre($group) [list [expr {($llx + $urx) / 2.0}] [expr {($lly + $ury) / 2.0}]]
+    foreach kind [lsort -unique $group_kinds($group)] {
+        lappend kind_groups($kind) $group
+    }
+}
+proc farthest_from {points centres} {
+    set worst -1.0
+    set worst_point {}
+    foreach point $points {
+        lassign $point x y
+        set nearest 1e18
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_point $point
+        }
+    }
+    return [list $worst $worst_point]
+}
+set spare_total 0
+foreach {kind cell planned} $spare_plan {
+    if {$kind ne "input_tie"} {
+        incr spare_total $spare_count($kind)
+    }
+    if {$spare_count($kind) < $planned} {
+        fault "spare $kind: $spare_count($kind) placed, under the plan's $planned"
+    }
+    if {![info exists kind_groups($kind)]} {
+        fault "spare $kind: no group holds one"
+        continue
+    }
+    set groups [lsort $kind_groups($kind)]
+    set points [expr {$kind eq "fabric_flop" ? $fabric_points : $cell_points}]
+    if {[llength $points] == 0} {
+        fault "spare $kind: no cells to measure from"
+        continue
+    }
+    set key [list $groups [expr {$kind eq "fabric_flop"}]]
+    if {![info exists measured($key)]} {
+        set measured($key) [farthest_from $points [lmap group $groups {set group_centre($group)}]]
+    }
+    lassign $measured($key) worst point
+    set worst [um $worst]
+    set from [expr {$kind eq "fabric_flop" ? "clk_fabric register" : "standard cell"}]
+    puts [format "check: spare %-11s %4d in %2d groups (plan %d), farthest %s %.1f um away" $kind \
+        $spare_count($kind) [llength $groups] $planned $from $worst]
+    if {$worst > $spare_reach} {
+        fault [format "spare %s: the %s at (%.1f, %.1f) um is %.1f um from the nearest group with one, over %.0f um" \
+            $kind $from [um [lindex $point 0]] [um [lindex $point 1]] $worst $spare_reach]
+    }
+}
+puts "check: $spare_total spares and $spare_count(input_tie) input ties in [llength [array names group_boxes]] groups"
+
+# REVISION TIES
+# ID's metal revision: for each bit a tie-high and a tie-low cell, abutted in
+# one row, fixed and under dont_touch. The loaded cell of the pair gives the
+# bit of VALUE at u_revision in the RTL, and its net is under dont_touch.
+set revision_rtl [file join $script_dir .. rtl ahb_regs.v]
+set revision_value ""
+if {[catch {open $revision_rtl} handle]} {
+    fault "revision: cannot read $revision_rtl"
+} else {
+    set text [read $handle]
+    close $handle
+    if {[regexp {revision_tie\s*#\s*\(\s*\.VALUE\s*\(\s*8'h([0-9a-fA-F]{2})\s*\)} $text -> digits]} {
+        scan $digits %x revision_value
+    } else {
+        fault "revision: no 8-bit VALUE of revision_tie in $revision_rtl"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {u_revision\.g_bit\[(\d+)\]\.u_tie_(high|low)$} [string map {\\ ""} [$inst getName]] -> bit side]} {
+        lappend revision_cells($bit,$side) $inst
+    }
+}
+proc revision_loads {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                return [list NULL 0]
+            }
+            return [list $net [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]]
+        }
+    }
+    return [list NULL 0]
+}
+set revision_pairs 0
+for {set bit 0} {$bit < 8} {incr bit} {
+    set complete 1
+    foreach side {high low} master_pattern {TIEHI* TIELO*} {
+        set cells [expr {[info exists revision_cells($bit,$side)] ? $revision_cells($bit,$side) : {}}]
+        if {[llength $cells] != 1} {
+            fault "revision bit $bit: [llength $cells] cells u_tie_$side, not 1"
+            set complete 0
+            continue
+        }
+        set revision_cell($side) [lindex $cells 0]
+        set master_name [[$revision_cell($side) getMaster] getName]
+        if {![string match $master_pattern $master_name]} {
+            fault "revision bit $bit: u_tie_$side is $master_name"
+        }
+        if {![$revision_cell($side) isFixed]} {
+            fault "revision bit $bit: u_tie_$side is not fixed ([$revision_cell($side) getPlacementStatus])"
+        }
+        if {![$revision_cell($side) isDoNotTouch]} {
+            fault "revision bit $bit: u_tie_$side is not under dont_touch"
+        }
+    }
+    if {!$complete} {
+        continue
+    }
+    set high_box [$revision_cell(high) getBBox]
+    set low_box [$revision_cell(low) getBBox]
+    if {[$high_box yMin] != [$low_box yMin] || [$high_box yMax] != [$low_box yMax] ||
+        ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+        fault [format "revision bit %d: u_tie_high at (%.3f, %.3f) um and u_tie_low at (%.3f, %.3f) um are not abutted in one row" \
+            $bit [um [$high_box xMin]] [um [$high_box yMin]] [um [$low_box xMin]] [um [$low_box yMin]]]
+    } else {
+        incr revision_pairs
+    }
+    if {$revision_value eq ""} {
+        continue
+    }
+    set value_bit [expr {($revision_value >> $bit) & 1}]
+    set loaded [expr {$value_bit ? "high" : "low"}]
+    set unloaded [expr {$value_bit ? "low" : "high"}]
+    lassign [revision_loads $revision_cell($loaded)] net loads
+    if {$loads == 0} {
+        fault [format "revision bit %d: u_tie_%s has no load, but VALUE 8'h%02x sets the bit to %d" \
+            $bit $loaded $revision_value $value_bit]
+    } elseif {![$net isDoNotTouch]} {
+        fault "revision bit $bit: net [$net getName] of u_tie_$loaded is not under dont_touch"
+    }
+    lassign [revision_loads $revision_cell($unloaded)] net loads
+    if {$loads > 0} {
+        fault [format "revision bit %d: u_tie_%s has %d loads, but VALUE 8'h%02x sets the bit to %d" \
+            $bit $unloaded $loads $revision_value $value_bit]
+    }
+}
+set revision_total [llength [array names revision_cells]]
+if {$revision_total != 16} {
+    fault "revision: [llength [array names revision_cells]] bits and sides of u_revision found, not 16"
+}
+if {$revision_value ne ""} {
+    puts [format "check: revision VALUE 8'h%02x, %d of 8 tie pairs abutted" $revision_value $revision_pairs]
+}
+
 # ROUTING LAYERS
 # Signals up to M7 in the flow's settings and in the design; M8 and M9 carry
 # supply only
@@ -355,6 +608,7 @@ foreach net [$block getNets] {
 }
 
 if {[llength $faults] > 0} {
+    puts "FAIL check_floorplan: [llength $faults] faults"
     error "check_floorplan: [llength $faults] faults"
 }
 puts "check_floorplan: the placed design meets the floorplan and scan targets"

@@ -53,6 +53,19 @@ proc draw_pictures {} {
         }
     }
     add_label -position [list $legend_x $legend_y] -anchor "left center" -color gray -size 14 "walker control"
+    set legend_y [expr {$legend_y - 6.0}]
+
+    # Spare groups, selected and marked, as they are too small to see alone
+    select -type Inst -name spare_*
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(.+)_input_tie_1$} [$inst getName] -> group]} {
+            set box [$inst getBBox]
+            add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]] \
+                -anchor "center" -color white -size 12 "S"
+        }
+    }
+    add_label -position [list $legend_x $legend_y] -anchor "left center" -color white -size 14 "S  spare group"
     save_image -resolution 0.25 $::env(PICTURE_PNG)
     gui::clear_highlights -1
     gui::clear_labels

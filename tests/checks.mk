@@ -157,3 +157,41 @@ stage-margins-cases:
 	    fi; \
 	done; \
 	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# SPARE CELLS
+# The floorplan check also holds the spares to the plan's count of each
+# kind and to 25 um from every cell, and the metal revision's tie pairs to
+# their place and to the RTL's VALUE. Each case of tests/cases/spare_cells
+# edits a copy of the placed database and must fail the check with the line
+# of its .expect file.
+SPARE_CASES = $(sort $(wildcard tests/cases/spare_cells/*.tcl))
+SPARE_CASES_DIR = $(CHECKS_DIR)/spare_cells
+
+.PHONY: spare-cells-cases
+
+spare-cells-cases: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/reports/utilization_start.txt \
+		scripts/check_floorplan.tcl rtl/ahb_regs.v tests/utilization/apply_case.tcl
+	@test -n "$(SPARE_CASES)" || { echo "FAIL spare-cells-cases: no cases in tests/cases/spare_cells"; exit 1; }
+	@mkdir -p $(SPARE_CASES_DIR)
+	@passed=0; failed=0; \
+	for case in $(SPARE_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(SPARE_CASES_DIR)/$$name; expect=$${case%.tcl}.expect; \
+	    rm -rf $$work $$work.odb $$work.log; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! CASE_DATABASE=$(LAYOUT_DIR)/5_place.odb CASE_SCRIPT=$$case CASE_OUTPUT=$$work.odb \
+	            $(PNR) -threads 1 -exit tests/utilization/apply_case.tcl > $$work.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) LAYOUT_DIR=$$work LAYOUT_THREADS=1 \
+	            CHECK_INPUT=$$work.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
+	            CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt \
+	            $(PNR) -exit scripts/check_floorplan.tcl >> $$work.log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad placement (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work.log; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work.log)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	    rm -f $$work.odb; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
