@@ -74,6 +74,94 @@ foreach load $far_loads {
 }
 puts "cts: [llength $far_loads] clock gates and registers over $clock_branch_limit um from their drivers"
 
+# CLOCK NET SLEW
+# Once the spare flops joined its sinks, the builder drove seven leaf
+# buffers from a BUFx4, with 61.8 ps of slew at their inputs on the routed
+# layout at the slow corner, over the 60 ps that sign-off allows. Every
+# buffer of the tree whose net's slowest input pin is over 50 ps at the slow
+# corner, on estimates with the kit's extraction rules, takes the next size
+# up. A buffer of the largest size is doubled instead: a second one beside
+# it, from the same input net, drives the half of the loads on the far side
+# of the net's longer axis.
+set clock_net_slew_limit 50.0
+set largest_clock_buffer [lindex $clock_buffers end]
+set_extraction_rules_file $rcx_rules
+proc slowest_input_slew {net} {
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    return $slew
+}
+proc double_clock_buffer {block driver} {
+    set net [[$driver findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+    set name [$driver getName]_double
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach item [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    lassign [$driver getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    return $twin
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set slew [slowest_input_slew $net]
+        if {$slew > $clock_net_slew_limit} {
+            lappend slow_nets [list [$driver getInst] $slew]
+        }
+    }
+    if {[llength $slow_nets] == 0} {
+        break
+    }
+    foreach item $slow_nets {
+        lassign $item driver slew
+        set cell [[$driver getMaster] getName]
+        if {$cell eq $largest_clock_buffer && [llength [[[$driver findITerm Y] getNet] getITerms]] < 3} {
+            puts "cts: [$driver getName] drives one pin and is left, [format %.1f $slew] ps on its net"
+        } elseif {$cell eq $largest_clock_buffer} {
+            set twin [double_clock_buffer $block $driver]
+            puts "cts: [$driver getName] doubled by [$twin getName], [format %.1f $slew] ps on its net"
+        } else {
+            set bigger [lindex $clock_buffers [expr {[lsearch $clock_buffers $cell] + 1}]]
+            replace_cell [$driver getName] $bigger
+            puts "cts: [$driver getName] from $cell to $bigger, [format %.1f $slew] ps on its net"
+        }
+    }
+}
+source $::env(TECH_DIR)/rc.tcl
+set_wire_rc -clock -layer M5
+
 # SCAN ORDER BY CLOCK LEAF
 # A shift path between two leaves of the tree needs hold buffers for the skew
 # between them. Each chain keeps its flops and its ends and now runs through
@@ -284,16 +372,6 @@ foreach entry $sram_clock_pins {
 # ps here four of them still left 57.4 ps.
 set early_lead_aim [expr {$sram_lead_aim * 0.95 / 1.05}]
 set tap_net_slew_limit 50.0
-proc tap_net_slew {net} {
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set slew [expr {max($slew, [get_property $pin slew_max])}]
-        }
-    }
-    return $slew
-}
 proc early_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_min_rise]
 }
@@ -358,7 +436,7 @@ foreach pass {1 2} {
             estimate_parasitics -placement
             set arrival [early_arrival $sram_name/clk]
             set miss [expr {$arrival <= $target ? ($target - $arrival) * 0.5 : ($arrival - $target) * 2.0}]
-            if {[tap_net_slew [$driver getNet]] > $tap_net_slew_limit} {
+            if {[slowest_input_slew [$driver getNet]] > $tap_net_slew_limit} {
                 set miss [expr {$miss + 1000.0}]
             }
             if {$miss < $best_miss} {
@@ -485,13 +563,9 @@ repair_design -max_wire_length $signal_max_wire_length
 repair_timing -setup -setup_margin $stage_margin(cts,setup)
 # Legalization after the repair moved hold by 0.1 ps in one run, so hold
 # repair aims 1 ps over the margin
-set hold_target [expr {$stage_margin(cts,hold) + 1}]
-repair_timing -hold -hold_margin $hold_target
 # With scan_en at 0, as func mode reads it, some cells time faster arcs
 # than with it free (FAx1 CI to SN), so hold is repaired in that view too
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_target
-unset_case_analysis [get_ports scan_en]
+repair_hold_except_sram_inputs [expr {$stage_margin(cts,hold) + 1}]
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.rpt
 global_connect

@@ -55,11 +55,7 @@ source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
 repair_timing -setup -setup_margin $stage_margin(global_route,setup)
 # Hold 1 ps over the margin and in func mode's view too, as at the tree
-set hold_target [expr {$stage_margin(global_route,hold) + 1}]
-repair_timing -hold -hold_margin $hold_target
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_target
-unset_case_analysis [get_ports scan_en]
+repair_hold_except_sram_inputs [expr {$stage_margin(global_route,hold) + 1}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 check_placement -verbose -report_file_name $reports/groute_check.rpt

@@ -146,3 +146,33 @@ proc trim_sram_branch {block sram_name clock_pins estimate new_delays} {
     estimate_parasitics -$estimate
     return [sram_lead $sram_name $clock_pins]
 }
+
+# HOLD REPAIR OUTSIDE THE SRAM INPUTS
+# Hold at an SRAM's inputs is set by its clock lead, which each stage trims
+# on estimates with the kit's extraction rules, while repair prices wires
+# with the set-up's own values. Those put bank 7's lead at 42.4 ps against
+# the rules' 46.4, and the tree stage's repair put 24 hold buffers at its
+# inputs for a lead that the routed layout measured at 53.9 ps. So hold
+# repair leaves the SRAM inputs out: their hold checks are set aside while
+# it runs (with scan_en free and at 0, as func mode reads it) and timed
+# again after, and sign-off judges them on the extracted layout. Holding
+# only the nets at the pins was not enough: repair then put its buffers one
+# gate back, on the registers' outputs.
+proc repair_hold_except_sram_inputs {hold_margin} {
+    set sram_inputs [get_pins -of_objects [get_cells -filter {ref_name == fakeram7_128x64} *] \
+        -filter {direction == input && name != clk}]
+    set_false_path -hold -to $sram_inputs
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -hold -to $sram_inputs
+    set worst 1e30
+    foreach pin $sram_inputs {
+        set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+    if {[llength $sram_inputs] == 0 || $worst > 1e20} {
+        error "sram_branch: SRAM input hold is not timed after hold repair"
+    }
+    puts "sram_branch: hold at [llength $sram_inputs] SRAM inputs left to the later stages, worst [format %.1f $worst] ps"
+}

@@ -79,7 +79,9 @@ file delete /tmp/clock_report_skew_[pid].txt
 
 # SRAMS AGAINST THEIR DRIVING REGISTERS
 # Lead is the registers' mean clock arrival less the SRAM's. Hold buffers are
-# the buffers that hold repair put between an SRAM input and its driver.
+# the buffers that hold repair put anywhere on the paths from the driving
+# registers to the SRAM's inputs: when the nets at the pins were held out
+# of repair, it put them one gate back, on the registers' outputs.
 puts $report ""
 puts $report [format "%-34s %9s %9s %9s %7s %9s %7s" sram registers reg_ps sram_ps lead_ps slew_ps hold_buffers]
 set total_hold 0
@@ -96,21 +98,9 @@ foreach sram [get_cells -filter {ref_name == fakeram7_128x64} *] {
         }
     }
     set hold_buffers 0
-    foreach input $inputs {
-        set pin $input
-        while {1} {
-            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter {direction == output}]
-            if {[llength $driver] != 1} {
-                break
-            }
-            set cell [get_cells -of_objects $driver]
-            if {![string match BUF* [get_property $cell ref_name]]} {
-                break
-            }
-            if {[string match hold* [get_full_name $cell]]} {
-                incr hold_buffers
-            }
-            set pin [get_pins -of_objects $cell -filter {direction == input}]
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        if {[string match hold* [get_full_name $cell]]} {
+            incr hold_buffers
         }
     }
     incr total_hold $hold_buffers
