@@ -1258,8 +1258,15 @@ each other. Each has its own tree.
   hold binds, as a skew target of the clock tree. The lead is taken from the
   mean clock arrival of the SRAM's driving registers. The read path, with
   about 900 ps to spare after a clock-to-output of about 240 ps, absorbs it.
-  Hold buffers at the SRAM pins are an exception, and their count is reported
-  after the clock tree.
+  The tree and global-route stages trim each lead on estimates with the
+  kit's extraction rules. Their hold repair leaves the SRAM inputs out while
+  it runs, because it prices the long SRAM clock branches on the set-up's
+  wire values, which put bank 7's lead 4 ps low and gave it 24 hold buffers
+  that the routed layout did not need. The clock report counts hold cells
+  on every path into an SRAM, and sign-off judges SRAM hold on the extracted
+  layout.
+- The fabric tree and the free core tree also reach the spare flops
+  (*Spare cells and the metal revision*).
 - A lead scales with gate delay, 1.26 to 1.71 times from FF to SS, so no
   single lead fits 40 to 60 ps at every corner. At TT and SS the lead is
   reported, and setup at the SRAM inputs is judged by sign-off (DR-19).
