@@ -1799,7 +1799,8 @@ name ``bench_`` followed by the figure's name.
      - the largest number of fabric cycles from the end of a drop's core
        cycle to the end of the address phase of the first ``STATUS`` read
        that returns the flag, with ``STATUS`` read in every cycle and no
-       clear in between
+       clear in between. The drops run prints it, and the latency run holds
+       its own drops to the same goal
      - at most 19
 
 Runs
@@ -1825,7 +1826,7 @@ also runs with a second seed, and resets with a short, randomly initialised star
    * - latency
      - isolated new, change and delete at level 0 on legs of enabled
        strategies, ``top_latency_cycles``, then malformed updates, which must
-       give no record
+       give no record, with ``STATUS`` read in every fabric cycle
    * - shifts
      - updates at every level on legs of strategies being walked, and the
        half-moved ladder case of DR-1
@@ -1836,7 +1837,7 @@ also runs with a second seed, and resets with a short, randomly initialised star
      - leg counts 4 to 20, every tick, remainders, the top of the range and
        offer overflow
    * - ahb
-     - register map (``ID`` 0x4950_0101), sizes, errors, wait states, the
+     - register map (``ID`` 0x4950_0200), sizes, errors, wait states, the
        ``STATUS`` write's OKAY with no wait state and the ``ID`` write's
        ERROR, and writes during the core reset, with the AHB-Lite protocol
        checker
@@ -1844,7 +1845,12 @@ also runs with a second seed, and resets with a short, randomly initialised star
      - each reset alone and both together, at the specified minimum, in
        mid-traffic and in each cycle of a definition transfer, an AHB access
        in the first cycle after the fabric reset ends, and AHB writes during
-       the fabric reset, which must take no effect
+       the fabric reset, which must take no effect. The fabric reset is placed
+       so that its registers are first reset at each fabric edge from the
+       wait state of a write of ``DEF[1]`` to 12 edges after the write ends,
+       while ``DEF[0]`` is enabled and its copy done (``STATUS`` bits 2 to 0
+       read 0). Strategy 0 must then be walked with that definition until
+       the reset ends (DR-13)
    * - starvation
      - sustained updates on the legs of a 20-leg strategy, whose walks must
        still complete
@@ -1859,11 +1865,35 @@ also runs with a second seed, and resets with a short, randomly initialised star
        reset alone with a notice in flight; a read in the first cycle after
        each reset ends; both resets at their minimum, alone and together,
        from a random start and in each cycle of the notice's handshake, with
-       and without a drop waiting behind it (DR-24).
+       and without a drop waiting behind it (DR-24); level drops on banks 5
+       to 9 while a strategy walks on contracts 30 to 33 under updates.
        It prints ``drop_flag_fabric_cycles``
 
 Every run also fails when a figure passes its goal, or when a latency passes
-22 cycles, the worst case of *Latency budget* without contention.
+22 cycles, the worst case of *Latency budget* without contention. Every run
+with a core reset fails when ``imp_valid`` is high after the reset and before
+``upd_ready`` first rises, since every ladder is busy until the post-reset
+clear ends (DR-15).
+
+The model takes the core's definitions to stay as they were through a
+fabric reset, until the copies that follow its release. A strategy whose
+last write came before a ``STATUS`` read with bits 2 to 0 at 0 is walked
+only with that definition while the fabric is in reset. A definition write
+cut by the reset may have started its copy, so the model also accepts its
+value.
+
+The drops run and the latency run read ``STATUS`` in every fabric cycle, so
+each drop is held to the bound of *Dropped flag* from its core cycle. The
+bench knows that cycle for every drop in ingest (the cycle after the take).
+For a drop by the level rule it is the second cycle after the take when the
+bank is idle. The bench takes a bank to be idle when no update was applied
+to it for 200 cycles, and none of its updates in the last 2,000 cycles was
+on a contract that an enabled definition covered, nor did a definition
+newly cover one of its contracts in that time, because only such an update
+can be held for a protected strategy. Other level drops are held to the
+bound from 2.5 us after the take. The workload and random runs have such
+drops (16 of 36 and 40 of 82), because their strategies cover every bank
+under a stream of updates.
 
 Mutants
 -------
@@ -1882,24 +1912,75 @@ checks below were added for survivors of earlier draws, each at the ports.
 - Quantities over the whole 32-bit range (prices), a complete walk after each
   update on an enabled strategy (latency), and a 700-cycle output stall
   during a dense stream (backpressure).
+- While ``STATUS.resend`` reads 1 after a core reset, strategy 23 gives only
+  empty records (ahb), for the clock gate enable of the shadow table in
+  ``def_crossing``.
+- No record after a core reset until ``upd_ready`` rises at the end of the
+  clear, in every run with a core reset. It also catches the trigger's
+  offer during the clear, a survivor of the draw with seed 3 on release
+  1.1's patched RTL.
 
-On release 1.1's patched RTL the default draw catches 30 of 30 and 20 of 20,
-after a check was added for one survivor (the shadow table's clock gate
-enable in ``def_crossing``: while ``STATUS.resend`` reads 1 after a core
-reset, strategy 23 may give only empty records, in the ahb run). Draws with
-seeds 2 and 3 leave survivors only in release 1.0's logic. Three mutants
-survive over the two draws that we ran on release 1.0 (seeds 1 and 2), and we
-found no input at the ports that shows them.
+On release 2.0's RTL the default draw catches 30 of 30 and 20 of 20, with a
+clock gate's scan enable and the ``wait_current`` change below proved
+equivalent and one SRAM enable during the clear set aside. The draw with seed
+2 catches 29 of 30 and 19 of 20. Its two survivors are two of the three below,
+which survived the draws with seeds 1 and 2 since release 1.0. We hold each of
+them equivalent at the ports for every input that keeps to the interface
+specification, for the reasons given. A probe in a copy of the bench, not part
+of it, counted the cycles in which each change would act, over the twelve
+runs.
 
-- A leg slot's ``wait_current`` enable: ``want_current`` is 0 in every load
-  cycle, so the changed enable loads nothing. A proof of the sign-off showed
-  it equivalent in one run and gave no answer within its limit in another.
-- The core reset on the request synchronizer's first stage: the fabric drops
-  the request within a few fabric cycles of seeing the core reset, and the
-  stage, still clocked, is 0 long before the 160-cycle reset ends.
-- A leg slot's ``wait_next`` ignoring ``stop``: the extra wait loads the
-  next-level registers of a slot that is already inactive, and the next load
-  clears them before any use.
+- A leg slot's ``wait_current`` without ``~load``. It differs only in a load
+  cycle with a granted level-0 read, which needs ``want_current`` at 1 in a
+  load cycle. A load follows a take, a take needs the walker idle, and every
+  walk ends with ``stop`` (a finish raises it one cycle later, a cancel in
+  its own cycle), which clears ``want_current`` by the take cycle at the
+  latest. The probe never saw ``want_current`` at 1 in a load cycle, and
+  the sign-off's proof showed the mutant equivalent in the default draw.
+- The core reset lost on the first stage of the request synchronizer. The
+  stage then samples ``request`` during the core reset, which matters only
+  if the request is high at the last edge of the reset. The fabric drops
+  the request within about four fabric cycles of seeing the core reset and
+  raises it again only after it sees the core out of reset, so after a core
+  reset of the specified 160 cycles it is low at that edge. The probe saw
+  the request high during a core reset in 99 cycles, but at the last edge
+  only at the first edge of the randomly initialised run, before any reset
+  had acted. Only a core reset of a few cycles could show the mutant, and
+  the ports' behaviour for a pulse below the minimum is not specified, so no
+  check at the ports can follow from the specification. The unit bench
+  ``tb_fabric``, which tests the derived bound of 6 core cycles, also passes
+  with this change (tried on a copy), since simulation has no path delay.
+- A leg slot's ``wait_next`` ignoring ``stop``. In a stop cycle with a
+  granted level-1 read, the slot then takes that read into its next-level
+  registers and sets ``next_valid``. ``stop`` leaves the slot inactive, an
+  inactive slot counts as ready and feeds neither the minimum nor the sum,
+  and the next load clears ``next_valid`` and rewrites the registers with its
+  own read before a step can use them. The probe saw this cycle 5,105 times
+  with every run passing.
+
+The draw with seed 3 catches 28 of 30 and 17 of 20. Of its five survivors,
+four are equivalent for the reasons below, and one stays open.
+
+- The constant 10 read as 11 in the offer walker's row of the first leg. Only
+  a first leg of 10 differs, and the walker then binds bank 10 of row 0,
+  which gives every bank the same offset and row as bank 0 of row 1.
+- An offer slot's ``last_fetch`` stuck at 0 in the clear of
+  ``next_quantity``. It differs only after a leg has advanced to level 15,
+  and that level can run out at the earliest in the 16th step, whose record
+  ends the walk in any case.
+- The bid walker ignoring ``bank_rd_valid`` for an upper slot's read of bank
+  8. The bank sets the upper slot's read valid only together with
+  ``bank_rd_valid``.
+- The price stage's ``out_valid`` without its reset. The record pipeline's
+  keep flags are reset, and the first step after the reset shifts a 0 into
+  ``out_valid`` before its own keep flag arrives.
+- One two-bit group of a comparator in the offer walker's minimum, decided
+  without the equality of the group above it. This changes the minimum for
+  two bank minima that are equal above that group, smaller in its upper
+  pair and larger in its lower pair. No run reaches that pattern in the
+  compare that the mutant changes. Quantities of random magnitude in the
+  prices run did not catch it either (tried, and not kept), so it is a
+  listed survivor without a test.
 
 Unit benches
 ------------
@@ -2038,8 +2119,11 @@ findings are settled in the sections above, and the table gives their coverage.
      - passes (57498f4)
    * - DR-13
      - a fabric reset during a definition copy can load a corrupt definition
-     - bench run resets, and the unit bench tb_fabric; planted fault ``dr13_payload_reset_by_fabric`` (caught by tb_fabric only)
-     - passes (57498f4)
+     - bench run resets, with the fabric reset at each edge of a definition
+       write and a copied strategy kept through it, and the unit bench
+       tb_fabric; planted fault ``dr13_payload_reset_by_fabric`` (caught by
+       the bench run resets and by tb_fabric)
+     - passes; the planted fault fails the bench run resets
    * - DR-14
      - reset assertion reaching synchronous-reset flops at different times
        can corrupt an accepted output record
@@ -2049,8 +2133,11 @@ findings are settled in the sections above, and the table gives their coverage.
    * - DR-15
      - walkers can publish pre-reset ladder contents during the post-reset
        clear
-     - bench run resets, with walks pending at the reset; planted fault ``dr15_walk_during_clear`` (caught by trigger_tb only)
-     - passes (57498f4)
+     - every bench run with a core reset (no record before ``upd_ready``
+       rises at the end of the clear), and the unit bench trigger_tb;
+       planted fault ``dr15_walk_during_clear`` (caught by the bench run
+       resets and by trigger_tb)
+     - passes; the planted fault fails the bench run resets
 
 Findings of our own
 -------------------

@@ -118,19 +118,16 @@ fails = "bench:run/test=starvation"
 
 [[fault]]
 patch = "tests/cases/faults/dr13_payload_reset_by_fabric.patch"
-command = "make -C tests/unit fabric SEEDS=1"
-says = "FAIL: payload captured within one core cycle of its change"
+fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/cases/faults/dr14_reset_without_distribution.patch"
 build = "make synth && openroad -exit -no_init tests/cases/faults/netlist_def.tcl"
 fails = "crossings:unlisted/func"
 
-# The unit bench prints its first errors only to its log
 [[fault]]
 patch = "tests/cases/faults/dr15_walk_during_clear.patch"
-command = "make -C tests/unit trigger SEEDS=1 || { grep -h -m1 'offer during the clear' build/unit/trigger/run_1.log; exit 1; }"
-says = "ERROR: offer during the clear"
+fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/cases/faults/dr16_done_update_not_counted.patch"

@@ -20,7 +20,7 @@ package bench_plan;
   typedef enum int {
     STEP_SEND, STEP_AHB, STEP_DRAIN, STEP_AHB_DRAIN, STEP_QUIESCE, STEP_CYCLES, STEP_FABRIC_CYCLES, STEP_READY,
     STEP_RESET, STEP_WAIT_RESETS, STEP_SET, STEP_CALL, STEP_MARK_WALKS, STEP_WAIT_WALKS, STEP_SETTLE, STEP_STALL,
-    STEP_WAIT_OPEN
+    STEP_WAIT_OPEN, STEP_WAIT_COPIES, STEP_RESET_AROUND_WRITE
   } step_kind_t;
 
   typedef enum int {
@@ -166,6 +166,17 @@ package bench_plan;
       ahb_transfer(1'b0, STATUS_ADDRESS, 0);
       ahb_drain();
       call(CALL_CHECK_FLAG, expected);
+    endfunction
+
+    // STATUS read until bits 2 to 0 are 0: the core is out of reset and every copy has arrived
+    function void wait_copies();
+      add_step(STEP_WAIT_COPIES);
+    endfunction
+
+    // A definition write with a fabric reset at the minimum length whose registers are first reset offset
+    // fabric edges after the edge that ends the write's data phase without a reset (offset -1 cuts the wait state)
+    function void reset_around_write(int offset, int index, bit enable, int first, int legs, int tick_log2);
+      add_step(STEP_RESET_AROUND_WRITE, offset, index, .y(register_of_definition(enable, first, legs, tick_log2)));
     endfunction
 
     function void read_back_definitions();
@@ -407,11 +418,15 @@ package bench_plan;
       write_definition(0, 1'b1, 0, 4, 0);
       ahb_drain();
       quiesce("the malformed set-up");
+      // STATUS read in every fabric cycle, so that each drop is held to the bound of the dropped flag
+      clear_flag();
+      set(SET_STATUS_POLL, 1);
       call(CALL_MALFORMED);
       drain("malformed updates");
       cycles(300);
       call(CALL_CHECK_MALFORMED);
       check_flag(1'b1);
+      set(SET_STATUS_POLL, 0);
       quiesce("malformed updates");
       plan_cover_phase();
     endfunction
@@ -765,15 +780,15 @@ package bench_plan;
         set(SET_OFFER_INTERVAL, 0);
         quiesce($sformatf("a core reset %0d cycles into a copy", offset));
       end
-      for (int offset = 0; offset < (short_run ? 4 : 14); offset++) begin
-        write_definition(1, 1'b1, 4 + offset % 4, 4 + offset % 6, 7 - offset % 8);
-        ahb_drain();
-        fabric_cycles(offset);
-        reset(2);
-        wait_resets();
+      // strategy 0 is enabled and copied, so the core must keep it through the reset while the copy of
+      // strategy 1 is cut (DR-13)
+      for (int offset = -1; offset < (short_run ? 3 : 13); offset++) begin
+        wait_copies();
+        fabric_cycles(20);
+        reset_around_write(offset, 1, 1'b1, 4 + (offset + 1) % 4, 4 + (offset + 1) % 6, 7 - (offset + 1) % 8);
         write_definition(0, 1'b1, 0, 5, 1);
         ahb_drain();
-        quiesce($sformatf("a fabric reset %0d cycles into a copy", offset));
+        quiesce($sformatf("a fabric reset %0d fabric edges after a write", offset));
       end
       for (int offset = 0; offset < (short_run ? 3 : 8); offset++) begin
         write_definition(2, 1'b1, offset, 4, 0);
@@ -994,6 +1009,30 @@ package bench_plan;
       set(SET_STREAM_CONTRACTS, 0, -1);
       cycles(100);
       check_flag(1'b0);
+
+      // LEVEL DROPS BESIDE WALKS
+      // Strategy 0 walks on contracts 30 to 33 (banks 0 to 3), whose updates may be held. Level drops on banks 5
+      // to 9, which get no update that a hold could delay, are judged at their edge and within the bound.
+      for (int c = 30; c <= 33; c++) begin
+        for (int side = 0; side < 2; side++)
+          build_ladder(c, side, 4, 32'd1_000_000 + 32'(c) * 32'd10_000 + (side ? 32'd100 : 32'd0), 8, 1, 1000);
+      end
+      drain("the walked ladders");
+      write_definition(0, 1'b1, 30, 4, 0);
+      ahb_drain();
+      for (int i = 0; i < 48; i++) begin
+        if (i % 8 == 4) clear_flag();
+        send(2'd1, 1'(i % 2), 30 + i % 4, i % 3, level_price(30 + i % 4, 1'(i % 2), i % 3), 32'(random_range(1, 1000)));
+        send(2'd1, 1'(i / 2 % 2), 5 + i % 5, 15, 32'd5, 32'd5);
+        cycles((i % 3 == 0) ? 110 : 12);
+      end
+      drain("level drops beside walks");
+      cycles(60);
+      check_flag(1'b1);
+      clear_flag();
+      write_definition(0, 1'b0, 0, 0, 0);
+      ahb_drain();
+      quiesce("level drops beside walks");
 
       // CORE RESET ALONE IN MID-TRAFFIC
       // the flag keeps its value: set before the reset, and clear with no drop in flight

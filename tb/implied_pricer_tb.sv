@@ -154,6 +154,7 @@ module implied_pricer_tb;
   longint fabric_core_low_since = 0;            // fabric cycle at which the core reset was last seen low
   longint fabric_core_high_since = 0;
   bit core_pin_low_at_fabric = 1'b1;
+  bit clear_watch = 1'b0;                       // from a core reset until upd_ready first rises after it
 
   // UPDATE DRIVER
   update_t update_queue[$];
@@ -290,12 +291,25 @@ module implied_pricer_tb;
   bit first_access_pending = 1'b0;
   transfer_t first_access;
 
+  // FABRIC RESET AROUND A DEFINITION WRITE
+  bit reset_write_armed = 1'b0;
+  transfer_t reset_write;
+  int reset_write_offset = 0;
+  longint reset_write_drive_edge = -1;          // fabric cycle at which the write's address phase is driven
+  longint reset_write_reset_edge = -1;          // fabric cycle after which rst_fabric_n falls
+
+  // SETTLED DEFINITIONS
+  // A definition whose write came before a STATUS read with bits 2 to 0 at 0 has reached the core
+  longint definition_write_edge[STRATEGIES];    // fabric cycle of the latest write, completed or cut by a reset
+  longint idle_status_edge = -1;                // address edge of the latest such STATUS read since the last reset
+  longint reset_seen_edge = 0;                  // latest fabric edge with either reset pin low
+
   // DROPPED FLAG MONITOR
   localparam longint ISOLATION_PS = 100_000;    // a drop this long after the latest one finds the crossing idle
   localparam longint RESET_QUIET_PS = 100_000;  // and this long after either reset pin was low
   localparam longint LEVEL_WAIT_PS = 2_500_000; // a level drop behind a busy bank is judged within this
   localparam int BANK_IDLE_CYCLES = 200;        // a bank with no applied update for this long is idle
-  localparam int WALK_IDLE_CYCLES = 2000;       // and no strategy enabled for this long holds a ladder
+  localparam int HOLD_CYCLES = 2000;            // when none of them was on a ladder of an enabled strategy
   typedef struct {
     longint due;                                // core cycle whose edge ends the drop's core cycle
     longint take_ps;
@@ -304,8 +318,11 @@ module implied_pricer_tb;
   drop_flag_reference flag_model;
   drop_pending_t drop_pending[$];
   longint bank_applied[BANKS];
+  longint bank_hold_risk[BANKS];                // latest update or definition change that a hold may delay
   bit strategies_enabled = 1'b0;
-  longint last_enabled_cycle = -100000;
+  bit contract_covered[CONTRACTS];              // an enabled definition has a leg on the contract
+  longint contract_covered_last[CONTRACTS];
+  int level_drops_timed_beside_walks = 0;
   longint core_edge_ps = 0;
   longint core_period_ps = 0;
   longint fabric_period_ps = 0;
@@ -513,13 +530,19 @@ module implied_pricer_tb;
     return time_ps;
   endfunction
 
-  // A drop's core cycle is the one after the take in ingest, the second after it in an idle bank
+  // A drop's core cycle is the one after the take in ingest, the second after it in an idle bank. A bank is idle
+  // when no update reached it for a while and none of them can have been held for a protected strategy, which
+  // holds only ladders that an enabled definition covers.
   function automatic void note_drop(int outcome);
     drop_pending_t d;
     int bank;
-    bank = update_contract(upd_data) % BANKS;
+    int contract;
+    contract = update_contract(upd_data);
+    bank = contract % BANKS;
     if (outcome == 2) begin
       bank_applied[bank] = cycle;
+      if (contract_covered[contract] || cycle - contract_covered_last[contract] <= HOLD_CYCLES)
+        bank_hold_risk[bank] = cycle;
       return;
     end
     d.take_ps = now_ps();
@@ -529,8 +552,8 @@ module implied_pricer_tb;
     end
     else begin
       d.due = cycle + 2;
-      d.timed = !strategies_enabled && cycle - last_enabled_cycle > WALK_IDLE_CYCLES
-                && cycle - bank_applied[bank] > BANK_IDLE_CYCLES;
+      d.timed = cycle - bank_hold_risk[bank] > HOLD_CYCLES && cycle - bank_applied[bank] > BANK_IDLE_CYCLES;
+      if (d.timed && strategies_enabled) level_drops_timed_beside_walks++;
     end
     drop_pending.push_back(d);
   endfunction
@@ -612,6 +635,7 @@ module implied_pricer_tb;
     if (rst_core_n !== 1'b1) begin
       core_low_cycles++;
       if (core_low_cycles == 1 && checking) model.core_reset_asserted(cycle);
+      if (core_low_cycles > CORE_RESET_GRACE) clear_watch = 1'b1;
       last_reset_low_ps = now_ps();
       // the core's registers are reset from the third edge: notices in flight may be withdrawn
       if (core_low_cycles == 3) begin
@@ -629,9 +653,17 @@ module implied_pricer_tb;
       previous_stalled = 1'b0;
     end
     if (checking) check_core_reset_ports();
+
+    // every ladder is busy until the post-reset clear ends, and upd_ready rises with its end, so no walk gives a
+    // record before that
+    if (checking && clear_watch && core_low_cycles == 0) begin
+      if (imp_valid === 1'b1 && upd_ready !== 1'b1)
+        fail($sformatf("imp_valid high %0d cycles after the core reset, before upd_ready rose at the end of the clear",
+                       cycle - core_release_cycle));
+      if (upd_ready === 1'b1) clear_watch = 1'b0;
+    end
     if (core_edge_ps > 0) core_period_ps = now_ps() - core_edge_ps;
     core_edge_ps = now_ps();
-    if (strategies_enabled) last_enabled_cycle = cycle;
     stamp_drops();
 
     // update link
@@ -768,10 +800,21 @@ module implied_pricer_tb;
            || (ahb_data_active && !ahb_data_phase.poll);
   endfunction
 
+  // A leg newly covered may hold an update already queued in its bank. An update accepted while a leg is covered, or
+  // soon after, while the core may still hold the old definition, is judged at its acceptance.
   function automatic void note_enabled();
+    bit covered[CONTRACTS];
     strategies_enabled = 1'b0;
-    for (int i = 0; i < strategy_count; i++) if (model.registers[i][31]) strategies_enabled = 1'b1;
-    if (strategies_enabled) last_enabled_cycle = cycle;
+    for (int c = 0; c < contract_count; c++) covered[c] = 1'b0;
+    for (int i = 0; i < strategy_count; i++) begin
+      if (model.registers[i][31]) strategies_enabled = 1'b1;
+      for (int c = 0; c < contract_count; c++) if (covers(definition_of_register(model.registers[i]), c)) covered[c] = 1'b1;
+    end
+    for (int c = 0; c < contract_count; c++) begin
+      if (contract_covered[c]) contract_covered_last[c] = cycle;
+      if (covered[c] && !contract_covered[c]) bank_hold_risk[c % BANKS] = cycle;
+      contract_covered[c] = covered[c];
+    end
   endfunction
 
   function automatic bit fabric_quiet();
@@ -846,6 +889,7 @@ module implied_pricer_tb;
         fail($sformatf("AHB definition write to 0x%03h without its wait state", t.addr));
       if (!expect_error) begin
         void'(model.register_write(index, t.data, cycle));
+        definition_write_edge[index] = fabric_cycle;
         note_enabled();
         if (!core_reset) ahb_copy_event = fabric_cycle;
       end
@@ -882,6 +926,8 @@ module implied_pricer_tb;
         if (rdata[31:4] !== 28'h0) fail($sformatf("AHB STATUS 0x%08h has reserved bits set", rdata));
         judge_dropped(t, rdata[STATUS_DROPPED]);
         last_status_resend = rdata[2];
+        if (rdata[2:0] == 3'b000 && t.address_edge > reset_seen_edge && t.address_edge > idle_status_edge)
+          idle_status_edge = t.address_edge;
         if (core_pin_low_at_fabric && fabric_cycle - fabric_core_low_since > CORE_SEEN_BY_FABRIC && rdata[0] !== 1'b1)
           fail("AHB STATUS bit 0 low while the core is in reset");
         // after a fabric reset bit 0 stays high until the fabric sees the core running again
@@ -895,6 +941,26 @@ module implied_pricer_tb;
           fail($sformatf("AHB STATUS 0x%08h shows a copy long after the last write", rdata));
       end
     end
+  endfunction
+
+  function automatic bit definition_write(transfer_t t);
+    return t.select && t.trans[1] && t.write && t.addr < 12'h060 && t.addr[1:0] == 2'b00 && t.size == 3'd2;
+  endfunction
+
+  // A definition write in its address or data phase when the fabric reset arrives
+  function automatic void cut_write(bit active, transfer_t t);
+    if (!active || t.in_reset || !definition_write(t)) return;
+    model.cut_write(int'(t.addr[6:2]), t.data, cycle);
+    definition_write_edge[t.addr[6:2]] = fabric_cycle;
+  endfunction
+
+  // Settled definitions stay in the core until the fabric reset ends. A walk that started before the latest copy
+  // arrived gives its first record within a few tens of cycles unless the output stalls, so the STATUS read must be
+  // 16 fabric cycles old and imp_ready high for 200 cycles.
+  function automatic void pin_settled_definitions();
+    if (core_pin_low_at_fabric || idle_status_edge <= reset_seen_edge || fabric_cycle - idle_status_edge < 16
+        || cycle - last_ready_low_cycle < 200) return;
+    for (int i = 0; i < strategy_count; i++) if (definition_write_edge[i] < idle_status_edge) model.pin_definition(i, cycle);
   endfunction
 
   function automatic void drive_address(transfer_t t);
@@ -965,6 +1031,13 @@ module implied_pricer_tb;
     return t;
   endfunction
 
+  function automatic transfer_t definition_transfer(int index, bit [31:0] data);
+    transfer_t t;
+    t = status_transfer(1'b1, data);
+    t.addr = 12'(index * 4);
+    return t;
+  endfunction
+
   always @(posedge clk_fabric) begin
     now_ns = $realtime;
     time_ps = longint'(now_ns * 1000.0);
@@ -984,12 +1057,27 @@ module implied_pricer_tb;
     end
 
     if (rst_fabric_n !== 1'b1) begin
+      bit driven;
       fabric_low_cycles++;
+      driven = 1'b0;
+      if (reset_write_drive_edge == fabric_cycle) begin
+        drive_address(reset_write);
+        if (reset_write.write) ahb_hwdata <= reset_write.data;
+        cut_write(1'b1, reset_write);
+        reset_write_drive_edge = -1;
+        driven = 1'b1;
+      end
+      // the slave still takes an address phase at this edge, so its write data follows
+      if (ahb_address_active && ahb_address_phase.write) ahb_hwdata <= ahb_address_phase.data;
       if (fabric_low_cycles == 1 && checking) begin
+        cut_write(ahb_address_active, ahb_address_phase);
+        cut_write(ahb_data_active, ahb_data_phase);
+        pin_settled_definitions();
         model.fabric_reset_asserted(cycle);
         note_enabled();
       end
-      if (ahb_issue_in_reset && ahb_queue.size() > 0) begin
+      if (driven) ahb_queue.delete();
+      else if (ahb_issue_in_reset && ahb_queue.size() > 0) begin
         transfer_t t;
         t = ahb_queue.pop_front();
         t.in_reset = 1'b1;
@@ -1009,6 +1097,7 @@ module implied_pricer_tb;
         fabric_low_cycles = 0;
         fabric_release_cycle = fabric_cycle;
         ahb_resend_event = fabric_cycle;
+        if (checking) model.fabric_reset_released(cycle);
       end
       if (ahb_hready === 1'b1) begin
         if (ahb_data_active) complete_transfer(ahb_data_phase, ahb_hresp, ahb_hrdata, ahb_waits, ahb_data_core_reset);
@@ -1028,6 +1117,23 @@ module implied_pricer_tb;
           ahb_address_phase = first_access;
           ahb_address_active = 1'b1;
           first_access_pending = 1'b0;
+        end
+        // a definition write with the fabric reset placed around it, from an idle bus
+        else if (reset_write_armed && !ahb_data_active && ahb_queue.size() == 0
+                 && fabric_cycle - fabric_release_cycle + 1 >= RESUME_EDGE) begin
+          reset_write_armed = 1'b0;
+          if (reset_write_offset >= 0) begin
+            drive_address(reset_write);
+            ahb_address_phase = reset_write;
+            ahb_address_active = 1'b1;
+            reset_write_reset_edge = fabric_cycle + reset_write_offset;
+          end
+          else begin
+            reset_write_drive_edge = fabric_cycle - reset_write_offset;
+            reset_write_reset_edge = fabric_cycle;
+            drive_idle();
+            ahb_address_active = 1'b0;
+          end
         end
         // a clear scheduled to end its data phase at a given edge, or one every clear_period cycles
         else if (fabric_cycle - fabric_release_cycle + 1 >= RESUME_EDGE
@@ -1067,6 +1173,11 @@ module implied_pricer_tb;
       end
       else ahb_waits++;
     end
+    if (reset_write_reset_edge == fabric_cycle) begin
+      fabric_reset_request = FABRIC_RESET_MINIMUM;
+      reset_write_reset_edge = -1;
+    end
+    if (rst_core_n !== 1'b1 || rst_fabric_n !== 1'b1) reset_seen_edge = fabric_cycle;
     fabric_cycle++;
   end
 
@@ -1244,9 +1355,11 @@ module implied_pricer_tb;
         $display("drops: %0d STATUS reads, %0d clears, %0d in the drop's fabric cycle, %0d at the notice edge",
                  status_reads, clears_done, clears_in_drop_cycle, clears_at_notice_edge);
         $display("drops: %0d reads in the data phase of a clear", reads_after_clear);
+        $display("drops: %0d level drops timed in an idle bank while a strategy was enabled",
+                 level_drops_timed_beside_walks);
         if (flag_model.drops_isolated == 0 || clears_in_drop_cycle == 0 || clears_at_notice_edge == 0
             || reads_after_clear == 0 || first_reads_after_reset == 0 || held_through_reset == 0
-            || flag_model.drops_withdrawn == 0 || drop_flag_count == 0)
+            || flag_model.drops_withdrawn == 0 || drop_flag_count == 0 || level_drops_timed_beside_walks == 0)
           fail("the drops run did not reach every case of the dropped flag");
         if (flag_model.overflows > 0) fail("more drops in flight than the flag model holds");
       end
@@ -1504,6 +1617,37 @@ module implied_pricer_tb;
           while (cycle - last_record_cycle < 64 || walk_open[0] || walk_open[1]) @(posedge clk_core);
         end
         STEP_STALL: imp_ready_low_until = cycle + s.a;
+        STEP_WAIT_COPIES: begin
+          longint since;
+          since = fabric_cycle;
+          while (idle_status_edge < since) begin
+            if (!ahb_busy()) begin
+              transfer_t t;
+              t = status_transfer(1'b0, 32'h0);
+              t.poll = 1'b0;
+              ahb_queue.push_back(t);
+            end
+            @(posedge clk_fabric);
+            if (cycle - start > 20_000) begin
+              fail("STATUS did not show every copy done");
+              break;
+            end
+          end
+        end
+        STEP_RESET_AROUND_WRITE: begin
+          reset_write = definition_transfer(s.b, s.y);
+          reset_write_offset = s.a;
+          reset_write_armed = 1'b1;
+          while (reset_write_armed || reset_write_reset_edge >= 0 || reset_write_drive_edge >= 0
+                 || fabric_reset_request > 0) begin
+            @(posedge clk_fabric);
+            if (cycle - start > 5_000) begin
+              fail("the fabric reset around a definition write did not happen");
+              break;
+            end
+          end
+          @(posedge clk_core);
+        end
         STEP_WAIT_OPEN: begin
           while (!(walk_open[0] && walk_open[1])) begin
             @(posedge clk_core);
@@ -1608,9 +1752,11 @@ module implied_pricer_tb;
     if (flag_model.drops_seen > 0 || status_reads > 0)
       $display("summary [%s]: %0d drops (%0d timed), %0d STATUS reads (%0d with the flag), %0d clears", test,
                flag_model.drops_seen, flag_model.drops_timed, status_reads, status_reads_set, clears_done);
+    // the figure is the drops run's, and other runs only hold their drops to its goal
     if (drop_flag_count > 0) begin
-      $display("dropped flag: %0d drops measured with STATUS read in every cycle", drop_flag_count);
-      $display("FIGURE drop_flag_fabric_cycles %.2f", drop_flag_cycles());
+      $display("dropped flag: %0d drops measured with STATUS read in every cycle, largest %.2f fabric cycles",
+               drop_flag_count, drop_flag_cycles());
+      if (test == "drops") $display("FIGURE drop_flag_fabric_cycles %.2f", drop_flag_cycles());
     end
     if (failures == 0 && u_ahb_checker.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures + u_ahb_checker.errors);
@@ -1634,7 +1780,15 @@ module implied_pricer_tb;
     test_plan tests;
     model = new();
     flag_model = new();
-    for (int b = 0; b < BANKS; b++) bank_applied[b] = -100000;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_applied[b] = -100000;
+      bank_hold_risk[b] = -100000;
+    end
+    for (int c = 0; c < CONTRACTS; c++) begin
+      contract_covered[c] = 1'b0;
+      contract_covered_last[c] = -100000;
+    end
+    for (int i = 0; i < STRATEGIES; i++) definition_write_edge[i] = -100000;
     for (int i = 0; i < STRATEGIES; i++) begin
       complete_walks[i][0] = 0;
       complete_walks[i][1] = 0;

@@ -298,6 +298,11 @@ package pricer_model;
     definition_version_t shadow_ring[STRATEGIES][SHADOW_RING];
     int shadow_versions[STRATEGIES];
 
+    // definitions that the core holds while the fabric is in reset: their copies arrived before it
+    bit pinned[STRATEGIES];
+    definition_t pinned_definition[STRATEGIES];
+    longint pinned_since;
+
     // the trigger block's book per strategy and side, index strategy * 2 + side
     record_t books[STRATEGIES * 2][WALK_RECORDS];
     int book_size[STRATEGIES * 2];
@@ -328,7 +333,9 @@ package pricer_model;
         registers[i] = 32'h0;
         shadow_versions[i] = 0;
         push_shadow(i, 0, 15'h0);
+        pinned[i] = 1'b0;
       end
+      pinned_since = 0;
       for (int x = 0; x < STRATEGIES * 2; x++) begin
         book_size[x] = 0;
         book_complete[x] = 1'b1;
@@ -347,7 +354,10 @@ package pricer_model;
     endfunction
 
     function void core_reset_asserted(longint cycle);
-      for (int i = 0; i < STRATEGIES; i++) push_shadow(i, cycle, 15'h0);
+      for (int i = 0; i < STRATEGIES; i++) begin
+        push_shadow(i, cycle, 15'h0);
+        pinned[i] = 1'b0;
+      end
     endfunction
 
     // After the core reset every register is copied again
@@ -356,11 +366,29 @@ package pricer_model;
       for (int i = 0; i < STRATEGIES; i++) push_shadow(i, cycle, definition_of_register(registers[i]));
     endfunction
 
+    // The core keeps its definitions through a fabric reset. The disabled ones reach it only by the copies that
+    // follow the release.
     function void fabric_reset_asserted(longint cycle);
+      for (int i = 0; i < STRATEGIES; i++) registers[i] = 32'h0;
+    endfunction
+
+    function void fabric_reset_released(longint cycle);
       for (int i = 0; i < STRATEGIES; i++) begin
-        registers[i] = 32'h0;
         push_shadow(i, cycle, 15'h0);
+        pinned[i] = 1'b0;
       end
+    endfunction
+
+    // A strategy whose copy has arrived keeps that definition in the core until the fabric reset ends
+    function void pin_definition(int index, longint cycle);
+      pinned[index] = 1'b1;
+      pinned_definition[index] = definition_of_register(registers[index]);
+      pinned_since = cycle;
+    endfunction
+
+    // A definition write cut by the fabric reset may still have started its copy
+    function void cut_write(int index, bit [31:0] data, longint cycle);
+      if (register_valid(data)) push_shadow(index, cycle, definition_of_register(data & DEFINITION_MASK));
     endfunction
 
     function void push_shadow(int index, longint cycle, definition_t d);
@@ -442,6 +470,10 @@ package pricer_model;
       longint late;
       bit based;
       found.delete();
+      if (pinned[index] && first_cycle >= pinned_since) begin
+        found.push_back(pinned_definition[index]);
+        return;
+      end
       early = first_cycle - window - DEFINITION_WINDOW;
       late = first_cycle - EARLIEST_EFFECT;
       oldest = shadow_versions[index] - SHADOW_RING;
