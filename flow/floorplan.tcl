@@ -261,16 +261,38 @@ foreach pin $upd_pins {
 
 # Trigger output on the elbow's south edge; AHB, clocks, resets and scan on
 # the west edge: AHB beside the elbow, clocks and resets at mid height, scan
-# beside the west arm.
-set elbow_south "bottom:[expr {$ox + 2}]-[expr {$ox + $half_width - 2}]"
-set elbow_west "left:[expr {$oy + 2}]-[expr {$oy + $height / 2 - 8}]"
-set middle_west "left:[expr {$oy + $height / 2 - 6}]-[expr {$oy + $height / 2 + 6}]"
-set arm_west "left:[expr {$oy + $height / 2 + 8}]-[expr {$oy + $height - 2}]"
-set_io_pin_constraint -pin_names [port_names imp_*] -region $elbow_south
-set_io_pin_constraint -pin_names [port_names ahb_*] -region $elbow_west
-set_io_pin_constraint -pin_names {clk_core clk_fabric rst_core_n rst_fabric_n} -region $middle_west
-set_io_pin_constraint -pin_names [port_names scan_*] -region $arm_west
-place_pins -hor_layers M4 -ver_layers M5
+# beside the west arm. Release 1.0's pin placer chose each pin's place in
+# these regions, and the pins were frozen with the outline, so every later
+# release takes them from its table. Each must still lie in its region.
+set pin_regions [list \
+    [port_names imp_*] bottom [expr {$ox + 2}] [expr {$ox + $half_width - 2}] \
+    [port_names ahb_*] left [expr {$oy + 2}] [expr {$oy + $height / 2 - 8}] \
+    {clk_core clk_fabric rst_core_n rst_fabric_n} left [expr {$oy + $height / 2 - 6}] [expr {$oy + $height / 2 + 6}] \
+    [port_names scan_*] left [expr {$oy + $height / 2 + 8}] [expr {$oy + $height - 2}]]
+set frozen_pins [file join [file dirname [info script]] pins_release_1_0.txt]
+set file [open $frozen_pins]
+foreach line [split [read $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line name layer x y pin_width pin_height
+    set frozen($name) [list $layer $x $y $pin_width $pin_height]
+}
+close $file
+foreach {names edge low high} $pin_regions {
+    foreach pin $names {
+        if {![info exists frozen($pin)]} {
+            error "floorplan: port $pin is not in $frozen_pins"
+        }
+        lassign $frozen($pin) layer x y pin_width pin_height
+        set along [expr {$edge eq "bottom" ? $x : $y}]
+        set across [expr {$edge eq "bottom" ? $y : $x}]
+        if {$along < $low || $along > $high || $across > 0.1} {
+            error "floorplan: frozen pin $pin at ($x, $y) lies outside its region on the $edge edge"
+        }
+        place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+    }
+}
 
 # REPORT
 set report [open $layout_dir/reports/floorplan.txt w]
