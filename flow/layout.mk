@@ -31,7 +31,7 @@ layout: layout-place layout-utilization layout-check
 layout-stamp-force:
 
 # Stamps take the tech set-up and the netlist from their own rules first
-$(LAYOUT_STAMPS)/floorplan.md5: flow/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) | $(TECH_STAMP) $(NETLIST_STAMP)
+$(LAYOUT_STAMPS)/floorplan.md5: flow/floorplan.tcl flow/pins_release_1_0.txt $(NETLIST) $(LAYOUT_COMMON) | $(TECH_STAMP) $(NETLIST_STAMP)
 $(LAYOUT_STAMPS)/pdn.md5: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)
 $(LAYOUT_STAMPS)/scan_swap.md5: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_COMMON)
 $(LAYOUT_STAMPS)/scan_stitch.md5: flow/scan_stitch.tcl flow/spare_cells.tcl $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_COMMON)
