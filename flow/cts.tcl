@@ -555,11 +555,15 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_layout_sdc
-report_stage tree
 # Setup repair below sizes cells across the design, down as well; the
 # limits keep it from weakening the drivers of slow nets
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
+# The stage's first figure comes once its nets are electrically legal. The
+# scan re-order above hangs new scan wires on functional outputs, and before
+# this repair one of them gave a QN a slew of 568 ps and the stage -59 ps,
+# which no placement margin can foresee.
+report_stage tree
 repair_timing -setup -setup_margin $stage_margin(cts,setup)
 # Legalization after the repair moved hold by 0.1 ps in one run, so hold
 # repair aims 1 ps over the margin

@@ -16,7 +16,9 @@ give two views: as repaired, with ``scan_en`` free, and as the functional mode r
 at 0. The worse view counts. The loss of a step is the figure at the end of a stage minus the first figure
 of the next, before that stage repairs anything:
 
-* placement to the tree (``timing_tree.txt``), setup only, since placement times ideal clocks;
+* placement to the tree (``timing_tree.txt``), setup only, since placement times ideal clocks. From
+  release 2.0 on, the tree's first figure is taken after its electrical repair (see *Release 2.0*
+  below);
 * the repaired tree to the first global route (``timing_groute_first.txt``);
 * the repaired global route to the extracted detailed route.
 
