@@ -152,3 +152,15 @@ spare-table-cases: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
 	    fi; \
 	done; \
 	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# SPARE POWER
+# The spare cells' own power at the typical corner on the routed and
+# extracted layout, by kind
+$(LAYOUT_DIR)/reports/spare_power.txt: $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.spef scripts/spare_power.tcl
+	TECH_DIR=$(TECH_DIR) SDC_FUNC=$(SDC_FUNC) POWER_DB=$(LAYOUT_DIR)/8_route.odb POWER_SPEF=$(LAYOUT_DIR)/8_route.spef \
+		POWER_REPORT=$@ $(PNR) -exit scripts/spare_power.tcl > $(LAYOUT_LOGS)/spare_power.log 2>&1 || \
+		{ tail -5 $(LAYOUT_LOGS)/spare_power.log; exit 1; }
+	@tail -1 $@
+
+.PHONY: spare-power
+spare-power: $(LAYOUT_DIR)/reports/spare_power.txt
