@@ -164,10 +164,13 @@ set_wire_rc -clock -layer M5
 
 # SCAN ORDER BY CLOCK LEAF
 # A shift path between two leaves of the tree needs hold buffers for the skew
-# between them. Each chain keeps its flops and its ends and now runs through
-# the flops of one leaf net before the next: leaves by the curve's index of
-# their centre, flops of a leaf by their own index. Buffers that placement
-# put on the old shift wires and that drive nothing else go.
+# between them. Each chain keeps its flops and its scan pins and now runs
+# through the flops of one leaf net before the next: leaves by the curve's
+# index of their centre, flops of a leaf by their own index. The first flop
+# after a reset synchronizer may feed only its second, so a chain that would
+# end on it, where it would also drive scan_out, ends one flop later.
+# Buffers that placement put on the old shift wires and that drive nothing
+# else go.
 set die [$block getDieArea]
 set span [expr {max([$die dx], [$die dy])}]
 foreach inst [$block getInsts] {
@@ -212,6 +215,10 @@ foreach chain [lsort -integer [array names chain_flops]] {
     set items [lsort -integer -index 2 $items]
     set items [lsort -index 1 $items]
     set items [lsort -integer -index 0 $items]
+    set last [lindex $items end 3]
+    if {[llength $items] > 1 && [string match {*.drive_first*} [string map {\\ ""} [$last getName]]]} {
+        set items [lreplace $items end-1 end [lindex $items end] [lindex $items end-1]]
+    }
 
     set old_nets {}
     set previous $input_net
