@@ -10,17 +10,41 @@ floorplan are in the block's specification (*Implied pricer specification*),
 and every port and register in the interface specification (*Implied pricer
 interface*).
 
-The block handed off is release 1.1, an ECO on release 1.0's routed
-database that adds ``STATUS.dropped`` and the identity 0x4950_0101 (see
-`Registers for software`_). The ECO keeps every port, pin, the outline, the
-grid and every unchanged cell's place, and adds 857 cells
-(``runs/eco_release_1_1.rst``). Figures that the ECO changes (timing, power,
-IR drop, scan chains, SRAM leads) are release 1.1's and say so. The others
-come from the whole sign-off run of release 1.0,
-``make signoff SIGNOFF_FLAGS=--record`` at commit 35d7c67, whose layout the
-release commit 3aa86e2 keeps (``runs/release_1_0.rst``). The outline, supply
-and pin tables are generated from the block's LEF (see `Views`_), and are
-the same for both releases.
+The block handed off is release 2.0, a new base-layer release laid out anew
+from its RTL. Release 1.1's dropped flag, which went in as an ECO on release
+1.0, is now part of the RTL. ``ID`` reads 0x4950_0200 and carries a metal
+revision in bits 7:0, set by tie cells (see `Registers for software`_). The
+block carries spare cells, so that later fixes can go in on metal alone (see
+`Spare cells and the metal revision`_), and its clock trees were reworked. The
+pins, their order, the outline, the layers and the limits are release 1.0's.
+
+Every figure in these notes is release 2.0's unless it names another
+release. Each comes from one of the runs below, and the sections do not
+repeat the source.
+
+.. list-table:: Sources of the figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figures
+     - Run
+   * - clock trees and clock-network slew, SRAM clock leads, scan chains,
+       spare cells, views and their read-back checks
+     - ``make all`` at commit 724e2a9 in a clone of its own: the reports in
+       ``build/layout/reports``, the chain file
+       ``build/layout/scan_chains_cts.txt`` and the views in ``build/views``
+   * - power, static drop, sign-off timing, clock-pin slew, port register
+       skew, DRC, LVS
+     - ``make signoff SIGNOFF_FLAGS=--record`` at the same commit in the same
+       clone, which runs the sign-off command over every group on that
+       layout. Its DRC had not finished when these notes were written
+   * - the turn of a revision bit, the scan shift, the RC correlation and the
+       table checks
+     - the project's checks that the same ``make signoff`` runs beside the
+       sign-off command
+
+The outline, supply and pin tables are generated from the block's LEF (see
+`Views`_).
 
 Outline and pins
 ================
@@ -54,6 +78,10 @@ Every signal pin is on M4 along a vertical edge and on M5 along a horizontal
 one. The decoder's pins should meet the ``upd_`` pins on the same layer and
 tracks across the notch's edges.
 
+The floorplan places the ``upd_`` pins by script and every other signal pin
+from a table of release 1.0's pins (``flow/pins_release_1_0.txt``), so each
+pin of release 2.0 has release 1.0's place, layer and order.
+
 The block reads neither ``ahb_hburst``, ``ahb_hprot`` nor ``ahb_htrans[0]``,
 nor the 17 reserved bits of ``ahb_hwdata`` (interface specification,
 *AHB-Lite register map*). These inputs have no timing arcs in the Liberty
@@ -80,14 +108,13 @@ north edges, so an M9 strap of the chip that abuts the block at its edge does
 not reach the block's straps. We have not tried either joint in a chip flow.
 
 The sign-off measures the static drop at TT (0.70 V) with the activity of the
-bench's workload (65.11 mW in all in release 1.1, 65.05 mW in release 1.0) and
-3 mW for each SRAM at full access. It
-feeds each net at its M9 pins, so the figures run from the pins to the cells.
-The chip's drop from its supply to the pins adds to them. With the
+bench's workload (65.2 mW in all) and 3 mW for each SRAM at full access.
+It feeds each net at its M9 pins, so the figures run from the pins to the
+cells. The chip's drop from its supply to the pins adds to them. With the
 specification's 2% a rail for the whole path, the block takes half of the
 VDD budget and three fifths of the VSS budget.
 
-.. list-table:: Static drop, release 1.1 (release 1.0's to the last digit shown)
+.. list-table:: Static drop
    :header-rows: 1
 
    * - Rail
@@ -103,7 +130,8 @@ VDD budget and three fifths of the VSS budget.
      - bank 4's SRAM, (119.384, 161.616) um
      - 0.78% (5.44 mV)
 
-Both worst points lie in the SRAM row along the west arm's north edge.
+Both worst points lie in the SRAM row along the west arm's north edge, and
+both drops equal release 1.0's to the last digit shown.
 
 Clocks
 ======
@@ -117,10 +145,12 @@ two clocks at the block's pins and gains nothing by balancing them.
 
 The insertion delay below is the late rising arrival at the register clock
 pins, counted from the clock pin with its driving cell, derates included
-(``scripts/clock_report.tcl`` on the routed layout). The ten SRAMs are clocked
-ahead of their registers by design and are left out.
+(``scripts/clock_report.tcl`` on the routed layout and its SPEF, one corner
+per session). The core tree has 16,055 register clock pins and the fabric
+tree 460, with the 66 spare flops among them. The ten SRAMs are clocked ahead
+of their registers by design and are left out.
 
-.. list-table:: Clock trees, release 1.1
+.. list-table:: Clock trees
    :header-rows: 1
 
    * - Clock
@@ -132,63 +162,143 @@ ahead of their registers by design and are left out.
      - Clock-pin slew (ps)
    * - ``clk_core``
      - SS
-     - 254.2
-     - 272.6
-     - 291.1
-     - 37.0
-     - 63.5
+     - 269.3
+     - 301.2
+     - 317.3
+     - 48.1
+     - 47.3
    * - ``clk_core``
      - TT
-     - 189.6
-     - 204.7
-     - 221.0
-     - 31.4
-     - 45.2
+     - 200.3
+     - 222.5
+     - 235.8
+     - 35.6
+     - 33.6
    * - ``clk_core``
      - FF
-     - 153.0
-     - 167.3
-     - 183.7
-     - 30.8
-     - 36.4
+     - 162.2
+     - 179.1
+     - 191.5
+     - 29.3
+     - 27.7
    * - ``clk_fabric``
      - SS
-     - 83.3
-     - 84.7
-     - 86.4
-     - 3.1
-     - 39.2
+     - 86.0
+     - 88.3
+     - 90.7
+     - 4.7
+     - 42.9
    * - ``clk_fabric``
      - TT
-     - 61.4
-     - 63.0
-     - 64.4
-     - 3.0
-     - 28.9
+     - 62.3
+     - 64.7
+     - 66.6
+     - 4.4
+     - 30.4
    * - ``clk_fabric``
      - FF
-     - 49.3
-     - 51.0
-     - 52.4
-     - 3.1
-     - 24.9
+     - 48.9
+     - 51.6
+     - 53.8
+     - 4.9
+     - 24.4
 
-The table is ``scripts/clock_report.tcl`` on release 1.1's routed database and SPEF, one corner per
-session. The worst slew anywhere in the core's clock network, clock gate inputs included, is 57.5 ps at
-TT (``u_walker_offer.g_slot[15].u_slot.u_gate.u_icg/CLK``; 57.2 ps in release 1.0). The clock-pin slew
-of ``clk_core`` rose from 33.5 to 45.2 ps at TT, at the ECO's new flops on an existing leaf; sign-off
-reads 43.6 ps there, against its 60.
+The same report reads the slew at every pin of the clock network: clock
+buffers, clock gates, register and SRAM clock pins.
+
+.. list-table:: Worst slew in the clock network, by kind of pin
+   :header-rows: 1
+   :widths: 10 16 8 8 8 50
+
+   * - Clock
+     - Pins
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Worst pin
+   * - ``clk_core``
+     - buffer inputs, 717
+     - 61.8
+     - 42.9
+     - 34.8
+     - ``clkbuf_0_u_walker_bid_u_price__00552__double/A`` at SS and TT,
+       ``clkbuf_5_7__f_clk_core/A`` at FF
+   * - ``clk_core``
+     - buffer outputs, 717
+     - 48.8
+     - 33.7
+     - 25.9
+     - ``clkbuf_5_12__f_clk_core/Y``
+   * - ``clk_core``
+     - clock gate inputs, 53
+     - 48.2
+     - 40.2
+     - 37.4
+     - ``g_bank[4].u_bank.u_gate.u_icg/CLK``
+   * - ``clk_core``
+     - clock gate outputs, 53
+     - 61.8
+     - 42.9
+     - 33.4
+     - ``u_walker_bid.u_price.u_gate.u_icg/GCLK``
+   * - ``clk_core``
+     - register clock pins, 16,055
+     - 47.3
+     - 33.6
+     - 27.7
+     - ``u_walker_offer.bank_minimum[123]$_DFF_P_/CLK`` at SS,
+       ``u_walker_offer.step_minimum[1]$_DFFE_PP_/CLK`` at TT,
+       ``u_walker_offer.bank_partial[293]$_DFF_P_/CLK`` at FF
+   * - ``clk_core``
+     - SRAM clock pins, 10
+     - 36.6
+     - 25.2
+     - 19.3
+     - ``g_bank[7].u_bank.u_sram.u_macro/clk``
+   * - ``clk_fabric``
+     - buffer inputs, 18
+     - 40.6
+     - 32.8
+     - 30.0
+     - ``clkbuf_leaf_14_clk_fabric/A``
+   * - ``clk_fabric``
+     - buffer outputs, 18
+     - 42.5
+     - 29.7
+     - 23.4
+     - ``clkbuf_leaf_11_clk_fabric/Y``
+   * - ``clk_fabric``
+     - register clock pins, 460
+     - 42.9
+     - 30.4
+     - 24.4
+     - ``u_ahb_regs.definition[11][3]$_DFFE_PP_/CLK``
+
+The worst slew in the whole network is 61.8 ps at SS and 42.9 ps at TT, on
+the net from the bid price stage's clock gate to its two buffers, and 37.4 ps
+at FF, at the clock input of bank 4's clock gate. At SS that net is 1.8 ps
+over 60 ps, the bound that sign-off sets on clock pins at TT, which this net
+does not reach. Release 1.0 and release 1.1 gave 57.2 ps at TT as the worst
+in the network. That figure came from a report that left out the clock
+buffers' pins. Release 1.0's true worst was 74.3 ps at TT, at the input of an
+SRAM clock tap buffer.
+
+The ten SRAM clocks lead the mean arrival at their driving registers by 47.2
+to 54.9 ps at FF, inside the specification's 40 to 60 ps, and by 60.0 to
+70.0 ps at TT and 83.5 to 98.4 ps at SS. No hold buffer sits at an SRAM
+input.
 
 Every port budget counts from the mean arrival at the block's registers,
 taken midway between the early and the late arrival, so about 5% below the
 late figures of the table. The chip's tree must therefore balance the
 registers that talk to the block (the decoder, the trigger block and the
 AHB-Lite fabric) against the block's clock pin plus this mean, at each
-corner. The spread about the mean is the block's
-own. Its port registers stay within 15.4 ps of the mean, against the
-sign-off's 62.1 ps. The Liberty models carry the tree as minimum and maximum
-clock tree path arcs on both clock pins, which a chip's clock tree tool can
-read as the pins' insertion delay.
+corner. The spread about the mean is the block's own. The sign-off's clocks
+check passes, with the clock-pin slew at TT under its 60 ps and the port
+registers within 62.1 ps (5% of the core period) of the mean at every
+corner. The Liberty models carry the tree as minimum and maximum clock tree
+path arcs on both clock pins, which a chip's clock tree tool can read as the
+pins' insertion delay.
 
 Resets
 ======
@@ -230,13 +340,38 @@ synchronizers, and the tester holds both high while it shifts.
 Registers for software
 ======================
 
-Release 1.1 reads 0x4950_0101 from ``ID`` (release 1.0 read 0x4950_0100),
-so software can tell the two apart. ``STATUS`` bit 3, ``dropped``, is set
-when the core drops a malformed update, and a ``STATUS`` write with bit 3 at
-1 clears it. The write completes with OKAY and no wait state, and its other
-bits are ignored. A write to ``ID`` still gets the two-cycle ERROR. The
-timing and the reset rules are in the interface specification, *Dropped
-flag* and *Resets at the ports*.
+``ID`` reads 0x4950_0200 in release 2.0. Its fields tell software the part,
+the base-layer release and the metal revision (interface specification, *ID
+fields*).
+
+.. list-table:: ``ID`` fields
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Bits
+     - Field
+     - Release 2.0
+   * - 31:16
+     - part
+     - 0x4950
+   * - 15:8
+     - base-layer release
+     - 2
+   * - 7:0
+     - metal revision
+     - 0, and one more for each metal-only release on release 2.0's base
+       layers
+
+Release 1.0 read 0x4950_0100 and release 1.1 read 0x4950_0101. The field
+split holds from release 2.0 on, so release 1.1's low byte is no metal
+revision of release 1.0. A metal-only release changes bits 7:0 alone (see
+`Spare cells and the metal revision`_).
+
+``STATUS`` bit 3, ``dropped``, is set when the core drops a malformed update,
+and a ``STATUS`` write with bit 3 at 1 clears it. The write completes with
+OKAY and no wait state, and its other bits are ignored. A write to ``ID``
+gets the two-cycle ERROR. The timing and the reset rules are in the interface
+specification, *Dropped flag* and *Resets at the ports*.
 
 - A read 19 fabric cycles (47.5 ns) or more after a drop returns the flag
   set, outside a reset of either domain.
@@ -289,8 +424,8 @@ register of its clock.
 
 A ``BUFx4_ASAP7_75t_L`` drives every input, and every output meets a
 transition limit of 320 ps. In ``shift`` every port has 2.5 ns each way and
-8 fF of load. The sign-off times all of these in both modes at every corner,
-and all are met.
+8 fF of load. The sign-off times all of these in both modes at every corner, and all are
+met.
 
 The constraints are written by mode, ``constraints/implied_pricer_func.sdc``
 and ``constraints/implied_pricer_shift.sdc``, arranged by clock and interface.
@@ -360,26 +495,53 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Every
 flop is a scan flop except the synchronizer stages. No chain crosses between
-the clocks, so the fabric chain is shorter than the core chains.
+the clocks, so the fabric chain is shorter than the core chains. The spare
+flops are on the chains from the start (see `Spare cells and the metal
+revision`_).
 
-.. list-table:: Chains, release 1.1
+.. list-table:: Chains
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops
+     - Spare flops among them
    * - 0
      - ``clk_core``
-     - 1,064
-   * - 1, 3 to 14
+     - 1,069
+     - none
+   * - 1
      - ``clk_core``
-     - 1,065 each
+     - 1,070
+     - 2
    * - 2
      - ``clk_core``
-     - 1,078, with release 1.1's 13 core flops at its end
+     - 1,070
+     - 6
+   * - 3
+     - ``clk_core``
+     - 1,070
+     - 5
+   * - 4
+     - ``clk_core``
+     - 1,070
+     - 10
+   * - 5
+     - ``clk_core``
+     - 1,070
+     - 21
+   * - 6
+     - ``clk_core``
+     - 1,070
+     - 18
+   * - 7 to 14
+     - ``clk_core``
+     - 1,070 each
+     - none
    * - 15
      - ``clk_fabric``
-     - 448, with release 1.1's three fabric flops at its end
+     - 452
+     - 4
 
 Both clocks shift at 100 MHz, with ``scan_en`` and ``scan_mode`` at 1. In
 functional mode both are 0. ``scan_en`` also opens every clock gate.
@@ -388,23 +550,176 @@ The chain order file lists each flop as chain, position, instance, clock and
 the inversion count at that position, since the kit's scan flops invert. The
 scan stage stitches the chains by location after global placement
 (``flow/scan_stitch.tcl``, ``scan_chains.txt``). The clock tree stage then
-orders each chain by clock leaf with the same flops and ends
-(``flow/cts.tcl``), and writes ``build/layout/scan_chains_cts.txt``, which
-``make views`` copies to ``implied_pricer_scan_chains.txt``. The ECO appends
-its flops to chains 2 and 15 and writes the order of release 1.1
-(``build/eco/final/scan_chains_cts.txt``). ``make eco-checks`` shifts a
-pattern through all 16 chains of release 1.1's routed netlist in that order
-and passes (22,157 bits checked). We have made no test patterns beyond that
-shift.
+orders each chain by clock leaf with the same flops and scan pins
+(``flow/cts.tcl``). It ends no chain on the first distribution flop of a
+reset (``drive_first``), which may feed only the second. The stage writes
+``build/layout/scan_chains_cts.txt``, which ``make views`` copies to
+``implied_pricer_scan_chains.txt``. ``make checks`` shifts a pattern through
+all 16 chains of the routed netlist in that order.
+It passes on the build of these notes, with 21,835 bits checked. We have
+made no test patterns beyond that shift.
+
+Spare cells and the metal revision
+==================================
+
+Release 2.0 carries spare cells and a metal revision field, so that a later
+fix can go in on metal and vias alone, and software can tell such a release
+from the base one. The reasons for the mix and the spread are in the
+specification, *Spare cells and the metal revision*.
+
+Spare cells
+-----------
+
+The spares stand in 62 groups, each in one row, placed and fixed before the
+logic was placed.
+
+- 36 groups stand on a grid of 8 columns and 6 rows over the L. A grid point
+  that falls on an SRAM or its keep-out moves to the nearest free rows.
+- 6 groups stand in the SRAM pin channels, one in each.
+- 20 groups stand at the units where fixes are likeliest: each bank's engine
+  (10), ingest, ``ahb_regs``, the two crossings, each walker's step control
+  and price stage, the trigger and the output arbiter.
+
+Every standard cell lies within 21.4 um of a group, and every ``clk_fabric``
+register within 17.5 um of a fabric spare flop, centre to centre (floorplan
+and scan check on the placed layout).
+
+.. list-table:: Spares by kind
+   :header-rows: 1
+   :widths: 16 26 12 12 34
+
+   * - Kind
+     - Cell
+     - Each group
+     - In all
+     - Use
+   * - inv
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 124
+     - polarity, AND and OR from NAND and NOR
+   * - buf
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 124
+     - hold or slew fix on a rewired net
+   * - nand2
+     - ``NAND2x2_ASAP7_75t_L``
+     - 2
+     - 124
+     - small function
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 124
+     - small function
+   * - aoi21
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 62
+     - term added to a condition
+   * - oai21
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 62
+     - term added to a condition
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 62
+     - compare, count and parity bits
+   * - mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 62
+     - two-input multiplexer with an inverter, or a spare flop's hold mux
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 62
+     - register bit on ``clk_core``
+   * - fabric flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1 in four groups
+     - 4
+     - register bit on ``clk_fabric``, in the groups of ``ahb_regs``, the
+       two crossings and grid group g16
+   * - tie_high, tie_low
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - 62 each
+     - constant for a changed input
+
+That is 934 spares. Each group also has one more ``TIELOx1_ASAP7_75t_L``, the
+input tie, whose net (``spare_GROUP_tie``) ties every spare input of the
+group, 62 in all. Spare outputs are open, except that a spare flop's ``QN``
+drives the scan input of the next flop on its chain. Spare gates, ties and
+tie nets carry ``dont_touch`` from the start, and the spare flops from the
+clock tree stage's chain order on, so that no repair sizes, moves or
+buffers them. They connect to the supplies like every cell and stand in the GDS, the
+DEF and the netlists.
+
+``doc/spare_cells.csv`` lists every spare, input tie and revision tie cell
+with its instance name, kind, cell, place in um, orientation, group and
+output net. ``scripts/spare_table.tcl`` writes it from the routed layout
+(``make spare-table``), and ``make spare-table-check`` fails when the
+committed table differs from a fresh one. The committed table is the
+release layout's (commit 8ec8158).
+
+Metal revision
+--------------
+
+``ID`` bits 7:0 come from ``u_ahb_regs.u_revision``, which has an abutted
+pair of tie cells for each bit i, ``g_bit[i].u_tie_high`` and
+``g_bit[i].u_tie_low``. In release 2.0 every bit's net leaves its tie-low
+cell, and the tie-high cell has no load. The 16 cells stand in one row by
+the west edge, centred at (6.804, 59.535) um, next to the read multiplexer
+cells that the bits feed. They and their eight nets are fixed and under
+``dont_touch``.
+
+A metal-only change
+-------------------
+
+A metal-only change rewires cells that are already placed and keeps every
+base layer of the release. It is an ECO like any other, with patches to the
+RTL and the benches, an equivalence run of the rewired netlist against the
+patched RTL, and a sign-off configuration whose frozen table allows no cell
+added, moved or resized. Only the changed nets are routed again.
+
+- A spare gate. Its inputs leave the group's tie net for the nets of the new
+  function, and the loads move to its output.
+- A spare flop. It is already a sink of the free (ungated) tree of its clock
+  and on a chain of its domain, with its data input tied low and its scan
+  enable on ``scan_en``. The change moves the data input from the tie net to
+  the new logic and takes the value from ``QN``, which is the complement and
+  also feeds the next scan input. A gated register takes the group's AO22 as
+  a hold mux, with the two inverters for the enable's complement and the
+  stored value. A register with a reset takes
+  the reset into its data input through a NAND2 or NOR2 spare, since the
+  kit's scan flops have no reset. The ECO script renames the used spare to
+  the RTL register's name, so that the equivalence run pairs it.
+- A revision bit. The bit's wire is cut at the tie-low cell's pin and joined
+  to the tie-high cell's pin of the same pair on M1 and M2. ``make
+  revision-turn`` turns bit 0 so on a copy of the routed database. It moved
+  2 loads to a pin 0.205 um away and changed no cell, and the netlist of the
+  copy is equal to the RTL with the revision at 0x01 and differs from the RTL
+  as it stands.
+
+After such a change the block keeps its pins, their order, its outline, its
+LEF and its clock trees, and the scan chains keep every flop in its place,
+under a used spare's new name. The GDS and the netlists are written again
+from the changed layout, and the timing views (Liberty models, SPEF and the
+views' SDC) must be regenerated, because the rewired nets change the
+parasitics and the arcs. The chain order file is written again for the
+renamed flops, and test patterns must be made again for the changed logic.
 
 Views
 =====
 
-``make eco-views`` builds every view of release 1.1 into ``build/eco/views``
-from the ECO'd database, with the scripts below (``flow/eco_views.mk``).
-``make views`` builds release 1.0's into ``build/views`` from its final
-layout (``flow/views.mk``), and each file also has its own target there.
-The read-back checks below run on both.
+``make views`` builds every view of release 2.0 into ``build/views`` from the
+final layout, with the scripts below (``flow/views.mk``), and each file also
+has its own target there. It also runs the LEF and Liberty read-back checks.
+The other checks of the table have targets of their own.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +731,8 @@ The read-back checks below run on both.
    * - GDS, ``implied_pricer.gds``
      - a copy of the finish stage's GDS, with the kit's cell layouts merged
        (``scripts/gds_merge.py``)
-     - the sign-off's DRC and LVS read the same file and pass
+     - the sign-off's LVS reads the same file and passes. Its DRC of this
+       GDS had not finished when these notes were written
    * - LEF, ``implied_pricer.lef``
      - ``flow/views.tcl``: the router's abstract with every layer in use
        obstructed, clipped to the L, M9 less the supply pin shapes, and the
@@ -424,10 +740,10 @@ The read-back checks below run on both.
      - ``flow/views_check_lef.tcl`` in a fresh session of the router and of
        OpenROAD: 288 pins against the netlist's ports and directions, the
        size against the die, obstructions over exactly the L on each of 19
-       layers (on M9 less the supply pins), no obstruction over a supply pin
-       on M9, V9 or Pad, the polygon against the die, no pin in the notch.
-       Passes. ``make views-check-lef-cases`` runs it on three changed
-       copies of the LEF, and each must fail
+       layers (on M9 less the supply pins), no obstruction over any of the
+       24 supply pin shapes on M9, V9 or Pad, the polygon against the die,
+       no pin in the notch. Passes in both. ``make views-check-lef-cases``
+       runs it on three changed copies of the LEF, and each must fail
    * - netlists, ``implied_pricer.v`` and ``implied_pricer_pg.v``
      - ``flow/views.tcl``: without the physical-only cells, and with
        supplies
@@ -437,10 +753,11 @@ The read-back checks below run on both.
      - ``flow/views_corner.tcl``
      - ``flow/views_check_liberty.tcl`` in OpenSTA: 288 pins with their
        directions at each corner, and the clock to output of each of 128
-       outputs growing from fast to typical to slow. Passes
+       outputs growing from fast to typical to slow (latest 378.1, 479.5
+       and 657.6 ps). Passes
    * - SPEF, ``implied_pricer_slow.spef`` and the others
      - ``flow/views_corner.tcl``, OpenRCX with the kit's rules
-     - read back in the same session. 94 drivers have no parasitics (see
+     - read back in the same session. 964 drivers have no parasitics (see
        `Caveats`_)
    * - SDC, ``implied_pricer_func.sdc`` and ``implied_pricer_shift.sdc``
      - ``flow/views_sdc.tcl``, with both corners loaded as in the flow
@@ -454,6 +771,11 @@ The read-back checks below run on both.
        from fresh ones. ``make integration-pins-cases`` runs it on a copy of
        the LEF with one pin moved and on one with a pin's shape removed, and
        both must fail
+   * - spare and revision cells, ``doc/spare_cells.csv``
+     - ``make spare-table`` (``scripts/spare_table.tcl``) from the routed
+       layout
+     - ``make spare-table-check`` fails when the committed table differs
+       from a fresh one
 
 The kit's extraction rules hold one model, so the three SPEF files carry the
 same parasitics under different names.
@@ -463,18 +785,21 @@ Caveats
 
 - The kit has no drawn layout of the SRAM (``fakeram7_128x64``), so the GDS
   holds its abstract only. The SRAM also has a single typical timing view,
-  used at every corner with a doubled derate. Figures that rest on the SRAM are
-  estimates: timing of the paths into and out of it, its clock lead and its power, and with that the
-  static drop.
+  used at every corner with a doubled derate. Figures that rest on the SRAM
+  are estimates: timing of the paths into and out of it, its clock lead and
+  its power, and with that the static drop.
 - The kit's extraction rules and technology LEF give vias no resistance, so
-  the SPEF and every extracted figure count none. The global-route estimate,
-  which does, is up to 4.09% slower on one of the 200 worst paths
-  (``runs/rc_correlation.rst``).
-- The 94 drivers without parasitics in the SPEF are ``CON`` outputs of adder
-  cells that drive no load and have no wire. We counted them on the second
-  route's layout in a session of our own; the release layout's views report
-  the same number, not traced again.
+  the SPEF and every extracted figure count none. The global-route
+  estimate, which does, is up to 3.09% slower on one of the 200 worst paths
+  at SS and 0.81% slower on their mean, with 1.58% more wire capacitance,
+  all inside the specification's 5% (``make rc-correlation``).
+- Of the 964 drivers without parasitics in the SPEF, 868 are the open
+  outputs of the spare gates and spare ties, 8 are the unread tie-high cells
+  of the metal revision and 88 are ``CON`` outputs of adder cells that drive
+  no load. None has a wire. We counted them in the views' netlist.
 - The joint of the chip's grid to the M9 straps, by Pad to M9 vias or M9
   shapes on the pin shapes, is untried in a chip flow (see `Power`_). The LEF
   leaves Pad open over the whole L, so a chip router may take signals over
   the block on Pad.
+- The 66 spare flops are clocked in every cycle and add to the clock power,
+  which the workload's figure includes.

@@ -230,6 +230,12 @@ buffers), and 4,237 tap and end-cap cells. The signal-net limits of DR-20 add
 buffers, and the release layout has 103,385 instances with the same 4,237
 tap and end-cap cells.
 
+Release 2.0's RTL, with the dropped flag and the revision ties, synthesizes
+to 85,201 cells and 16,449 registers (``make counts`` gives them by unit).
+Its routed block has 104,885 instances, of which 4,237 are tap and end-cap
+cells and 996 the spare cells with their input ties (*Spare cells and the
+metal revision*).
+
 The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
 came before the cycle-level design and was not split by unit. The walkers
 hold 63% of the built cells. Each carries 32-bit quantities and prices for 20
@@ -2123,7 +2129,7 @@ findings are settled in the sections above, and the table gives their coverage.
        write and a copied strategy kept through it, and the unit bench
        tb_fabric; planted fault ``dr13_payload_reset_by_fabric`` (caught by
        the bench run resets and by tb_fabric)
-     - passes; the planted fault fails the bench run resets
+     - passes; the planted fault fails the bench run resets (a2c6299)
    * - DR-14
      - reset assertion reaching synchronous-reset flops at different times
        can corrupt an accepted output record
@@ -2137,7 +2143,7 @@ findings are settled in the sections above, and the table gives their coverage.
        rises at the end of the clear), and the unit bench trigger_tb;
        planted fault ``dr15_walk_during_clear`` (caught by the bench run
        resets and by trigger_tb)
-     - passes; the planted fault fails the bench run resets
+     - passes; the planted fault fails the bench run resets (a2c6299)
 
 Findings of our own
 -------------------
@@ -2223,11 +2229,14 @@ Findings of our own
    * - DR-30
      - the layout's repair replaces or deletes the revision ties
      - floorplan and scan check of the revision pairs, with its case
-     - open
+     - 8 of 8 pairs abutted and loaded as ``VALUE`` gives, passes; the cases
+       fail (180ddb0)
    * - DR-31
      - turning a revision bit needs patches and checks that were not named
-     - the first metal-only ECO's sign-off
-     - not run in this release
+     - ``make revision-turn`` for the edit and its equivalence; the first
+       metal-only ECO's sign-off for its routing and frozen table
+     - the turn of bit 0 passes and differs from the unturned RTL
+       (180ddb0); the ECO is not run in this release
    * - DR-32
      - a used spare flop needs a hold mux, a reset term and a name that the
        equivalence run can pair
@@ -2236,12 +2245,13 @@ Findings of our own
    * - DR-33
      - cells in the SRAM pin channels are over 25 um from a group
      - floorplan and scan check of the spares' reach, with its case
-     - open
+     - 21.4 um at most for every kind, passes; the cases fail (180ddb0)
    * - DR-34
      - the spare counts did not add up, and the power cost compared layouts
      - the flow's spare report and the release record
-     - open
+     - 934 spares and 62 input ties in 62 groups, as the plan gives
+       (180ddb0); the spares' own power is not measured
    * - DR-35
      - stale ID, freeze commit and mutant wording after the fold
      - bench run ahb; a mutant draw on release 2.0's RTL
-     - open
+     - passes; 30 of 30 and 20 of 20 mutants caught (a2c6299)

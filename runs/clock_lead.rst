@@ -227,3 +227,78 @@ Not done
   slew check reads register clock pins only.
 - The lead at TT and SS is reported only. At SS bank 3 leads by 91.7 ps; sign-off's setup at SS, which
   covers the SRAM input paths, passed with it.
+
+Release 2.0
+-----------
+
+Release 2.0 was laid out anew, so the clock tree could change where release 1.0 left weaknesses: bank
+0's lead of 41.7 ps at FF with 15 hold buffers at its inputs, and the worst slew in the clock network.
+The figures below are ``scripts/clock_report.tcl`` on the release layout (``make all`` at 724e2a9 in
+the recording run's clone), one corner per session, on the routed database and its SPEF.
+
+Causes
+~~~~~~
+
+- Bank 0's lead. The global-route stage's trim took out bank 0's three delay buffers and put in three
+  new ones. Given no location, the buffer inserter placed one of them 21 um down the channel from the
+  SRAM's pin, and the lead was then timed on global routes that no longer reached the moved pin and had
+  none for the new net: the stage measured 47.6 ps, extraction 41.7 ps. Replayed on release 2.0's first
+  placement, the old script did the same to bank 1 (41.9 ps).
+- The slew figure. The clock report of release 1.0 read register, SRAM and clock-gate pins only, never
+  buffer pins, so the 57.2 ps it gave at TT was not the worst. A probe of our own on release 1.0's
+  routed database, before it was rebuilt, found 74.3 ps at TT at a tap buffer's input on
+  ``clknet_1_0__f_clk_core``. On release 2.0's first placement the old tree stage gave 110.6 ps at TT
+  and 116.9 ps at SS, on a 254 um net to six loads that the SRAM taps hung from.
+- With the spare flops among its sinks, the tree builder drove seven leaf buffers from a BUFx4 (61.8
+  ps at SS), and the tree and global-route stages put 36 hold buffers at SRAM inputs, 24 of them at
+  bank 7. Their repair priced the SRAM clock branches on the set-up's wire values, which put bank 7's
+  lead 4 ps lower than the kit's extraction rules did; routed, the SRAM hold needed none of them.
+
+Changes
+~~~~~~~
+
+- Branch buffers are placed where they are made. The channel buffer drives the SRAM's pin, with delay
+  buffers before it in the channel, and tap wires over 100 um take a BUFx16f (``flow/sram_branch.tcl``,
+  shared by the tree and global-route stages). The global-route trim resizes and removes delay buffers
+  but adds none, and the leads are measured again after the last incremental route.
+- Taps and trims are timed on estimates with the kit's extraction rules. A tap that would take its
+  tree net's slowest pin over 50 ps at SS is taken only where no other exists.
+- The tree is built with a buffer every 60 um. After it is built, every clock buffer whose net's
+  slowest input exceeds 50 ps at SS on the estimate is sized up, or doubled at the largest size.
+- Hold repair at the tree and global-route stages sets the SRAM inputs' hold checks aside while it
+  runs and times them again after. SRAM hold rests on the lead, and sign-off judges it.
+- The clock report walks each clock from its port and gives the slew at every pin of the network by
+  kind of pin, and counts hold cells on every path into an SRAM.
+
+Result
+~~~~~~
+
+SRAM clock lead on the mean of its 202 driving registers, in ps, banks 0 to 9, with no hold cell on
+any path into an SRAM at any corner (release 1.1: 15 buffers at bank 0):
+
+====== ===========================================================
+Corner Lead
+====== ===========================================================
+FF     50.9, 47.2, 50.2, 54.9, 50.1, 49.2, 49.7, 49.7, 50.3, 50.1
+TT     63.6, 60.0, 63.5, 70.0, 61.7, 61.1, 61.1, 62.3, 62.5, 62.6
+SS     88.9, 84.5, 88.6, 98.4, 84.5, 83.8, 83.5, 86.8, 86.1, 87.0
+====== ===========================================================
+
+Worst slew by kind of pin of ``clk_core``'s network, in ps:
+
+===================== ====== ====== ====== ====================================================
+Pin                   FF     TT     SS     worst pin at SS
+===================== ====== ====== ====== ====================================================
+buffer input          34.8   42.9   61.8   ``clkbuf_0_u_walker_bid_u_price__00552__double/A``
+buffer output         25.9   33.7   48.8   ``clkbuf_5_12__f_clk_core/Y``
+clock gate CLK        37.4   40.2   48.2   ``g_bank[4].u_bank.u_gate.u_icg/CLK``
+clock gate GCLK       33.4   42.9   61.8   ``u_walker_bid.u_price.u_gate.u_icg/GCLK``
+register clock        27.7   33.6   47.3   ``u_walker_offer.bank_minimum[123]$_DFF_P_/CLK``
+SRAM clock            19.3   25.2   36.6   ``g_bank[7].u_bank.u_sram.u_macro/clk``
+===================== ====== ====== ====== ====================================================
+
+``clk_fabric``'s worst is 42.9 ps at SS and 32.8 ps at TT. The worst pin anywhere is 42.9 ps at TT,
+against 74.3 ps in release 1.0. At SS, the bid price stage's clock gate drives the input of a leaf
+buffer and its double at 61.8 ps, over 60: the sizing step aims at 50 ps on the estimate, sizes only
+buffers, and missed this net on the extracted layout. ``make clock-lead`` passes (47.2 to 54.9 ps) and
+both of its cases fail as they must.

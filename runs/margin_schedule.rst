@@ -156,6 +156,57 @@ With the tap buffers kept beside their taps, the tree's hold loss to global rout
 the runs that have that change (``clock_lead.rst`` and this one), under the 12 ps margin that the tree
 keeps. Every loss of this run lies inside the schedule.
 
+Release 2.0
+-----------
+
+Release 2.0 was laid out anew on the folded RTL, with the spare cells and the reworked clock tree
+(``clock_lead.rst``). Its tree is deeper: the builder now places a buffer every 60 um, and the
+registers' mean arrival at SS rose from 272.6 to 301.6 ps. We measured the losses on three layouts of
+that flow. The first is edc90a5's placement with the tree and route stages of bfef09d, run stage by
+stage; the others come from ``make all`` in clean clones of their commits:
+
+============================== ============ =========== ============ =========== ===========
+Layout                          Place, tree  Tree to     Tree to      Global to   Global to
+                                             global,     global,      detailed,   detailed,
+                                             setup       hold         setup       hold
+============================== ============ =========== ============ =========== ===========
+first integration (edc90a5)     73.5         8.3         12.7         -8.9        -1.6
+pins moved (bfef09d)            60.4         15.2        9.2          -24.6       -0.6
+release (724e2a9)               44.0         0.6         8.0          -7.6        1.1
+============================== ============ =========== ============ =========== ===========
+
+- The first layout lost 73.5 ps from placement to the tree, over the placement's 59 ps margin, so the
+  margin follows it: 74 ps from aad0b7c on (``flow/margins.tcl``). The two later layouts were placed
+  with it.
+- On the release's own placement the tree's first figure was -59.0 ps. The tree stage's scan re-order
+  hangs new scan wires on functional outputs, and before the stage's electrical repair one of them gave
+  ``u_walker_offer.bank_minimum[303]``'s ``QN`` a slew of 568 ps (at 79ef038, a session of our own that
+  stopped the stage at its report). That repair removes such nets before any timing repair, and no
+  placement margin can foresee them, so from 180ddb0 on the tree's first figure is taken after it. The
+  earlier layouts' figures were taken before it; their losses above include such nets where they had
+  any. Moving the report changed the layout a little, since the timing that it updates steers the
+  repair after it: the routed DEF and the views of 180ddb0 differ from those of cdef310.
+- The tree's hold loss to global route was 12.7 ps on the first layout, over its 12 ps margin, and 9.2
+  and 8.0 ps on the later two. The margin stays at 12 ps for the reason in *Causes*: the loss sits in
+  the port budgets and grows with the margin.
+- The release layout's stages, from ``make stage-margins`` in the recording run at 724e2a9:
+
+.. code-block:: text
+
+   pass place setup: +105.5 ps (layout +105.5, func +105.5), margin 74 ps
+   pass cts setup: +75.5 ps (layout +75.5, func +75.5), margin 22 ps
+   pass cts hold: +13.0 ps (layout +13.0, func +13.0), margin 12 ps
+   pass global_route setup: +88.5 ps (layout +88.5, func +88.5), margin 4 ps
+   pass global_route hold: +12.6 ps (layout +12.6, func +12.6), margin 8 ps
+   pass detail_route setup: +96.1 ps (layout +96.1, func +96.1), margin 0 ps, route closes at 0 or better
+   pass detail_route hold: +11.5 ps (layout +11.5, func +11.5), margin 0 ps, route closes at 0 or better
+   loss place to tree: setup +44.0 ps
+   loss cts to groute_first: setup +0.6 ps, hold +8.0 ps
+   loss global_route to detail_route: setup -7.6 ps, hold +1.1 ps
+   PASS stage_margins: 4 stages at or above their margins, the route at or above zero
+
+Every loss of the release layout lies inside the schedule.
+
 The check
 ---------
 

@@ -242,6 +242,36 @@ changes the estimate's RC after the set-up is read. Each must fail on the figure
    pass delay_mean.layers_resistive: FAIL delay_mean: +8.75 % mean data path delay over the 200 worst setup paths (mean absolute 8.75 %)
    cases: 2 passed, 0 failed
 
+Release 2.0
+-----------
+
+Release 2.0 was laid out anew with the same set-up and net limits. Two layouts of its flow were
+measured with ``make rc-correlation``; the second is the release layout, in the recording run at
+724e2a9:
+
+=============================================== ====================== ======================
+Figure                                          Pins moved (bfef09d)   Release (724e2a9)
+=============================================== ====================== ======================
+wire capacitance, signal nets                   +0.95%                 +1.58%
+data path delay, mean of the 200 worst paths    +1.78%                 +0.81%
+data path delay, worst path                     +5.35%                 +3.09%
+paths over 5%                                   5                      0
+signal nets                                     104,122                102,845
+=============================================== ====================== ======================
+
+.. code-block:: text
+
+   pass capacitance: +1.58 % wire capacitance over 102845 signal nets (estimate 116068.8 fF, OpenRCX 114267.0 fF)
+   pass delay_mean: +0.81 % mean data path delay over the 200 worst setup paths (mean absolute 0.81 %)
+   pass delay_worst: +3.09 % at u_walker_bid.g_slot[8].u_slot.remaining[27]$_DFFE_PP_/D; 0 of 200 paths over 5 %
+
+The first layout placed the trigger and AHB pins anew (the pin placer chose them for the new netlist),
+and failed: five paths into the walkers' step minimum and the trigger's offer strategy were 5.0 to
+5.35% slow on the estimate. The release layout keeps release 1.0's pins (``flow/pins_release_1_0.txt``)
+and passes with 1.9 points to spare. We did not trace the five paths further, so the worst path still
+moves by more than a point between layouts of one flow, as it did in release 1.0. Clock nets are not
+judged; their wire capacitance is 10.5% high on the estimate.
+
 Not checked
 -----------
 
