@@ -1,20 +1,21 @@
 name,figure,value
+implied_pricer,bench_drop_flag_fabric_cycles,7.95
 implied_pricer,bench_level_interval_cycles,3
 implied_pricer,bench_top_latency_cycles,22
 implied_pricer,bench_update_interval_cycles,16
-implied_pricer,cell_area_um2,14662.5
+implied_pricer,cell_area_um2,14761.1
 implied_pricer,core_area_um2,43640.2
 implied_pricer,die_area_um2,45500.8
-implied_pricer,excepted_endpoints,108
+implied_pricer,excepted_endpoints,116
 implied_pricer,exceptions,15
-implied_pricer,hold_slack_ns,0.009599
+implied_pricer,hold_slack_ns,0.011296
 implied_pricer,max_delays_ns,1.2412
 implied_pricer,period_ns,1.2412
-implied_pricer,power_mw,65.0498
-implied_pricer,setup_slack_ns,0.094853
-implied_pricer,synth_cells,84772
-implied_pricer,timed_endpoints,67418
-implied_pricer,wire_length_um,660900
+implied_pricer,power_mw,65.1912
+implied_pricer,setup_slack_ns,0.107505
+implied_pricer,synth_cells,85191
+implied_pricer,timed_endpoints,67622
+implied_pricer,wire_length_um,660978
 implied_pricer-eco,bench_drop_flag_fabric_cycles,7.95
 implied_pricer-eco,bench_level_interval_cycles,3
 implied_pricer-eco,bench_top_latency_cycles,22
