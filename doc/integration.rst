@@ -37,7 +37,7 @@ repeat the source.
        skew, DRC, LVS
      - ``make signoff SIGNOFF_FLAGS=--record`` at the same commit in the same
        clone, which runs the sign-off command over every group on that
-       layout. Its DRC had not finished when these notes were written
+       layout (SIGNOFF PASS, 29 groups)
    * - the turn of a revision bit, the scan shift, the RC correlation and the
        table checks
      - the project's checks that the same ``make signoff`` runs beside the
@@ -108,7 +108,7 @@ north edges, so an M9 strap of the chip that abuts the block at its edge does
 not reach the block's straps. We have not tried either joint in a chip flow.
 
 The sign-off measures the static drop at TT (0.70 V) with the activity of the
-bench's workload (65.2 mW in all) and 3 mW for each SRAM at full access.
+bench's workload (65.19 mW in all) and 3 mW for each SRAM at full access.
 It feeds each net at its M9 pins, so the figures run from the pins to the
 cells. The chip's drop from its supply to the pins adds to them. With the
 specification's 2% a rail for the whole path, the block takes half of the
@@ -731,8 +731,8 @@ The other checks of the table have targets of their own.
    * - GDS, ``implied_pricer.gds``
      - a copy of the finish stage's GDS, with the kit's cell layouts merged
        (``scripts/gds_merge.py``)
-     - the sign-off's LVS reads the same file and passes. Its DRC of this
-       GDS had not finished when these notes were written
+     - the sign-off's LVS and DRC (258 rules, no judged marker) read the
+       same file and pass
    * - LEF, ``implied_pricer.lef``
      - ``flow/views.tcl``: the router's abstract with every layer in use
        obstructed, clipped to the L, M9 less the supply pin shapes, and the

@@ -231,7 +231,8 @@ buffers, and the release layout has 103,385 instances with the same 4,237
 tap and end-cap cells.
 
 Release 2.0's RTL, with the dropped flag and the revision ties, synthesizes
-to 85,201 cells and 16,449 registers (``make counts`` gives them by unit).
+to 85,191 standard cells, ten SRAMs and 16,449 registers (``make counts`` gives
+them by unit).
 Its routed block has 104,885 instances, of which 4,237 are tap and end-cap
 cells and 996 the spare cells with their input ties (*Spare cells and the
 metal revision*).
@@ -1685,7 +1686,7 @@ Count and spread
   register 32 um from the other three.
 - That is 62 groups (36 on the grid, 6 in the channels and 20 at the units)
   of 15 spares and one input tie, and four fabric flops: 934 spares and 62
-  input ties, 1.1% of the 85,201 synthesized standard cells, and 111 um2 of
+  input ties, 1.1% of the 85,191 synthesized standard cells, and 111 um2 of
   area. The flow's report gives the count by kind of the built layout.
 
 Spare flops on the clock tree and the chains

@@ -140,6 +140,17 @@ commit and the command that made it.
      - 0; sign-off drc passes
      - 104,206 with taps
      - 18,518.6 with SRAMs
+   * - Release 2.0 (``release_2_0.rst``)
+     - 724e2a9, then c2417d8
+     - ``make signoff SIGNOFF_FLAGS=--record``, then ``SIGNOFF_FLAGS=--release``, each in a clone of its own
+     - layout anew to GDS with spares, views, whole sign-off; SIGNOFF PASS in both
+     - +96.1; sign-off +107.5
+     - 0
+     - +11.5; sign-off +11.3
+     - 0
+     - 0; sign-off drc passes
+     - 104,885 with taps and spares
+     - 14,761 standard cells (sign-off)
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
