@@ -31,7 +31,7 @@ define eco_run
 	echo "$(2) $$(($$(date +%s) - start))" > $(ECO_LOGS)/$(2).seconds
 endef
 
-.PHONY: eco eco-compare eco-edit eco-route eco-finish eco-report eco-handoff eco-picture
+.PHONY: eco eco-compare eco-edit eco-route eco-finish eco-report eco-picture
 
 $(ECO_STAMPS)/%.md5: layout-stamp-force
 	$(layout_stamp)
@@ -114,26 +114,6 @@ $(ECO_LAYOUT_DIR)/eco_final.gds: $(ECO_LAYOUT_DIR)/eco_final.def scripts/gds_mer
 
 eco-finish: $(ECO_LAYOUT_DIR)/eco_final.odb $(ECO_LAYOUT_DIR)/eco_final.gds
 
-# HAND-OFF COPY
-# The release's view and check scripts read a layout folder by the release's
-# file names: the ECO's results are copied into $(ECO_DIR)/final under them
-ECO_HANDOFF_DIR = $(ECO_DIR)/final
-ECO_HANDOFF = $(ECO_HANDOFF_DIR)/9_final.odb $(ECO_HANDOFF_DIR)/9_final.def $(ECO_HANDOFF_DIR)/9_final.gds \
-	$(ECO_HANDOFF_DIR)/8_route.odb $(ECO_HANDOFF_DIR)/8_route.def $(ECO_HANDOFF_DIR)/8_route.spef \
-	$(ECO_HANDOFF_DIR)/scan_chains_cts.txt
-
-$(ECO_HANDOFF_DIR)/9_final.%: $(ECO_LAYOUT_DIR)/eco_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF_DIR)/8_route.%: $(ECO_LAYOUT_DIR)/eco_route.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF_DIR)/scan_chains_cts.txt: $(ECO_LAYOUT_DIR)/scan_chains_eco.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
 # REPORT
 # Cells added, removed, resized and moved, nets rerouted, extracted setup and
 # hold at SS and FF, the router's checks and the stage times; the target
@@ -141,7 +121,7 @@ $(ECO_HANDOFF_DIR)/scan_chains_cts.txt: $(ECO_LAYOUT_DIR)/scan_chains_eco.txt
 # netlist against the patched RTL is eco-equiv-routed.
 ECO_REPORT = $(ECO_REPORTS)/eco_report.txt
 
-$(ECO_REPORT): flow/eco_report.tcl $(ECO_START_DEF) $(ECO_LAYOUT_DIR)/eco_final.def $(ECO_LAYOUT_DIR)/eco_final.gds \
+$(ECO_REPORT): flow/eco_report.tcl flow/def_contents.tcl $(ECO_START_DEF) $(ECO_LAYOUT_DIR)/eco_final.def $(ECO_LAYOUT_DIR)/eco_final.gds \
 		$(ECO_LAYOUT_DIR)/eco_route.spef $(ECO_WORK)/eco_edit.txt
 	tclsh flow/eco_report.tcl $(ECO_START_DEF) $(ECO_LAYOUT_DIR)/eco_final.def $(ECO_WORK)/eco_edit.txt \
 		$(ECO_REPORTS) $(ECO_LOGS) $@.new
@@ -149,10 +129,8 @@ $(ECO_REPORT): flow/eco_report.tcl $(ECO_START_DEF) $(ECO_LAYOUT_DIR)/eco_final.
 
 eco-report: $(ECO_REPORT)
 
-eco-handoff: $(ECO_HANDOFF)
-
-# The stages to the report and the hand-off copy; the picture is apart
-eco: eco-report eco-handoff
+# The stages to the report; the picture is apart
+eco: eco-report
 
 # PICTURE
 $(ECO_LAYOUT_DIR)/eco_final.png $(ECO_LAYOUT_DIR)/eco_final_congestion.png &: $(ECO_LAYOUT_DIR)/eco_final.def \
