@@ -108,50 +108,58 @@ $(LAYOUT_DIR)/9_final.png $(LAYOUT_DIR)/9_final_congestion.png &: $(LAYOUT_DIR)/
 route-picture: $(LAYOUT_DIR)/9_final.png
 
 # SPARE TABLE
-# doc/spare_cells.csv lists every spare and revision tie cell of the routed
-# layout. The check fails when the committed file differs from a fresh
-# table. Each case NAME.tcl in tests/cases/spare_cells/table edits the
-# layout as it is read, and its table must fail the comparison with the
-# table of the unchanged layout with a line that NAME.expect matches.
+# doc/spare_cells.csv lists every spare and revision tie cell of the latest
+# release's routed layout, with the ECO that uses each one; its targets are
+# in tests/spare_table_checks.mk. make spare-table writes release 2.0's own
+# table, whose ECO columns are empty, into the build folder. Each case
+# NAME.tcl in tests/cases/spare_cells/table edits the layout as it is read,
+# and its table must fail the comparison with the table of the unchanged
+# layout with a line that NAME.expect matches, or NAME.eco.expect for an
+# ECO's table. A case without the file of a table is not one of its cases.
+# Release 2.0's table is compared on the columns that a metal-only change
+# keeps, as make spare-table-check-2.0 does.
 SPARE_TABLE = doc/spare_cells.csv
 SPARE_TABLE_DIR = $(BUILD)/spare_table
+SPARE_TABLE_KEPT = name kind cell x_um y_um orient group
 SPARE_TABLE_CASES = $(sort $(wildcard tests/cases/spare_cells/table/*.tcl))
 
-.PHONY: spare-table spare-table-check spare-table-cases
+.PHONY: spare-table spare-table-cases
 
 spare-table: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
-	SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE) $(PNR) -threads 1 -exit scripts/spare_table.tcl
+	SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/spare_cells_2_0.csv $(PNR) -threads 1 -exit scripts/spare_table.tcl
 
-spare-table-check: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
-	@mkdir -p $(SPARE_TABLE_DIR)
-	@SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/spare_cells.csv SPARE_TABLE_COMMITTED=$(SPARE_TABLE) \
-		$(PNR) -threads 1 -exit scripts/spare_table.tcl > $(SPARE_TABLE_DIR)/check.log 2>&1; status=$$?; \
-	grep -A20 -E '^(PASS|FAIL) spare_table' $(SPARE_TABLE_DIR)/check.log || tail -5 $(SPARE_TABLE_DIR)/check.log; \
-	exit $$status
-
-spare-table-cases: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
+# Arguments: layout, folder, expect file suffix, ECO inputs
+define spare_table_cases
 	@test -n "$(SPARE_TABLE_CASES)" || { echo "FAIL spare-table-cases: no cases in tests/cases/spare_cells/table"; exit 1; }
-	@mkdir -p $(SPARE_TABLE_DIR)/cases
-	@SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/cases/reference.csv \
-		$(PNR) -threads 1 -exit scripts/spare_table.tcl > $(SPARE_TABLE_DIR)/cases/reference.log 2>&1 || \
-		{ tail -5 $(SPARE_TABLE_DIR)/cases/reference.log; exit 1; }
-	@passed=0; failed=0; \
+	@mkdir -p $(2)
+	@$(4) SPARE_TABLE_INPUT=$(1) SPARE_TABLE_OUTPUT=$(2)/reference.csv \
+		$(PNR) -threads 1 -exit scripts/spare_table.tcl > $(2)/reference.log 2>&1 || \
+		{ tail -5 $(2)/reference.log; exit 1; }
+	@passed=0; failed=0; others=0; \
 	for case in $(SPARE_TABLE_CASES); do \
-	    name=$$(basename $$case .tcl); work=$(SPARE_TABLE_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    name=$$(basename $$case .tcl); work=$(2)/$$name; expect=$${case%.tcl}.$(3); \
 	    rm -f $$work.csv $$work.log; \
-	    if [ ! -f $$expect ]; then \
-	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
-	    elif SPARE_TABLE_INPUT=$< SPARE_TABLE_CASE=$$case SPARE_TABLE_OUTPUT=$$work.csv \
-	            SPARE_TABLE_COMMITTED=$(SPARE_TABLE_DIR)/cases/reference.csv \
+	    if [ ! -f $${case%.tcl}.expect ] && [ ! -f $${case%.tcl}.eco.expect ]; then \
+	        echo "FAIL $$name: neither $$name.expect nor $$name.eco.expect"; failed=$$((failed + 1)); \
+	    elif [ ! -f $$expect ]; then \
+	        echo "other $$name: no $$(basename $$expect), a case of the other table"; others=$$((others + 1)); \
+	    elif $(4) SPARE_TABLE_INPUT=$(1) SPARE_TABLE_CASE=$$case SPARE_TABLE_OUTPUT=$$work.csv \
+	            SPARE_TABLE_COMMITTED=$(2)/reference.csv \
 	            $(PNR) -threads 1 -exit scripts/spare_table.tcl > $$work.log 2>&1; then \
 	        echo "FAIL $$name: the check passed a changed layout (log $$work.log)"; failed=$$((failed + 1)); \
 	    elif grep -q -E -f $$expect $$work.log; then \
 	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work.log)"; passed=$$((passed + 1)); \
 	    else \
-	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$(basename $$expect) expects"; \
+	        failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "cases: $$passed passed, $$failed failed, $$others of the other table"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+endef
+
+spare-table-cases: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
+	$(call spare_table_cases,$<,$(SPARE_TABLE_DIR)/cases,expect,SPARE_TABLE_COLUMNS="$(SPARE_TABLE_KEPT)")
 
 # SPARE POWER
 # The spare cells' own power at the typical corner on the routed and
