@@ -115,3 +115,62 @@ $(ECO_HANDOFF_DIR)/scan_chains_cts.txt: $(LAYOUT_DIR)/scan_chains_cts.txt
 eco-handoff: $(ECO_HANDOFF)
 
 eco-metal: eco-metal-report eco-handoff
+
+# Each case of tests/cases/eco_spare_report makes a copy of the ECO's DEF or
+# reports with one fault, which the report must fail with the line of its
+# .expect file
+ECO_METAL_REPORT_CASES = $(sort $(wildcard tests/cases/eco_spare_report/*.tcl))
+
+.PHONY: eco-metal-report-cases
+
+eco-metal-report-cases: flow/eco_spare_report.tcl flow/def_contents.tcl $(ECO_METAL_START_DEF) $(ECO_METAL_DIR)/eco_final.def
+	@test -n "$(ECO_METAL_REPORT_CASES)" || { echo "FAIL eco-metal-report-cases: no cases"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(ECO_METAL_REPORT_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(ECO_METAL_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -rf $$work; mkdir -p $$work; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! tclsh $$case $(ECO_METAL_DIR)/eco_final.def $$work/eco_final.def $(ECO_METAL_REPORTS) $$work/reports \
+	            > $$work/case.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work/case.log)"; failed=$$((failed + 1)); \
+	    elif tclsh flow/eco_spare_report.tcl $(ECO_METAL_START_DEF) $$work/eco_final.def $(ECO_METAL_WORK) \
+	            $$work/reports $(ECO_METAL_LOGS) $$work/report.txt > $$work/check.log 2>&1; then \
+	        echo "FAIL $$name: the report passed a changed ECO"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work/report.txt; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work/report.txt)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -3 $$work/check.log; echo "FAIL $$name: the report failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	    rm -f $$work/eco_final.def; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Each case of tests/cases/eco_spares writes a copy of the patch netlist with
+# one fault, on which the edit must stop with the line of its .expect file
+ECO_SPARES_CASES = $(sort $(wildcard tests/cases/eco_spares/*.tcl))
+
+.PHONY: eco-spares-cases
+
+eco-spares-cases: flow/eco_spares.tcl $(ECO_METAL_PATCH) $(ECO_METAL_START_DB)
+	@test -n "$(ECO_SPARES_CASES)" || { echo "FAIL eco-spares-cases: no cases"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(ECO_SPARES_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(ECO_METAL_DIR)/spares_cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -rf $$work; mkdir -p $$work/work; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! tclsh $$case $(ECO_METAL_PATCH) $$work/patch.v > $$work/case.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work/case.log)"; failed=$$((failed + 1)); \
+	    elif $(ECO_METAL_ENV) ECO_WORK=$$work/work ECO_START_DB=$(ECO_METAL_START_DB) ECO_PATCH=$$work/patch.v \
+	            ECO_REVISION_BIT=$(ECO_REVISION_BIT) ECO_EDIT_DB=$$work/edit.odb ECO_EDIT_DEF=$$work/edit.def \
+	            $(PNR) -exit flow/eco_spares.tcl > $$work/edit.log 2>&1; then \
+	        echo "FAIL $$name: the edit took a faulty patch"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work/edit.log; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work/edit.log)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -3 $$work/edit.log; echo "FAIL $$name: the edit stopped, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	    rm -f $$work/edit.odb $$work/edit.def; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -87,12 +87,19 @@ set bound [dict create]
 dict set bound notice_n [[register_pin u_drop_crossing.u_sync_notice.stage_second QN] getNet]
 dict set bound seen [load_output [[register_pin u_drop_crossing.seen QN] getNet] INV*]
 set dropped_data [[register_pin u_ahb_regs.dropped D] getNet]
+set dropped_next [driver_input $dropped_data AND2* B]
 dict set bound rst_n [driver_input $dropped_data AND2* A]
-dict set bound dropped_kept_n [driver_input [driver_input $dropped_data AND2* B] OAI21* B]
+dict set bound dropped_kept_n [driver_input $dropped_next OAI21* B]
 dict set bound status_write [load_output [[register_pin u_ahb_regs.status_write_phase QN] getNet] INV*]
 dict set bound hwdata_4 [load_output [[$block findBTerm {ahb_hwdata[4]}] getNet] BUF*]
 set read_data_3 [[register_pin {u_ahb_regs.ahb_hrdata[3]} D] getNet]
-dict set bound status_select [driver_input [driver_input $read_data_3 AO32* A1] AO332* C1]
+# The AND-OR cells' inputs of one term are interchangeable, so each query
+# also checks the other input of its term
+set read_value_3 [driver_input $read_data_3 AO32* A1]
+dict set bound status_select [driver_input $read_value_3 AO332* C1]
+if {[driver_input $read_value_3 AO332* C2] ne $dropped_next} {
+    error "eco_spares: the STATUS term of ahb_hrdata\[3\] does not take the dropped flag's next state"
+}
 
 # ahb_hrdata[4]'s multiplexer takes the patch's read value in place of release 2.0's
 set read_data_4 [[register_pin {u_ahb_regs.ahb_hrdata[4]} D] getNet]
@@ -102,6 +109,11 @@ if {![string match AO32* [[$read_mux_4 getMaster] getName]]} {
 }
 set read_pin_4 [$read_mux_4 findITerm A1]
 dict set bound read_old_4 [$read_pin_4 getNet]
+set update [[$read_mux_4 findITerm A2] getNet]
+if {[[$read_mux_4 findITerm A3] getNet] ne $update || $update eq [dict get $bound read_old_4]
+        || $update ne [[[[driver_of $read_data_3] getInst] findITerm A2] getNet]} {
+    error "eco_spares: input A1 of ahb_hrdata\[4\]'s multiplexer is not its read value"
+}
 set taken_pins [dict create read_new_4 $read_pin_4]
 
 # PATCH NETLIST
@@ -380,6 +392,22 @@ foreach net [list $from_net $to_net] {
 }
 puts "eco_spares: revision bit $bit moved [llength $loads] loads from [plain_name [$from_pin getInst]]\
 to [plain_name [$to_pin getInst]]"
+
+# Every net of the patch has one driver and a load
+dict for {net_name net} $patch_nets {
+    set drivers 0
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    if {$drivers != 1 || $loads == 0} {
+        error "eco_spares: patch net $net_name has $drivers drivers and $loads loads"
+    }
+}
 
 # EVERY CELL AFTER
 if {[cell_list $block] ne $cells_before} {
