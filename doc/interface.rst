@@ -426,13 +426,13 @@ The slave serves word transfers only. A transfer is an address phase with
    * - 0x100
      - ``ID``
      - read
-     - 0x4950_0200
+     - 0x4950_0201
      - block identity and release (`ID fields`_)
    * - 0x104
      - ``STATUS``
      - read, write
      - 0x0000_0005
-     - state of the core and of the copy to it, and the dropped flag
+     - state of the core and of the copy to it, and the two dropped flags
 
 Every other address, and every address with ``ahb_haddr[1:0]`` not zero, is
 unmapped.
@@ -452,15 +452,18 @@ ID fields
      - 0x4950
    * - 15:8
      - base-layer release
-     - 2 for release 2.0
+     - 2 for releases 2.0 and 2.1
    * - 7:0
      - metal revision
-     - 0 for release 2.0, one more for each metal-only release on the same
-       base layers
+     - 1 for release 2.1, 0 for release 2.0, one more for each metal-only
+       release on the same base layers
 
-Release 1.0 read 0x4950_0100 and release 1.1 read 0x4950_0101. A metal-only
-release changes bits 7:0 only, by rewiring tie cells, and its ID is the only
-value that software needs to tell the two apart.
+Release 1.0 read 0x4950_0100, release 1.1 read 0x4950_0101 and release 2.0
+read 0x4950_0200. A metal-only release changes bits 7:0 only, by rewiring tie
+cells, and its ID is the only value that software needs to tell the two apart.
+Release 2.1, the first metal-only release on release 2.0's base layers, adds
+``STATUS.dropped_again``. Release 2.0 reads that bit as 0, and a write to it has
+no effect there.
 
 .. list-table:: ``DEF[i]`` fields
    :header-rows: 1
@@ -520,17 +523,27 @@ leaves the register unchanged.
      - ``dropped``
      - the core has dropped a malformed update (a row of `Malformed
        updates`_ whose outcome is "dropped") since the flag was last cleared.
-       A write with bit 3 at 1 clears it, and the other bits of a write are
-       ignored
-   * - 31:4
+       A write with bit 3 at 1 clears it
+   * - 4
+     - ``dropped_again``
+     - a drop was reported while bit 3 was already set, so at least two drops
+       came after a clear of bit 3 (`Second drop flag`_). A write with bit 4
+       at 1 clears it
+   * - 31:5
      - 
      - read as 0
+
+Bits 3 and 4 clear independently, and one write can clear both. The other bits
+of a ``STATUS`` write are ignored.
 
 After a fabric reset ``STATUS`` reads 0x0000_0005 until the fabric sees the core
 out of reset, two to three fabric cycles later when the core is running. Bit 2
 then stays high until the copy of ``DEF[23]`` starts. Bit 3 can rise in that
 time where the core held a notice through the reset, so the value can also
-read 0x0000_000D.
+read 0x0000_000D. Bit 4 cannot rise in that time, because a second notice
+reaches ``STATUS`` at least six fabric cycles after the first, so the value does
+not read 0x0000_001D then. Later, while bit 2 is still high, a notice behind the
+held one can set bit 4, and the value can then read 0x0000_001C or 0x0000_001E.
 
 Dropped flag
 ------------
@@ -568,6 +581,76 @@ after the update is taken.
   flag again. A clear written after the rebuild can erase a drop that came
   during it.
 
+Second drop flag
+----------------
+
+``STATUS.dropped_again`` is set when a drop's notice reaches ``STATUS`` while
+bit 3 is set and is not being cleared at that edge. A notice reports every drop
+that came since the notice before it was raised, so bit 4 rises only when at
+least two drops came since bit 3 was last cleared. Bit 4 stays set until
+software clears it. Like bit 3, it is 0 after a fabric reset, a read returns its
+value after the edge that ends the read's address phase, and a clear takes
+effect at the edge that ends the data phase of the ``STATUS`` write.
+
+- A notice that sets bit 4 and a clear of bit 4 at one edge leave it set.
+- A notice at the edge of a clear of bit 3 keeps bit 3 set and does not set
+  bit 4. The clear acts before the notice, as for bit 3 alone, so that notice
+  is the first drop after the clear.
+- A write with bits 3 and 4 at 1 clears both, and a notice at its edge sets
+  bit 3 only.
+- A core reset neither sets nor clears bit 4.
+
+Whether two drops set bit 4 depends on whether they share a notice.
+
+- Drops in one core cycle share a notice.
+- A drop that finds no notice in flight raises its own notice at the end of the
+  next core cycle, and a drop in any later core cycle goes in a later notice.
+  Outside a reset of either domain, no notice is in flight 70 ns (28 fabric
+  cycles) after the latest drop.
+- A drop that comes while a notice is in flight waits, and every drop that
+  waits behind one notice goes in the next one. Two such drops are at most
+  33.7 ns (27 core cycles, 13.5 fabric cycles) apart. That window is the bound
+  of the flag as derived, 46.1 ns, which the 19 fabric cycles of `Dropped
+  flag`_ round up, less the 12.5 ns that a notice takes on an idle crossing
+  (specification, *Second drop flag*).
+- A drop that comes after an earlier drop's notice has set bit 3 goes in a
+  later notice.
+
+This gives the outcome for two drops that come after the edge of a clear of
+bit 3, with no other clear of bit 3 from the first drop until 19 fabric cycles
+after the second, and outside a reset of either domain. Times are the ends of
+the drops' core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Two drops
+     - Bit 4
+   * - in one core cycle
+     - not set by them, since they share a notice
+   * - in different core cycles, the first with no drop in the 70 ns before it
+     - set within 19 fabric cycles after the second
+   * - 28 core cycles or more apart
+     - set within 19 fabric cycles after the second
+   * - 1 to 27 core cycles apart, the first less than 70 ns after an earlier
+       drop
+     - free. It is set where they have notices of their own, and not set where
+       they share one
+
+Bit 4 is never set after a single drop. A single drop here means that every
+drop from 19 fabric cycles before the edge of the latest clear of bit 3 on came
+in one core cycle, and that bit 4 was clear after that edge. A drop in those 19
+fabric cycles may have set bit 3 before the clear. Its notice may also still be
+in flight at the clear's edge and come at that edge or later, and then it is
+the first drop after the clear. Either way at most one notice comes after the
+clear. After a fabric reset the same holds from 19 fabric cycles before the
+reset reaches the fabric's registers (e_(a+2) in `Resets at the ports`_), since
+the core holds its notice through the reset.
+
+Bit 3 at 1 with bit 4 at 0 therefore tells software of one drop, or of drops
+close enough together to be reported at once.
+
 Responses and wait states
 -------------------------
 
@@ -589,7 +672,8 @@ Responses and wait states
    * - write of an invalid definition
      - the wait state, then the two-cycle ERROR, and no copy is started
    * - write to ``STATUS``
-     - no wait state, OKAY. Bit 3 at 1 clears ``STATUS.dropped``
+     - no wait state, OKAY. Bit 3 at 1 clears ``STATUS.dropped`` and bit 4 at 1
+       clears ``STATUS.dropped_again``
    * - write to ``ID``
      - two-cycle ERROR
    * - any transfer to an unmapped address, or with ``ahb_hsize`` other than 2
@@ -637,22 +721,24 @@ fifth edge after the pin rises. The minimum pulses are in `Top ports`_.
      - ``ahb_hreadyout = 1``, ``ahb_hresp = 0`` and ``ahb_hrdata = 0``. No
        address phase is taken, so a transfer in reset has no effect. All
        definitions read 0 after it
-   * - ``STATUS.dropped``
-     - keeps its value: the core reset never sets it and never clears it. A
-       drop whose notice, or the pending notice raised after it, the fabric
-       has not seen when the reset reaches the core's registers (e_(a+2)) may
-       be lost. That covers drops up to 37 core cycles before e_(a+2). The
-       reset empties every ladder, so the book that software rebuilds after
-       it is not affected by those drops
-     - 0 from e_(a+2) of ``clk_fabric``, and 0 in the first cycle after the
-       reset ends. A drop whose notice has not set the flag when the reset
+   * - ``STATUS.dropped`` and ``STATUS.dropped_again``
+     - both keep their values: the core reset never sets them and never
+       clears them. A drop whose notice, or the pending notice raised after
+       it, the fabric has not seen when the reset reaches the core's
+       registers (e_(a+2)) may be lost. That covers drops up to 37 core cycles
+       before e_(a+2). The reset empties every ladder, so the book that
+       software rebuilds after it is not affected by those drops
+     - both 0 from e_(a+2) of ``clk_fabric``, and 0 in the first cycle after
+       the reset ends. A drop whose notice has not set the flag when the reset
        reaches the fabric's registers is not lost: the core holds its notice
        through the reset, and the flag is set within 19 fabric cycles after
-       e_(b+4). A drop whose notice set the flag before e_(a+2) is not
-       reported again. The ladders keep every drop through a fabric reset, so
-       after it the flag tells nothing of earlier drops: software that
-       resets the fabric alone treats every ladder as unverified, and
-       rebuilds the books or also resets the core
+       e_(b+4). That notice is the first after the reset, and a notice behind
+       it, for drops that came while it was held, sets bit 4 as well. A drop
+       whose notice set the flag before e_(a+2) is not reported again. The
+       ladders keep every drop through a fabric reset, so after it the flags
+       tell nothing of earlier drops: software that resets the fabric alone
+       treats every ladder as unverified, and rebuilds the books or also
+       resets the core
    * - ``scan_out``
      - as the chains' last flops
      - as the chains' last flops
@@ -661,9 +747,9 @@ An AHB transfer whose data phase is cut by the fabric reset completes with
 OKAY and has no lasting effect, because the reset clears the definitions.
 
 With both resets together, each for at least its minimum, ``STATUS.dropped``
-reads 0 after both have ended until a drop after the core reset is reported.
-Every notice in flight is withdrawn by the core reset before the fabric runs
-again.
+reads 0 after both have ended until a drop after the core reset is reported,
+and ``STATUS.dropped_again`` until a second notice after it. Every notice in
+flight is withdrawn by the core reset before the fabric runs again.
 
 Requests that meet
 ==================
@@ -732,15 +818,30 @@ Where two requests can meet on one address or resource, this is the outcome.
    * - malformed updates in a row, one every second core cycle, and drops in
        ingest and in several banks in one cycle
      - one flag for all of them. Drops that come while a notice is in flight
-       wait for the next notice, so each one is reported within the bound
+       wait for the next notice, so each one is reported within the bound.
+       Drops in one core cycle share a notice, and drops that wait behind one
+       notice share the next one (`Second drop flag`_)
+   * - two drops after a clear of bit 3
+     - ``STATUS.dropped_again`` is set unless they share a notice, as in the
+       table of `Second drop flag`_
    * - a drop and a ``STATUS`` clear in the same fabric cycle
      - the flag is set after the clear, because a drop's notice reaches the
        flag at least two fabric cycles after the drop
    * - a drop's notice and a clear at the same fabric edge
      - the flag stays set
+   * - a notice that sets ``STATUS.dropped_again`` and a clear of bit 4 at the
+       same fabric edge
+     - bit 4 stays set
+   * - a notice at the edge of a clear of bit 3, with bit 3 set
+     - bit 3 stays set and bit 4 is not set by that notice, which is the first
+       drop after the clear. A later notice sets bit 4
+   * - one ``STATUS`` write with bits 3 and 4 at 1
+     - both clear at its edge. A notice at that edge sets bit 3 only
+   * - a ``STATUS`` write with only one of bits 3 and 4 at 1
+     - that bit clears and the other keeps its value
    * - a ``STATUS`` read in the data phase of a clear
-     - the read returns bit 3 as the clear leaves it
-   * - a ``STATUS`` write that also sets bits other than 3
+     - the read returns bits 3 and 4 as the clear leaves them
+   * - a ``STATUS`` write that also sets bits other than 3 and 4
      - OKAY, and those bits are ignored
    * - an offer that rounds past 2^32 - 1
      - the record has ``price = 0xFFFF_FFFF`` and ``qty = 0``, and the walk
