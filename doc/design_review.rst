@@ -16,7 +16,14 @@ against the plan and stands; the fixes are all in the specifications, and
 the RTL needed none.
 The plan for release 2.0's spare cells and metal revision, and for the fold
 of release 1.1 into the sources, was reviewed the same way before the
-layout work (DR-30 to DR-35).
+layout work (DR-30 to DR-35). Release 2.1, the second drop flag as a
+metal-only ECO, was reviewed while its first ECO runs were made, by a
+reviewer with no part in it who read the requirements, the interface
+specification and the plan of the change and its ECO, with the first runs'
+reports (DR-36 to DR-41). No finding was high. The reviewer's own bench of
+the crossing with the flag equations, an exhaustive check of the patch cells
+against the equation, and a DEF comparison found the logic and the rerouted
+nets sound.
 
 Severity is high for wrong or lost output or a missed target, medium for a
 target at risk or a large cost, and low for a statement that is wrong or
@@ -290,15 +297,18 @@ unclear but does no harm.
        model's and ``tb_fabric``'s ID), its equivalence run against the
        patched RTL and a frozen table that allows no cell added, moved or
        resized; the interface gives the field split
-     - the first metal-only ECO's sign-off; not run in this release
+     - release 2.1's sign-off (``signoff/implied_pricer_2_1.toml``): the
+       patches in ``eco/``, ``equiv`` and ``rtl`` on the patched sources, and
+       a frozen table with no cell added, removed, moved or resized
    * - DR-32
      - A spare flop used for a gated register with a reset needs a hold mux,
        a reset term and the enable and reset nets, and under its spare name
        the equivalence run cannot pair it with the RTL's register
      - medium
-     - the plan gives the recipe, and the ECO script renames the used spare to
-       the register's RTL name
-     - the first metal-only ECO's equivalence run; not run in this release
+     - the plan gives the recipe. The ECO script was to rename the used spare
+       to the register's RTL name; release 2.1 showed that the sign-off pairs
+       it by behaviour, so it keeps its name (DR-37)
+     - release 2.1's ``equiv`` and ``rtl`` checks with the spare's own name
    * - DR-33
      - Grid groups that fall on the SRAM rows move out of them, and cells in
        the pin channels are then 25.1 to 28.3 um from the nearest group
@@ -325,4 +335,57 @@ unclear but does no harm.
      - low
      - wording fixed; the field split holds from release 2.0 on
      - bench run ahb on the new ID; a mutant draw on release 2.0's RTL
-
+   * - DR-36
+     - The patch file (9 cells, 21 nets), the plan (10 cells, 22 nets) and
+       the sign-off configuration (nine cells, at most 21 nets) described two
+       netlists, and the first reports quoted were of the 10-cell one. With
+       the plan's patch the ``nets_rerouted`` goal fails, 22 against 21
+     - medium
+     - one patch, the 9-cell one: plan, configuration and record give its
+       cells, its 21 nets and its figures
+     - ``make eco-metal`` and the sign-off's ``frozen`` and ``goals`` in the
+       release run
+   * - DR-37
+     - The plan said eqcheck could not pair a flop stored as the complement.
+       The runs show that no form of the netlist reaches a verdict in our
+       eqcheck job (exit 2), under the spare's name or the register's, and
+       ``eco-equiv-routed`` was dropped from ``make signoff`` without a word.
+       DR-32's rename was dropped too
+     - low
+     - the plan and the record say that our proof of the routed netlist ends
+       without a verdict and is not run, that the sign-off's ``equiv`` and
+       ``rtl`` are the proof, and why no rename is made
+     - the sign-off's ``equiv`` and ``rtl`` in the release run
+   * - DR-38
+     - The ECO report had no case that makes it fail, and its test of other
+       nets' wires can fail only if the edit or the splice goes wrong
+     - medium
+     - cases that move a held clock wire, move a filler and give the checker
+       a marker, each of which the report must fail; cases of a faulty patch
+       for the edit
+     - ``make eco-metal-report-cases``, ``make eco-spares-cases``
+   * - DR-39
+     - The queries check cell names, not which pin of an AND-OR term carries
+       the signal (AO332 C1 and C2, AO32 A1 and A3 are alike), and two patch
+       cells on one output, or a misspelt net, pass the edit
+     - low
+     - each query checks the other input of its term, the read value's pin
+       is held apart from the update condition, and every patch net must
+       have one driver and a load
+     - ``make eco-spares-cases``: a cell that is no spare kind, two drivers,
+       a misspelt net
+   * - DR-40
+     - The plan said that spares stand outside every compare point and that
+       turning a bit is a 0.3 um jumper on M1 and M2; DR-31 and DR-32 still
+       said "not run"; the configuration said ID and STATUS are read only
+     - low
+     - reworded for release 2.1: the used spares reach ``ahb_hrdata[4]``, the
+       turned bit's net is routed again up to M5, and the review states follow
+     - none; wording
+   * - DR-41
+     - The interface specification still read bits 31:4 of ``STATUS`` as 0,
+       bit 3 as the only bit a write clears, and the ID of release 2.0
+     - low
+     - the bit 4 field, its write and its reset rows, the requests that meet
+       at a clear's edge and the ID of release 2.1
+     - bench runs drops, random and resets on the patched sources

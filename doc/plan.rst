@@ -18,7 +18,8 @@ every leg and moves on the legs that ran out. The price of a step is the mean
 of the legs' current prices, rounded down to the strategy tick for a bid and up
 for an offer. The walk's levels leave on the ``imp_`` link for the trigger
 block. A malformed update is dropped, and ``STATUS.dropped`` tells software
-that a ladder may no longer match the exchange's book.
+that a ladder may no longer match the exchange's book. ``STATUS.dropped_again``
+tells it that the drops were reported more than once.
 
 The core logic runs on ``clk_core`` at 805.66 MHz. The AHB-Lite slave and the
 master copy of the definitions run on ``clk_fabric`` at 400 MHz, which is
@@ -648,6 +649,7 @@ book, so software must learn of every drop.
   flag's next value is ``drop_seen | (dropped & ~clear)``, so a set and a
   clear at one edge leave it set. Reads return that next value in bit 3, so
   the transfer after a clear reads the cleared flag, as for every register.
+  Bit 4 counts a second notice (*Second drop flag*).
 - We did not use a toggle. After a core reset alone the core's toggle would
   restart at 0 while the fabric's copy could be 1, which reads as a notice.
   With the handshake only a rising notice sets the flag, and a core reset
@@ -752,6 +754,69 @@ Drops come at most once every two core cycles from ingest, and every bank can
 drop in the same cycle. Each drop either raises a notice or sets ``pending``,
 which only a new notice clears, so the rate of drops changes only how many
 share a notice.
+
+Second drop flag
+----------------
+
+Release 2.1 adds ``STATUS.dropped_again`` in bit 4 (interface specification,
+*Second drop flag*). It is a register of ``ahb_regs`` beside the flag, reset by
+the fabric reset only, and built from spare cells on release 2.0's layout
+(*Release 2.1, a metal-only ECO*).
+
+.. code-block:: text
+
+   dropped_again_clear = status_write_phase & ahb_hwdata[4]
+   dropped_again_next  = (drop_seen & dropped & ~dropped_clear) | (dropped_again & ~dropped_again_clear)
+
+Reads return ``dropped_again_next``, as they return ``dropped_next`` in bit 3.
+
+- The set takes ``dropped``, the flag before the edge, so only a notice after
+  the one that set the flag sets bit 4.
+- ``~dropped_clear`` masks the set at the edge of a clear of bit 3. The clear
+  acts before a notice at its edge, which leaves bit 3 set, so that notice is
+  the first drop after the clear. Without the mask, bit 4 would count it as a
+  second drop against a flag that the clear has just taken away, and software
+  that cleared bit 3 would see bit 4 rise after a single drop.
+- A set wins over a clear of bit 4 at the same edge, as for bit 3, and the two
+  clears are independent.
+
+Bit 4 is therefore set by the second notice after a clear of bit 3, and which
+drops share a notice follows from ``drop_crossing``.
+
+- ``launch = idle & (pending | drop)``. A drop pulse that finds the crossing
+  idle raises the notice at the end of its cycle, together with every other
+  pulse of that cycle, since ``drop`` is their OR. Drops in one core cycle
+  always share a notice.
+- A pulse while the crossing is busy sets ``pending``, which the next launch
+  clears. Every drop from the cycle after one launch up to the next launch goes
+  in that next notice, and a drop after a launch never goes in an earlier one.
+- From one launch to the next the crossing is busy for at most rows 2 to 5 of
+  *Bound of the flag*, 4D + 8T_f + 8T_c = 34.89 ns. The first drop that waits
+  ends its cycle at a launch, and the last one has its pulse sampled at the
+  next launch, one core period after its cycle ends. Drops that share a notice
+  in this way are at most 4D + 8T_f + 7T_c = 33.65 ns apart, 27.1 core cycles
+  or 13.5 fabric cycles. That is the bound, 46.14 ns, less the first row of its
+  table, 12.48 ns, the time that a notice takes on an idle crossing. Drops 28
+  core cycles or more apart never share a notice.
+- A drop that waits is raised within 34.89 ns, and its own handshake takes at
+  most as long again, so the crossing is idle 69.8 ns (28 fabric cycles) after
+  the latest drop. A drop after that raises its own notice, and a drop in a
+  later cycle cannot share it.
+- Two notices set the flag at least six fabric cycles apart. From a set edge,
+  ``seen`` reaches the core through two stages and lowers ``notice`` at the
+  third core edge. Three core edges can fall within one fabric period, so the
+  low notice can reach the fabric's first stage at the next fabric edge, and
+  ``seen`` falls two fabric edges after that. The way back is the same, and the
+  new notice sets the flag at the second fabric edge after its first stage.
+  With no path delay that is 1 + 2 + 1 + 2 = 6 fabric periods, and path delay
+  only adds to it. So after a fabric reset bit 4 cannot rise while bit 0 is
+  still high.
+
+A reset of either domain breaks the window. A fabric reset holds a notice
+while later drops wait behind it, and a core reset withdraws notices (*Dropped
+updates and their notice*). The outcome is free for two drops in different core
+cycles, 1 to 27 core cycles apart, where the first came while a notice was in
+flight, since the launch between them can fall on either side of the second.
 
 Data formats
 ============
@@ -1579,13 +1644,13 @@ cell and shares neither with any other constant.
 - The layout places the eight pairs abutted, in one block next to the read
   multiplexer cells that the tie nets reach. The cells are fixed, and they
   and their nets are under ``dont_touch``, so no repair buffers the nets.
-- To turn bit i, a metal-only change cuts the bit's wire at the pin of one
-  cell and joins it to the pin of the other cell of the pair, 0.3 um away on
-  M1 and M2.
+- To turn bit i, a metal-only change moves the bit's loads from the pin of
+  one cell to the pin of the other cell of the pair, 0.3 um away. The router
+  takes the bit's net anew, and in release 2.1 its wire climbs to M5.
 - The revision counts metal-only releases of one base-layer release: 0 for
-  release 2.0, 1 for the first metal-only release, and so on. The field split
-  holds from release 2.0 on. Release 1.0 read 0x4950_0100 and release 1.1,
-  which changed base layers, read 0x4950_0101.
+  release 2.0, 1 for release 2.1, the first metal-only release, and so on.
+  The field split holds from release 2.0 on. Release 1.0 read 0x4950_0100 and
+  release 1.1, which changed base layers, read 0x4950_0101.
 - A metal-only release that turns a bit is an ECO like any other (DR-31). Its
   patches in ``eco/`` change ``VALUE`` of ``u_revision`` and the ID that the
   reference model and ``tb_fabric`` expect, its equivalence run proves the
@@ -1738,11 +1803,178 @@ Creation and protection
 - The spares connect to the supplies like every cell, stand in the DEF, the
   GDS and the netlist written from the layout, and LVS compares them as placed
   cells. Fill goes around them.
-- In the equivalence runs ``scan_en`` is held at 0. The spare gates reach no
-  output, and a spare flop's output reaches only a scan input, so the spares
-  are outside every compare point.
+- In the equivalence runs ``scan_en`` is held at 0. In release 2.0 the spare
+  gates reach no output, and a spare flop's output reaches only a scan input,
+  so the spares are outside every compare point. The spares that release 2.1
+  uses are inside them, as its patch (*Release 2.1, a metal-only ECO*).
 - The integration notes list every spare and revision cell, generated from the
   routed layout (*Spare cells* in the integration notes).
+
+
+Release 2.1, a metal-only ECO
+=============================
+
+Release 2.1 adds ``STATUS.dropped_again`` (*Second drop flag* above) and turns the
+metal revision to 1, so ``ID`` reads 0x4950_0201. It goes in on metal and vias
+alone, from spare cells of release 2.0's routed and filled database, which
+stays as it is and is rebuilt by make. The RTL and test changes are patches in
+``eco/`` that ``make eco-src`` applies to a copy, and the layout change is a
+script on a copy of the database (``flow/eco_spare.mk``).
+
+Patch netlist
+-------------
+
+The patched RTL gives the flag's next state and its read value::
+
+    dropped_again_next = (drop_seen & dropped & ~dropped_clear) | (dropped_again & ~dropped_again_clear)
+    dropped_again      <= rst_n & dropped_again_next
+    STATUS[4]          =  dropped_again_next
+
+Release 2.0's netlist already holds most of the terms. ``drop_seen`` exists
+only inside the cell that makes ``dropped``'s next state, so the patch makes
+it again from the synchronized notice and ``seen``. ``dropped & ~dropped_clear``
+is the complement of the AND-OR cell that feeds that same cell. The read
+multiplexer of ``ahb_hrdata[4]`` (an AO32 whose first input is the bit's read
+value, gated by the register's update condition) takes one more term, the
+STATUS select that bit 3 already uses, ANDed with the reset-gated next
+state. ``eco/dropped_again.v`` is the patch, written in the spare kinds:
+
+.. list-table:: Patch cells
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``u_drop_seen``
+     - nor2
+     - ``drop_seen`` from ``~notice_sync`` and ``seen``
+   * - ``u_dropped_kept``
+     - inv
+     - ``dropped & ~dropped_clear``
+   * - ``u_clear_n``
+     - nand2
+     - ``~dropped_again_clear`` from ``status_write_phase`` and ``ahb_hwdata[4]``
+   * - ``u_again_next``
+     - mux
+     - ``dropped_again_next``, the AO22 that also holds the flag
+   * - ``u_again_d_n``
+     - nand2
+     - the synchronous reset term, ``~(rst_n & next)``, the flop's data input
+   * - ``u_dropped_again``
+     - flop
+     - the register, a fabric spare flop, whose ``QN`` is the flag
+   * - ``u_again_reset_next``
+     - inv
+     - ``rst_n & next`` for the read
+   * - ``u_read_new_4_n``, ``u_read_new_4``
+     - aoi21, inv
+     - release 2.0's read value of bit 4, OR the STATUS select AND ``rst_n & next``
+
+This is the recipe of *Spare flops on the clock tree and the chains*
+(DR-32). The register has no enable, so the AO22 holds it through its clear
+term and no hold multiplexer is needed. The reset is the NAND2 with the
+fabric reset that ``dropped`` takes. Clock, scan enable and scan input stay as
+the spare flop has them, on the free ``clk_fabric`` tree and its chain, and its
+``QN`` still drives the next scan input. The flop stores the complement of the
+register, ``~(rst_n & next)``, so that its ``QN`` is the flag with no inverter
+behind it. It is the only register of the block that is stored inverted, and
+the sign-off's equivalence pairs it by its behaviour.
+
+Release 2.0's nets that the patch joins are found from registers and ports,
+and each step checks the cell that it passes:
+
+.. list-table:: Nets of release 2.0
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port of the patch
+     - Found as
+   * - ``notice_n``
+     - ``QN`` of ``u_drop_crossing.u_sync_notice.stage_second``
+   * - ``seen``
+     - output of the inverter on ``QN`` of ``u_drop_crossing.seen``
+   * - ``rst_n``
+     - input A of the AND2 that drives ``D`` of ``u_ahb_regs.dropped``
+   * - ``dropped_kept_n``
+     - input B of the OAI21 at input B of that AND2
+   * - ``status_write``
+     - output of the inverter on ``QN`` of ``u_ahb_regs.status_write_phase``
+   * - ``hwdata_4``
+     - output of the input buffer of ``ahb_hwdata[4]``
+   * - ``status_select``
+     - input C1 of the AO332 at input A1 of the AO32 that drives ``D`` of ``u_ahb_regs.ahb_hrdata[3]``
+   * - ``read_old_4``, ``read_new_4``
+     - input A1 of the AO32 that drives ``D`` of ``u_ahb_regs.ahb_hrdata[4]``: it leaves the first net for the second
+
+Spares and the edit
+-------------------
+
+``flow/eco_spares.tcl`` takes each patch cell in turn and gives it a free spare
+of its kind (every input but scan and clock on the group's tie, no load on its
+output) from the group nearest to the centre of the pins that its nets already
+have, and from the next group where that kind is used up. A flop must also be
+on the clock tree of the register that it replaces. The patch needs three
+inverters and a group holds two, so the third comes from the next group. The edit
+cuts each chosen spare's inputs from its group's tie, connects the patch, moves
+revision bit 0's two loads to the tie-high cell of its pair, and stops if any
+cell has changed master, place or orientation. No cell is added, removed,
+moved or resized.
+
+Route
+-----
+
+The router moves wires of other nets to make way, clock trunks among them,
+whatever their wire type. So ``flow/eco_spare_route.tcl`` reads the edited DEF
+into a session of its own, makes every other net special with its shapes as
+special wires, and routes only the changed nets on M2 to M7 with release 2.0's
+layer settings. ``flow/eco_splice.tcl`` then takes those nets' entries from the
+scratch DEF into the edited DEF, and ``flow/eco_spare_finish.tcl`` makes the
+database from it, sets ``dont_touch`` again on the spares and revision cells,
+runs the router's checker, extracts and times it.
+
+The nets that may get new wires are derived from the patch before any run:
+
+.. list-table:: Nets rerouted
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Nets
+     - Which
+   * - 8
+     - the patch's own new nets
+   * - 9
+     - release 2.0's nets that gain or lose a pin: the eight ports' nets, and
+       the used flop's ``QN`` net, which gains the AO22
+   * - 2
+     - the tie nets of the two groups whose spares are used
+   * - 2
+     - revision bit 0's nets
+   * - 0
+     - others: the route holds every other wire
+
+That is 21, the ``nets_rerouted`` goal of the sign-off configuration.
+Revision bit 0's tie-low net is left with its driver alone, so it loses its
+wire and is counted. The turned bit's net is routed again like the others,
+and its new wire may climb above M2 (in release 2.1 it reaches M5).
+
+Equivalence and names
+---------------------
+
+The used spare keeps its name (``spare_ahb_regs_fabric_flop_1``). The
+sign-off's ``equiv`` and ``rtl`` checks pair it with ``u_ahb_regs.dropped_again``
+by its behaviour, so the ECO renames nothing and the frozen table has no
+exception. DR-32 had planned a rename for this; the runs showed that it is not
+needed. Our own proof with eqcheck (``make eco-equiv-routed``, as release 1.1
+used) reaches no verdict on this netlist, whether the flop keeps its name or
+takes the register's: it ends with exit 2, no relation found between the
+registers, against the patched RTL with either synthesis's hints. It is not
+part of ``make signoff``, and the sign-off's checks are the proof. The patched
+RTL's own synthesized netlist is proved equal to the patched RTL by eqcheck
+(``make eco-equiv``).
+
+The spare gates no longer all stand outside the compare points: the used
+flop's ``QN`` and the patch reach ``ahb_hrdata[4]``.
 
 
 Verification plan
@@ -1844,7 +2076,7 @@ also runs with a second seed, and resets with a short, randomly initialised star
      - leg counts 4 to 20, every tick, remainders, the top of the range and
        offer overflow
    * - ahb
-     - register map (``ID`` 0x4950_0200), sizes, errors, wait states, the
+     - register map (``ID`` 0x4950_0201), sizes, errors, wait states, the
        ``STATUS`` write's OKAY with no wait state and the ``ID`` write's
        ERROR, and writes during the core reset, with the AHB-Lite protocol
        checker
@@ -1874,7 +2106,13 @@ also runs with a second seed, and resets with a short, randomly initialised star
        from a random start and in each cycle of the notice's handshake, with
        and without a drop waiting behind it (DR-24); level drops on banks 5
        to 9 while a strategy walks on contracts 30 to 33 under updates.
-       It prints ``drop_flag_fabric_cycles``
+       ``STATUS.dropped_again``: two drops far apart, two core cycles apart on
+       an idle crossing and in one core cycle, two drops across a clear, a
+       clear of each bit alone and of both, a notice at the edge of a clear of
+       bit 4 and at the edge of a clear of bit 3 with the flag set, two drops
+       waiting behind one notice with a clear between the notices, and a core
+       and a fabric reset with both flags set. It prints
+       ``drop_flag_fabric_cycles``
 
 Every run also fails when a figure passes its goal, or when a latency passes
 22 cycles, the worst case of *Latency budget* without contention. Every run
@@ -1900,7 +2138,33 @@ newly cover one of its contracts in that time, because only such an update
 can be held for a protected strategy. Other level drops are held to the
 bound from 2.5 us after the take. The workload and random runs have such
 drops (16 of 36 and 40 of 82), because their strategies cover every bank
-under a stream of updates.
+under a stream of updates. A level drop taken two cycles after a change on an
+idle bank, with no strategy enabled and no walk open, is decided in the
+change's ``upd_done`` cycle, the third after its own take (*Throughput
+budgets*, four cycles for a single write with the port free). The drops run
+takes an update in ingest two cycles later, which drops in that same cycle.
+
+Every ``STATUS`` read of every run holds bit 4 to the same flag model. The
+model takes two drops to have notices of their own when the second comes after
+the first's notice can last have set the flag, when the first found the
+crossing idle (no drop in the 100 ns before it and no reset pin low in the
+150 ns before it) and the second is in a later core cycle, or when they are
+more than 4D + 8T_f + 7T_c apart with no reset near either (*Second drop
+flag*).
+
+- Bit 4 must read 1 once the second of two such drops can last have been
+  reported, unless a clear of bit 3 could fall between their notices or a
+  clear of bit 4 after the second.
+- It must read 0 when no notice can have come, since the latest clear of bit 4
+  or fabric reset, at an edge without a clear of bit 3 and after another notice
+  since the latest clear of bit 3, for a drop in an earlier core cycle.
+- Every other read is free, since drops may have shared a notice or a notice
+  may have come on either side of a clear. The bench accepts both values
+  there, and counts in its log the first such read after the last notice of
+  each case, printing the first 40 (68 cases in the drops run).
+
+The drops run's directed checks of bit 4 also fail where the flag model left
+the value free, so the model is exact at each of them.
 
 Mutants
 -------
@@ -1989,6 +2253,19 @@ four are equivalent for the reasons below, and one stays open.
   prices run did not catch it either (tried, and not kept), so it is a
   listed survivor without a test.
 
+On release 2.1's patched RTL and bench the three draws give the same results,
+30 of 30 and 20 of 20 by default, with the same clock gate's scan enable and
+``wait_current`` change proved equivalent and the same SRAM enable set aside,
+29 of 30 and 19 of 20 with seed 2, and 28 of 30 and 17 of 20 with seed 3, each
+with the survivors above. No mutant of these draws falls in the second drop
+flag. We planted faults there instead, in a copy of the patched sources
+(``tests/cases/faults/eco``), and the drops run catches each of them: a set at
+the edge of a clear of bit 3, a clear of bit 3 that also clears bit 4, a clear
+that wins over a set, a set by the first notice, bit 4 kept through a fabric
+reset, a read of the register instead of its next value, ``STATUS`` bit 5 set,
+and a drop that raises two notices. The ahb run catches a revision left at 0,
+and ``tb_fabric`` catches each fault of ``ahb_regs`` among them as well.
+
 Unit benches
 ------------
 
@@ -2028,8 +2305,11 @@ sign-off's bench.
        reset in mid-traffic
    * - ``tb_fabric``
      - the AHB slave and the crossing with an AHB-Lite checker, every register
-       rule, and each reset at its minimum and at the derived bounds in every
-       cycle of a copy
+       rule, both drop flags against a cycle model with each case of *Second
+       drop flag* (a notice at a clear of either bit and of both, a clear of
+       each bit alone, a read at the set edge and in a clear's data phase,
+       each reset with both flags set), and each reset at its minimum and at
+       the derived bounds in every cycle of a copy
    * - ``drop_crossing_tb``
      - the drop notice alone at core periods of 0.625, 1.2412 and 2.5 ns
        against the 2.5 ns fabric: drops at random and every second cycle,
