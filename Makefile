@@ -37,7 +37,7 @@ endif
 
 all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
-ci: test function synth counts early $(LAYOUT_CI_TARGETS)
+ci: test function function-eco eco-unit-changed synth counts early $(LAYOUT_CI_TARGETS)
 
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
@@ -176,6 +176,10 @@ unit:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# The same on release 2.1, with the patched RTL and bench
+function-eco: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-eco
+
 tech-check: $(TECH_FILES)
 	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
 
@@ -253,8 +257,11 @@ eco-synth: $(ECO_NETLIST)
 # ECO STAGES, VIEWS AND CHECKS
 ifneq ($(wildcard flow/eco.mk),)
 include flow/eco.mk
+include flow/eco_spare.mk
 endif
 include tests/eco_checks.mk
+include tests/spare_table_checks.mk
+include tests/mask_checks.mk
 include flow/eco_views.mk
 
 # WHOLE SIGN-OFF
@@ -262,11 +269,18 @@ include flow/eco_views.mk
 # command over every group beside the project's own checks on the routed
 # layout. All parts run even when one fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# make signoff signs off release 2.1, the metal-only ECO on release 2.0's
+# database, and make signoff-2.0 release 2.0's own database.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_2_1.toml
+OWN_CHECKS_2_0 = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
     integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases \
-    spare-table-check spare-table-cases revision-turn
+    spare-table-check-2.0 spare-table-cases revision-turn
+ECO_OWN_CHECKS = eco-metal-report eco-metal-report-cases eco-spares-cases eco-checks eco-equiv eco-clock-lead eco-clock-lead-cases \
+    eco-clock-report eco-rc-correlation rc-correlation-cases eco-integration-pins-check eco-integration-pins-cases \
+    views-check-lef-cases eco-spare-table-check eco-spare-table-cases spare-table-cases mask-list mask-list-cases \
+    eco-unit
 
 # Arguments: configuration, log folder, project checks
 define whole_signoff
@@ -283,13 +297,24 @@ define whole_signoff
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
 
-.PHONY: signoff eco-unit
+.PHONY: signoff signoff-2.0 eco-build eco-unit eco-unit-changed
 
-signoff: all
-	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release,$(OWN_CHECKS))
+# Release 2.1's sources, netlist, ECO'd database and views
+eco-build: eco-src eco-synth eco-metal eco-views
 
-# An ECO's unit benches, from the patched copy of tests/unit
+signoff: all eco-build
+	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),$(BUILD)/signoff/release,$(ECO_OWN_CHECKS))
+
+signoff-2.0: all
+	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release_2_0,$(OWN_CHECKS_2_0))
+
+# Release 2.1's unit benches, from the patched copy of tests/unit; CI runs
+# the one whose bench the patch changes
 ECO_UNIT_TARGETS ?= all
+ECO_UNIT_CHANGED = fabric
 
 eco-unit: $(ECO_SRC_STAMP)
 	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" $(ECO_UNIT_TARGETS)
+
+eco-unit-changed: $(ECO_SRC_STAMP)
+	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" $(ECO_UNIT_CHANGED)
