@@ -10,17 +10,20 @@ floorplan are in the block's specification (*Implied pricer specification*),
 and every port and register in the interface specification (*Implied pricer
 interface*).
 
-The block handed off is release 2.0, a new base-layer release laid out anew
-from its RTL. Release 1.1's dropped flag, which went in as an ECO on release
-1.0, is now part of the RTL. ``ID`` reads 0x4950_0200 and carries a metal
-revision in bits 7:0, set by tie cells (see `Registers for software`_). The
-block carries spare cells, so that later fixes can go in on metal alone (see
-`Spare cells and the metal revision`_), and its clock trees were reworked. The
-pins, their order, the outline, the layers and the limits are release 1.0's.
+The block handed off is release 2.1, a metal-only change of release 2.0.
+Release 2.0 is a base-layer release laid out anew from its RTL, with release
+1.1's dropped flag in the RTL, spare cells, and a metal revision in bits 7:0
+of ``ID``. Release 2.1 adds ``STATUS.dropped_again`` from nine of those spare
+cells and turns the metal revision to 1, so ``ID`` reads 0x4950_0201 (see
+`Registers for software`_ and `Spare cells and the metal revision`_). Its
+base layers are release 2.0's: no cell was added, removed, moved or resized,
+and only 21 nets have new wires, on M1 to M7. The pins, their order, the
+outline, the layers and the limits are release 1.0's.
 
-Every figure in these notes is release 2.0's unless it names another
-release. Each comes from one of the runs below, and the sections do not
-repeat the source.
+Figures in these notes are release 2.0's where release 2.1 cannot change
+them (the outline, the pins, the grid, the placement and the trees), and
+release 2.1's where it names them. Each comes from one of the runs below, and
+the sections do not repeat the source.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -340,27 +343,30 @@ synchronizers, and the tester holds both high while it shifts.
 Registers for software
 ======================
 
-``ID`` reads 0x4950_0200 in release 2.0. Its fields tell software the part,
+``ID`` reads 0x4950_0201 in release 2.1. Its fields tell software the part,
 the base-layer release and the metal revision (interface specification, *ID
 fields*).
 
 .. list-table:: ``ID`` fields
    :header-rows: 1
-   :widths: 12 24 64
+   :widths: 12 24 32 32
 
    * - Bits
      - Field
      - Release 2.0
+     - Release 2.1
    * - 31:16
      - part
+     - 0x4950
      - 0x4950
    * - 15:8
      - base-layer release
      - 2
+     - 2
    * - 7:0
      - metal revision
-     - 0, and one more for each metal-only release on release 2.0's base
-       layers
+     - 0
+     - 1, the first metal-only release on release 2.0's base layers
 
 Release 1.0 read 0x4950_0100 and release 1.1 read 0x4950_0101. The field
 split holds from release 2.0 on, so release 1.1's low byte is no metal
@@ -368,8 +374,11 @@ revision of release 1.0. A metal-only release changes bits 7:0 alone (see
 `Spare cells and the metal revision`_).
 
 ``STATUS`` bit 3, ``dropped``, is set when the core drops a malformed update,
-and a ``STATUS`` write with bit 3 at 1 clears it. The write completes with
-OKAY and no wait state, and its other bits are ignored. A write to ``ID``
+and a ``STATUS`` write with bit 3 at 1 clears it. From release 2.1 bit 4,
+``dropped_again``, is set when a further drop is reported while bit 3 is set,
+and a write with bit 4 at 1 clears it; one write can clear both (interface
+specification, *Second drop flag*). Release 2.0 reads bit 4 as 0. The write
+completes with OKAY and no wait state, and its other bits are ignored. A write to ``ID``
 gets the two-cycle ERROR. The timing and the reset rules are in the interface
 specification, *Dropped flag* and *Resets at the ports*.
 
@@ -660,11 +669,14 @@ buffers them. They connect to the supplies like every cell and stand in the GDS,
 DEF and the netlists.
 
 ``doc/spare_cells.csv`` lists every spare, input tie and revision tie cell
-with its instance name, kind, cell, place in um, orientation, group and
-output net. ``scripts/spare_table.tcl`` writes it from the routed layout
-(``make spare-table``), and ``make spare-table-check`` fails when the
-committed table differs from a fresh one. The committed table is the
-release layout's (commit 8ec8158).
+with its instance name, kind, cell, place in um, orientation, group, output
+net, and the ECO that uses it with what it serves there. ``scripts/spare_table.tcl``
+writes it from release 2.1's routed layout and the ECO's record of the spares
+it used (``make eco-spare-table``). ``make eco-spare-table-check`` fails when
+the committed table differs from a fresh one, and ``make
+spare-table-check-2.0`` holds release 2.0's layout to the table on the
+columns that a metal-only change keeps (name, kind, cell, place, orientation
+and group).
 
 Metal revision
 --------------
@@ -696,22 +708,67 @@ added, moved or resized. Only the changed nets are routed again.
   a hold mux, with the two inverters for the enable's complement and the
   stored value. A register with a reset takes
   the reset into its data input through a NAND2 or NOR2 spare, since the
-  kit's scan flops have no reset. The ECO script renames the used spare to
-  the RTL register's name, so that the equivalence run pairs it.
-- A revision bit. The bit's wire is cut at the tie-low cell's pin and joined
-  to the tie-high cell's pin of the same pair on M1 and M2. ``make
-  revision-turn`` turns bit 0 so on a copy of the routed database. It moved
-  2 loads to a pin 0.205 um away and changed no cell, and the netlist of the
-  copy is equal to the RTL with the revision at 0x01 and differs from the RTL
-  as it stands.
+  kit's scan flops have no reset. The used spare keeps its name: the
+  sign-off's equivalence pairs it with the RTL register by its behaviour.
+- A revision bit. The bit's loads move from the tie-low cell's pin to the
+  tie-high cell's pin of the same pair, 0.205 um away, and both nets are
+  routed again. ``make revision-turn`` turns bit 0 so on a copy of release
+  2.0's routed database and proves the netlist equal to the RTL with the
+  revision at 0x01. Release 2.1 turned it the same way, and the router took
+  the bit's net up to M5.
 
 After such a change the block keeps its pins, their order, its outline, its
-LEF and its clock trees, and the scan chains keep every flop in its place,
-under a used spare's new name. The GDS and the netlists are written again
-from the changed layout, and the timing views (Liberty models, SPEF and the
-views' SDC) must be regenerated, because the rewired nets change the
-parasitics and the arcs. The chain order file is written again for the
-renamed flops, and test patterns must be made again for the changed logic.
+LEF and its clock trees, and the scan chains keep every flop in its place and
+its name, so the chain order file does not change. The GDS and the netlists
+are written again from the changed layout, and the timing views (Liberty
+models, SPEF and the views' SDC) are regenerated, because the rewired nets
+change the parasitics and the arcs. Test patterns must be made again for the
+changed logic.
+
+Release 2.1's change
+--------------------
+
+Release 2.1 used nine spares, eight of group ``ahb_regs`` and one inverter of
+grid group ``g08``, for ``STATUS.dropped_again`` (specification, *Release 2.1,
+a metal-only ECO*). ``doc/spare_cells.csv`` names each with the patch cell
+that it became.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Spare
+     - Kind
+     - Serves
+   * - ``spare_ahb_regs_nor2_1``
+     - nor2
+     - ``drop_seen``, the rise of the synchronized notice
+   * - ``spare_ahb_regs_inv_1``
+     - inv
+     - bit 3 set and not cleared at this edge
+   * - ``spare_ahb_regs_nand2_1``
+     - nand2
+     - the complement of bit 4's clear
+   * - ``spare_ahb_regs_mux_1``
+     - mux
+     - bit 4's next state
+   * - ``spare_ahb_regs_nand2_2``
+     - nand2
+     - the fabric reset term, the flop's data input
+   * - ``spare_ahb_regs_fabric_flop_1``
+     - fabric_flop
+     - the register ``u_ahb_regs.dropped_again``, stored as its complement
+   * - ``spare_ahb_regs_inv_2``
+     - inv
+     - the reset-gated next state, for the read
+   * - ``spare_ahb_regs_aoi21_1``, ``spare_g08_inv_1``
+     - aoi21, inv
+     - ``ahb_hrdata[4]``'s read value with ``STATUS`` bit 4
+
+925 spares remain free: 121 inverters, 124 buffers, 122 NAND2, 123 NOR2, 61
+AOI21, 62 OAI21, 62 XOR2, 61 AO22, 65 scan flops (three of them on
+``clk_fabric``) and 62 each of the tie cells. The used flop keeps its place on
+fabric chain 15, so the chain order file is release 2.0's.
 
 Views
 =====

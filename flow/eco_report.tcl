@@ -94,7 +94,7 @@ proc violations {path} {
         error "eco_report: no $path"
     }
     set file [open $path]
-    set count [regexp -all -line {\S} [read $file]]
+    set count [regexp -all -line {^.*\S.*$} [read $file]]
     close $file
     return $count
 }

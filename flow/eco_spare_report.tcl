@@ -95,7 +95,7 @@ foreach check {eco_final_check.rpt} {
         error "eco_spare_report: no $reports/$check"
     }
     set file [open $reports/$check]
-    set markers [regexp -all -line {\S} [read $file]]
+    set markers [regexp -all -line {^.*\S.*$} [read $file]]
     close $file
     if {$markers > 0} {
         lappend failures "$markers lines of router violations in $check"
