@@ -89,6 +89,7 @@ $(ECO_METAL_REPORT): flow/eco_spare_report.tcl flow/def_contents.tcl $(ECO_METAL
 	@mv $@.new $@
 
 eco-metal-report: $(ECO_METAL_REPORT)
+	@grep -E '^(PASS|FAIL) eco_spare_report' $<
 
 # HAND-OFF COPY
 # The release's view and check scripts read a layout folder by the release's
