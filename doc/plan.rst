@@ -2517,12 +2517,14 @@ Findings of our own
      - ``make revision-turn`` for the edit and its equivalence; the first
        metal-only ECO's sign-off for its routing and frozen table
      - the turn of bit 0 passes and differs from the unturned RTL
-       (180ddb0); the ECO is not run in this release
+       (180ddb0); release 2.1 turned it on metal, with ``frozen`` 12 of 12
+       and ``equiv`` and ``rtl`` passing (7ce1e67)
    * - DR-32
      - a used spare flop needs a hold mux, a reset term and a name that the
        equivalence run can pair
      - the first metal-only ECO's equivalence run
-     - not run in this release
+     - release 2.1: the spare keeps its name, and ``equiv`` 6 of 6 and
+       ``rtl`` 7 of 7 pass (7ce1e67)
    * - DR-33
      - cells in the SRAM pin channels are over 25 um from a group
      - floorplan and scan check of the spares' reach, with its case
@@ -2536,3 +2538,33 @@ Findings of our own
      - stale ID, freeze commit and mutant wording after the fold
      - bench run ahb; a mutant draw on release 2.0's RTL
      - passes; 30 of 30 and 20 of 20 mutants caught (a2c6299)
+   * - DR-36
+     - the patch, the plan and the configuration described two netlists
+     - ``make eco-metal``, the sign-off's ``frozen`` and ``goals``
+     - nine spares, 21 nets rerouted, no cell changed, passes (7ce1e67)
+   * - DR-37
+     - our eqcheck reaches no verdict on the ECO'd netlist, and the rename
+       was dropped without a word
+     - the sign-off's ``equiv`` and ``rtl``; stated in this plan and the
+       release record
+     - ``equiv`` 6 of 6, ``rtl`` 7 of 7 (7ce1e67)
+   * - DR-38
+     - the ECO report had no failing case
+     - ``make eco-metal-report-cases`` and ``make eco-spares-cases``
+     - held clock wire moved and filler moved fail as they must; the
+       checker case passed with a miscount of the report's lines, fixed in
+       65663e3; the edit's three cases fail (7ce1e67)
+   * - DR-39
+     - the queries took a term's pins on trust, and a faulty patch could pass
+       the edit
+     - the queries' checks of the other input, one driver and a load on
+       every patch net; ``make eco-spares-cases``
+     - three cases fail as they must (7ce1e67)
+   * - DR-40
+     - stale statements on spares, the revision turn and the review states
+     - wording
+     - stated
+   * - DR-41
+     - the interface specification read release 2.0's ``STATUS`` and ``ID``
+     - bench runs drops, random and resets on the patched sources
+     - bench 16 of 16 (7ce1e67)

@@ -16,6 +16,23 @@ implied_pricer,setup_slack_ns,0.107505
 implied_pricer,synth_cells,85191
 implied_pricer,timed_endpoints,67622
 implied_pricer,wire_length_um,660978
+implied_pricer-2.1,bench_drop_flag_fabric_cycles,7.95
+implied_pricer-2.1,bench_level_interval_cycles,3
+implied_pricer-2.1,bench_top_latency_cycles,22
+implied_pricer-2.1,bench_update_interval_cycles,16
+implied_pricer-2.1,cell_area_um2,14761.1
+implied_pricer-2.1,core_area_um2,43640.2
+implied_pricer-2.1,die_area_um2,45500.8
+implied_pricer-2.1,excepted_endpoints,116
+implied_pricer-2.1,exceptions,15
+implied_pricer-2.1,hold_slack_ns,0.011296
+implied_pricer-2.1,max_delays_ns,1.2412
+implied_pricer-2.1,period_ns,1.2412
+implied_pricer-2.1,power_mw,65.1915
+implied_pricer-2.1,setup_slack_ns,0.107505
+implied_pricer-2.1,synth_cells,84949
+implied_pricer-2.1,timed_endpoints,67624
+implied_pricer-2.1,wire_length_um,661107
 implied_pricer-eco,bench_drop_flag_fabric_cycles,7.95
 implied_pricer-eco,bench_level_interval_cycles,3
 implied_pricer-eco,bench_top_latency_cycles,22
