@@ -45,6 +45,13 @@ the sections do not repeat the source.
        table checks
      - the project's checks that the same ``make signoff`` runs beside the
        sign-off command
+   * - release 2.1: the spares used, the rerouted nets, the masks, sign-off
+       timing, power, drop, DRC, LVS, and the project's checks on the ECO'd
+       layout
+     - ``make signoff SIGNOFF_FLAGS=--record`` at commit 7ce1e67 in a clone of
+       its own (SIGNOFF PASS implied_pricer-2.1, 30 groups), with the ECO's
+       reports in ``build/eco/metal/reports`` and its views in
+       ``build/eco/views``
 
 The outline, supply and pin tables are generated from the block's LEF (see
 `Views`_).
@@ -773,6 +780,10 @@ fabric chain 15, so the chain order file is release 2.0's.
 Views
 =====
 
+``make eco-views`` builds every view of release 2.1 into ``build/eco/views``
+from the ECO'd database (``build/eco/final``) with the same scripts, each
+corner's Liberty and SPEF in a session of its own, and runs the same read-back
+checks on them; ``make eco-build`` makes them with the ECO.
 ``make views`` builds every view of release 2.0 into ``build/views`` from the
 final layout, with the scripts below (``flow/views.mk``), and each file also
 has its own target there. It also runs the LEF and Liberty read-back checks.
@@ -829,10 +840,11 @@ The other checks of the table have targets of their own.
        the LEF with one pin moved and on one with a pin's shape removed, and
        both must fail
    * - spare and revision cells, ``doc/spare_cells.csv``
-     - ``make spare-table`` (``scripts/spare_table.tcl``) from the routed
-       layout
-     - ``make spare-table-check`` fails when the committed table differs
-       from a fresh one
+     - ``make eco-spare-table`` (``scripts/spare_table.tcl``) from release
+       2.1's routed layout and the ECO's record of the spares it used
+     - ``make eco-spare-table-check`` fails when the committed table differs
+       from a fresh one, and ``make spare-table-check-2.0`` when release
+       2.0's layout differs from it on the columns a metal-only change keeps
 
 The kit's extraction rules hold one model, so the three SPEF files carry the
 same parasitics under different names.

@@ -151,6 +151,19 @@ commit and the command that made it.
      - 0; sign-off drc passes
      - 104,885 with taps and spares
      - 14,761 standard cells (sign-off)
+   * - Release 2.1 ECO (``eco_release_2_1.rst``)
+     - 7ce1e67, then @REL_COMMIT@
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clone with release 2.0's build, then
+       ``SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder
+     - metal-only ECO on release 2.0's routed database, 9 spares, 21 nets rerouted, views, whole
+       sign-off; SIGNOFF PASS in both
+     - +96.1; sign-off +107.5
+     - 0
+     - +10.9; sign-off +11.3
+     - 0
+     - 0; sign-off drc passes
+     - 104,885, none added, moved or resized
+     - 14,761 standard cells (sign-off)
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
