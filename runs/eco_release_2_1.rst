@@ -9,8 +9,8 @@ its review is DR-36 to DR-41.
 
 Release 2.0's sources, scripts and database are unchanged, and ``make`` still builds release 2.0's
 database: its final DEF has md5 415c767c in both runs below, as in ``release_2_0.rst``. The ECO'd DEF
-(``build/eco/final/9_final.def``) has md5 13ca422e in the recording run and in an earlier run of the same
-scripts.
+(``build/eco/final/9_final.def``) has md5 13ca422e in both runs, and the release run's build, from an empty
+folder, reached it in 22 minutes.
 
 .. code-block:: text
 
@@ -240,7 +240,7 @@ RC correlation: cap, mean, worst    +1.58, +0.81, +3.09%           +1.61, +0.83,
 Coverage lines, branches            99.765, 99.517%                99.766, 99.520%
 Planted faults                      17 of 17                       30 of 30
 Scan                                21,835 bits                    21,835 bits
-CI (``bash .ci/run``)               15.0 min                       14.4 min (7ce1e67)
+CI (``bash .ci/run``)               15.0 min                       14.3 min (31fa3d1)
 =================================== ============================== ==================================
 
 Not done
