@@ -15,13 +15,17 @@ folder, reached it in 22 minutes.
 .. code-block:: text
 
    7ce1e67  make signoff SIGNOFF_FLAGS=--record   SIGNOFF PASS implied_pricer-2.1: 30 passed; not applicable: antenna, rebuilt, levels, record
-   @REL_COMMIT@  make signoff SIGNOFF_FLAGS=--release  @REL_VERDICT@
+   31fa3d1  make signoff SIGNOFF_FLAGS=--release  SIGNOFF PASS implied_pricer-2.1: 31 passed; not applicable: antenna, rebuilt, levels
+   31fa3d1  (release run)                        PASS record 19 of 19 items passed; faults 30 of 30; make exit 0
 
 The recording run ran in a clone of 7ce1e67 whose build folder was a copy of an up-to-date build of
 release 2.0's database, so make redid only what the commit changed: the early sign-off, the GDS, the views
 and pictures whose rules go by date, and every ECO stage. The release run ran in a fresh clone of
-@REL_COMMIT@ with an empty build folder, so make built release 2.0's database, the ECO and every view from
-the commit alone. Both ran with the layout at its default six threads and the sign-off at eight.
+31fa3d1 with an empty build folder, so make built release 2.0's database, the ECO and every view from
+the commit alone, in 108 minutes (22 to the ECO'd DEF), with CI run beside it for 14 minutes. Its record
+check found the recorded figures again, and every project check of ``make signoff`` passed, the ECO
+report's cases included. The commits after 31fa3d1 change documents only. Both runs had the layout at its
+default six threads and the sign-off at eight.
 
 The patch
 ---------
@@ -142,8 +146,8 @@ command 75 (the faults group alone 24, its last):
 Every group of the sign-off command passed. Of the project checks only ``eco-metal-report-cases`` failed:
 its checker case wrote two lines into a copy of the router's report, and the report counted every
 character that is not blank as a line (53), so the case's message differed from the one expected. The count
-is by lines from 65663e3 (release 1.1's ``eco_report.tcl`` had the same fault); the release run holds the
-case.
+is by lines from 65663e3 (release 1.1's ``eco_report.tcl`` had the same fault); the release run passes
+all three cases.
 
 Worst paths are release 2.0's, by mode and corner; the patch's own paths are not near them:
 

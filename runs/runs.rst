@@ -152,7 +152,7 @@ commit and the command that made it.
      - 104,885 with taps and spares
      - 14,761 standard cells (sign-off)
    * - Release 2.1 ECO (``eco_release_2_1.rst``)
-     - 7ce1e67, then @REL_COMMIT@
+     - 7ce1e67, then 31fa3d1
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clone with release 2.0's build, then
        ``SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder
      - metal-only ECO on release 2.0's routed database, 9 spares, 21 nets rerouted, views, whole
