@@ -29,7 +29,7 @@ module ahb_regs (
 );
 
     localparam [15:0] PART = 16'h4950;
-    localparam [7:0]  BASE_RELEASE = 8'h02;
+    localparam [7:0]  BASE_RELEASE = 8'h03;
     localparam [4:0]  LAST_DEFINITION = 5'd23;
 
     // ADDRESS PHASE DECODE
@@ -201,6 +201,23 @@ module ahb_regs (
         end
     end
 
+    // SECOND DROP FLAG
+    reg  dropped_again;
+    wire dropped_again_clear;
+    wire dropped_again_next;
+
+    // A clear of bit 3 acts before a notice at its edge, as for bit 3, so that notice is the first drop after it
+    assign dropped_again_clear = status_write_phase & ahb_hwdata[4];
+    assign dropped_again_next = (drop_seen & dropped & ~dropped_clear) | (dropped_again & ~dropped_again_clear);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dropped_again <= 1'b0;
+        end else begin
+            dropped_again <= dropped_again_next;
+        end
+    end
+
     // READ DATA
     reg  [14:0] read_entry;
     wire [7:0]  metal_revision;
@@ -226,7 +243,7 @@ module ahb_regs (
     end
 
     // A read in the data cycle of a clear returns the cleared flag
-    assign status = {28'd0, dropped_next, resend_active, copy_busy, ~core_ready};
+    assign status = {27'd0, dropped_again_next, dropped_next, resend_active, copy_busy, ~core_ready};
 
     always @(posedge clk) begin
         if (!rst_n) begin

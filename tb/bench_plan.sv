@@ -35,7 +35,7 @@ package bench_plan;
     CALL_CHECK_SOLO, CALL_MARK_ORDER, CALL_CHECK_ORDER, CALL_ARM_ALTERNATION, CALL_CHECK_ALTERNATION,
     CALL_MARK_PROTECTION, CALL_CHECK_PROTECTION, CALL_WIDE_QUANTITIES, CALL_MARK_ACCEPTS, CALL_CHECK_ACCEPTS,
     CALL_SHALLOW_LADDERS, CALL_SCHEDULE_CLEAR, CALL_CHECK_FLAG, CALL_CHECK_FLAG_SEEN, CALL_CHECK_DROPS,
-    CALL_MARK_SHADOW, CALL_CHECK_SHADOW
+    CALL_MARK_SHADOW, CALL_CHECK_SHADOW, CALL_CHECK_AGAIN, CALL_CHECK_AGAIN_CASES
   } call_t;
 
   typedef struct {
@@ -166,6 +166,19 @@ package bench_plan;
       ahb_transfer(1'b0, STATUS_ADDRESS, 0);
       ahb_drain();
       call(CALL_CHECK_FLAG, expected);
+    endfunction
+
+    // STATUS writes with bits 3 and 4 as given, the other bits at random
+    function void clear_flags(bit [31:0] bits);
+      ahb_transfer(1'b1, STATUS_ADDRESS, (random32() & ~STATUS_FLAG_BITS) | bits);
+      ahb_drain();
+    endfunction
+
+    function void check_flags(bit dropped, bit again);
+      ahb_transfer(1'b0, STATUS_ADDRESS, 0);
+      ahb_drain();
+      call(CALL_CHECK_FLAG, dropped);
+      call(CALL_CHECK_AGAIN, again);
     endfunction
 
     // STATUS read until bits 2 to 0 are 0: the core is out of reset and every copy has arrived
@@ -1121,7 +1134,126 @@ package bench_plan;
         check_flag(1'b1);
         clear_flag();
       end
+
+      // SECOND DROP FLAG
+      // Drops in ingest on the reserved action and on contracts above 39, whose core cycles are known, on an idle
+      // crossing unless said. Two drops far apart set both flags, and each bit clears alone.
+      clear_flags(STATUS_FLAG_BITS);
+      cycles(100);
+      check_flags(1'b0, 1'b0);
+      send(2'd3, 1'b0, 2, 0, 32'd5, 32'd5);
+      cycles(100);
+      check_flags(1'b1, 1'b0);
+      send(2'd0, 1'b1, 44, 0, 32'd5, 32'd5);
+      cycles(100);
+      check_flags(1'b1, 1'b1);
+      clear_flags(32'h1 << STATUS_DROPPED);
+      check_flags(1'b0, 1'b1);
+      send(2'd3, 1'b1, 2, 0, 32'd5, 32'd5);
+      cycles(100);
+      check_flags(1'b1, 1'b1);
+      clear_flags(32'h1 << STATUS_DROPPED_AGAIN);
+      check_flags(1'b1, 1'b0);
+      send(2'd0, 1'b0, 45, 0, 32'd5, 32'd5);
+      cycles(100);
+      check_flags(1'b1, 1'b1);
+      clear_flags(STATUS_FLAG_BITS);
+      check_flags(1'b0, 1'b0);
+
+      // two drops across a clear of bit 3, with bit 4 cleared too or already clear: one notice after the clear
+      for (int both = 0; both < 2; both++) begin
+        send(2'd3, 1'(both), 2, 0, 32'd5, 32'd5);
+        cycles(100);
+        clear_flags(both ? STATUS_FLAG_BITS : 32'h1 << STATUS_DROPPED);
+        send(2'd0, 1'(both), 46, 0, 32'd5, 32'd5);
+        cycles(100);
+        check_flags(1'b1, 1'b0);
+        clear_flags(STATUS_FLAG_BITS);
+        cycles(100);
+      end
+
+      // two drops two core cycles apart: the first one found the crossing idle and started its own notice
+      send(2'd3, 1'b0, 2, 0, 32'd5, 32'd5);
+      send(2'd0, 1'b1, 47, 0, 32'd5, 32'd5);
+      cycles(100);
+      check_flags(1'b1, 1'b1);
+      clear_flags(STATUS_FLAG_BITS);
+
+      // two drops in one core cycle share a notice: a level drop decided behind a change in an idle bank, and a
+      // drop in ingest two takes later
+      for (int side = 0; side < 2; side++)
+        build_ladder(3, side, 4, 32'd1_030_000 + (side ? 32'd100 : 32'd0), 8, 1, 1000);
+      drain("the ladders of contract 3");
+      for (int round = 0; round < 4; round++) begin
+        cycles(300);
+        send(2'd1, 1'(round % 2), 3, 0, 32'd1_030_000 + 32'(round), 32'd9);
+        send(2'd1, 1'(round / 2), 3, 15, 32'd5, 32'd5);
+        send(2'd0, 1'b0, 48, 0, 32'd5, 32'd5);
+        cycles(100);
+        check_flags(1'b1, 1'b0);
+        clear_flags(STATUS_FLAG_BITS);
+      end
+
+      // a notice that sets bit 4 at the edge of a clear of bit 4 leaves it set; a notice at the edge of a clear of
+      // bit 3 is the first drop after that clear, so a later drop sets bit 4 whatever the clear's place
+      cycles(100);
+      send(2'd3, 1'b0, 2, 0, 32'd5, 32'd5);
+      cycles(100);
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int lead = 2; lead <= 8; lead++) begin
+          clear_flags(32'h1 << STATUS_DROPPED_AGAIN);
+          call(CALL_SCHEDULE_CLEAR, lead, 32'h1 << STATUS_DROPPED_AGAIN);
+          cycles(phase);
+          send(2'd3, 1'(lead % 2), 2, 0, 32'd5, 32'd5);
+          cycles(110);
+        end
+      end
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int lead = 2; lead <= 8; lead++) begin
+          clear_flags(32'h1 << STATUS_DROPPED_AGAIN);
+          call(CALL_SCHEDULE_CLEAR, lead, 32'h1 << STATUS_DROPPED);
+          cycles(phase);
+          send(2'd3, 1'(lead % 2), 2, 0, 32'd5, 32'd5);
+          cycles(110);
+          send(2'd0, 1'b1, 49, 0, 32'd5, 32'd5);
+          cycles(110);
+          check_flags(1'b1, 1'b1);
+        end
+      end
+      clear_flags(STATUS_FLAG_BITS);
+
+      // two drops waiting behind a notice in flight may share the next one, so with a clear between the two
+      // notices the second flag is free
+      for (int gap = 2; gap <= 8; gap += 2) begin
+        for (int lead = 6; lead <= 10; lead += 2) begin
+          cycles(100);
+          call(CALL_SCHEDULE_CLEAR, lead, STATUS_FLAG_BITS);
+          send(2'd3, 1'b0, 2, 0, 32'd5, 32'd5);
+          send(2'd0, 1'b1, 50, 0, 32'd5, 32'd5);
+          cycles(gap);
+          send(2'd0, 1'b0, 51, 0, 32'd5, 32'd5);
+          cycles(110);
+          clear_flags(STATUS_FLAG_BITS);
+        end
+      end
+
+      // a core reset keeps both flags, a fabric reset clears both
+      cycles(100);
+      send(2'd3, 1'b0, 2, 0, 32'd5, 32'd5);
+      cycles(100);
+      send(2'd0, 1'b1, 52, 0, 32'd5, 32'd5);
+      cycles(100);
+      check_flags(1'b1, 1'b1);
+      reset(1);
+      wait_resets();
+      check_flags(1'b1, 1'b1);
+      wait_ready("a core reset with both flags set");
+      reset(2);
+      wait_resets();
+      fabric_cycles(10);
+      check_flags(1'b0, 1'b0);
       call(CALL_CHECK_DROPS);
+      call(CALL_CHECK_AGAIN_CASES);
     endfunction
 
   endclass

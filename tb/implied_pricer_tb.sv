@@ -269,6 +269,9 @@ module implied_pricer_tb;
     bit poll;                                   // a STATUS read of the poll, not from the queue
     bit flag_must;                              // STATUS.dropped must read 1 after the address phase
     bit flag_may;                               // STATUS.dropped may read 1
+    bit again_must;                             // the same for STATUS.dropped_again
+    bit again_may;
+    bit again_settled;                          // no notice of a drop is still awaited
     longint address_edge;                       // fabric cycle whose edge ends the address phase
     longint address_ps;
   } transfer_t;
@@ -310,6 +313,9 @@ module implied_pricer_tb;
   localparam longint LEVEL_WAIT_PS = 2_500_000; // a level drop behind a busy bank is judged within this
   localparam int BANK_IDLE_CYCLES = 200;        // a bank with no applied update for this long is idle
   localparam int HOLD_CYCLES = 2000;            // when none of them was on a ladder of an enabled strategy
+  localparam longint OPEN_QUIET_PS = 150_000;   // a drop this long after either reset pin was low, on an idle
+                                                // crossing, starts its own notice
+  localparam int FREE_LOG_LIMIT = 40;           // free outcomes of the second drop flag reported one by one
   typedef struct {
     longint due;                                // core cycle whose edge ends the drop's core cycle
     longint take_ps;
@@ -318,6 +324,7 @@ module implied_pricer_tb;
   drop_flag_reference flag_model;
   drop_pending_t drop_pending[$];
   longint bank_applied[BANKS];
+  longint bank_write_take[BANKS];               // take of a change that found the bank idle and its port free
   longint bank_hold_risk[BANKS];                // latest update or definition change that a hold may delay
   bit strategies_enabled = 1'b0;
   bit contract_covered[CONTRACTS];              // an enabled definition has a leg on the contract
@@ -358,6 +365,24 @@ module implied_pricer_tb;
   longint figure_drops[$];                     // ends of timed drops' core cycles, waiting for the flag
   longint drop_flag_largest_ps = 0;
   int drop_flag_count = 0;
+
+  // SECOND DROP FLAG MONITOR
+  int again_reads = 0;
+  int again_reads_set = 0;
+  int again_required = 0;
+  int again_barred = 0;
+  int again_free = 0;
+  int again_free_settled = 0;
+  bit again_free_open = 1'b0;                   // the latest read was in a free outcome already reported
+  bit last_again_read = 1'b0;
+  bit last_again_must = 1'b0;
+  bit last_again_may = 1'b0;
+  int clears_dropped_only = 0;
+  int clears_again_only = 0;
+  int clears_both = 0;
+  int drops_behind_write = 0;
+  int core_resets_with_again = 0;
+  int fabric_resets_with_again = 0;
 
   // CHECKS OF THE PORTS WHILE THE CORE IS IN RESET
   function automatic void check_core_reset_ports();
@@ -540,6 +565,12 @@ module implied_pricer_tb;
     contract = update_contract(upd_data);
     bank = contract % BANKS;
     if (outcome == 2) begin
+      // a change is one write, 4 cycles from its decision to upd_done with the port free, and the entry behind
+      // it is decided in the upd_done cycle
+      if (update_action(upd_data) == 2'd1 && !strategies_enabled && !walk_open[0] && !walk_open[1]
+          && cycle - bank_hold_risk[bank] > HOLD_CYCLES && cycle - bank_applied[bank] > BANK_IDLE_CYCLES)
+        bank_write_take[bank] = cycle;
+      else bank_write_take[bank] = -100000;
       bank_applied[bank] = cycle;
       if (contract_covered[contract] || cycle - contract_covered_last[contract] <= HOLD_CYCLES)
         bank_hold_risk[bank] = cycle;
@@ -549,6 +580,11 @@ module implied_pricer_tb;
     if (outcome == 0) begin
       d.due = cycle + 1;
       d.timed = 1'b1;
+    end
+    else if (bank_write_take[bank] == cycle - 2) begin
+      d.due = cycle + 3;
+      d.timed = 1'b1;
+      drops_behind_write++;
     end
     else begin
       d.due = cycle + 2;
@@ -568,7 +604,8 @@ module implied_pricer_tb;
       late = d.timed ? now_ps() : now_ps() + LEVEL_WAIT_PS;
       withdrawn = last_core_reset_effect_ps >= d.take_ps;
       isolated = d.timed && now_ps() - last_drop_late_ps > ISOLATION_PS && now_ps() - last_reset_low_ps > RESET_QUIET_PS;
-      flag_model.add_drop(now_ps(), late, core_period_ps, d.timed, isolated, withdrawn);
+      flag_model.add_drop(now_ps(), late, core_period_ps, d.timed, isolated, withdrawn,
+                          now_ps() - last_reset_low_ps > OPEN_QUIET_PS, now_ps() - last_reset_low_ps <= OPEN_QUIET_PS);
       if (late > last_drop_late_ps) last_drop_late_ps = late;
       if (d.timed && !withdrawn) begin
         figure_drops.push_back(now_ps());
@@ -639,6 +676,7 @@ module implied_pricer_tb;
       last_reset_low_ps = now_ps();
       // the core's registers are reset from the third edge: notices in flight may be withdrawn
       if (core_low_cycles == 3) begin
+        if (flag_model.must_again) core_resets_with_again++;
         flag_model.core_reset_effect(fabric_in_reset_edge);
         last_core_reset_effect_ps = now_ps();
       end
@@ -826,6 +864,38 @@ module implied_pricer_tb;
     return flag_model.fabric_first_ps + n * fabric_period_ps;
   endfunction
 
+  // STATUS.dropped_again against the flag model. Where drops may have shared a notice, or a notice may have come on
+  // either side of a clear, the outcome is free, and the first read of each such outcome after the last notice is
+  // reported.
+  function automatic void judge_again(transfer_t t, logic again);
+    again_reads++;
+    if (again === 1'b1) again_reads_set++;
+    last_again_read = again === 1'b1;
+    last_again_must = t.again_must;
+    last_again_may = t.again_may;
+    if (t.again_must) again_required++;
+    if (!t.again_may) again_barred++;
+    if (t.again_must && again !== 1'b1)
+      fail($sformatf("STATUS.dropped_again reads 0 at fabric cycle %0d after two drops with notices of their own",
+                     t.address_edge));
+    if (!t.again_may && again !== 1'b0)
+      fail($sformatf("STATUS.dropped_again reads 1 at fabric cycle %0d with no second notice that may have set it",
+                     t.address_edge));
+    if (t.address_edge == flag_release_edge + RESUME_EDGE && again !== 1'b0)
+      fail("STATUS.dropped_again is not 0 in the first cycle after the fabric reset");
+    if (t.again_may && !t.again_must) begin
+      again_free++;
+      if (t.again_settled && !again_free_open) begin
+        again_free_settled++;
+        if (again_free_settled <= FREE_LOG_LIMIT)
+          $display("dropped again: free at fabric cycle %0d, as drops may have shared a notice or met a clear; reads %0d",
+                   t.address_edge, again === 1'b1);
+      end
+      again_free_open = t.again_settled;
+    end
+    else again_free_open = 1'b0;
+  endfunction
+
   // STATUS.dropped against the flag model, and the figure: reads in every cycle from before a drop, no clear
   function automatic void judge_dropped(transfer_t t, logic dropped);
     status_reads++;
@@ -898,8 +968,11 @@ module implied_pricer_tb;
       if (waits < 1 || waits > 2) fail($sformatf("AHB ERROR to 0x%03h with %0d low cycles", t.addr, waits));
     end
     else if (t.write) begin
-      // STATUS: OKAY with no wait state; bit 3 clears the flag
+      // STATUS: OKAY with no wait state; bits 3 and 4 clear the flags
       if (waits != 0) fail($sformatf("AHB STATUS write took %0d wait states", waits));
+      if (t.data[STATUS_DROPPED] && t.data[STATUS_DROPPED_AGAIN]) clears_both++;
+      else if (t.data[STATUS_DROPPED]) clears_dropped_only++;
+      else if (t.data[STATUS_DROPPED_AGAIN]) clears_again_only++;
       if (t.data[STATUS_DROPPED]) begin
         clears_done++;
         if (last_drop_ps >= 0 && address_ps_of(fabric_cycle) >= last_drop_ps
@@ -923,8 +996,9 @@ module implied_pricer_tb;
         if (rdata !== ID_VALUE) fail($sformatf("AHB read of the ID register: 0x%08h", rdata));
       end
       else begin
-        if (rdata[31:4] !== 28'h0) fail($sformatf("AHB STATUS 0x%08h has reserved bits set", rdata));
+        if (rdata[31:5] !== 27'h0) fail($sformatf("AHB STATUS 0x%08h has reserved bits set", rdata));
         judge_dropped(t, rdata[STATUS_DROPPED]);
+        judge_again(t, rdata[STATUS_DROPPED_AGAIN]);
         last_status_resend = rdata[2];
         if (rdata[2:0] == 3'b000 && t.address_edge > reset_seen_edge && t.address_edge > idle_status_edge)
           idle_status_edge = t.address_edge;
@@ -982,6 +1056,8 @@ module implied_pricer_tb;
   // The fabric's registers are reset from the third edge with the pin low to the fourth with it high
   function automatic void flag_edge();
     bit clear;
+    bit clear_again;
+    bit status_write;
     longint now;
     now = now_ps();
     if (last_fabric_ps < 0) flag_model.fabric_first_ps = now;
@@ -1002,17 +1078,20 @@ module implied_pricer_tb;
       fabric_in_reset_edge = flag_reset_acted && fabric_cycle <= flag_release_edge + 3;
       if (fabric_cycle >= flag_release_edge + 3) flag_reset_acted = 1'b0;
     end
-    clear = rst_fabric_n === 1'b1 && ahb_hready === 1'b1 && ahb_data_active && ahb_data_phase.write
-            && !ahb_data_phase.in_reset && ahb_data_phase.addr == STATUS_ADDRESS && ahb_data_phase.size == 3'd2
-            && ahb_hresp === 1'b0 && ahb_data_phase.data[STATUS_DROPPED];
-    if (clear) last_clear_edge = fabric_cycle;
+    status_write = rst_fabric_n === 1'b1 && ahb_hready === 1'b1 && ahb_data_active && ahb_data_phase.write
+                   && !ahb_data_phase.in_reset && ahb_data_phase.addr == STATUS_ADDRESS && ahb_data_phase.size == 3'd2
+                   && ahb_hresp === 1'b0;
+    clear = status_write && ahb_data_phase.data[STATUS_DROPPED];
+    clear_again = status_write && ahb_data_phase.data[STATUS_DROPPED_AGAIN];
+    if (clear || clear_again) last_clear_edge = fabric_cycle;
     if (fabric_in_reset_edge) begin
-      flag_model.fabric_edge(now, clear, 1'b1, previous_active_ps);
+      if (flag_low_edges == 3 && flag_model.must_again) fabric_resets_with_again++;
+      flag_model.fabric_edge(now, clear, clear_again, 1'b1, previous_active_ps);
       if (flag_low_edges == 3) for (int i = 0; i < flag_model.drop_count; i++) if (flag_model.drops[i].certain)
         held_through_reset++;
     end
     else begin
-      flag_model.fabric_edge(now, clear, 1'b0, previous_active_ps);
+      flag_model.fabric_edge(now, clear, clear_again, 1'b0, previous_active_ps);
       previous_active_ps = now;
     end
   endfunction
@@ -1105,6 +1184,9 @@ module implied_pricer_tb;
         ahb_data_phase = ahb_address_phase;
         ahb_data_phase.flag_must = flag_model.must;
         ahb_data_phase.flag_may = flag_model.may;
+        ahb_data_phase.again_must = flag_model.must_again;
+        ahb_data_phase.again_may = flag_model.may_again;
+        ahb_data_phase.again_settled = flag_model.drop_count == 0;
         ahb_data_phase.address_edge = fabric_cycle;
         ahb_data_phase.address_ps = now_ps();
         ahb_data_core_reset = core_pin_low_at_fabric && fabric_cycle - fabric_core_low_since > CORE_SEEN_BY_FABRIC;
@@ -1140,11 +1222,15 @@ module implied_pricer_tb;
                  && ((clear_target >= 0 && fabric_cycle + 2 >= clear_target)
                      || (clear_period > 0 && fabric_cycle >= next_periodic_clear))) begin
           transfer_t t;
+          bit scheduled;
           if (clear_target >= 0 && fabric_cycle + 2 > clear_target)
             fail($sformatf("the clear scheduled for fabric cycle %0d could not be issued", clear_target));
-          if (clear_target >= 0 && fabric_cycle + 2 >= clear_target) clear_target = -1;
+          scheduled = clear_target >= 0 && fabric_cycle + 2 >= clear_target;
+          if (scheduled) clear_target = -1;
           else next_periodic_clear = fabric_cycle + clear_period;
-          t = status_transfer(1'b1, clear_data | (random32() & ~(32'h1 << STATUS_DROPPED)));
+          // a scheduled clear writes its bits 3 and 4 as given, a periodic one clears bit 3 and bit 4 at random
+          if (scheduled) t = status_transfer(1'b1, clear_data | (random32() & ~STATUS_FLAG_BITS));
+          else t = status_transfer(1'b1, (32'h1 << STATUS_DROPPED) | (random32() & ~(32'h1 << STATUS_DROPPED)));
           drive_address(t);
           ahb_address_phase = t;
           ahb_address_active = 1'b1;
@@ -1320,16 +1406,41 @@ module implied_pricer_tb;
       end
       CALL_CLEAR_AHB_QUEUE: ahb_queue.delete();
 
-      // a clear whose data phase ends x fabric edges from now
+      // a clear whose data phase ends x fabric edges from now, of bit 3 or of the bits that y gives
       CALL_SCHEDULE_CLEAR: begin
         clear_target = fabric_cycle + longint'(x);
-        clear_data = 32'h1 << STATUS_DROPPED;
+        clear_data = (y != 0) ? y & STATUS_FLAG_BITS : 32'h1 << STATUS_DROPPED;
       end
       CALL_CHECK_FLAG: begin
         if (status_reads == 0) fail("no STATUS read to check the dropped flag");
         else if (last_status_read != x[0])
           fail($sformatf("STATUS.dropped read %0d, expected %0d (%s)", last_status_read, x[0],
                          x[0] ? "a drop must set it" : "nothing may set it"));
+      end
+      // the latest read of the second drop flag, which the flag model must also have demanded
+      CALL_CHECK_AGAIN: begin
+        if (again_reads == 0) fail("no STATUS read to check the second drop flag");
+        else if (last_again_read != x[0])
+          fail($sformatf("STATUS.dropped_again read %0d, expected %0d", last_again_read, x[0]));
+        else if (x[0] ? !last_again_must : last_again_may)
+          fail($sformatf("STATUS.dropped_again read %0d as expected, but the flag model left it free", x[0]));
+      end
+      CALL_CHECK_AGAIN_CASES: begin
+        $display("dropped again: %0d drops found the crossing idle, %0d drops in the core cycle of the one before",
+                 flag_model.drops_opening, flag_model.drops_in_one_cycle);
+        $display("dropped again: %0d level drops timed behind a change", drops_behind_write);
+        $display("dropped again: %0d notices surely set it, %0d of them at a clear of bit 4", flag_model.sets_again,
+                 flag_model.sets_again_at_clear);
+        $display("dropped again: %0d notices at a clear of bit 3 with the flag set", flag_model.notices_at_clear);
+        $display("dropped again: clears of bit 3 alone %0d, of bit 4 alone %0d, of both %0d", clears_dropped_only,
+                 clears_again_only, clears_both);
+        $display("dropped again: %0d core and %0d fabric resets with it set, %0d free outcomes", core_resets_with_again,
+                 fabric_resets_with_again, again_free_settled);
+        if (flag_model.drops_opening == 0 || flag_model.drops_in_one_cycle == 0 || drops_behind_write == 0
+            || flag_model.sets_again == 0 || flag_model.sets_again_at_clear == 0 || flag_model.notices_at_clear == 0
+            || clears_dropped_only == 0 || clears_again_only == 0 || clears_both == 0 || core_resets_with_again == 0
+            || fabric_resets_with_again == 0 || again_free_settled == 0)
+          fail("the drops run did not reach every case of the second drop flag");
       end
       CALL_CHECK_FLAG_SEEN: begin
         $display("dropped flag: %0d of %0d STATUS reads returned it, %0d drops", status_reads_set, status_reads,
@@ -1749,9 +1860,12 @@ module implied_pricer_tb;
                latency_by_action[0], latency_by_action[1], latency_by_action[2]);
       $display("FIGURE top_latency_cycles %0d", latency_largest);
     end
-    if (flag_model.drops_seen > 0 || status_reads > 0)
+    if (flag_model.drops_seen > 0 || status_reads > 0) begin
       $display("summary [%s]: %0d drops (%0d timed), %0d STATUS reads (%0d with the flag), %0d clears", test,
                flag_model.drops_seen, flag_model.drops_timed, status_reads, status_reads_set, clears_done);
+      $display("summary [%s]: second drop flag read %0d times, %0d set, %0d required, %0d barred, %0d free", test,
+               again_reads, again_reads_set, again_required, again_barred, again_free);
+    end
     // the figure is the drops run's, and other runs only hold their drops to its goal
     if (drop_flag_count > 0) begin
       $display("dropped flag: %0d drops measured with STATUS read in every cycle, largest %.2f fabric cycles",
@@ -1783,6 +1897,7 @@ module implied_pricer_tb;
     for (int b = 0; b < BANKS; b++) begin
       bank_applied[b] = -100000;
       bank_hold_risk[b] = -100000;
+      bank_write_take[b] = -100000;
     end
     for (int c = 0; c < CONTRACTS; c++) begin
       contract_covered[c] = 1'b0;

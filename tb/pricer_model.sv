@@ -26,10 +26,12 @@ package pricer_model;
   typedef bit [76:0] update_t;                  // upd_data layout
 
   localparam bit [31:0] DEFINITION_MASK = 32'h8007_1F3F;
-  localparam bit [31:0] ID_VALUE = 32'h4950_0200;
+  localparam bit [31:0] ID_VALUE = 32'h4950_0300;
   localparam bit [11:0] ID_ADDRESS = 12'h100;
   localparam bit [11:0] STATUS_ADDRESS = 12'h104;
   localparam int STATUS_DROPPED = 3;            // STATUS bit of the dropped flag
+  localparam int STATUS_DROPPED_AGAIN = 4;      // STATUS bit of the second drop flag
+  localparam bit [31:0] STATUS_FLAG_BITS = (32'h1 << STATUS_DROPPED) | (32'h1 << STATUS_DROPPED_AGAIN);
 
   // Bound of the dropped flag, from the end of the drop's core cycle
   localparam int FLAG_BOUND_FABRIC = 19;        // fabric cycles
@@ -50,6 +52,12 @@ package pricer_model;
     longint high;
     bit certain;                                // sets the flag in the window, and no clear can have undone it
     bit withdrawn;                              // a core reset took effect while its notice was in flight
+    longint early;                              // bounds of the end of the drop's core cycle
+    longint late;
+    bit opens;                                  // found the crossing idle, so later drops go in later notices
+    bit touched;                                // a reset came near it, so the handshake around it may have been long
+    bit sourced;                                // an earlier notice surely set bit 3 since its last clear
+    bit undone;                                 // a clear of bit 4 may have come after its notice
   } drop_window_t;
 
   // FIELDS
@@ -734,33 +742,62 @@ package pricer_model;
   // What STATUS.dropped may read at each fabric edge, from the drops and the clears and resets. A drop's own
   // notice is raised after its pulse, so it sets the flag at the third fabric edge after the core cycle that
   // follows the drop or later, and within the bound. A clear at an edge undoes only the sets before that edge.
+  //
+  // STATUS.dropped_again is set by a notice that arrives while the flag is set and not cleared at that edge. Two
+  // drops surely have notices of their own when the second comes after the first's notice has set the flag,
+  // when the first found the crossing idle and the second is in a later core cycle, or when they are further
+  // apart than the merge window, with no reset near them. Drops in one core cycle share a notice, and so may
+  // other drops, where the outcome is free.
   class drop_flag_reference;
 
     localparam int DROP_LIMIT = 512;
+    localparam longint NEVER = 64'sh7FFF_FFFF_FFFF_FFFF;
 
     drop_window_t drops[DROP_LIMIT];
     int drop_count;
     bit must;                                   // the flag reads 1 after the latest edge
     bit may;                                    // the flag may read 1 after the latest edge
+    bit must_again;                             // the same for the second drop flag
+    bit may_again;
+    longint arrived_early;                      // earliest drop whose notice arrived since the last clear or reset
     longint fabric_first_ps;
     longint fabric_period_ps;
+    longint merge_window_ps;
     int drops_seen;
     int drops_timed;                            // drops whose core cycle the bench knows
     int drops_isolated;                         // drops on an idle crossing, with the set edge exact
     int drops_withdrawn;
+    int drops_opening;                          // drops that found the crossing idle, with no reset near
+    int drops_in_one_cycle;                     // timed drops in the core cycle of the drop before
+    int sets_again;                             // notices that surely set the second flag
+    int sets_again_at_clear;                    // of them, at the edge of a clear of bit 4
+    int notices_at_clear;                       // notices at the edge of a clear of bit 3 with the flag surely set
     int overflows;
+    longint last_early;
+    bit last_timed;
 
     function new();
       drop_count = 0;
       must = 1'b0;
       may = 1'b0;
+      must_again = 1'b0;
+      may_again = 1'b0;
+      arrived_early = NEVER;
       fabric_first_ps = 0;
       fabric_period_ps = 2500;
+      merge_window_ps = 0;
       drops_seen = 0;
       drops_timed = 0;
       drops_isolated = 0;
       drops_withdrawn = 0;
+      drops_opening = 0;
+      drops_in_one_cycle = 0;
+      sets_again = 0;
+      sets_again_at_clear = 0;
+      notices_at_clear = 0;
       overflows = 0;
+      last_early = -1;
+      last_timed = 1'b0;
     endfunction
 
     // Time of the third fabric edge after t, counting an edge at t itself when loose
@@ -774,12 +811,28 @@ package pricer_model;
       return fabric_first_ps + (k + 2) * fabric_period_ps;
     endfunction
 
-    // early and late bound the end of the drop's core cycle; next is the core period
+    // The later drop b surely has a notice after the one of the earlier drop a
+    function bit apart(drop_window_t a, drop_window_t b);
+      if (b.early > a.high) return 1'b1;
+      if (a.opens && b.early > a.late) return 1'b1;
+      return !a.touched && !b.touched && b.early - a.late > merge_window_ps;
+    endfunction
+
+    // A certain notice before the drop's own, since the last clear of bit 3 or reset
+    function bit has_source(drop_window_t d, int self);
+      if (must) return 1'b1;
+      for (int i = 0; i < drop_count; i++) if (i != self && drops[i].certain && apart(drops[i], d)) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // early and late bound the end of the drop's core cycle; next is the core period. The merge window is the
+    // specification's, 11 core and 8 fabric periods.
     function void add_drop(longint early, longint late, longint core_period, bit timed, bit isolated,
-                           bit withdrawn);
+                           bit withdrawn, bit opens, bit touched);
       drop_window_t d;
       drops_seen++;
       if (timed) drops_timed++;
+      merge_window_ps = 11 * core_period + 8 * fabric_period_ps;
       d.low = third_edge_after(early + core_period, 1'b1);
       if (timed && isolated && !withdrawn) begin
         d.high = third_edge_after(late + core_period, 1'b0);
@@ -788,7 +841,17 @@ package pricer_model;
       else d.high = late + longint'(FLAG_BOUND_FABRIC) * fabric_period_ps;
       d.certain = timed && !withdrawn;
       d.withdrawn = withdrawn;
+      d.early = early;
+      d.late = late;
+      d.opens = timed && isolated && !withdrawn && opens;
+      d.touched = touched;
+      d.undone = 1'b0;
+      d.sourced = d.certain && has_source(d, -1);
+      if (d.opens) drops_opening++;
       if (withdrawn) drops_withdrawn++;
+      if (timed && !withdrawn && last_timed && last_early == early) drops_in_one_cycle++;
+      last_timed = timed && !withdrawn;
+      last_early = early;
       if (drop_count >= DROP_LIMIT) begin
         overflows++;
         return;
@@ -815,9 +878,21 @@ package pricer_model;
       end
     endfunction
 
-    // One rising edge of clk_fabric at time now. clear: a STATUS write with bit 3 ends its data phase here.
-    // in_reset: the fabric's registers are reset at this edge. previous: the latest earlier edge out of reset.
-    function void fabric_edge(longint now, bit clear, bit in_reset, longint previous);
+    // One rising edge of clk_fabric at time now. clear and clear_again: a STATUS write with bit 3 or bit 4 ends
+    // its data phase here. in_reset: the fabric's registers are reset at this edge. previous: the latest earlier
+    // edge out of reset.
+    function void fabric_edge(longint now, bit clear, bit clear_again, bit in_reset, longint previous);
+      longint least;
+      longint second;
+      int least_index;
+      if (!in_reset) begin
+        for (int i = 0; i < drop_count; i++) begin
+          if (drops[i].certain && drops[i].low == now && drops[i].high == now) begin
+            if (clear_again && !clear && drops[i].sourced && !drops[i].undone) sets_again_at_clear++;
+            if (clear && must) notices_at_clear++;
+          end
+        end
+      end
       if (clear || in_reset) begin
         for (int i = drop_count - 1; i >= 0; i--) begin
           if (drops[i].high < now || (in_reset && drops[i].withdrawn)) remove(i);
@@ -825,6 +900,7 @@ package pricer_model;
             if (drops[i].low <= previous) drops[i].certain = 1'b0;
             // the core holds the notice through a fabric reset, and it is seen within the bound after it
             if (in_reset) begin
+              drops[i].touched = 1'b1;
               if (drops[i].low < now + fabric_period_ps + fabric_period_ps / 2)
                 drops[i].low = now + fabric_period_ps + fabric_period_ps / 2;
               if (drops[i].high < now + longint'(FLAG_BOUND_FABRIC + 1) * fabric_period_ps)
@@ -834,13 +910,58 @@ package pricer_model;
         end
         must = 1'b0;
         may = 1'b0;
+        arrived_early = NEVER;
+        if (in_reset) begin
+          must_again = 1'b0;
+          may_again = 1'b0;
+        end
+        for (int j = 0; j < drop_count; j++) drops[j].sourced = drops[j].certain && has_source(drops[j], j);
+      end
+      if (clear_again && !in_reset) begin
+        must_again = 1'b0;
+        may_again = 1'b0;
+        for (int j = 0; j < drop_count; j++) if (drops[j].low <= previous) drops[j].undone = 1'b1;
       end
       if (in_reset) return;
+
+      // a notice at this edge may set the second flag when another notice may have come before it since the
+      // last clear, from a drop in an earlier core cycle; a clear of bit 3 at this edge prevents it
+      if (!clear) begin
+        least = NEVER;
+        second = NEVER;
+        least_index = -1;
+        for (int i = 0; i < drop_count; i++) begin
+          if (drops[i].low > previous) continue;
+          if (drops[i].early < least) begin
+            second = least;
+            least = drops[i].early;
+            least_index = i;
+          end
+          else if (drops[i].early < second) second = drops[i].early;
+        end
+        for (int j = 0; j < drop_count; j++) begin
+          longint other;
+          if (drops[j].low > now) continue;
+          other = (j == least_index) ? second : least;
+          if (other < drops[j].late || arrived_early < drops[j].late) may_again = 1'b1;
+        end
+      end
+
       for (int i = drop_count - 1; i >= 0; i--) begin
         if (drops[i].low <= now) may = 1'b1;
         if (drops[i].high <= now) begin
-          if (drops[i].certain) must = 1'b1;
+          drop_window_t arrived;
+          arrived = drops[i];
+          if (arrived.certain) must = 1'b1;
+          if (arrived.certain && arrived.sourced && !arrived.undone) begin
+            must_again = 1'b1;
+            sets_again++;
+          end
+          if (arrived.early < arrived_early) arrived_early = arrived.early;
           remove(i);
+          if (arrived.certain)
+            for (int j = 0; j < drop_count; j++)
+              if (!drops[j].sourced && drops[j].certain && apart(arrived, drops[j])) drops[j].sourced = 1'b1;
         end
       end
     endfunction
