@@ -1,0 +1,2 @@
+# The global-route database read as empty
+set cells(global_route) [dict create]
