@@ -37,7 +37,7 @@ endif
 
 all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
-ci: test function function-eco eco-unit-changed synth counts early $(LAYOUT_CI_TARGETS)
+ci: test function synth counts early $(LAYOUT_CI_TARGETS)
 
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
@@ -176,10 +176,6 @@ unit:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# The same on release 2.1, with the patched RTL and bench
-function-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-eco
-
 tech-check: $(TECH_FILES)
 	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
 
@@ -211,7 +207,7 @@ include tests/revision_checks.mk
 # The released RTL, bench and unit benches stay as they are. An ECO's
 # patches in eco/ are applied to a copy in $(ECO_SRC), which the ECO's
 # synthesis, benches and sign-off configuration read. ECO_NEW_RTL names the
-# files that the patches add.
+# files that the patches add. With no patch in eco/, make eco-src stops.
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -242,7 +238,7 @@ $(ECO_RTL): $(ECO_SRC_STAMP)
 
 eco-src: $(ECO_SRC_STAMP)
 
-# The patched RTL through release 1.0's synthesis script
+# The patched RTL through the release's synthesis script
 $(STAMPS)/eco_synth.md5: $(ECO_SRC_STAMP) $(TECH_FILES) FORCE
 	$(call content_stamp,$(ECO_SYNTH_COMMAND),$(ECO_RTL) $(SDC_FUNC) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(SYNTH_TOOL_INPUTS))
 
@@ -257,32 +253,27 @@ eco-synth: $(ECO_NETLIST)
 # ECO STAGES, VIEWS AND CHECKS
 ifneq ($(wildcard flow/eco.mk),)
 include flow/eco.mk
-include flow/eco_spare.mk
 endif
 include tests/eco_checks.mk
-include tests/spare_table_checks.mk
-include tests/mask_checks.mk
 include flow/eco_views.mk
+include tests/spare_table_checks.mk
+include tests/power_area_checks.mk
 
 # WHOLE SIGN-OFF
 # From a clean checkout: every build to GDS and the views, then the sign-off
 # command over every group beside the project's own checks on the routed
 # layout. All parts run even when one fails; the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# make signoff signs off release 2.1, the metal-only ECO on release 2.0's
-# database, and make signoff-2.0 release 2.0's own database.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG = signoff/$(TOP)_2_1.toml
-OWN_CHECKS_2_0 = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
+OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
     integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases \
-    spare-table-check-2.0 spare-table-cases revision-turn
-ECO_OWN_CHECKS = eco-metal-report eco-metal-report-cases eco-spares-cases eco-checks eco-equiv eco-clock-lead eco-clock-lead-cases \
-    eco-clock-report eco-rc-correlation rc-correlation-cases eco-integration-pins-check eco-integration-pins-cases \
-    views-check-lef-cases eco-spare-table-check eco-spare-table-cases spare-table-cases mask-list mask-list-cases \
-    eco-unit
+    spare-table-check spare-table-cases revision-turn unit route-check-cases
+# The power and area reports read the sign-off's own power, activity and
+# layout, so they run once it has ended, on its report folder
+AFTER_SIGNOFF_CHECKS = power-area power-area-cases
 
-# Arguments: configuration, log folder, project checks
+# Arguments: configuration, log folder, project checks, checks on the sign-off's report
 define whole_signoff
 	@mkdir -p $(2)
 	@signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2)/report \
@@ -294,27 +285,21 @@ define whole_signoff
 	done; \
 	wait $$run || failed="$$failed signoff"; \
 	tail -1 $(2)/whole.log; \
+	for check in $(4); do \
+	    $(MAKE) --no-print-directory $$check POWER_AREA_SIGNOFF=$(2)/report > $(2)/$$check.log 2>&1 || \
+	        failed="$$failed $$check"; \
+	    tail -3 $(2)/$$check.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
 
-.PHONY: signoff signoff-2.0 eco-build eco-unit eco-unit-changed
+.PHONY: signoff eco-unit
 
-# Release 2.1's sources, netlist, ECO'd database and views
-eco-build: eco-src eco-synth eco-metal eco-views
+signoff: all
+	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release,$(OWN_CHECKS),$(AFTER_SIGNOFF_CHECKS))
 
-signoff: all eco-build
-	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),$(BUILD)/signoff/release,$(ECO_OWN_CHECKS))
-
-signoff-2.0: all
-	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release_2_0,$(OWN_CHECKS_2_0))
-
-# Release 2.1's unit benches, from the patched copy of tests/unit; CI runs
-# the one whose bench the patch changes
+# An ECO's unit benches, from the patched copy of tests/unit
 ECO_UNIT_TARGETS ?= all
-ECO_UNIT_CHANGED = fabric
 
 eco-unit: $(ECO_SRC_STAMP)
 	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" $(ECO_UNIT_TARGETS)
-
-eco-unit-changed: $(ECO_SRC_STAMP)
-	$(MAKE) -C $(ECO_SRC)/tests/unit BUILD=$(abspath $(ECO_DIR))/unit SEEDS="$(UNIT_SEEDS)" $(ECO_UNIT_CHANGED)

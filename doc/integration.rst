@@ -10,20 +10,17 @@ floorplan are in the block's specification (*Implied pricer specification*),
 and every port and register in the interface specification (*Implied pricer
 interface*).
 
-The block handed off is release 2.1, a metal-only change of release 2.0.
-Release 2.0 is a base-layer release laid out anew from its RTL, with release
-1.1's dropped flag in the RTL, spare cells, and a metal revision in bits 7:0
-of ``ID``. Release 2.1 adds ``STATUS.dropped_again`` from nine of those spare
-cells and turns the metal revision to 1, so ``ID`` reads 0x4950_0201 (see
-`Registers for software`_ and `Spare cells and the metal revision`_). Its
-base layers are release 2.0's: no cell was added, removed, moved or resized,
-and only 21 nets have new wires, on M1 to M7. The pins, their order, the
+Release 3.0 is a base-layer release, laid out anew from its RTL. Its RTL has
+release 2.1's function: ``STATUS.dropped_again``, which release 2.1 added as
+a metal-only change of release 2.0, is an ordinary register in it, the spare
+cells are fresh, and ``ID`` reads 0x4950_0300 (see `Registers for software`_
+and `Spare cells and the metal revision`_). The pins, their order, the
 outline, the layers and the limits are release 1.0's.
 
-Figures in these notes are release 2.0's where release 2.1 cannot change
-them (the outline, the pins, the grid, the placement and the trees), and
-release 2.1's where it names them. Each comes from one of the runs below, and
-the sections do not repeat the source.
+Release 3.0's layout has not been built for these notes. Their figures are
+release 2.0's, and release 2.1's where they name it, each from one of the
+runs below, and the sections do not repeat the source. They stand until
+release 3.0's runs replace them.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -350,41 +347,39 @@ synchronizers, and the tester holds both high while it shifts.
 Registers for software
 ======================
 
-``ID`` reads 0x4950_0201 in release 2.1. Its fields tell software the part,
+``ID`` reads 0x4950_0300 in release 3.0. Its fields tell software the part,
 the base-layer release and the metal revision (interface specification, *ID
-fields*).
+fields*, which also lists the ``ID`` of every release).
 
 .. list-table:: ``ID`` fields
    :header-rows: 1
-   :widths: 12 24 32 32
+   :widths: 12 24 64
 
    * - Bits
      - Field
-     - Release 2.0
-     - Release 2.1
+     - Release 3.0
    * - 31:16
      - part
      - 0x4950
-     - 0x4950
    * - 15:8
      - base-layer release
-     - 2
-     - 2
+     - 3
    * - 7:0
      - metal revision
-     - 0
-     - 1, the first metal-only release on release 2.0's base layers
+     - 0, one more for each metal-only release on release 3.0's base layers
 
-Release 1.0 read 0x4950_0100 and release 1.1 read 0x4950_0101. The field
-split holds from release 2.0 on, so release 1.1's low byte is no metal
-revision of release 1.0. A metal-only release changes bits 7:0 alone (see
-`Spare cells and the metal revision`_).
+Release 1.0 read 0x4950_0100, release 1.1 0x4950_0101, release 2.0
+0x4950_0200 and release 2.1 0x4950_0201. The field split holds from release
+2.0 on, so release 1.1's low byte is no metal revision of release 1.0. A
+metal-only release changes bits 7:0 alone (see `Spare cells and the metal
+revision`_).
 
 ``STATUS`` bit 3, ``dropped``, is set when the core drops a malformed update,
-and a ``STATUS`` write with bit 3 at 1 clears it. From release 2.1 bit 4,
-``dropped_again``, is set when a further drop is reported while bit 3 is set,
-and a write with bit 4 at 1 clears it; one write can clear both (interface
-specification, *Second drop flag*). Release 2.0 reads bit 4 as 0. The write
+and a ``STATUS`` write with bit 3 at 1 clears it. Bit 4, ``dropped_again``,
+is set when a further drop is reported while bit 3 is set, and a write with
+bit 4 at 1 clears it; one write can clear both (interface specification,
+*Second drop flag*). Bit 4 came in release 2.1 on metal and is in the base
+layers from release 3.0. Releases 1.1 and 2.0 read it as 0. The write
 completes with OKAY and no wait state, and its other bits are ignored. A write to ``ID``
 gets the two-cycle ERROR. The timing and the reset rules are in the interface
 specification, *Dropped flag* and *Resets at the ports*.
@@ -578,10 +573,10 @@ made no test patterns beyond that shift.
 Spare cells and the metal revision
 ==================================
 
-Release 2.0 carries spare cells and a metal revision field, so that a later
-fix can go in on metal and vias alone, and software can tell such a release
-from the base one. The reasons for the mix and the spread are in the
-specification, *Spare cells and the metal revision*.
+From release 2.0 on, the block carries spare cells and a metal revision
+field, so that a later fix can go in on metal and vias alone, and software
+can tell such a release from the base one. The reasons for the mix and the
+spread are in the specification, *Spare cells and the metal revision*.
 
 Spare cells
 -----------
@@ -676,24 +671,25 @@ buffers them. They connect to the supplies like every cell and stand in the GDS,
 DEF and the netlists.
 
 ``doc/spare_cells.csv`` lists every spare, input tie and revision tie cell
-with its instance name, kind, cell, place in um, orientation, group, output
-net, and the ECO that uses it with what it serves there. ``scripts/spare_table.tcl``
-writes it from release 2.1's routed layout and the ECO's record of the spares
-it used (``make eco-spare-table``). ``make eco-spare-table-check`` fails when
-the committed table differs from a fresh one, and ``make
-spare-table-check-2.0`` holds release 2.0's layout to the table on the
-columns that a metal-only change keeps (name, kind, cell, place, orientation
-and group).
+with its instance name, kind, cell, place in um, orientation, group and
+output net. ``scripts/spare_table.tcl`` writes it from the routed layout
+(``make spare-table-doc``), and only while every spare is free and the metal
+revision is 0, as in a base-layer release. ``make spare-table-check`` fails
+where a row of the committed table differs from a fresh one, and ``make
+spare-table-cases`` runs the script on four changed layouts (a spare removed,
+one moved, one wired, a revision bit turned), each of which must fail. The
+committed table is still release 2.1's, with two more columns for the spares
+that its ECO used, until it is written from release 3.0's layout.
 
 Metal revision
 --------------
 
 ``ID`` bits 7:0 come from ``u_ahb_regs.u_revision``, which has an abutted
 pair of tie cells for each bit i, ``g_bit[i].u_tie_high`` and
-``g_bit[i].u_tie_low``. In release 2.0 every bit's net leaves its tie-low
-cell, and the tie-high cell has no load. The 16 cells stand in one row by
-the west edge, centred at (6.804, 59.535) um, next to the read multiplexer
-cells that the bits feed. They and their eight nets are fixed and under
+``g_bit[i].u_tie_low``. In a base-layer release every bit's net leaves its
+tie-low cell, and the tie-high cell has no load. The 16 cells stand in one
+row by the west edge, centred at (6.804, 59.535) um, next to the read
+multiplexer cells that the bits feed. They and their eight nets are fixed and under
 ``dont_touch``.
 
 A metal-only change
@@ -719,8 +715,8 @@ added, moved or resized. Only the changed nets are routed again.
   sign-off's equivalence pairs it with the RTL register by its behaviour.
 - A revision bit. The bit's loads move from the tie-low cell's pin to the
   tie-high cell's pin of the same pair, 0.205 um away, and both nets are
-  routed again. ``make revision-turn`` turns bit 0 so on a copy of release
-  2.0's routed database and proves the netlist equal to the RTL with the
+  routed again. ``make revision-turn`` turns bit 0 so on a copy of the
+  release's routed database and proves the netlist equal to the RTL with the
   revision at 0x01. Release 2.1 turned it the same way, and the router took
   the bit's net up to M5.
 
@@ -732,62 +728,33 @@ models, SPEF and the views' SDC) are regenerated, because the rewired nets
 change the parasitics and the arcs. Test patterns must be made again for the
 changed logic.
 
+This checkout holds no metal-only flow. Release 2.1's flow (spares chosen by
+query, a route of the changed nets with every other wire held, and the splice
+of their wires into the DEF) is at its commit, 31fa3d1, and a later
+metal-only change can start from it. The base-layer ECO flow of release 1.1
+stays, for a change that needs new cells (``flow/eco.mk``, ``make eco``). It
+starts from this release's routed database (``build/layout/9_final.odb``) and
+the patches in ``eco/``, which holds none now, so ``make eco-src`` stops.
+
 Release 2.1's change
 --------------------
 
-Release 2.1 used nine spares, eight of group ``ahb_regs`` and one inverter of
-grid group ``g08``, for ``STATUS.dropped_again`` (specification, *Release 2.1,
-a metal-only ECO*). ``doc/spare_cells.csv`` names each with the patch cell
-that it became.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 52
-
-   * - Spare
-     - Kind
-     - Serves
-   * - ``spare_ahb_regs_nor2_1``
-     - nor2
-     - ``drop_seen``, the rise of the synchronized notice
-   * - ``spare_ahb_regs_inv_1``
-     - inv
-     - bit 3 set and not cleared at this edge
-   * - ``spare_ahb_regs_nand2_1``
-     - nand2
-     - the complement of bit 4's clear
-   * - ``spare_ahb_regs_mux_1``
-     - mux
-     - bit 4's next state
-   * - ``spare_ahb_regs_nand2_2``
-     - nand2
-     - the fabric reset term, the flop's data input
-   * - ``spare_ahb_regs_fabric_flop_1``
-     - fabric_flop
-     - the register ``u_ahb_regs.dropped_again``, stored as its complement
-   * - ``spare_ahb_regs_inv_2``
-     - inv
-     - the reset-gated next state, for the read
-   * - ``spare_ahb_regs_aoi21_1``, ``spare_g08_inv_1``
-     - aoi21, inv
-     - ``ahb_hrdata[4]``'s read value with ``STATUS`` bit 4
-
-925 spares remain free: 121 inverters, 124 buffers, 122 NAND2, 123 NOR2, 61
-AOI21, 62 OAI21, 62 XOR2, 61 AO22, 65 scan flops (three of them on
-``clk_fabric``) and 62 each of the tie cells. The used flop keeps its place on
-fabric chain 15, so the chain order file is release 2.0's.
+Release 2.1 used nine spares of release 2.0, eight of group ``ahb_regs`` and
+one inverter of grid group ``g08``, and turned revision bit 0, for
+``STATUS.dropped_again``. Its spare table, at commit 31fa3d1, names each used
+spare with the patch cell that it became. Release 3.0 has the flag as an
+ordinary register of ``ahb_regs``, and all its spares are free.
 
 Views
 =====
 
-``make eco-views`` builds every view of release 2.1 into ``build/eco/views``
-from the ECO'd database (``build/eco/final``) with the same scripts, each
-corner's Liberty and SPEF in a session of its own, and runs the same read-back
-checks on them; ``make eco-build`` makes them with the ECO.
-``make views`` builds every view of release 2.0 into ``build/views`` from the
+``make views`` builds every view of the release into ``build/views`` from the
 final layout, with the scripts below (``flow/views.mk``), and each file also
 has its own target there. It also runs the LEF and Liberty read-back checks.
-The other checks of the table have targets of their own.
+The other checks of the table have targets of their own. After an ECO, ``make
+eco-views`` builds the same views into ``build/eco/views`` from the ECO'd
+database that the ECO flow copies to ``build/eco/final``, each corner's
+Liberty and SPEF in a session of its own, with the same read-back checks.
 
 .. list-table::
    :header-rows: 1
@@ -840,11 +807,11 @@ The other checks of the table have targets of their own.
        the LEF with one pin moved and on one with a pin's shape removed, and
        both must fail
    * - spare and revision cells, ``doc/spare_cells.csv``
-     - ``make eco-spare-table`` (``scripts/spare_table.tcl``) from release
-       2.1's routed layout and the ECO's record of the spares it used
-     - ``make eco-spare-table-check`` fails when the committed table differs
-       from a fresh one, and ``make spare-table-check-2.0`` when release
-       2.0's layout differs from it on the columns a metal-only change keeps
+     - ``make spare-table-doc`` (``scripts/spare_table.tcl``) from the routed
+       layout
+     - ``make spare-table-check`` fails where a row of the committed table
+       differs from a fresh one. ``make spare-table-cases`` runs the script
+       on four changed layouts, and each must fail
 
 The kit's extraction rules hold one model, so the three SPEF files carry the
 same parasitics under different names.

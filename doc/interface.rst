@@ -426,7 +426,7 @@ The slave serves word transfers only. A transfer is an address phase with
    * - 0x100
      - ``ID``
      - read
-     - 0x4950_0201
+     - 0x4950_0300
      - block identity and release (`ID fields`_)
    * - 0x104
      - ``STATUS``
@@ -452,18 +452,44 @@ ID fields
      - 0x4950
    * - 15:8
      - base-layer release
-     - 2 for releases 2.0 and 2.1
+     - 3 for release 3.0
    * - 7:0
      - metal revision
-     - 1 for release 2.1, 0 for release 2.0, one more for each metal-only
-       release on the same base layers
+     - 0 for release 3.0, one more for each metal-only release on the same
+       base layers
 
-Release 1.0 read 0x4950_0100, release 1.1 read 0x4950_0101 and release 2.0
-read 0x4950_0200. A metal-only release changes bits 7:0 only, by rewiring tie
-cells, and its ID is the only value that software needs to tell the two apart.
-Release 2.1, the first metal-only release on release 2.0's base layers, adds
-``STATUS.dropped_again``. Release 2.0 reads that bit as 0, and a write to it has
-no effect there.
+A metal-only release changes bits 7:0 only, by rewiring tie cells, and its ID
+is the only value that software needs to tell it from the release that it
+changes. A base-layer release raises bits 15:8 and starts bits 7:0 at 0 again.
+The fields hold from release 2.0 on, so release 1.1's low byte is no metal
+revision of release 1.0.
+
+.. list-table:: ``ID`` by release
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Release
+     - ``ID``
+     - Change
+   * - 1.0
+     - 0x4950_0100
+     - first release
+   * - 1.1
+     - 0x4950_0101
+     - ``STATUS.dropped`` (bit 3), in an ECO on release 1.0's layout
+   * - 2.0
+     - 0x4950_0200
+     - base-layer release with bit 3, the ``ID`` fields above and spare cells
+   * - 2.1
+     - 0x4950_0201
+     - ``STATUS.dropped_again`` (bit 4), as a metal-only change of release 2.0
+   * - 3.0
+     - 0x4950_0300
+     - base-layer release with bit 4 in its base layers, as release 2.1
+       specifies it
+
+Releases 1.1 and 2.0 read ``STATUS`` bit 4 as 0 and ignore it in a write.
+Release 1.0 reads bits 3 and 4 as 0, and a ``STATUS`` write gets ERROR there.
 
 .. list-table:: ``DEF[i]`` fields
    :header-rows: 1

@@ -1,3 +1,26 @@
+# HAND-OFF COPY
+# The release's view and check scripts read a layout folder by the release's
+# file names: the ECO's results are copied into $(ECO_FINAL_DIR) under them
+ECO_HANDOFF = $(ECO_FINAL_DIR)/9_final.odb $(ECO_FINAL_DIR)/9_final.def $(ECO_FINAL_DIR)/9_final.gds \
+	$(ECO_FINAL_DIR)/8_route.odb $(ECO_FINAL_DIR)/8_route.def $(ECO_FINAL_DIR)/8_route.spef \
+	$(ECO_FINAL_DIR)/scan_chains_cts.txt
+
+.PHONY: eco-handoff
+
+$(ECO_FINAL_DIR)/9_final.%: $(ECO_LAYOUT_DIR)/eco_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL_DIR)/8_route.%: $(ECO_LAYOUT_DIR)/eco_route.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL_DIR)/scan_chains_cts.txt: $(ECO_LAYOUT_DIR)/scan_chains_eco.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-handoff: $(ECO_HANDOFF)
+
 # HAND-OFF VIEWS OF THE ECO'D BLOCK
 # The views of the ECO'd block, written by the release's view scripts from the
 # ECO'd database in $(ECO_FINAL_DIR), each corner in a session of its own

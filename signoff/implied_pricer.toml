@@ -35,7 +35,7 @@ names = ["ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]",
          "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]",
          "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[15]", "ahb_hwdata[14]", "ahb_hwdata[13]",
          "ahb_hwdata[7]", "ahb_hwdata[6]"]
-reason = "reserved bits of a definition register, which read as zero; ID and STATUS are read only"
+reason = "reserved bits of a definition register, which read as zero, that a STATUS write does not use either (it takes bits 3 and 4 alone); ID is read only"
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
@@ -81,6 +81,9 @@ from = ["rst_fabric_n"]
 to = ["u_fabric_reset.drive_first"]
 modes = ["func"]
 reason = "the pin reaches the first distribution flop only through the scan-mode select, which func holds at the synchronizer's output"
+
+# GOALS
+# Release 3.0's power and area goals go here, as [[goal]] tables.
 
 # PLANTED FAULTS
 # One for each review finding that a bench covers, and a synchronizer cut short for the crossing check
@@ -154,3 +157,49 @@ fails = "bench:run/test=drops"
 patch = "tests/cases/faults/drop_notice_one_stage.patch"
 build = "make synth && openroad -exit -no_init tests/cases/faults/netlist_def.tcl"
 fails = "crossings:synchroniser/u_drop_crossing.notice"
+
+# The second drop flag, the drop notice and the ID value, and two faults in the
+# bench itself that its checks on its own coverage and model catch
+[[fault]]
+patch = "tests/cases/faults/second_flag_set_at_clear_of_bit_3.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/second_flag_cleared_with_bit_3.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/second_flag_clear_wins.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/second_flag_set_by_first_notice.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/second_flag_kept_by_fabric_reset.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/second_flag_read_late.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/status_bit_5_set.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/drop_notice_twice.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/revision_left_at_2_1.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/cases/faults/bench_second_flag_never_required.patch"
+fails = "bench:run/test=drops"
+
+[[fault]]
+patch = "tests/cases/faults/bench_one_cycle_drops_untimed.patch"
+fails = "bench:run/test=drops"

@@ -91,7 +91,7 @@ eco-integration-pins-cases: $(ECO_VIEWS_DIR)/implied_pricer.lef
 # ECO'd block, extracted, at each corner
 ECO_CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(ECO_CHECKS_DIR)/clock/clock_route_$(corner).txt)
 
-.PHONY: eco-clock-report eco-rc-correlation
+.PHONY: eco-clock-report
 
 $(ECO_CHECKS_DIR)/clock/clock_route_%.txt: $(ECO_ROUTE_ODB) $(ECO_ROUTE_SPEF) scripts/clock_report.tcl
 	@mkdir -p $(@D)
@@ -101,13 +101,3 @@ $(ECO_CHECKS_DIR)/clock/clock_route_%.txt: $(ECO_ROUTE_ODB) $(ECO_ROUTE_SPEF) sc
 
 eco-clock-report: $(ECO_CLOCK_REPORTS)
 	@grep -h -i -E 'worst|slew' $(ECO_CLOCK_REPORTS) | head -12
-
-# RC CORRELATION
-# The release's script on the ECO'd database and its extraction, with the
-# estimate from a global route of the ECO'd placement
-ECO_RC_INPUTS = $(ECO_ROUTE_ODB) $(ECO_ROUTE_SPEF) scripts/rc_correlation.tcl flow/eco_rc_estimate.tcl $(SDC_FUNC) $(TECH_FILES)
-
-eco-rc-correlation: $(ECO_RC_INPUTS)
-	$(ECO_SUBMAKE) rc-correlation RC_DIR=$(ECO_CHECKS_DIR)/rc RC_INPUTS="$(ECO_RC_INPUTS)" \
-	    RC_ENV="TECH_DIR=$(TECH_DIR) RC_DATABASE=$(ECO_ROUTE_ODB) RC_SPEF=$(ECO_ROUTE_SPEF) RC_SDC=$(SDC_FUNC) \
-	    RC_THREADS=$(VIEWS_THREADS) RC_ADJUST=flow/eco_rc_estimate.tcl"

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-# A spare inverter, which release 2.1 uses, is gone from the layout
+# A spare inverter of grid group g08 is gone from the layout
 set inst [$block findInst spare_g08_inv_1]
 $inst setDoNotTouch 0
 foreach iterm [$inst getITerms] {
