@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] margins.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] sram_branch.tcl]
+source [file join [file dirname [info script]] channel_regions.tcl]
 read_stage_corners cts
 source $::env(TECH_DIR)/layers.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -56,6 +57,7 @@ repair_design -max_wire_length $signal_max_wire_length
 repair_timing -setup -setup_margin $stage_margin(global_route,setup)
 # Hold 1 ps over the margin and in func mode's view too, as at the tree
 repair_hold_except_sram_inputs [expr {$stage_margin(global_route,hold) + 1}]
+release_channel_outsiders global_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 check_placement -verbose -report_file_name $reports/groute_check.rpt

@@ -35,7 +35,7 @@ $(LAYOUT_STAMPS)/floorplan.md5: flow/floorplan.tcl flow/pins_release_1_0.txt $(N
 $(LAYOUT_STAMPS)/pdn.md5: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)
 $(LAYOUT_STAMPS)/scan_swap.md5: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_COMMON)
 $(LAYOUT_STAMPS)/scan_stitch.md5: flow/scan_stitch.tcl flow/spare_cells.tcl $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_COMMON)
-$(LAYOUT_STAMPS)/place.md5: flow/place.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/4_scan_stitch.odb $(LAYOUT_COMMON)
+$(LAYOUT_STAMPS)/place.md5: flow/place.tcl flow/channel_regions.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/4_scan_stitch.odb $(LAYOUT_COMMON)
 $(LAYOUT_STAMPS)/%.md5: layout-stamp-force
 	$(layout_stamp)
 

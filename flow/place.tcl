@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] margins.tcl]
+source [file join [file dirname [info script]] channel_regions.tcl]
 read_stage scan_stitch
 source $::env(TECH_DIR)/layers.tcl
 
@@ -77,6 +78,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
 repair_timing -setup -setup_margin $stage_margin(place,setup) -few_cells
+release_channel_outsiders place
 detailed_placement
 # Port buffers stay by their pins, where wire length would pull them away
 foreach buffer $port_buffers {

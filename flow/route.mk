@@ -4,12 +4,12 @@
 ROUTE_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
 
 .PHONY: route layout-cts layout-global-route layout-detail-route layout-finish clock-report clock-lead \
-	clock-lead-cases route-picture
+	clock-lead-cases route-picture route-check route-check-cases
 
-route: layout-finish clock-report route-picture
+route: layout-finish clock-report route-picture route-check
 
-$(LAYOUT_STAMPS)/cts.md5: flow/cts.tcl flow/sram_branch.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(ROUTE_COMMON)
-$(LAYOUT_STAMPS)/global_route.md5: flow/global_route.tcl flow/sram_branch.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/6_cts.odb $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/cts.md5: flow/cts.tcl flow/sram_branch.tcl flow/channel_regions.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(ROUTE_COMMON)
+$(LAYOUT_STAMPS)/global_route.md5: flow/global_route.tcl flow/sram_branch.tcl flow/channel_regions.tcl flow/net_limits.tcl flow/margins.tcl $(LAYOUT_DIR)/6_cts.odb $(ROUTE_COMMON)
 $(LAYOUT_STAMPS)/detail_route.md5: flow/detail_route.tcl $(LAYOUT_DIR)/7_groute.odb $(ROUTE_COMMON)
 $(LAYOUT_STAMPS)/finish.md5: flow/finish.tcl $(LAYOUT_DIR)/8_route.odb $(ROUTE_COMMON)
 
@@ -39,6 +39,51 @@ layout-cts: $(LAYOUT_DIR)/6_cts.odb
 layout-global-route: $(LAYOUT_DIR)/7_groute.odb
 layout-detail-route: $(LAYOUT_DIR)/8_route.odb
 layout-finish: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.gds
+
+# FLOORPLAN CHECK ON THE ROUTED DESIGN
+# layout-check's floorplan and scan check on the finished design, with the
+# tree stage's chain order, so that what the repairs after placement did to
+# the SRAM pin channels, the chains and the spares is checked too. Each case
+# of tests/cases/floorplan_routed edits a copy of the finished database and
+# must fail the check with the line of its .expect file.
+ROUTE_CHECK_DIR = $(BUILD)/route_check
+ROUTE_CHECK_INPUTS = $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/scan_chains_cts.txt \
+	$(LAYOUT_DIR)/reports/utilization_start.txt scripts/check_floorplan.tcl flow/channel_regions.tcl
+ROUTE_CHECK_ENV = TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) LAYOUT_THREADS=1 \
+	CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt
+ROUTE_CHECK_CASES = $(sort $(wildcard tests/cases/floorplan_routed/*.tcl))
+
+route-check: $(ROUTE_CHECK_INPUTS)
+	@mkdir -p $(ROUTE_CHECK_DIR)
+	@$(ROUTE_CHECK_ENV) LAYOUT_DIR=$(ROUTE_CHECK_DIR) CHECK_INPUT=$(LAYOUT_DIR)/9_final.odb \
+		$(PNR) -exit scripts/check_floorplan.tcl > $(ROUTE_CHECK_DIR)/route_check.log 2>&1; status=$$?; \
+	grep -E '^(FAULT|check: sram_channel|check_floorplan)' $(ROUTE_CHECK_DIR)/route_check.log || \
+		tail -5 $(ROUTE_CHECK_DIR)/route_check.log; \
+	exit $$status
+
+route-check-cases: $(ROUTE_CHECK_INPUTS) tests/utilization/apply_case.tcl
+	@test -n "$(ROUTE_CHECK_CASES)" || { echo "FAIL route-check-cases: no cases in tests/cases/floorplan_routed"; exit 1; }
+	@mkdir -p $(ROUTE_CHECK_DIR)/cases
+	@passed=0; failed=0; \
+	for case in $(ROUTE_CHECK_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(ROUTE_CHECK_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
+	    rm -rf $$work $$work.odb $$work.log; \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif ! CASE_DATABASE=$(LAYOUT_DIR)/9_final.odb CASE_SCRIPT=$$case CASE_OUTPUT=$$work.odb \
+	            $(PNR) -threads 1 -exit tests/utilization/apply_case.tcl > $$work.log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif $(ROUTE_CHECK_ENV) LAYOUT_DIR=$$work CHECK_INPUT=$$work.odb \
+	            $(PNR) -exit scripts/check_floorplan.tcl >> $$work.log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad layout (log $$work.log)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$expect $$work.log; then \
+	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work.log)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
+	    fi; \
+	    rm -f $$work.odb; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # CLOCK REPORT
 # Insertion delay, skew, SRAM lead and clock slew after the tree (placement
@@ -108,58 +153,44 @@ $(LAYOUT_DIR)/9_final.png $(LAYOUT_DIR)/9_final_congestion.png &: $(LAYOUT_DIR)/
 route-picture: $(LAYOUT_DIR)/9_final.png
 
 # SPARE TABLE
-# doc/spare_cells.csv lists every spare and revision tie cell of the latest
-# release's routed layout, with the ECO that uses each one; its targets are
-# in tests/spare_table_checks.mk. make spare-table writes release 2.0's own
-# table, whose ECO columns are empty, into the build folder. Each case
+# doc/spare_cells.csv lists every spare, input tie and revision tie cell of
+# the routed layout; its writer and check are in tests/spare_table_checks.mk.
+# make spare-table writes a fresh table into the build folder. Each case
 # NAME.tcl in tests/cases/spare_cells/table edits the layout as it is read,
 # and its table must fail the comparison with the table of the unchanged
-# layout with a line that NAME.expect matches, or NAME.eco.expect for an
-# ECO's table. A case without the file of a table is not one of its cases.
-# Release 2.0's table is compared on the columns that a metal-only change
-# keeps, as make spare-table-check-2.0 does.
+# layout with a line that NAME.expect matches.
 SPARE_TABLE = doc/spare_cells.csv
 SPARE_TABLE_DIR = $(BUILD)/spare_table
-SPARE_TABLE_KEPT = name kind cell x_um y_um orient group
 SPARE_TABLE_CASES = $(sort $(wildcard tests/cases/spare_cells/table/*.tcl))
 
 .PHONY: spare-table spare-table-cases
 
 spare-table: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
-	SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/spare_cells_2_0.csv $(PNR) -threads 1 -exit scripts/spare_table.tcl
+	SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/spare_cells.csv $(PNR) -threads 1 -exit scripts/spare_table.tcl
 
-# Arguments: layout, folder, expect file suffix, ECO inputs
-define spare_table_cases
+spare-table-cases: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
 	@test -n "$(SPARE_TABLE_CASES)" || { echo "FAIL spare-table-cases: no cases in tests/cases/spare_cells/table"; exit 1; }
-	@mkdir -p $(2)
-	@$(4) SPARE_TABLE_INPUT=$(1) SPARE_TABLE_OUTPUT=$(2)/reference.csv \
-		$(PNR) -threads 1 -exit scripts/spare_table.tcl > $(2)/reference.log 2>&1 || \
-		{ tail -5 $(2)/reference.log; exit 1; }
-	@passed=0; failed=0; others=0; \
+	@mkdir -p $(SPARE_TABLE_DIR)/cases
+	@SPARE_TABLE_INPUT=$< SPARE_TABLE_OUTPUT=$(SPARE_TABLE_DIR)/cases/reference.csv \
+		$(PNR) -threads 1 -exit scripts/spare_table.tcl > $(SPARE_TABLE_DIR)/cases/reference.log 2>&1 || \
+		{ tail -5 $(SPARE_TABLE_DIR)/cases/reference.log; exit 1; }
+	@passed=0; failed=0; \
 	for case in $(SPARE_TABLE_CASES); do \
-	    name=$$(basename $$case .tcl); work=$(2)/$$name; expect=$${case%.tcl}.$(3); \
+	    name=$$(basename $$case .tcl); work=$(SPARE_TABLE_DIR)/cases/$$name; expect=$${case%.tcl}.expect; \
 	    rm -f $$work.csv $$work.log; \
-	    if [ ! -f $${case%.tcl}.expect ] && [ ! -f $${case%.tcl}.eco.expect ]; then \
-	        echo "FAIL $$name: neither $$name.expect nor $$name.eco.expect"; failed=$$((failed + 1)); \
-	    elif [ ! -f $$expect ]; then \
-	        echo "other $$name: no $$(basename $$expect), a case of the other table"; others=$$((others + 1)); \
-	    elif $(4) SPARE_TABLE_INPUT=$(1) SPARE_TABLE_CASE=$$case SPARE_TABLE_OUTPUT=$$work.csv \
-	            SPARE_TABLE_COMMITTED=$(2)/reference.csv \
+	    if [ ! -f $$expect ]; then \
+	        echo "FAIL $$name: no $$expect"; failed=$$((failed + 1)); \
+	    elif SPARE_TABLE_INPUT=$< SPARE_TABLE_CASE=$$case SPARE_TABLE_OUTPUT=$$work.csv \
+	            SPARE_TABLE_COMMITTED=$(SPARE_TABLE_DIR)/cases/reference.csv \
 	            $(PNR) -threads 1 -exit scripts/spare_table.tcl > $$work.log 2>&1; then \
 	        echo "FAIL $$name: the check passed a changed layout (log $$work.log)"; failed=$$((failed + 1)); \
 	    elif grep -q -E -f $$expect $$work.log; then \
 	        echo "pass $$name: $$(grep -m1 -E -f $$expect $$work.log)"; passed=$$((passed + 1)); \
 	    else \
-	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$(basename $$expect) expects"; \
-	        failed=$$((failed + 1)); \
+	        tail -5 $$work.log; echo "FAIL $$name: the check failed, but not as $$expect expects"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	echo "cases: $$passed passed, $$failed failed, $$others of the other table"; \
-	test $$failed -eq 0 && test $$passed -gt 0
-endef
-
-spare-table-cases: $(LAYOUT_DIR)/9_final.odb scripts/spare_table.tcl
-	$(call spare_table_cases,$<,$(SPARE_TABLE_DIR)/cases,expect,SPARE_TABLE_COLUMNS="$(SPARE_TABLE_KEPT)")
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0 && test $$passed -gt 0
 
 # SPARE POWER
 # The spare cells' own power at the typical corner on the routed and

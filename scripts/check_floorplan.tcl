@@ -1,5 +1,6 @@
 set script_dir [file dirname [info script]]
 source [file join $script_dir .. flow common.tcl]
+source [file join $script_dir .. flow channel_regions.tcl]
 set utilization_as_library 1
 source [file join $script_dir utilization.tcl]
 foreach name {CHECK_INPUT CHECK_CHAINS CHECK_UTILIZATION_START} {
@@ -10,6 +11,19 @@ foreach name {CHECK_INPUT CHECK_CHAINS CHECK_UTILIZATION_START} {
 read_db $::env(CHECK_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The finished design's fillers fill every gap in the rows, while the
+# targets below count cells, taps and SRAMs: they leave this copy first
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+if {$fillers > 0} {
+    puts "check: $fillers fillers left out"
+}
 set faults {}
 proc fault {text} {
     lappend ::faults $text
@@ -196,8 +210,9 @@ for {set bank 0} {$bank < 10} {incr bank} {
 }
 
 # Pin channels: between the pair's facing pin edges, and in front of the
-# fifth bank's pins; only the wrappers' cells, registers, taps and the
-# channel's own spare group, a member of the region's group, sit inside
+# fifth bank's pins. Every cell that overlaps a channel's region must have a
+# role there (flow/channel_regions.tcl), whatever step made or moved it; the
+# channel's own spare group is a member of the region's group.
 foreach {left right} {0 1 2 3 3 4 5 6 7 8 8 9} {
     if {![info exists sram_box($left)] || ![info exists sram_box($right)]} {
         continue
@@ -207,35 +222,51 @@ foreach {left right} {0 1 2 3 3 4 5 6 7 8 8 9} {
         fault "pin channel between banks $left and $right is [format %.3f $width] um, under 8 um"
     }
 }
+set channel_count 0
 foreach region [$block getRegions] {
-    if {![string match sram_channel_* [$region getName]]} {
+    set channel [$region getName]
+    if {![string match sram_channel_* $channel]} {
         continue
     }
+    incr channel_count
     if {[$region getRegionType] ne "EXCLUSIVE"} {
-        fault "region [$region getName] is not exclusive"
+        fault "region $channel is not exclusive"
     }
     set region_box [lindex [$region getBoundaries] 0]
     set region_group [lindex [$region getGroups] 0]
-    set channel_spares 0
+    array unset roles
+    foreach role {wrapper register input_buffer repaired_input_buffer spare physical {}} {
+        set roles($role) 0
+    }
     foreach inst [$block getInsts] {
         set inst_box [$inst getBBox]
-        if {[$inst_box xMin] >= [$region_box xMin] && [$inst_box xMax] <= [$region_box xMax] &&
-            [$inst_box yMin] >= [$region_box yMin] && [$inst_box yMax] <= [$region_box yMax]} {
-            set master [$inst getMaster]
-            set wrapper [regexp {^g_bank\\?\[\d+\\?\]\.u_bank\.u_sram\.} [$inst getName]]
-            if {[string match spare_* [$inst getName]]} {
-                if {[$inst getGroup] ne $region_group} {
-                    fault "spare [$inst getName] sits in [$region getName] outside the region's group"
-                }
-                incr channel_spares
-            } elseif {!$wrapper && ![is_flop $master] && ![string match TAPCELL* [$master getName]] && ![is_buffer $master]} {
-                fault "[$inst getName] ([$master getName]) sits in [$region getName]"
-            }
+        if {[$inst_box xMax] <= [$region_box xMin] || [$inst_box xMin] >= [$region_box xMax] ||
+            [$inst_box yMax] <= [$region_box yMin] || [$inst_box yMin] >= [$region_box yMax] ||
+            [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set role [channel_role $inst $channel]
+        set origin [repair_origin $inst]
+        incr roles($role)
+        if {$role eq "spare" && [$inst getGroup] ne $region_group} {
+            fault "spare [$inst getName] sits in $channel outside the region's group"
+        } elseif {$role eq "input_buffer" && $origin ne ""} {
+            incr roles(repaired_input_buffer)
+        } elseif {$role eq "" && $origin ne ""} {
+            fault "repair cell [$inst getName] ([[$inst getMaster] getName], $origin) sits in $channel and serves no input of its SRAMs"
+        } elseif {$role eq ""} {
+            fault "[$inst getName] ([[$inst getMaster] getName]) sits in $channel and has no role there"
         }
     }
-    if {$channel_spares == 0} {
-        fault "no spare group sits in [$region getName]"
+    puts [format "check: %s: %d wrapper cells, %d registers, %d SRAM input buffers (%d from repair), %d spares, %d taps, %d others" \
+        $channel $roles(wrapper) $roles(register) $roles(input_buffer) $roles(repaired_input_buffer) $roles(spare) \
+        $roles(physical) $roles()]
+    if {$roles(spare) == 0} {
+        fault "no spare group sits in $channel"
     }
+}
+if {$channel_count != 6} {
+    fault "$channel_count SRAM pin channel regions, not 6"
 }
 
 # SCAN
@@ -589,15 +620,18 @@ foreach script [glob [file join $script_dir .. flow *.tcl]] {
         fault "[file tail $script] routes on M8 or M9"
     }
 }
+set wire_decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getName] in {M8 M9}} {
-                fault "signal net [$net getName] runs on [[$shape getTechLayer] getName]"
+        $wire_decoder begin $wire
+        while {[$wire_decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [[$wire_decoder getLayer] getName]
+            if {$layer in {M8 M9}} {
+                fault "signal net [$net getName] runs on $layer"
                 break
             }
         }
@@ -611,4 +645,4 @@ if {[llength $faults] > 0} {
     puts "FAIL check_floorplan: [llength $faults] faults"
     error "check_floorplan: [llength $faults] faults"
 }
-puts "check_floorplan: the placed design meets the floorplan and scan targets"
+puts "check_floorplan: the design meets the floorplan and scan targets"
