@@ -196,6 +196,7 @@ module implied_pricer #(
     trigger u_trigger (
         .clk                  (clk_core),
         .rst_n                (core_rst_n),
+        .scan_en              (scan_en),
         .def_table            (def_table),
         .def_update           (def_update),
         .def_index            (def_index),
@@ -305,6 +306,7 @@ module implied_pricer #(
     ) u_out_arbiter (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .bid_rec_valid       (bid_rec_valid),
         .bid_rec_data        (bid_rec_data),
         .bid_credit_return   (bid_credit_return),

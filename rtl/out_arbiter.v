@@ -4,6 +4,7 @@ module out_arbiter #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        bid_rec_valid,
     input  wire [75:0] bid_rec_data,
     output reg         bid_credit_return,
@@ -31,7 +32,7 @@ module out_arbiter #(
     genvar s;
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_buffer
-            reg [75:0] entry [0:OUT_DEPTH-1];
+            wire [75:0] entry [0:OUT_DEPTH-1];
             reg [2:0]  write_pointer;
             reg [2:0]  read_pointer;
             reg [2:0]  count;
@@ -56,10 +57,27 @@ module out_arbiter #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (push[s]) begin
-                    entry[write_pointer] <= push_data[76*s +: 76];
+            // An entry changes only when a record is pushed into it, so each has a clock gate of its own
+            genvar e;
+            for (e = 0; e < OUT_DEPTH; e = e + 1) begin : g_entry
+                reg  [75:0] record;
+                wire        entry_enable;
+                wire        entry_clock;
+
+                assign entry_enable = push[s] & (write_pointer == e);
+
+                clock_gate u_gate (
+                    .clk     (clk),
+                    .enable  (entry_enable),
+                    .scan_en (scan_en),
+                    .gclk    (entry_clock)
+                );
+
+                always @(posedge entry_clock) begin
+                    record <= push_data[76*s +: 76];
                 end
+
+                assign entry[e] = record;
             end
         end
     endgenerate

@@ -2,6 +2,7 @@
 module trigger (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // DEFINITIONS
     input  wire [359:0] def_table,
@@ -150,23 +151,40 @@ module trigger (
     end
 
     // LEG MASKS
-    // Bit c of a mask is set when the enabled definition has a leg on contract c
-    reg [39:0] leg_mask [0:23];
-    integer entry;
+    // Bit c of a mask is set when the enabled definition has a leg on contract c. A mask changes only
+    // in reset and in the cycle after its definition is written, so each has a clock gate of its own,
+    // open in those cycles alone.
+    wire [39:0] pending_mask;
+    wire [39:0] leg_mask [0:23];
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 24; entry = entry + 1) begin
-                leg_mask[entry] <= 40'd0;
-            end
-        end else if (pending_update) begin
-            for (entry = 0; entry < 24; entry = entry + 1) begin
-                if (pending_one_hot[entry]) begin
-                    leg_mask[entry] <= range_mask(pending_legs[5:0], pending_legs[10:6]) & {40{pending_legs[11]}};
+    assign pending_mask = range_mask(pending_legs[5:0], pending_legs[10:6]) & {40{pending_legs[11]}};
+
+    generate
+        for (strategy = 0; strategy < 24; strategy = strategy + 1) begin : g_leg_mask
+            reg  [39:0] mask;
+            wire        mask_enable;
+            wire        mask_clock;
+
+            assign mask_enable = ~rst_n | pending_one_hot[strategy];
+
+            clock_gate u_gate (
+                .clk     (clk),
+                .enable  (mask_enable),
+                .scan_en (scan_en),
+                .gclk    (mask_clock)
+            );
+
+            always @(posedge mask_clock) begin
+                if (!rst_n) begin
+                    mask <= 40'd0;
+                end else begin
+                    mask <= pending_mask;
                 end
             end
+
+            assign leg_mask[strategy] = mask;
         end
-    end
+    endgenerate
 
     // BANK STATUS BY SIDE
     // Contract row * 10 + bank is at row bank_busy_row of that bank

@@ -11,13 +11,13 @@ MODELS = $(ROOT)/tb/models
 
 BANK_FILES    = ladder_bank_tb.sv $(RTL)/ladder_bank.v $(RTL)/ladder_sram.v $(RTL)/clock_gate.v \
                 $(MODELS)/fakeram7_128x64.v $(MODELS)/ICGx1_ASAP7_75t_L.v
-TRIGGER_FILES = trigger_tb.sv $(RTL)/trigger.v
+TRIGGER_FILES = trigger_tb.sv $(RTL)/trigger.v $(GATE_FILES)
 INGEST_FILES  = ingest_tb.sv $(RTL)/ingest.v
 GATE_FILES    = $(RTL)/clock_gate.v $(MODELS)/ICGx1_ASAP7_75t_L.v
 WALKER_FILES  = walker_tb.sv $(RTL)/walker.v $(RTL)/leg_slot.v $(RTL)/price_stage.v $(RTL)/out_arbiter.v \
                 $(GATE_FILES)
 PRICE_FILES   = price_stage_tb.sv $(RTL)/price_stage.v $(GATE_FILES)
-ARBITER_FILES = out_arbiter_tb.sv $(RTL)/out_arbiter.v
+ARBITER_FILES = out_arbiter_tb.sv $(RTL)/out_arbiter.v $(GATE_FILES)
 DROP_FILES    = drop_crossing_tb.sv $(RTL)/drop_crossing.v $(RTL)/sync_2ff.v
 FABRIC_FILES  = tb_fabric.sv ahb_lite_checker.sv $(RTL)/ahb_regs.v $(RTL)/def_crossing.v $(RTL)/sync_2ff.v \
                 $(RTL)/reset_sync.v $(RTL)/revision_tie.v $(MODELS)/TIEHIx1_ASAP7_75t_L.v \

@@ -26,6 +26,7 @@ module out_arbiter_tb;
     ) u_dut (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (1'b0),
         .bid_rec_valid       (rec_valid[0]),
         .bid_rec_data        (rec_data[0]),
         .bid_credit_return   (credit_return[0]),

@@ -29,7 +29,7 @@ module trigger_tb;
     logic [1:0]   walk_stall = '0;
 
     trigger dut (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
         .def_table(def_table), .def_update(def_update), .def_index(def_index),
         .bank_busy(bank_busy), .bank_busy_row(bank_busy_row), .bank_busy_side(bank_busy_side),
         .bank_done(bank_done), .bank_done_row(bank_done_row), .bank_done_side(bank_done_side),
