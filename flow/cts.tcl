@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] margins.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] sram_branch.tcl]
+source [file join [file dirname [info script]] channel_regions.tcl]
 read_stage_corners place
 source $::env(TECH_DIR)/layers.tcl
 set_routing_layers -clock M5-M7
@@ -83,6 +84,11 @@ puts "cts: [llength $far_loads] clock gates and registers over $clock_branch_lim
 # up. A buffer of the largest size is doubled instead: a second one beside
 # it, from the same input net, drives the half of the loads on the far side
 # of the net's longer axis.
+# A clock gate's output net is held to the same aim: the gate keeps the cell
+# of its wrapper, since the kit bars clock gates from every optimizer, and a
+# clock buffer behind it drives the net, which the following passes size as
+# any other. Release 2.0 had 61.8 ps at the slow corner on the bid price
+# stage's gated clock, whose gate the loop passed over.
 set clock_net_slew_limit 50.0
 set largest_clock_buffer [lindex $clock_buffers end]
 set_extraction_rules_file $rcx_rules
@@ -129,11 +135,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     set slow_nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
             continue
         }
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set cell [[[$driver getInst] getMaster] getName]
+        set buffer [expr {[$net getSigType] eq "CLOCK" && [string match BUF* $cell]}]
+        if {!$buffer && ![string match ICG* $cell]} {
             continue
         }
         set slew [slowest_input_slew $net]
@@ -147,7 +155,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     foreach item $slow_nets {
         lassign $item driver slew
         set cell [[$driver getMaster] getName]
-        if {$cell eq $largest_clock_buffer && [llength [[[$driver findITerm Y] getNet] getITerms]] < 3} {
+        set net [[$driver findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]] getNet]
+        if {[string match ICG* $cell]} {
+            set gate_buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets [$net getName]] \
+                -buffer_name clock_gate_buffer -net_name clock_gate_buffer]
+            set gate_buffer [$block findInst [get_full_name $gate_buffer]]
+            $net setSigType CLOCK
+            [[$gate_buffer findITerm Y] getNet] setSigType CLOCK
+            puts "cts: gate [$driver getName] drives its net through [$gate_buffer getName], [format %.1f $slew] ps on its net"
+        } elseif {$cell eq $largest_clock_buffer && [llength [$net getITerms]] < 3} {
             puts "cts: [$driver getName] drives one pin and is left, [format %.1f $slew] ps on its net"
         } elseif {$cell eq $largest_clock_buffer} {
             set twin [double_clock_buffer $block $driver]
@@ -577,6 +593,7 @@ repair_timing -setup -setup_margin $stage_margin(cts,setup)
 # With scan_en at 0, as func mode reads it, some cells time faster arcs
 # than with it free (FAx1 CI to SN), so hold is repaired in that view too
 repair_hold_except_sram_inputs [expr {$stage_margin(cts,hold) + 1}]
+release_channel_outsiders cts
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.rpt
 global_connect

@@ -11,14 +11,14 @@ CHECKS_CHAINS = $(LAYOUT_DIR)/scan_chains_cts.txt
 VERILATOR ?= verilator
 YOSYS ?= yosys
 
-.PHONY: checks checks-ci checks-cases scan-flush scan-flush-case vt-share vt-share-case xcheck xcheck-case \
+.PHONY: checks checks-ci checks-cases scan-flush scan-flush-case scan-flush-gate-case vt-share vt-share-case xcheck xcheck-case \
 	utilization-case
 
 # Whole checks on the routed layout, and those that need only the RTL, the
 # set-up or the placed design
 checks: scan-flush vt-share xcheck checks-cases
 checks-ci: xcheck xcheck-case vt-share-case utilization-case
-checks-cases: scan-flush-case vt-share-case xcheck-case utilization-case
+checks-cases: scan-flush-case scan-flush-gate-case vt-share-case xcheck-case utilization-case
 
 # A case passes when its check exits non-zero and prints the expected line
 # Arguments: name, command, log, expect file
@@ -42,6 +42,8 @@ SCAN_BENCH = tests/scan/scan_flush_tb.sv tb/models/ICGx1_ASAP7_75t_L.v tb/models
 SCAN_VFLAGS = --binary -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	--top-module scan_flush_tb
 SCAN_CASE = tests/cases/scan_flush/chain_7_skips_a_flop.tcl
+# A clock gate before a flop of chain 7 with its test enable tied low in place of scan_en
+SCAN_GATE_CASE = tests/cases/scan_flush/chain_7_gate_test_enable_tied_low.tcl
 
 $(CHECKS_DIR)/cells.v: tests/scan/cell_models.tcl $(TECH_FILES)
 	@mkdir -p $(@D)
@@ -58,6 +60,12 @@ $(CHECKS_DIR)/scan_case/final.v: $(CHECKS_DATABASE) $(CHECKS_CHAINS) tests/scan/
 		$(PNR) -threads 1 -exit tests/scan/netlist.tcl > $(@D)/netlist.log 2>&1 || \
 		{ tail -5 $(@D)/netlist.log; exit 1; }
 
+$(CHECKS_DIR)/scan_gate_case/final.v: $(CHECKS_DATABASE) $(CHECKS_CHAINS) tests/scan/netlist.tcl $(SCAN_GATE_CASE)
+	@mkdir -p $(@D)
+	SCAN_DATABASE=$< SCAN_NETLIST=$@ SCAN_CHAINS=$(CHECKS_CHAINS) SCAN_CASE=$(SCAN_GATE_CASE) \
+		$(PNR) -threads 1 -exit tests/scan/netlist.tcl > $(@D)/netlist.log 2>&1 || \
+		{ tail -5 $(@D)/netlist.log; exit 1; }
+
 $(CHECKS_DIR)/%/obj/sim: $(CHECKS_DIR)/%/final.v $(CHECKS_DIR)/cells.v $(SCAN_BENCH)
 	$(VERILATOR) $(SCAN_VFLAGS) -Mdir $(@D) -o sim $(SCAN_BENCH) $(CHECKS_DIR)/cells.v $< \
 		> $(CHECKS_DIR)/$*/build.log 2>&1 || { grep -m5 %Error $(CHECKS_DIR)/$*/build.log; exit 1; }
@@ -68,6 +76,9 @@ scan-flush: $(CHECKS_DIR)/scan/obj/sim $(CHECKS_CHAINS)
 
 scan-flush-case: $(CHECKS_DIR)/scan_case/obj/sim $(CHECKS_CHAINS)
 	$(call expect_failure,scan-flush-case,$< +chains=$(CHECKS_CHAINS),$(CHECKS_DIR)/scan_case/run.log,$(SCAN_CASE:.tcl=.expect))
+
+scan-flush-gate-case: $(CHECKS_DIR)/scan_gate_case/obj/sim $(CHECKS_CHAINS)
+	$(call expect_failure,scan-flush-gate-case,$< +chains=$(CHECKS_CHAINS),$(CHECKS_DIR)/scan_gate_case/run.log,$(SCAN_GATE_CASE:.tcl=.expect))
 
 # SLVT SHARE
 vt-share: $(CHECKS_DATABASE)
