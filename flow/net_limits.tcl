@@ -5,9 +5,15 @@
 # delay of slow and long nets, by up to 18 ps on one net of the second
 # route's worst paths. These limits keep such nets off those paths.
 
-# Nets over 120 ps added 2 to 7 ps each to a worst path on average. The
-# clock tree keeps its own limit, and repair leaves clock nets alone.
-set signal_max_slew 120
+# Nets over 120 ps added 2 to 7 ps each to a worst path on average in
+# release 1.0. On release 3.0's baseline the nets that slew repair drove had
+# a routed median of 47 ps and at most 85 ps, 63% of them were under 120 ps
+# before repair, and the bound cost 5,938 of the placement's 6,962 buffers;
+# routed without any bound, the worst correlation path ran through nets of
+# 128 to 146 ps and failed the 5% bar, and at 160 ps with the length bound
+# kept it passed (+2.70% worst). The clock tree keeps its own limit, and
+# repair leaves clock nets alone.
+set signal_max_slew 160
 # A 62-load net of the first route had twice its extracted wire delay; well
 # driven nets of 33 to 45 loads showed no excess
 set signal_max_fanout 48
