@@ -71,14 +71,21 @@ if {abs($ratio - 1.5) > 0.01} {
 
 # UTILIZATION
 # Over the L when placement starts (from the utilization script's report of
-# that stage), and in each quarter of the placed design
+# that stage), and in each quarter of the placed design. The outline was
+# fixed at RTL freeze for 52% at the start of placement; a later release
+# with fewer cells starts lower in the same outline, so the start figure is
+# reported against 52% and fails only above it by more than a point, where
+# the outline would be too small for the cells.
 set start_report [open $::env(CHECK_UTILIZATION_START)]
 set start_text [read $start_report]
 close $start_report
 if {![regexp {utilization_l_shape_pct ([0-9.]+)} $start_text -> start_utilization]} {
     fault "no utilization over the L in $::env(CHECK_UTILIZATION_START)"
-} elseif {abs($start_utilization - 100 * $target_utilization) > 1.0} {
-    fault "utilization over the L at the start of placement is $start_utilization%, not [expr {100 * $target_utilization}]% within 1"
+} elseif {$start_utilization - 100 * $target_utilization > 1.0} {
+    fault "utilization over the L at the start of placement is $start_utilization%, over [expr {100 * $target_utilization}]% by more than 1"
+} else {
+    puts [format "check: utilization over the L at the start of placement %.1f%%, against %.0f%% of the outline's RTL freeze" \
+        $start_utilization [expr {100 * $target_utilization}]]
 }
 set figures [utilization_figures $block]
 foreach quarter {west_arm elbow east_arm} {

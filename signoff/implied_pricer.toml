@@ -83,7 +83,21 @@ modes = ["func"]
 reason = "the pin reaches the first distribution flop only through the scan-mode select, which func holds at the synchronizer's output"
 
 # GOALS
-# Release 3.0's power and area goals go here, as [[goal]] tables.
+# Release 3.0's recovery, against release 2.1's release run (make signoff SIGNOFF_FLAGS=--release at
+# 31fa3d1) on the same locked workload. Standard-cell power is power_mw less macro_power_mw: 65.1915 -
+# 52.9995 = 12.1920 mW, of which 90% is 10.9728. Standard-cell area is cell_area_um2 as the sign-off gives
+# it, which holds no SRAM (its utilisation_pct is cell_area_um2, taps and macro_area_um2 over the core):
+# release 2.1's 14761.142 um2, of which 95% is 14023.085. That bar is stricter than 95% of cell_area_um2
+# less the SRAMs' 3611.52 um2, which would allow 14203.661.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.9728
+
+[[goal]]
+figure = "standard_cell_area_um2"
+value = "cell_area_um2"
+max = 14023.085
 
 # PLANTED FAULTS
 # One for each review finding that a bench covers, and a synchronizer cut short for the crossing check
