@@ -20,10 +20,19 @@ layout work (DR-30 to DR-35). Release 2.1, the second drop flag as a
 metal-only ECO, was reviewed while its first ECO runs were made, by a
 reviewer with no part in it who read the requirements, the interface
 specification and the plan of the change and its ECO, with the first runs'
-reports (DR-36 to DR-41). No finding was high. The reviewer's own bench of
+reports (DR-36 to DR-41); their tests are release 2.1's and stay in its
+commit, 31fa3d1, since its metal-ECO flow left the tree with release 3.0.
+No finding was high. The reviewer's own bench of
 the crossing with the flag equations, an exhaustive check of the patch cells
 against the equation, and a DEF comparison found the logic and the rerouted
 nets sound.
+Release 3.0's power and area recovery plan was reviewed the same way, by a
+reviewer with no part in it who read the requirements, the specification
+and the recovery plan and worked cases on the baseline layout and on a first
+trial layout with clock gating inferred in synthesis (DR-42 to DR-55). Three
+findings were high: the area bar's arithmetic, the start utilization in a
+fixed outline, and the inferred gates outside the wrapper, which the release
+then dropped for gates in the RTL.
 
 Severity is high for wrong or lost output or a missed target, medium for a
 target at risk or a large cost, and low for a statement that is wrong or
@@ -389,3 +398,116 @@ unclear but does no harm.
      - the bit 4 field, its write and its reset rows, the requests that meet
        at a clear's edge and the ID of release 2.1
      - bench runs drops, random and resets on the patched sources
+   * - DR-42
+     - Release 3.0's area bar took the SRAMs' area off ``cell_area_um2``,
+       which never held them (``utilisation_pct`` is that area with the taps
+       and the SRAMs over the core): the bar read 10,592 um2 against a
+       standard-cell area of 14,761 um2; the baseline's area was stated
+       the same way
+     - high
+     - the bar is ``cell_area_um2`` at most 95% of release 2.1's, 14,023.085
+       um2, stricter than the request's wording; power is a goal on the
+       formula ``power_mw - macro_power_mw``, which sign-off's goals accept
+     - ``goals`` in the release run
+   * - DR-43
+     - Fewer cells in the outline fixed at RTL freeze start placement below
+       52% (47.9% in the inferred-gating trial), and the floorplan check
+       failed on it
+     - high
+     - the outline stays, as the release asks; the check reports the start
+       utilization against 52% and fails only above 53%, where the outline
+       would be too small
+     - ``make layout-check`` and ``make route-check`` on the release layout;
+       the crowded-quarter case still fails the check
+   * - DR-44
+     - Clock gating inferred in synthesis put 475 kit gates outside any
+       ``clock_gate`` wrapper and freed a gate from the kit's don't-use list;
+       the tree stage then sized two wrapper gates to ICGx2, also barred
+     - high
+     - inference is not used; the 36 new gates are ``clock_gate`` instances in
+       the RTL, the kit's list stays whole, and the tree stage buffers a
+       gate's net instead of sizing the gate
+     - the set-up's don't-use check (DR-11); sign-off's ``equiv`` and ``rtl``
+       in the release run
+   * - DR-45
+     - The trial's scan stage moved every gate's test enable to ``scan_en``
+       before checking that none was tied, so its check could not fail
+     - medium
+     - no rewiring: the wrapper ties the test enable to ``scan_en`` in the RTL
+     - scan flush on the release layout; case ``chain_7_gate_test_enable_tied_low``
+       fails it (``make scan-flush-gate-case``)
+   * - DR-46
+     - Spare reach failed in the trial: a fabric register 27.7 um from the
+       nearest fabric spare flop, over 25 um
+     - medium
+     - the reach of each spare kind is checked on every release layout by
+       the floorplan check, after placement and on the routed design
+     - ``make layout-check`` and ``make route-check`` on the release layout
+   * - DR-47
+     - Sign-off's equiv, rtl, crossings, gatesim and structure had not run on a
+       gated netlist
+     - medium
+     - the gates are RTL wrappers, as the 53 before; the whole release run
+       judges them
+     - the release run
+   * - DR-48
+     - The tree puts a large buffer behind most gates and stacks gates in
+       series, adding clock buffers, latency and hold cells (trial: 1,172
+       clock buffers and 1,219 hold cells against 812 and 612)
+     - medium
+     - no gate sits behind another in the new groups (the leg masks and
+       record entries are on the free tree); the release record gives
+       clock buffers, latency, skew and hold cells against the baseline
+     - ``runs/release_3_0.rst``, the cells-by-cause report
+   * - DR-49
+     - In the trial ``imp_ready`` and ``upd_valid`` ended at clock gates, whose
+       early clock then sets the port budget
+     - low
+     - no port reaches a new gate's enable: the trigger's come from its
+       pending definition registers, the arbiter's from its push and write
+       pointer
+     - sign-off's port budgets (``sdc``, ``slack``) in the release run
+   * - DR-50
+     - "IR drop can only fall" did not follow: the hottest 10 um tile drew 11%
+       more in the trial, and drop was not run
+     - low
+     - the claim is dropped; drop per rail is measured
+     - ``ir`` in the release run
+   * - DR-51
+     - "Setup slack of the same order as release 2.1" is no bar, and a metal
+       change to a gated register's load condition was not planned
+     - medium
+     - routed setup at SS of at least 45 ps; the plan says how a metal change
+       reaches a gate's enable through spare gates
+     - the release run's ``setup_slack_func_SS_ns``; no ECO dry run was made
+   * - DR-52
+     - Sizing down every buffer and inverter of x4 or more with 300 ps of
+       routed slack took hold at FF from 10.0 to 5.7 ps and put 75 pins over
+       the kit's 320 ps slew; the net-limit measure was judged on the
+       ungated design only
+     - medium
+     - downsizing is not taken; the 160 ps slew bound is judged again by RC
+       correlation on the release layout
+     - ``make rc-correlation`` on the release layout
+   * - DR-53
+     - The channel-region rule did not say where the gates of channel
+       registers go
+     - medium
+     - the new gates sit in the trigger and the output arbiter, outside the
+       channels; the bank gates are as before and outside the channels
+     - ``make route-check`` on the release layout, with its three cases
+   * - DR-54
+     - The plan did not show that the workload exercises what the saving
+       claims
+     - low
+     - the trial's activity: the largest savings come from walks and record
+       pushes, not idle phases; power over the busy windows alone was not
+       measured
+     - none; the workload is the locked bench's whole run
+   * - DR-55
+     - A placeholder and stale text in the plan: 53 gates, gates only
+       through the wrapper while the trial inferred them, larger gates
+       proposed
+     - low
+     - the plan is brought to the adopted measures
+     - none; wording

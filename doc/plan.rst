@@ -1614,13 +1614,18 @@ All flops are scan flops except the two synchronizer stages of each
 - The spare flops (*Spare cells*) are scan flops on the chains of their clock.
 
 Clock gates sit behind ``clock_gate`` (test enable tied to ``scan_en``) and
-gate whole register groups. There are 53 of them.
+gate whole register groups. There are 89 of them, 36 of them new in release
+3.0 (*Release 3.0, power and area recovery*).
 
 - One in each leg slot (40).
 - One in each bank (10), for the update engine, its queue and the head and
   count table.
 - One in each price stage (2).
 - One in ``def_crossing`` (1), for the shadow definitions.
+- One for each of the trigger's 24 leg masks (24), open in reset and in the
+  cycle after the mask's definition is written.
+- One for each of the output arbiter's 12 record entries (12), open when a
+  record is pushed into that entry.
 
 The gating efficiency is reported from the workload's activity.
 
@@ -1975,6 +1980,174 @@ RTL's own synthesized netlist is proved equal to the patched RTL by eqcheck
 
 The spare gates no longer all stand outside the compare points: the used
 flop's ``QN`` and the patch reach ``ahb_hrdata[4]``.
+
+
+Release 3.0, power and area recovery
+====================================
+
+Release 3.0 is a base-layer release with release 2.1's function, ``ID``
+0x4950_0300 (base-layer release 3, metal revision 0). Its aim is to recover
+power and area without giving up any target. The bars are stated against
+release 2.1's release run (``make signoff SIGNOFF_FLAGS=--release`` at
+31fa3d1) on the same locked workload:
+
+- standard-cell power, ``power_mw - macro_power_mw``: release 2.1 65.1915 -
+  52.9995 = 12.1920 mW, so at most 10.9728 mW (90%);
+- standard-cell area: sign-off's ``cell_area_um2`` holds the standard cells
+  only (its ``utilisation_pct`` is that area with the taps and
+  ``macro_area_um2`` over the core), release 2.1 14,761.142 um2, so at most
+  14,023.085 um2 (95%). Taking the SRAMs' 3,611.52 um2 off both sides first,
+  as the release's request words it, would allow 14,203.661 um2; the bar
+  here is the stricter one.
+
+Both are goals of ``signoff/implied_pricer.toml``. Every target of release 1.0
+stands, and release 2.0's base-layer weaknesses are to be closed: clock
+network slew at most 60 ps at every clock-network pin at SS as well as TT,
+no repair cell in an SRAM pin channel's region on the routed design, and RC
+correlation within 5% on every layout that the release's flow makes.
+
+Baseline
+--------
+
+The baseline is the folded design laid out by release 2.0's flow unchanged
+(``runs/power_area_baseline.rst``, where every figure names its run). Its
+standard-cell power is 12.40 mW on the workload (sign-off's groups: clock
+3.65, sequential 7.02, combinational 1.74 mW) and its standard-cell area
+14,753.3 um2. By class (``scripts/power_by_class.tcl``), the registers'
+clock pins take 6.58 mW (53%), the clock tree 3.61 mW (29%), synthesized
+logic 0.97 mW, the flow's added buffers 0.77 mW, the rest of the registers
+0.37 mW, the spares 0.066 mW and the 53 clock gates 0.037 mW. Of the 16,450
+registers 11,143 (67.5%) are behind one of the 53 wrapper gates. From
+synthesis (11,989 um2 by the LEF, taps left out) to the routed layout the
+cells grow by 24%: the scan swap adds 1,198 um2, the net limits 7,105
+buffers (765 um2), timing-driven placement 5,541 rebuffer cells (396 um2),
+the clock tree 809 buffers (147 um2), taps and end caps 124 um2, spares 111
+um2, setup repair at the tree 939 cells (72 um2), hold repair 612 cells (50
+um2), and sizing 311 um2. At SS after route no timed endpoint has less than
+100 ps of setup slack: the walkers' adder paths are the worst (110.4 ps),
+the output arbiter next (130.9 ps).
+
+Measures
+--------
+
+Each measure below gives the baseline figure that is its cause, the saving
+expected, and its risks. What each gained on a layout of its own is in the
+release record.
+
+*Clock gating in the RTL where the workload loads unchanged values
+(adopted).* Cause: the registers' clock pins take 53% of the baseline's
+standard-cell power, and the baseline's gating report lists 5,373 registers
+outside any gate, of which the workload changes 3,508 in fewer than one
+cycle in a hundred: 1,310 of the trigger's 1,316, 753 of the output
+arbiter's 1,010, all 425 AHB registers on the fabric clock, about 375 in each
+walker. The trigger's 24 leg masks (960 bits) change only in reset and in
+the cycle after their definition is written; the output arbiter's 12 record
+entries (912 bits) only when a record is pushed into them. Each gets a
+``clock_gate`` of its own in the RTL, open in exactly those cycles (36 gates,
+89 in all), and its hold multiplexers go. Expected: about 1.5 to 2 mW off
+the registers' clock pins and the tree's leaf buffers, and some 300 um2 of
+synthesized area. A first trial that inferred gates in synthesis instead
+(gatesyn's clock gating, 475 kit gates) gave 9.61 mW and 13,565.5 um2, but
+it placed kit clock gates outside the wrapper and freed them from the kit's
+don't-use list, against the architecture's rule that clock gates come only
+through ``clock_gate`` (DR-11, DR-44); it is not used. Risks and how they are
+met:
+
+- Timing at SS: the enable path ends at the gate, whose clock arrives ahead
+  of its registers. The enables come from registers (the trigger's pending
+  definition, the arbiter's push and write pointer), none from a port, and
+  sign-off times the gating checks at every corner.
+- Hold: the gate's latch holds the enable through the high phase; registers
+  behind a gate see a later clock, which the tree balances against the free
+  branches, and hold is repaired as before.
+- Slew: a gate drives 40 or 76 registers. The tree stage's slew loop, which
+  sized only buffers, now puts a clock buffer behind a gate whose net is over
+  the aim; the gate keeps its wrapper's cell, since the kit bars gates of
+  other drives from every optimizer.
+- Scan shift: the wrapper ties the test enable to ``scan_en``, so every
+  register clocks in shift; the scan flush runs through all 16 chains, and a
+  case with one gate's test enable tied low must fail it.
+- Equivalence: the gates are in the RTL, so eqcheck and sign-off's ``equiv``
+  and ``rtl`` compare like with like, as for the 53 gates before.
+- IR drop and spare reach: the release run measures drop per rail (``ir``)
+  and the floorplan check measures each spare kind's reach on the routed
+  design; neither is assumed.
+- Headroom for the next metal ECO: routed setup at SS of at least 45 ps
+  (release 2.1's own ECO cost 14.2 ps, and the flow's run-to-run noise is
+  about 30 ps). A metal change to a gated register's load condition drives
+  its gate's enable net through spare gates (a NAND2 and an INV for an added
+  term), which the gating check at SS then bounds; taking one bit off its
+  gate instead costs a spare flop and an AO22 for that bit.
+
+*Clock-network slew at SS (adopted).* Cause: release 2.0's routed layout had
+61.8 ps at the bid price stage's clock-gate output at SS, since the tree
+stage's slew loop sized only buffers. The loop now covers the nets that gates
+drive, by a clock buffer behind the gate (the gate keeps its wrapper's cell).
+Expected: every clock-network pin within 60 ps at SS and TT, by the project's
+clock report on the routed layout. Risk: one more buffer level behind such a
+gate, which the tree's balancing sees.
+
+*Repair cells out of the SRAM pin channels (adopted).* Cause: the repair
+commands put a new cell in the region group of the cells that it is built
+beside, so the legalizer kept it inside the channel's exclusive region; the
+baseline's routed layout holds seven such cells (three ``remap``, three
+``load_slew``, one ``hold``). A channel may hold the SRAM wrapper's cells,
+registers that drive an SRAM input, buffers and inverters that drive only the
+channel's SRAM inputs and wrapper cells (synthesis buffers, the SRAM clock
+branch, hold buffers at the SRAM pins and repair buffers on the wrapper's own
+nets), the channel's spare group, taps and fillers; any other cell is a
+repair cell out of place. Before each legalization the flow takes such cells
+out of the channel groups (``flow/channel_regions.tcl``), and the floorplan
+check runs on the routed design as well as after placement
+(``make route-check``, with three failing cases). Expected: none left, at no
+cost that three sample runs could separate from the flow's noise of about 30
+ps. Risk: a wrapper net whose repair cell moves out leaves the channel and
+comes back.
+
+*Net limits re-derived (adopted: slew bound 160 ps).* Cause: ``flow/net_limits.tcl`` holds signal
+nets to 120 ps of slew, 48 loads and 80 um of wire, which cost 6,962 buffers at
+placement in the baseline, 5,938 of them for the slew bound alone. On the
+routed baseline the nets that slew repair drove have a median slew of 47 ps
+and at most 85 ps; routed without any bound, the worst RC correlation path
+ran through weak nets at 128 to 146 ps and failed the 5% bar. A bound of 160
+ps with the length and fanout bounds kept adds 3,153 buffers at placement
+instead of 6,962, and a routed run at 160 ps and 80 um passed RC correlation
+(+1.55 / +0.92 / +2.70%). Expected: about 3,800 buffers (some 300 um2) fewer.
+Risk: setup at route moved within the flow's noise in that one run, and RC
+correlation rests on one run; the release run measures RC correlation on its
+own layout, and a downsized or unbuffered driver into a gate's enable or an
+SRAM pin is timed by sign-off at every corner.
+
+*Power recovery by sizing down where the route leaves slack (judged).*
+Cause: repair sizes cells up and swaps them to faster thresholds on the
+placement estimate; routed slack at SS is positive on most paths (see the
+baseline's slack distribution). Expected: a small leakage and area saving.
+Risk: hold at FF and slew at SS on downsized drivers: sizing down every
+buffer and inverter of x4 or more with 300 ps of routed setup slack took
+hold at FF from 10.0 to 5.7 ps and put 75 pins over the kit's 320 ps slew
+(DR-52). Not taken.
+
+*Hold mended by sizing and clock arrival (judged, not taken).* The
+baseline's hold cells are few next to the added buffers (``runs/power_area_baseline.rst``),
+and the SRAM inputs already rely on the clock lead rather than buffers.
+
+*Fewer tree levels and gates toward their registers (partly by the first
+measure).* Inferred gates are placed among their registers by the placer,
+since they are ordinary cells of the netlist; the wrapper gates stay as they
+are.
+
+*The rest of the registers that load unchanged values (judged, not taken
+here).* After the trigger's masks and the arbiter's entries, the AHB
+registers (425, on the fabric clock, 0.20 mW of clock pins), the ingest
+queue and about 375 registers in each walker remain free and mostly
+unchanged. Each needs its own enable in the RTL for a smaller saving, and
+the bar is met without them; they are left for a later release, with the
+baseline's report as their reason.
+
+*The spare flops' own clock power (judged, kept).* The 66 spare flops take
+98.6 uW (0.8% of standard-cell power). A gate of their own would cost about
+as much clock power as it saves, and a flop that a metal ECO takes must be
+clocked without a base-layer change. They stay on the free tree.
 
 
 Verification plan
