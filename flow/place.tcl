@@ -7,8 +7,14 @@ source $::env(TECH_DIR)/layers.tcl
 # GLOBAL PLACEMENT
 # Timing-driven, with the port budgets timed against the clock tree still to
 # come. Not routability-driven: global routes of this placement end without
-# overflow, so cells need no swelling for wires.
-global_placement -timing_driven -virtual_cts -density $place_density
+# overflow, so cells need no swelling for wires. Timing weights the nets, but
+# the placer leaves the netlist alone (-keep_resize_below_overflow 0): its own
+# buffering added 5,870 cells in release 3.0's baseline, 5,541 of them (396 um2)
+# still in the routed layout, while the repair below and the later stages,
+# which work to the stage margins, hold timing on their own. With the RTL's
+# new gates, the same flow routed 14,189 um2 of cells with the placer's
+# buffering and 13,892 without it.
+global_placement -timing_driven -virtual_cts -keep_resize_below_overflow 0 -density $place_density
 
 # PORT BUFFERS
 # Every port that switches meets one buffer beside its pin. buffer_ports
