@@ -268,7 +268,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
     integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases \
-    spare-table-check spare-table-cases revision-turn unit route-check-cases
+    spare-table-check spare-table-cases revision-turn unit route-check-cases clock-slew clock-slew-case
 # The power and area reports read the sign-off's own power, activity and
 # layout, so they run once it has ended, on its report folder
 AFTER_SIGNOFF_CHECKS = power-area power-area-cases

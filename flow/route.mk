@@ -104,6 +104,40 @@ $(LAYOUT_DIR)/reports/clock_route_%.txt: $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)
 
 clock-report: $(CLOCK_REPORTS)
 
+# CLOCK-NETWORK SLEW
+# Every pin of the clock network, on the routed and extracted layout at the
+# slow and the typical corner, at most 60 ps (sign-off judges register clock
+# pins at TT only). The case of tests/cases/clock_slew puts the smallest
+# buffer on a leaf clock net and must fail.
+CLOCK_SLEW_LIMIT = 60
+CLOCK_SLEW_DIR = $(BUILD)/clock_slew
+CLOCK_SLEW_CASE = tests/cases/clock_slew/leaf_buffer_too_small.tcl
+CLOCK_SLEW_ENV = TECH_DIR=$(TECH_DIR) SDC_FUNC=$(SDC_FUNC) CLOCK_REPORT_INPUT=$(LAYOUT_DIR)/8_route.odb \
+	CLOCK_REPORT_PARASITICS=$(LAYOUT_DIR)/8_route.spef CLOCK_REPORT_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
+
+.PHONY: clock-slew clock-slew-case
+
+clock-slew: $(CLOCK_LEAD_INPUTS)
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@status=0; for corner in slow typical; do \
+	    $(CLOCK_SLEW_ENV) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_OUTPUT=$(CLOCK_SLEW_DIR)/clock_$$corner.txt \
+	        $(PNR) -exit scripts/clock_report.tcl > $(CLOCK_SLEW_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) clock_slew' $(CLOCK_SLEW_DIR)/clock_$$corner.txt 2>/dev/null || \
+	        { tail -5 $(CLOCK_SLEW_DIR)/clock_$$corner.log; status=1; }; \
+	done; exit $$status
+
+clock-slew-case: $(CLOCK_LEAD_INPUTS) $(CLOCK_SLEW_CASE)
+	@mkdir -p $(CLOCK_SLEW_DIR)/case
+	@if $(CLOCK_SLEW_ENV) CLOCK_REPORT_CORNER=slow CLOCK_REPORT_CASE=$(CLOCK_SLEW_CASE) \
+	        CLOCK_REPORT_OUTPUT=$(CLOCK_SLEW_DIR)/case/clock_slow.txt \
+	        $(PNR) -exit scripts/clock_report.tcl > $(CLOCK_SLEW_DIR)/case/clock_slow.log 2>&1; then \
+	    echo "FAIL clock-slew-case: the slew check passed a slowed clock net"; exit 1; \
+	elif grep -q -E -f $(CLOCK_SLEW_CASE:.tcl=.expect) $(CLOCK_SLEW_DIR)/case/clock_slow.txt 2>/dev/null; then \
+	    echo "pass clock-slew-case: $$(grep -m1 -E -f $(CLOCK_SLEW_CASE:.tcl=.expect) $(CLOCK_SLEW_DIR)/case/clock_slow.txt)"; \
+	else \
+	    tail -5 $(CLOCK_SLEW_DIR)/case/clock_slow.log; echo "FAIL clock-slew-case: the check failed, but not as expected"; exit 1; \
+	fi
+
 # SRAM CLOCK LEAD
 # Every SRAM's lead on its driving registers, on the routed and extracted
 # layout at the fast corner, where SRAM hold binds: the target fails on a

@@ -24,7 +24,7 @@ if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
 } else {
     read_spef $parasitics
 }
-# A test case shifts a clock arrival here
+# A test case shifts a clock arrival or slows a clock net here
 if {[info exists ::env(CLOCK_REPORT_CASE)] && $::env(CLOCK_REPORT_CASE) ne ""} {
     source $::env(CLOCK_REPORT_CASE)
 }
@@ -241,8 +241,32 @@ foreach entry $pin_slews {
     lassign $entry clock kind pin_name slew
     puts $report [format "%9.1f  %-11s %-16s %s" $slew $clock [dict get $kind_names $kind] $pin_name]
 }
+# The slew limit is judged where one is given, in ps, over every pin of the clock network
+set slew_misses 0
+if {[info exists ::env(CLOCK_REPORT_SLEW_LIMIT)] && $::env(CLOCK_REPORT_SLEW_LIMIT) ne ""} {
+    set slew_limit $::env(CLOCK_REPORT_SLEW_LIMIT)
+    if {![string is double -strict $slew_limit]} {
+        error "clock_report: CLOCK_REPORT_SLEW_LIMIT is not a number: $slew_limit"
+    }
+    foreach entry $pin_slews {
+        if {[lindex $entry 3] > $slew_limit} {
+            incr slew_misses
+        }
+    }
+    puts $report ""
+    if {$slew_misses > 0} {
+        puts $report [format "FAIL clock_slew: %d pins over %g ps at %s, worst %.1f ps at %s" $slew_misses $slew_limit $corner $worst_slew $worst_pin]
+    } else {
+        puts $report [format "PASS clock_slew: %d pins of the clock network at most %g ps at %s, worst %.1f ps at %s" \
+            [llength $pin_slews] $slew_limit $corner $worst_slew $worst_pin]
+    }
+}
 close $report
 if {$misses > 0} {
     puts "clock_report: FAIL ($misses SRAM leads outside $window ps)"
+    exit 1
+}
+if {$slew_misses > 0} {
+    puts "clock_report: FAIL ($slew_misses clock pins over the slew limit)"
     exit 1
 }
