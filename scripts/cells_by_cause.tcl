@@ -75,7 +75,7 @@ set causes {
     spares       "spares and their input ties"     "spare_cells.tcl: spare_*"
     ports        "port buffers"                    "buffer_ports: inputN, outputN; insert_buffer in place.tcl: port_buffer*"
     placement    "timing-driven placement buffers" "global_placement -timing_driven: rebufferN at place (inferred, see the logs)"
-    net_limits   "net limits"                      "repair_design with net_limits.tcl: load_slewN, max_lengthN, max_capN, fanoutN"
+    net_limits   "net limits"                      "repair_design with net_limits.tcl: load_slewN, max_lengthN, max_capN, fanoutN, wireN"
     setup        "setup repair"                    "repair_timing: rebufferN after place, remapN, splitN, cloneN, copies NAME_N (copies inferred)"
     ties         "tie cells"                       "repair_design behind tie cells: TIEHI/TIELO named NAME_N"
     clock_tree   "clock tree"                      "clock_tree_synthesis: clkbuf_*, clkinv_*, clkload*"
@@ -119,7 +119,7 @@ proc cause_of {stage name master} {
     if {[regexp {^hold\d+$} $name]} {
         return hold
     }
-    if {[regexp {^(load_slew|max_length|max_cap|fanout)\d+$} $name]} {
+    if {[regexp {^(load_slew|max_length|max_cap|fanout|wire)\d+$} $name]} {
         return net_limits
     }
     if {[regexp {^rebuffer\d+$} $name]} {
