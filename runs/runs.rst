@@ -165,5 +165,49 @@ commit and the command that made it.
      - 104,885, none added, moved or resized
      - 14,761 standard cells (sign-off)
 
+   * - Release 3.0 baseline (``power_area_baseline.rst``)
+     - 5ecce87
+     - ``make route`` in a clean clone; ``signoff run ... --only placement,power,parasitics,slack,clocks,electrical``
+     - the folded design through release 2.0's flow to GDS; SIGNOFF PARTIAL, 6 passed
+     - +110.4 (flow's extraction); sign-off +116.7
+     - 0
+     - +10.1; sign-off +10.1
+     - 0
+     - 0 (router's checker)
+     - 104,928 with taps and spares
+     - 14,753 standard cells (sign-off)
+   * - Release 3.0 trial, clock gating inferred in synthesis (``release_3_0.rst``, attempt 2)
+     - 5ecce87 with the synthesis script changed (not committed)
+     - ``make route``; ``signoff run ... --only timing,power`` and ``--only placement``
+     - to GDS; SIGNOFF PARTIAL, 9 and 1 passed; dropped (DR-44)
+     - sign-off +86.8
+     - 0
+     - sign-off +10.0
+     - 0
+     - 0 (router's checker)
+     - 87,725 placed without taps
+     - 13,565.5 standard cells (sign-off)
+   * - Release 3.0, RTL gates and a 160 ps slew bound (``release_3_0.rst``, attempt 4)
+     - 15866ea
+     - ``make route`` in a clean clone
+     - to GDS
+     - +141.7 (flow's extraction)
+     - 0
+     - +11.1
+     - 0
+     - 0 (router's checker)
+     - 98,405 with taps and spares
+     - 14,188.9 standard cells (LEF sizes)
+   * - Release 3.0, with placement leaving the netlist alone (``release_3_0.rst``, attempt 5)
+     - 15866ea with ``flow/place.tcl`` as in 743839f
+     - ``make route``; ``signoff run ... --only placement,power,goals``
+     - to GDS; placement and power pass, standard cells 9.70 mW and 13,892 um2
+     - +71.9 (flow's extraction)
+     - 0
+     - +9.7
+     - 0
+     - 0 (router's checker)
+     - 96,441 with taps and spares
+     - 13,892 standard cells (sign-off)
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
