@@ -2364,6 +2364,17 @@ checks below were added for survivors of earlier draws, each at the ports.
   offer during the clear, a survivor of the draw with seed 3 on release
   1.1's patched RTL.
 
+On release 3.0's RTL the default draw catches 30 of 30 and 19 of 20. Its one
+survivor is the leg slot's ``wait_current`` without ``~load`` (slot 0 of the
+bid walker), the first of the three changes below that we hold equivalent at
+the ports; the sign-off's proof settled it in release 2.0's draw and does not
+in this one, so it counts as a survivor, and no check at the ports can catch
+it. Coverage misses the same two points as in release 2.1 (the case default
+at ``ladder_bank.v`` line 438 and the scan-mode arm of ``reset_sync``), out
+of fewer branch points, since the leg masks' write loop became one gated
+register each (99.765% of lines and 99.513% of branches, against 99.766% and
+99.520%).
+
 On release 2.0's RTL the default draw catches 30 of 30 and 20 of 20, with a
 clock gate's scan enable and the ``wait_current`` change below proved
 equivalent and one SRAM enable during the clear set aside. The draw with seed
