@@ -2118,6 +2118,19 @@ correlation rests on one run; the release run measures RC correlation on its
 own layout, and a downsized or unbuffered driver into a gate's enable or an
 SRAM pin is timed by sign-off at every corner.
 
+*Timing-driven placement without its own buffering (adopted after the
+first layout with the measures above, which missed the area bar by 166
+um2; it came after the review).* Cause: timing-driven global placement
+buffered and sized as it placed, 5,870 cells in the baseline, 5,541 of them
+(396 um2) kept to the routed layout, though placement's own repair and the
+later stages work to the stage margins in any case. The placer now weights
+nets by timing but leaves the netlist alone (``-keep_resize_below_overflow
+0``). Expected: a few hundred um2. Risk: less setup slack after route, since
+repair at placement then fixes slew with smaller buffers placed after the
+fact; the release layout keeps +81.5 ps at SS by sign-off, against the 45 ps
+kept for a metal ECO. Repair at placement adds 6,417 buffers there, against
+the 3,153 that the 160 ps bound alone gave on the placer's own netlist.
+
 *Power recovery by sizing down where the route leaves slack (judged).*
 Cause: repair sizes cells up and swaps them to faster thresholds on the
 placement estimate; routed slack at SS is positive on most paths (see the

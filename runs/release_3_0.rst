@@ -121,6 +121,7 @@ RC correlation: capacitance, mean, worst    +1.61, +0.83, +3.23%   +2.12, +1.39,
                                             (ECO estimate)
 SLVT share of instances                     1.33%                  not run                2.95%
 Utilization at the start (against 52%)      51.7%                  51.7%                  50.8%
+Placed: west arm, elbow, east arm           55.5, 52.6, 56.3%      not read               53.4, 50.3, 55.6%
 Repair cells in SRAM pin channels (routed)  not checked            7                      0
 =========================================== ====================== ====================== ======================
 
