@@ -11,16 +11,23 @@ and every port and register in the interface specification (*Implied pricer
 interface*).
 
 Release 3.0 is a base-layer release, laid out anew from its RTL. Its RTL has
-release 2.1's function: ``STATUS.dropped_again``, which release 2.1 added as
-a metal-only change of release 2.0, is an ordinary register in it, the spare
+release 2.1's function: ``STATUS.dropped_again``, which release 2.1 added as a
+metal-only change of release 2.0, is an ordinary register in it, the spare
 cells are fresh, and ``ID`` reads 0x4950_0300 (see `Registers for software`_
 and `Spare cells and the metal revision`_). The pins, their order, the
-outline, the layers and the limits are release 1.0's.
+outline, the layers, the supply grid and the limits are release 1.0's, and the
+LEF is the same file as release 2.1's. What changes for the chip is the timing
+and power of the block: 36 more clock gates in the RTL, fewer buffers added by
+the flow, a new clock tree, new timing models and a new scan order
+(specification, *Release 3.0, power and area recovery*). On the workload the
+standard cells take 9.70 mW and 13,892 um2, against 12.19 mW and 14,761 um2 in
+release 2.1's release run (``make signoff SIGNOFF_FLAGS=--release`` at
+31fa3d1, whose build also gave the LEF compared here), and the sign-off's
+goals for release 3.0 (at most 10.973 mW and 14,023 um2) pass.
 
-Release 3.0's layout has not been built for these notes. Their figures are
-release 2.0's, and release 2.1's where they name it, each from one of the
-runs below, and the sections do not repeat the source. They stand until
-release 3.0's runs replace them.
+The figures of these notes are release 3.0's, from the runs below, and the
+sections do not repeat the source. A figure of an earlier release names its
+release.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -28,27 +35,34 @@ release 3.0's runs replace them.
 
    * - Figures
      - Run
-   * - clock trees and clock-network slew, SRAM clock leads, scan chains,
-       spare cells, views and their read-back checks
-     - ``make all`` at commit 724e2a9 in a clone of its own: the reports in
-       ``build/layout/reports``, the chain file
-       ``build/layout/scan_chains_cts.txt`` and the views in ``build/views``
-   * - power, static drop, sign-off timing, clock-pin slew, port register
-       skew, DRC, LVS
-     - ``make signoff SIGNOFF_FLAGS=--record`` at the same commit in the same
-       clone, which runs the sign-off command over every group on that
-       layout (SIGNOFF PASS, 29 groups)
-   * - the turn of a revision bit, the scan shift, the RC correlation and the
-       table checks
+   * - power, static drop, sign-off timing, clock arrival, clock-pin slew,
+       port register skew, DRC, LVS
+     - ``make signoff SIGNOFF_FLAGS=--record`` at 963db7a in a clone of its
+       own, which runs the sign-off command over every group on the layout
+       of its build (SIGNOFF PASS implied_pricer, 29 groups passed; not
+       applicable: frozen, antenna, rebuilt, levels and record)
+   * - clock trees and clock-network slew, SRAM clock leads, clock gates,
+       scan chains, spare cells, views and their read-back checks
+     - the layout of that run's build, made by the ``make all`` that
+       ``make signoff`` depends on: the reports in ``build/layout/reports``,
+       the chain file ``build/layout/scan_chains_cts.txt`` and the views in
+       ``build/views``
+   * - the scan shift, the turn of a revision bit, the RC correlation, the
+       clock-network slew check, the floorplan check, the table checks and
+       the power and area reports
      - the project's checks that the same ``make signoff`` runs beside the
-       sign-off command
-   * - release 2.1: the spares used, the rerouted nets, the masks, sign-off
-       timing, power, drop, DRC, LVS, and the project's checks on the ECO'd
-       layout
+       sign-off command and after it
+   * - release 2.1's change (`Release 2.1's change`_)
      - ``make signoff SIGNOFF_FLAGS=--record`` at commit 7ce1e67 in a clone of
-       its own (SIGNOFF PASS implied_pricer-2.1, 30 groups), with the ECO's
-       reports in ``build/eco/metal/reports`` and its views in
-       ``build/eco/views``
+       its own (SIGNOFF PASS implied_pricer-2.1, 30 groups)
+
+Every project check of that ``make signoff`` passed but one,
+``equiv-placed-cases``: its case ``swap_gate_pins`` named a pin ``B`` of
+the gate in front of ``ahb_hreadyout``'s register, which release 3.0's
+netlist builds as an ``AO32x1_ASAP7_75t_L``. The case now names its pins
+``A1`` and ``B1`` (212dba7) and fails the proof as it must; the proof that the
+placed netlist equals the RTL (``make equiv-placed``) passed in the same
+build. The release run is recorded in ``runs/release_3_0.rst``.
 
 The outline, supply and pin tables are generated from the block's LEF (see
 `Views`_).
@@ -87,7 +101,9 @@ tracks across the notch's edges.
 
 The floorplan places the ``upd_`` pins by script and every other signal pin
 from a table of release 1.0's pins (``flow/pins_release_1_0.txt``), so each
-pin of release 2.0 has release 1.0's place, layer and order.
+pin of release 3.0 has release 1.0's place, layer and order. The tables
+above are unchanged from release 2.0, and ``make integration-pins-check``
+passes on release 3.0's LEF.
 
 The block reads neither ``ahb_hburst``, ``ahb_hprot`` nor ``ahb_htrans[0]``,
 nor the 17 reserved bits of ``ahb_hwdata`` (interface specification,
@@ -104,20 +120,29 @@ the M1 rails and the SRAMs' M4 supply pins (``flow/pdn.tcl``). Those lie
 under the obstructions and are no pins. The chip's grid meets the block only
 at the M9 straps.
 
-The 24 straps are all that the block has on M9, and it has nothing on the Pad
-layer (``flow/views.tcl`` fails otherwise). The LEF obstructs M9 over the L
-less the strap pin shapes and leaves Pad unobstructed, so every strap is open
-from above. The chip joins VDD and VSS at the straps, by vias from Pad (Pad
-runs horizontal over the vertical straps) or by M9 shapes of its own that lie
-on the pin shapes. On M9 the obstruction closes each strap at its ends, 2.151
-um from the south edge and 1 um (east arm) or 2.151 um (west arm) from the
-north edges, so an M9 strap of the chip that abuts the block at its edge does
-not reach the block's straps. We have not tried either joint in a chip flow.
+The grid, its straps and their pin shapes are release 1.0's, since
+``flow/pdn.tcl`` has not changed. The 24 straps are all that the block has on
+M9, and it has nothing on the Pad layer (``flow/views.tcl`` fails otherwise).
+The LEF obstructs M9 over the L less the strap pin shapes and leaves Pad
+unobstructed, so every strap is open from above. The chip joins VDD and VSS at
+the straps, by vias from Pad (Pad runs horizontal over the vertical straps) or
+by M9 shapes of its own that lie on the pin shapes. On M9 the obstruction
+closes each strap at its ends, 2.151 um from the south edge and 1 um (east
+arm) or 2.151 um (west arm) from the north edges, so an M9 strap of the chip
+that abuts the block at its edge does not reach the block's straps. We have
+not tried either joint in a chip flow.
 
-The sign-off measures the static drop at TT (0.70 V) with the activity of the
-bench's workload (65.19 mW in all) and 3 mW for each SRAM at full access.
-It feeds each net at its M9 pins, so the figures run from the pins to the
-cells. The chip's drop from its supply to the pins adds to them. With the
+On the bench's workload at TT (0.70 V) the sign-off gives the block 62.70 mW
+in all, of which the SRAMs take 53.00 mW and the standard cells 9.70 mW
+(release 2.1: 65.19, 53.00 and 12.19 mW). By the sign-off's groups the
+standard cells' power is 2.83 mW of clock, 5.27 mW sequential and 1.61 mW
+combinational. The SRAM figure counts 3 mW for each SRAM at full access on
+top of what its Liberty model gives, so the total and the drop below are
+estimates.
+
+The sign-off measures the static drop at TT with that activity. It feeds
+each net at its M9 pins, so the figures run from the pins to the cells. The
+chip's drop from its supply to the pins adds to them. With the
 specification's 2% a rail for the whole path, the block takes half of the
 VDD budget and three fifths of the VSS budget.
 
@@ -138,7 +163,7 @@ VDD budget and three fifths of the VSS budget.
      - 0.78% (5.44 mV)
 
 Both worst points lie in the SRAM row along the west arm's north edge, and
-both drops equal release 1.0's to the last digit shown.
+both drops equal release 2.0's and release 1.0's to the last digit shown.
 
 Clocks
 ======
@@ -150,11 +175,23 @@ payload, which the handshake holds stable. The block bounds each of these
 paths internally to one core period, so the chip needs no timing between the
 two clocks at the block's pins and gains nothing by balancing them.
 
+The core tree runs through 89 clock gates, each the kit's
+``ICGx1_ASAP7_75t_L`` inside the ``clock_gate`` wrapper. 53 were in release
+2.0: one for each of the 40 leg slots, the 10 update engines, the two price
+stages and the definition shadow. Release 3.0 adds 36, one for each of the
+trigger's 24 leg masks and the output arbiter's 12 record entries, and each
+opens only in the cycles that load its registers. On the workload 13,015 of
+the 16,516 registers (78.8%) are behind a gate, 960 of them behind the leg
+mask gates and 912 behind the record entry gates
+(``scripts/register_gating.tcl``, in the power and area reports). On 11 gates
+whose net was over the slew aim the tree stage put a ``BUFx4_ASAP7_75t_L``
+behind the gate. In shift ``scan_en`` opens every gate.
+
 The insertion delay below is the late rising arrival at the register clock
 pins, counted from the clock pin with its driving cell, derates included
 (``scripts/clock_report.tcl`` on the routed layout and its SPEF, one corner
 per session). The core tree has 16,055 register clock pins and the fabric
-tree 460, with the 66 spare flops among them. The ten SRAMs are clocked ahead
+tree 461, with the 66 spare flops among them. The ten SRAMs are clocked ahead
 of their registers by design and are left out.
 
 .. list-table:: Clock trees
@@ -169,49 +206,50 @@ of their registers by design and are left out.
      - Clock-pin slew (ps)
    * - ``clk_core``
      - SS
-     - 269.3
-     - 301.2
-     - 317.3
-     - 48.1
-     - 47.3
+     - 289.3
+     - 308.9
+     - 325.9
+     - 36.6
+     - 47.4
    * - ``clk_core``
      - TT
-     - 200.3
-     - 222.5
-     - 235.8
-     - 35.6
-     - 33.6
+     - 211.5
+     - 227.3
+     - 241.3
+     - 29.8
+     - 38.2
    * - ``clk_core``
      - FF
-     - 162.2
-     - 179.1
-     - 191.5
+     - 166.6
+     - 181.9
+     - 195.8
      - 29.3
-     - 27.7
+     - 34.6
    * - ``clk_fabric``
      - SS
-     - 86.0
+     - 83.8
+     - 86.2
      - 88.3
-     - 90.7
-     - 4.7
-     - 42.9
+     - 4.5
+     - 43.7
    * - ``clk_fabric``
      - TT
-     - 62.3
-     - 64.7
-     - 66.6
-     - 4.4
-     - 30.4
+     - 61.2
+     - 62.9
+     - 64.8
+     - 3.6
+     - 31.2
    * - ``clk_fabric``
      - FF
-     - 48.9
-     - 51.6
-     - 53.8
-     - 4.9
-     - 24.4
+     - 48.5
+     - 50.1
+     - 51.8
+     - 3.3
+     - 25.1
 
-The same report reads the slew at every pin of the clock network: clock
-buffers, clock gates, register and SRAM clock pins.
+At SS the core tree's mean arrival is 7.7 ps later than release 2.0's and its
+spread 11.5 ps smaller. The same report reads the slew at every pin of the
+clock network: clock buffers, clock gates, register and SRAM clock pins.
 
 .. list-table:: Worst slew in the clock network, by kind of pin
    :header-rows: 1
@@ -224,88 +262,167 @@ buffers, clock gates, register and SRAM clock pins.
      - FF (ps)
      - Worst pin
    * - ``clk_core``
-     - buffer inputs, 717
-     - 61.8
-     - 42.9
-     - 34.8
-     - ``clkbuf_0_u_walker_bid_u_price__00552__double/A`` at SS and TT,
-       ``clkbuf_5_7__f_clk_core/A`` at FF
+     - buffer inputs, 826
+     - 50.7
+     - 36.4
+     - 34.5
+     - ``clkbuf_leaf_0_u_trigger__01230_/A`` at SS,
+       ``clkbuf_leaf_0_clk_core/A`` at TT and FF
    * - ``clk_core``
-     - buffer outputs, 717
-     - 48.8
-     - 33.7
-     - 25.9
-     - ``clkbuf_5_12__f_clk_core/Y``
+     - buffer outputs, 826
+     - 49.5
+     - 33.9
+     - 25.5
+     - ``sram_clock30239/Y``
    * - ``clk_core``
-     - clock gate inputs, 53
-     - 48.2
-     - 40.2
-     - 37.4
-     - ``g_bank[4].u_bank.u_gate.u_icg/CLK``
+     - clock gate inputs, 89
+     - 43.3
+     - 34.5
+     - 31.2
+     - ``u_trigger.g_leg_mask[23].u_gate.u_icg/CLK``
    * - ``clk_core``
-     - clock gate outputs, 53
-     - 61.8
-     - 42.9
-     - 33.4
-     - ``u_walker_bid.u_price.u_gate.u_icg/GCLK``
+     - clock gate outputs, 89
+     - 50.7
+     - 34.5
+     - 26.1
+     - ``u_trigger.g_leg_mask[17].u_gate.u_icg/GCLK``
    * - ``clk_core``
      - register clock pins, 16,055
-     - 47.3
-     - 33.6
-     - 27.7
-     - ``u_walker_offer.bank_minimum[123]$_DFF_P_/CLK`` at SS,
-       ``u_walker_offer.step_minimum[1]$_DFFE_PP_/CLK`` at TT,
-       ``u_walker_offer.bank_partial[293]$_DFF_P_/CLK`` at FF
+     - 47.4
+     - 38.2
+     - 34.6
+     - ``u_out_arbiter.g_buffer[0].g_entry[4].record[63]$_DFF_P_/CLK``
    * - ``clk_core``
      - SRAM clock pins, 10
-     - 36.6
-     - 25.2
-     - 19.3
-     - ``g_bank[7].u_bank.u_sram.u_macro/clk``
+     - 38.1
+     - 26.8
+     - 21.1
+     - ``g_bank[5].u_bank.u_sram.u_macro/clk``
    * - ``clk_fabric``
      - buffer inputs, 18
-     - 40.6
-     - 32.8
-     - 30.0
-     - ``clkbuf_leaf_14_clk_fabric/A``
+     - 38.2
+     - 29.9
+     - 26.6
+     - ``clkbuf_leaf_12_clk_fabric/A``
    * - ``clk_fabric``
      - buffer outputs, 18
-     - 42.5
-     - 29.7
-     - 23.4
-     - ``clkbuf_leaf_11_clk_fabric/Y``
+     - 43.4
+     - 30.2
+     - 23.7
+     - ``clkbuf_leaf_2_clk_fabric/Y`` at SS and TT,
+       ``clkbuf_leaf_5_clk_fabric/Y`` at FF
    * - ``clk_fabric``
-     - register clock pins, 460
-     - 42.9
-     - 30.4
-     - 24.4
-     - ``u_ahb_regs.definition[11][3]$_DFFE_PP_/CLK``
+     - register clock pins, 461
+     - 43.7
+     - 31.2
+     - 25.1
+     - ``u_ahb_regs.ahb_hrdata[22]$_DFFE_PP_/CLK``
 
-The worst slew in the whole network is 61.8 ps at SS and 42.9 ps at TT, on
-the net from the bid price stage's clock gate to its two buffers, and 37.4 ps
-at FF, at the clock input of bank 4's clock gate. At SS that net is 1.8 ps
-over 60 ps, the bound that sign-off sets on clock pins at TT, which this net
-does not reach. Release 1.0 and release 1.1 gave 57.2 ps at TT as the worst
-in the network. That figure came from a report that left out the clock
-buffers' pins. Release 1.0's true worst was 74.3 ps at TT, at the input of an
-SRAM clock tap buffer.
+The worst slew in the whole network is 50.7 ps at SS, on the net from the
+gate of the trigger's leg mask 17 to its leaf buffers, and 38.2 ps at TT and
+34.6 ps at FF, at a register clock pin of the output arbiter. Every one of
+the 18,392 pins is within 60 ps at SS and at TT, which ``make clock-slew``
+checks on the routed layout. Release 2.0 had 61.8 ps at SS on the net of the
+bid price stage's gate. In release 3.0 that gate drives its net through one
+of the 11 buffers above.
 
-The ten SRAM clocks lead the mean arrival at their driving registers by 47.2
-to 54.9 ps at FF, inside the specification's 40 to 60 ps, and by 60.0 to
-70.0 ps at TT and 83.5 to 98.4 ps at SS. No hold buffer sits at an SRAM
+The ten SRAM clocks lead the mean arrival at their driving registers by 47.5
+to 54.5 ps at FF, inside the specification's 40 to 60 ps, and by 61.3 to
+72.0 ps at TT and 84.1 to 104.5 ps at SS. No hold buffer sits at an SRAM
 input.
 
-Every port budget counts from the mean arrival at the block's registers,
-taken midway between the early and the late arrival, so about 5% below the
-late figures of the table. The chip's tree must therefore balance the
-registers that talk to the block (the decoder, the trigger block and the
-AHB-Lite fabric) against the block's clock pin plus this mean, at each
-corner. The spread about the mean is the block's own. The sign-off's clocks
-check passes, with the clock-pin slew at TT under its 60 ps and the port
-registers within 62.1 ps (5% of the core period) of the mean at every
-corner. The Liberty models carry the tree as minimum and maximum clock tree
-path arcs on both clock pins, which a chip's clock tree tool can read as the
-pins' insertion delay.
+Every port budget counts from the mean clock arrival at the block's registers,
+as the sign-off computes it. The table gives that arrival at each corner,
+about 7 to 10% below the late means of the table above, and the sign-off's
+port register skew, the largest distance of a register on a port path from
+that mean.
+
+.. list-table:: Mean clock arrival and port register skew (sign-off)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Port registers
+     - Skew (ps)
+     - Bound (ps)
+   * - ``clk_core``
+     - SS
+     - 284.7
+     - 201
+     - 16.1
+     - 62.1
+   * - ``clk_core``
+     - TT
+     - 210.7
+     - 201
+     - 13.2
+     - 62.1
+   * - ``clk_core``
+     - FF
+     - 169.3
+     - 201
+     - 12.3
+     - 62.1
+   * - ``clk_fabric``
+     - SS
+     - 77.5
+     - 446
+     - 1.7
+     - 125
+   * - ``clk_fabric``
+     - TT
+     - 57.0
+     - 446
+     - 1.5
+     - 125
+   * - ``clk_fabric``
+     - FF
+     - 45.6
+     - 446
+     - 1.5
+     - 125
+
+The chip's tree must therefore balance the registers that talk to the block
+(the decoder, the trigger block and the AHB-Lite fabric) against the block's
+clock pin plus this mean, at each corner. The spread about the mean is the
+block's own. The sign-off's clocks check passes in both modes, with the
+clock-pin slew at TT at 36.2 ps by its own extraction (at most 60 ps) and the
+port registers within the bound, 5% of the period, at every corner. Its
+worst port registers are ``u_ingest.held_data[25]`` at SS and TT and
+``g_bank[7].u_bank.entry_second[61]`` at FF on ``clk_core``, and
+``u_ahb_regs.definition[19][13]`` on ``clk_fabric``.
+
+The Liberty models carry the tree as minimum and maximum clock tree path
+arcs on both clock pins, which a chip's clock tree tool can read as the
+pins' insertion delay. The timing model writer forms them, and they are not
+the figures of the tables above. At a 20 ps input transition their rising
+values are these.
+
+.. list-table:: Liberty clock tree path arcs, rising, at 20 ps input transition
+   :header-rows: 1
+
+   * - Clock
+     - SS min (ps)
+     - SS max (ps)
+     - TT min (ps)
+     - TT max (ps)
+     - FF min (ps)
+     - FF max (ps)
+   * - ``clk_core``
+     - 167.5
+     - 296.6
+     - 128.2
+     - 222.1
+     - 105.4
+     - 181.7
+   * - ``clk_fabric``
+     - 67.0
+     - 77.1
+     - 51.0
+     - 58.3
+     - 41.7
+     - 47.5
 
 Resets
 ======
@@ -349,7 +466,10 @@ Registers for software
 
 ``ID`` reads 0x4950_0300 in release 3.0. Its fields tell software the part,
 the base-layer release and the metal revision (interface specification, *ID
-fields*, which also lists the ``ID`` of every release).
+fields*, which also lists the ``ID`` of every release). The bench checks
+every read of ``ID`` against 0x4950_0300, and it passes on the RTL and on the
+final netlist in the sign-off's bench and gate-level groups. The layout's
+revision ties give 0x00 (see `Metal revision`_).
 
 .. list-table:: ``ID`` fields
    :header-rows: 1
@@ -436,7 +556,9 @@ register of its clock.
 A ``BUFx4_ASAP7_75t_L`` drives every input, and every output meets a
 transition limit of 320 ps. In ``shift`` every port has 2.5 ns each way and
 8 fF of load. The sign-off times all of these in both modes at every corner, and all are
-met.
+met. In ``func`` its worst setup slack is 81.5 ps at SS and its worst hold
+slack 9.7 ps at FF, and the outputs keep at least 480.3 ps of setup slack
+(SS) and 39.8 ps of hold slack (FF) to their budgets.
 
 The constraints are written by mode, ``constraints/implied_pricer_func.sdc``
 and ``constraints/implied_pricer_shift.sdc``, arranged by clock and interface.
@@ -521,38 +643,39 @@ revision`_).
      - ``clk_core``
      - 1,069
      - none
-   * - 1
+   * - 1 and 2
      - ``clk_core``
-     - 1,070
-     - 2
-   * - 2
-     - ``clk_core``
-     - 1,070
-     - 6
+     - 1,070 each
+     - none
    * - 3
      - ``clk_core``
      - 1,070
-     - 5
+     - 6
    * - 4
      - ``clk_core``
      - 1,070
-     - 10
+     - 13
    * - 5
      - ``clk_core``
      - 1,070
-     - 21
+     - 28
    * - 6
      - ``clk_core``
      - 1,070
-     - 18
+     - 15
    * - 7 to 14
      - ``clk_core``
      - 1,070 each
      - none
    * - 15
      - ``clk_fabric``
-     - 452
+     - 453
      - 4
+
+The chains hold 16,502 flops. The fabric chain has one flop more than in
+release 2.0, the ``dropped_again`` bit of ``STATUS``, now a register of the
+base layers. The order of the chains is new, and so are the chains that
+hold the spare flops.
 
 Both clocks shift at 100 MHz, with ``scan_en`` and ``scan_mode`` at 1. In
 functional mode both are 0. ``scan_en`` also opens every clock gate.
@@ -567,8 +690,8 @@ reset (``drive_first``), which may feed only the second. The stage writes
 ``build/layout/scan_chains_cts.txt``, which ``make views`` copies to
 ``implied_pricer_scan_chains.txt``. ``make checks`` shifts a pattern through
 all 16 chains of the routed netlist in that order.
-It passes on the build of these notes, with 21,835 bits checked. We have
-made no test patterns beyond that shift.
+It passes on the layout of that run's build, with 21,834 bits checked. We
+have made no test patterns beyond that shift.
 
 Spare cells and the metal revision
 ==================================
@@ -591,9 +714,10 @@ logic was placed.
   (10), ingest, ``ahb_regs``, the two crossings, each walker's step control
   and price stage, the trigger and the output arbiter.
 
-Every standard cell lies within 21.4 um of a group, and every ``clk_fabric``
-register within 17.5 um of a fabric spare flop, centre to centre (floorplan
-and scan check on the placed layout).
+Every standard cell lies within 21.4 um of a group that holds each kind, and
+every ``clk_fabric`` register within 17.0 um of a fabric spare flop, centre
+to centre (floorplan and scan check, on the placed and on the routed
+layout, against a bound of 25 um).
 
 .. list-table:: Spares by kind
    :header-rows: 1
@@ -678,8 +802,11 @@ revision is 0, as in a base-layer release. ``make spare-table-check`` fails
 where a row of the committed table differs from a fresh one, and ``make
 spare-table-cases`` runs the script on four changed layouts (a spare removed,
 one moved, one wired, a revision bit turned), each of which must fail. The
-committed table is still release 2.1's, with two more columns for the spares
-that its ECO used, until it is written from release 3.0's layout.
+committed table is written from release 3.0's routed layout, and ``make
+spare-table-check`` passes on the layout of that run's build (934 spares, 62
+input ties and 16 revision ties, revision 0x00), as do the four cases. The
+spares stand in new places, so no row of release 2.0's or release 2.1's
+table holds for release 3.0.
 
 Metal revision
 --------------
@@ -687,10 +814,12 @@ Metal revision
 ``ID`` bits 7:0 come from ``u_ahb_regs.u_revision``, which has an abutted
 pair of tie cells for each bit i, ``g_bit[i].u_tie_high`` and
 ``g_bit[i].u_tie_low``. In a base-layer release every bit's net leaves its
-tie-low cell, and the tie-high cell has no load. The 16 cells stand in one
-row by the west edge, centred at (6.804, 59.535) um, next to the read
-multiplexer cells that the bits feed. They and their eight nets are fixed and under
-``dont_touch``.
+tie-low cell, and the tie-high cell has no load. In release 3.0 the 16
+cells stand in one row by the west edge, from x 3.078 to 5.670 um at y
+57.510 um (centre (4.374, 57.645) um), near the read multiplexer cells that
+the bits feed, and every bit reads 0. They and their eight nets are fixed
+and under ``dont_touch``. The floorplan and scan check finds the eight pairs
+abutted and loaded as the RTL's value 0x00 gives.
 
 A metal-only change
 -------------------
@@ -714,11 +843,12 @@ added, moved or resized. Only the changed nets are routed again.
   kit's scan flops have no reset. The used spare keeps its name: the
   sign-off's equivalence pairs it with the RTL register by its behaviour.
 - A revision bit. The bit's loads move from the tie-low cell's pin to the
-  tie-high cell's pin of the same pair, 0.205 um away, and both nets are
-  routed again. ``make revision-turn`` turns bit 0 so on a copy of the
-  release's routed database and proves the netlist equal to the RTL with the
-  revision at 0x01. Release 2.1 turned it the same way, and the router took
-  the bit's net up to M5.
+  tie-high cell's pin of the same pair, in the abutted cell beside it, and
+  both nets are routed again. ``make revision-turn`` turns bit 0 so on a
+  copy of the release's routed database and proves the netlist equal to the
+  RTL with the revision at 0x01, and it passes on release 3.0's layout.
+  Release 2.1 turned the bit the same way on release 2.0's layout, and the
+  router took the bit's net up to M5.
 
 After such a change the block keeps its pins, their order, its outline, its
 LEF and its clock trees, and the scan chains keep every flop in its place and
@@ -766,8 +896,12 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
    * - GDS, ``implied_pricer.gds``
      - a copy of the finish stage's GDS, with the kit's cell layouts merged
        (``scripts/gds_merge.py``)
-     - the sign-off's LVS and DRC (258 rules, no judged marker) read the
-       same file and pass
+     - the sign-off's LVS and DRC read the same file and pass. The DRC deck
+       ran 258 rules on 98 of the die's 486 windows with no judged marker
+       (104,532 markers in 14 rules that stock blocks break too are not
+       judged), and the other 388 windows were not checked. LVS traced the
+       metal and vias to the cells' pins, 95,190 nets with no open or short,
+       and extracted no device, since the kit has no LVS deck
    * - LEF, ``implied_pricer.lef``
      - ``flow/views.tcl``: the router's abstract with every layer in use
        obstructed, clipped to the L, M9 less the supply pin shapes, and the
@@ -788,11 +922,11 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
      - ``flow/views_corner.tcl``
      - ``flow/views_check_liberty.tcl`` in OpenSTA: 288 pins with their
        directions at each corner, and the clock to output of each of 128
-       outputs growing from fast to typical to slow (latest 378.1, 479.5
-       and 657.6 ps). Passes
+       outputs growing from fast to typical to slow (latest 387.2, 492.6
+       and 685.4 ps). Passes
    * - SPEF, ``implied_pricer_slow.spef`` and the others
      - ``flow/views_corner.tcl``, OpenRCX with the kit's rules
-     - read back in the same session. 964 drivers have no parasitics (see
+     - read back in the same session. 966 drivers have no parasitics (see
        `Caveats`_)
    * - SDC, ``implied_pricer_func.sdc`` and ``implied_pricer_shift.sdc``
      - ``flow/views_sdc.tcl``, with both corners loaded as in the flow
@@ -826,16 +960,24 @@ Caveats
   its power, and with that the static drop.
 - The kit's extraction rules and technology LEF give vias no resistance, so
   the SPEF and every extracted figure count none. The global-route
-  estimate, which does, is up to 3.09% slower on one of the 200 worst paths
-  at SS and 0.81% slower on their mean, with 1.58% more wire capacitance,
-  all inside the specification's 5% (``make rc-correlation``).
-- Of the 964 drivers without parasitics in the SPEF, 868 are the open
+  estimate, which does, is up to 4.89% slower on one of the 200 worst paths
+  at SS (the path to ``g_bank[0].u_bank.entry_first[57]``) and 2.21% slower
+  on their mean, with 0.12% more wire capacitance over the 94,253 signal
+  nets, all inside the specification's 5% (``make rc-correlation`` on the
+  routed database of that run's build). The worst path is 0.11 points under
+  the bound (release 2.0: 3.09%). On the 935 clock nets, which the bound
+  does not cover, the estimate has 12.99% more capacitance.
+- Of the 966 drivers without parasitics in the SPEF, 868 are the open
   outputs of the spare gates and spare ties, 8 are the unread tie-high cells
-  of the metal revision and 88 are ``CON`` outputs of adder cells that drive
-  no load. None has a wire. We counted them in the views' netlist.
+  of the metal revision and 90 are ``CON`` outputs of full adder cells
+  (``FAx1_ASAP7_75t_L``) that drive no load. None has a wire. We counted
+  them with OpenSTA's ``report_parasitic_annotation`` on the views' netlist
+  and typical SPEF.
 - The joint of the chip's grid to the M9 straps, by Pad to M9 vias or M9
   shapes on the pin shapes, is untried in a chip flow (see `Power`_). The LEF
   leaves Pad open over the whole L, so a chip router may take signals over
   the block on Pad.
 - The 66 spare flops are clocked in every cycle and add to the clock power,
-  which the workload's figure includes.
+  which the workload's figure includes. The spares take 0.066 mW of the
+  standard cells' 9.70 mW (``scripts/power_by_class.tcl``, in the power and
+  area reports).

@@ -2262,7 +2262,7 @@ also runs with a second seed, and resets with a short, randomly initialised star
      - leg counts 4 to 20, every tick, remainders, the top of the range and
        offer overflow
    * - ahb
-     - register map (``ID`` 0x4950_0201), sizes, errors, wait states, the
+     - register map (``ID`` 0x4950_0300), sizes, errors, wait states, the
        ``STATUS`` write's OKAY with no wait state and the ``ID`` write's
        ERROR, and writes during the core reset, with the AHB-Lite protocol
        checker
