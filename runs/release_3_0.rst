@@ -18,8 +18,14 @@ Release 3.0's flow and layout are those of commit 963db7a, whose recording run w
 
 The recording run's clone was made at 963db7a and built from an empty folder with ``make all`` (18
 minutes, layout at its default six threads), then ran ``make signoff SIGNOFF_FLAGS=--record`` (73
-minutes). The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 212dba7 with an
-empty build folder, had not ended when this record was written.
+minutes). The first release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 212dba7 with an
+empty build folder (70 minutes), ended ``SIGNOFF FAIL implied_pricer: 29 passed; failed: faults; not
+applicable: frozen, antenna, rebuilt, levels``, with the record check 21 of 21. The faults group could
+not run: each of its 22 items ended ``the project could not be copied: [Errno 28] No space left on
+device``, since the machine's disk held the clones of the earlier trials as well; the project checks
+``unit``, ``route-check-cases``, ``clock-slew`` and ``clock-slew-case`` failed with empty logs at the
+same time. The trials' clones were deleted (99 GB free after), and the release run was started again in
+a fresh clone of 8d6273d, whose commits since 212dba7 change documents only.
 
 What changed and why
 --------------------
