@@ -62,7 +62,11 @@ the gate in front of ``ahb_hreadyout``'s register, which release 3.0's
 netlist builds as an ``AO32x1_ASAP7_75t_L``. The case now names its pins
 ``A1`` and ``B1`` (212dba7) and fails the proof as it must; the proof that the
 placed netlist equals the RTL (``make equiv-placed``) passed in the same
-build. The release run is recorded in ``runs/release_3_0.rst``.
+build. The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of 7390cb7 with an empty build folder, built the same layout (final DEF
+md5 69ef717f) and ended SIGNOFF PASS implied_pricer, 30 groups passed (record
+21 of 21, planted faults 28 of 28), with every project check passing; it is
+recorded in ``runs/release_3_0.rst``.
 
 The outline, supply and pin tables are generated from the block's LEF (see
 `Views`_).

@@ -238,6 +238,12 @@ Its routed block has 104,885 instances, of which 4,237 are tap and end-cap
 cells and 996 the spare cells with their input ties (*Spare cells and the
 metal revision*).
 
+Release 3.0's RTL synthesizes to 82,358 standard cells and ten SRAMs (the
+sign-off's ``synth_cells``). Its routed block has 96,441 instances, with the
+same 4,237 tap and end-cap cells and 996 spare cells and input ties: the 36
+clock gates take the hold multiplexers of 1,872 register bits, and the flow
+adds fewer buffers (*Release 3.0, power and area recovery*).
+
 The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
 came before the cycle-level design and was not split by unit. The walkers
 hold 63% of the built cells. Each carries 32-bit quantities and prices for 20

@@ -25,7 +25,28 @@ not run: each of its 22 items ended ``the project could not be copied: [Errno 28
 device``, since the machine's disk held the clones of the earlier trials as well; the project checks
 ``unit``, ``route-check-cases``, ``clock-slew`` and ``clock-slew-case`` failed with empty logs at the
 same time. The trials' clones were deleted (99 GB free after), and the release run was started again in
-a fresh clone of 8d6273d, whose commits since 212dba7 change documents only.
+a fresh clone of 8d6273d, whose commits since 212dba7 change documents only; that run was cut off with
+its machine before it ended, and gave no verdict.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 7390cb7 (release 3.0's
+commit; its commits since 212dba7 change documents only) with an empty build folder, on a new machine with
+111 GB free at the start. It took 68 minutes from the empty folder (``real 67m32.513s``), built the same
+final DEF as the recording run (md5 69ef717f), and make ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       28 of 28 items passed, 793 s
+   PASS  record       21 of 21 items passed, 0 s
+
+Every project check passed, with the failing cases of each failing as they must; the figures of the
+checks equal the recording run's (scan flush 21,834 bits, SLVT 2.95%, SRAM lead 47.5 to 54.5 ps,
+clock-network slew 50.7 ps at SS and 38.2 ps at TT, RC correlation +0.12 / +2.21 / +4.89%, stage
+margins met, the routed floorplan check, the spare table, the revision turn, the unit benches), and
+``swap_gate_pins`` now fails the proof as it must (eqcheck exit 1). After the sign-off the power and
+area reports read its report folder: 9.7000 mW of standard cells, 14,089 cells added after synthesis,
+13,015 of 16,516 registers behind a gate, and 33,943 timed endpoints with none under 0 ps.
 
 What changed and why
 --------------------

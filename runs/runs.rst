@@ -209,5 +209,19 @@ commit and the command that made it.
      - 0 (router's checker)
      - 96,441 with taps and spares
      - 13,892 standard cells (sign-off)
+   * - Release 3.0 (``release_3_0.rst``)
+     - 963db7a, then 7390cb7
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clone built from an empty folder, then
+       ``SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder
+     - to GDS, views, whole sign-off; SIGNOFF PASS in both (record 21 of 21, faults 28 of 28 in the
+       release run); same final DEF (md5 69ef717f)
+     - +71.9; sign-off +81.5
+     - 0
+     - +9.7; sign-off +9.7
+     - 0
+     - 0; sign-off drc passes
+     - 96,441 with taps and spares
+     - 13,892 standard cells (sign-off), 9.700 mW
+
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
