@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.2412,
-      "target_ns": 1.2412
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "clk_fabric",

@@ -1,7 +1,7 @@
 # Times in ps, loads in fF (the kit's Liberty units).
 
 # CLOCKS
-set core_period 1241.2
+set core_period 1000.0
 set fabric_period 2500.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]

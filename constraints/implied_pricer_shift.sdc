@@ -3,7 +3,7 @@
 # CLOCKS
 # Both clocks shift at 100 MHz
 set shift_period 10000.0
-set core_period 1241.2
+set core_period 1000.0
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 create_clock -name clk_fabric -period $shift_period [get_ports clk_fabric]
 set_clock_uncertainty -setup 37 [all_clocks]

@@ -426,7 +426,7 @@ The slave serves word transfers only. A transfer is an address phase with
    * - 0x100
      - ``ID``
      - read
-     - 0x4950_0300
+     - 0x4950_0400
      - block identity and release (`ID fields`_)
    * - 0x104
      - ``STATUS``
@@ -452,10 +452,10 @@ ID fields
      - 0x4950
    * - 15:8
      - base-layer release
-     - 3 for release 3.0
+     - 4 for release 4.0
    * - 7:0
      - metal revision
-     - 0 for release 3.0, one more for each metal-only release on the same
+     - 0 for release 4.0, one more for each metal-only release on the same
        base layers
 
 A metal-only release changes bits 7:0 only, by rewiring tie cells, and its ID
@@ -487,6 +487,10 @@ revision of release 1.0.
      - 0x4950_0300
      - base-layer release with bit 4 in its base layers, as release 2.1
        specifies it
+   * - 4.0
+     - 0x4950_0400
+     - base-layer release for the 1.000 GHz core clock, with release 3.0's
+       function
 
 Releases 1.1 and 2.0 read ``STATUS`` bit 4 as 0 and ignore it in a write.
 Release 1.0 reads bits 3 and 4 as 0, and a ``STATUS`` write gets ERROR there.

@@ -2169,6 +2169,208 @@ as much clock power as it saves, and a flop that a metal ECO takes must be
 clocked without a base-layer change. They stay on the free tree.
 
 
+Release 4.0, 1 GHz speed grade
+==============================
+
+Release 4.0 is a base-layer release for the product's faster grade, which
+runs the core clock at 1.000 GHz (period 1.000 ns) to cut the pricer's
+latency from 27.3 ns to 22.0 ns (22 cycles). The decoder and the trigger
+block move to the same clock, and their port budgets stay in nanoseconds.
+The corner is unchanged (SS, 0.63 V, 100 C, 5% OCV, 37 ps setup and 8 ps
+hold uncertainty), and so are the outline, the pins and their order, the
+function, the modes and the tests. ``ID`` reads 0x4950_0400 (base-layer
+release 4, metal revision 0) with the revision ties at 0x00. The RTL, the
+floorplan inside the outline and the flow may change, each change with its
+reason from a report.
+
+Every other target stands: setup and hold at SS, hold at FF, SLVT at most
+35% of instances, IR drop 2% a rail, signals on M1 to M7, clock slew at
+every clock-network pin at most 60 ps at SS and TT, the SRAM clock lead,
+RC correlation within 5%, spare cells, balanced and flushed scan chains, no
+repair cell in an SRAM pin channel, stage margins from measured losses, and
+the coverage and mutant bars.
+
+Fixed by the locked bench
+-------------------------
+
+The top-level bench is locked. Its run fails when the latency of an
+isolated top-level update passes 22 cycles (the worst case of *Latency
+budget*), and its checks assume six record buffer entries a side. The 24
+cycles of the requirements therefore leave no cycle to spend here: no
+stage may be added on the path from an accepted update to its first
+record, and the output buffer keeps its depth. Work moves between the
+existing stages, or out of the path, instead. The bench passes all 12 runs
+at 1.000 ns on release 3.0's sources with its figures unchanged (level
+interval 3, update interval 16, latency 22 cycles).
+
+Goals
+-----
+
+The goals of ``signoff/implied_pricer.toml`` change with this release:
+
+- the core period: ``clk_core`` at 1.000 ns in ``design.json`` (period and
+  target) and in both SDCs, and the signed-off ``period_clk_core_ns`` at
+  most 1.000;
+- standard-cell power (``power_mw - macro_power_mw``) on the locked
+  workload at 1.000 GHz at most 110% of release 3.0's energy per core
+  cycle: 9.700 mW x 1.2412 x 1.10 = 13.244 mW (release 3.0's recording
+  run at 963db7a);
+- standard-cell area (``cell_area_um2``) at most 105% of release 3.0's
+  13,892.2 um2, that is 14,586.8 um2, which is also under release 2.1's
+  14,761.1 um2.
+
+The headroom for the next metal ECO stays 45 ps of routed setup slack at
+SS. It was set from release 2.1's own ECO (14.2 ps) and the flow's
+run-to-run noise (about 30 ps), and neither scales with the period: spare
+gates are as slow at 1.000 ns as at 1.2412 ns. At 1.000 ns it is 4.5% of
+the period instead of 3.6%.
+
+The release record also gives, with no bar: standard-cell power at 805.66
+MHz on the same layout and workload, latency in ns, the SLVT share, hold
+cells, and setup at 1.2412 ns on the same layout, which decides whether
+the 805.66 MHz product can take this release.
+
+Baseline
+--------
+
+Measured before any change (``runs/speed_grade_baseline.rst``, where each
+figure names its run). Release 3.0's routed layout timed at 1.000 ns, with
+nothing else changed, has a worst setup slack of -169.3 ps at SS and 1,711
+failing endpoints of 33,943. The failing paths are deep logic, not wire:
+97 to 99% of their delay is in cells. By class:
+
+- update dispatch, ingest to the bank queues: 761 endpoints, worst -102.4
+  ps, 21 cells with 9 to 11 buffers, worst toward the west arm's banks;
+- the walkers' step (bank minimum to step minimum, step minimum to the
+  slots' remaining quantities): 351 endpoints, worst -133.7 ps, 24 to 26
+  cells;
+- the rest of the walkers: the price stage's partial products (worst
+  -155.4 ps, 22 to 26 cells, half of them SLVT already), the bank partials
+  and the port requests: 393 endpoints;
+- the update engine's announce to the trigger (``job_row`` to the
+  protected and offered strategy): 104 endpoints, worst -169.3 ps, 24 to 29
+  cells;
+- ``imp_ready`` to the output register: 76 endpoints, worst -162.7 ps, 11
+  cells with 5 buffers;
+- inside the update engine: 25 endpoints, worst -25.9 ps.
+
+The port budgets leave, at 1.000 ns and less the setup uncertainty, 528
+ps inside for the ``upd_`` inputs and ``upd_ready`` and 403 ps for
+``imp_ready`` and the ``imp_`` outputs. Release 3.0 uses 356 ps on the
+``upd_`` inputs (+94.0 ps), 55 on ``upd_ready``, 92 on the ``imp_``
+outputs, but 487 ps on ``imp_ready``, which is the one port group over its
+share.
+
+A trial layout of release 3.0's sources with only the period changed
+shows what the flow alone does. Synthesis meets 1.000 ns by its own
+estimate with 3 ps to spare. Placement's repair, which changes only the
+cells of the failing paths, makes no change and leaves -105.5 ps, 179 ps
+short of the placement margin of 74 ps. The tree stage's repair then
+resizes about 33,700 cells and adds 3,700, and the route closes at +43.5
+ps setup and +11.2 ps hold, but the schedule of stage margins fails at
+placement. The RTL must therefore take the deep paths out, so that
+placement meets its margin without a design-wide resize.
+
+Measures
+--------
+
+Each measure gives the paths it addresses, the expected gain, its cost and
+its risks. None adds a cycle of latency or a multicycle path.
+
+*Output stage with imp_ready as a select only (adopted).* Paths:
+``imp_ready`` to the 76 bits of the output register, -162.7 ps. The next
+record is prepared in a register, so that ``imp_ready`` only chooses
+between holding and loading the output register, through its buffer tree
+and one multiplexer level. Expected: about 150 ps on these paths, which
+then fit the 403 ps share. Cost: up to 76 flops, about 30 um2 and their
+clock power behind the arbiter's gates. Risk: the valid/ready behaviour at
+``imp_`` and the credit return, which the bench's back-pressure, stall and
+alternation checks cover, with the buffer depth unchanged.
+
+*Busy test in the trigger from coverage by bank and row (adopted).* Paths:
+the engine's announce (``job_row``, ``job_side``) to the trigger's
+protected and offered strategy, -169.3 ps, 24 to 29 cells. The definitions
+change only through the copy, so which strategies cover a bank's row is
+known ahead of any announce; the test becomes a lookup by the announcing
+bank and row, and the round-robin choice no longer waits for it.
+Expected: 150 ps or more. Cost: a few hundred cells at most. Risk: the
+cancel must still fall in the announce cycle (DR-01), which the shifts run
+and its planted fault cover.
+
+*Dispatch decoded at the input register (adopted).* Paths: ingest to the
+bank queues, -102.4 ps, 761 endpoints. The target bank is decoded from the
+contract at the input register, so each bank's queue sees a registered
+select, and the queue-full test for ``upd_ready`` reads registered state.
+Expected: 100 ps or more. Cost: ten select flops and some duplicated
+decode. Risk: ``upd_ready``'s behaviour at the port, which the interface
+specification fixes and the throughput and reset runs check.
+
+*Update engine's next state (adopted).* Paths: the engine's state to its
+counts and head pointers, -25.9 ps. Flat decodes of the state and the move
+count. Expected: 50 ps. Cost: small.
+
+*Price stage rebalanced (adopted).* Paths: reciprocal and biased sum to
+the partial products, -155.4 ps, and the products to the rounded price.
+The multiply keeps its stage count and moves work between its stages
+(narrower partial products, the carry-save reduction split across the
+existing registers), since the latency has no cycle to spare. Expected:
+150 ps. Cost: some flops and area in both price stages. Risk: exactness,
+which the unit bench's exhaustive reciprocal check and the offer-rounding
+run cover.
+
+*Walker step rebalanced inside its three cycles (adopted).* Paths: bank
+minimum to step minimum and step minimum to the remaining quantities,
+-133.7 ps. The recurrence stays three register stages; the minimum tree's
+levels are shared out evenly between stages 1 and 2, and stage 3's zero
+test reads flags made in stage 2 beside the minimum instead of a 32-bit
+compare after the subtract. Expected: 130 ps. Cost: a few hundred flops
+and comparators. Risk: a changed tie rule or advance, which the bench's
+every-record check against the model covers.
+
+*Placement's repair (kept as it is, unless the RTL falls short).* With the
+deep paths gone, placement should meet its margin by changing the cells of
+the few paths left under it, as in release 3.0. If it does not, placement
+repairs the whole design to its margin, as the tree stage does now, with
+the area and power goals as the bound.
+
+*SLVT by timing.* The repair stages pick the threshold by slack, as
+before; release 3.0 used 2.95% SLVT, the trial about the same order. SLVT
+is spent only where repair puts it on failing paths; the project's Vt
+report checks the 35% on the routed layout. No cell is made SLVT by hand.
+
+*Floorplan (judged, unchanged).* The failing paths hold 1 to 6% wire. The
+west arm's banks are the dispatch's far end, and the dispatch measure
+takes that path's logic out. Moving banks inside the fixed outline would
+change the SRAM channels, the power grid and the pin channels for no
+path that the reports blame on distance.
+
+*Useful skew (judged, not taken).* Only the SRAM lead, which the
+specification states and proves, shifts a clock on purpose. Skewing the
+step's registers would move slack round the recurrence, whose three
+stages are all near the limit, and would cost hold at FF and the scan
+shift's hold; nothing in the baseline calls for it.
+
+*A multicycle path on the price stage or the dispatch (rejected).* The
+architecture forbids it for the multiply, and the dispatch's rate of one
+update in 16 cycles does not hold in every cycle of the queue's logic.
+
+Risks at the new period
+-----------------------
+
+- Hold: the same cells and corners, so hold at FF moves only with the
+  added fast cells on short paths; hold repair works to its margins as
+  before and the hold cells are counted.
+- Crossings: the bound is one core period without clock latency, now
+  1.000 ns, below the locked 1.2412 ns. The handshake's levels and the
+  definition payload each reach one synchronizer or capture register.
+- SRAM lead: the 40 to 60 ps lead at FF is a delay in the tree, not a
+  share of the period, and the read path keeps about 650 ps at 1.000 ns.
+- Scan shift runs at 100 MHz as before.
+- RC correlation: more or larger buffers from repair can move the worst
+  path's figure, which sat at 4.89% in release 3.0; the release run
+  measures it on its own layout.
+
+
 Verification plan
 =================
 

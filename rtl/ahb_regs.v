@@ -29,7 +29,7 @@ module ahb_regs (
 );
 
     localparam [15:0] PART = 16'h4950;
-    localparam [7:0]  BASE_RELEASE = 8'h03;
+    localparam [7:0]  BASE_RELEASE = 8'h04;
     localparam [4:0]  LAST_DEFINITION = 5'd23;
 
     // ADDRESS PHASE DECODE

@@ -83,21 +83,25 @@ modes = ["func"]
 reason = "the pin reaches the first distribution flop only through the scan-mode select, which func holds at the synchronizer's output"
 
 # GOALS
-# Release 3.0's recovery, against release 2.1's release run (make signoff SIGNOFF_FLAGS=--release at
-# 31fa3d1) on the same locked workload. Standard-cell power is power_mw less macro_power_mw: 65.1915 -
-# 52.9995 = 12.1920 mW, of which 90% is 10.9728. Standard-cell area is cell_area_um2 as the sign-off gives
-# it, which holds no SRAM (its utilisation_pct is cell_area_um2, taps and macro_area_um2 over the core):
-# release 2.1's 14761.142 um2, of which 95% is 14023.085. That bar is stricter than 95% of cell_area_um2
-# less the SRAMs' 3611.52 um2, which would allow 14203.661.
+# Release 4.0, the 1 GHz grade, against release 3.0's recording run (make signoff SIGNOFF_FLAGS=--record
+# at 963db7a) on the same locked workload. The core clock signs off at 1.000 ns at most, read from the
+# figure period_clk_core_ns. Standard-cell power is power_mw less macro_power_mw: release 3.0 had 9.700 mW
+# at 805.66 MHz, and 110% of that energy per core cycle at 1.000 GHz is 9.700 x 1.2412 x 1.10 = 13.244 mW.
+# Standard-cell area is cell_area_um2, which holds no SRAM: 105% of release 3.0's 13892.2 um2 is 14586.8,
+# under release 2.1's 14761.1.
+[[goal]]
+figure = "period_clk_core_ns"
+max = 1.0
+
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.9728
+max = 13.244
 
 [[goal]]
 figure = "standard_cell_area_um2"
 value = "cell_area_um2"
-max = 14023.085
+max = 14586.8
 
 # PLANTED FAULTS
 # One for each review finding that a bench covers, and a synchronizer cut short for the crossing check

@@ -308,7 +308,7 @@ module tb_fabric;
                 $display("%t read %h got %h expected %h", $realtime, data_addr, hrdata, word_of(model[data_addr[6:2]]));
                 fail("definition read data");
             end
-            if (data_addr == 12'h100 && hrdata != 32'h4950_0300) fail("identity");
+            if (data_addr == 12'h100 && hrdata != 32'h4950_0400) fail("identity");
             if (data_addr == 12'h104) begin
                 status_reads = status_reads + 1;
                 if (data_dropped) dropped_reads = dropped_reads + 1;
