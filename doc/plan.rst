@@ -258,18 +258,22 @@ Ingest
 ------
 
 The input register takes an update when ``upd_valid`` and ``upd_ready`` are
-both high. In the next cycle ingest drops the malformed kinds that it can
-judge alone (a contract above 39, the reserved action, a new or change with
-zero quantity), finds the bank (contract mod 10) and row (contract div 10) in a
-40-entry table and pushes the update into that bank's queue from registers.
+both high. On the way in, ingest finds the bank (contract mod 10) and row
+(contract div 10) in a 40-entry table and judges the malformed kinds that it
+can judge alone (a contract above 39, the reserved action, a new or change
+with zero quantity). In the next cycle a malformed update is dropped, and any
+other is offered to its bank from registers: one offer bit per bank, with the
+fields on wires shared by all banks. The bank writes the update into its
+queue at the edge that ends that cycle when the queue has room, and the
+update leaves the input register at the same edge.
 
 - ``upd_ready`` is a register. It is high when the input register will be
   empty in the next cycle and no clear is running, so ingest takes at most one
   update every two cycles.
-- An update stays in the input register while its bank's queue is full, or
-  while that bank was pushed in the previous cycle (the queue's full flag is a
-  register and one cycle late). ``upd_ready`` then stays low and updates for
-  every bank wait.
+- An update stays in the input register while its bank's queue is full. The
+  queue's full flag is a register of the bank that already counts a write at
+  its own edge, so ingest and the bank judge room from the same flag.
+  ``upd_ready`` then stays low and updates for every bank wait.
 
 Ladder banks and the update engine
 ----------------------------------
@@ -280,8 +284,10 @@ both in registers of the bank's engine. Level L of a ladder is the word at
 ``(head + L) mod 16``. Every word outside the filled levels is kept empty, so
 a walker that reads past the last level reads an empty word.
 
-The queue holds two entries in order. An update that reaches an empty queue
-while the engine is idle is decided in the cycle it arrives. At the decision
+The queue holds two entries in order. An update is decided from the cycle
+after its write into the queue, so one that reaches an empty queue while the
+engine is idle is decided in the second cycle after it is taken. Both entries
+are checked at once and the read pointer picks the result. At the decision
 the engine drops an update that the ladder's count rules out (a new above the
 level count, a change or delete at or above it) without any access. It does
 not start an update whose ladder is held by the trigger, and that entry and the
@@ -874,7 +880,8 @@ is queued and ``imp_ready`` is high.
      - the update is captured on ``upd_``
    * - Dispatch
      - 1
-     - drops, decode, push into the bank queue from registers
+     - the offer from registers (decode and drop judged at the input
+       register), written into the bank queue at the end of the cycle
    * - Decision and busy
      - 1
      - the engine decides the update, and busy rises in the next cycle
@@ -914,7 +921,7 @@ loading on the same banks, its reads can delay this walk's load by up to four
 cycles, and with a walker requesting, the final write can wait up to two
 cycles for the port.
 
-The units' own benches measured 3 cycles from the push into the queue to
+The units' own benches measured 4 cycles from the write into the queue to
 ``upd_done`` for all three level-0 actions, and 13 to 16 cycles from the take
 to ``imp_valid`` with the other side idle, which match the table. The
 top-level bench measures ``top_latency_cycles`` over new, change and delete at

@@ -66,7 +66,7 @@ module implied_pricer #(
     );
 
     // INGEST
-    wire [9:0]  q_push;
+    wire [9:0]  q_offer;
     wire [1:0]  q_action;
     wire        q_side;
     wire [1:0]  q_row;
@@ -87,7 +87,7 @@ module implied_pricer #(
         .upd_data     (upd_data),
         .upd_ready    (upd_ready),
         .clear_active (clear_active),
-        .q_push       (q_push),
+        .q_offer      (q_offer),
         .q_action     (q_action),
         .q_side       (q_side),
         .q_row        (q_row),
@@ -132,7 +132,7 @@ module implied_pricer #(
                 .clk                  (clk_core),
                 .rst_n                (core_rst_n),
                 .scan_en              (scan_en),
-                .q_push               (q_push[b]),
+                .q_offer              (q_offer[b]),
                 .q_action             (q_action),
                 .q_side               (q_side),
                 .q_row                (q_row),

@@ -1,4 +1,4 @@
-// Leg update input register, decode and dispatch to the bank queues.
+// Leg update input register with the bank decode, and the offer to the bank queues.
 module ingest (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,13 +11,13 @@ module ingest (
     input  wire        clear_active,   // any bank still clearing
 
     // BANK QUEUES
-    output reg  [9:0]  q_push,
-    output reg  [1:0]  q_action,
-    output reg         q_side,
-    output reg  [1:0]  q_row,
-    output reg  [3:0]  q_level,
-    output reg  [31:0] q_price,
-    output reg  [31:0] q_qty,
+    output reg  [9:0]  q_offer,        // the held update, one bit for its bank
+    output wire [1:0]  q_action,
+    output wire        q_side,
+    output wire [1:0]  q_row,
+    output wire [3:0]  q_level,
+    output wire [31:0] q_price,
+    output wire [31:0] q_qty,
     input  wire [9:0]  q_full,
 
     output reg         update_dropped  // a malformed update left in the cycle before
@@ -25,30 +25,6 @@ module ingest (
 
     localparam ACTION_DELETE   = 2'd2;
     localparam ACTION_RESERVED = 2'd3;
-
-    // INPUT REGISTER
-    reg        held_valid;
-    reg [76:0] held_data;
-    wire       accept;
-    wire       leave;
-
-    assign accept = upd_valid & upd_ready;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            held_valid <= 1'b0;
-        end else if (accept) begin
-            held_valid <= 1'b1;
-        end else if (leave) begin
-            held_valid <= 1'b0;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (accept) begin
-            held_data <= upd_data;
-        end
-    end
 
     // FIELDS
     wire [1:0]  action;
@@ -58,12 +34,12 @@ module ingest (
     wire [31:0] price;
     wire [31:0] qty;
 
-    assign action   = held_data[76:75];
-    assign side     = held_data[74];
-    assign contract = held_data[73:68];
-    assign level    = held_data[67:64];
-    assign price    = held_data[63:32];
-    assign qty      = held_data[31:0];
+    assign action   = upd_data[76:75];
+    assign side     = upd_data[74];
+    assign contract = upd_data[73:68];
+    assign level    = upd_data[67:64];
+    assign price    = upd_data[63:32];
+    assign qty      = upd_data[31:0];
 
     // CONTRACT TO BANK AND ROW
     reg [3:0] bank;
@@ -118,28 +94,8 @@ module ingest (
         endcase
     end
 
-    // DROPS
-    wire drop;
-    wire zero_quantity;
-
-    assign zero_quantity = (qty == 32'd0) & (action != ACTION_DELETE);
-    assign drop = ~contract_valid | (action == ACTION_RESERVED) | zero_quantity;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            update_dropped <= 1'b0;
-        end else begin
-            update_dropped <= held_valid & drop;
-        end
-    end
-
-    // DISPATCH
-    // The queue full flag comes back one cycle late, so a bank pushed in the
-    // previous cycle takes no push in this one.
-    reg  [9:0] bank_select;
-    wire       bank_open;
-    wire       dispatch;
-    integer    index;
+    reg [9:0] bank_select;
+    integer   index;
 
     always @(*) begin
         bank_select = 10'd0;
@@ -150,30 +106,74 @@ module ingest (
         end
     end
 
-    assign bank_open = ~|(bank_select & (q_full | q_push));
-    assign dispatch  = held_valid & ~drop & bank_open;
-    assign leave     = held_valid & (drop | bank_open);
+    // DROPS
+    wire drop;
+    wire zero_quantity;
+
+    assign zero_quantity = (qty == 32'd0) & (action != ACTION_DELETE);
+    assign drop = ~contract_valid | (action == ACTION_RESERVED) | zero_quantity;
+
+    // INPUT REGISTER
+    // The bank is decoded on the way in, so the offer to each bank leaves
+    // a register and the queue-full test is one gate.
+    reg         held_valid;
+    reg         held_drop;
+    reg  [1:0]  held_action;
+    reg         held_side;
+    reg  [1:0]  held_row;
+    reg  [3:0]  held_level;
+    reg  [31:0] held_price;
+    reg  [31:0] held_qty;
+    wire        accept;
+    wire        leave;
+
+    assign accept = upd_valid & upd_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            q_push <= 10'd0;
-        end else if (dispatch) begin
-            q_push <= bank_select;
-        end else begin
-            q_push <= 10'd0;
+            held_valid <= 1'b0;
+            q_offer    <= 10'd0;
+        end else if (accept) begin
+            held_valid <= 1'b1;
+            q_offer    <= drop ? 10'd0 : bank_select;
+        end else if (leave) begin
+            held_valid <= 1'b0;
+            q_offer    <= 10'd0;
         end
     end
 
     always @(posedge clk) begin
-        if (dispatch) begin
-            q_action <= action;
-            q_side   <= side;
-            q_row    <= row;
-            q_level  <= level;
-            q_price  <= price;
-            q_qty    <= qty;
+        if (accept) begin
+            held_drop   <= drop;
+            held_action <= action;
+            held_side   <= side;
+            held_row    <= row;
+            held_level  <= level;
+            held_price  <= price;
+            held_qty    <= qty;
         end
     end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            update_dropped <= 1'b0;
+        end else begin
+            update_dropped <= held_valid & held_drop;
+        end
+    end
+
+    // DISPATCH
+    // The bank pushes the offered update at the edge where its queue is not
+    // full, and the update leaves the input register at that same edge. A
+    // dropped update has no offer and leaves at once.
+    assign leave = held_valid & ~|(q_offer & q_full);
+
+    assign q_action = held_action;
+    assign q_side   = held_side;
+    assign q_row    = held_row;
+    assign q_level  = held_level;
+    assign q_price  = held_price;
+    assign q_qty    = held_qty;
 
     // READY
     // Registered, so it is high only when the input register is empty in the

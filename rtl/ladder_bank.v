@@ -7,7 +7,7 @@ module ladder_bank #(
     input  wire        scan_en,
 
     // UPDATE QUEUE
-    input  wire        q_push,
+    input  wire        q_offer,        // ingest holds an update for this bank
     input  wire [1:0]  q_action,
     input  wire        q_side,
     input  wire [1:0]  q_row,
@@ -52,20 +52,21 @@ module ladder_bank #(
     localparam ACTION_NEW      = 2'd0;
     localparam ACTION_DELETE   = 2'd2;
 
-    localparam STATE_IDLE  = 3'd0;
-    localparam STATE_PLAN  = 3'd1;
-    localparam STATE_READ  = 3'd2;
-    localparam STATE_WAIT  = 3'd3;
-    localparam STATE_WRITE = 3'd4;
-    localparam STATE_FINAL = 3'd5;
+    // Bit 2 is set in the states that use the SRAM port.
+    localparam STATE_IDLE  = 3'b000;
+    localparam STATE_PLAN  = 3'b001;
+    localparam STATE_WAIT  = 3'b010;
+    localparam STATE_READ  = 3'b100;
+    localparam STATE_WRITE = 3'b101;
+    localparam STATE_FINAL = 3'b110;
 
     // ENGINE CLOCK GATE
     wire engine_clk;
     wire engine_enable;
     reg  [2:0] state;
-    reg        entry_valid_first;
+    reg  [1:0] entry_valid;
 
-    assign engine_enable = ~rst_n | q_push | entry_valid_first | (state != STATE_IDLE) | upd_done;
+    assign engine_enable = ~rst_n | q_offer | (|entry_valid) | (|state) | upd_done;
 
     clock_gate u_gate (
         .clk     (clk),
@@ -107,12 +108,14 @@ module ladder_bank #(
     // An unused cycle goes to the other walker first (bid before offer in phase 2).
     wire engine_request;
     wire engine_write;
+    wire engine_final;
     wire bid_grant;
     wire offer_grant;
     wire engine_grant;
 
-    assign engine_request = (state == STATE_READ) | (state == STATE_WRITE) | (state == STATE_FINAL);
-    assign engine_write   = (state == STATE_WRITE) | (state == STATE_FINAL);
+    assign engine_request = state[2];
+    assign engine_write   = state[2] & (state[1] | state[0]);
+    assign engine_final   = state[2] & state[1];
 
     assign bid_grant = ~clear_active & bid_rd_req
                      & ((phase == 2'd0)
@@ -124,7 +127,9 @@ module ladder_bank #(
                         | ((phase == 2'd0) & ~bid_rd_req)
                         | ((phase == 2'd2) & ~engine_request & ~bid_rd_req));
 
-    assign engine_grant = ~clear_active & engine_request & ~bid_grant & ~offer_grant;
+    // The engine's grant in a flat form: its own phase, or neither walker
+    // asking. Phase 2 is the only phase with bit 1 set.
+    assign engine_grant = ~clear_active & engine_request & (phase[1] | ~(bid_rd_req | offer_rd_req));
 
     assign bid_rd_grant   = bid_grant;
     assign offer_rd_grant = offer_grant;
@@ -189,7 +194,7 @@ module ladder_bank #(
 
     assign sram_ce    = clear_active | bid_grant | offer_grant | engine_grant;
     assign sram_we    = clear_active | (engine_grant & engine_write);
-    assign sram_wdata = clear_active ? 64'd0 : ((state == STATE_FINAL) ? job_word : move_data);
+    assign sram_wdata = clear_active ? 64'd0 : (engine_final ? job_word : move_data);
 
     ladder_sram u_sram (
         .clk   (clk),
@@ -201,20 +206,24 @@ module ladder_bank #(
     );
 
     // QUEUE
-    // Two entries; an update that arrives at an empty queue with the engine idle
-    // starts in its arrival cycle.
-    reg [72:0] entry_first;
-    reg [72:0] entry_second;
-    reg        entry_valid_second;
+    // Two entries in order. An update offered by ingest is written at the edge
+    // where the queue is not full, and is decided from the next cycle on.
+    reg  [72:0] entry [0:1];
+    reg         write_pointer;
+    reg         read_pointer;
+    wire        push;
     wire [72:0] incoming;
     wire [72:0] candidate;
     wire        candidate_valid;
 
+    assign push            = q_offer & ~q_full;
     assign incoming        = {q_action, q_side, q_row, q_level, q_price, q_qty};
-    assign candidate       = entry_valid_first ? entry_first : incoming;
-    assign candidate_valid = entry_valid_first | q_push;
+    assign candidate       = entry[read_pointer];
+    assign candidate_valid = entry_valid[read_pointer];
 
     // CANDIDATE CHECK
+    // Both entries are checked at once and the read pointer picks the result,
+    // so the wide entry multiplexer stays off the decision path.
     wire [1:0]  candidate_action;
     wire        candidate_side;
     wire [1:0]  candidate_row;
@@ -222,8 +231,11 @@ module ladder_bank #(
     wire [2:0]  candidate_ladder;
     wire [4:0]  candidate_count;
     wire [7:0]  hold_local;
+    wire [1:0]  entry_held;
+    wire [1:0]  entry_drop;
     wire        candidate_held;
     wire        candidate_drop;
+    wire        engine_idle;
     wire        engine_free;
     wire        take;
     wire        start;
@@ -242,15 +254,34 @@ module ladder_bank #(
         end
     endgenerate
 
-    assign candidate_held = hold_local[candidate_ladder];
+    genvar slot;
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : g_check
+            wire [1:0] entry_action;
+            wire [3:0] entry_level;
+            wire [2:0] entry_ladder;
+            wire [4:0] entry_count;
 
-    // A new may go one level past the last filled one; change and delete may not.
-    // The reserved action is dropped here as well as in ingest.
-    assign candidate_drop = (candidate_action == 2'd3)
-                          | ((candidate_action == ACTION_NEW) & ({1'b0, candidate_level} > candidate_count))
-                          | ((candidate_action != ACTION_NEW) & ({1'b0, candidate_level} >= candidate_count));
+            assign entry_action = entry[slot][72:71];
+            assign entry_level  = entry[slot][67:64];
+            assign entry_ladder = {entry[slot][69:68], entry[slot][70]};
+            assign entry_count  = count[entry_ladder];
 
-    assign engine_free = ~clear_active & (state == STATE_IDLE);
+            assign entry_held[slot] = hold_local[entry_ladder];
+
+            // A new may go one level past the last filled one; change and delete may not.
+            // The reserved action is dropped here as well as in ingest.
+            assign entry_drop[slot] = (entry_action == 2'd3)
+                                    | ((entry_action == ACTION_NEW) & ({1'b0, entry_level} > entry_count))
+                                    | ((entry_action != ACTION_NEW) & ({1'b0, entry_level} >= entry_count));
+        end
+    endgenerate
+
+    assign candidate_held = entry_held[read_pointer];
+    assign candidate_drop = entry_drop[read_pointer];
+
+    assign engine_idle = ~|state;
+    assign engine_free = ~clear_active & engine_idle;
     assign start       = engine_free & candidate_valid & ~candidate_drop & ~candidate_held;
     assign take        = engine_free & candidate_valid & (candidate_drop | ~candidate_held);
 
@@ -263,40 +294,36 @@ module ladder_bank #(
         end
     end
 
-    always @(posedge engine_clk) begin
-        if (!rst_n) begin
-            entry_valid_first  <= 1'b0;
-            entry_valid_second <= 1'b0;
-        end else if (take & entry_valid_first) begin
-            entry_valid_first  <= entry_valid_second | q_push;
-            entry_valid_second <= entry_valid_second & q_push;
-        end else if (~take & q_push) begin
-            entry_valid_first  <= 1'b1;
-            entry_valid_second <= entry_valid_first;
-        end
-    end
+    wire [1:0] entry_taken;
+    wire [1:0] entry_written;
+    wire [1:0] entry_valid_next;
 
-    always @(posedge engine_clk) begin
-        if (take & entry_valid_first) begin
-            entry_first <= entry_valid_second ? entry_second : incoming;
-        end else if (~take & q_push & ~entry_valid_first) begin
-            entry_first <= incoming;
-        end
-    end
-
-    always @(posedge engine_clk) begin
-        if (q_push & entry_valid_first & (entry_valid_second | ~take)) begin
-            entry_second <= incoming;
-        end
-    end
+    assign entry_taken[0]   = take & ~read_pointer;
+    assign entry_taken[1]   = take & read_pointer;
+    assign entry_written[0] = push & ~write_pointer;
+    assign entry_written[1] = push & write_pointer;
+    assign entry_valid_next = (entry_valid & ~entry_taken) | entry_written;
 
     always @(posedge engine_clk) begin
         if (!rst_n) begin
-            q_full <= 1'b0;
-        end else if (take & entry_valid_first) begin
-            q_full <= entry_valid_second & q_push;
-        end else if (~take & q_push) begin
-            q_full <= entry_valid_first;
+            entry_valid   <= 2'b00;
+            write_pointer <= 1'b0;
+            read_pointer  <= 1'b0;
+            q_full        <= 1'b0;
+        end else begin
+            entry_valid   <= entry_valid_next;
+            write_pointer <= write_pointer ^ push;
+            read_pointer  <= read_pointer ^ take;
+            q_full        <= &entry_valid_next;
+        end
+    end
+
+    always @(posedge engine_clk) begin
+        if (entry_written[0]) begin
+            entry[0] <= incoming;
+        end
+        if (entry_written[1]) begin
+            entry[1] <= incoming;
         end
     end
 
@@ -317,13 +344,18 @@ module ladder_bank #(
         end
     end
 
+    // Loaded in every idle cycle, so their enable does not wait for the
+    // decision. They are used only after a start, which holds them.
+    reg [7:0] job_select;
+
     always @(posedge engine_clk) begin
-        if (start) begin
+        if (engine_idle) begin
             job_action <= candidate_action;
             job_level  <= candidate_level;
             job_head   <= head[candidate_ladder];
             job_count  <= candidate_count;
             job_word   <= (candidate_action == ACTION_DELETE) ? 64'd0 : candidate[63:0];
+            job_select <= 8'd1 << candidate_ladder;
         end
     end
 
@@ -336,6 +368,9 @@ module ladder_bank #(
     wire       new_use_upper;
     wire [3:0] delete_lower_moves;
     wire       delete_use_upper;
+    wire       new_no_moves;
+    wire       delete_no_moves;
+    reg        plan_no_moves;
     reg        plan_ascending;
     reg  [3:0] plan_source;
     reg  [3:0] plan_target;
@@ -350,6 +385,11 @@ module ladder_bank #(
     assign delete_lower_moves = job_count[3:0] - 4'd1 - job_level;
     assign delete_use_upper   = job_level <= delete_lower_moves;
 
+    // No moves when the target is at either end: equal to a zero move count,
+    // without waiting for the subtraction and the side choice.
+    assign new_no_moves    = (job_level == 4'd0) | (job_level == top_level);
+    assign delete_no_moves = (job_level == 4'd0) | (job_level == job_count[3:0] - 4'd1);
+
     always @(*) begin
         plan_ascending = 1'b0;
         plan_source    = job_head;
@@ -358,9 +398,11 @@ module ladder_bank #(
         plan_final     = job_head + job_level;
         plan_head      = job_head;
         plan_count     = job_count;
+        plan_no_moves  = 1'b1;
         case (job_action)
             ACTION_NEW: begin
-                plan_count = job_count[4] ? job_count : job_count + 5'd1;
+                plan_count    = job_count[4] ? job_count : job_count + 5'd1;
+                plan_no_moves = new_no_moves;
                 if (new_use_upper) begin
                     plan_ascending = 1'b1;
                     plan_source    = job_head;
@@ -375,7 +417,8 @@ module ladder_bank #(
                 end
             end
             ACTION_DELETE: begin
-                plan_count = job_count - 5'd1;
+                plan_count    = job_count - 5'd1;
+                plan_no_moves = delete_no_moves;
                 if (delete_use_upper) begin
                     plan_source    = job_head + job_level - 4'd1;
                     plan_target    = job_head + job_level;
@@ -402,7 +445,7 @@ module ladder_bank #(
     reg [4:0] count_next;
     wire      final_done;
 
-    assign final_done = (state == STATE_FINAL) & engine_grant;
+    assign final_done = engine_final & engine_grant;
 
     always @(posedge engine_clk) begin
         if (!rst_n) begin
@@ -415,7 +458,7 @@ module ladder_bank #(
                     end
                 end
                 STATE_PLAN: begin
-                    state <= (plan_moves == 4'd0) ? STATE_FINAL : STATE_READ;
+                    state <= plan_no_moves ? STATE_FINAL : STATE_READ;
                 end
                 STATE_READ: begin
                     if (engine_grant) begin
@@ -473,9 +516,13 @@ module ladder_bank #(
                 head[index]  <= 4'd0;
                 count[index] <= 5'd0;
             end
-        end else if (final_done) begin
-            head[{job_row, job_side}]  <= head_next;
-            count[{job_row, job_side}] <= count_next;
+        end else begin
+            for (index = 0; index < 8; index = index + 1) begin
+                if (final_done & job_select[index]) begin
+                    head[index]  <= head_next;
+                    count[index] <= count_next;
+                end
+            end
         end
     end
 

@@ -1,4 +1,4 @@
-// Unit test of ingest: decode, drops, dispatch and the ready rule.
+// Unit test of ingest: decode, drops, the offer to the banks and the ready rule.
 module ingest_tb;
 
     logic clk = 1'b0;
@@ -9,7 +9,7 @@ module ingest_tb;
     logic [76:0] upd_data = '0;
     wire         upd_ready;
     logic        clear_active = 1'b1;
-    wire  [9:0]  q_push;
+    wire  [9:0]  q_offer;
     wire  [1:0]  q_action;
     wire         q_side;
     wire  [1:0]  q_row;
@@ -20,7 +20,7 @@ module ingest_tb;
 
     ingest dut (
         .clk(clk), .rst_n(rst_n), .upd_valid(upd_valid), .upd_data(upd_data), .upd_ready(upd_ready),
-        .clear_active(clear_active), .q_push(q_push), .q_action(q_action), .q_side(q_side), .q_row(q_row),
+        .clear_active(clear_active), .q_offer(q_offer), .q_action(q_action), .q_side(q_side), .q_row(q_row),
         .q_level(q_level), .q_price(q_price), .q_qty(q_qty), .q_full(q_full)
     );
 
@@ -42,8 +42,10 @@ module ingest_tb;
         foreach (expected[k]) if (expected[k].bank == bank) return k;
         return -1;
     endfunction
-    // bank queue model: two entries, q_full registered
+    // bank queue model: two entries, an offer is pushed at an edge where the
+    // queue is not full, and q_full is registered
     int occupancy [10];
+    bit pushed_last = 0;
     bit ready_last = 0;
     bit accept_last = 0;
     bit held = 0;
@@ -86,9 +88,17 @@ module ingest_tb;
                 errors++;
             end
 
+            // an update leaves ingest at its push
+            if (pushed_last && q_offer != 0) begin
+                $display("ERROR: cycle %0d offer %b still high after a push", cycle, q_offer);
+                errors++;
+            end
+            pushed_last = 0;
+
             // pushes of this cycle, checked against the expected order
             for (int b = 0; b < 10; b++) begin
-                if (q_push[b]) begin
+                if (q_offer[b] && !q_full[b]) begin
+                    pushed_last = 1;
                     if (occupancy[b] >= 2) begin
                         $display("ERROR: cycle %0d push to full bank %0d", cycle, b);
                         errors++;
@@ -112,8 +122,8 @@ module ingest_tb;
                     delivered++;
                 end
             end
-            if ($countones(q_push) > 1) begin
-                $display("ERROR: cycle %0d pushes to several banks", cycle);
+            if ($countones(q_offer) > 1) begin
+                $display("ERROR: cycle %0d offers to several banks", cycle);
                 errors++;
             end
 
@@ -145,6 +155,7 @@ module ingest_tb;
             end
         end else begin
             accept_last = 0;
+            pushed_last = 0;
         end
     endtask
 

@@ -9,7 +9,7 @@ module ladder_bank_tb;
     always #5 clk = ~clk;
 
     // DUT PORTS
-    logic        q_push = 1'b0;
+    logic        q_offer = 1'b0;
     logic [1:0]  q_action = '0;
     logic        q_side = 1'b0;
     logic [1:0]  q_row = '0;
@@ -43,7 +43,7 @@ module ladder_bank_tb;
 
     ladder_bank #(.BANK(BANK)) dut (
         .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
-        .q_push(q_push), .q_action(q_action), .q_side(q_side), .q_row(q_row), .q_level(q_level),
+        .q_offer(q_offer), .q_action(q_action), .q_side(q_side), .q_row(q_row), .q_level(q_level),
         .q_price(q_price), .q_qty(q_qty), .q_full(q_full),
         .bid_rd_req(bid_rd_req), .bid_rd_row(bid_rd_row), .bid_rd_level(bid_rd_level),
         .bid_rd_upper(bid_rd_upper), .bid_rd_grant(bid_rd_grant), .bid_rd_valid(bid_rd_valid),
@@ -188,7 +188,7 @@ module ladder_bank_tb;
             update_t u;
             pending_t p;
             u = push_queue.pop_front();
-            q_push   = 1'b1;
+            q_offer   = 1'b1;
             q_action = u.action;
             q_row    = u.ladder[2:1];
             q_side   = u.ladder[0];
@@ -197,12 +197,12 @@ module ladder_bank_tb;
             q_qty    = u.qty;
             p.u = u;
             p.cycle = cycle;
-            p.fast = measure_fast && !ladder_busy && dut.state == 0 && !dut.entry_valid_first
+            p.fast = measure_fast && !ladder_busy && dut.state == 0 && !(|dut.entry_valid)
                      && !bid_rd_req && !offer_rd_req;
             pending.push_back(p);
             pushed_count++;
         end else begin
-            q_push   = 1'b0;
+            q_offer   = 1'b0;
             q_action = $urandom();
             q_price  = $urandom();
         end
@@ -260,16 +260,16 @@ module ladder_bank_tb;
             write_last = 0;
             phase = 0;
             cycle++;
-            pushed_last = q_push;
+            pushed_last = q_offer;
             return;
         end
 
         if (debug_trace && cycle >= trace_from && cycle < trace_from + 12)
             $display("c%0d ph%0d breq %b lvl %0d up %b g %b v %b vu %b oreq %b og %b st %0d eg %b busy %b push %b hold %b%b%b%b%b%b%b%b v0 %b cl %0d ch %b st %b tk %b",
                      cycle, phase, bid_rd_req, bid_rd_level, bid_rd_upper, bid_rd_grant, bid_rd_valid,
-                     bid_rd_valid_upper, offer_rd_req, offer_rd_grant, dut.state, dut.engine_grant, ladder_busy, q_push,
+                     bid_rd_valid_upper, offer_rd_req, offer_rd_grant, dut.state, dut.engine_grant, ladder_busy, q_offer,
                      dut.hold_local[7], dut.hold_local[6], dut.hold_local[5], dut.hold_local[4],
-                     dut.hold_local[3], dut.hold_local[2], dut.hold_local[1], dut.hold_local[0], dut.entry_valid_first, dut.candidate_ladder, dut.candidate_held, dut.start, dut.take);
+                     dut.hold_local[3], dut.hold_local[2], dut.hold_local[1], dut.hold_local[0], (|dut.entry_valid), dut.candidate_ladder, dut.candidate_held, dut.start, dut.take);
 
         // no unknown control output after reset
         if ($isunknown({q_full, bid_rd_grant, bid_rd_valid, bid_rd_valid_upper, offer_rd_grant, offer_rd_valid,
@@ -370,6 +370,16 @@ module ladder_bank_tb;
             $display("ERROR: two port grants in one cycle");
             errors++;
         end
+        if (dut.engine_grant !== (!clear_active && eng_req && !exp_bid && !exp_offer)) begin
+            $display("ERROR: engine grant %b in phase %0d, expected the cycle left by the walkers", dut.engine_grant, phase);
+            errors++;
+        end
+
+        // the early no-move test against the planned move count
+        if (dut.state == 3'b001 && dut.plan_no_moves !== (dut.plan_moves == 4'd0)) begin
+            $display("ERROR: cycle %0d plan without moves %b, move count %0d", cycle, dut.plan_no_moves, dut.plan_moves);
+            errors++;
+        end
 
         // read data of the previous cycle's grant
         for (int s = 0; s < 2; s++) begin
@@ -424,7 +434,7 @@ module ladder_bank_tb;
         for (int d = 0; d < 8; d++) hold_prev[d] = hold_mask[(d % 2) * 40 + (d / 2) * 10 + BANK];
         cycle++;
         phase = (phase == 2) ? 0 : phase + 1;
-        pushed_last = q_push;
+        pushed_last = q_offer;
     endtask
 
     // TASKS
@@ -442,7 +452,7 @@ module ladder_bank_tb;
                 errors++;
                 $finish;
             end
-        end while (push_queue.size() > 0 || q_push || ladder_busy || upd_done || dut.entry_valid_first
+        end while (push_queue.size() > 0 || q_offer || ladder_busy || upd_done || (|dut.entry_valid)
                    || read_queue[0].size() > 0 || read_queue[1].size() > 0 || read_wait[0] || read_wait[1]
                    || bid_rd_req || offer_rd_req);
         @(posedge clk);
@@ -596,7 +606,7 @@ module ladder_bank_tb;
         $display("updates pushed %0d, done %0d, dropped %0d", pushed_count, done_count, drop_count);
         $display("reads checked %0d, skipped during updates %0d", reads_checked, reads_skipped);
         $display("largest move count %0d", max_moves);
-        $display("level-0 q_push to upd_done, idle bank: new %0d..%0d, change %0d..%0d, delete %0d..%0d",
+        $display("level-0 q_offer to upd_done, idle bank: new %0d..%0d, change %0d..%0d, delete %0d..%0d",
                  latency_min[0], latency_max[0], latency_min[1], latency_max[1], latency_min[2], latency_max[2]);
         if (reads_checked < 20000 || done_count < 1000) begin
             $display("ERROR: too little checked");
