@@ -435,7 +435,7 @@ and its pipeline runs on after the step's stage 3.
      - 10-way minimum m from comparators in parallel (the lower bank wins a
        tie), broadcast to the slots, and the step decision (all ready, credit
        held, not final, not cancelled). Price stage 1 reduces the ten partial
-       sums to carry-save form and forms the offer bias. The word fetched
+       sums and the offer bias to carry-save form. The word fetched
        for a slot that advanced in the previous step is on the bank's read
        data and is captured as its next level.
    * - t + 2 (S3)
@@ -443,23 +443,29 @@ and its pipeline runs on after the step's stage 3.
      - every active slot subtracts m, and a slot that reaches zero advances
        (current takes next) and requests its level + 2 for the next step's
        stage 1. The record is committed unless cancelled. Price stage 2
-       forms the biased sum X (37 bits) and looks up the reciprocal.
+       adds the carry-save pair into the biased sum X (37 bits) in blocks
+       of 13, 12 and 12 bits, each upper block with a carry in of 0 and of
+       1, and looks up the reciprocal.
    * - t + 3
      - elbow
      - end-of-walk test (an advancing slot without a next level sets
-       ``last``), and price stage 3, five products of X with one byte of the
-       reciprocal each
+       ``last``), and price stage 3: the carries pick X's blocks, and the
+       product of X with each byte of the reciprocal is eight rows reduced
+       to a carry-save pair
    * - t + 4
      - elbow
-     - price stage 4, the shifted products reduced to carry-save form
+     - price stage 4, the ten shifted rows reduced to carry-save form
        (74 bits)
    * - t + 5
      - elbow
-     - price stage 5, the carry-propagate sum shifted right by 41, tick
-       truncation and the offer overflow test
+     - price stage 5, the carry-propagate add of the product in six blocks
+       of at most 14 bits, each above the lowest with a carry in of 0 and
+       of 1 (bits 40 to 0 give only their carry)
    * - t + 6
      - elbow
-     - record assembly (the empty and overflow records force their fields)
+     - record assembly: the carries pick the quotient's blocks (product
+       bits 73 to 41), tick truncation and the offer overflow test, then
+       the empty and overflow records force their fields
    * - t + 7
      - ``out_arbiter``
      - record written into its side's buffer
