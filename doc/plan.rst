@@ -247,8 +247,9 @@ adds fewer buffers (*Release 3.0, power and area recovery*).
 The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
 came before the cycle-level design and was not split by unit. The walkers
 hold 63% of the built cells. Each carries 32-bit quantities and prices for 20
-legs through the three-stage step, and stage 2 compares all 45 pairs of bank
-minima at once to finish the minimum in one cycle. The walker control is
+legs through the three-stage step, and the minimum compares every pair of
+slots in a group of neighbouring banks at once in stage 1 and every pair of
+group minima at once in stage 2. The walker control is
 larger than its 20 slots because the slots' subtract and advance were
 optimized across the module border and carry the walker's name. The run
 record *Size* breaks each walker's control down by the register groups that
@@ -427,20 +428,25 @@ and its pipeline runs on after the step's stage 3.
      - Work, registered at the end of the cycle
    * - t (S1)
      - bank groups
-     - minimum of the two slots' remaining quantities, partial price sum of
-       the two slots (33 bits), ready and empty tests. The fetch requested in
-       the previous stage 3 is the bank's access of this cycle.
+     - minimum of the remaining quantities in each of four minimum groups
+       (the slots of banks 0-1, 2-4, 5-6 and 7-9), every pair of slots of a
+       group compared at once, and a flag for each slot that holds its
+       group's minimum. Partial price sum of the two slots of a bank (33
+       bits), ready and empty tests. The fetch requested in the previous
+       stage 3 is the bank's access of this cycle.
    * - t + 1 (S2)
      - elbow
-     - 10-way minimum m from comparators in parallel (the lower bank wins a
-       tie), broadcast to the slots, and the step decision (all ready, credit
+     - minimum m of the four group minima from comparators in parallel, a
+       copy of m for each group, the flag for each slot that its quantity
+       equals m (its own flag and its group's minimum equal to m), and the
+       step decision (all ready, credit
        held, not final, not cancelled). Price stage 1 reduces the ten partial
        sums and the offer bias to carry-save form. The word fetched
        for a slot that advanced in the previous step is on the bank's read
        data and is captured as its next level.
    * - t + 2 (S3)
      - slots
-     - every active slot subtracts m, and a slot that reaches zero advances
+     - every active slot subtracts m, and a slot flagged equal to m (zero left) advances
        (current takes next) and requests its level + 2 for the next step's
        stage 1. The record is committed unless cancelled. Price stage 2
        adds the carry-save pair into the biased sum X (37 bits) in blocks

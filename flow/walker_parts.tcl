@@ -17,10 +17,10 @@ proc read_text {name} {
 # The first pattern that matches a register's name inside the walker gives its group
 set groups {
     {read ports}        {^port_(request|upper|row|level)$}
-    {pair minimum}      {^bank_minimum$}
+    {group minimum}     {^(group_minimum|slot_lowest)$}
     {partial sum}       {^bank_partial$}
     {bank flags}        {^bank_(ready|empty|exhaust)$}
-    {step minimum}      {^step_minimum$}
+    {step minimum}      {^(step_match|group_step_minimum)$}
     {step control}      {^(phase|walk_active|walk_stall|loading|loaded|missing|sample_valid|final_pending|step_index|go_index|step_go|empty_go|stop_after_finish)$}
     {credits}           {^credit$}
     {walk definition}   {^(strategy|enable|leg_count|tick_log2|first_bank|first_row)$}

@@ -12,6 +12,7 @@ module leg_slot (
     input  wire [63:0] read_data,
     input  wire        step_go,
     input  wire [31:0] step_minimum,
+    input  wire        step_match,           // remaining equals step_minimum, found in stage 2
     output reg         active,
     output reg  [31:0] current_price,
     output reg  [31:0] remaining,
@@ -36,7 +37,7 @@ module leg_slot (
     reg        wait_next;
 
     // STEP
-    // remaining >= step_minimum for every active slot, so equality is the zero test of the subtract.
+    // remaining >= step_minimum for every active slot, so step_match is the zero test of the subtract.
     // The subtract is a written-out Kogge-Stone prefix adder, so that synthesis keeps it log depth.
     function [31:0] difference;
         input [31:0] left;
@@ -65,38 +66,46 @@ module leg_slot (
         end
     endfunction
 
-    wire match;
     wire [31:0] remaining_step;
     wire advance;
     wire next_empty;
     wire fetch;
     wire last_fetch;
 
-    assign match = (remaining == step_minimum);
-    assign remaining_step = match ? next_quantity : difference(remaining, step_minimum);
-    assign advance = step_go & active & match;
+    assign remaining_step = step_match ? next_quantity : difference(remaining, step_minimum);
+    assign advance = step_go & active & step_match;
     assign next_empty = (next_quantity == 32'd0);
     assign exhaust = advance & next_empty;
     assign last_fetch = (level == 4'd14);
     assign fetch = advance & ~next_empty & ~last_fetch;
 
     // READ REQUESTS
+    // The request outputs leave out load and stop, which the walker's read port decodes itself,
+    // so that the binding does not reach the port registers through the slot.
     wire grant_current;
     wire grant_next;
+    wire hold_current;
+    wire hold_next;
     wire want_current_next;
     wire want_next_next;
+    wire [3:0] level_step;
     wire [3:0] level_next;
+    wire [3:0] level_fetch;
 
     assign grant_current = port_grant & want_current;
     assign grant_next = port_grant & ~want_current & want_next;
-    assign want_current_next = ~stop & (load ? load_active : (want_current & ~grant_current));
-    assign want_next_next = ~stop & (load ? load_active : ((want_next & ~grant_next) | fetch));
-    assign level_next = load ? 4'd0 : (advance ? level + 4'd1 : level);
+    assign hold_current = want_current & ~grant_current;
+    assign hold_next = (want_next & ~grant_next) | fetch;
+    assign want_current_next = ~stop & (load ? load_active : hold_current);
+    assign want_next_next = ~stop & (load ? load_active : hold_next);
+    assign level_step = level + 4'd1;
+    assign level_next = load ? 4'd0 : (advance ? level_step : level);
+    assign level_fetch = advance ? level + 4'd2 : level_step;
 
-    assign request_next = want_current_next | want_next_next;
-    assign request_current_next = want_current_next;
-    assign request_row_next = load ? load_row : row;
-    assign request_level_next = want_current_next ? 4'd0 : level_next + 4'd1;
+    assign request_next = hold_current | hold_next;
+    assign request_current_next = hold_current;
+    assign request_row_next = row;
+    assign request_level_next = hold_current ? 4'd0 : level_fetch;
 
     // STATUS
     assign ready = ~active | (current_valid & (next_valid | wait_next | grant_next));
@@ -133,7 +142,9 @@ module leg_slot (
             wait_current <= ~load & ~stop & grant_current;
             wait_next <= ~load & ~stop & grant_next;
             level <= level_next;
-            row <= request_row_next;
+            if (load) begin
+                row <= load_row;
+            end
             if (stop) begin
                 active <= 1'b0;
             end else if (load) begin
@@ -161,7 +172,7 @@ module leg_slot (
             remaining <= read_data[31:0];
         end else if (step_go & active) begin
             remaining <= remaining_step;
-            if (match) begin
+            if (step_match) begin
                 current_price <= next_price;
             end
         end

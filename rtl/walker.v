@@ -79,7 +79,9 @@ module walker #(
     // SLOTS
     wire                 stop;
     reg                  step_go;
-    reg  [31:0]          step_minimum;
+    reg  [127:0]         group_step_minimum;
+    wire [31:0]          step_minimum;
+    reg  [LEG_SLOTS-1:0] step_match;
     wire [LEG_SLOTS-1:0] slot_load_active;
     wire [2*LEG_SLOTS-1:0] slot_load_row;
     wire [LEG_SLOTS-1:0] slot_grant;
@@ -110,7 +112,8 @@ module walker #(
                 .read_valid           (slot_read_valid[k]),
                 .read_data            (bank_rd_data[64*(k%10) +: 64]),
                 .step_go              (step_go),
-                .step_minimum         (step_minimum),
+                .step_minimum         (group_step_minimum[32*group_of(k) +: 32]),
+                .step_match           (step_match[k]),
                 .active               (slot_active[k]),
                 .current_price        (slot_price[32*k +: 32]),
                 .remaining            (slot_remaining[32*k +: 32]),
@@ -127,8 +130,29 @@ module walker #(
 
     // BANK GROUPS
     // Everything here sits beside its bank: the read port registers, the slot binding, and the
-    // first stage of the minimum and of the price sum, registered before the wires to the root.
-    reg  [319:0] bank_minimum;
+    // first stage of the price sum, registered before the wires to the root.
+    function [32:0] pair_sum;
+        input [31:0] left;
+        input [31:0] right;
+        reg   [31:0] propagate;
+        reg   [31:0] group_generate;
+        reg   [31:0] group_propagate;
+        integer      n;
+        integer      distance;
+        begin
+            propagate = left ^ right;
+            group_generate = left & right;
+            group_propagate = propagate;
+            for (distance = 1; distance < 32; distance = distance * 2) begin
+                for (n = 31; n >= distance; n = n - 1) begin
+                    group_generate[n] = group_generate[n] | (group_propagate[n] & group_generate[n - distance]);
+                    group_propagate[n] = group_propagate[n] & group_propagate[n - distance];
+                end
+            end
+            pair_sum = {group_generate[31], propagate ^ {group_generate[30:0], 1'b0}};
+        end
+    endfunction
+
     reg  [329:0] bank_partial;
     reg  [9:0]   bank_ready;
     reg  [9:0]   bank_empty;
@@ -178,13 +202,10 @@ module walker #(
             assign slot_read_valid[b] = bank_rd_valid[b] & ~bank_rd_valid_upper[b];
             assign lower_request = slot_request[b];
 
-            // stage 1 operands of the lower slot
-            wire [31:0] lower_quantity;
-            wire [32:0] lower_sum;
-            wire [31:0] pair_minimum;
+            // stage 1 operand of the lower slot
+            wire [31:0] lower_sum;
 
-            assign lower_quantity = slot_active[b] ? slot_remaining[32*b +: 32] : 32'hFFFF_FFFF;
-            assign lower_sum = slot_active[b] ? {1'b0, slot_price[32*b +: 32]} : 33'd0;
+            assign lower_sum = slot_active[b] ? slot_price[32*b +: 32] : 32'd0;
 
             // upper slot, absent for banks LEG_SLOTS - 10 and up
             wire       upper_active;
@@ -209,10 +230,6 @@ module walker #(
                 assign upper_empty = slot_empty[b + 10];
                 assign upper_exhaust = slot_exhaust[b + 10];
                 assign bank_missing[b] = 1'b0;
-
-                wire [31:0] upper_quantity;
-                assign upper_quantity = upper_active ? slot_remaining[32*(b + 10) +: 32] : 32'hFFFF_FFFF;
-                assign pair_minimum = (upper_quantity < lower_quantity) ? upper_quantity : lower_quantity;
             end else begin : g_no_upper
                 assign upper_request = 1'b0;
                 assign upper_current = 1'b0;
@@ -224,12 +241,13 @@ module walker #(
                 assign upper_empty = 1'b0;
                 assign upper_exhaust = 1'b0;
                 assign bank_missing[b] = upper_bound;
-                assign pair_minimum = lower_quantity;
             end
 
             // level 0 reads of both slots go ahead of level 1 reads, the lower slot first
             assign pick_upper = upper_request & (~lower_request | (upper_current & ~slot_request_current[b]));
 
+            // The port is idle when a load starts, and the load's first read is level 0 of the lower
+            // slot, so the binding goes straight to the port registers.
             always @(posedge clk) begin
                 if (!rst_n) begin
                     port_request[b] <= 1'b0;
@@ -238,6 +256,11 @@ module walker #(
                     port_level[4*b +: 4] <= 4'd0;
                 end else if (stop) begin
                     port_request[b] <= 1'b0;
+                end else if (loading) begin
+                    port_request[b] <= lower_bound;
+                    port_upper[b] <= 1'b0;
+                    port_row[2*b +: 2] <= lower_row;
+                    port_level[4*b +: 4] <= {3'd0, ~lower_bound};
                 end else if (port_free) begin
                     port_request[b] <= lower_request | upper_request;
                     port_upper[b] <= pick_upper;
@@ -246,14 +269,13 @@ module walker #(
                 end
             end
 
-            // stage 1: pair minimum, partial sum, ready and empty
-            wire [32:0] upper_sum;
+            // stage 1: partial sum, ready and empty
+            wire [31:0] upper_sum;
 
-            assign upper_sum = upper_active ? {1'b0, upper_price} : 33'd0;
+            assign upper_sum = upper_active ? upper_price : 32'd0;
 
             always @(posedge clk) begin
-                bank_minimum[32*b +: 32] <= pair_minimum;
-                bank_partial[33*b +: 33] <= lower_sum + upper_sum;
+                bank_partial[33*b +: 33] <= pair_sum(lower_sum, upper_sum);
                 bank_ready[b] <= slot_ready[b] & upper_ready;
                 bank_empty[b] <= slot_empty[b] | upper_empty;
                 bank_exhaust[b] <= slot_exhaust[b] | upper_exhaust;
@@ -261,10 +283,28 @@ module walker #(
         end
     endgenerate
 
-    // STAGE 2: MINIMUM ROOT
-    // All 45 pairs are compared at once; the lowest bank of equal minima wins. Each comparator is a
-    // five-level prefix tree, written out so that synthesis does not fall back to a ripple compare.
-    function greater;
+    // STAGE 1: MINIMUM GROUPS
+    // Banks 0-1, 2-4, 5-6 and 7-9 each form a group of neighbouring bank groups. Every pair of slots
+    // in a group is compared at once, and each slot registers whether it is the group's lowest, so
+    // that stage 3 needs no compare of its own.
+    function integer group_of;
+        input integer slot;
+        begin
+            if (slot % 10 < 2) begin
+                group_of = 0;
+            end else if (slot % 10 < 5) begin
+                group_of = 1;
+            end else if (slot % 10 < 7) begin
+                group_of = 2;
+            end else begin
+                group_of = 3;
+            end
+        end
+    endfunction
+
+    // Each comparator is a five-level prefix tree, written out so that synthesis does not fall back
+    // to a ripple compare. It gives {greater, equal}.
+    function [1:0] compare;
         input [31:0] left;
         input [31:0] right;
         reg   [31:0] greater_0;
@@ -276,7 +316,7 @@ module walker #(
         reg   [3:0]  greater_3;
         reg   [3:0]  equal_3;
         reg   [1:0]  greater_4;
-        reg          equal_4;
+        reg   [1:0]  equal_4;
         integer      n;
         begin
             greater_0 = left & ~right;
@@ -295,47 +335,116 @@ module walker #(
             end
             for (n = 0; n < 2; n = n + 1) begin
                 greater_4[n] = greater_3[2*n + 1] | (equal_3[2*n + 1] & greater_3[2*n]);
+                equal_4[n] = equal_3[2*n + 1] & equal_3[2*n];
             end
-            equal_4 = equal_3[3] & equal_3[2];
-            greater = greater_4[1] | (equal_4 & greater_4[0]);
+            compare[1] = greater_4[1] | (equal_4[1] & greater_4[0]);
+            compare[0] = equal_4[1] & equal_4[0];
         end
     endfunction
 
-    wire [99:0] wins;
+    wire [639:0] tree_quantity;
+    wire [19:0]  tree_active;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [99:0] not_greater;              // pairs i < j only
+    wire [399:0] slot_greater;               // pairs p < q of one group only
+    wire [399:0] slot_equal;                 // pairs p < q of one group only
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [9:0]  is_minimum;
-    wire [31:0] minimum;
+    wire [399:0] slot_not_above;
+    wire [19:0]  slot_is_lowest;
+    wire [639:0] slot_masked;
+    reg  [127:0] group_candidate;
+    wire [3:0]   group_active;
+    reg  [127:0] group_minimum;
+    reg  [19:0]  slot_lowest;
 
-    genvar i;
-    genvar j;
+    genvar p;
+    genvar q;
     generate
-        for (i = 0; i < 10; i = i + 1) begin : g_compare_row
-            for (j = 0; j < 10; j = j + 1) begin : g_compare_column
-                if (i == j) begin : g_self
-                    assign wins[10*i + j] = 1'b1;
-                end else if (i < j) begin : g_lower
-                    assign not_greater[10*i + j] = ~greater(bank_minimum[32*i +: 32], bank_minimum[32*j +: 32]);
-                    assign wins[10*i + j] = not_greater[10*i + j];
+        for (p = 0; p < 20; p = p + 1) begin : g_tree_slot
+            if (p < LEG_SLOTS) begin : g_present
+                assign tree_quantity[32*p +: 32] = slot_remaining[32*p +: 32];
+                assign tree_active[p] = slot_active[p];
+            end else begin : g_absent
+                assign tree_quantity[32*p +: 32] = 32'hFFFF_FFFF;
+                assign tree_active[p] = 1'b0;
+            end
+        end
+
+        // An inactive slot is above every other slot of its group.
+        for (p = 0; p < 20; p = p + 1) begin : g_slot_row
+            for (q = 0; q < 20; q = q + 1) begin : g_slot_column
+                if (p == q || group_of(p) != group_of(q)) begin : g_other
+                    assign slot_not_above[20*p + q] = 1'b1;
+                end else if (p < q) begin : g_lower
+                    assign {slot_greater[20*p + q], slot_equal[20*p + q]} = compare(tree_quantity[32*p +: 32], tree_quantity[32*q +: 32]);
+                    assign slot_not_above[20*p + q] = ~tree_active[q] | ~slot_greater[20*p + q];
                 end else begin : g_higher
-                    assign wins[10*i + j] = ~not_greater[10*j + i];
+                    assign slot_not_above[20*p + q] = ~tree_active[q] | slot_greater[20*q + p] | slot_equal[20*q + p];
                 end
             end
-            assign is_minimum[i] = &wins[10*i +: 10];
+            assign slot_is_lowest[p] = tree_active[p] & (&slot_not_above[20*p +: 20]);
+            assign slot_masked[32*p +: 32] = slot_is_lowest[p] ? tree_quantity[32*p +: 32] : 32'd0;
         end
     endgenerate
 
-    wire [319:0] minimum_masked;
+    // A group without an active slot offers all ones, the value an inactive slot stands for.
+    integer member;
+    integer group;
+    always @* begin
+        for (group = 0; group < 4; group = group + 1) begin
+            group_candidate[32*group +: 32] = {32{~group_active[group]}};
+            for (member = 0; member < 20; member = member + 1) begin
+                if (group_of(member) == group) begin
+                    group_candidate[32*group +: 32] = group_candidate[32*group +: 32] | slot_masked[32*member +: 32];
+                end
+            end
+        end
+    end
+
+    assign group_active[0] = |{tree_active[11:10], tree_active[1:0]};
+    assign group_active[1] = |{tree_active[14:12], tree_active[4:2]};
+    assign group_active[2] = |{tree_active[16:15], tree_active[6:5]};
+    assign group_active[3] = |{tree_active[19:17], tree_active[9:7]};
+
+    always @(posedge clk) begin
+        group_minimum <= group_candidate;
+        slot_lowest <= slot_is_lowest;
+    end
+
+    // STAGE 2: MINIMUM ROOT
+    // The four group minima are compared at once. Equal minima are all taken, which ORs equal values.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0]  group_greater;              // pairs g < h only
+    wire [15:0]  group_equal;                // pairs g < h only
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0]  group_not_above;
+    wire [3:0]   group_is_lowest;
+    wire [127:0] group_masked;
+    wire [31:0]  minimum;
+
+    genvar g;
+    genvar h;
     generate
-        for (i = 0; i < 10; i = i + 1) begin : g_minimum_mask
-            assign minimum_masked[32*i +: 32] = is_minimum[i] ? bank_minimum[32*i +: 32] : 32'd0;
+        for (g = 0; g < 4; g = g + 1) begin : g_group_row
+            for (h = 0; h < 4; h = h + 1) begin : g_group_column
+                if (g == h) begin : g_self
+                    assign group_not_above[4*g + h] = 1'b1;
+                end else if (g < h) begin : g_lower
+                    assign {group_greater[4*g + h], group_equal[4*g + h]} = compare(group_minimum[32*g +: 32], group_minimum[32*h +: 32]);
+                    assign group_not_above[4*g + h] = ~group_greater[4*g + h];
+                end else begin : g_higher
+                    assign group_not_above[4*g + h] = group_greater[4*h + g] | group_equal[4*h + g];
+                end
+            end
+            assign group_is_lowest[g] = &group_not_above[4*g +: 4];
+            assign group_masked[32*g +: 32] = group_is_lowest[g] ? group_minimum[32*g +: 32] : 32'd0;
         end
     endgenerate
 
-    assign minimum = minimum_masked[0 +: 32] | minimum_masked[32 +: 32] | minimum_masked[64 +: 32] | minimum_masked[96 +: 32] | minimum_masked[128 +: 32] | minimum_masked[160 +: 32] | minimum_masked[192 +: 32] | minimum_masked[224 +: 32] | minimum_masked[256 +: 32] | minimum_masked[288 +: 32];
+    assign minimum = group_masked[0 +: 32] | group_masked[32 +: 32] | group_masked[64 +: 32] | group_masked[96 +: 32];
 
     // STEP CONTROL
+    assign step_minimum = group_step_minimum[31:0];
+
     reg       sample_valid;
     reg       final_pending;
     reg       missing;
@@ -433,9 +542,17 @@ module walker #(
         end
     end
 
+    // The minimum and the match flags are taken every cycle. Stage 3 uses them only after a go.
+    // Each minimum group gets its own copy of the minimum, placed beside it, so that the wires
+    // to the far banks are in stage 2 rather than in the subtract.
+    integer slot;
+    integer copy;
     always @(posedge clk) begin
-        if (go) begin
-            step_minimum <= minimum;
+        for (copy = 0; copy < 4; copy = copy + 1) begin
+            group_step_minimum[32*copy +: 32] <= minimum;
+        end
+        for (slot = 0; slot < LEG_SLOTS; slot = slot + 1) begin
+            step_match[slot] <= slot_lowest[slot] & group_is_lowest[group_of(slot)];
         end
     end
 
