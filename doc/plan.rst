@@ -437,7 +437,7 @@ and its pipeline runs on after the step's stage 3.
    * - t + 1 (S2)
      - elbow
      - minimum m of the four group minima from comparators in parallel, a
-       copy of m for each group, the flag for each slot that its quantity
+       copy of m for each bank, the flag for each slot that its quantity
        equals m (its own flag and its group's minimum equal to m), and the
        step decision (all ready, credit
        held, not final, not cancelled). Price stage 1 reduces the ten partial
