@@ -38,7 +38,7 @@ module leg_slot (
 
     // STEP
     // remaining >= step_minimum for every active slot, so step_match is the zero test of the subtract.
-    // The subtract is a written-out Kogge-Stone prefix adder, so that synthesis keeps it log depth.
+    // The subtract is a written-out Kogge-Stone prefix adder. Synthesis built the - operator slower here.
     function [31:0] difference;
         input [31:0] left;
         input [31:0] right;
