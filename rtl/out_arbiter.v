@@ -36,8 +36,15 @@ module out_arbiter #(
             reg [2:0]  write_pointer;
             reg [2:0]  read_pointer;
             reg [2:0]  count;
+            wire [2:0] count_held;
+            wire [2:0] count_taken;
 
             assign nonempty[s] = (count != 3'd0);
+
+            // Both counts are ready before imp_ready, which only chooses between them
+            assign count_held  = count + {2'd0, push[s]};
+            assign count_taken = count_held - 3'd1;
+
             // the clamp keeps the read inside the buffer for pointer values that never occur
             assign head[76*s +: 76] = entry[(read_pointer > LAST_ENTRY) ? 3'd0 : read_pointer];
 
@@ -53,7 +60,7 @@ module out_arbiter #(
                     if (pop[s]) begin
                         read_pointer <= (read_pointer == LAST_ENTRY) ? 3'd0 : read_pointer + 3'd1;
                     end
-                    count <= count + {2'd0, push[s]} - {2'd0, pop[s]};
+                    count <= pop[s] ? count_taken : count_held;
                 end
             end
 
@@ -83,21 +90,33 @@ module out_arbiter #(
     endgenerate
 
     // ROUND ROBIN
-    reg  last_bid;
-    wire load;
-    wire pick_offer;
+    // The next record and its side are chosen from registers alone, before imp_ready arrives.
+    // The record is a kept wire, so that synthesis cannot fold the late load enable into its
+    // multiplexer and imp_ready meets only the last choice before the output register.
+    reg         last_bid;
+    wire        pick_offer;
+    wire        any_record;
+    (* keep *)
+    wire [75:0] next_record;
 
-    assign load = ~imp_valid | imp_ready;
-    assign pick_offer = nonempty[1] & (~nonempty[0] | last_bid);
-    assign pop[0] = load & nonempty[0] & ~pick_offer;
-    assign pop[1] = load & pick_offer;
+    assign pick_offer  = nonempty[1] & (~nonempty[0] | last_bid);
+    assign any_record  = |nonempty;
+    assign next_record = pick_offer ? head[76 +: 76] : head[0 +: 76];
+
+    // LOAD
+    // imp_ready arrives late in the cycle, so it passes one gate into the load enable and no further.
+    wire load;
+    wire load_record;
+
+    assign load        = ~imp_valid | imp_ready;
+    assign load_record = load & any_record;
+    assign pop[0]      = load_record & ~pick_offer;
+    assign pop[1]      = load_record & pick_offer;
 
     // OUTPUT REGISTER
-    // imp_ready reaches only the load enable of this register and the buffer pointers.
     always @(posedge clk) begin
         if (!rst_n) begin
             imp_valid <= 1'b0;
-            imp_data <= 76'd0;
             last_bid <= 1'b0;
             bid_credit_return <= 1'b0;
             offer_credit_return <= 1'b0;
@@ -105,15 +124,19 @@ module out_arbiter #(
             bid_credit_return <= pop[0];
             offer_credit_return <= pop[1];
             if (load) begin
-                imp_valid <= |nonempty;
+                imp_valid <= any_record;
             end
-            if (pop[0]) begin
-                imp_data <= head[0 +: 76];
-                last_bid <= 1'b1;
-            end else if (pop[1]) begin
-                imp_data <= head[76 +: 76];
-                last_bid <= 1'b0;
+            if (load_record) begin
+                last_bid <= ~pick_offer;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            imp_data <= 76'd0;
+        end else if (load_record) begin
+            imp_data <= next_record;
         end
     end
 
