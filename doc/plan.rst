@@ -330,7 +330,9 @@ Trigger and selection
 
 The trigger keeps a 40-bit leg mask for each strategy, rewritten from the
 shadow definition in the cycle after its ``def_update`` (all zero when the
-strategy is disabled). A strategy is busy on a side when a bank shows a busy
+strategy is disabled). The bank status is decoded once into a busy and a done
+vector by contract for each side, so each strategy's check is an AND-OR of its
+mask with that vector, and the round-robin priority is a three-level prefix OR. A strategy is busy on a side when a bank shows a busy
 ladder of that side on one of its legs. It also keeps a dirty bit for each
 strategy and side (24 x 2). A bit is set by
 
@@ -342,8 +344,8 @@ strategy and side (24 x 2). A bit is set by
 The bit is cleared when the walker takes the strategy, and a set in the same
 cycle wins.
 
-Each side's offer is a register, computed only while that side's walker is not
-walking and no clear runs. A candidate is dirty (an ``upd_done`` counts in its
+Each side's offer is a register, valid only when it was computed while that
+side's walker was not walking and no clear ran. A candidate is dirty (an ``upd_done`` counts in its
 own cycle), has no busy leg, and had no ``def_update`` in this or the previous
 cycle. The protected strategy goes first if it is a candidate. Otherwise the
 offer is the first candidate after the last one taken, in round-robin order from strategy 0 after reset. An idle
@@ -609,7 +611,10 @@ the credit back in the cycle after its entry leaves the buffer, or in stage 3
 when a cancel drops the step. No record already in the price pipeline can
 therefore be lost, however long ``imp_ready`` stays low. The arbiter takes the
 two sides in round-robin order onto the output register, which loads when it
-is empty or when ``imp_ready`` is high.
+is empty or when ``imp_ready`` is high. The next record and its side are chosen
+from the buffer registers before ``imp_ready`` arrives, so ``imp_ready`` passes
+one gate and its buffer tree to the load enable of the output register and the
+buffer pointers, and the buffer depth and credit count are unchanged.
 
 With ``imp_ready`` high a credit spent at the decision in t + 1 counts again
 at the end of t + 9, a round trip of nine cycles. At most three steps of one
