@@ -38,8 +38,8 @@ holds while its domain is in reset (see `Resets at the ports`_).
      - 1
      - 
      - 
-     - 1.2412 ns in ``func``, 10 ns in ``shift``
-     - core clock, 805.66 MHz
+     - 1.000 ns in ``func``, 10 ns in ``shift``
+     - core clock, 1.000 GHz (805.66 MHz, 1.2412 ns, up to release 3.0)
    * - ``clk_fabric``
      - in
      - 1
@@ -52,14 +52,14 @@ holds while its domain is in reset (see `Resets at the ports`_).
      - 1
      - async
      - 
-     - asynchronous, at most 1.2412 ns to the synchronizer
+     - asynchronous, at most one core period (1.000 ns) to the synchronizer
      - core reset, active low, at least 160 core cycles
    * - ``rst_fabric_n``
      - in
      - 1
      - async
      - 
-     - asynchronous, at most 1.2412 ns to the synchronizer
+     - asynchronous, at most one core period (1.000 ns) to the synchronizer
      - fabric reset, active low, at least 16 fabric cycles
    * - ``scan_en``
      - in
@@ -639,10 +639,11 @@ Whether two drops set bit 4 depends on whether they share a notice.
   cycles) after the latest drop.
 - A drop that comes while a notice is in flight waits, and every drop that
   waits behind one notice goes in the next one. Two such drops are at most
-  33.7 ns (27 core cycles, 13.5 fabric cycles) apart. That window is the bound
-  of the flag as derived, 46.1 ns, which the 19 fabric cycles of `Dropped
-  flag`_ round up, less the 12.5 ns that a notice takes on an idle crossing
-  (specification, *Second drop flag*).
+  31.0 ns (31 core cycles, 12.4 fabric cycles) apart at 1.000 GHz, and 33.7
+  ns (27 core cycles, 13.5 fabric cycles) at 805.66 MHz. That window is the
+  bound of the flag as derived, 43.0 ns (46.1 ns at 805.66 MHz), which the 19
+  fabric cycles of `Dropped flag`_ round up, less the 12.0 ns (12.5 ns) that a
+  notice takes on an idle crossing (specification, *Second drop flag*).
 - A drop that comes after an earlier drop's notice has set bit 3 goes in a
   later notice.
 
@@ -661,10 +662,10 @@ the drops' core cycles.
      - not set by them, since they share a notice
    * - in different core cycles, the first with no drop in the 70 ns before it
      - set within 19 fabric cycles after the second
-   * - 28 core cycles or more apart
+   * - 32 core cycles or more apart (28 at 805.66 MHz)
      - set within 19 fabric cycles after the second
-   * - 1 to 27 core cycles apart, the first less than 70 ns after an earlier
-       drop
+   * - 1 to 31 core cycles apart (1 to 27 at 805.66 MHz), the first less
+       than 70 ns after an earlier drop
      - free. It is set where they have notices of their own, and not set where
        they share one
 
@@ -755,7 +756,8 @@ fifth edge after the pin rises. The minimum pulses are in `Top ports`_.
      - both keep their values: the core reset never sets them and never
        clears them. A drop whose notice, or the pending notice raised after
        it, the fabric has not seen when the reset reaches the core's
-       registers (e_(a+2)) may be lost. That covers drops up to 37 core cycles
+       registers (e_(a+2)) may be lost. That covers drops up to 43 core cycles
+       (37 at 805.66 MHz)
        before e_(a+2). The reset empties every ladder, so the book that
        software rebuilds after it is not affected by those drops
      - both 0 from e_(a+2) of ``clk_fabric``, and 0 in the first cycle after

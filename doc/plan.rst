@@ -21,7 +21,8 @@ block. A malformed update is dropped, and ``STATUS.dropped`` tells software
 that a ladder may no longer match the exchange's book. ``STATUS.dropped_again``
 tells it that the drops were reported more than once.
 
-The core logic runs on ``clk_core`` at 805.66 MHz. The AHB-Lite slave and the
+The core logic runs on ``clk_core`` at 1.000 GHz from release 4.0 (805.66 MHz
+up to release 3.0). The AHB-Lite slave and the
 master copy of the definitions run on ``clk_fabric`` at 400 MHz, which is
 asynchronous to the core. The block is one flat level, ``implied_pricer``, on
 ASAP7, with ten ``fakeram7_128x64`` macros.
@@ -44,7 +45,8 @@ specification, section *Top ports*.
    * - Item
      - Target
    * - Core clock
-     - 805.66 MHz (1.2412 ns) at SS, 0.63 V, 100 C, with 5% OCV
+     - 1.000 GHz (1.000 ns) at SS, 0.63 V, 100 C, with 5% OCV, from
+       release 4.0; 805.66 MHz (1.2412 ns) up to release 3.0
    * - Fabric clock
      - 400 MHz (2.5 ns), asynchronous to the core
    * - Scan shift
@@ -689,7 +691,8 @@ The resets act on the notice as follows.
 - A core reset clears ``notice``, ``pending`` and the acknowledge
   synchronizer, and leaves the flag as it is. A notice that the fabric has
   not yet seen is withdrawn, and so is ``pending`` behind a notice that was
-  seen, so drops up to 37 core cycles (the worst case below) before the
+  seen, so drops up to 43 core cycles at 1.000 ns (37 at 1.2412 ns, the
+  worst case below) before the
   reset can go unreported. The reset empties every ladder, which software
   rebuilds after it in any case. The fabric lowers ``seen`` within
   D + 4T_f (11.24 ns) of the withdrawal, well inside the minimum reset, and
@@ -766,7 +769,9 @@ reset of either domain suspends the bound (interface specification,
      - 18.45
      - 37.17
 
-The specified bound is 19 fabric cycles (47.5 ns). In the bench, with no wire
+At T_c = D = 1.000 ns the worst case sum is 43.0 ns (17.2 fabric cycles, 43
+core cycles). The specified bound is 19 fabric cycles (47.5 ns) at both
+grades. In the bench, with no wire
 delay and no metastability, each crossing takes at most 3T of its receiving
 clock, so the flag comes within ``T_c + 3T_f`` (3.5 fabric cycles) on an
 idle crossing and within ``9T_f + 6T_c`` (12.0) in the worst case.
@@ -826,7 +831,10 @@ drops share a notice follows from ``drop_crossing``.
   in this way are at most 4D + 8T_f + 7T_c = 33.65 ns apart, 27.1 core cycles
   or 13.5 fabric cycles. That is the bound, 46.14 ns, less the first row of its
   table, 12.48 ns, the time that a notice takes on an idle crossing. Drops 28
-  core cycles or more apart never share a notice.
+  core cycles or more apart never share a notice. At T_c = D = 1.000 ns the
+  crossing is busy for at most 32.0 ns and drops that share a notice are at
+  most 31.0 ns apart, 31 core cycles, so drops 32 core cycles or more apart
+  never share one.
 - A drop that waits is raised within 34.89 ns, and its own handshake takes at
   most as long again, so the crossing is idle 69.8 ns (28 fabric cycles) after
   the latest drop. A drop after that raises its own notice, and a drop in a
@@ -844,7 +852,8 @@ drops share a notice follows from ``drop_crossing``.
 A reset of either domain breaks the window. A fabric reset holds a notice
 while later drops wait behind it, and a core reset withdraws notices (*Dropped
 updates and their notice*). The outcome is free for two drops in different core
-cycles, 1 to 27 core cycles apart, where the first came while a notice was in
+cycles, 1 to 31 core cycles apart at 1.000 ns (1 to 27 at 1.2412 ns), where
+the first came while a notice was in
 flight, since the launch between them can fall on either side of the second.
 
 Data formats
@@ -1389,8 +1398,8 @@ The constraints have two modes, arranged by clock and interface.
    * - Item
      - Setting
    * - ``func``
-     - ``clk_core`` 1.2412 ns, ``clk_fabric`` 2.5 ns, ``scan_en`` and
-       ``scan_mode`` 0 by case analysis
+     - ``clk_core`` 1.000 ns (1.2412 ns up to release 3.0), ``clk_fabric``
+       2.5 ns, ``scan_en`` and ``scan_mode`` 0 by case analysis
    * - ``shift``
      - both clocks 10 ns, ``scan_en`` and ``scan_mode`` 1, both resets held
        high by case analysis
@@ -1400,7 +1409,8 @@ The constraints have two modes, arranged by clock and interface.
      - 5% early and late on cells and nets, 10% on the SRAM, whose Liberty
        is a single typical view
    * - crossings and resets
-     - a maximum delay of 1.2412 ns without clock latency, and no hold check,
+     - a maximum delay of one core period (1.000 ns) without clock latency,
+       and no hold check,
        between the clocks both ways and from each reset pin
    * - outputs
      - the transition limit of the interface specification, which is the
@@ -1495,7 +1505,10 @@ next request and lose that copy.
 
 A pulse of 6 core cycles keeps the distributed core reset low for at least 8
 core cycles (9.9 ns), longer than a fabric period, so the fabric always sees
-it.
+it. At T_c = D = 1.000 ns the sum is 2D + 3T_f = 9.5 ns, so
+``(b + 3 - a) T_c >= 9.5 ns`` gives ``b - a >= 7``, and 7 core cycles are
+needed. The fabric's sum below, 2D + 3T_c, is then 5.0 ns, and ``b - a >= 0``
+holds.
 
 The fabric reset must leave the core time to see the request low and drop its
 acknowledge before the fabric's acknowledge synchronizer samples again.
@@ -1539,7 +1552,8 @@ when the fabric has seen the core ready again.
 Specified minimum lengths
 -------------------------
 
-The handshake alone needs 6 core cycles and 1 fabric cycle. We specify each
+The handshake alone needs 6 core cycles at 1.2412 ns, 7 at 1.000 ns, and 1
+fabric cycle. We specify each
 minimum as the sum of what the reset restarts in its own domain and in the
 handshake, so that a pulse of the minimum length outlasts all of it: the
 synchronizer and the two distribution flops, the post-reset clear (core
@@ -1599,6 +1613,10 @@ cycles (20 ns).
      - 16
      - 32.2
      - 40.00
+
+The tables count core cycles at 1.2412 ns. At 1.000 ns the core reset's parts
+are 4, 128 and 20 core cycles, 152 in all, still under the specified 160, and
+the fabric reset's parts, counted in fabric cycles, do not change.
 
 Both resets may be asserted together, each for at least its own minimum, and
 released in either order. The top-level bench applies each reset at exactly

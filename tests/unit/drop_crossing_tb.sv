@@ -13,7 +13,7 @@ module drop_crossing_tb;
     // The core clock's low phase is stretched now and then, at quiet times, to move its phase
     logic clk_core = 1'b0;
     logic clk_fabric = 1'b0;
-    real  core_period = 1.2412;
+    real  core_period = 1.0;
     real  phase_delay = 0.0;
 
     always #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
@@ -481,6 +481,7 @@ module drop_crossing_tb;
         join
 
         run_period(0.625);
+        run_period(1.0);
         run_period(1.2412);
         run_period(2.5);
 
