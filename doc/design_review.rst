@@ -34,6 +34,14 @@ findings were high: the area bar's arithmetic, the start utilization in a
 fixed outline, and the inferred gates outside the wrapper, which the release
 then dropped for gates in the RTL.
 
+Release 4.0's plan for the 1 GHz grade was reviewed the same way, before the
+first layout with its measures, by a reviewer with no part in it who read the
+requirements, the specification, the plan of the release, its baseline record,
+the constraints, the locked limits and the bench's parameters, and timed
+release 3.0's routed layout and one placed unit trial at 1.000 ns (DR-56 to
+DR-61). One finding was high: the trigger's done test shares its start and end
+with the busy test and cannot leave its cycle without a 23rd cycle of latency.
+
 Severity is high for wrong or lost output or a missed target, medium for a
 target at risk or a large cost, and low for a statement that is wrong or
 unclear but does no harm.
@@ -511,3 +519,72 @@ unclear but does no harm.
      - low
      - the plan is brought to the adopted measures
      - none; wording
+   * - DR-56
+     - The bank's ``job_row`` starts both the busy and the done test, which end
+       at the trigger's offer and protection registers. Taking the busy test
+       out of the round-robin leaves the done path, which must keep its cycle
+       (``dr16_done_update_not_counted`` is the 23-cycle version): on release
+       3.0's layout at 1.000 ns ``upd_done`` alone reaches ``offer_strategy``
+       at -96.6 ps and ``job_row`` at -161.2 ps
+     - high
+     - each bank registers, at the decision, the strategies with a leg on
+       the job's row and side, and takes them again after every mask write;
+       busy and done in the trigger become an AND-OR of registered vectors
+     - bench run latency (22 cycles) with the dr16 fault failing it, run
+       shifts, and the placement's bank-to-trigger paths against the 74 ps
+       margin
+   * - DR-57
+     - Sharing the minimum tree's levels between stages 1 and 2 only moves
+       slack: the offer walker's two stages were 192.6 ps short together, and
+       stage 1's price partial sum (-106.8 ps) had no measure
+     - medium
+     - less logic in both stages: stage 1 finds the minimum of four bank
+       groups with a flag for each slot that holds it, stage 2 compares four
+       group minima and flags the slots that hold the step's minimum, and
+       stage 3 reads its zero test from that flag; the partial price sum is
+       a prefix adder written out
+     - the placement's walker paths by stage; bench runs throughput and
+       workload, every record against the model, ties included
+   * - DR-58
+     - The expected gains left every class below the 74 ps placement margin,
+       and three classes (bank partials -106.8, port requests -72.1, one
+       trigger path -35.2 ps) had no measure
+     - medium
+     - each measure aims at the margin at placement; the walker's port
+       requests are written at the load from its own decode, the partials as
+       in DR-57, and the trigger's round-robin is a prefix OR; placement
+       repairs the whole design only if the RTL falls short
+     - ``make stage-margins`` on the release layout
+   * - DR-59
+     - A prepared output register behind the arbiter's gates puts
+       ``imp_ready`` on a gate's enable (against DR-49); loaded from the
+       buffer it adds a 23rd cycle
+     - medium
+     - no register is added: the next record and its side come from
+       registers already there, and ``imp_ready`` only chooses between
+       holding and loading the output register, through one OR and its
+       buffer tree; buffer depth and credits stay 6
+     - bench runs latency, backpressure and the alternation check; sign-off
+       ``slack`` on the ``imp_ready`` paths
+   * - DR-60
+     - The SRAM lead was said to cost no share of the period; it comes off
+       the paths into the SRAM pins (52 to 79 ps at SS), which had +135.3 ps
+       at 1.000 ns, not the read side's 650 ps
+     - low
+     - the risk is stated for the input side, and the release record gives
+       the worst SRAM input slack at SS
+     - sign-off ``slack`` at SS on the release layout; the clock report's
+       leads
+   * - DR-61
+     - Figures in core cycles were derived at 1.2412 ns: the shared-notice
+       window is 31 core cycles at 1.000 ns, not 27, drops lost to a core
+       reset go back 43 cycles, not 37, and the core handshake needs 7
+       cycles, not 6; targets, constraints and the interface still gave
+       805.66 MHz
+     - low
+     - derived again at T_c = D = 1.000 ns in the specification and the
+       interface, with the 805.66 MHz figures beside them; the 160-cycle core
+       reset still covers 152
+     - ``drop_crossing_tb`` at 1.000 ns and the bench at 1.000 ns; the unit
+       bench of the fabric cannot show the 7-cycle bound, since simulation
+       has no path delay

@@ -2316,102 +2316,147 @@ placement meets its margin without a design-wide resize.
 Measures
 --------
 
-Each measure gives the paths it addresses, the expected gain, its cost and
-its risks. None adds a cycle of latency or a multicycle path.
+Each measure gives the paths it addresses, what it changes and its cost.
+None adds a cycle of latency or a multicycle path. Each aims at the 74 ps
+placement margin on its own paths (DR-58), so that placement closes by
+changing a few cells, as in release 3.0. The placement figures below are
+each unit's own trial placement at 1.000 ns; the release record gives the
+whole design's.
 
-*Output stage with imp_ready as a select only (adopted).* Paths:
+*Output stage with imp_ready as a select only (adopted, DR-59).* Paths:
 ``imp_ready`` to the 76 bits of the output register, -162.7 ps. The next
-record is prepared in a register, so that ``imp_ready`` only chooses
-between holding and loading the output register, through its buffer tree
-and one multiplexer level. Expected: about 150 ps on these paths, which
-then fit the 403 ps share. Cost: up to 76 flops, about 30 um2 and their
-clock power behind the arbiter's gates. Risk: the valid/ready behaviour at
-``imp_`` and the credit return, which the bench's back-pressure, stall and
-alternation checks cover, with the buffer depth unchanged.
+record and its side already came from the buffers ahead of ``imp_ready``,
+but synthesis folded the late load enable into the record multiplexer. The
+next record is now a registered choice held apart from the load, and the
+buffer counts are prepared both ways, so that ``imp_ready`` passes one OR
+gate and its buffer tree to each register's load choice. No register and
+no gate is added: ``imp_ready`` reaches no gate's enable (DR-49), and the
+buffer depth and the credits stay at six. Trial: +116.2 ps to ``imp_data``
+and +82.6 ps to the buffer counts.
 
-*Busy test in the trigger from coverage by bank and row (adopted).* Paths:
-the engine's announce (``job_row``, ``job_side``) to the trigger's
-protected and offered strategy, -169.3 ps, 24 to 29 cells. The definitions
-change only through the copy, so which strategies cover a bank's row is
-known ahead of any announce; the test becomes a lookup by the announcing
-bank and row, and the round-robin choice no longer waits for it.
-Expected: 150 ps or more. Cost: a few hundred cells at most. Risk: the
-cancel must still fall in the announce cycle (DR-01), which the shifts run
-and its planted fault cover.
+*Busy and done tests from registered cover vectors (adopted, DR-56).*
+Paths: the engine's announce (``job_row``) and ``upd_done`` to the
+trigger's offer and protection registers, -169.3 ps. The trigger's busy
+and done tests are decoded once into vectors by contract, each strategy's
+test is an AND-OR with its leg mask, and the round-robin priority is a
+prefix OR of three levels of 4-input ORs; the offer and the protected
+strategy are one-hot. That reached +1.6 ps in its trial. The done test
+must keep its cycle, since the latency has no cycle to spare, so the row
+choice and the OR over the banks leave the cycle: each bank registers the
+strategies with a leg on its job's row and side when it decides the job,
+and takes them again after every write of a leg mask, so that a strategy
+redefined onto a busy ladder is never offered (DR-01). The trigger's tests
+are then an AND-OR of registered vectors. This measure is the review's fix
+and came after the review.
 
 *Dispatch decoded at the input register (adopted).* Paths: ingest to the
-bank queues, -102.4 ps, 761 endpoints. The target bank is decoded from the
-contract at the input register, so each bank's queue sees a registered
-select, and the queue-full test for ``upd_ready`` reads registered state.
-Expected: 100 ps or more. Cost: ten select flops and some duplicated
-decode. Risk: ``upd_ready``'s behaviour at the port, which the interface
-specification fixes and the throughput and reset runs check.
+bank queues, -102.4 ps, 761 endpoints. The bank, row and drop are decoded
+on the way into the input register, and the held update is offered to its
+bank from registers, one offer bit a bank with the data on shared wires.
+The bank writes it into its two-entry queue at the edge where the queue has
+room, and decides it one cycle later, so that the push lands one cycle
+earlier and the decision in the same cycle as before; ``upd_ready``, the
+drop cycles, busy, done and the latency keep their cycles. Trial: +291.0
+ps, and +92.1 ps on the port paths that now carry the decode. Cost: ingest
+loses its second copy register (481 to 239 cells), each bank gains about
+160 cells for checking both queue entries at once.
 
 *Update engine's next state (adopted).* Paths: the engine's state to its
-counts and head pointers, -25.9 ps. Flat decodes of the state and the move
-count. Expected: 50 ps. Cost: small.
+counts and head pointers, -25.9 ps. Both queue entries are checked in
+parallel, the state encoding gives "uses the SRAM port" one bit, head and
+count are written through a one-hot ladder select, and a job that needs no
+move is found in the plan state. Trial: +89.1 ps, the worst bank path.
 
-*Price stage rebalanced (adopted).* Paths: reciprocal and biased sum to
-the partial products, -155.4 ps, and the products to the rounded price.
-The multiply keeps its stage count and moves work between its stages
-(narrower partial products, the carry-save reduction split across the
-existing registers), since the latency has no cycle to spare. Expected:
-150 ps. Cost: some flops and area in both price stages. Risk: exactness,
-which the unit bench's exhaustive reciprocal check and the offer-rounding
-run cover.
+*Price stage rebalanced (adopted).* Paths: reciprocal and biased sum to the
+partial products, -155.4 ps, and the products to the rounded price, -108
+ps. The multiply keeps its stage count. Stage 1 takes the offer bias as an
+eleventh row of its carry-save tree, stage 2 adds in blocks of 12 and 13
+bits with both carries in, stage 3 forms each reciprocal byte's rows and
+reduces them to a carry-save pair, stage 4 reduces the ten rows to two,
+and stage 5 adds in blocks of at most 14 bits with both carries in; the
+carry select, tick mask and overflow run in the walker's record assembly
+cycle. Every carry chain is short, because synthesis builds each add as a
+ripple sized to its own estimate. The result is the same as before for
+every input (the unit bench's exhaustive reciprocal check and the
+reciprocal bound script, which now reads the new widths). Trial: +139.6
+ps. Cost: 561 flops and 253 um2 over both price stages.
 
-*Walker step rebalanced inside its three cycles (adopted).* Paths: bank
+*Walker step with less logic in each stage (adopted, DR-57).* Paths: bank
 minimum to step minimum and step minimum to the remaining quantities,
--133.7 ps. The recurrence stays three register stages; the minimum tree's
-levels are shared out evenly between stages 1 and 2, and stage 3's zero
-test reads flags made in stage 2 beside the minimum instead of a 32-bit
-compare after the subtract. Expected: 130 ps. Cost: a few hundred flops
-and comparators. Risk: a changed tie rule or advance, which the bench's
-every-record check against the model covers.
+-133.7 ps, the slots to the bank partials, -106.8 ps, and the port
+requests, -72.1 ps. The recurrence stays three register stages. Stage 1
+compares every pair of slots inside four groups of neighbouring banks (0
+and 1, 2 to 4, 5 and 6, 7 to 9), masks inactive slots at the compare
+outputs and registers each group's minimum with a flag for each slot that
+holds it. Stage 2 compares the four group minima with six comparators,
+registers the step's minimum once for each bank and a match flag for each
+slot. Equal minima are the same value, so the lower bank no longer needs
+to win a tie. Stage 3 reads its zero test from the match flag, not from a
+32-bit compare after the subtract. The partial price sum is a prefix adder
+written out, and at a load the walker writes the read port's level and row
+from its own decode. Trial: stage 1 +89.1, stage 2 +113.5, stage 3 +104.3,
+partials +116.6, port requests +112.8 ps; one slot's subtract operand at
++74.1 ps. Cost: 272 flops and 154 um2 over both walkers. The partials and
+the port requests were not in the reviewed plan; they came with this
+measure.
 
-*Placement's repair (kept as it is, unless the RTL falls short).* With the
-deep paths gone, placement should meet its margin by changing the cells of
-the few paths left under it, as in release 3.0. If it does not, placement
-repairs the whole design to its margin, as the tree stage does now, with
-the area and power goals as the bound.
+*Placement's repair over the whole design (adopted).* The first placement
+with the RTL measures above (all but the registered cover vectors) had
+-41.5 ps, on the new decode from ``upd_data`` to the ingest offer bits and
+on the trigger's bank paths, with 108 endpoints under the margin. Placement's
+repair, limited since release 3.0 to a few cells of the failing paths,
+changed no cell there. On the same placement, repair over the whole design
+resized 14,637 cells, took out 1,614 buffers and added 580, for 0.9% less
+area, and reached +148.8 ps. Placement now repairs the whole design to its
+margin, as the reviewed plan allowed if the RTL fell short.
 
 *SLVT by timing.* The repair stages pick the threshold by slack, as
-before; release 3.0 used 2.95% SLVT, the trial about the same order. SLVT
-is spent only where repair puts it on failing paths; the project's Vt
-report checks the 35% on the routed layout. No cell is made SLVT by hand.
+before (release 3.0 2.95% SLVT, the trial 3.92%). SLVT goes only where
+repair puts it on failing paths, and the project's Vt report checks the
+35% on the routed layout. No cell is made SLVT by hand.
 
-*Floorplan (judged, unchanged).* The failing paths hold 1 to 6% wire. The
-west arm's banks are the dispatch's far end, and the dispatch measure
-takes that path's logic out. Moving banks inside the fixed outline would
-change the SRAM channels, the power grid and the pin channels for no
-path that the reports blame on distance.
+*Floorplan (judged, unchanged).* The failing paths hold 1 to 7% wire. The
+west arm's banks are the dispatch's far end, and the dispatch measure takes
+that path's logic out. Moving banks inside the fixed outline would change
+the SRAM channels, the power grid and the pin channels for no path that the
+reports blame on distance.
 
 *Useful skew (judged, not taken).* Only the SRAM lead, which the
 specification states and proves, shifts a clock on purpose. Skewing the
-step's registers would move slack round the recurrence, whose three
-stages are all near the limit, and would cost hold at FF and the scan
-shift's hold; nothing in the baseline calls for it.
+step's registers would move slack round the recurrence, whose three stages
+are all near the limit, and would cost hold at FF and the scan shift's
+hold; nothing in the baseline calls for it.
 
 *A multicycle path on the price stage or the dispatch (rejected).* The
 architecture forbids it for the multiply, and the dispatch's rate of one
 update in 16 cycles does not hold in every cycle of the queue's logic.
 
+*A pipeline stage on the latency path (rejected).* The requirements allow
+24 cycles, but the locked bench fails any latency over 22.
+
 Risks at the new period
 -----------------------
 
 - Hold: the same cells and corners, so hold at FF moves only with the
-  added fast cells on short paths; hold repair works to its margins as
-  before and the hold cells are counted.
+  faster cells on short paths; hold repair works to its margins as before,
+  and the release record counts the hold cells.
 - Crossings: the bound is one core period without clock latency, now
   1.000 ns, below the locked 1.2412 ns. The handshake's levels and the
-  definition payload each reach one synchronizer or capture register.
-- SRAM lead: the 40 to 60 ps lead at FF is a delay in the tree, not a
-  share of the period, and the read path keeps about 650 ps at 1.000 ns.
-- Scan shift runs at 100 MHz as before.
-- RC correlation: more or larger buffers from repair can move the worst
-  path's figure, which sat at 4.89% in release 3.0; the release run
-  measures it on its own layout.
-
+  definition payload each reach one synchronizer or capture register. The
+  figures in core cycles are derived again in *Reset timing*, *Bound of the
+  flag* and *Second drop flag* (DR-61).
+- SRAM lead: the 40 to 60 ps lead at FF is a skew in the tree, and at SS
+  (52 to 79 ps) it comes off the paths into the SRAM pins, which had +135.3
+  ps on release 3.0's layout at 1.000 ns. Placement times ideal clocks and
+  does not see it, so the release record gives the worst SRAM input slack
+  at SS (DR-60). The read path keeps about 625 ps.
+- Scan shift runs at 100 MHz as before; the shift SDC uses the core period
+  only for the crossing bound.
+- RC correlation: more or larger repair buffers can move the worst path's
+  figure, which sat at 4.89% in release 3.0; the release run measures it on
+  its own layout.
+- Synthesis sizes each block to its own estimate, 5% of late derate past
+  the layout's; the placement margin rests on that estimate holding.
 
 Verification plan
 =================

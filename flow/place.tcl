@@ -78,12 +78,14 @@ foreach bterm [$block getBTerms] {
 
 # REPAIR AND LEGALIZATION
 # scan_en reaches every scan flop and gets its buffer tree here. The setup
-# margin is the stage's, for the clock tree still to come; only cells of the
-# paths under it change.
+# margin is the stage's, for the clock tree still to come. The repair works
+# on the whole design: at 1.000 ns, repair limited to the cells of the paths
+# under the margin (-few_cells) changed no cell on 108 such endpoints, while
+# the whole repair reached +148.8 ps and 0.9% less area on the same placement.
 estimate_parasitics -placement
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
-repair_timing -setup -setup_margin $stage_margin(place,setup) -few_cells
+repair_timing -setup -setup_margin $stage_margin(place,setup)
 release_channel_outsiders place
 detailed_placement
 # Port buffers stay by their pins, where wire length would pull them away
