@@ -527,12 +527,13 @@ unclear but does no harm.
        3.0's layout at 1.000 ns ``upd_done`` alone reaches ``offer_strategy``
        at -96.6 ps and ``job_row`` at -161.2 ps
      - high
-     - each bank registers, at the decision, the strategies with a leg on
-       the job's row and side, and takes them again after every mask write;
-       busy and done in the trigger become an AND-OR of registered vectors
-     - bench run latency (22 cycles) with the dr16 fault failing it, run
-       shifts, and the placement's bank-to-trigger paths against the 74 ps
-       margin
+     - the expected gain is withdrawn; the registered cover vector that the
+       review proposed would cost 240 registers against the area bar, so
+       the trigger keeps release 3.0's logic and placement repairs the whole
+       design to its margin, which these paths then meet (+135.9 ps in the
+       first placement with that repair and release 3.0's trigger)
+     - bench run latency (22 cycles) with the dr16 fault failing it, and
+       ``make stage-margins`` on the release layout
    * - DR-57
      - Sharing the minimum tree's levels between stages 1 and 2 only moves
        slack: the offer walker's two stages were 192.6 ps short together, and
@@ -551,9 +552,9 @@ unclear but does no harm.
        trigger path -35.2 ps) had no measure
      - medium
      - each measure aims at the margin at placement; the walker's port
-       requests are written at the load from its own decode, the partials as
-       in DR-57, and the trigger's round-robin is a prefix OR; placement
-       repairs the whole design only if the RTL falls short
+       requests are written at the load from its own decode and the
+       partials as in DR-57; the RTL fell short, so placement repairs the
+       whole design to its margin
      - ``make stage-margins`` on the release layout
    * - DR-59
      - A prepared output register behind the arbiter's gates puts

@@ -332,9 +332,7 @@ Trigger and selection
 
 The trigger keeps a 40-bit leg mask for each strategy, rewritten from the
 shadow definition in the cycle after its ``def_update`` (all zero when the
-strategy is disabled). The bank status is decoded once into a busy and a done
-vector by contract for each side, so each strategy's check is an AND-OR of its
-mask with that vector, and the round-robin priority is a three-level prefix OR. A strategy is busy on a side when a bank shows a busy
+strategy is disabled). A strategy is busy on a side when a bank shows a busy
 ladder of that side on one of its legs. It also keeps a dirty bit for each
 strategy and side (24 x 2). A bit is set by
 
@@ -346,8 +344,8 @@ strategy and side (24 x 2). A bit is set by
 The bit is cleared when the walker takes the strategy, and a set in the same
 cycle wins.
 
-Each side's offer is a register, valid only when it was computed while that
-side's walker was not walking and no clear ran. A candidate is dirty (an ``upd_done`` counts in its
+Each side's offer is a register, computed only while that side's walker is not
+walking and no clear runs. A candidate is dirty (an ``upd_done`` counts in its
 own cycle), has no busy leg, and had no ``def_update`` in this or the previous
 cycle. The protected strategy goes first if it is a candidate. Otherwise the
 offer is the first candidate after the last one taken, in round-robin order from strategy 0 after reset. An idle
@@ -441,11 +439,11 @@ and its pipeline runs on after the step's stage 3.
    * - t + 1 (S2)
      - elbow
      - minimum m of the four group minima from comparators in parallel, a
-       copy of m for each bank, the flag for each slot that its quantity
+       copy of m for each group, the flag for each slot that its quantity
        equals m (its own flag and its group's minimum equal to m), and the
        step decision (all ready, credit
        held, not final, not cancelled). Price stage 1 reduces the ten partial
-       sums and the offer bias to carry-save form. The word fetched
+       sums to carry-save form and forms the offer bias. The word fetched
        for a slot that advanced in the previous step is on the bank's read
        data and is captured as its next level.
    * - t + 2 (S3)
@@ -453,29 +451,23 @@ and its pipeline runs on after the step's stage 3.
      - every active slot subtracts m, and a slot flagged equal to m (zero left) advances
        (current takes next) and requests its level + 2 for the next step's
        stage 1. The record is committed unless cancelled. Price stage 2
-       adds the carry-save pair into the biased sum X (37 bits) in blocks
-       of 13, 12 and 12 bits, each upper block with a carry in of 0 and of
-       1, and looks up the reciprocal.
+       forms the biased sum X (37 bits) and looks up the reciprocal.
    * - t + 3
      - elbow
      - end-of-walk test (an advancing slot without a next level sets
-       ``last``), and price stage 3: the carries pick X's blocks, and the
-       product of X with each byte of the reciprocal is eight rows reduced
-       to a carry-save pair
+       ``last``), and price stage 3, five products of X with one byte of the
+       reciprocal each
    * - t + 4
      - elbow
-     - price stage 4, the ten shifted rows reduced to carry-save form
+     - price stage 4, the shifted products reduced to carry-save form
        (74 bits)
    * - t + 5
      - elbow
-     - price stage 5, the carry-propagate add of the product in six blocks
-       of at most 14 bits, each above the lowest with a carry in of 0 and
-       of 1 (bits 40 to 0 give only their carry)
+     - price stage 5, the carry-propagate sum shifted right by 41, tick
+       truncation and the offer overflow test
    * - t + 6
      - elbow
-     - record assembly: the carries pick the quotient's blocks (product
-       bits 73 to 41), tick truncation and the offer overflow test, then
-       the empty and overflow records force their fields
+     - record assembly (the empty and overflow records force their fields)
    * - t + 7
      - ``out_arbiter``
      - record written into its side's buffer
@@ -1418,8 +1410,9 @@ The constraints have two modes, arranged by clock and interface.
    * - port budgets
      - those of the interface specification, from the mean clock arrival
 
-Synthesis works at SS with a late derate of 10%, five points above the
-layout's, and keeps every register with its name and polarity.
+Synthesis works at SS with the layout's late derate of 5% (10% up to release
+3.0, see *Release 4.0, 1 GHz speed grade*), and keeps every register with its
+name and polarity.
 
 Resets
 ======
@@ -2334,20 +2327,18 @@ no gate is added: ``imp_ready`` reaches no gate's enable (DR-49), and the
 buffer depth and the credits stay at six. Trial: +116.2 ps to ``imp_data``
 and +82.6 ps to the buffer counts.
 
-*Busy and done tests from registered cover vectors (adopted, DR-56).*
+*Busy and done tests in the trigger (built, measured, not taken, DR-56).*
 Paths: the engine's announce (``job_row``) and ``upd_done`` to the
-trigger's offer and protection registers, -169.3 ps. The trigger's busy
-and done tests are decoded once into vectors by contract, each strategy's
-test is an AND-OR with its leg mask, and the round-robin priority is a
-prefix OR of three levels of 4-input ORs; the offer and the protected
-strategy are one-hot. That reached +1.6 ps in its trial. The done test
-must keep its cycle, since the latency has no cycle to spare, so the row
-choice and the OR over the banks leave the cycle: each bank registers the
-strategies with a leg on its job's row and side when it decides the job,
-and takes them again after every write of a leg mask, so that a strategy
-redefined onto a busy ladder is never offered (DR-01). The trigger's tests
-are then an AND-OR of registered vectors. This measure is the review's fix
-and came after the review.
+trigger's offer and protection registers, -169.3 ps. A rework decoded the
+busy and done status once into vectors by contract, made each strategy's
+test an AND-OR with its leg mask and the round-robin priority a prefix OR
+of three levels; it reached +1.6 ps in its trial and cost 127 um2 of
+synthesized area. The done test must keep its cycle, since the latency has
+no cycle to spare, so the review's fix would register a cover vector of 24
+strategies in each bank (240 more registers). Neither is taken: with
+placement's repair over the whole design (below) these paths have +135.9
+ps at placement with release 3.0's trigger, and the area bar binds (see
+*Area*).
 
 *Dispatch decoded at the input register (adopted).* Paths: ingest to the
 bank queues, -102.4 ps, 761 endpoints. The bank, row and drop are decoded
@@ -2367,7 +2358,7 @@ parallel, the state encoding gives "uses the SRAM port" one bit, head and
 count are written through a one-hot ladder select, and a job that needs no
 move is found in the plan state. Trial: +89.1 ps, the worst bank path.
 
-*Price stage rebalanced (adopted).* Paths: reciprocal and biased sum to the
+*Price stage rebalanced (built, measured, not taken).* Paths: reciprocal and biased sum to the
 partial products, -155.4 ps, and the products to the rounded price, -108
 ps. The multiply keeps its stage count. Stage 1 takes the offer bias as an
 eleventh row of its carry-save tree, stage 2 adds in blocks of 12 and 13
@@ -2378,8 +2369,10 @@ carry select, tick mask and overflow run in the walker's record assembly
 cycle. Every carry chain is short, because synthesis builds each add as a
 ripple sized to its own estimate. The result is the same as before for
 every input (the unit bench's exhaustive reciprocal check and the
-reciprocal bound script, which now reads the new widths). Trial: +139.6
-ps. Cost: 561 flops and 253 um2 over both price stages.
+reciprocal bound script). Trial: +139.6 ps. Cost: 561 flops and 253 um2
+over both price stages. Not taken: with placement's repair over the whole
+design the release 3.0 price stage has +131.8 ps at placement (its
+products are the placement's worst paths), and the area bar binds.
 
 *Walker step with less logic in each stage (adopted, DR-57).* Paths: bank
 minimum to step minimum and step minimum to the remaining quantities,
@@ -2389,18 +2382,21 @@ compares every pair of slots inside four groups of neighbouring banks (0
 and 1, 2 to 4, 5 and 6, 7 to 9), masks inactive slots at the compare
 outputs and registers each group's minimum with a flag for each slot that
 holds it. Stage 2 compares the four group minima with six comparators,
-registers the step's minimum once for each bank and a match flag for each
+registers the step's minimum once for each group and a match flag for each
 slot. Equal minima are the same value, so the lower bank no longer needs
 to win a tie. Stage 3 reads its zero test from the match flag, not from a
 32-bit compare after the subtract. The partial price sum is a prefix adder
 written out, and at a load the walker writes the read port's level and row
-from its own decode. Trial: stage 1 +89.1, stage 2 +113.5, stage 3 +104.3,
-partials +116.6, port requests +112.8 ps; one slot's subtract operand at
-+74.1 ps. Cost: 272 flops and 154 um2 over both walkers. The partials and
+from its own decode. Trial with a copy of the minimum for each bank:
+stage 1 +89.1, stage 2 +113.5, stage 3 +104.3, partials +116.6, port
+requests +112.8 ps. The copies for each bank cost 384 registers against
+one for each group, whose stage 3 had +49.7 ps in the same trial; the
+release keeps one copy a group, and placement's repair closes stage 3. The partials and
 the port requests were not in the reviewed plan; they came with this
 measure.
 
-*Placement's repair over the whole design (adopted).* The first placement
+*Placement's repair over the whole design (adopted, after the review's
+fallback).* The first placement
 with the RTL measures above (all but the registered cover vectors) had
 -41.5 ps, on the new decode from ``upd_data`` to the ingest offer bits and
 on the trigger's bank paths, with 108 endpoints under the margin. Placement's
@@ -2409,6 +2405,20 @@ changed no cell there. On the same placement, repair over the whole design
 resized 14,637 cells, took out 1,614 buffers and added 580, for 0.9% less
 area, and reached +148.8 ps. Placement now repairs the whole design to its
 margin, as the reviewed plan allowed if the RTL fell short.
+
+*Area (added after the review).* The first whole layout with every RTL
+measure above built (c223807) routed +92.7 ps of setup but 14,912.0 um2 of
+standard cells, 325 um2 over the bar: synthesis gave 546.8 um2 more than
+release 3.0's sources at 1.000 ns, of which 855 more registers took about
+311 um2 (each scan flop is 0.364 um2). The cells that the flow adds after
+synthesis were the same as in the trial. The release therefore keeps the
+RTL measures whose paths sizing cannot mend or that cost no area (the
+output stage, the dispatch, the update engine and the walker's step with
+one minimum copy a group), and leaves the price stage and the trigger as in
+release 3.0. Synthesis also works at the layout's late derate of 5%, not
+10%: with placement repairing the whole design, the extra margin only cost
+area (166 um2 routed on c223807's sources). Together these routed 14,290.6
+um2 with +66.3 ps of setup in the flow's own report.
 
 *SLVT by timing.* The repair stages pick the threshold by slack, as
 before (release 3.0 2.95% SLVT, the trial 3.92%). SLVT goes only where

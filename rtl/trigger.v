@@ -69,12 +69,17 @@ module trigger (
         end
     endfunction
 
-    // One step of the prefix OR: each bit gathers the three bits at the given distances below it
-    function [47:0] prefix_step;
-        input [47:0] prefix;
-        input integer distance;
+    // Lowest set bit
+    function [23:0] lowest;
+        input [23:0] request;
+        integer strategy;
+        reg seen;
         begin
-            prefix_step = prefix | (prefix << distance) | (prefix << (2 * distance)) | (prefix << (3 * distance));
+            seen = 1'b0;
+            for (strategy = 0; strategy < 24; strategy = strategy + 1) begin
+                lowest[strategy] = request[strategy] & ~seen;
+                seen = seen | request[strategy];
+            end
         end
     endfunction
 
@@ -91,15 +96,17 @@ module trigger (
         end
     endfunction
 
-    // One definition out of the table by a one-hot strategy, zero for none
-    function [14:0] pick_entry;
+    // One definition out of the table by its index
+    function [14:0] select_entry;
         input [359:0] table_bits;
-        input [23:0]  one_hot;
+        input [4:0]   index;
         integer strategy;
         begin
-            pick_entry = 15'd0;
-            for (strategy = 0; strategy < 24; strategy = strategy + 1) begin
-                pick_entry = pick_entry | (table_bits[15 * strategy +: 15] & {15{one_hot[strategy]}});
+            select_entry = table_bits[14:0];
+            for (strategy = 1; strategy < 24; strategy = strategy + 1) begin
+                if (index == strategy[4:0]) begin
+                    select_entry = table_bits[15 * strategy +: 15];
+                end
             end
         end
     endfunction
@@ -107,8 +114,10 @@ module trigger (
     // DEFINITION UPDATES
     // The leg mask of an updated definition is rewritten one cycle after
     // def_update, and the strategy is not offered in those two cycles.
-    reg  [23:0] pending_one_hot;
+    reg        pending_update;
+    reg [4:0]  pending_index;
     wire [23:0] update_one_hot;
+    wire [23:0] pending_one_hot;
     wire [23:0] excluded;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [14:0] pending_entry;     // tick_log2 unused
@@ -118,19 +127,26 @@ module trigger (
     genvar strategy;
     generate
         for (strategy = 0; strategy < 24; strategy = strategy + 1) begin : g_update
-            assign update_one_hot[strategy] = def_update & (def_index == strategy);
+            assign update_one_hot[strategy]  = def_update & (def_index == strategy);
+            assign pending_one_hot[strategy] = pending_update & (pending_index == strategy);
         end
     endgenerate
 
     assign excluded      = update_one_hot | pending_one_hot;
-    assign pending_entry = pick_entry(def_table, pending_one_hot);
+    assign pending_entry = select_entry(def_table, pending_index);
     assign pending_legs  = {pending_entry[14], pending_entry[10:0]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending_one_hot <= 24'd0;
+            pending_update <= 1'b0;
         end else begin
-            pending_one_hot <= update_one_hot;
+            pending_update <= def_update;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (def_update) begin
+            pending_index <= def_index;
         end
     end
 
@@ -170,28 +186,32 @@ module trigger (
         end
     endgenerate
 
-    // LADDERS BY CONTRACT
-    // Bit row * 10 + bank of a side's vector is set when that bank shows the ladder of contract
-    // row * 10 + bank busy or done. The row and side are decoded once here, so the bank status
-    // reaches each strategy through a single AND-OR with its leg mask.
-    wire [39:0] busy_contract [0:1];
-    wire [39:0] done_contract [0:1];
+    // BANK STATUS BY SIDE
+    // Contract row * 10 + bank is at row bank_busy_row of that bank
+    wire [9:0] busy_bank [0:1];
+    wire [9:0] done_bank [0:1];
 
-    genvar contract_row;
-    genvar contract_bank;
+    assign busy_bank[0] = bank_busy & ~bank_busy_side;
+    assign busy_bank[1] = bank_busy & bank_busy_side;
+    assign done_bank[0] = bank_done & ~bank_done_side;
+    assign done_bank[1] = bank_done & bank_done_side;
+
+    // Strategy i has a leg on the ladder row of bank b that is busy or done
+    wire [239:0] busy_cover;
+    wire [239:0] done_cover;
+
+    genvar cover_strategy;
+    genvar cover_bank;
     generate
-        for (contract_row = 0; contract_row < 4; contract_row = contract_row + 1) begin : g_contract_row
-            for (contract_bank = 0; contract_bank < 10; contract_bank = contract_bank + 1) begin : g_contract_bank
-                wire busy_here;
-                wire done_here;
-
-                assign busy_here = bank_busy[contract_bank] & (bank_busy_row[2 * contract_bank +: 2] == contract_row);
-                assign done_here = bank_done[contract_bank] & (bank_done_row[2 * contract_bank +: 2] == contract_row);
-
-                assign busy_contract[0][10 * contract_row + contract_bank] = busy_here & ~bank_busy_side[contract_bank];
-                assign busy_contract[1][10 * contract_row + contract_bank] = busy_here & bank_busy_side[contract_bank];
-                assign done_contract[0][10 * contract_row + contract_bank] = done_here & ~bank_done_side[contract_bank];
-                assign done_contract[1][10 * contract_row + contract_bank] = done_here & bank_done_side[contract_bank];
+        for (cover_strategy = 0; cover_strategy < 24; cover_strategy = cover_strategy + 1) begin : g_cover
+            for (cover_bank = 0; cover_bank < 10; cover_bank = cover_bank + 1) begin : g_bank
+                wire [3:0] legs_in_bank;
+                assign legs_in_bank = {leg_mask[cover_strategy][30 + cover_bank],
+                                       leg_mask[cover_strategy][20 + cover_bank],
+                                       leg_mask[cover_strategy][10 + cover_bank],
+                                       leg_mask[cover_strategy][cover_bank]};
+                assign busy_cover[10 * cover_strategy + cover_bank] = legs_in_bank[bank_busy_row[2 * cover_bank +: 2]];
+                assign done_cover[10 * cover_strategy + cover_bank] = legs_in_bank[bank_done_row[2 * cover_bank +: 2]];
             end
         end
     endgenerate
@@ -215,7 +235,7 @@ module trigger (
 
             reg  [23:0] offered;
             reg         offer_valid;
-            wire [4:0]  offer_strategy;
+            reg  [4:0]  offer_strategy;
             reg         cancel;
             reg  [39:0] hold;
 
@@ -224,8 +244,8 @@ module trigger (
             wire [23:0] done_hit;
             genvar index;
             for (index = 0; index < 24; index = index + 1) begin : g_hit
-                assign busy_hit[index] = |(leg_mask[index] & busy_contract[side]);
-                assign done_hit[index] = |(leg_mask[index] & done_contract[side]);
+                assign busy_hit[index] = |(busy_cover[10 * index +: 10] & busy_bank[side]);
+                assign done_hit[index] = |(done_cover[10 * index +: 10] & done_bank[side]);
             end
 
             // DIRTY
@@ -291,13 +311,13 @@ module trigger (
             wire        looking;
             wire [23:0] skipped;
             wire [23:0] skipped_first;
-            wire [23:0] eligible_first;
             wire        protect_clear;
             wire        protect_set;
             reg  [23:0] round_robin;
 
             assign looking = ~walking & ~clear_active;
             assign skipped = wanted & busy_hit & ~excluded;
+            assign skipped_first = (|(skipped & round_robin)) ? lowest(skipped & round_robin) : lowest(skipped);
 
             assign protect_clear = protected_valid
                                  & (walk_stall[side]
@@ -316,12 +336,12 @@ module trigger (
                 end
             end
 
-            // The strategy is read only while protected_valid is high, so it follows its candidate
-            // until then. A walking side can only protect its current walk, and an idle one its first
-            // skipped strategy, which keeps the late busy reductions out of this register's load.
+            reg [4:0] protected_index;
+
             always @(posedge clk) begin
-                if (!protected_valid) begin
-                    protected_strategy <= walking ? current : skipped_first;
+                if (protect_set) begin
+                    protected_strategy <= cancel_busy ? current : skipped_first;
+                    protected_index    <= encode(cancel_busy ? current : skipped_first);
                 end
             end
 
@@ -331,7 +351,7 @@ module trigger (
             /* verilator lint_on UNUSEDSIGNAL */
             wire [11:0] protected_legs;
 
-            assign protected_entry = pick_entry(def_table, protected_strategy);
+            assign protected_entry = select_entry(def_table, protected_index);
             assign protected_legs  = {protected_entry[14], protected_entry[10:0]};
 
             always @(posedge clk) begin
@@ -347,12 +367,15 @@ module trigger (
             // SELECTION
             // Round robin after the last strategy taken; the protected one first.
             wire [23:0] eligible;
+            wire [23:0] eligible_after;
             wire [23:0] chosen;
             wire        protected_ready;
 
             assign eligible        = wanted & ~busy_hit & ~excluded;
+            assign eligible_after  = eligible & round_robin;
             assign protected_ready = protected_valid & |(protected_strategy & eligible);
-            assign chosen          = protected_ready ? protected_strategy : eligible_first;
+            assign chosen = protected_ready ? protected_strategy
+                          : ((|eligible_after) ? lowest(eligible_after) : lowest(eligible));
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -361,36 +384,6 @@ module trigger (
                     round_robin <= above(offered);
                 end
             end
-
-            // ROUND-ROBIN PRIORITY
-            // The first eligible and the first skipped strategy from the round-robin start, wrapping
-            // to strategy 0. Each request is doubled, the copy below masked to the strategies after
-            // the last one taken, and the lowest set bit wins. The prefix levels are kept wires, so
-            // that synthesis builds three levels of four-input ORs on this late path, not a chain.
-            wire [47:0] request [0:1];
-            wire [23:0] first [0:1];
-
-            genvar search;
-            for (search = 0; search < 2; search = search + 1) begin : g_priority
-                (* keep *)
-                wire [47:0] ahead_one;
-                (* keep *)
-                wire [47:0] ahead_two;
-                wire [47:0] ahead;
-                wire [47:0] lowest;
-
-                assign ahead_one = prefix_step(request[search] << 1, 1);
-                assign ahead_two = prefix_step(ahead_one, 4);
-                assign ahead     = prefix_step(ahead_two, 16);
-                assign lowest    = request[search] & ~ahead;
-
-                assign first[search] = lowest[23:0] | lowest[47:24];
-            end
-
-            assign request[0]     = {eligible, eligible & round_robin};
-            assign request[1]     = {skipped, skipped & round_robin};
-            assign eligible_first = first[0];
-            assign skipped_first  = first[1];
 
             // OFFER
             // No offer in a cancel cycle, so a take never meets a cancel of the walk before it
@@ -402,16 +395,17 @@ module trigger (
                 end
             end
 
-            // The offer is kept one-hot, and its index and definition are decoded after the register.
-            // It is read only while offer_valid is high, which needs a looking side in the cycle
-            // before, so it loads in every cycle and needs no reset.
             always @(posedge clk) begin
-                offered <= chosen;
+                if (!rst_n) begin
+                    offered        <= 24'd0;
+                    offer_strategy <= 5'd0;
+                end else if (looking) begin
+                    offered        <= chosen;
+                    offer_strategy <= encode(chosen);
+                end
             end
 
-            assign offer_strategy = encode(offered);
-
-            assign offered_entry[15 * side +: 15] = pick_entry(def_table, offered);
+            assign offered_entry[15 * side +: 15] = select_entry(def_table, offer_strategy);
             assign walk_valid[side]              = offer_valid;
             assign walk_strategy[5 * side +: 5]  = offer_strategy;
             assign walk_cancel[side]             = cancel;

@@ -79,7 +79,7 @@ module walker #(
     // SLOTS
     wire                 stop;
     reg                  step_go;
-    reg  [319:0]         group_step_minimum;
+    reg  [127:0]         group_step_minimum;
     wire [31:0]          step_minimum;
     reg  [LEG_SLOTS-1:0] step_match;
     wire [LEG_SLOTS-1:0] slot_load_active;
@@ -112,7 +112,7 @@ module walker #(
                 .read_valid           (slot_read_valid[k]),
                 .read_data            (bank_rd_data[64*(k%10) +: 64]),
                 .step_go              (step_go),
-                .step_minimum         (group_step_minimum[32*(k%10) +: 32]),
+                .step_minimum         (group_step_minimum[32*group_of(k) +: 32]),
                 .step_match           (step_match[k]),
                 .active               (slot_active[k]),
                 .current_price        (slot_price[32*k +: 32]),
@@ -543,12 +543,12 @@ module walker #(
     end
 
     // The minimum and the match flags are taken every cycle. Stage 3 uses them only after a go.
-    // Each bank group gets its own copy of the minimum, placed beside it, so that the wires
+    // Each minimum group gets its own copy of the minimum, placed beside it, so that the wires
     // to the far banks are in stage 2 rather than in the subtract.
     integer slot;
     integer copy;
     always @(posedge clk) begin
-        for (copy = 0; copy < 10; copy = copy + 1) begin
+        for (copy = 0; copy < 4; copy = copy + 1) begin
             group_step_minimum[32*copy +: 32] <= minimum;
         end
         for (slot = 0; slot < LEG_SLOTS; slot = slot + 1) begin

@@ -31,8 +31,9 @@ set_keep_hierarchy -all -across
 read_rtl -top implied_pricer {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# Synthesis aims 5% past the layout's late derate, room for what placement and routing lose
-set_timing_derate -late 1.10
+# Synthesis works at the layout's late derate. Placement repairs the whole design to its margin, and
+# at 1.000 ns the 5% more that synthesis once aimed past the layout cost 166 um2 of routed cells.
+set_timing_derate -late 1.05
 
 # The wrappers' clock gates and the SRAMs stay as instantiated; a clock gate whose enable is held
 # open would otherwise be removed

@@ -18,25 +18,17 @@ foreach {all count value} $entries {
     set table($count) $value
 }
 
-# width of the product's carry-save registers
-if {![regexp {reg\s+\[(\d+):0\]\s+product_sum\s*;} $text -> product_msb]} {
-    puts "FAIL no product_sum width in $source"
-    exit 1
-}
-if {![regexp {reg\s+\[(\d+):0\]\s+product_carry\s*;} $text -> carry_msb] || $carry_msb != $product_msb} {
-    puts "FAIL product_carry is missing or not as wide as product_sum in $source"
+# product register width of the last stage
+if {![regexp {wire\s+\[(\d+):0\]\s+product\s*;} $text -> product_msb]} {
+    puts "FAIL no product width in $source"
     exit 1
 }
 
 # With m the reciprocal, k = SHIFT and e = m * n - 2^k, floor(X * m / 2^k) equals floor(X / n)
 # for every X with e >= 0 and X * e < 2^k. The largest X is the offer sum n * (2^32 - 1) + n * 2^7 - 1.
-# the top reciprocal byte's carry-save registers
-if {![regexp {reg\s+\[(\d+):0\]\s+byte_sum_4\s*;} $text -> top_msb]} {
-    puts "FAIL no byte_sum_4 width in $source"
-    exit 1
-}
-if {![regexp {reg\s+\[(\d+):0\]\s+byte_carry_4\s*;} $text -> top_carry_msb] || $top_carry_msb != $top_msb} {
-    puts "FAIL byte_carry_4 is missing or not as wide as byte_sum_4 in $source"
+# the top reciprocal byte's product register
+if {![regexp {reg\s+\[(\d+):0\]\s+product_4\s*;} $text -> top_msb]} {
+    puts "FAIL no product_4 width in $source"
     exit 1
 }
 
