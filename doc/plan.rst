@@ -2444,6 +2444,8 @@ update in 16 cycles does not hold in every cycle of the queue's logic.
 *A pipeline stage on the latency path (rejected).* The requirements allow
 24 cycles, but the locked bench fails any latency over 22.
 
+The RTL of release 4.0 froze at b4f63cd, with the measures adopted above.
+
 Risks at the new period
 -----------------------
 
