@@ -527,8 +527,9 @@ unclear but does no harm.
        3.0's layout at 1.000 ns ``upd_done`` alone reaches ``offer_strategy``
        at -96.6 ps and ``job_row`` at -161.2 ps
      - high
-     - the expected gain is withdrawn; the registered cover vector that the
-       review proposed would cost 240 registers against the area bar, so
+     - the expected gain is withdrawn; the registered cover vector reached
+       +120.4 ps in a trial but took the start utilization to 53.1%, and a
+       one-hot row register in the trigger reached +80.0 ps for 41 um2, so
        the trigger keeps release 3.0's logic and placement repairs the whole
        design to its margin, which these paths then meet (+135.9 ps in the
        first placement with that repair and release 3.0's trigger)

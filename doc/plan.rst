@@ -2334,11 +2334,16 @@ busy and done status once into vectors by contract, made each strategy's
 test an AND-OR with its leg mask and the round-robin priority a prefix OR
 of three levels; it reached +1.6 ps in its trial and cost 127 um2 of
 synthesized area. The done test must keep its cycle, since the latency has
-no cycle to spare, so the review's fix would register a cover vector of 24
-strategies in each bank (240 more registers). Neither is taken: with
-placement's repair over the whole design (below) these paths have +135.9
-ps at placement with release 3.0's trigger, and the area bar binds (see
-*Area*).
+no cycle to spare. The review's fix, a registered cover vector of 24
+strategies in each bank, reached +120.4 ps in a trial but took the start
+utilization to 53.1%, over the floorplan check's 53%. A second trial on top
+of the rework had each bank send the ladder that its status will show in
+the next cycle, registered one-hot in the trigger (50 registers), so that
+each strategy's cover is read from those registers and the leg masks as
+they stand; it reached +80.0 ps, at 41 um2 over release 3.0's trigger. None
+is taken: with placement's repair over the whole design (below) these paths
+have +135.9 ps at placement with release 3.0's trigger, and the area bar
+binds (see *Area*).
 
 *Dispatch decoded at the input register (adopted).* Paths: ingest to the
 bank queues, -102.4 ps, 761 endpoints. The bank, row and drop are decoded
