@@ -1,23 +1,23 @@
 name,figure,value
-implied_pricer,bench_drop_flag_fabric_cycles,7.95
+implied_pricer,bench_drop_flag_fabric_cycles,7.65
 implied_pricer,bench_level_interval_cycles,3
 implied_pricer,bench_top_latency_cycles,22
 implied_pricer,bench_update_interval_cycles,16
-implied_pricer,cell_area_um2,13892.2
+implied_pricer,cell_area_um2,14290.6
 implied_pricer,core_area_um2,43640.2
 implied_pricer,die_area_um2,45500.8
 implied_pricer,excepted_endpoints,116
 implied_pricer,exceptions,15
-implied_pricer,hold_slack_ns,0.009723
-implied_pricer,max_delays_ns,1.2412
-implied_pricer,period_ns,1.2412
-implied_pricer,power_mw,62.7004
-implied_pricer,setup_slack_ns,0.081501
-implied_pricer,standard_cell_area_um2,13892.2
-implied_pricer,standard_cell_power_mw,9.70005
-implied_pricer,synth_cells,82358
-implied_pricer,timed_endpoints,67698
-implied_pricer,wire_length_um,677822
+implied_pricer,hold_slack_ns,0.009756
+implied_pricer,max_delays_ns,1
+implied_pricer,period_ns,1
+implied_pricer,power_mw,69.8968
+implied_pricer,setup_slack_ns,0.073944
+implied_pricer,standard_cell_area_um2,14290.6
+implied_pricer,standard_cell_power_mw,11.647
+implied_pricer,synth_cells,83405
+implied_pricer,timed_endpoints,67346
+implied_pricer,wire_length_um,628352
 implied_pricer-2.1,bench_drop_flag_fabric_cycles,7.95
 implied_pricer-2.1,bench_level_interval_cycles,3
 implied_pricer-2.1,bench_top_latency_cycles,22
