@@ -10,24 +10,44 @@ floorplan are in the block's specification (*Implied pricer specification*),
 and every port and register in the interface specification (*Implied pricer
 interface*).
 
-Release 3.0 is a base-layer release, laid out anew from its RTL. Its RTL has
-release 2.1's function: ``STATUS.dropped_again``, which release 2.1 added as a
-metal-only change of release 2.0, is an ordinary register in it, the spare
-cells are fresh, and ``ID`` reads 0x4950_0300 (see `Registers for software`_
-and `Spare cells and the metal revision`_). The pins, their order, the
-outline, the layers, the supply grid and the limits are release 1.0's, and the
-LEF is the same file as release 2.1's. What changes for the chip is the timing
-and power of the block: 36 more clock gates in the RTL, fewer buffers added by
-the flow, a new clock tree, new timing models and a new scan order
-(specification, *Release 3.0, power and area recovery*). On the workload the
-standard cells take 9.70 mW and 13,892 um2, against 12.19 mW and 14,761 um2 in
-release 2.1's release run (``make signoff SIGNOFF_FLAGS=--release`` at
-31fa3d1, whose build also gave the LEF compared here), and the sign-off's
-goals for release 3.0 (at most 10.973 mW and 14,023 um2) pass.
+Release 4.0 is a base-layer release for the product's 1 GHz grade. The core
+clock runs at 1.000 GHz (period 1.000 ns) in place of 805.66 MHz (1.2412 ns),
+at the same corner (SS, 0.63 V, 100 C, 5% OCV, 37 ps setup and 8 ps hold
+uncertainty). The outline, the pins and their order, the layers, the supply
+grid, the function, the modes and the tests are release 3.0's. The block is
+laid out anew from its RTL, whose stages were rearranged for the period
+without a cycle more, and ``ID`` reads 0x4950_0400 (specification, *Release
+4.0, 1 GHz speed grade*). Release 3.0 (7390cb7) stays the block for the
+805.66 MHz product unless release 4.0's release record says otherwise.
 
-The figures of these notes are release 3.0's, from the runs below, and the
+TO FILL: the release that the 805.66 MHz product takes (release 3.0, 7390cb7, unless release 4.0's release record shows setup met at 1.2412 ns on this layout).
+
+What changes for the chip:
+
+- The clock period. ``clk_core`` is 1.000 ns in the ``func`` SDC, and the
+  decoder and the trigger block move to the same clock. The port budgets
+  stay in picoseconds, so the block keeps less of the period (see `Port
+  budgets and constraints`_). ``clk_fabric`` stays at 400 MHz.
+- The timing views. The netlist, the SPEF, the Liberty models and the views'
+  SDC are new (see `Views`_), and the chip must time the block with them.
+- The clock latency. The mean clock arrival at the block's registers, which
+  the chip's tree must balance, is 5.1, 3.6 and 2.5 ps earlier than release
+  3.0's on ``clk_core`` at SS, TT and FF, and 3.4, 2.6 and 2.1 ps earlier on
+  ``clk_fabric`` (see `Clocks`_).
+- The ``ID``: 0x4950_0400, base-layer release 4, metal revision 0 (see
+  `Registers for software`_).
+- The spare cells' places. The 36 grid and 6 channel groups stand where they
+  stood in release 3.0; the 20 groups at the units and the 16 revision tie
+  cells stand in new places (see `Spare cells and the metal revision`_).
+- Power. On the workload the block takes 69.90 mW, the standard cells 11.65
+  mW and 14,290.6 um2, against 62.70 mW, 9.70 mW and 13,892 um2 in release
+  3.0 at 805.66 MHz. The sign-off's goals for release 4.0 (at most 13.244 mW
+  and 14,586.8 um2 of standard cells) pass.
+
+The figures of these notes are release 4.0's, from the runs below, and the
 sections do not repeat the source. A figure of an earlier release names its
-release.
+release. No release run of release 4.0 is recorded in this checkout; where a
+figure is not in the recording run's build, the notes say so.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -37,36 +57,54 @@ release.
      - Run
    * - power, static drop, sign-off timing, clock arrival, clock-pin slew,
        port register skew, DRC, LVS
-     - ``make signoff SIGNOFF_FLAGS=--record`` at 963db7a in a clone of its
-       own, which runs the sign-off command over every group on the layout
+     - ``make signoff SIGNOFF_FLAGS=--record`` at 136ebf7 (the recording
+       run) in a clone of its own, which runs the sign-off command over every group on the layout
        of its build (SIGNOFF PASS implied_pricer, 29 groups passed; not
-       applicable: frozen, antenna, rebuilt, levels and record)
+       applicable: frozen, antenna, rebuilt, levels and record): the report
+       ``build/signoff/release/report/report.json`` and each group's logs
+       beside it
    * - clock trees and clock-network slew, SRAM clock leads, clock gates,
        scan chains, spare cells, views and their read-back checks
      - the layout of that run's build, made by the ``make all`` that
-       ``make signoff`` depends on: the reports in ``build/layout/reports``,
-       the chain file ``build/layout/scan_chains_cts.txt`` and the views in
-       ``build/views``
+       ``make signoff`` depends on: the reports in ``build/layout/reports``
+       (``clock_route_slow.txt``, ``clock_route_typical.txt`` and
+       ``clock_route_fast.txt``), the tree stage's log
+       ``build/layout/logs/cts.log``, the chain file
+       ``build/layout/scan_chains_cts.txt`` and the views in ``build/views``
+       with their checks in ``build/views/check``
    * - the scan shift, the turn of a revision bit, the RC correlation, the
-       clock-network slew check, the floorplan check, the table checks and
-       the power and area reports
+       clock-network slew check, the SRAM clock lead check, the floorplan
+       check, the table checks and the power and area reports
      - the project's checks that the same ``make signoff`` runs beside the
-       sign-off command and after it
+       sign-off command and after it, with their logs in
+       ``build/signoff/release/*.log`` and their reports in ``build/dft``,
+       ``build/rc``, ``build/clock_slew``, ``build/clock_lead``,
+       ``build/route_check``, ``build/spare_table`` and
+       ``build/power_area``
    * - release 2.1's change (`Release 2.1's change`_)
      - ``make signoff SIGNOFF_FLAGS=--record`` at commit 7ce1e67 in a clone of
        its own (SIGNOFF PASS implied_pricer-2.1, 30 groups)
 
-Every project check of that ``make signoff`` passed but one,
-``equiv-placed-cases``: its case ``swap_gate_pins`` named a pin ``B`` of
-the gate in front of ``ahb_hreadyout``'s register, which release 3.0's
-netlist builds as an ``AO32x1_ASAP7_75t_L``. The case now names its pins
-``A1`` and ``B1`` (212dba7) and fails the proof as it must; the proof that the
-placed netlist equals the RTL (``make equiv-placed``) passed in the same
-build. The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-clone of 7390cb7 with an empty build folder, built the same layout (final DEF
-md5 69ef717f) and ended SIGNOFF PASS implied_pricer, 30 groups passed (record
-21 of 21, planted faults 28 of 28), with every project check passing; it is
-recorded in ``runs/release_3_0.rst``.
+Two project checks of that ``make signoff`` failed, on stale inputs, and
+``make signoff`` ended with make's exit 2:
+
+- ``checks``: the X-check case's patch
+  (``tests/cases/xcheck/out_arbiter_valid_without_reset.patch``) no longer
+  applied to the output arbiter's new reset block, so ``xcheck-case``
+  stopped, and ``utilization-case`` after it in the same group did not run.
+- ``spare-table-check``: the committed ``doc/spare_cells.csv`` was release
+  3.0's table, and the rows of the 20 unit groups and the revision ties
+  differed from the new layout.
+
+7c97a5d mends both: it remakes the patch, and writes the spare table again
+from that run's routed layout (``make spare-table-doc``). With the mended
+files, on the same build, ``spare-table-check`` passes
+(``build/spare_table/check/check.log``: 934 spares, 62 input ties and 16
+revision ties, revision 0x00), the X-check case fails as it must (``imp_valid
+is unknown``, ``build/dft/xcheck_case/run.log``), and the floorplan case
+fails as it must (``west_arm is 106.6% full``,
+``build/dft/utilization_case/run.log``). Every other project check passed
+in the recording run.
 
 The outline, supply and pin tables are generated from the block's LEF (see
 `Views`_).
@@ -105,9 +143,20 @@ tracks across the notch's edges.
 
 The floorplan places the ``upd_`` pins by script and every other signal pin
 from a table of release 1.0's pins (``flow/pins_release_1_0.txt``), so each
-pin of release 3.0 has release 1.0's place, layer and order. The tables
-above are unchanged from release 2.0, and ``make integration-pins-check``
-passes on release 3.0's LEF.
+pin of release 4.0 has release 1.0's place, layer and order. The tables
+above are unchanged from release 2.0. Two checks of the recording run show
+that release 4.0's LEF keeps the outline and the pins:
+``make integration-pins-check`` passes on it, so its 288 signal and 2 supply
+pins give these tables unchanged
+(``build/signoff/release/integration-pins-check.log``), and the LEF check
+of ``make views`` passes in the router and in OpenROAD, with 288 signal pins
+against the netlist's 288 ports, 19 layers obstructed over the L, the notch
+from (132.192, 89.640) and the 24 supply pin shapes on M9 clear of
+obstructions (``build/views/check/lef.txt``). The scripts that make the
+floorplan, the pins, the grid and the LEF (``flow/floorplan.tcl``,
+``flow/pins_release_1_0.txt``, ``flow/pdn.tcl`` and ``flow/views.tcl``) are
+unchanged since release 3.0. The LEF was not compared byte for byte with
+release 3.0's.
 
 The block reads neither ``ahb_hburst``, ``ahb_hprot`` nor ``ahb_htrans[0]``,
 nor the 17 reserved bits of ``ahb_hwdata`` (interface specification,
@@ -136,19 +185,20 @@ arm) or 2.151 um (west arm) from the north edges, so an M9 strap of the chip
 that abuts the block at its edge does not reach the block's straps. We have
 not tried either joint in a chip flow.
 
-On the bench's workload at TT (0.70 V) the sign-off gives the block 62.70 mW
-in all, of which the SRAMs take 53.00 mW and the standard cells 9.70 mW
-(release 2.1: 65.19, 53.00 and 12.19 mW). By the sign-off's groups the
-standard cells' power is 2.83 mW of clock, 5.27 mW sequential and 1.61 mW
-combinational. The SRAM figure counts 3 mW for each SRAM at full access on
-top of what its Liberty model gives, so the total and the drop below are
-estimates.
+On the bench's workload at TT (0.70 V), with ``clk_core`` at 1.000 GHz, the
+sign-off gives the block 69.90 mW in all, of which the SRAMs take 58.25 mW and
+the standard cells 11.65 mW (release 3.0 at 805.66 MHz: 62.70, 53.00 and 9.70
+mW). By the sign-off's groups the standard cells' power is 3.46 mW of clock,
+6.25 mW sequential and 1.93 mW combinational. The SRAM figure counts 3 mW for
+each SRAM at full access on top of what its Liberty model gives, so the total
+and the drop below are estimates.
 
 The sign-off measures the static drop at TT with that activity. It feeds
 each net at its M9 pins, so the figures run from the pins to the cells. The
 chip's drop from its supply to the pins adds to them. With the
-specification's 2% a rail for the whole path, the block takes half of the
-VDD budget and three fifths of the VSS budget.
+specification's 2% a rail for the whole path, the block takes more than half
+of the VDD budget and two thirds of the VSS budget. The last column is 2% of
+0.70 V less the block's drop.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -158,43 +208,47 @@ VDD budget and three fifths of the VSS budget.
      - Worst point
      - Left for the chip's grid
    * - VDD
-     - 1.01% (7.05 mV)
+     - 1.11% (7.75 mV)
      - bank 1's SRAM, (41.192, 162) um
-     - 0.99% (6.95 mV)
+     - 0.89% (6.25 mV)
    * - VSS
-     - 1.22% (8.56 mV)
+     - 1.34% (9.41 mV)
      - bank 4's SRAM, (119.384, 161.616) um
-     - 0.78% (5.44 mV)
+     - 0.66% (4.59 mV)
 
-Both worst points lie in the SRAM row along the west arm's north edge, and
-both drops equal release 2.0's and release 1.0's to the last digit shown.
+Both worst points lie in the SRAM row along the west arm's north edge, at
+the same SRAMs and points as in release 3.0, whose drops were 7.05 mV (VDD)
+and 8.56 mV (VSS) at 805.66 MHz.
 
 Clocks
 ======
 
-``clk_core`` (805.66 MHz) and ``clk_fabric`` (400 MHz) are asynchronous to
+``clk_core`` (1.000 GHz) and ``clk_fabric`` (400 MHz) are asynchronous to
 each other, and each has its own tree in the block. Every path between them
 ends in a two-flop synchronizer or in the core's capture of the definition
 payload, which the handshake holds stable. The block bounds each of these
-paths internally to one core period, so the chip needs no timing between the
-two clocks at the block's pins and gains nothing by balancing them.
+paths internally to one core period, 1.000 ns, so the chip needs no timing
+between the two clocks at the block's pins and gains nothing by balancing
+them.
 
 The core tree runs through 89 clock gates, each the kit's
 ``ICGx1_ASAP7_75t_L`` inside the ``clock_gate`` wrapper. 53 were in release
 2.0: one for each of the 40 leg slots, the 10 update engines, the two price
 stages and the definition shadow. Release 3.0 adds 36, one for each of the
 trigger's 24 leg masks and the output arbiter's 12 record entries, and each
-opens only in the cycles that load its registers. On the workload 13,015 of
-the 16,516 registers (78.8%) are behind a gate, 960 of them behind the leg
-mask gates and 912 behind the record entry gates
-(``scripts/register_gating.tcl``, in the power and area reports). On 11 gates
-whose net was over the slew aim the tree stage put a ``BUFx4_ASAP7_75t_L``
-behind the gate. In shift ``scan_en`` opens every gate.
+opens only in the cycles that load its registers. Release 4.0 keeps these
+89 gates. On the workload 13,115 of the 16,428 registers (79.8%) are behind
+a gate, 960 of them behind the leg mask gates and 912 behind the record
+entry gates (``scripts/register_gating.tcl``, in the power and area
+reports). On 15 gates whose net was over the slew aim the tree stage put a
+``BUFx4_ASAP7_75t_L`` behind the gate: 13 of the trigger's leg mask gates,
+bank 6's engine gate and the offer price stage's gate (release 3.0: 11
+gates). In shift ``scan_en`` opens every gate.
 
 The insertion delay below is the late rising arrival at the register clock
 pins, counted from the clock pin with its driving cell, derates included
 (``scripts/clock_report.tcl`` on the routed layout and its SPEF, one corner
-per session). The core tree has 16,055 register clock pins and the fabric
+per session). The core tree has 15,967 register clock pins and the fabric
 tree 461, with the 66 spare flops among them. The ten SRAMs are clocked ahead
 of their registers by design and are left out.
 
@@ -210,50 +264,51 @@ of their registers by design and are left out.
      - Clock-pin slew (ps)
    * - ``clk_core``
      - SS
-     - 289.3
-     - 308.9
-     - 325.9
-     - 36.6
-     - 47.4
+     - 276.9
+     - 303.2
+     - 320.0
+     - 43.2
+     - 47.2
    * - ``clk_core``
      - TT
-     - 211.5
-     - 227.3
-     - 241.3
-     - 29.8
-     - 38.2
+     - 203.1
+     - 223.4
+     - 237.8
+     - 34.6
+     - 33.9
    * - ``clk_core``
      - FF
-     - 166.6
-     - 181.9
-     - 195.8
-     - 29.3
-     - 34.6
+     - 162.5
+     - 179.2
+     - 192.9
+     - 30.4
+     - 28.1
    * - ``clk_fabric``
      - SS
-     - 83.8
-     - 86.2
-     - 88.3
-     - 4.5
-     - 43.7
+     - 79.1
+     - 82.1
+     - 84.0
+     - 4.9
+     - 41.2
    * - ``clk_fabric``
      - TT
-     - 61.2
-     - 62.9
-     - 64.8
-     - 3.6
-     - 31.2
+     - 58.1
+     - 59.9
+     - 61.7
+     - 3.7
+     - 28.9
    * - ``clk_fabric``
      - FF
-     - 48.5
-     - 50.1
-     - 51.8
+     - 46.2
+     - 47.6
+     - 49.4
      - 3.3
-     - 25.1
+     - 22.8
 
-At SS the core tree's mean arrival is 7.7 ps later than release 2.0's and its
-spread 11.5 ps smaller. The same report reads the slew at every pin of the
-clock network: clock buffers, clock gates, register and SRAM clock pins.
+At SS the core tree's mean arrival is 5.7 ps earlier than release 3.0's (308.9
+ps) and its spread 6.6 ps larger (36.6 ps). The same report reads the slew at
+every pin of the clock network: clock buffers, clock gates, register and SRAM
+clock pins.
 
 .. list-table:: Worst slew in the clock network, by kind of pin
    :header-rows: 1
@@ -266,74 +321,77 @@ clock network: clock buffers, clock gates, register and SRAM clock pins.
      - FF (ps)
      - Worst pin
    * - ``clk_core``
-     - buffer inputs, 826
-     - 50.7
-     - 36.4
-     - 34.5
-     - ``clkbuf_leaf_0_u_trigger__01230_/A`` at SS,
-       ``clkbuf_leaf_0_clk_core/A`` at TT and FF
+     - buffer inputs, 776
+     - 53.1
+     - 41.6
+     - 39.4
+     - ``clkbuf_0_u_walker_bid_u_price__00552_/A`` at SS,
+       ``clkbuf_5_1__f_clk_core/A`` at TT and FF
    * - ``clk_core``
-     - buffer outputs, 826
-     - 49.5
-     - 33.9
-     - 25.5
-     - ``sram_clock30239/Y``
+     - buffer outputs, 776
+     - 52.2
+     - 35.8
+     - 27.4
+     - ``clkbuf_5_0__f_clk_core/Y``
    * - ``clk_core``
      - clock gate inputs, 89
-     - 43.3
-     - 34.5
-     - 31.2
-     - ``u_trigger.g_leg_mask[23].u_gate.u_icg/CLK``
+     - 47.7
+     - 40.0
+     - 37.6
+     - ``u_trigger.g_leg_mask[17].u_gate.u_icg/CLK``
    * - ``clk_core``
      - clock gate outputs, 89
-     - 50.7
-     - 34.5
-     - 26.1
-     - ``u_trigger.g_leg_mask[17].u_gate.u_icg/GCLK``
+     - 53.1
+     - 36.1
+     - 27.4
+     - ``u_walker_bid.u_price.u_gate.u_icg/GCLK``
    * - ``clk_core``
-     - register clock pins, 16,055
-     - 47.4
-     - 38.2
-     - 34.6
-     - ``u_out_arbiter.g_buffer[0].g_entry[4].record[63]$_DFF_P_/CLK``
+     - register clock pins, 15,967
+     - 47.2
+     - 33.9
+     - 28.1
+     - ``u_walker_offer.out_quantity[25]$_DFF_P_/CLK`` at SS,
+       ``u_walker_offer.g_slot[6].u_slot.level[1]$_SDFFE_PP0P_/CLK`` at TT
+       and FF
    * - ``clk_core``
      - SRAM clock pins, 10
-     - 38.1
-     - 26.8
-     - 21.1
-     - ``g_bank[5].u_bank.u_sram.u_macro/clk``
+     - 35.6
+     - 24.3
+     - 18.5
+     - ``g_bank[8].u_bank.u_sram.u_macro/clk``
    * - ``clk_fabric``
-     - buffer inputs, 18
-     - 38.2
-     - 29.9
-     - 26.6
-     - ``clkbuf_leaf_12_clk_fabric/A``
+     - buffer inputs, 20
+     - 40.9
+     - 32.3
+     - 29.0
+     - ``clkbuf_leaf_18_clk_fabric/A``
    * - ``clk_fabric``
-     - buffer outputs, 18
-     - 43.4
-     - 30.2
-     - 23.7
-     - ``clkbuf_leaf_2_clk_fabric/Y`` at SS and TT,
-       ``clkbuf_leaf_5_clk_fabric/Y`` at FF
+     - buffer outputs, 20
+     - 41.1
+     - 28.6
+     - 23.4
+     - ``clkbuf_leaf_4_clk_fabric/Y`` at SS and TT,
+       ``clkbuf_0_clk_fabric/Y`` at FF
    * - ``clk_fabric``
      - register clock pins, 461
-     - 43.7
-     - 31.2
-     - 25.1
-     - ``u_ahb_regs.ahb_hrdata[22]$_DFFE_PP_/CLK``
+     - 41.2
+     - 28.9
+     - 22.8
+     - ``u_ahb_regs.definition[12][10]$_DFFE_PP_/CLK``
 
-The worst slew in the whole network is 50.7 ps at SS, on the net from the
-gate of the trigger's leg mask 17 to its leaf buffers, and 38.2 ps at TT and
-34.6 ps at FF, at a register clock pin of the output arbiter. Every one of
-the 18,392 pins is within 60 ps at SS and at TT, which ``make clock-slew``
-checks on the routed layout. Release 2.0 had 61.8 ps at SS on the net of the
-bid price stage's gate. In release 3.0 that gate drives its net through one
-of the 11 buffers above.
+The worst slew in the whole network is 53.1 ps at SS, on the net from the
+bid price stage's gate to its first buffer, and 41.6 ps at TT and 39.4 ps at
+FF, at the input of the core tree's buffer ``clkbuf_5_1__f_clk_core``. Every
+one of the 18,208 pins is within 60 ps at SS and at TT, which ``make
+clock-slew`` checks on the routed layout (``build/clock_slew``). Release 3.0
+had 50.7 ps at SS, on the net of the trigger's leg mask 17 gate, over 18,392
+pins.
 
-The ten SRAM clocks lead the mean arrival at their driving registers by 47.5
-to 54.5 ps at FF, inside the specification's 40 to 60 ps, and by 61.3 to
-72.0 ps at TT and 84.1 to 104.5 ps at SS. No hold buffer sits at an SRAM
-input.
+The ten SRAM clocks lead the mean arrival at their driving registers by 45.5
+to 53.8 ps at FF, inside the specification's 40 to 60 ps (``make
+clock-lead``, ``build/clock_lead/clock_lead.txt``), and by 55.3 to 69.3 ps
+at TT and 75.0 to 102.3 ps at SS. No hold buffer sits at an SRAM input
+(release 3.0: 47.5 to 54.5 ps at FF).
 
 Every port budget counts from the mean clock arrival at the block's registers,
 as the sign-off computes it. The table gives that arrival at each corner,
@@ -352,50 +410,55 @@ that mean.
      - Bound (ps)
    * - ``clk_core``
      - SS
-     - 284.7
-     - 201
-     - 16.1
-     - 62.1
+     - 279.6
+     - 208
+     - 16.5
+     - 50
    * - ``clk_core``
      - TT
-     - 210.7
-     - 201
-     - 13.2
-     - 62.1
+     - 207.1
+     - 208
+     - 11.5
+     - 50
    * - ``clk_core``
      - FF
-     - 169.3
-     - 201
-     - 12.3
-     - 62.1
+     - 166.8
+     - 208
+     - 11.6
+     - 50
    * - ``clk_fabric``
      - SS
-     - 77.5
+     - 74.1
      - 446
      - 1.7
      - 125
    * - ``clk_fabric``
      - TT
-     - 57.0
+     - 54.4
      - 446
-     - 1.5
+     - 1.7
      - 125
    * - ``clk_fabric``
      - FF
-     - 45.6
+     - 43.5
      - 446
-     - 1.5
+     - 1.8
      - 125
 
 The chip's tree must therefore balance the registers that talk to the block
 (the decoder, the trigger block and the AHB-Lite fabric) against the block's
-clock pin plus this mean, at each corner. The spread about the mean is the
-block's own. The sign-off's clocks check passes in both modes, with the
-clock-pin slew at TT at 36.2 ps by its own extraction (at most 60 ps) and the
-port registers within the bound, 5% of the period, at every corner. Its
-worst port registers are ``u_ingest.held_data[25]`` at SS and TT and
-``g_bank[7].u_bank.entry_second[61]`` at FF on ``clk_core``, and
-``u_ahb_regs.definition[19][13]`` on ``clk_fabric``.
+clock pin plus this mean, at each corner. The mean is 5.1 ps (SS), 3.6 ps
+(TT) and 2.5 ps (FF) earlier than release 3.0's on ``clk_core`` (284.7,
+210.7 and 169.3 ps), and 3.4, 2.6 and 2.1 ps earlier on ``clk_fabric``
+(77.5, 57.0 and 45.6 ps); a chip tree balanced for release 3.0 must take up
+that difference. The spread about the mean is the block's own. The
+sign-off's clocks check passes in both modes, with the clock-pin slew at TT
+at 32.2 ps by its own extraction (at most 60 ps) and the port registers
+within the bound, 5% of the period (50 ps on ``clk_core`` at 1.000 ns, 62.1
+ps in release 3.0), at every corner. Its worst port registers are
+``u_out_arbiter.imp_data[69]`` at SS and ``g_bank[9].u_bank.ladder_busy``
+at TT and FF on ``clk_core``, and ``u_ahb_regs.definition[19][6]`` at SS
+and TT and ``u_ahb_regs.definition[21][4]`` at FF on ``clk_fabric``.
 
 The Liberty models carry the tree as minimum and maximum clock tree path
 arcs on both clock pins, which a chip's clock tree tool can read as the
@@ -414,19 +477,19 @@ values are these.
      - FF min (ps)
      - FF max (ps)
    * - ``clk_core``
-     - 167.5
-     - 296.6
-     - 128.2
-     - 222.1
-     - 105.4
-     - 181.7
+     - 166.5
+     - 290.2
+     - 129.5
+     - 218.3
+     - 106.3
+     - 178.6
    * - ``clk_fabric``
-     - 67.0
-     - 77.1
-     - 51.0
-     - 58.3
-     - 41.7
-     - 47.5
+     - 66.7
+     - 75.9
+     - 50.5
+     - 57.2
+     - 41.0
+     - 46.6
 
 Resets
 ======
@@ -468,10 +531,10 @@ synchronizers, and the tester holds both high while it shifts.
 Registers for software
 ======================
 
-``ID`` reads 0x4950_0300 in release 3.0. Its fields tell software the part,
+``ID`` reads 0x4950_0400 in release 4.0. Its fields tell software the part,
 the base-layer release and the metal revision (interface specification, *ID
 fields*, which also lists the ``ID`` of every release). The bench checks
-every read of ``ID`` against 0x4950_0300, and it passes on the RTL and on the
+every read of ``ID`` against 0x4950_0400, and it passes on the RTL and on the
 final netlist in the sign-off's bench and gate-level groups. The layout's
 revision ties give 0x00 (see `Metal revision`_).
 
@@ -481,22 +544,22 @@ revision ties give 0x00 (see `Metal revision`_).
 
    * - Bits
      - Field
-     - Release 3.0
+     - Release 4.0
    * - 31:16
      - part
      - 0x4950
    * - 15:8
      - base-layer release
-     - 3
+     - 4
    * - 7:0
      - metal revision
-     - 0, one more for each metal-only release on release 3.0's base layers
+     - 0, one more for each metal-only release on release 4.0's base layers
 
 Release 1.0 read 0x4950_0100, release 1.1 0x4950_0101, release 2.0
-0x4950_0200 and release 2.1 0x4950_0201. The field split holds from release
-2.0 on, so release 1.1's low byte is no metal revision of release 1.0. A
-metal-only release changes bits 7:0 alone (see `Spare cells and the metal
-revision`_).
+0x4950_0200, release 2.1 0x4950_0201 and release 3.0 0x4950_0300. The field
+split holds from release 2.0 on, so release 1.1's low byte is no metal
+revision of release 1.0. A metal-only release changes bits 7:0 alone (see
+`Spare cells and the metal revision`_).
 
 ``STATUS`` bit 3, ``dropped``, is set when the core drops a malformed update,
 and a ``STATUS`` write with bit 3 at 1 clears it. Bit 4, ``dropped_again``,
@@ -525,8 +588,10 @@ mean clock arrival at the block's registers. The decoder, for example, has
 the input budget from its clock edge to ``upd_valid`` and ``upd_data`` at the
 block's pins, and the output budget from ``upd_ready`` at the pin to its own
 capture. The block has the rest of the period, less the setup uncertainty.
-Every output comes straight from a register, and every input goes into a
-register of its clock.
+The budgets are release 3.0's in picoseconds, so at 1.000 ns the block keeps
+528 ps for the ``upd_`` ports and 403 ps for the ``imp_`` ports (release 3.0
+at 1.2412 ns: 769.2 and 644.2 ps). Every output comes straight from a
+register, and every input goes into a register of its clock.
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1
@@ -553,16 +618,19 @@ register of its clock.
      - 8 fF
    * - scan and reset pins
      - each chain's or reset's own
-     - a fifth of the period
-     - a fifth of the period
+     - a fifth of the period (200 ps on ``clk_core``)
+     - a fifth of the period (200 ps on ``clk_core``)
      - 8 fF
 
 A ``BUFx4_ASAP7_75t_L`` drives every input, and every output meets a
 transition limit of 320 ps. In ``shift`` every port has 2.5 ns each way and
-8 fF of load. The sign-off times all of these in both modes at every corner, and all are
-met. In ``func`` its worst setup slack is 81.5 ps at SS and its worst hold
-slack 9.7 ps at FF, and the outputs keep at least 480.3 ps of setup slack
-(SS) and 39.8 ps of hold slack (FF) to their budgets.
+8 fF of load. The sign-off times all of these in both modes at every
+corner, and all are met. In ``func`` its worst setup slack is 73.9 ps at SS
+(``u_walker_bid.u_price.biased_sum[17]`` to
+``u_walker_bid.u_price.product_2[39]``) and its worst hold slack 9.8 ps at
+FF, and the outputs keep at least 259.6 ps of setup slack (SS, at
+``imp_data[13]``) and 36.2 ps of hold slack (FF, at ``imp_data[71]``) to
+their budgets (release 3.0 at 1.2412 ns: 81.5, 9.7, 480.3 and 39.8 ps).
 
 The constraints are written by mode, ``constraints/implied_pricer_func.sdc``
 and ``constraints/implied_pricer_shift.sdc``, arranged by clock and interface.
@@ -574,21 +642,24 @@ and ``constraints/implied_pricer_shift.sdc``, arranged by clock and interface.
    * - Mode
      - Setting
    * - ``func``
-     - ``clk_core`` 1.2412 ns and ``clk_fabric`` 2.5 ns. ``scan_en`` and
+     - ``clk_core`` 1.000 ns and ``clk_fabric`` 2.5 ns. ``scan_en`` and
        ``scan_mode`` 0 by case analysis
    * - ``shift``
      - both clocks 10 ns. ``scan_en`` and ``scan_mode`` 1, both resets held
        high by case analysis
    * - both
      - 37 ps setup and 8 ps hold uncertainty, 5% derate early and late (10%
-       on the SRAM), one core period without clock latency on every path
-       between the clocks and from each reset pin, with no hold check
+       on the SRAM), one core period (1.000 ns) without clock latency on
+       every path between the clocks and, in ``func``, from each reset pin,
+       with no hold check
 
 The source constraints find the mean clock arrival with the sign-off
 command's SDC procedures once the tree is built. The views' SDC is the same
 constraints as ``write_sdc`` resolves them on the final layout, plain commands
 that refer each budget to a register clock pin at the mean arrival
-(``-reference_pin``), so it needs no procedure.
+(``-reference_pin``), so it needs no procedure. In the views' SDC of the
+recording run's build ``clk_core`` is 1000 ps in ``func`` and 10000 ps in
+``shift``, and each bound between the clocks is 1000 ps.
 
 The Liberty models are written by ``flow/views_corner.tcl``, one corner in
 each session, because with several corners loaded the timing model writer
@@ -643,43 +714,43 @@ revision`_).
      - Clock
      - Flops
      - Spare flops among them
-   * - 0
+   * - 0 to 2
      - ``clk_core``
-     - 1,069
-     - none
-   * - 1 and 2
-     - ``clk_core``
-     - 1,070 each
+     - 1,064 each
      - none
    * - 3
      - ``clk_core``
-     - 1,070
-     - 6
+     - 1,064
+     - 2
    * - 4
      - ``clk_core``
-     - 1,070
+     - 1,064
      - 13
    * - 5
      - ``clk_core``
-     - 1,070
-     - 28
+     - 1,064
+     - 10
    * - 6
      - ``clk_core``
-     - 1,070
-     - 15
-   * - 7 to 14
+     - 1,064
+     - 37
+   * - 7 to 13
      - ``clk_core``
-     - 1,070 each
+     - 1,064 each
+     - none
+   * - 14
+     - ``clk_core``
+     - 1,065
      - none
    * - 15
      - ``clk_fabric``
      - 453
      - 4
 
-The chains hold 16,502 flops. The fabric chain has one flop more than in
-release 2.0, the ``dropped_again`` bit of ``STATUS``, now a register of the
-base layers. The order of the chains is new, and so are the chains that
-hold the spare flops.
+The chains hold 16,414 flops, 88 fewer than release 3.0's 16,502, since
+release 4.0's RTL has fewer registers; the fabric chain has release 3.0's
+453. The order of the chains is new, and so are the chains that hold the
+spare flops.
 
 Both clocks shift at 100 MHz, with ``scan_en`` and ``scan_mode`` at 1. In
 functional mode both are 0. ``scan_en`` also opens every clock gate.
@@ -694,7 +765,8 @@ reset (``drive_first``), which may feed only the second. The stage writes
 ``build/layout/scan_chains_cts.txt``, which ``make views`` copies to
 ``implied_pricer_scan_chains.txt``. ``make checks`` shifts a pattern through
 all 16 chains of the routed netlist in that order.
-It passes on the layout of that run's build, with 21,834 bits checked. We
+It passes on the layout of that run's build, with 21,762 bits checked
+(``build/dft/scan/run.log``). We
 have made no test patterns beyond that shift.
 
 Spare cells and the metal revision
@@ -718,10 +790,10 @@ logic was placed.
   (10), ingest, ``ahb_regs``, the two crossings, each walker's step control
   and price stage, the trigger and the output arbiter.
 
-Every standard cell lies within 21.4 um of a group that holds each kind, and
-every ``clk_fabric`` register within 17.0 um of a fabric spare flop, centre
+Every standard cell lies within 21.3 um of a group that holds each kind, and
+every ``clk_fabric`` register within 21.9 um of a fabric spare flop, centre
 to centre (floorplan and scan check, on the placed and on the routed
-layout, against a bound of 25 um).
+layout, against a bound of 25 um; release 3.0: 21.4 and 17.0 um).
 
 .. list-table:: Spares by kind
    :header-rows: 1
@@ -806,11 +878,14 @@ revision is 0, as in a base-layer release. ``make spare-table-check`` fails
 where a row of the committed table differs from a fresh one, and ``make
 spare-table-cases`` runs the script on four changed layouts (a spare removed,
 one moved, one wired, a revision bit turned), each of which must fail. The
-committed table is written from release 3.0's routed layout, and ``make
-spare-table-check`` passes on the layout of that run's build (934 spares, 62
-input ties and 16 revision ties, revision 0x00), as do the four cases. The
-spares stand in new places, so no row of release 2.0's or release 2.1's
-table holds for release 3.0.
+committed table is written from release 4.0's routed layout (7c97a5d), and
+``make spare-table-check`` passes on the layout of that run's build (934
+spares, 62 input ties and 16 revision ties, revision 0x00), as do the four
+cases. Against release 3.0's table, the 673 cells of the 36 grid groups and
+the 6 channel groups keep their places; the 323 cells of the 20 groups at
+the units and the 16 revision tie cells stand in new places, and the
+revision bits' nets have new names. No row of release 2.0's or release
+2.1's table holds for release 4.0.
 
 Metal revision
 --------------
@@ -818,10 +893,11 @@ Metal revision
 ``ID`` bits 7:0 come from ``u_ahb_regs.u_revision``, which has an abutted
 pair of tie cells for each bit i, ``g_bit[i].u_tie_high`` and
 ``g_bit[i].u_tie_low``. In a base-layer release every bit's net leaves its
-tie-low cell, and the tie-high cell has no load. In release 3.0 the 16
-cells stand in one row by the west edge, from x 3.078 to 5.670 um at y
-57.510 um (centre (4.374, 57.645) um), near the read multiplexer cells that
-the bits feed, and every bit reads 0. They and their eight nets are fixed
+tie-low cell, and the tie-high cell has no load. In release 4.0 the 16
+cells stand in one row by the west edge, from x 2.646 to 5.238 um at y
+58.320 um (centre (3.942, 58.455) um), near the read multiplexer cells that
+the bits feed, and every bit reads 0 (release 3.0: x 3.078 to 5.670 um at y
+57.510 um). They and their eight nets are fixed
 and under ``dont_touch``. The floorplan and scan check finds the eight pairs
 abutted and loaded as the RTL's value 0x00 gives.
 
@@ -850,7 +926,8 @@ added, moved or resized. Only the changed nets are routed again.
   tie-high cell's pin of the same pair, in the abutted cell beside it, and
   both nets are routed again. ``make revision-turn`` turns bit 0 so on a
   copy of the release's routed database and proves the netlist equal to the
-  RTL with the revision at 0x01, and it passes on release 3.0's layout.
+  RTL with the revision at 0x01, and it passes on release 4.0's layout
+  (one load moved, pins 0.205 um apart).
   Release 2.1 turned the bit the same way on release 2.0's layout, and the
   router took the bit's net up to M5.
 
@@ -876,8 +953,9 @@ Release 2.1's change
 Release 2.1 used nine spares of release 2.0, eight of group ``ahb_regs`` and
 one inverter of grid group ``g08``, and turned revision bit 0, for
 ``STATUS.dropped_again``. Its spare table, at commit 31fa3d1, names each used
-spare with the patch cell that it became. Release 3.0 has the flag as an
-ordinary register of ``ahb_regs``, and all its spares are free.
+spare with the patch cell that it became. Releases 3.0 and 4.0 have the
+flag as an ordinary register of ``ahb_regs``, and all their spares are
+free.
 
 Views
 =====
@@ -902,9 +980,9 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
        (``scripts/gds_merge.py``)
      - the sign-off's LVS and DRC read the same file and pass. The DRC deck
        ran 258 rules on 98 of the die's 486 windows with no judged marker
-       (104,532 markers in 14 rules that stock blocks break too are not
+       (105,383 markers in 15 rules that stock blocks break too are not
        judged), and the other 388 windows were not checked. LVS traced the
-       metal and vias to the cells' pins, 95,190 nets with no open or short,
+       metal and vias to the cells' pins, 97,230 nets with no open or short,
        and extracted no device, since the kit has no LVS deck
    * - LEF, ``implied_pricer.lef``
      - ``flow/views.tcl``: the router's abstract with every layer in use
@@ -926,11 +1004,11 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
      - ``flow/views_corner.tcl``
      - ``flow/views_check_liberty.tcl`` in OpenSTA: 288 pins with their
        directions at each corner, and the clock to output of each of 128
-       outputs growing from fast to typical to slow (latest 387.2, 492.6
-       and 685.4 ps). Passes
+       outputs growing from fast to typical to slow (latest 345.8, 430.5
+       and 579.0 ps; release 3.0: 387.2, 492.6 and 685.4 ps). Passes
    * - SPEF, ``implied_pricer_slow.spef`` and the others
      - ``flow/views_corner.tcl``, OpenRCX with the kit's rules
-     - read back in the same session. 966 drivers have no parasitics (see
+     - read back in the same session. 1,005 drivers have no parasitics (see
        `Caveats`_)
    * - SDC, ``implied_pricer_func.sdc`` and ``implied_pricer_shift.sdc``
      - ``flow/views_sdc.tcl``, with both corners loaded as in the flow
@@ -952,7 +1030,10 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
        on four changed layouts, and each must fail
 
 The kit's extraction rules hold one model, so the three SPEF files carry the
-same parasitics under different names.
+same parasitics under different names. Each corner's session extracts
+again, and in the recording run's build the files differ only in the last
+digits of 152 values (slow against fast) and 124 values (slow against
+typical).
 
 Caveats
 =======
@@ -964,24 +1045,27 @@ Caveats
   its power, and with that the static drop.
 - The kit's extraction rules and technology LEF give vias no resistance, so
   the SPEF and every extracted figure count none. The global-route
-  estimate, which does, is up to 4.89% slower on one of the 200 worst paths
-  at SS (the path to ``g_bank[0].u_bank.entry_first[57]``) and 2.21% slower
-  on their mean, with 0.12% more wire capacitance over the 94,253 signal
-  nets, all inside the specification's 5% (``make rc-correlation`` on the
-  routed database of that run's build). The worst path is 0.11 points under
-  the bound (release 2.0: 3.09%). On the 935 clock nets, which the bound
-  does not cover, the estimate has 12.99% more capacitance.
-- Of the 966 drivers without parasitics in the SPEF, 868 are the open
+  estimate, which does, is up to 2.79% slower on one of the 200 worst paths
+  at SS (the path to ``u_walker_offer.g_slot[7].u_slot.remaining[31]``) and
+  0.97% slower on their mean, with 1.30% more wire capacitance over the
+  96,341 signal nets, all inside the specification's 5% (``make
+  rc-correlation`` on the routed database of that run's build,
+  ``build/rc/rc_correlation.txt``). The worst path is 2.21 points under the
+  bound (release 3.0: 4.89%). On the 887 clock nets, which the bound does
+  not cover, the estimate has 11.50% more capacitance. Over the same paths
+  the estimate's slack is 10.8 ps lower on the mean.
+- Of the 1,005 drivers without parasitics in the SPEF, 868 are the open
   outputs of the spare gates and spare ties, 8 are the unread tie-high cells
-  of the metal revision and 90 are ``CON`` outputs of full adder cells
-  (``FAx1_ASAP7_75t_L``) that drive no load. None has a wire. We counted
-  them with OpenSTA's ``report_parasitic_annotation`` on the views' netlist
-  and typical SPEF.
+  of the metal revision and 129 are ``CON`` outputs of full adder cells
+  (``FAx1_ASAP7_75t_L``) that drive no load (release 3.0: 966, with 90
+  ``CON`` outputs). None has a wire. We counted them with OpenSTA's
+  ``report_parasitic_annotation`` on the views' netlist and typical SPEF of
+  the recording run's build; each corner's views log gives the same 1,005.
 - The joint of the chip's grid to the M9 straps, by Pad to M9 vias or M9
   shapes on the pin shapes, is untried in a chip flow (see `Power`_). The LEF
   leaves Pad open over the whole L, so a chip router may take signals over
   the block on Pad.
 - The 66 spare flops are clocked in every cycle and add to the clock power,
-  which the workload's figure includes. The spares take 0.066 mW of the
-  standard cells' 9.70 mW (``scripts/power_by_class.tcl``, in the power and
+  which the workload's figure includes. The spares take 0.081 mW of the
+  standard cells' 11.65 mW (``scripts/power_by_class.tcl``, in the power and
   area reports).
