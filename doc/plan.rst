@@ -2689,6 +2689,21 @@ checks below were added for survivors of earlier draws, each at the ports.
   offer during the clear, a survivor of the draw with seed 3 on release
   1.1's patched RTL.
 
+On release 4.0's RTL the default draw leaves two survivors, and neither is
+equivalent at the walker's ports, but the locked bench checks neither case, so
+both stay survivors of that draw. One decides bits 1 and 0 of the compare of
+the offer walker's slots 17 and 19 without the equality of bit 1: when slot
+17's quantity exceeds slot 19's only in bit 0, the walker takes slot 17's as
+the step's quantity. The other keeps slot 18's ``want_next`` through ``stop``: after a
+cancel or a finish while the slot still waits for its level 1 read, the walker
+requests that read on bank 8 with no walk active. ``walker_tb`` now checks
+both cases: every ordered pair of slots, with quantities that differ only at
+bit 0 and then only at one of the bits 2 to 30, against the first record's
+quantity; a 20-leg walk cancelled 0 to 23 cycles after its take, with no read
+request after the cancel; and no read request from the second idle cycle after
+any walk. With either change applied to a copy of the RTL the bench fails on
+seeds 1 to 4, and it passes on the RTL as written.
+
 On release 3.0's RTL the default draw catches 30 of 30 and 19 of 20. Its one
 survivor is the leg slot's ``wait_current`` without ``~load`` (slot 0 of the
 bid walker), the first of the three changes below that we hold equivalent at

@@ -38,6 +38,7 @@ module walker_tb;
     logic [639:0]     rd_data;
     logic [1:0]       rec_valid;
     logic [1:0][75:0] rec_data;
+    logic [1:0][19:0] slot_want_next;
     logic [1:0]       credit_return;
     logic             imp_valid;
     logic [75:0]      imp_data;
@@ -75,6 +76,11 @@ module walker_tb;
             .rec_data            (rec_data[s]),
             .credit_return       (credit_return[s])
         );
+
+        // probe of the slots' level 1 requests, for the early cancel's count
+        for (genvar k = 0; k < 20; k++) begin : g_probe
+            assign slot_want_next[s][k] = u_walker.g_slot[k].u_slot.want_next;
+        end
     end
 
     out_arbiter #(
@@ -130,6 +136,7 @@ module walker_tb;
     logic [1:0]       held_cancel;
     logic [1:0]       held_active;
     logic [1:0]       no_read;
+    logic [1:0]       was_idle;
     int               level_zero_reads [0:1];
     int               leg_count_taken [0:1];
 
@@ -141,6 +148,7 @@ module walker_tb;
             rd_valid_upper <= '0;
             held_req <= '0;
             no_read <= '0;
+            was_idle <= '0;
         end else begin
             phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
             for (int b = 0; b < 10; b++) begin
@@ -176,6 +184,13 @@ module walker_tb;
                     $display("ERROR cycle %0d side %0d: read request after a cancel", cycle, s);
                     errors++;
                 end
+                // A finish clears the port one cycle after walk_active falls, so from the second idle
+                // cycle on nothing is read until the next walk is taken.
+                if (!walk_active[s] && was_idle[s] && rd_req[s] != 10'd0) begin
+                    $display("ERROR cycle %0d side %0d: read request %b (upper %b) with the walker idle", cycle, s, rd_req[s], rd_upper[s]);
+                    errors++;
+                end
+                was_idle[s] <= !walk_active[s];
                 // level 0 is read once a leg, at the load
                 for (int b = 0; b < 10; b++) begin
                     if (rd_grant[s][b] && rd_level[s][4*b +: 4] == 4'd0) begin
@@ -301,6 +316,8 @@ module walker_tb;
     int  records_checked [0:1];
     int  empty_records [0:1];
     int  overflow_records [0:1];
+    int  compare_cases [0:1];
+    int  cancels_upper_next [0:1];
     int  same_bank_holds = 0;
     int  shortest_latency = 1000;
     int  longest_latency = 0;
@@ -356,6 +373,30 @@ module walker_tb;
             end
         endtask
 
+        // the reference of one walk, its request and its take
+        task automatic start_walk(input int first, input int n, input int t, input int strategy, input bit enable);
+            walk_t w;
+            w = reference_walk(s, enable, first, n, t, strategy);
+            w.one_advance = (ladder_mode == 1);
+            walks.push_back(w);
+            @(negedge clk);
+            walk_valid[s] = 1'b1;
+            walk_strategy[s] = 5'(strategy);
+            walk_enable[s] = enable;
+            walk_first_leg[s] = 6'(first);
+            walk_leg_count[s] = 5'(n);
+            walk_tick_log2[s] = 3'(t);
+            @(posedge clk);
+            while (!walk_take[s]) begin
+                @(posedge clk);
+            end
+            walks[walks.size() - 1].take_cycle = 64'(cycle);
+            @(negedge clk);
+            walk_valid[s] = 1'b0;
+            walk_strategy[s] = 5'($urandom);
+            walk_first_leg[s] = 6'($urandom);
+        endtask
+
         task automatic run_walk();
             int n;
             int first;
@@ -363,7 +404,6 @@ module walker_tb;
             int strategy;
             bit enable;
             int order [0:19];
-            walk_t w;
             n = $urandom_range(4, 20);
             first = $urandom_range(0, 40 - n);
             t = (ladder_mode == 3) ? 7 : $urandom_range(0, 7);
@@ -391,25 +431,7 @@ module walker_tb;
                 end
                 fill_ladder(first + i, depth, order[i], n);
             end
-            w = reference_walk(s, enable, first, n, t, strategy);
-            w.one_advance = (ladder_mode == 1);
-            walks.push_back(w);
-            @(negedge clk);
-            walk_valid[s] = 1'b1;
-            walk_strategy[s] = 5'(strategy);
-            walk_enable[s] = enable;
-            walk_first_leg[s] = 6'(first);
-            walk_leg_count[s] = 5'(n);
-            walk_tick_log2[s] = 3'(t);
-            @(posedge clk);
-            while (!walk_take[s]) begin
-                @(posedge clk);
-            end
-            walks[walks.size() - 1].take_cycle = 64'(cycle);
-            @(negedge clk);
-            walk_valid[s] = 1'b0;
-            walk_strategy[s] = 5'($urandom);
-            walk_first_leg[s] = 6'($urandom);
+            start_walk(first, n, t, strategy, enable);
             if ($urandom_range(0, 99) < cancel_percent) begin
                 repeat ($urandom_range(0, 45)) @(negedge clk);
                 if (walk_active[s]) begin
@@ -422,6 +444,125 @@ module walker_tb;
                 @(negedge clk);
             end
             repeat ($urandom_range(0, 4)) @(negedge clk);
+        endtask
+
+        // COMPARATOR CASE
+        // Twenty legs from leg 0, so that slot k holds leg k. Two slots start with quantities that are
+        // equal except at bit 2 * bit_pair, where the larger has a 1 and the smaller a 0: one bit pair
+        // of the minimum's comparators decides alone. Slots of one group meet in a slot compare, slots
+        // of two groups in the compare of the group minima. The other legs start above both.
+        task automatic compare_walk(input int low_slot, input int high_slot, input int bit_pair);
+            logic [31:0] step;
+            logic [31:0] low;
+            int          t;
+            int          strategy;
+            int          waited;
+            step = 32'd1 << (2 * bit_pair);
+            low = $urandom & 32'h3FFF_FFFF & ~step;
+            if (low == 32'd0) begin
+                low = step << 1;
+            end
+            for (int i = 0; i < 20; i++) begin
+                fill_ladder(i, 16, i, 20);
+                ladder_quantity[s][i][0] = 32'hFFFF_FFF0;
+            end
+            ladder_quantity[s][low_slot][0] = low;
+            ladder_quantity[s][high_slot][0] = low | step;
+            t = $urandom_range(0, 7);
+            strategy = $urandom_range(0, 23);
+            start_walk(0, 20, t, strategy, 1'b1);
+            // the first record carries the smaller quantity
+            waited = 0;
+            while (!rec_valid[s] && waited < 40) begin
+                @(negedge clk);
+                waited++;
+            end
+            if (!rec_valid[s]) begin
+                $display("ERROR cycle %0d side %0d: no record of the comparator case of slots %0d and %0d", cycle, s, low_slot, high_slot);
+                errors++;
+            end else if (rec_data[s][69:66] != 4'd0 || rec_data[s][31:0] != low) begin
+                $display("ERROR cycle %0d side %0d: slot %0d at %0d and slot %0d at %0d (bit %0d alone differs), first record step %0d quantity %0d, expected step 0 quantity %0d",
+                         cycle, s, low_slot, low, high_slot, low | step, 2 * bit_pair, rec_data[s][69:66], rec_data[s][31:0], low);
+                errors++;
+            end else begin
+                compare_cases[s]++;
+            end
+            // the last records leave the walker after walk_active falls
+            waited = 0;
+            while (walks.size() != 0 && waited < 100) begin
+                @(negedge clk);
+                waited++;
+            end
+            if (walks.size() != 0) begin
+                $display("ERROR cycle %0d side %0d: the comparator case of slots %0d and %0d did not deliver its records", cycle, s, low_slot, high_slot);
+                errors++;
+            end
+        endtask
+
+        // every ordered pair of slots: first at bit 0, then at the bit pairs 1 to 15 in turn
+        task automatic compare_sweep();
+            int walk;
+            walk = 0;
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int high_slot = 0; high_slot < 20; high_slot++) begin
+                    for (int low_slot = 0; low_slot < 20; low_slot++) begin
+                        if (low_slot != high_slot) begin
+                            compare_walk(low_slot, high_slot, (pass == 0) ? 0 : 1 + walk % 15);
+                            walk++;
+                        end
+                    end
+                end
+            end
+        endtask
+
+        // EARLY CANCEL
+        // A 20-leg walk from leg 0 cancelled 0 to 23 cycles after its take. Early on, every slot still
+        // waits for a read, an upper slot's level 1 read last. From the cycle after the cancel no
+        // read may be requested.
+        function automatic bit upper_next_waiting();
+            return &slot_want_next[s][19:10];
+        endfunction
+
+        task automatic cancel_walk(input int delay);
+            int t;
+            int strategy;
+            for (int i = 0; i < 20; i++) begin
+                fill_ladder(i, 16, i, 20);
+            end
+            t = $urandom_range(0, 7);
+            strategy = $urandom_range(0, 23);
+            start_walk(0, 20, t, strategy, 1'b1);
+            repeat (delay) @(negedge clk);
+            if (!walk_active[s]) begin
+                $display("ERROR cycle %0d side %0d: the walk ended before its cancel %0d cycles after the take", cycle, s, delay);
+                errors++;
+            end else begin
+                if (upper_next_waiting()) begin
+                    cancels_upper_next[s]++;
+                end
+                walk_cancel[s] = 1'b1;
+                @(negedge clk);
+                walk_cancel[s] = 1'b0;
+                for (int c = 1; c <= 12; c++) begin
+                    for (int b = 0; b < 10; b++) begin
+                        if (rd_req[s][b]) begin
+                            $display("ERROR cycle %0d side %0d: read request on bank %0d (%0s slot, row %0d, level %0d) %0d cycles after a cancel %0d cycles after the take",
+                                     cycle, s, b, rd_upper[s][b] ? "upper" : "lower", rd_row[s][2*b +: 2], rd_level[s][4*b +: 4], c, delay);
+                            errors++;
+                        end
+                    end
+                    @(negedge clk);
+                end
+            end
+            while (walk_active[s]) begin
+                @(negedge clk);
+            end
+        endtask
+
+        task automatic cancel_sweep();
+            for (int delay = 0; delay < 24; delay++) begin
+                cancel_walk(delay);
+            end
         endtask
 
         initial begin
@@ -437,8 +578,14 @@ module walker_tb;
                 current = scenario;
                 wait (scenario != current);
                 side_done[s] = 1'b0;
-                for (int k = 0; k < walks_per_side && side_enabled[s]; k++) begin
-                    run_walk();
+                if (ladder_mode == 5) begin
+                    compare_sweep();
+                end else if (ladder_mode == 6) begin
+                    cancel_sweep();
+                end else begin
+                    for (int k = 0; k < walks_per_side && side_enabled[s]; k++) begin
+                        run_walk();
+                    end
                 end
                 side_done[s] = 1'b1;
             end
@@ -628,6 +775,8 @@ module walker_tb;
             records_checked[s] = 0;
             empty_records[s] = 0;
             overflow_records[s] = 0;
+            compare_cases[s] = 0;
+            cancels_upper_next[s] = 0;
         end
         last_popped_bid = 1'b0;
         repeat (5) @(posedge clk);
@@ -680,6 +829,17 @@ module walker_tb;
         // take, binding, four reads and capture, then the six cycles from stage 1 to the record
         if (longest_latency > TAKE_TO_RECORD) begin
             $display("ERROR walk_take to the first record took %0d cycles without contention, more than %0d", longest_latency, TAKE_TO_RECORD);
+            errors++;
+        end
+        // Directed cases, after the latency figures of scenarios 9 and 10.
+        // every ordered pair of slots, one bit pair of the minimum's comparators deciding
+        run_scenario(12, 0, 0, 0, 5, 30);
+        // a 20-leg walk cancelled 0 to 23 cycles after its take
+        run_scenario(13, 0, 0, 0, 6, 60);
+        $display("walker_tb: comparator cases bid %0d offer %0d, early cancels with every upper slot waiting for level 1 bid %0d offer %0d",
+                 compare_cases[0], compare_cases[1], cancels_upper_next[0], cancels_upper_next[1]);
+        if (compare_cases[0] != 760 || compare_cases[1] != 760 || cancels_upper_next[0] == 0 || cancels_upper_next[1] == 0) begin
+            $display("ERROR a directed case was not completed");
             errors++;
         end
         if (overflow_records[1] == 0 || one_advance_walks == 0 || stall_cycles[0] == 0 || stall_cycles[1] == 0 || cancels[0] == 0 || partial_walks[0] == 0 || empty_records[0] == 0 || empty_records[1] == 0) begin
