@@ -17,10 +17,13 @@ uncertainty). The outline, the pins and their order, the layers, the supply
 grid, the function, the modes and the tests are release 3.0's. The block is
 laid out anew from its RTL, whose stages were rearranged for the period
 without a cycle more, and ``ID`` reads 0x4950_0400 (specification, *Release
-4.0, 1 GHz speed grade*). Release 3.0 (7390cb7) stays the block for the
-805.66 MHz product unless release 4.0's release record says otherwise.
-
-TO FILL: the release that the 805.66 MHz product takes (release 3.0, 7390cb7, unless release 4.0's release record shows setup met at 1.2412 ns on this layout).
+4.0, 1 GHz speed grade*). The 805.66 MHz product takes release 4.0 as
+well: timed and powered at 1.2412 ns, the same layout keeps +315.1 ps of
+setup at SS and the same hold, and its standard cells take 9.466 mW on the
+workload against release 3.0's 9.700 mW (``runs/release_4_0.rst``, *Release
+4.0 at 805.66 MHz*). For that grade the chip uses the views with the
+``func`` SDC's core period set to 1.2412 ns; only the power and slack groups
+of the sign-off were run at that period.
 
 What changes for the chip:
 

@@ -246,6 +246,11 @@ same 4,237 tap and end-cap cells and 996 spare cells and input ties: the 36
 clock gates take the hold multiplexers of 1,872 register bits, and the flow
 adds fewer buffers (*Release 3.0, power and area recovery*).
 
+Release 4.0's RTL synthesizes to 83,405 standard cells and ten SRAMs at
+1.000 ns. Its routed block has 99,061 instances, with the same 4,237 tap and
+end-cap cells and 996 spare cells and input ties; 16,013 cells are added after
+synthesis, 799 of them hold cells (*Release 4.0, 1 GHz speed grade*).
+
 The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
 came before the cycle-level design and was not split by unit. The walkers
 hold 63% of the built cells. Each carries 32-bit quantities and prices for 20
@@ -2450,6 +2455,9 @@ update in 16 cycles does not hold in every cycle of the queue's logic.
 24 cycles, but the locked bench fails any latency over 22.
 
 The RTL of release 4.0 froze at b4f63cd, with the measures adopted above.
+Its recording run (``make signoff SIGNOFF_FLAGS=--record`` at 136ebf7) signed
+off at 1.000 ns with +73.9 ps of setup and +9.8 ps of hold, 11.647 mW and
+14,290.6 um2 of standard cells (``runs/release_4_0.rst``).
 
 Risks at the new period
 -----------------------

@@ -222,6 +222,55 @@ commit and the command that made it.
      - 0; sign-off drc passes
      - 96,441 with taps and spares
      - 13,892 standard cells (sign-off), 9.700 mW
+   * - Release 4.0 trial, the period alone at 1.000 ns (``speed_grade_baseline.rst``)
+     - 3d23d5e with the period changed
+     - ``make layout-finish LAYOUT_THREADS=6`` in a clean clone; ``signoff run ... --only
+       placement,power,parasitics,slack,clocks,electrical``
+     - to GDS; SIGNOFF PARTIAL, 6 passed; stage margins fail at placement (-105.5 against 74)
+     - +43.5 (flow's extraction); sign-off +57.6
+     - 0
+     - +11.2; sign-off +10.8
+     - 0
+     - 0 (router's checker)
+     - 99,172 with taps and spares
+     - 14,383 standard cells (sign-off), 12.203 mW
+   * - Release 4.0, every RTL measure, placement repairing the whole design (``release_4_0.rst``,
+       attempt 4)
+     - c223807
+     - ``make layout-finish LAYOUT_THREADS=4``
+     - to GDS
+     - +92.7 (flow's extraction)
+     - 0
+     - +11.2
+     - 0
+     - 0 (router's checker)
+     - 101,634 with taps and spares
+     - 14,912 standard cells (over the 14,587 bar)
+   * - Release 4.0, price stage and trigger as in release 3.0, synthesis at 5% (``release_4_0.rst``,
+       attempt 7)
+     - b4f63cd
+     - ``make layout-finish LAYOUT_THREADS=4``
+     - to GDS
+     - +66.3 (flow's extraction)
+     - 0
+     - +10.7
+     - 0
+     - 0 (router's checker)
+     - 99,061 with taps and spares
+     - 14,291 standard cells
+   * - Release 4.0 (``release_4_0.rst``)
+     - 136ebf7, then 7c97a5d
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clone built from an empty folder, then
+       ``SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder
+     - to GDS, views, whole sign-off; SIGNOFF PASS in both (record 21 of 21, faults 28 of 28 in the
+       release run); same final DEF (md5 302f143d)
+     - +66.3; sign-off +73.9
+     - 0
+     - +10.7; sign-off +9.8
+     - 0
+     - 0; sign-off drc passes
+     - 99,061 with taps and spares
+     - 14,291 standard cells (sign-off), 11.647 mW
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
