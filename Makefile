@@ -1,12 +1,17 @@
 TOP = implied_pricer
-BUILD = build
+
+# CELL
+# The L block by default; CELL=implied_pricer_rect builds the rectangular
+# derivative from the same sources and stage scripts in its own folder
+CELL ?= implied_pricer
+include flow/cells/$(CELL).mk
+export RTL_DEFINES LAYOUT_SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 RTL = $(sort $(wildcard rtl/*.v))
 SDC_FUNC = constraints/implied_pricer_func.sdc
 SDC_SHIFT = constraints/implied_pricer_shift.sdc
-SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
@@ -67,7 +72,7 @@ tech: $(TECH_FILES)
 SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(SYNTH_TOOL_INPUTS)
 
 $(STAMPS)/synth.md5: $(TECH_FILES) FORCE
-	$(call content_stamp,$(SYNTH_COMMAND),$(SYNTH_INPUTS))
+	$(call content_stamp,$(SYNTH_COMMAND) defines: $(RTL_DEFINES),$(SYNTH_INPUTS))
 
 $(NETLIST): $(STAMPS)/synth.md5
 	@rm -rf $(SYNTH_DIR)/stages
@@ -117,7 +122,7 @@ early: $(BUILD)/early.log
 
 # EQUIVALENCE
 $(STAMPS)/equiv.md5: $(NETLIST) FORCE
-	$(call content_stamp,$(EQUIV_COMMAND),$(RTL) $(NETLIST) $(TECH_DIR)/tech.tcl $(EQUIV_TOOL_INPUTS))
+	$(call content_stamp,$(EQUIV_COMMAND) defines: $(RTL_DEFINES),$(RTL) $(NETLIST) $(TECH_DIR)/tech.tcl $(EQUIV_TOOL_INPUTS))
 
 $(BUILD)/equiv.log: $(STAMPS)/equiv.md5
 	$(EQUIV_COMMAND) > $@.new 2>&1 || { tail -30 $@.new; exit 1; }

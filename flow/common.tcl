@@ -1,5 +1,5 @@
 # SETTINGS FROM THE MAKEFILE
-foreach name {TECH_DIR NETLIST SDC_FUNC LAYOUT_DIR LAYOUT_THREADS} {
+foreach name {TECH_DIR NETLIST SDC_FUNC LAYOUT_DIR LAYOUT_THREADS LAYOUT_SETTINGS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "layout: environment variable $name is not set"
     }
@@ -22,11 +22,15 @@ set stage_db(place)       $layout_dir/5_place.odb
 # the asynchronous pair of every reset_sync
 set sync_stage_patterns {*u_sync_*.stage_first* *u_sync_*.stage_second* *.sync_first* *.sync_second*}
 
+# CELL SETTINGS
+# Outline, pins and SRAM rows of the cell being built
+source $::env(LAYOUT_SETTINGS)
+if {$outline ni {l rectangle}} {
+    error "layout: outline $outline in $::env(LAYOUT_SETTINGS) is neither l nor rectangle"
+}
+
 # Core outline figures shared by the stages
 set core_margin 2.16
-# Core height, fixed with the RTL at freeze; empty would derive it again from
-# the netlist's measured area
-set frozen_core_height 170.64
 set target_utilization 0.52
 set quarter_utilization_limit 0.60
 set place_density 0.60
@@ -156,8 +160,8 @@ proc hilbert_index {x y} {
     return $index
 }
 
-# Quarters of the core's bounding box as {name llx lly urx ury} in microns;
-# the north-east one is the notch
+# Quarters of the core's bounding box as {name llx lly urx ury} in microns.
+# On the L the north-east one is the notch, and comes last.
 proc core_quarters {block} {
     set scale [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -167,9 +171,25 @@ proc core_quarters {block} {
     set ury [expr {[$core yMax] / double($scale)}]
     set midx [expr {($llx + $urx) / 2.0}]
     set midy [expr {($lly + $ury) / 2.0}]
+    if {$::outline eq "rectangle"} {
+        return [list \
+            [list north_west $llx $midy $midx $ury] \
+            [list south_west $llx $lly $midx $midy] \
+            [list south_east $midx $lly $urx $midy] \
+            [list north_east $midx $midy $urx $ury]]
+    }
     return [list \
         [list west_arm $llx $midy $midx $ury] \
         [list elbow $llx $lly $midx $midy] \
         [list east_arm $midx $lly $urx $midy] \
         [list notch $midx $midy $urx $ury]]
+}
+
+# Quarters that hold the block: all four of the rectangle, three of the L
+proc placed_quarters {block} {
+    set quarters [core_quarters $block]
+    if {$::outline eq "l"} {
+        return [lrange $quarters 0 2]
+    }
+    return $quarters
 }

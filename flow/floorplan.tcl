@@ -43,20 +43,29 @@ if {[llength $sram_insts] != 10} {
 
 # OUTLINE
 # The L is the 1.5:1 box less its north-east quarter, so its area is
-# 0.75 * W * H = 1.125 * H^2. Taps depend on the outline: two passes.
+# 0.75 * W * H = 1.125 * H^2; the rectangle's is W * H = 1.5 * H^2. Taps
+# depend on the outline: two passes.
+set shape_factor [expr {$outline eq "l" ? 0.75 : 1.0}]
 set tap_master [$db findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set tap_distance 25.0
 set tap_estimate 0.0
+# Width of the L's arms, or of the rectangle, snapped to 0.432 um
+proc outline_half_width {height} {
+    if {$::outline eq "l"} {
+        return [expr {0.432 * round(0.75 * $height / 0.432)}]
+    }
+    return [expr {0.216 * round(1.5 * $height / 0.432)}]
+}
 foreach pass {1 2} {
     set needed [expr {$cell_area + $scan_growth + $sram_area + $tap_estimate}]
-    set exact [expr {sqrt($needed / $target_utilization / 1.125)}]
+    set exact [expr {sqrt($needed / $target_utilization / (1.5 * $shape_factor))}]
     # Height a multiple of 2.16 um keeps both SRAM rows on the M4 track and row
     # grid; of the two nearest, the one closer to the target utilization
     set closest 1.0
     foreach candidate [list [expr {2.16 * floor($exact / 2.16)}] [expr {2.16 * ceil($exact / 2.16)}]] {
-        set candidate_half [expr {0.432 * round(0.75 * $candidate / 0.432)}]
-        set miss [expr {abs($needed / (1.5 * $candidate_half * $candidate) - $target_utilization)}]
+        set candidate_half [outline_half_width $candidate]
+        set miss [expr {abs($needed / (2.0 * $shape_factor * $candidate_half * $candidate) - $target_utilization)}]
         if {$miss < $closest} {
             set closest $miss
             set height $candidate
@@ -65,43 +74,54 @@ foreach pass {1 2} {
     }
     if {$frozen_core_height ne ""} {
         set height $frozen_core_height
-        set half_width [expr {0.432 * round(0.75 * $height / 0.432)}]
+        set half_width [outline_half_width $height]
     }
     set width [expr {2.0 * $half_width}]
     set row_count [expr {round($height / $row_height)}]
     # Checkerboard taps: one every two distances in a row, plus two end caps
-    set taps_per_row [expr {0.75 * $width / (2.0 * $tap_distance) + 3.0}]
+    set taps_per_row [expr {$shape_factor * $width / (2.0 * $tap_distance) + 3.0}]
     set tap_estimate [expr {$row_count * $taps_per_row * $tap_area}]
 }
 set m $core_margin
 set ox $m
 set oy $m
-set core [list \
-    $ox $oy \
-    [expr {$ox + $width}] $oy \
-    [expr {$ox + $width}] [expr {$oy + $height / 2}] \
-    [expr {$ox + $half_width}] [expr {$oy + $height / 2}] \
-    [expr {$ox + $half_width}] [expr {$oy + $height}] \
-    $ox [expr {$oy + $height}]]
-set die [list \
-    0 0 \
-    [expr {$width + 2 * $m}] 0 \
-    [expr {$width + 2 * $m}] [expr {$height / 2 + 2 * $m}] \
-    [expr {$half_width + 2 * $m}] [expr {$height / 2 + 2 * $m}] \
-    [expr {$half_width + 2 * $m}] [expr {$height + 2 * $m}] \
-    0 [expr {$height + 2 * $m}]]
+if {$outline eq "l"} {
+    set core [list \
+        $ox $oy \
+        [expr {$ox + $width}] $oy \
+        [expr {$ox + $width}] [expr {$oy + $height / 2}] \
+        [expr {$ox + $half_width}] [expr {$oy + $height / 2}] \
+        [expr {$ox + $half_width}] [expr {$oy + $height}] \
+        $ox [expr {$oy + $height}]]
+    set die [list \
+        0 0 \
+        [expr {$width + 2 * $m}] 0 \
+        [expr {$width + 2 * $m}] [expr {$height / 2 + 2 * $m}] \
+        [expr {$half_width + 2 * $m}] [expr {$height / 2 + 2 * $m}] \
+        [expr {$half_width + 2 * $m}] [expr {$height + 2 * $m}] \
+        0 [expr {$height + 2 * $m}]]
+} else {
+    set core [list $ox $oy [expr {$ox + $width}] [expr {$oy + $height}]]
+    set die [list 0 0 [expr {$width + 2 * $m}] [expr {$height + 2 * $m}]]
+}
 initialize_floorplan -die_area $die -core_area $core -site $site
 source $::env(TECH_DIR)/tracks.tcl
 
 # SRAM PLACEMENT
-# Each arm holds five banks in a row on its outer long edge. Pairs are
-# mirrored so that their pin edges (west in R0) face one channel; the fifth
-# bank faces the back of the fourth across a channel of its own.
+# Five banks in a row on each long edge: on the L each arm's outer edge, on
+# the rectangle the north and south edges from the east end, next to the
+# decoder. Pairs are mirrored so that their pin edges (west in R0) face one
+# channel; the fifth bank faces the back of the fourth across a channel of
+# its own.
 set sram_width 16.72
 set sram_height 21.6
 # Positions snap to 0.432 um, a common step of the site and the M4 and M5
-# tracks: the west arm from its west edge, the east arm from its east edge.
-set channel [expr {0.432 * floor(($half_width - 5 * $sram_width - 2.0) / 3.0 / 0.432)}]
+# tracks: a row from its west end, or from its east end.
+if {$sram_channel eq ""} {
+    set channel [expr {0.432 * floor(($half_width - 5 * $sram_width - 2.0) / 3.0 / 0.432)}]
+} else {
+    set channel $sram_channel
+}
 if {$channel < 8.0} {
     error "floorplan: SRAM pin channels of $channel um are under 8 um"
 }
@@ -111,24 +131,27 @@ proc grid_up {value} {
 proc grid_down {value} {
     return [expr {0.432 * floor($value / 0.432 + 1e-6)}]
 }
-set west_y [expr {$oy + $height - $sram_height}]
 set west_x [list $ox]
 lappend west_x [grid_up [expr {[lindex $west_x end] + $sram_width + $channel}]]
 lappend west_x [grid_up [expr {[lindex $west_x end] + $sram_width}]]
 lappend west_x [grid_up [expr {[lindex $west_x end] + $sram_width + $channel}]]
 lappend west_x [grid_up [expr {[lindex $west_x end] + $sram_width + $channel}]]
-set east_y $oy
 set east_x [list [grid_down [expr {$ox + $width - $sram_width}]]]
 set east_x [linsert $east_x 0 [grid_down [expr {[lindex $east_x 0] - $channel - $sram_width}]]]
 set east_x [linsert $east_x 0 [grid_down [expr {[lindex $east_x 0] - $channel - $sram_width}]]]
 set east_x [linsert $east_x 0 [grid_down [expr {[lindex $east_x 0] - $sram_width}]]]
 set east_x [linsert $east_x 0 [grid_down [expr {[lindex $east_x 0] - $channel - $sram_width}]]]
+set north_y [expr {$oy + $height - $sram_height}]
+set south_y $oy
+if {$outline eq "l"} {
+    set rows [list west $west_x $north_y east $east_x $south_y]
+} else {
+    set rows [list north $east_x $north_y south $east_x $south_y]
+}
 set bank_row {}
-foreach bank {0 1 2 3 4 5 6 7 8 9} x [concat $west_x $east_x] orient {MY R0 MY R0 R0 MY R0 MY R0 R0} {
-    if {$bank < 5} {
-        lappend bank_row [list $bank west $x $west_y $orient]
-    } else {
-        lappend bank_row [list $bank east $x $east_y $orient]
+foreach {row row_x y} $rows banks {{0 1 2 3 4} {5 6 7 8 9}} {
+    foreach bank $banks x $row_x orient {MY R0 MY R0 R0} {
+        lappend bank_row [list $bank $row $x $y $orient]
     }
 }
 foreach entry $bank_row {
@@ -142,8 +165,12 @@ foreach entry $bank_row {
     $inst setPlacementStatus FIRM
     set sram_box($bank) [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
 }
-if {[lindex $sram_box(4) 2] > $ox + $half_width + 1e-6 || [lindex $sram_box(5) 0] < $ox + $half_width - 1e-6} {
-    error "floorplan: an SRAM row overruns its arm"
+if {$outline eq "l"} {
+    if {[lindex $sram_box(4) 2] > $ox + $half_width + 1e-6 || [lindex $sram_box(5) 0] < $ox + $half_width - 1e-6} {
+        error "floorplan: an SRAM row overruns its arm"
+    }
+} elseif {[lindex $sram_box(0) 0] < $ox - 1e-6 || [lindex $sram_box(5) 0] < $ox - 1e-6} {
+    error "floorplan: an SRAM row overruns the core's west edge"
 }
 
 # ROWS AND TAPS
@@ -213,84 +240,123 @@ foreach banks $channels {
     lappend channel_report [list $name [format %.3f [expr {$urx - $llx}]] [llength $members]]
 }
 
-# NOTCH KEEP-OUT
-# The notch lies outside the polygon die and gets no rows; the blockages
-# keep cells and every wire out of it for tools that read the bounding box.
-# They start 0.2 um off the die's edges, so that the edge rails and the pins
-# on the notch's edges keep their spacing.
-set notch_gap 0.2
-set notch [list [expr {$half_width + 2 * $m + $notch_gap}] [expr {$height / 2 + 2 * $m + $notch_gap}] \
-    [expr {$width + 2 * $m}] [expr {$height + 2 * $m}]]
-create_blockage -region $notch
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    create_obstruction -region $notch -layer $layer
-}
-
-# PINS
-# Decoder updates enter on the notch's two inner edges next to the inner
-# corner: the west arm's east edge on M4 and the east arm's north edge on M5.
-set corner_x [expr {$half_width + 2 * $m}]
-set corner_y [expr {$height / 2 + 2 * $m}]
 proc port_names {pattern} {
     return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
 }
-set upd_pins [port_names upd_*]
-# Pins sit on M4 and M5 tracks (0.012 um offset, 0.048 um pitch), 0.084 um
-# long. The router's checker takes the notch for an obstruction, so these
-# pins end 0.072 um (the wide-metal spacing) short of its edges.
-set pin_pitch 0.192
+# Pins sit on M4 and M5 tracks (0.012 um offset, 0.048 um pitch), 0.084 um long
 set pin_length 0.084
-set notch_pin_gap 0.072
 proc on_track {value} {
     return [expr {0.012 + 0.048 * round(($value - 0.012) / 0.048)}]
 }
-set vertical_count [expr {([llength $upd_pins] + 1) / 2}]
-set index 0
-foreach pin $upd_pins {
-    if {$index < $vertical_count} {
-        set x [expr {$corner_x - $notch_pin_gap - $pin_length / 2}]
-        set y [on_track [expr {$corner_y + 2.0 + $index * $pin_pitch}]]
-        place_pin -pin_name $pin -layer M4 -location [list $x $y] -pin_size [list $pin_length 0.024]
-    } else {
-        set x [on_track [expr {$corner_x + 2.0 + ($index - $vertical_count) * $pin_pitch}]]
-        set y [expr {$corner_y - $notch_pin_gap - $pin_length / 2}]
-        place_pin -pin_name $pin -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_length]
-    }
-    incr index
-}
 
-# Trigger output on the elbow's south edge; AHB, clocks, resets and scan on
-# the west edge: AHB beside the elbow, clocks and resets at mid height, scan
-# beside the west arm. Release 1.0's pin placer chose each pin's place in
-# these regions, and the pins were frozen with the outline, so every later
-# release takes them from its table. Each must still lie in its region.
-set pin_regions [list \
-    [port_names imp_*] bottom [expr {$ox + 2}] [expr {$ox + $half_width - 2}] \
-    [port_names ahb_*] left [expr {$oy + 2}] [expr {$oy + $height / 2 - 8}] \
-    {clk_core clk_fabric rst_core_n rst_fabric_n} left [expr {$oy + $height / 2 - 6}] [expr {$oy + $height / 2 + 6}] \
-    [port_names scan_*] left [expr {$oy + $height / 2 + 8}] [expr {$oy + $height - 2}]]
-set frozen_pins [file join [file dirname [info script]] pins_release_1_0.txt]
-set file [open $frozen_pins]
-foreach line [split [read $file] \n] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-        continue
+if {$outline eq "l"} {
+    # NOTCH KEEP-OUT
+    # The notch lies outside the polygon die and gets no rows; the blockages
+    # keep cells and every wire out of it for tools that read the bounding box.
+    # They start 0.2 um off the die's edges, so that the edge rails and the pins
+    # on the notch's edges keep their spacing.
+    set notch_gap 0.2
+    set notch [list [expr {$half_width + 2 * $m + $notch_gap}] [expr {$height / 2 + 2 * $m + $notch_gap}] \
+        [expr {$width + 2 * $m}] [expr {$height + 2 * $m}]]
+    create_blockage -region $notch
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+        create_obstruction -region $notch -layer $layer
     }
-    lassign $line name layer x y pin_width pin_height
-    set frozen($name) [list $layer $x $y $pin_width $pin_height]
-}
-close $file
-foreach {names edge low high} $pin_regions {
-    foreach pin $names {
-        if {![info exists frozen($pin)]} {
-            error "floorplan: port $pin is not in $frozen_pins"
+
+    # PINS
+    # Decoder updates enter on the notch's two inner edges next to the inner
+    # corner: the west arm's east edge on M4 and the east arm's north edge on M5.
+    set corner_x [expr {$half_width + 2 * $m}]
+    set corner_y [expr {$height / 2 + 2 * $m}]
+    set upd_pins [port_names upd_*]
+    # The router's checker takes the notch for an obstruction, so these pins
+    # end 0.072 um (the wide-metal spacing) short of its edges.
+    set pin_pitch 0.192
+    set notch_pin_gap 0.072
+    set vertical_count [expr {([llength $upd_pins] + 1) / 2}]
+    set index 0
+    foreach pin $upd_pins {
+        if {$index < $vertical_count} {
+            set x [expr {$corner_x - $notch_pin_gap - $pin_length / 2}]
+            set y [on_track [expr {$corner_y + 2.0 + $index * $pin_pitch}]]
+            place_pin -pin_name $pin -layer M4 -location [list $x $y] -pin_size [list $pin_length 0.024]
+        } else {
+            set x [on_track [expr {$corner_x + 2.0 + ($index - $vertical_count) * $pin_pitch}]]
+            set y [expr {$corner_y - $notch_pin_gap - $pin_length / 2}]
+            place_pin -pin_name $pin -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_length]
         }
-        lassign $frozen($pin) layer x y pin_width pin_height
-        set along [expr {$edge eq "bottom" ? $x : $y}]
-        set across [expr {$edge eq "bottom" ? $y : $x}]
-        if {$along < $low || $along > $high || $across > 0.1} {
-            error "floorplan: frozen pin $pin at ($x, $y) lies outside its region on the $edge edge"
+        incr index
+    }
+
+    # Trigger output on the elbow's south edge; AHB, clocks, resets and scan on
+    # the west edge: AHB beside the elbow, clocks and resets at mid height, scan
+    # beside the west arm. Release 1.0's pin placer chose each pin's place in
+    # these regions, and the pins were frozen with the outline, so every later
+    # release takes them from its table. Each must still lie in its region.
+    set pin_regions [list \
+        [port_names imp_*] bottom [expr {$ox + 2}] [expr {$ox + $half_width - 2}] \
+        [port_names ahb_*] left [expr {$oy + 2}] [expr {$oy + $height / 2 - 8}] \
+        {clk_core clk_fabric rst_core_n rst_fabric_n} left [expr {$oy + $height / 2 - 6}] [expr {$oy + $height / 2 + 6}] \
+        [port_names scan_*] left [expr {$oy + $height / 2 + 8}] [expr {$oy + $height - 2}]]
+    set file [open $frozen_pins]
+    foreach line [split [read $file] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
         }
-        place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+        lassign $line name layer x y pin_width pin_height
+        set frozen($name) [list $layer $x $y $pin_width $pin_height]
+    }
+    close $file
+    foreach {names edge low high} $pin_regions {
+        foreach pin $names {
+            if {![info exists frozen($pin)]} {
+                error "floorplan: port $pin is not in $frozen_pins"
+            }
+            lassign $frozen($pin) layer x y pin_width pin_height
+            set along [expr {$edge eq "bottom" ? $x : $y}]
+            set across [expr {$edge eq "bottom" ? $y : $x}]
+            if {$along < $low || $along > $high || $across > 0.1} {
+                error "floorplan: frozen pin $pin at ($x, $y) lies outside its region on the $edge edge"
+            }
+            place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+        }
+    }
+} else {
+    # PINS OF THE RECTANGLE
+    # Decoder updates on the east edge at mid height, between the bank rows;
+    # trigger output on the south edge, centred west of the south row where
+    # the trigger and output arbiter sit; AHB, then clocks and resets, then
+    # scan from south to north on the west edge. Pins on vertical edges are
+    # on M4, on the south edge on M5, each group centred on its point.
+    set die_width [expr {$width + 2 * $m}]
+    set clock_pins {clk_core clk_fabric rst_core_n rst_fabric_n}
+    set pin_groups [list \
+        [port_names upd_*] right [expr {$oy + $height / 2}] \
+        [port_names imp_*] bottom [expr {($ox + [lindex $sram_box(5) 0]) / 2}] \
+        [port_names ahb_*] left [expr {$oy + $height / 4}] \
+        $clock_pins left [expr {$oy + $height / 2}] \
+        [port_names scan_*] left [expr {$oy + 3 * $height / 4}]]
+    foreach {names edge centre} $pin_groups {
+        set first [expr {$centre - ([llength $names] - 1) * $pin_spacing / 2}]
+        set index 0
+        foreach pin $names {
+            set along [on_track [expr {$first + $index * $pin_spacing}]]
+            switch $edge {
+                right {
+                    place_pin -pin_name $pin -layer M4 -location [list [expr {$die_width - $pin_length / 2}] $along] \
+                        -pin_size [list $pin_length 0.024]
+                }
+                left {
+                    place_pin -pin_name $pin -layer M4 -location [list [expr {$pin_length / 2}] $along] \
+                        -pin_size [list $pin_length 0.024]
+                }
+                bottom {
+                    place_pin -pin_name $pin -layer M5 -location [list $along [expr {$pin_length / 2}]] \
+                        -pin_size [list 0.024 $pin_length]
+                }
+            }
+            incr index
+        }
     }
 }
 

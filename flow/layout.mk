@@ -2,13 +2,13 @@
 # Floorplan to detailed placement, each stage from the database of the one
 # before. A stage is redone when the md5 of its inputs changes: its stamp is
 # rewritten only then, so time stamps alone start nothing.
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_THREADS ?= 6
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 LAYOUT_ENV = TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS)
-LAYOUT_COMMON = flow/common.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl \
+LAYOUT_COMMON = flow/common.tcl $(LAYOUT_SETTINGS) $(SDC_FUNC) /opt/signoff/sdc.tcl \
 	$(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layers.tcl
 
 define layout_stamp

@@ -158,7 +158,8 @@ proc place_in_row {row x insts} {
 
 # TARGETS
 # The base grid: 8 columns at W/8 and 6 rows at H/6 over the core's box, a
-# group at each point inside the L, so outside the north-east quarter
+# group at each point inside the outline, so on the L outside the
+# north-east quarter
 set core [$block getCoreArea]
 set targets {}
 set index 0
@@ -166,7 +167,7 @@ for {set row_index 0} {$row_index < 6} {incr row_index} {
     for {set column 0} {$column < 8} {incr column} {
         set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / 8.0}]
         set y [expr {[$core yMin] + ($row_index + 0.5) * [$core dy] / 6.0}]
-        if {$column >= 4 && $row_index >= 3} {
+        if {$outline eq "l" && $column >= 4 && $row_index >= 3} {
             continue
         }
         lappend targets [list [format g%02d $index] $x $y 0 NULL]

@@ -28,8 +28,13 @@ module ahb_regs (
     input  wire        drop_seen
 );
 
+`ifdef IMPLIED_PRICER_RECT
+    localparam [15:0] PART = 16'h4952;
+    localparam [7:0]  BASE_RELEASE = 8'h05;
+`else
     localparam [15:0] PART = 16'h4950;
     localparam [7:0]  BASE_RELEASE = 8'h04;
+`endif
     localparam [4:0]  LAST_DEFINITION = 5'd23;
 
     // ADDRESS PHASE DECODE

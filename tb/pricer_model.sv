@@ -26,7 +26,11 @@ package pricer_model;
   typedef bit [76:0] update_t;                  // upd_data layout
 
   localparam bit [31:0] DEFINITION_MASK = 32'h8007_1F3F;
+`ifdef IMPLIED_PRICER_RECT
+  localparam bit [31:0] ID_VALUE = 32'h4952_0500;
+`else
   localparam bit [31:0] ID_VALUE = 32'h4950_0400;
+`endif
   localparam bit [11:0] ID_ADDRESS = 12'h100;
   localparam bit [11:0] STATUS_ADDRESS = 12'h104;
   localparam int STATUS_DROPPED = 3;            // STATUS bit of the dropped flag

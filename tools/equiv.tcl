@@ -44,6 +44,9 @@ cd $run
 
 # REFERENCE
 set reference [list gatesyn ref --top $top --findings in/findings.txt -o in/ref.v]
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    lappend reference -D $define
+}
 foreach library $slow_libs { lappend reference --lib $library }
 foreach port $removed { lappend reference --remove-port $port }
 exec {*}$reference {*}$sources >@ stdout 2>@ stderr

@@ -28,6 +28,10 @@ set_reset_inputs {rst_core_n rst_fabric_n}
 set_keep_hierarchy -all -across
 
 # DESIGN
+# A cell's defines (the derivative's ID) come from the Makefile
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    read_rtl -define $define
+}
 read_rtl -top implied_pricer {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 

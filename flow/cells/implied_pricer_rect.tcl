@@ -1,0 +1,14 @@
+# OUTLINE
+# A 1.5:1 rectangle with the decoder abutting its east edge, sized from the
+# netlist for 52% at the start of placement
+set outline rectangle
+set frozen_core_height ""
+
+# SRAM PIN CHANNELS
+# Both bank rows start at the east edge and keep the L's channel width,
+# which holds a pair's wrapper cells and input registers
+set sram_channel 13.824
+
+# PINS
+# Spacing along an edge: every eighth M4 or M5 track
+set pin_spacing 0.384
