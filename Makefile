@@ -44,6 +44,31 @@ all: tech synth counts early equiv $(LAYOUT_TARGETS)
 
 ci: test function synth counts early $(LAYOUT_CI_TARGETS)
 
+# THE DERIVATIVE
+# The L's build, views, CI and sign-off take the rectangular derivative along,
+# built by the same targets in its own folder. CI runs its bench and takes its
+# flow through placement, with the floorplan check, the early sign-off and the
+# equivalence of its netlist, whose ID differs from the L's.
+DERIVATIVE = implied_pricer_rect
+DERIVATIVE_CI_TARGETS = function-bench synth early equiv $(LAYOUT_CI_TARGETS)
+
+.PHONY: derivative-all derivative-views derivative-ci function-bench
+
+ifeq ($(CELL),implied_pricer)
+all: derivative-all
+views: derivative-views
+ci: derivative-ci
+endif
+
+derivative-all:
+	$(MAKE) --no-print-directory CELL=$(DERIVATIVE) all
+
+derivative-views:
+	$(MAKE) --no-print-directory CELL=$(DERIVATIVE) views
+
+derivative-ci:
+	$(MAKE) --no-print-directory CELL=$(DERIVATIVE) $(DERIVATIVE_CI_TARGETS)
+
 # CONTENT STAMPS
 # A stage's stamp holds its command and the md5 of its inputs. The stamp is rewritten, and so the
 # stage redone, only when that content changes, whatever the files' dates.
@@ -181,6 +206,9 @@ unit:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+function-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function-bench
+
 tech-check: $(TECH_FILES)
 	tclsh flow/tech/check.tcl $(PLATFORM_DIR) $(TECH_DIR)
 
@@ -300,7 +328,17 @@ endef
 
 .PHONY: signoff eco-unit
 
+# Both cells are built first, then judged one after the other, the L first.
+# Each cell's run goes on when the other's fails.
+.PHONY: signoff-cell
+
 signoff: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-cell || status=1; \
+	$(MAKE) --no-print-directory CELL=$(DERIVATIVE) signoff-cell || status=1; \
+	exit $$status
+
+signoff-cell:
 	$(call whole_signoff,$(SIGNOFF_CONFIG),$(BUILD)/signoff/release,$(OWN_CHECKS),$(AFTER_SIGNOFF_CHECKS))
 
 # An ECO's unit benches, from the patched copy of tests/unit

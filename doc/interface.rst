@@ -426,7 +426,7 @@ The slave serves word transfers only. A transfer is an address phase with
    * - 0x100
      - ``ID``
      - read
-     - 0x4950_0400
+     - 0x4950_0400 (the L), 0x4952_0500 (the rectangle)
      - block identity and release (`ID fields`_)
    * - 0x104
      - ``STATUS``
@@ -449,14 +449,15 @@ ID fields
      - Content
    * - 31:16
      - part
-     - 0x4950
+     - 0x4950 for the L block ``implied_pricer``, 0x4952 for the rectangular
+       cell ``implied_pricer_rect``
    * - 15:8
      - base-layer release
-     - 4 for release 4.0
+     - 4 for release 4.0 (the L), 5 for release 5.0 (the rectangle)
    * - 7:0
      - metal revision
-     - 0 for release 4.0, one more for each metal-only release on the same
-       base layers
+     - 0 for releases 4.0 and 5.0, one more for each metal-only release on the
+       same base layers
 
 A metal-only release changes bits 7:0 only, by rewiring tie cells, and its ID
 is the only value that software needs to tell it from the release that it
@@ -491,6 +492,14 @@ revision of release 1.0.
      - 0x4950_0400
      - base-layer release for the 1.000 GHz core clock, with release 3.0's
        function
+   * - 5.0
+     - 0x4952_0500
+     - the rectangular cell ``implied_pricer_rect``, with release 4.0's
+       function and clock; the L stays at release 4.0 and reads 0x4950_0400
+
+The two cells differ in ``ID`` alone. The define ``IMPLIED_PRICER_RECT``
+selects the rectangle's part and base-layer fields; without it the RTL is the
+L's.
 
 Releases 1.1 and 2.0 read ``STATUS`` bit 4 as 0 and ignore it in a write.
 Release 1.0 reads bits 3 and 4 as 0, and a ``STATUS`` write gets ERROR there.

@@ -1198,8 +1198,8 @@ the outline from the measured area, and the sizes follow from it.
   M4 and M5 tracks. The core margin is 2.16 um.
 - Freeze. The final RTL's area gave H = 170.64 um (79 x 2.16 um) and
   W/2 = 127.872 um, with 51.6% of the L filled at the start of placement. The
-  outline below is fixed with the RTL, and ``flow/common.tcl`` holds the
-  frozen height, so the floorplan no longer derives it.
+  outline below is fixed with the RTL, and ``flow/cells/implied_pricer.tcl``
+  holds the frozen height, so the floorplan no longer derives it.
 - Quarters. The leg slots and engines sit in the arms, so the arms fill
   faster than the elbow. The placement script measures each quarter at the
   start of placement, and no quarter may be above about 60%.
@@ -2482,6 +2482,168 @@ Risks at the new period
   its own layout.
 - Synthesis sizes each block to its own estimate, 5% of late derate past
   the layout's; the placement margin rests on that estimate holding.
+
+Release 5.0, rectangular derivative
+===================================
+
+Release 5.0 adds a second hard cell, ``implied_pricer_rect``, for a
+placement in which the decoder abuts the block's east edge instead of
+sitting in a notch. It is release 4.0's design: the same RTL, locked bench,
+clocks (core at 1.000 ns), modes, ports and targets, laid out on a
+rectangle. The L block stays as release 4.0 built it, and a chip can hold
+both cells.
+
+- Names. The sign-off level is ``implied_pricer_rect``
+  (``signoff/implied_pricer_rect.toml``). The RTL's top module stays
+  ``implied_pricer`` for simulation and sign-off, and the views step renames
+  the cell to ``implied_pricer_rect`` in the GDS, LEF, Liberty, netlist and
+  SPEF.
+- ``ID``. The derivative reads 0x4952_0500: part 0x4952, base-layer release
+  5, metal revision 0. The define ``IMPLIED_PRICER_RECT`` in
+  ``designs/implied_pricer_rect.json`` selects it in ``ahb_regs`` and in the
+  reference model. Without the define the RTL, its netlist and ``ID``
+  (0x4950_0400) are the L's.
+- Flow. The same stage scripts build both cells. What differs is held in
+  one settings file per cell (``flow/cells/NAME.tcl``: the outline kind, the
+  frozen height, the SRAM channel width and the pin placement), and
+  ``make CELL=implied_pricer_rect`` builds the derivative in ``build/rect``.
+  The L's final DEF must stay equal to release 4.0's.
+
+Outline and sizes
+-----------------
+
+The rectangle is W by H with W = 1.5 H and no notch. Utilization is the area
+of standard cells, taps and SRAMs over the core, W * H = 1.5 H^2. From
+release 4.0's netlist the floorplan stage measures 11,873.3 um2 of cells,
+1,191.8 um2 of scan flop growth, 3,611.5 um2 of SRAMs and an estimate of
+117.5 um2 of taps, so 16,794.1 um2 in all.
+
+- Height. H = sqrt(16,794.1 / 0.52 / 1.5) = 146.7 um, taken to the nearer
+  multiple of 2.16 um: 146.88 um (68 x 2.16 um), so that both
+  SRAM rows sit on the row grid and the M4 tracks.
+- Width. W = 1.5 H on a 0.432 um grid: 220.32 um.
+- Utilization at the start of placement: 16,794.1 / (220.32 * 146.88) =
+  51.9%.
+- Die. With the 2.16 um core margin the die is 224.64 x 151.20 um =
+  33,965.6 um2, under the L's 34,590.8 um2.
+- Quarters. Each quarter is 110.16 x 73.44 um; no quarter may be above about
+  60% once placed.
+
+The outline is derived by the floorplan stage and is frozen in
+``flow/cells/implied_pricer_rect.tcl`` before the first route.
+
+Regions, from the data flow
+---------------------------
+
+The decoder sits against the east edge, so updates arrive there and the
+banks go as close to it as their count allows.
+
+- Ingest sits at the middle of the east edge, next to the ``upd_`` pins.
+- Banks 0 to 4 have their SRAMs in a row along the north edge and banks 5
+  to 9 along the south edge. Both rows start at the east edge and run west,
+  in the order and orientations of the L's east arm (MY, R0, MY, R0, R0 from
+  west to east). Pairs face each other's pin edge across a shared channel,
+  and the east-most bank of each row faces the back of its neighbour across
+  a channel of its own. Each channel keeps the L's width, 13.824 um (13.952
+  um between pin edges), at least 8 um (DR-8). A row is 5 * 16.72 um + 3
+  channels = 123.55 um long, from x = 96.77 um to the east edge.
+- Each channel is an exclusive region that holds only the SRAM's input
+  multiplexers and the registers that drive the SRAM's pins, as on the L.
+- Each bank's engine and its four leg slots (two a side) sit in the band
+  between the rows, beside their SRAM. The band is 103.68 um high, so a
+  slot is at most about 50 um from its bank's pins, and no inner corner
+  gathers the read data. The ten banks' read data to the forty slots runs
+  north and south across the band, and the walkers' per-bank minimum and
+  price partials run west along it.
+- The west 94.6 um of the core, beside the SRAM rows, holds both walkers'
+  minimum-tree roots and step control, both price stages, the trigger and
+  the output arbiter, with the output arbiter at the south edge next to the
+  ``imp_`` pins.
+- ``ahb_regs`` and ``def_crossing`` sit at the west edge next to the
+  ``ahb_`` pins.
+
+::
+
+          0              W/3                                W
+     H    +----------------+-----------------------------------+
+      S   |                | S0 : S1  S2 : S3 : S4             |
+      S   | trigger        | bank 0-4 engines, leg slots       |
+      C   | price stages   |                                   u
+      C   | walker roots   |        leg slots, walker          u
+      A   |                |        partials      ingest       u
+      A   | ahb_regs       | bank 5-9 engines, leg slots       |
+      A   | out_arbiter    | S5 : S6  S7 : S8 : S9             |
+     0    +------iiiii-----+-----------------------------------+
+
+   S scan_   C clocks, resets   A ahb_   u upd_   i imp_
+   Sn SRAM of bank n   : pin channel
+
+Pin plan of the derivative
+--------------------------
+
+Each group is centred on its point, one pin every 0.384 um (every eighth
+track), so that each pin has free tracks beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 24
+
+   * - Group
+     - Edge and centre
+     - Pins
+     - Layer
+   * - ``upd_``
+     - east edge, at H/2 (between the bank rows)
+     - 79
+     - M4
+   * - ``imp_``
+     - south edge, midway between the west edge and the south bank row
+     - 78
+     - M5
+   * - ``ahb_``
+     - west edge, at H/4
+     - 93
+     - M4
+   * - clocks and resets
+     - west edge, at H/2
+     - 4
+     - M4
+   * - ``scan_``
+     - west edge, at 3H/4
+     - 34
+     - M4
+
+Signals use M1 to M7; M8 and M9 carry power only. The port budgets are the
+L's: 435 ps for ``upd_``, 560 ps for ``imp_`` and 1.25 ns for ``ahb_``.
+
+Power, clocks and spares
+------------------------
+
+- Power grid. The L's grid (*Power grid*) over the whole rectangle: M1 and
+  M2 rails, M5 straps at 2.7 um, M6 and M7 at 5.4 um, M8 and M9 at 21.6 um
+  with the supply pins on M9, and the M5 straps dropped onto each SRAM's M4
+  supply pins. With no notch every strap runs the full width or height.
+- Clocks. Both clocks enter at the middle of the west edge. The tree script
+  is the L's: its buffers, SRAM clock taps and bounds find their nets and
+  pins by query, and the SRAM clock lead (40 to 60 ps at FF) is built the
+  same way. The core tree's longest reach is from the west edge to the
+  east-most SRAMs, about 220 um, against about 255 um on the L.
+- Spares. The base grid of 8 x 6 points over the core gets a group at all
+  48 points (36 on the L, whose notch takes 12), plus one group in each SRAM
+  channel and one at each unit where fixes are likeliest, as on the L. The
+  revision ties are placed as on the L.
+
+Targets and goals
+-----------------
+
+Every target of release 4.0 holds, with the locked limits of
+``signoff/implied_pricer_rect.limits.toml`` (the L's, plus the die area at
+most 34,590.8 um2). The goals of ``signoff/implied_pricer_rect.toml`` are
+the core period at most 1.000 ns, standard-cell power at most 12.229 mW
+(105% of release 4.0's 11.647 mW on the same workload) and standard-cell
+area at most 15,005.1 um2 (105% of release 4.0's 14,290.6 um2). Stage
+margins are those of the L unless this outline's measured losses call for
+more.
 
 Verification plan
 =================

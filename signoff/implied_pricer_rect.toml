@@ -100,3 +100,9 @@ max = 12.229
 figure = "standard_cell_area_um2"
 value = "cell_area_um2"
 max = 15005.1
+
+# PLANTED FAULTS
+# What the derivative's own build could let through: its ID
+[[fault]]
+patch = "tests/cases/faults/rect_base_release_left_at_4.patch"
+fails = "bench:run/test=ahb"
