@@ -1201,8 +1201,9 @@ the outline from the measured area, and the sizes follow from it.
   outline below is fixed with the RTL, and ``flow/cells/implied_pricer.tcl``
   holds the frozen height, so the floorplan no longer derives it.
 - Quarters. The leg slots and engines sit in the arms, so the arms fill
-  faster than the elbow. The placement script measures each quarter at the
-  start of placement, and no quarter may be above about 60%.
+  faster than the elbow. The flow measures the L at the start of placement
+  and each quarter once placed, and no quarter may be above about 60%
+  (DR-68).
 - SRAM channels. The three pin channels of an arm's SRAM row share what its
   five SRAMs (16.72 um wide each) and 2 um leave of W/2, and each must be at
   least 8 um (DR-8), which holds for W/2 of 109.6 um and more. The frozen
@@ -2530,7 +2531,10 @@ release 4.0's netlist the floorplan stage measures 11,873.3 um2 of cells,
   60% once placed.
 
 The outline is derived by the floorplan stage and is frozen in
-``flow/cells/implied_pricer_rect.tcl`` before the first route.
+``flow/cells/implied_pricer_rect.tcl`` (core height 146.88 um) before the
+first route. The locked limits bound the die area to the L's 34,590.8 um2;
+the floorplan check in CI holds the outline's shape, its 1.5 : 1 ratio, the
+pin sides and the SRAM rows, as it holds the L's (DR-64).
 
 Regions, from the data flow
 ---------------------------
@@ -2545,32 +2549,42 @@ banks go as close to it as their count allows.
   west to east). Pairs face each other's pin edge across a shared channel,
   and the east-most bank of each row faces the back of its neighbour across
   a channel of its own. Each channel keeps the L's width, 13.824 um (13.952
-  um between pin edges), at least 8 um (DR-8). A row is 5 * 16.72 um + 3
-  channels = 123.55 um long, from x = 96.77 um to the east edge.
+  um between pin edges), at least 8 um (DR-8). Snapped to the 0.432 um grid
+  from the east end, a row is 125.58 um long: in die coordinates it runs
+  from x = 96.768 um (bank 0 or 5) to 222.352 um, 0.128 um inside the core's
+  east edge (DR-62).
 - Each channel is an exclusive region that holds only the SRAM's input
-  multiplexers and the registers that drive the SRAM's pins, as on the L.
+  multiplexers, the registers that drive the SRAM's pins and the channel's
+  own spare group, which is a member of the region, as on the L (DR-67).
 - Each bank's engine and its four leg slots (two a side) sit in the band
   between the rows, beside their SRAM. The band is 103.68 um high, so a
-  slot is at most about 50 um from its bank's pins, and no inner corner
-  gathers the read data. The ten banks' read data to the forty slots runs
+  slot can sit up to about 75 to 90 um from its bank's pins (across the
+  band and along the bank's slice), about as far as on the L (85 um), and
+  no inner corner gathers the read data (DR-66). The ten banks' read data to the forty slots runs
   north and south across the band, and the walkers' per-bank minimum and
   price partials run west along it.
-- The west 94.6 um of the core, beside the SRAM rows, holds both walkers'
+- The west 94.6 um of the core (to die x = 96.768 um), beside the SRAM
+  rows, holds both walkers'
   minimum-tree roots and step control, both price stages, the trigger and
   the output arbiter, with the output arbiter at the south edge next to the
   ``imp_`` pins.
 - ``ahb_regs`` and ``def_crossing`` sit at the west edge next to the
   ``ahb_`` pins.
+- The bank region east of x = 96.768 um holds the ten SRAMs, the engines,
+  the ingest and most of the slots, so its quarters fill faster than the
+  west ones. The slots and engines of the west-most banks spread west of the
+  rows without bounds. If a quarter is still above about 60% once placed,
+  the rows move west (DR-63).
 
 ::
 
-          0              W/3                                W
+          0            96.8 um                                W
      H    +----------------+-----------------------------------+
       S   |                | S0 : S1  S2 : S3 : S4             |
       S   | trigger        | bank 0-4 engines, leg slots       |
       C   | price stages   |                                   u
       C   | walker roots   |        leg slots, walker          u
-      A   |                |        partials      ingest       u
+      A   | def_crossing   |        partials      ingest       u
       A   | ahb_regs       | bank 5-9 engines, leg slots       |
       A   | out_arbiter    | S5 : S6  S7 : S8 : S9             |
      0    +------iiiii-----+-----------------------------------+
@@ -2626,8 +2640,9 @@ Power, clocks and spares
 - Clocks. Both clocks enter at the middle of the west edge. The tree script
   is the L's: its buffers, SRAM clock taps and bounds find their nets and
   pins by query, and the SRAM clock lead (40 to 60 ps at FF) is built the
-  same way. The core tree's longest reach is from the west edge to the
-  east-most SRAMs, about 220 um, against about 255 um on the L.
+  same way. The core tree's longest reach, from the clock pin at the middle
+  of the west edge to the pin edge of bank 4 or 9, is about 257 um
+  (Manhattan), against about 304 um on the L (DR-65).
 - Spares. The base grid of 8 x 6 points over the core gets a group at all
   48 points (36 on the L, whose notch takes 12), plus one group in each SRAM
   channel and one at each unit where fixes are likeliest, as on the L. The

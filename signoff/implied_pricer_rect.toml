@@ -102,7 +102,12 @@ value = "cell_area_um2"
 max = 15005.1
 
 # PLANTED FAULTS
-# What the derivative's own build could let through: its ID
+# What the derivative's own build could let through: its ID and its outline
 [[fault]]
 patch = "tests/cases/faults/rect_base_release_left_at_4.patch"
 fails = "bench:run/test=ahb"
+
+[[fault]]
+name = "rect_die_grown"
+build = "tclsh tests/cases/faults/rect_die_grown.tcl"
+fails = "goals:die_area_um2"
