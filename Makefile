@@ -5,7 +5,15 @@ TOP = implied_pricer
 # derivative from the same sources and stage scripts in its own folder
 CELL ?= implied_pricer
 include flow/cells/$(CELL).mk
-export RTL_DEFINES LAYOUT_SETTINGS
+# The outline (l or rectangle) from the layout settings picks the cell's
+# own check cases; the locked limits that its configuration includes give
+# the floorplan check the rectangle's die area goal
+OUTLINE := $(shell sed -n 's/^set outline \([a-z]*\) *$$/\1/p' $(LAYOUT_SETTINGS))
+ifeq ($(filter l rectangle,$(OUTLINE)),)
+$(error $(LAYOUT_SETTINGS) sets no outline l or rectangle)
+endif
+SIGNOFF_LIMITS := $(shell sed -n 's/^include *= *"\(.*\)" *$$/\1/p' $(SIGNOFF_CONFIG))
+export RTL_DEFINES LAYOUT_SETTINGS SIGNOFF_LIMITS
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -34,7 +42,7 @@ include flow/layout.mk
 include flow/route.mk
 include flow/views.mk
 LAYOUT_TARGETS = layout equiv-placed layout-picture route views
-LAYOUT_CI_TARGETS = layout equiv-placed utilization-case spare-cells-cases
+LAYOUT_CI_TARGETS = layout equiv-placed utilization-case spare-cells-cases layout-check-cases
 endif
 
 .PHONY: all tech synth counts early equiv equiv-placed equiv-placed-cases test tech-check tech-cases unit function ci clean FORCE

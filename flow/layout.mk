@@ -24,7 +24,7 @@ define layout_run
 endef
 
 .PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-scan-stitch layout-place \
-	layout-utilization layout-check layout-picture layout-stamp-force
+	layout-utilization layout-check layout-check-cases layout-picture layout-stamp-force
 
 layout: layout-place layout-utilization layout-check
 
@@ -61,7 +61,7 @@ layout-scan-stitch: $(LAYOUT_DIR)/4_scan_stitch.odb
 layout-place: $(LAYOUT_DIR)/5_place.odb
 
 # UTILIZATION
-# Over the L when placement starts, then in each quarter once placed
+# Over the outline when placement starts, then in each quarter once placed
 $(LAYOUT_DIR)/reports/utilization_start.txt: $(LAYOUT_DIR)/3_scan_swap.odb scripts/utilization.tcl
 	UTILIZATION_INPUT=$< UTILIZATION_REPORT=$@ TECH_DIR=$(TECH_DIR) $(PNR) -exit scripts/utilization.tcl
 
@@ -75,6 +75,59 @@ layout-check: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_D
 	$(LAYOUT_ENV) CHECK_INPUT=$(LAYOUT_DIR)/5_place.odb CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
 		CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt \
 		$(PNR) -exit scripts/check_floorplan.tcl
+
+# FLOORPLAN CHECK CASES
+# Each must fail with the line of its .expect file. The outline's die case
+# gives the utilization script a die of the other outline, and its start
+# case gives the check a start report over the target. Each NAME.tcl of
+# tests/cases/floorplan_routed/OUTLINE edits a copy of the placed database
+# (route-check-cases runs the same cases on the finished one).
+LAYOUT_CHECK_DIR = $(BUILD)/layout_check
+LAYOUT_CHECK_CASES = $(sort $(wildcard tests/cases/floorplan_routed/$(OUTLINE)/*.tcl))
+LAYOUT_DIE_CASE_l = tests/cases/layout_rectangular_die.def
+LAYOUT_DIE_CASE_rectangle = tests/cases/layout_l_die.def
+LAYOUT_START_CASE_l = tests/cases/layout_utilization_start_high.txt
+LAYOUT_START_CASE_rectangle = tests/cases/layout_rectangle_start_high.txt
+LAYOUT_CHECK_ENV = TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) LAYOUT_THREADS=1 \
+	CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
+
+layout-check-cases: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/reports/utilization_start.txt \
+		scripts/check_floorplan.tcl scripts/utilization.tcl tests/utilization/apply_case.tcl $(TECH_FILES)
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@passed=0; failed=0; \
+	judge() { \
+	    if [ ! -f $$3 ]; then \
+	        echo "FAIL $$1: no $$3"; failed=$$((failed + 1)); \
+	    elif [ $$4 -eq 0 ]; then \
+	        echo "FAIL $$1: the check passed a bad input (log $$2)"; failed=$$((failed + 1)); \
+	    elif grep -q -E -f $$3 $$2; then \
+	        echo "pass $$1: $$(grep -m1 -E -f $$3 $$2)"; passed=$$((passed + 1)); \
+	    else \
+	        tail -5 $$2; echo "FAIL $$1: the check failed, but not as $$3 expects"; failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	case=$(LAYOUT_DIE_CASE_$(OUTLINE)); name=$$(basename $$case .def); log=$(LAYOUT_CHECK_DIR)/$$name.log; \
+	UTILIZATION_INPUT=$$case UTILIZATION_REPORT=$(LAYOUT_CHECK_DIR)/$$name.txt TECH_DIR=$(TECH_DIR) \
+	    $(PNR) -threads 1 -exit scripts/utilization.tcl > $$log 2>&1; judge $$name $$log $${case%.def}.expect $$?; \
+	case=$(LAYOUT_START_CASE_$(OUTLINE)); name=$$(basename $$case .txt); log=$(LAYOUT_CHECK_DIR)/$$name.log; \
+	$(LAYOUT_CHECK_ENV) LAYOUT_DIR=$(LAYOUT_CHECK_DIR)/$$name CHECK_INPUT=$(LAYOUT_DIR)/5_place.odb \
+	    CHECK_UTILIZATION_START=$$case $(PNR) -exit scripts/check_floorplan.tcl > $$log 2>&1; \
+	judge $$name $$log $${case%.txt}.expect $$?; \
+	for case in $(LAYOUT_CHECK_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(LAYOUT_CHECK_DIR)/$$name; log=$$work.log; \
+	    rm -rf $$work $$work.odb; \
+	    if ! CASE_DATABASE=$(LAYOUT_DIR)/5_place.odb CASE_SCRIPT=$$case CASE_OUTPUT=$$work.odb \
+	            $(PNR) -threads 1 -exit tests/utilization/apply_case.tcl > $$log 2>&1; then \
+	        echo "FAIL $$name: the case did not apply (log $$log)"; failed=$$((failed + 1)); \
+	    else \
+	        $(LAYOUT_CHECK_ENV) LAYOUT_DIR=$$work CHECK_INPUT=$$work.odb \
+	            CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt \
+	            $(PNR) -exit scripts/check_floorplan.tcl >> $$log 2>&1; \
+	        judge $$name $$log $${case%.tcl}.expect $$?; \
+	    fi; \
+	    rm -f $$work.odb; \
+	done; \
+	echo "cases: $$passed passed, $$failed failed"; test $$failed -eq 0 && test $$passed -gt 0
 
 # PICTURE
 # Placement and global-route congestion, drawn by OpenROAD from the DEF

@@ -44,14 +44,16 @@ layout-finish: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.gds
 # layout-check's floorplan and scan check on the finished design, with the
 # tree stage's chain order, so that what the repairs after placement did to
 # the SRAM pin channels, the chains and the spares is checked too. Each case
-# of tests/cases/floorplan_routed edits a copy of the finished database and
+# of tests/cases/floorplan_routed, which hold for either outline, and of its
+# folder for the cell's outline edits a copy of the finished database and
 # must fail the check with the line of its .expect file.
 ROUTE_CHECK_DIR = $(BUILD)/route_check
 ROUTE_CHECK_INPUTS = $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/scan_chains_cts.txt \
 	$(LAYOUT_DIR)/reports/utilization_start.txt scripts/check_floorplan.tcl flow/channel_regions.tcl
 ROUTE_CHECK_ENV = TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) LAYOUT_THREADS=1 \
 	CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt
-ROUTE_CHECK_CASES = $(sort $(wildcard tests/cases/floorplan_routed/*.tcl))
+ROUTE_CHECK_CASES = $(sort $(wildcard tests/cases/floorplan_routed/*.tcl)) \
+	$(sort $(wildcard tests/cases/floorplan_routed/$(OUTLINE)/*.tcl))
 
 route-check: $(ROUTE_CHECK_INPUTS)
 	@mkdir -p $(ROUTE_CHECK_DIR)

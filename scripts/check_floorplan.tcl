@@ -3,7 +3,12 @@ source [file join $script_dir .. flow common.tcl]
 source [file join $script_dir .. flow channel_regions.tcl]
 set utilization_as_library 1
 source [file join $script_dir utilization.tcl]
-foreach name {CHECK_INPUT CHECK_CHAINS CHECK_UTILIZATION_START} {
+set required {CHECK_INPUT CHECK_CHAINS CHECK_UTILIZATION_START}
+# The rectangle's die area goal is in the cell's locked limits
+if {$outline eq "rectangle"} {
+    lappend required SIGNOFF_LIMITS
+}
+foreach name $required {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "check_floorplan: environment variable $name is not set"
     }
@@ -69,26 +74,99 @@ if {abs($ratio - 1.5) > 0.01} {
     fault "core box is [format %.3f $ratio]:1, not 1.5:1"
 }
 
+# RECTANGLE OUTLINE
+# The rectangle's die is a box around the core, by the core margin on each
+# side. The core's height is on the grid of the rows and the M4 tracks, its
+# width on that of the sites and the M5 tracks, and the width is 1.5 times
+# the height to within half a step of its grid.
+proc common_step {first second} {
+    set a $first
+    set b $second
+    while {$b != 0} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return [expr {$first / $a * $second}]
+}
+proc track_step {layer axis} {
+    set grid [$::block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$grid eq "NULL"} {
+        fault "no track grid on $layer"
+        return 1
+    }
+    return [lindex [$grid getGridPattern$axis 0] 2]
+}
+if {$outline eq "rectangle"} {
+    set points [[$block getDieAreaPolygon] getPoints]
+    if {[lindex $points 0] eq [lindex $points end]} {
+        set points [lrange $points 0 end-1]
+    }
+    if {[llength $points] != 4 || ![[$block getDieAreaPolygon] isRect]} {
+        fault "die is not a rectangle: [llength $points] corners"
+    }
+    set core_margin_dbu [expr {round($core_margin * $dbu)}]
+    if {[$core xMin] - [$die xMin] != $core_margin_dbu || [$core yMin] - [$die yMin] != $core_margin_dbu ||
+        [$die xMax] - [$core xMax] != $core_margin_dbu || [$die yMax] - [$core yMax] != $core_margin_dbu} {
+        fault [format "die (%.3f, %.3f) to (%.3f, %.3f) um is not the core grown by %.2f um on each side" \
+            [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] $core_margin]
+    }
+    set site [[lindex [$block getRows] 0] getSite]
+    set height_step [common_step [$site getHeight] [track_step M4 Y]]
+    set width_step [common_step [$site getWidth] [track_step M5 X]]
+    if {[$core dy] % $height_step != 0} {
+        fault [format "core height %.3f um is not a multiple of %.3f um (rows and M4 tracks)" [um [$core dy]] [um $height_step]]
+    }
+    if {[$core dx] % $width_step != 0} {
+        fault [format "core width %.3f um is not a multiple of %.3f um (sites and M5 tracks)" [um [$core dx]] [um $width_step]]
+    }
+    if {abs([$core dx] - 1.5 * [$core dy]) > $width_step / 2.0} {
+        fault [format "core width %.3f um is not 1.5 times the height %.3f um within %.3f um" \
+            [um [$core dx]] [um [$core dy]] [um [expr {$width_step / 2.0}]]]
+    }
+
+    # Die area against the goal of the cell's locked limits
+    set limits_file [open $::env(SIGNOFF_LIMITS)]
+    set limits_text [read $limits_file]
+    close $limits_file
+    set die_area_goal ""
+    foreach section [split [string map {"\[\[" \x01} $limits_text] \x01] {
+        if {[regexp {figure\s*=\s*"die_area_um2"} $section]} {
+            regexp {\nmax\s*=\s*([0-9.]+)} $section -> die_area_goal
+        }
+    }
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    if {$die_area_goal eq ""} {
+        fault "no die_area_um2 goal with a max in $::env(SIGNOFF_LIMITS)"
+    } elseif {$die_area > $die_area_goal} {
+        fault [format "die area %.1f um2 is over the goal of %s um2" $die_area $die_area_goal]
+    }
+    puts [format "check: rectangle die %.3f x %.3f um, %.1f um2 (goal %s um2), core %.3f x %.3f um (%.3f:1)" \
+        [um [$die dx]] [um [$die dy]] $die_area $die_area_goal [um [$core dx]] [um [$core dy]] $ratio]
+}
+
 # UTILIZATION
-# Over the L when placement starts (from the utilization script's report of
-# that stage), and in each quarter of the placed design. The outline was
+# Over the outline when placement starts (from the utilization script's
+# report of that stage), and in each quarter of the placed design. The L was
 # fixed at RTL freeze for 52% at the start of placement; a later release
 # with fewer cells starts lower in the same outline, so the start figure is
 # reported against 52% and fails only above it by more than a point, where
-# the outline would be too small for the cells.
+# the outline would be too small for the cells. The rectangle is sized from
+# its netlist for the same 52%.
 set start_report [open $::env(CHECK_UTILIZATION_START)]
 set start_text [read $start_report]
 close $start_report
-if {![regexp {utilization_l_shape_pct ([0-9.]+)} $start_text -> start_utilization]} {
-    fault "no utilization over the L in $::env(CHECK_UTILIZATION_START)"
+set whole [utilization_whole]
+set whole_text [expr {$outline eq "l" ? "the L" : "the rectangle"}]
+set sized_at [expr {$outline eq "l" ? "the outline's RTL freeze" : "the outline's sizing"}]
+if {![regexp "utilization_${whole}_pct (\[0-9.\]+)" $start_text -> start_utilization]} {
+    fault "no utilization over $whole_text in $::env(CHECK_UTILIZATION_START)"
 } elseif {$start_utilization - 100 * $target_utilization > 1.0} {
-    fault "utilization over the L at the start of placement is $start_utilization%, over [expr {100 * $target_utilization}]% by more than 1"
+    fault "utilization over $whole_text at the start of placement is $start_utilization%, over [expr {100 * $target_utilization}]% by more than 1"
 } else {
-    puts [format "check: utilization over the L at the start of placement %.1f%%, against %.0f%% of the outline's RTL freeze" \
-        $start_utilization [expr {100 * $target_utilization}]]
+    puts [format "check: utilization over %s at the start of placement %.1f%%, against %.0f%% of %s" \
+        $whole_text $start_utilization [expr {100 * $target_utilization}] $sized_at]
 }
 set figures [utilization_figures $block]
-foreach quarter {west_arm elbow east_arm} {
+foreach quarter [lmap entry [placed_quarters $block] {lindex $entry 0}] {
     set value [dict get $figures $quarter]
     puts [format "check: %s utilization %.1f%%" $quarter $value]
     if {$value > 100 * $quarter_utilization_limit} {
@@ -98,57 +176,132 @@ foreach quarter {west_arm elbow east_arm} {
 
 # NOTCH KEEP-OUT
 # Nothing of the block may reach past the die's inner corner
-proc in_notch {box} {
-    return [expr {[$box xMax] > $::corner_x && [$box yMax] > $::corner_y}]
-}
-foreach row [$block getRows] {
-    if {[in_notch [$row getBBox]]} {
-        fault "row [$row getName] reaches into the notch"
+if {$outline eq "l"} {
+    proc in_notch {box} {
+        return [expr {[$box xMax] > $::corner_x && [$box yMax] > $::corner_y}]
     }
-}
-foreach inst [$block getInsts] {
-    if {[in_notch [$inst getBBox]]} {
-        fault "instance [$inst getName] reaches into the notch"
+    foreach row [$block getRows] {
+        if {[in_notch [$row getBBox]]} {
+            fault "row [$row getName] reaches into the notch"
+        }
     }
-}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[in_notch $wire]} {
-                fault "supply wire of [$net getName] on [[$wire getTechLayer] getName] reaches into the notch"
-                break
+    foreach inst [$block getInsts] {
+        if {[in_notch [$inst getBBox]]} {
+            fault "instance [$inst getName] reaches into the notch"
+        }
+    }
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[in_notch $wire]} {
+                    fault "supply wire of [$net getName] on [[$wire getTechLayer] getName] reaches into the notch"
+                    break
+                }
             }
         }
     }
-}
-set notch_blocked 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] <= $corner_x + 0.5 * $dbu && [$box yMin] <= $corner_y + 0.5 * $dbu &&
-        [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
-        set notch_blocked 1
-    }
-}
-if {!$notch_blocked} {
-    fault "no hard placement blockage covers the notch"
-}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    set covered 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $corner_x + 0.5 * $dbu &&
-            [$box yMin] <= $corner_y + 0.5 * $dbu && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
-            set covered 1
+    set notch_blocked 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= $corner_x + 0.5 * $dbu && [$box yMin] <= $corner_y + 0.5 * $dbu &&
+            [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+            set notch_blocked 1
         }
     }
-    if {!$covered} {
-        fault "no routing obstruction on $layer covers the notch"
+    if {!$notch_blocked} {
+        fault "no hard placement blockage covers the notch"
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $corner_x + 0.5 * $dbu &&
+                [$box yMin] <= $corner_y + 0.5 * $dbu && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            fault "no routing obstruction on $layer covers the notch"
+        }
+    }
+}
+
+# KEEP-OUTS OF THE RECTANGLE
+# No notch: no hard placement blockage or routing obstruction takes part of
+# the rectangle. Each SRAM keeps the halo that the floorplan gives the rows
+# around it, as on the L: no row and no standard cell within it.
+if {$outline eq "rectangle"} {
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            fault [format "hard placement blockage at (%.3f, %.3f) to (%.3f, %.3f) um on the rectangle" \
+                [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        fault [format "routing obstruction on %s at (%.3f, %.3f) to (%.3f, %.3f) um on the rectangle" \
+            [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+
+    set floorplan_file [open [file join $script_dir .. flow floorplan.tcl]]
+    set floorplan_text [read $floorplan_file]
+    close $floorplan_file
+    if {![regexp {\nset macro_halo ([0-9.]+)\n} $floorplan_text -> macro_halo]} {
+        fault "no macro_halo in flow/floorplan.tcl"
+    } else {
+        set halo [expr {round($macro_halo * $dbu)}]
+        set halo_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend halo_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            }
+        }
+        proc in_halo {box} {
+            foreach halo_box $::halo_boxes {
+                lassign $halo_box name llx lly urx ury
+                if {[$box xMax] > $llx && [$box xMin] < $urx && [$box yMax] > $lly && [$box yMin] < $ury} {
+                    return $name
+                }
+            }
+            return ""
+        }
+        # The first ten are named, the rest counted
+        set halo_faults {}
+        foreach row [$block getRows] {
+            set sram [in_halo [$row getBBox]]
+            if {$sram ne ""} {
+                lappend halo_faults "row [$row getName] lies within the $macro_halo um halo of $sram"
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set sram [in_halo [$inst getBBox]]
+            if {$sram ne ""} {
+                lappend halo_faults "instance [$inst getName] lies within the $macro_halo um halo of $sram"
+            }
+        }
+        foreach text [lrange $halo_faults 0 9] {
+            fault $text
+        }
+        if {[llength $halo_faults] > 10} {
+            fault "[expr {[llength $halo_faults] - 10}] more rows and cells lie within the halo of an SRAM"
+        }
+        if {[llength $halo_faults] == 0} {
+            puts "check: no row or cell within the $macro_halo um halo of the [llength $halo_boxes] SRAMs"
+        }
     }
 }
 
 # PIN SIDES
 # upd_ at the notch's inner edges within 30 um of the inner corner; imp_ on
-# the elbow's south edge; AHB, clocks, resets and scan on the west edge
+# the elbow's south edge; AHB, clocks, resets and scan on the west edge. On
+# the rectangle, upd_ on the east edge, where the decoder abuts, and imp_ on
+# the south edge.
 set reach [expr {30 * $dbu}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -167,7 +320,15 @@ foreach bterm [$block getBTerms] {
     }
     set x [$box xCenter]
     set y [$box yCenter]
-    if {[string match upd_* $name]} {
+    if {$outline eq "rectangle" && [string match upd_* $name]} {
+        if {[$box xMax] != [$die xMax]} {
+            fault "port $name at ([um $x], [um $y]) is not on the east edge"
+        }
+    } elseif {$outline eq "rectangle" && [string match imp_* $name]} {
+        if {[$box yMin] != [$die yMin]} {
+            fault "port $name at ([um $x], [um $y]) is not on the south edge"
+        }
+    } elseif {[string match upd_* $name]} {
         # They end within 0.1 um of the edge, which the router's checker needs
         set gap [expr {0.1 * $dbu}]
         set on_vertical [expr {[$box xMax] <= $corner_x && [$box xMax] >= $corner_x - $gap &&
@@ -192,7 +353,9 @@ foreach bterm [$block getBTerms] {
 
 # SRAMS
 # Banks 0 to 4 on the west arm's north edge, 5 to 9 on the east arm's south
-# edge, in the orientations MY R0 MY R0 R0 from the west
+# edge, in the orientations MY R0 MY R0 R0 from the west. On the rectangle,
+# banks 0 to 4 on the north edge and 5 to 9 on the south edge, inside the
+# core, in the same orientations.
 set orientations {MY R0 MY R0 R0 MY R0 MY R0 R0}
 for {set bank 0} {$bank < 10} {incr bank} {
     set sram [$block findInst "g_bank\[$bank\].u_bank.u_sram.u_macro"]
@@ -204,7 +367,13 @@ for {set bank 0} {$bank < 10} {incr bank} {
     if {[$sram getOrient] ne [lindex $orientations $bank]} {
         fault "SRAM of bank $bank is [$sram getOrient], not [lindex $orientations $bank]"
     }
-    if {$bank < 5} {
+    if {$outline eq "rectangle"} {
+        set edge [expr {$bank < 5 ? "north" : "south"}]
+        set on_edge [expr {$bank < 5 ? [$sram_box($bank) yMax] == [$core yMax] : [$sram_box($bank) yMin] == [$core yMin]}]
+        if {!$on_edge || [$sram_box($bank) xMin] < [$core xMin] || [$sram_box($bank) xMax] > [$core xMax]} {
+            fault "SRAM of bank $bank is not on the $edge edge"
+        }
+    } elseif {$bank < 5} {
         if {[$sram_box($bank) yMax] != [$core yMax] || [$sram_box($bank) xMax] > $midx} {
             fault "SRAM of bank $bank is not on the west arm's north edge"
         }

@@ -122,9 +122,12 @@ xcheck-case: $(XCHECK_BENCH) $(XCHECK_CASE)
 
 # UTILIZATION BY QUARTER
 # The floorplan check holds each quarter of the placed design to its limit;
-# the case moves the elbow's cells into the west arm of a copy
-UTILIZATION_CASE = tests/cases/utilization/west_arm_crowded.tcl
-UTILIZATION_CASE_DB = $(CHECKS_DIR)/utilization_case/west_arm_crowded.odb
+# the L's case moves the elbow's cells into the west arm of a copy, the
+# rectangle's the south-west quarter's cells into the north-west one
+UTILIZATION_CASE_l = tests/cases/utilization/west_arm_crowded.tcl
+UTILIZATION_CASE_rectangle = tests/cases/utilization/rectangle/north_west_crowded.tcl
+UTILIZATION_CASE = $(UTILIZATION_CASE_$(OUTLINE))
+UTILIZATION_CASE_DB = $(CHECKS_DIR)/utilization_case/$(notdir $(UTILIZATION_CASE:.tcl=.odb))
 
 $(UTILIZATION_CASE_DB): $(LAYOUT_DIR)/5_place.odb $(UTILIZATION_CASE) tests/utilization/apply_case.tcl
 	@mkdir -p $(@D)
@@ -174,8 +177,10 @@ stage-margins-cases:
 # kind and to 25 um from every cell, and the metal revision's tie pairs to
 # their place and to the RTL's VALUE. Each case of tests/cases/spare_cells
 # edits a copy of the placed database and must fail the check with the line
-# of its .expect file.
-SPARE_CASES = $(sort $(wildcard tests/cases/spare_cells/*.tcl))
+# of its .expect file: those of tests/cases/spare_cells hold for either
+# outline, those of its folder for the cell's outline only.
+SPARE_CASES = $(sort $(wildcard tests/cases/spare_cells/*.tcl)) \
+	$(sort $(wildcard tests/cases/spare_cells/$(OUTLINE)/*.tcl))
 SPARE_CASES_DIR = $(CHECKS_DIR)/spare_cells
 
 .PHONY: spare-cells-cases
