@@ -5,6 +5,19 @@ if {[llength $argv] < 2 || [llength $argv] > 3} {
 }
 lassign $argv lef_path output_path committed_path
 
+# The cell's outline, l or rectangle, from its layout settings
+if {![info exists env(LAYOUT_SETTINGS)] || $env(LAYOUT_SETTINGS) eq ""} {
+    puts "FAIL integration_pins: environment variable LAYOUT_SETTINGS is not set"
+    exit 1
+}
+source $env(LAYOUT_SETTINGS)
+set cell_outline $outline
+if {$cell_outline ni {l rectangle}} {
+    puts "FAIL integration_pins: outline $cell_outline in $env(LAYOUT_SETTINGS) is neither l nor rectangle"
+    exit 1
+}
+set outline_name [expr {$cell_outline eq "l" ? "L" : "rectangle"}]
+
 # A fault in the LEF or in the comparison ends the run with one line
 proc fail {message} {
     puts "FAIL integration_pins: $message"
@@ -143,40 +156,58 @@ if {![info exists size]} {
     fail "macro $macro has no SIZE"
 }
 
-# THE L
+# OUTLINE
 # The OVERLAP polygon states the outline: six corners, the bounding box less
-# one corner rectangle, the notch
-if {[llength $outline] != 6} {
-    fail "no OVERLAP polygon of six corners in $macro, so no L outline"
-}
-set xs [lsort -integer -unique [lmap point $outline {lindex $point 0}]]
-set ys [lsort -integer -unique [lmap point $outline {lindex $point 1}]]
-if {[llength $xs] != 3 || [llength $ys] != 3} {
-    fail "the OVERLAP polygon is not an L: [lmap point $outline {lmap value $point {um $value}}]"
-}
-lassign $xs box_left inner_x box_right
-lassign $ys box_bottom inner_y box_top
-if {[list $box_left $box_bottom] ne {0 0} || [list $box_right $box_top] ne $size} {
-    fail "the OVERLAP polygon's box differs from the SIZE [um [lindex $size 0]] by [um [lindex $size 1]]"
-}
-set missing {}
-foreach x [list $box_left $box_right] {
-    foreach y [list $box_bottom $box_top] {
-        if {[list $x $y] ni $outline} {
-            lappend missing [list $x $y]
+# one corner rectangle, the notch. The rectangle's outline is its SIZE; an
+# OVERLAP polygon, where the LEF has one, must be that box.
+if {$cell_outline eq "rectangle"} {
+    set box_left 0
+    set box_bottom 0
+    lassign $size box_right box_top
+    set box [list [list 0 0] [list $box_right 0] [list $box_right $box_top] [list 0 $box_top]]
+    if {[llength $outline] > 0 && [lsort $outline] ne [lsort $box]} {
+        fail "the OVERLAP polygon is not the rectangle of the SIZE [um [lindex $size 0]] by [um [lindex $size 1]]:\
+[lmap point $outline {lmap value $point {um $value}}]"
+    }
+    set outline $box
+    set notch {}
+    set outline_area [expr {double($box_right) * $box_top / 1e6}]
+} else {
+    if {[llength $outline] != 6} {
+        fail "no OVERLAP polygon of six corners in $macro, so no L outline"
+    }
+    set xs [lsort -integer -unique [lmap point $outline {lindex $point 0}]]
+    set ys [lsort -integer -unique [lmap point $outline {lindex $point 1}]]
+    if {[llength $xs] != 3 || [llength $ys] != 3} {
+        fail "the OVERLAP polygon is not an L: [lmap point $outline {lmap value $point {um $value}}]"
+    }
+    lassign $xs box_left inner_x box_right
+    lassign $ys box_bottom inner_y box_top
+    if {[list $box_left $box_bottom] ne {0 0} || [list $box_right $box_top] ne $size} {
+        fail "the OVERLAP polygon's box differs from the SIZE [um [lindex $size 0]] by [um [lindex $size 1]]"
+    }
+    set missing {}
+    foreach x [list $box_left $box_right] {
+        foreach y [list $box_bottom $box_top] {
+            if {[list $x $y] ni $outline} {
+                lappend missing [list $x $y]
+            }
         }
     }
+    if {[llength $missing] != 1 || [list $inner_x $inner_y] ni $outline} {
+        fail "the OVERLAP polygon is not a box less one corner"
+    }
+    lassign [lindex $missing 0] corner_x corner_y
+    set notch [list [expr {min($inner_x, $corner_x)}] [expr {min($inner_y, $corner_y)}] \
+        [expr {max($inner_x, $corner_x)}] [expr {max($inner_y, $corner_y)}]]
+    set notch_side [expr {$corner_y == $box_top ? "north" : "south"}][expr {$corner_x == $box_right ? "-east" : "-west"}]
+    set outline_area [expr {(double($box_right) * $box_top - double([lindex $notch 2] - [lindex $notch 0]) * ([lindex $notch 3] - [lindex $notch 1])) / 1e6}]
 }
-if {[llength $missing] != 1 || [list $inner_x $inner_y] ni $outline} {
-    fail "the OVERLAP polygon is not a box less one corner"
-}
-lassign [lindex $missing 0] corner_x corner_y
-set notch [list [expr {min($inner_x, $corner_x)}] [expr {min($inner_y, $corner_y)}] \
-    [expr {max($inner_x, $corner_x)}] [expr {max($inner_y, $corner_y)}]]
-set notch_side [expr {$corner_y == $box_top ? "north" : "south"}][expr {$corner_x == $box_right ? "-east" : "-west"}]
-set l_area [expr {(double($box_right) * $box_top - double([lindex $notch 2] - [lindex $notch 0]) * ([lindex $notch 3] - [lindex $notch 1])) / 1e6}]
 
 proc overlaps_notch {left bottom right top} {
+    if {[llength $::notch] == 0} {
+        return 0
+    }
     lassign $::notch notch_left notch_bottom notch_right notch_top
     return [expr {$left < $notch_right && $right > $notch_left && $bottom < $notch_top && $top > $notch_bottom}]
 }
@@ -184,12 +215,13 @@ proc inside_box {left bottom right top} {
     return [expr {$left >= 0 && $bottom >= 0 && $right <= $::box_right && $top <= $::box_top}]
 }
 
-# Edges of the L: {name axis position from to}, where axis x is a vertical
-# edge at x = position spanning y from..to
+# Edges of the outline: {name axis position from to}, where axis x is a
+# vertical edge at x = position spanning y from..to
 set edges {}
-for {set index 0} {$index < 6} {incr index} {
+set corners [llength $outline]
+for {set index 0} {$index < $corners} {incr index} {
     lassign [lindex $outline $index] x0 y0
-    lassign [lindex $outline [expr {($index + 1) % 6}]] x1 y1
+    lassign [lindex $outline [expr {($index + 1) % $corners}]] x1 y1
     if {$x0 == $x1} {
         set name [expr {$x0 == $box_left ? "west" : $x0 == $box_right ? "east" : "notch"}]
         lappend edges [list $name x $x0 [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
@@ -201,7 +233,7 @@ for {set index 0} {$index < 6} {incr index} {
     }
 }
 
-# Nearest edge of a shape inside the L, within 0.2 um (the notch keep-out
+# Nearest edge of a shape inside the outline, within 0.2 um (the notch keep-out
 # gap): {edge gap from to} with the shape's span along the edge
 proc shape_edge {left bottom right top} {
     set best {}
@@ -298,11 +330,11 @@ foreach pin [lsort -dictionary [dict keys $pins]] {
     }
     lassign [lindex $shapes 0] layer left bottom right top
     if {![inside_box $left $bottom $right $top] || [overlaps_notch $left $bottom $right $top]} {
-        fail "pin $pin lies outside the L: [um $left] [um $bottom] [um $right] [um $top]"
+        fail "pin $pin lies outside the $outline_name: [um $left] [um $bottom] [um $right] [um $top]"
     }
     set found [shape_edge $left $bottom $right $top]
     if {$found eq ""} {
-        fail "pin $pin is on no edge of the L: [um $left] [um $bottom] [um $right] [um $top]"
+        fail "pin $pin is on no edge of the $outline_name: [um $left] [um $bottom] [um $right] [um $top]"
     }
     lassign $found edge gap from to
     lassign $edge edge_name axis position
@@ -343,7 +375,7 @@ foreach pin [lsort [dict keys $pins]] {
     foreach shape [dict get $pins $pin shapes] {
         lassign $shape layer left bottom right top
         if {![inside_box $left $bottom $right $top] || [overlaps_notch $left $bottom $right $top]} {
-            fail "a shape of supply pin $pin lies outside the L: [um $left] [um $bottom] [um $right] [um $top]"
+            fail "a shape of supply pin $pin lies outside the $outline_name: [um $left] [um $bottom] [um $right] [um $top]"
         }
         if {$top - $bottom >= $right - $left} {
             set key [list $layer vertical [expr {$right - $left}] $bottom $top]
@@ -382,7 +414,7 @@ if {$supply_count == 0} {
 }
 
 # OBSTRUCTIONS
-# Coverage of the L on each layer; the OVERLAP layer only states the outline
+# Coverage of the outline on each layer; the OVERLAP layer only states the outline
 set covered_whole {}
 set covered_part {}
 dict for {layer boxes} $obstructions {
@@ -390,14 +422,14 @@ dict for {layer boxes} $obstructions {
     foreach box $boxes {
         lassign $box left bottom right top
         if {![inside_box $left $bottom $right $top] || [overlaps_notch $left $bottom $right $top]} {
-            fail "an obstruction on $layer lies outside the L: [um $left] [um $bottom] [um $right] [um $top]"
+            fail "an obstruction on $layer lies outside the $outline_name: [um $left] [um $bottom] [um $right] [um $top]"
         }
         set area [expr {$area + double($right - $left) * ($top - $bottom) / 1e6}]
     }
-    if {abs($area - $l_area) < 1e-3} {
+    if {abs($area - $outline_area) < 1e-3} {
         lappend covered_whole $layer
     } else {
-        lappend covered_part "$layer ([format %.1f [expr {100.0 * $area / $l_area}]]%)"
+        lappend covered_part "$layer ([format %.1f [expr {100.0 * $area / $outline_area}]]%)"
     }
 }
 
@@ -425,9 +457,11 @@ lappend out "   :header: \"Item\", \"Value\""
 lappend out "   :widths: 40, 60"
 lappend out ""
 lappend out [csv_row "bounding box" "[um $box_right] x [um $box_top] um"]
-lappend out [csv_row "notch, $notch_side" "from ([um [lindex $notch 0]], [um [lindex $notch 1]]) to ([um [lindex $notch 2]], [um [lindex $notch 3]]) um"]
-lappend out [csv_row "area of the L" "[area_text $l_area] um2"]
-lappend out [csv_row "obstructed over the whole L" [layer_list $covered_whole]]
+if {$cell_outline eq "l"} {
+    lappend out [csv_row "notch, $notch_side" "from ([um [lindex $notch 0]], [um [lindex $notch 1]]) to ([um [lindex $notch 2]], [um [lindex $notch 3]]) um"]
+}
+lappend out [csv_row "area of the $outline_name" "[area_text $outline_area] um2"]
+lappend out [csv_row "obstructed over the whole $outline_name" [layer_list $covered_whole]]
 if {[llength $covered_part] > 0} {
     lappend out [csv_row "obstructed in part" [join $covered_part {, }]]
 }
@@ -471,7 +505,7 @@ foreach interface $interface_order {
 }
 lappend out ""
 lappend out "The LEF holds $signal_count signal pins and $supply_count supply pins. Each signal pin is one\
-rectangle, [join [dict keys $pin_sizes] { or }]. The gap is the distance from the pin to the edge of the L."
+rectangle, [join [dict keys $pin_sizes] { or }]. The gap is the distance from the pin to the edge of the $outline_name."
 set text [join $out \n]\n
 
 # WRITE, AND COMPARE WITH THE GIVEN FILE
