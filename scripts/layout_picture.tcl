@@ -1,9 +1,10 @@
-foreach name {TECH_DIR PICTURE_DEF PICTURE_PNG CONGESTION_PNG} {
+foreach name {TECH_DIR PICTURE_DEF PICTURE_PNG CONGESTION_PNG LAYOUT_SETTINGS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "layout_picture: environment variable $name is not set"
     }
 }
 source $::env(TECH_DIR)/tech.tcl
+source $::env(LAYOUT_SETTINGS)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -14,7 +15,7 @@ read_def $::env(PICTURE_DEF)
 
 # The drawing runs in the GUI, which gui::show starts offscreen and closes
 proc draw_pictures {} {
-    global signal_layers clock_layers
+    global signal_layers clock_layers outline
     # PLACEMENT
     # Cells, SRAMs and pins, with the units in colours of their own
     gui::set_display_controls "*" visible false
@@ -38,12 +39,22 @@ proc draw_pictures {} {
         {u_def_crossing* 6 #800080 ""}
         {u_ingest* 7 blue "ingest"}
     }
-    # Legend in the notch, which holds nothing of the block
+    # Legend in the notch, which holds nothing of the block. The rectangle
+    # has no notch: its legend stands in a margin east of the die, which the
+    # picture takes in.
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    set legend_x [expr {0.6 * [$die xMax] / $scale}]
     set legend_y [expr {0.95 * [$die yMax] / $scale}]
+    if {$outline eq "l"} {
+        set legend_x [expr {0.6 * [$die xMax] / $scale}]
+        set picture_area {}
+    } else {
+        set legend_margin 80.0
+        set legend_x [expr {[$die xMax] / $scale + 6.0}]
+        set picture_area [list -area [list [expr {[$die xMin] / $scale}] [expr {[$die yMin] / $scale}] \
+            [expr {[$die xMax] / $scale + $legend_margin}] [expr {[$die yMax] / $scale}]]]
+    }
     foreach unit $units {
         lassign $unit pattern group colour text
         select -type Inst -name $pattern -highlight $group
@@ -66,7 +77,7 @@ proc draw_pictures {} {
         }
     }
     add_label -position [list $legend_x $legend_y] -anchor "left center" -color white -size 14 "S  spare group"
-    save_image -resolution 0.25 $::env(PICTURE_PNG)
+    save_image {*}$picture_area -resolution 0.25 $::env(PICTURE_PNG)
     gui::clear_highlights -1
     gui::clear_labels
 
