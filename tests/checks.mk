@@ -134,10 +134,11 @@ $(UTILIZATION_CASE_DB): $(LAYOUT_DIR)/5_place.odb $(UTILIZATION_CASE) tests/util
 	CASE_DATABASE=$< CASE_SCRIPT=$(UTILIZATION_CASE) CASE_OUTPUT=$@ $(PNR) -threads 1 -exit tests/utilization/apply_case.tcl \
 		> $(@D)/apply.log 2>&1 || { tail -5 $(@D)/apply.log; exit 1; }
 
-utilization-case: $(UTILIZATION_CASE_DB) $(LAYOUT_DIR)/reports/utilization_start.txt
+# The case edits the placed database, so the check reads placement's chain order
+utilization-case: $(UTILIZATION_CASE_DB) $(LAYOUT_DIR)/reports/utilization_start.txt $(LAYOUT_DIR)/scan_chains.txt
 	$(call expect_failure,utilization-case,TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
 		LAYOUT_DIR=$(CHECKS_DIR)/utilization_case LAYOUT_THREADS=1 CHECK_INPUT=$(UTILIZATION_CASE_DB) \
-		CHECK_CHAINS=$(CHECKS_CHAINS) CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt \
+		CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt CHECK_UTILIZATION_START=$(LAYOUT_DIR)/reports/utilization_start.txt \
 		$(PNR) -exit scripts/check_floorplan.tcl,$(CHECKS_DIR)/utilization_case/run.log,$(UTILIZATION_CASE:.tcl=.expect))
 
 # STAGE MARGINS
