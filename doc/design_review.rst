@@ -42,6 +42,13 @@ release 3.0's routed layout and one placed unit trial at 1.000 ns (DR-56 to
 DR-61). One finding was high: the trigger's done test shares its start and end
 with the busy test and cannot leave its cycle without a 23rd cycle of latency.
 
+The plan of release 5.0's rectangular derivative was reviewed the same way
+by a reviewer with no part in it, who read the requirements, the L's
+floorplan section and the derivative's section, and worked its sizes, rows,
+pins and distances (DR-62 to DR-69). The review ran after the trial
+placement that sized the outline and while the first route ran; its fixes
+went into the plan before the runs that count. No finding was high.
+
 Severity is high for wrong or lost output or a missed target, medium for a
 target at risk or a large cost, and low for a statement that is wrong or
 unclear but does no harm.
@@ -590,3 +597,69 @@ unclear but does no harm.
      - ``drop_crossing_tb`` at 1.000 ns and the bench at 1.000 ns; the unit
        bench of the fabric cannot show the 7-cycle bound, since simulation
        has no path delay
+   * - DR-62
+     - The rectangle's SRAM row was given as 123.55 um long from x = 96.77
+       um; five 16.72 um SRAMs and three 13.824 um channels make 125.07 um,
+       so the row would overrun the core's east edge by 1.5 um, or the
+       channels would be 13.32 um
+     - medium
+     - the plan gives the snapped row in die coordinates: 96.768 to 222.352
+       um, 0.128 um inside the core's east edge, with 13.824 um channels
+       (13.952 um between pin edges); the flow snaps each SRAM from the east
+     - the floorplan report; the floorplan check's rows, orientations and
+       8 um channel rules with their rectangle cases
+   * - DR-63
+     - All ten SRAMs, the engines, the ingest and the slots lie east of the
+       rows' start: 18,371 um2 of core against the L arms' 21,820 um2, so at
+       the L arms' fill the east quarters would reach 61 to 71%
+     - medium
+     - the slots and engines of the west-most banks are not bounded and
+       spread west; if a quarter is above about 60% once placed the rows
+       move west. The first placement gave north-west 53.7%, south-west
+       51.9%, south-east 58.5% and north-east 57.5%, so the rows stay
+     - ``make CELL=implied_pricer_rect layout`` (utilization report and
+       floorplan check), the quarter case ``north_west_crowded``
+   * - DR-64
+     - The outline is derived after the RTL's freeze and is not a locked
+       figure, so a later change could move it unseen
+     - medium
+     - the locked limits bound the die to 34,590.8 um2; the outline is
+       frozen in the derivative's settings before the first route (core
+       146.88 um high), and the floorplan check holds the rectangle, its
+       1.5 : 1 ratio, its grids, the pin sides and the rows
+     - the floorplan check's rectangle cases in CI; the planted fault
+       ``rect_die_grown`` against the sign-off goal ``die_area_um2``
+   * - DR-65
+     - The core tree's reach was given as about 220 um; from the clock pin
+       at mid height on the west edge to bank 4's pin edge it is about 257
+       um Manhattan (about 304 um on the L)
+     - low
+     - the figures are corrected; the SRAM clock lead is built by the same
+       tree script and measured
+     - ``make clock-lead`` and the clock report on the derivative's layout
+   * - DR-66
+     - A slot was said to sit at most about 50 um from its bank's pins; across
+       the 103.68 um band and along the bank's slice it can be 75 to 90 um
+     - low
+     - the figure is corrected; it is about the L's 85 um
+     - sign-off ``slack`` on the derivative's layout
+   * - DR-67
+     - The channels were said to hold only wrapper cells and input
+       registers, while a spare group is placed in each channel
+     - low
+     - each channel's spare group is a member of its exclusive region, as on
+       the L, and the plan says so
+     - the floorplan check's channel membership rule
+   * - DR-68
+     - The L's section says the quarters are measured at the start of
+       placement; the flow measures the outline at the start and the
+       quarters once placed
+     - low
+     - the L's text is corrected; both cells use the same measure
+     - the utilization reports of both cells
+   * - DR-69
+     - The diagram put the rows' start at W/3 (73.4 um) against 96.8 um in
+       the text, and left out ``def_crossing``
+     - low
+     - the diagram is corrected
+     - none; wording
