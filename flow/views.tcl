@@ -1,10 +1,11 @@
-foreach name {TECH_DIR LAYOUT_DIR VIEWS_DIR VIEWS_THREADS} {
+foreach name {TECH_DIR LAYOUT_DIR VIEWS_DIR VIEWS_THREADS LAYOUT_SETTINGS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "views: environment variable $name is not set"
     }
 }
 set_thread_count $::env(VIEWS_THREADS)
 source $::env(TECH_DIR)/tech.tcl
+source $::env(LAYOUT_SETTINGS)
 set views $::env(VIEWS_DIR)
 foreach lib $slow_libs {
     read_liberty $lib
@@ -26,9 +27,10 @@ write_verilog -remove_cells $physical_cells $views/implied_pricer.v
 write_verilog -include_pwr_gnd $views/implied_pricer_pg.v
 
 # ABSTRACT
-# The writer blocks every layer in use over the whole block. The L OUTLINE
-# part below cuts that to the L, and opens the supply pins to the chip
-write_abstract_lef -bloat_occupied_layers $views/implied_pricer_rectangle.lef
+# The writer blocks every layer in use over the whole block. The OUTLINE
+# part below cuts that to the L where there is a notch, and opens the supply
+# pins to the chip
+write_abstract_lef -bloat_occupied_layers $views/implied_pricer_bounding_box.lef
 
 # SUPPLY PINS
 # The chip joins VDD and VSS at the M9 straps, on M9 or by vias from Pad.
@@ -141,30 +143,49 @@ if {$above_layer ne "" && [dict exists $shapes $above_layer]} {
 }
 puts "views: [llength $supply_boxes] supply pin shapes on $strap_layer, [llength [dict get $shapes $strap_layer]] supply shapes and no other shape on $strap_layer, none on $above_layer"
 
-# L OUTLINE
-# The writer gives the bounding box. The north-east notch is taken out of
-# every obstruction and the outline is added on the OVERLAP layer, so the
-# notch stays free for the decoder's cells and wires. The outline goes last:
-# OpenROAD's reader drops the rest of an OBS section after a layer that the
-# technology lacks, and the kit's technology LEF has no OVERLAP layer.
+# OUTLINE
+# The writer gives the bounding box. On the L the north-east notch is taken
+# out of every obstruction, so the notch stays free for the decoder's cells
+# and wires; the rectangle keeps the box. The outline is added on the
+# OVERLAP layer and goes last: OpenROAD's reader drops the rest of an OBS
+# section after a layer that the technology lacks, and the kit's technology
+# LEF has no OVERLAP layer.
 set scale [$block getDbUnitsPerMicron]
-set outline [lmap point [[$block getDieAreaPolygon] getPoints] {
+set outline_points [lmap point [[$block getDieAreaPolygon] getPoints] {
     lmap coordinate $point {expr {$coordinate / double($scale)}}
 }]
 set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($scale)}]
+set die_bottom [expr {[$die yMin] / double($scale)}]
 set die_right [expr {[$die xMax] / double($scale)}]
 set die_top [expr {[$die yMax] / double($scale)}]
 set notch {}
-foreach point $outline {
+foreach point $outline_points {
     lassign $point x y
-    if {$x > [$die xMin] / double($scale) && $x < $die_right && $y > [$die yMin] / double($scale) && $y < $die_top} {
+    if {$x > $die_left && $x < $die_right && $y > $die_bottom && $y < $die_top} {
         lappend notch $point
     }
 }
-if {[llength $outline] != 6 || [llength $notch] != 1 || [list $die_right $die_top] in $outline} {
-    error "views: the die is not an L with its north-east quarter notched out: $outline"
+switch $outline {
+    l {
+        if {[llength $outline_points] != 6 || [llength $notch] != 1 || [list $die_right $die_top] in $outline_points} {
+            error "views: the die is not an L with its north-east quarter notched out: $outline_points"
+        }
+        lassign [lindex $notch 0] notch_left notch_bottom
+    }
+    rectangle {
+        set corners [list [list $die_left $die_bottom] [list $die_left $die_top] [list $die_right $die_top] [list $die_right $die_bottom]]
+        if {[llength $outline_points] != 4 || [lsort $outline_points] ne [lsort $corners]} {
+            error "views: the die is not a rectangle: $outline_points"
+        }
+        # No notch: a corner at the die's north-east corner clips nothing
+        set notch_left $die_right
+        set notch_bottom $die_top
+    }
+    default {
+        error "views: outline $outline is neither l nor rectangle"
+    }
 }
-lassign [lindex $notch 0] notch_left notch_bottom
 
 # Parts of a rectangle outside the notch: below it, and left of it
 proc outside_notch {left bottom right top} {
@@ -213,7 +234,7 @@ proc off_supply_pins {left bottom right top} {
     return $parts
 }
 
-set file [open $views/implied_pricer_rectangle.lef]
+set file [open $views/implied_pricer_bounding_box.lef]
 set lines [split [read $file] \n]
 close $file
 set shaped {}
@@ -229,7 +250,7 @@ foreach line $lines {
     if {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
         set in_obstructions 0
         lappend shaped "    LAYER OVERLAP ;"
-        lappend shaped "     POLYGON [join [lmap point $outline {format {%g %g} {*}$point}]] ;"
+        lappend shaped "     POLYGON [join [lmap point $outline_points {format {%g %g} {*}$point}]] ;"
     }
     if {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer eq $above_layer} {
         continue
@@ -266,6 +287,10 @@ if {$strap_parts == 0} {
 set file [open $views/implied_pricer.lef w]
 puts -nonewline $file [join $shaped \n]
 close $file
-file delete $views/implied_pricer_rectangle.lef
-puts "views: abstract with the L outline, $clipped obstructions clipped to the notch at ($notch_left, $notch_bottom)"
+file delete $views/implied_pricer_bounding_box.lef
+if {$outline eq "l"} {
+    puts "views: abstract with the L outline, $clipped obstructions clipped to the notch at ($notch_left, $notch_bottom)"
+} else {
+    puts "views: abstract with the rectangle outline, $clipped obstructions over the die ($die_right x $die_top)"
+}
 puts "views: $strap_parts obstructions on $strap_layer around the supply pins, $dropped on $above_layer left out"

@@ -5,6 +5,11 @@ foreach name {VIEWS_DIR VIEWS_CORNERS} {
 }
 set views $::env(VIEWS_DIR)
 set corners $::env(VIEWS_CORNERS)
+# The hand-off's cell name; the ECO's views keep the layout's
+set cell implied_pricer
+if {[info exists ::env(VIEWS_CELL)] && $::env(VIEWS_CELL) ne ""} {
+    set cell $::env(VIEWS_CELL)
+}
 set failed 0
 proc fail {message} {
     puts "FAIL $message"
@@ -13,7 +18,7 @@ proc fail {message} {
 
 # PORTS OF THE NETLIST
 # From the declarations of the hand-off netlist, bit by bit
-set file [open $views/implied_pricer.v]
+set file [open $views/$cell.v]
 set ports {}
 set buses {}
 while {[gets $file line] >= 0} {
@@ -33,7 +38,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {[dict size $ports] == 0} {
-    fail "no port declarations found in implied_pricer.v"
+    fail "no port declarations found in $cell.v"
     exit 1
 }
 
@@ -41,14 +46,13 @@ if {[dict size $ports] == 0} {
 # Each corner's file reads back and holds every port with its direction
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $views/implied_pricer_$corner.lib
-    set cell [get_lib_cells -quiet implied_pricer_$corner/implied_pricer]
-    if {$cell eq ""} {
-        fail "$corner: no cell implied_pricer in library implied_pricer_$corner"
+    read_liberty -corner $corner $views/${cell}_$corner.lib
+    if {[get_lib_cells -quiet ${cell}_$corner/$cell] eq ""} {
+        fail "$corner: no cell $cell in library ${cell}_$corner"
         continue
     }
     set pins {}
-    foreach pin [get_lib_pins implied_pricer_$corner/implied_pricer/*] {
+    foreach pin [get_lib_pins ${cell}_$corner/$cell/*] {
         if {[$pin is_bus] || [$pin is_bundle] || [$pin is_pwr_gnd]} {
             continue
         }
@@ -66,7 +70,7 @@ foreach corner $corners {
             fail "$corner: pin $name is no port of the netlist"
         }
     }
-    puts "$corner: [dict size $pins] pins in [file tail $views/implied_pricer_$corner.lib]"
+    puts "$corner: [dict size $pins] pins in [file tail $views/${cell}_$corner.lib]"
 }
 
 # CORNER ORDER
@@ -89,7 +93,7 @@ dict for {name direction} $ports {
         puts $wrapper "  $direction $name;"
     }
 }
-puts $wrapper "  implied_pricer u_block ([join $connections {, }]);"
+puts $wrapper "  $cell u_block ([join $connections {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 read_verilog $views/check/views_wrapper.v
