@@ -174,6 +174,10 @@ switch $outline {
         lassign [lindex $notch 0] notch_left notch_bottom
     }
     rectangle {
+        # The database closes a rectangle's polygon with its first point
+        if {[llength $outline_points] == 5 && [lindex $outline_points 0] eq [lindex $outline_points end]} {
+            set outline_points [lrange $outline_points 0 end-1]
+        }
         set corners [list [list $die_left $die_bottom] [list $die_left $die_top] [list $die_right $die_top] [list $die_right $die_bottom]]
         if {[llength $outline_points] != 4 || [lsort $outline_points] ne [lsort $corners]} {
             error "views: the die is not a rectangle: $outline_points"
