@@ -307,7 +307,7 @@ include tests/power_area_checks.mk
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
+OWN_CHECKS = $(CELL_CHECKS) checks rc-correlation rc-correlation-cases equiv-placed-cases stage-margins stage-margins-cases \
     integration-pins-check integration-pins-cases views-check-lef-cases clock-lead clock-lead-cases \
     spare-table-check spare-table-cases revision-turn unit route-check-cases clock-slew clock-slew-case
 # The power and area reports read the sign-off's own power, activity and

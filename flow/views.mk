@@ -253,9 +253,9 @@ views-rename-cases: flow/views_rename_check.tcl flow/views_rename_check_gds.py
 # Each case NAME.tcl in tests/cases/integration_pins changes a copy of the
 # LEF, and the comparison must fail on it with a line that NAME.expect matches.
 INTEGRATION_DIR ?= $(BUILD)/integration
-INTEGRATION_LEF ?= $(VIEWS_DIR)/implied_pricer.lef
-INTEGRATION_PINS = doc/integration_pins.rst
-INTEGRATION_CASES = $(sort $(wildcard tests/cases/integration_pins/*.tcl))
+INTEGRATION_LEF ?= $(VIEWS_DIR)/$(VIEWS_CELL).lef
+INTEGRATION_PINS = doc/$(VIEWS_CELL:implied_pricer%=integration_pins%).rst
+INTEGRATION_CASES = $(sort $(wildcard tests/cases/integration_pins/*.tcl tests/cases/integration_pins/$(OUTLINE)/*.tcl))
 
 .PHONY: integration-pins integration-pins-check integration-pins-cases
 
