@@ -102,7 +102,9 @@ value = "cell_area_um2"
 max = 15005.1
 
 # PLANTED FAULTS
-# What the derivative's own build could let through: its ID and its outline
+# What the derivative's own build could let through: its ID, its outline, its pin
+# sides and its renamed views. The last two damage the abstract and run the
+# project's own checks on it: the LEF check and the rename check.
 [[fault]]
 patch = "tests/cases/faults/rect_base_release_left_at_4.patch"
 fails = "bench:run/test=ahb"
@@ -111,3 +113,16 @@ fails = "bench:run/test=ahb"
 name = "rect_die_grown"
 build = "tclsh tests/cases/faults/rect_die_grown.tcl"
 fails = "goals:die_area_um2"
+
+[[fault]]
+name = "rect_upd_pin_on_north_edge"
+build = "tclsh tests/cases/faults/rect_upd_pin_on_north_edge.tcl"
+command = "TECH_DIR=build/rect/tech LAYOUT_DIR=build/rect/layout VIEWS_DIR=build/rect/views VIEWS_CELL=implied_pricer_rect VIEWS_LIMITS=signoff/implied_pricer_rect.limits.toml LAYOUT_SETTINGS=flow/cells/implied_pricer_rect.tcl openroad -no_init -exit flow/views_check_lef.tcl"
+says = "FAIL pin upd_valid lies off the east edge"
+needs = ["build/rect/layout/9_final.def", "build/rect/views/implied_pricer_rect.v"]
+
+[[fault]]
+name = "rect_lef_foreign_not_renamed"
+build = "tclsh tests/cases/faults/rect_lef_foreign_not_renamed.tcl"
+command = "tclsh flow/views_rename_check.tcl implied_pricer implied_pricer_rect build/rect/views/as_built/implied_pricer.lef build/rect/views/implied_pricer_rect.lef"
+says = "keeps the name implied_pricer"
