@@ -628,7 +628,8 @@ unclear but does no harm.
        146.88 um high), and the floorplan check holds the rectangle, its
        1.5 : 1 ratio, its grids, the pin sides and the rows
      - the floorplan check's rectangle cases in CI; the planted fault
-       ``rect_die_grown`` against the sign-off goal ``die_area_um2``
+       ``rect_outline_grown`` against the LEF check; the sign-off goal
+       ``die_area_um2``
    * - DR-65
      - The core tree's reach was given as about 220 um; from the clock pin
        at mid height on the west edge to bank 4's pin edge it is about 257

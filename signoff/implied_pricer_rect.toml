@@ -103,16 +103,19 @@ max = 15005.1
 
 # PLANTED FAULTS
 # What the derivative's own build could let through: its ID, its outline, its pin
-# sides and its renamed views. The last two damage the abstract and run the
-# project's own checks on it: the LEF check and the rename check.
+# sides and its renamed views. The last three damage the abstract and run the
+# project's own checks on it: the LEF check and the rename check. No check of
+# the sign-off command itself judges the die's area, which is a goal.
 [[fault]]
 patch = "tests/cases/faults/rect_base_release_left_at_4.patch"
 fails = "bench:run/test=ahb"
 
 [[fault]]
-name = "rect_die_grown"
-build = "tclsh tests/cases/faults/rect_die_grown.tcl"
-fails = "goals:die_area_um2"
+name = "rect_outline_grown"
+build = "tclsh tests/cases/faults/rect_outline_grown.tcl"
+command = "TECH_DIR=build/rect/tech LAYOUT_DIR=build/rect/layout VIEWS_DIR=build/rect/views VIEWS_CELL=implied_pricer_rect VIEWS_LIMITS=signoff/implied_pricer_rect.limits.toml LAYOUT_SETTINGS=flow/cells/implied_pricer_rect.tcl openroad -no_init -exit flow/views_check_lef.tcl"
+says = "of the abstract is over the limit of 34590.8 um2"
+needs = ["build/rect/layout/9_final.def", "build/rect/views/implied_pricer_rect.v"]
 
 [[fault]]
 name = "rect_upd_pin_on_north_edge"
