@@ -195,7 +195,7 @@ route-picture: $(LAYOUT_DIR)/9_final.png
 # NAME.tcl in tests/cases/spare_cells/table edits the layout as it is read,
 # and its table must fail the comparison with the table of the unchanged
 # layout with a line that NAME.expect matches.
-SPARE_TABLE = doc/spare_cells.csv
+SPARE_TABLE = doc/$(VIEWS_CELL:implied_pricer%=spare_cells%).csv
 SPARE_TABLE_DIR = $(BUILD)/spare_table
 SPARE_TABLE_CASES = $(sort $(wildcard tests/cases/spare_cells/table/*.tcl))
 
