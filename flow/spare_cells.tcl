@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach region [$block getRegions] {
+    if {![string match sram_channel_* [$region getName]]} {
+        continue
+    }
     foreach box [$region getBoundaries] {
         lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -207,7 +210,7 @@ for {set bank 0} {$bank < 10} {incr bank} {
 }
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
-    if {[$inst getGroup] ne "NULL"} {
+    if {[$inst getGroup] ne "NULL" && [string match sram_channel_* [[$inst getGroup] getName]]} {
         continue
     }
     foreach {unit pattern exclusions fabric} $units {
