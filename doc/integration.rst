@@ -1038,6 +1038,106 @@ again, and in the recording run's build the files differ only in the last
 digits of 152 values (slow against fast) and 124 values (slow against
 typical).
 
+The rectangular cell
+====================
+
+``implied_pricer_rect`` (release 5.0) is the L's design on a rectangle, for a
+chip in which the decoder abuts the block's east edge. It has the L's
+function, clocks, modes, port names and directions, budgets and constraints,
+and the notes above hold for it except where this section says otherwise.
+Its views are built by ``make views`` beside the L's (or by ``make
+CELL=implied_pricer_rect views``) into ``build/rect/views``, and every view
+names the cell ``implied_pricer_rect``.
+
+What differs for the chip:
+
+- The cell's name in every view: the GDS top cell, the LEF's ``MACRO`` and
+  ``FOREIGN``, the netlists' module, the SPEF's ``*DESIGN``, the SDC's
+  design, and the Liberty cell and library (``implied_pricer_rect_slow``
+  and so on), so that a chip can load both cells. The views step renames
+  them, and ``make CELL=implied_pricer_rect views-rename-check`` shows that
+  each renamed view differs from the one the layout wrote in the name alone.
+- ``ID`` reads 0x4952_0500 (part 0x4952, base-layer release 5).
+- The outline and pins below. The ``upd_`` pins are on the east edge, where
+  the decoder's pins should meet them on M4, the ``imp_`` pins on the south
+  edge on M5, and every other pin on the west edge on M4, spaced 0.384 um.
+- The supply straps, the drop, the clock insertion and the spare cells'
+  places (``doc/spare_cells_rect.csv``), below.
+- The LEF obstructs fewer layers: the abstract writer obstructs the layers
+  that it finds occupied, and on the rectangle it listed 13 (no RVTN, RVTP,
+  nwell, pwell, Gate or Active) against the L's 19. We have not found why
+  the two lists differ. M1 to M8 are obstructed over the whole die on both,
+  and M9 less the supply pin shapes.
+
+.. include:: integration_pins_rect.rst
+
+The tables are generated from the rectangle's LEF by ``make
+CELL=implied_pricer_rect integration-pins``, and its sign-off run checks them.
+
+On the bench's workload at TT the sign-off gives the rectangle 70.14 mW, of
+which the standard cells take 11.89 mW (the L: 11.65 mW). Its static drop is
+1.40% (9.80 mV) on VDD and 1.19% (8.36 mV) on VSS, both worst at bank 4's SRAM
+in the north-east corner, at (213.992, 138.24) um and (213.992, 137.856) um.
+That leaves the chip's grid 0.60% (4.20 mV) of VDD and 0.81% (5.64 mV) of VSS.
+
+.. list-table:: Clock trees of the rectangle
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Spread (ps)
+     - Clock-pin slew (ps)
+   * - ``clk_core``
+     - SS
+     - 293.6
+     - 308.2
+     - 327.0
+     - 33.3
+     - 47.4
+   * - ``clk_core``
+     - TT
+     - 215.8
+     - 227.1
+     - 244.5
+     - 28.6
+     - 34.5
+   * - ``clk_core``
+     - FF
+     - 172.7
+     - 182.3
+     - 198.2
+     - 25.5
+     - 28.5
+   * - ``clk_fabric``
+     - SS
+     - 86.3
+     - 89.5
+     - 92.3
+     - 6.0
+     - 47.6
+   * - ``clk_fabric``
+     - TT
+     - 62.3
+     - 65.2
+     - 67.3
+     - 5.0
+     - 33.9
+   * - ``clk_fabric``
+     - FF
+     - 48.9
+     - 51.6
+     - 53.5
+     - 4.6
+     - 27.4
+
+The figures are measured as for the L (``scripts/clock_report.tcl`` on the
+routed layout and its SPEF, one corner per session). Both clocks enter at
+the middle of the west edge, and the core tree's mean insertion at SS is
+5.0 ps later than the L's.
+
 Caveats
 =======
 

@@ -2592,6 +2592,52 @@ banks go as close to it as their count allows.
    S scan_   C clocks, resets   A ahb_   u upd_   i imp_
    Sn SRAM of bank n   : pin channel
 
+First placement
+---------------
+
+The first placement of the rectangle (the release's flow, ``make
+CELL=implied_pricer_rect layout``, with ``scripts/unit_area.tcl`` on its
+``5_place.odb``) put the units as planned, except that the trigger went to
+the north-west corner beside the offer price stage, and the bid price stage
+took the south edge under the output arbiter. The rectangle was 51.9% full
+at the start of placement and 55.4% once placed, with 53.7% in the
+north-west, 51.9% in the south-west, 58.5% in the south-east and 57.5% in the
+north-east quarter.
+
+.. list-table:: Placed area by unit, first placement
+   :header-rows: 1
+
+   * - Unit
+     - Area (um2)
+     - Centre (um)
+   * - ladder banks (engines and wrappers)
+     - 2,894.6
+     - (152.4, 76.6)
+   * - bid walker: slots, control, price stage
+     - 2,000.1, 1,324.6, 770.4
+     - (110.8, 70.8), (101.7, 71.9), (50.8, 25.8)
+   * - offer walker: slots, control, price stage
+     - 2,007.3, 1,328.3, 733.3
+     - (135.5, 81.3), (121.9, 81.7), (31.4, 90.3)
+   * - trigger
+     - 956.8
+     - (48.3, 118.6)
+   * - output arbiter
+     - 456.2
+     - (42.7, 45.8)
+   * - AHB registers and crossings
+     - 509.3
+     - (19.4, 64.5)
+   * - ingest
+     - 46.8
+     - (198.8, 77.3)
+   * - cells added by placement, spares, taps
+     - 1,031.0, 132.0, 112.6
+     - 
+   * - SRAMs
+     - 3,611.5
+     - (158.2, 75.6)
+
 Pin plan of the derivative
 --------------------------
 

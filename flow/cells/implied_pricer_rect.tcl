@@ -17,4 +17,4 @@ set pin_spacing 0.384
 # OUTPUT ARBITER REGION
 # Width and height in um of the region at the south edge under the imp_ pins
 # that holds the output arbiter: 1,120 um2, three times the arbiter's cells
-set output_region {40.0 28.08}
+set output_region {40.0 56.16}
