@@ -240,31 +240,6 @@ foreach banks $channels {
     lappend channel_report [list $name [format %.3f [expr {$urx - $llx}]] [llength $members]]
 }
 
-# OUTPUT ARBITER REGION
-# On the rectangle the arbiter is kept at the south edge under its imp_ pins,
-# which centre between the west edge and the south bank row. Unbounded, its
-# output registers went to the pins and its select logic 55 um north beside
-# the price stages, and the nets between them missed the RC correlation.
-if {$output_region ne ""} {
-    lassign $output_region region_width region_height
-    set output_centre [expr {($ox + [lindex $sram_box(5) 0]) / 2}]
-    set region [odb::dbRegion_create $block output_arbiter]
-    odb::dbBox_create $region [expr {round(($output_centre - $region_width / 2) * $dbu)}] [expr {round($oy * $dbu)}] \
-        [expr {round(($output_centre + $region_width / 2) * $dbu)}] [expr {round(($oy + $region_height) * $dbu)}]
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region output_arbiter]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match u_out_arbiter.* [$inst getName]]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    if {$members == 0} {
-        error "floorplan: no cell of u_out_arbiter for its region"
-    }
-}
-
 proc port_names {pattern} {
     return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
 }

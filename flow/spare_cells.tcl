@@ -44,9 +44,6 @@ foreach inst [$block getInsts] {
     }
 }
 foreach region [$block getRegions] {
-    if {![string match sram_channel_* [$region getName]]} {
-        continue
-    }
     foreach box [$region getBoundaries] {
         lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -210,7 +207,7 @@ for {set bank 0} {$bank < 10} {incr bank} {
 }
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
-    if {[$inst getGroup] ne "NULL" && [string match sram_channel_* [[$inst getGroup] getName]]} {
+    if {[$inst getGroup] ne "NULL"} {
         continue
     }
     foreach {unit pattern exclusions fabric} $units {

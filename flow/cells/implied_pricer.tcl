@@ -12,7 +12,3 @@ set sram_channel ""
 # Release 1.0's pin placer chose each pin's place on the west and south
 # edges, and the pins were frozen with the outline
 set frozen_pins flow/pins_release_1_0.txt
-
-# OUTPUT ARBITER REGION
-# None: the arbiter sits in the elbow by its pins unbounded
-set output_region ""

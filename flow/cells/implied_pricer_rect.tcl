@@ -13,8 +13,3 @@ set sram_channel 13.824
 # PINS
 # Spacing along an edge: every eighth M4 or M5 track
 set pin_spacing 0.384
-
-# OUTPUT ARBITER REGION
-# Width and height in um of the region at the south edge under the imp_ pins
-# that holds the output arbiter: 1,120 um2, three times the arbiter's cells
-set output_region {40.0 56.16}
