@@ -2703,8 +2703,12 @@ most 34,590.8 um2). The goals of ``signoff/implied_pricer_rect.toml`` are
 the core period at most 1.000 ns, standard-cell power at most 12.229 mW
 (105% of release 4.0's 11.647 mW on the same workload) and standard-cell
 area at most 15,005.1 um2 (105% of release 4.0's 14,290.6 um2). Stage
-margins are those of the L unless this outline's measured losses call for
-more.
+margins are the L's (``flow/margins.tcl``) unless this outline's measured
+losses call for more. The rectangle's first layout lost 41.4 ps of setup from
+placement to the tree (margin 74), 5.0 ps of setup and 7.3 ps of hold from
+the tree to global route (margins 22 and 12), and gained 8.2 ps from global
+to detailed route, so the L's schedule holds for it (``make
+CELL=implied_pricer_rect stage-margins``).
 
 Verification plan
 =================

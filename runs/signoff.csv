@@ -52,3 +52,22 @@ implied_pricer-eco,setup_slack_ns,0.093319
 implied_pricer-eco,synth_cells,85182
 implied_pricer-eco,timed_endpoints,67490
 implied_pricer-eco,wire_length_um,686709
+implied_pricer_rect,bench_drop_flag_fabric_cycles,7.65
+implied_pricer_rect,bench_level_interval_cycles,3
+implied_pricer_rect,bench_top_latency_cycles,22
+implied_pricer_rect,bench_update_interval_cycles,16
+implied_pricer_rect,cell_area_um2,14412
+implied_pricer_rect,core_area_um2,32360.6
+implied_pricer_rect,die_area_um2,33965.6
+implied_pricer_rect,excepted_endpoints,116
+implied_pricer_rect,exceptions,15
+implied_pricer_rect,hold_slack_ns,0.010385
+implied_pricer_rect,max_delays_ns,1
+implied_pricer_rect,period_ns,1
+implied_pricer_rect,power_mw,70.1373
+implied_pricer_rect,setup_slack_ns,0.0842
+implied_pricer_rect,standard_cell_area_um2,14412
+implied_pricer_rect,standard_cell_power_mw,11.8871
+implied_pricer_rect,synth_cells,83465
+implied_pricer_rect,timed_endpoints,67370
+implied_pricer_rect,wire_length_um,657330
