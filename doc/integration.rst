@@ -1047,7 +1047,10 @@ function, clocks, modes, port names and directions, budgets and constraints,
 and the notes above hold for it except where this section says otherwise.
 Its views are built by ``make views`` beside the L's (or by ``make
 CELL=implied_pricer_rect views``) into ``build/rect/views``, and every view
-names the cell ``implied_pricer_rect``.
+names the cell ``implied_pricer_rect``. The figures of this section come
+from release 5.0's recording run (``make signoff SIGNOFF_FLAGS=--record`` at
+3a93e05 in a clone of its own) and the layout of its build. The rectangle is
+not signed off: its RC correlation misses (``runs/release_5_0.rst``).
 
 What differs for the chip:
 

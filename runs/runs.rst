@@ -271,6 +271,63 @@ commit and the command that made it.
      - 0; sign-off drc passes
      - 99,061 with taps and spares
      - 14,291 standard cells (sign-off), 11.647 mW
+   * - Rectangle, first layout (``release_5_0.rst``)
+     - 0405dee
+     - ``make CELL=implied_pricer_rect route`` (six threads)
+     - to GDS; a whole sign-off of it passed every group but the record, which had no row yet
+     - +83.9 (layout); sign-off +84.2
+     - 0
+     - +10.8; sign-off +10.4
+     - 0
+     - 0
+     - 99,549
+     - 14,412 standard cells (sign-off), 11.887 mW; RC correlation worst path +5.68%
+   * - Rectangle, arbiter region 40 x 28.08 um (``release_5_0.rst``)
+     - c270ca2
+     - ``make CELL=implied_pricer_rect layout-finish rc-correlation``
+     - to GDS
+     - +59.1 (layout)
+     - 0
+     - +12.3
+     - not kept (the next run wrote over the build)
+     - not kept
+     - 100,509
+     - RC correlation worst path +5.97%
+   * - Rectangle, arbiter region 40 x 56.16 um (``release_5_0.rst``)
+     - 559969a
+     - ``make CELL=implied_pricer_rect layout-finish rc-correlation``
+     - to GDS
+     - +40.2 (layout); placement to tree lost 94 ps
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 100,019
+     - RC correlation worst path +2.94%
+   * - Release 5.0 recording run (``release_5_0.rst``)
+     - 3a93e05
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clone with an empty build folder
+     - both cells to GDS, views, whole sign-off of each
+     - L +73.9, rectangle +84.2 (sign-off, SS)
+     - 0
+     - L +9.8, rectangle +10.4 (FF)
+     - 0
+     - 0; sign-off drc passes on both
+     - L 99,061, rectangle 99,549
+     - L 14,291, rectangle 14,412 standard cells
+   * - Release 5.0 release run (``release_5_0.rst``)
+     - 0a8430f
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder
+     - both cells to GDS, views, whole sign-off of each: SIGNOFF PASS for both (record 21 of 21 each,
+       faults 28 of 28 and 4 of 4); the rectangle's RC correlation fails (+5.68%); same final DEFs
+       (302f143d, 5e51c3fc)
+     - L +73.9, rectangle +84.2 (sign-off, SS)
+     - 0
+     - L +9.8, rectangle +10.4 (FF)
+     - 0
+     - 0; sign-off drc passes on both
+     - L 99,061, rectangle 99,549
+     - L 14,291, rectangle 14,412 standard cells
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
