@@ -10,7 +10,8 @@ commit, in a checkout of its own. The run records are in ``runs/``.
 Release 5.0, the rectangular cell
 =================================
 
-Release 5.0 is commit 0a8430f. It adds the rectangular cell ``implied_pricer_rect`` and keeps the L at
+Release 5.0 is commit 0a8430f; the commits after it change documents and the script of the README's
+picture. It adds the rectangular cell ``implied_pricer_rect`` and keeps the L at
 release 4.0, whose final DEF it builds again (md5 302f143d). ``make signoff SIGNOFF_FLAGS=--release`` in
 a fresh clone of that commit, with an empty build folder, builds both cells and judges the L and then the
 rectangle. It took 81 minutes and ended ``SIGNOFF PASS implied_pricer: 30 passed`` and ``SIGNOFF PASS
