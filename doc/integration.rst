@@ -502,7 +502,10 @@ asynchronously and released through a synchronizer in its own domain, so the
 chip needs no synchronous release. A reset must stay low for at least 160
 core cycles (``rst_core_n``) or 16 fabric cycles (``rst_fabric_n``). Both may
 be low together, each for at least its own minimum, and released in either
-order. The reasons are in the specification, *Reset timing*, and the state
+order. At power-up both resets are low together, each for its minimum. A
+fabric reset that ends before the core's first reset can leave
+``STATUS.dropped`` set from the core's power-up state. The reasons are in the
+specification, *Reset timing*, and the state
 of every port in the interface specification, *Resets at the ports*. At the
 ports the chip sees the following.
 

@@ -548,16 +548,22 @@ leaves the register unchanged.
      - Meaning
    * - 0
      - ``core_reset``
-     - the core is in reset, as seen by the fabric through its synchronizer
+     - the core is in reset, as seen by the fabric through its synchronizer.
+       It changes for reads whose address phase ends at the third fabric
+       edge after e_(a+1) and after e_(b+3) of the core reset, or later (the
+       fourth where the synchronizer resolves late)
    * - 1
      - ``copy_busy``
      - a definition copy to the core is in flight (the fabric's request or
-       its synchronized acknowledge is high)
+       its synchronized acknowledge is high). A read in the transfer after a
+       completed definition write returns it at 1, unless the core is in
+       reset
    * - 2
      - ``resend``
      - the copy of all 24 definitions after a reset is in progress. It
        falls when the copy of ``DEF[23]`` starts, and bit 1 stays high until
-       that copy is acknowledged
+       that copy is acknowledged. It rises one fabric cycle after bit 0, and
+       is 1 from a fabric reset on
    * - 3
      - ``dropped``
      - the core has dropped a malformed update (a row of `Malformed
@@ -791,6 +797,10 @@ With both resets together, each for at least its minimum, ``STATUS.dropped``
 reads 0 after both have ended until a drop after the core reset is reported,
 and ``STATUS.dropped_again`` until a second notice after it. Every notice in
 flight is withdrawn by the core reset before the fabric runs again.
+
+At power-up both resets are low together, each for its minimum. A fabric
+reset that ends before the core's first reset can leave ``STATUS.dropped`` set
+from the core's power-up state.
 
 Requests that meet
 ==================

@@ -965,9 +965,11 @@ per step.
 - Stage 1 is always the walker's own port cycle (phase 0 for bid, 1 for
   offer), so the fetch is never delayed by the other walker or the engine.
 - One advance needs one access in one bank, so the step interval is three
-  cycles at any leg count from 4 to 20. Two advances in the same bank need two
-  accesses. The second waits for a free port cycle and the next step is held
-  one step, so that interval is six cycles, even with the engine idle.
+  cycles at any leg count from 4 to 20. Advances in different banks take one
+  access each, in their own banks, so the interval stays three cycles. Two
+  advances in the same bank need two accesses. The second waits for a free
+  port cycle and the next step is held one step, so that interval is six
+  cycles, even with the engine idle.
 - The two sides own different port cycles and run in parallel. The output link
   takes one record a cycle, more than the two records per three cycles that
   both walkers give together.
