@@ -16,9 +16,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM has a typical view only, so it takes twice the cells' derate
+# The SRAM has a typical view only, so it takes twice the cells' derate, on
+# its delays and on its setup and hold checks (50 ps in its Liberty, 55 ps
+# derated). Both check factors are 1.10, since the early one applies to hold.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_128x64]
 
 # SCAN CONTROLS
 # Shift: every scan flop takes its scan input and every clock gate is open

@@ -655,7 +655,8 @@ and ``constraints/implied_pricer_shift.sdc``, arranged by clock and interface.
        high by case analysis
    * - both
      - 37 ps setup and 8 ps hold uncertainty, 5% derate early and late (10%
-       on the SRAM), one core period (1.000 ns) without clock latency on
+       on the SRAM's delays and on its setup and hold checks, 55 ps where
+       its Liberty gives 50), one core period (1.000 ns) without clock latency on
        every path between the clocks and, in ``func``, from each reset pin,
        with no hold check
 
@@ -1149,7 +1150,8 @@ Caveats
 
 - The kit has no drawn layout of the SRAM (``fakeram7_128x64``), so the GDS
   holds its abstract only. The SRAM also has a single typical timing view,
-  used at every corner with a doubled derate. Figures that rest on the SRAM
+  used at every corner with a doubled derate on its delays and its setup
+  and hold checks. Figures that rest on the SRAM
   are estimates: timing of the paths into and out of it, its clock lead and
   its power, and with that the static drop.
 - The kit's extraction rules and technology LEF give vias no resistance, so

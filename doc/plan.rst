@@ -64,8 +64,8 @@ specification, section *Top ports*.
    * - Update throughput
      - one update every 16 cycles sustained, spread across contracts
    * - Size
-     - the built size, 84,772 standard cells and ten SRAMs after synthesis
-       (*Size*)
+     - about 50,000 placed instances and ten SRAMs, the requirements'
+       estimate; missed (*Size*)
    * - Vt mix
      - LVT unrestricted, SLVT at most 35% of instances
    * - Static IR drop
@@ -179,8 +179,8 @@ Size
 banks, so fewer slots could not load every bundle that fits them (DR-5). The
 throughput target holds for bundles of up to 20 legs only with 20 slots, and
 12 slots would save about 10% of the cells at the cost of a read multiplexer
-for the upper slots at the inner corner. We keep 20, and the planned size is
-the built one.
+for the upper slots at the inner corner. We keep 20, and the block misses the
+requirements' estimate of about 50,000 placed instances.
 
 .. list-table:: Synthesized cells by unit (frozen RTL)
    :header-rows: 1
@@ -1406,8 +1406,8 @@ The constraints have two modes, arranged by clock and interface.
    * - uncertainty
      - as in *Targets*, in both modes
    * - derates
-     - 5% early and late on cells and nets, 10% on the SRAM, whose Liberty
-       is a single typical view
+     - 5% early and late on cells and nets, 10% on the SRAM's delays and
+       its setup and hold checks, since its Liberty is a single typical view
    * - crossings and resets
      - a maximum delay of one core period (1.000 ns) without clock latency,
        and no hold check,

@@ -117,6 +117,26 @@ CLOCK_SLEW_CASE = tests/cases/clock_slew/leaf_buffer_too_small.tcl
 CLOCK_SLEW_ENV = TECH_DIR=$(TECH_DIR) SDC_FUNC=$(SDC_FUNC) CLOCK_REPORT_INPUT=$(LAYOUT_DIR)/8_route.odb \
 	CLOCK_REPORT_PARASITICS=$(LAYOUT_DIR)/8_route.spef CLOCK_REPORT_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
 
+.PHONY: sram-input-slack
+
+# SRAM INPUT SLACK
+# The worst setup and hold slack on the SRAM inputs at each corner, on the
+# routed layout and its extraction in the func mode, with the report of each
+# worst path, whose library setup and hold times show the SRAM's derated
+# check. A report for the run record: sign-off judges the slack.
+SRAM_SLACK_DIR = $(BUILD)/sram_input_slack
+SRAM_SLACK_CORNERS = slow typical fast
+
+sram-input-slack: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/8_route.spef scripts/sram_input_slack.tcl $(SDC_FUNC) $(TECH_FILES)
+	@mkdir -p $(SRAM_SLACK_DIR)
+	@for corner in $(SRAM_SLACK_CORNERS); do \
+	    TECH_DIR=$(TECH_DIR) SRAM_SLACK_DATABASE=$(LAYOUT_DIR)/9_final.odb SRAM_SLACK_SPEF=$(LAYOUT_DIR)/8_route.spef \
+	        SRAM_SLACK_SDC=$(SDC_FUNC) SRAM_SLACK_CORNER=$$corner SRAM_SLACK_OUTPUT=$(SRAM_SLACK_DIR)/$$corner.txt \
+	        $(PNR) -threads 1 -exit scripts/sram_input_slack.tcl > $(SRAM_SLACK_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(SRAM_SLACK_DIR)/$$corner.log; echo "FAIL sram-input-slack: $$corner"; exit 1; }; \
+	    sed -n 's/^worst/$(CELL) '$$corner' worst/p' $(SRAM_SLACK_DIR)/$$corner.txt; \
+	done
+
 .PHONY: clock-slew clock-slew-case
 
 clock-slew: $(CLOCK_LEAD_INPUTS)
