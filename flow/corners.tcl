@@ -60,9 +60,12 @@ proc report_stage {stage} {
 # SRAM CLOCK LEAD
 # The lead of an SRAM is the mean clock arrival of the registers that drive
 # its inputs less its own, on the late arrivals of the fast corner, as the
-# clock report reads it on the routed layout. The aim is the centre of the
-# 40 to 60 ps window.
-set sram_lead_aim 50.0
+# clock report reads it on the routed layout. The aim is 3 ps above the
+# centre of the 40 to 60 ps window: against the SRAM's derated 55 ps hold,
+# an aim of 50 left one SRAM input 11.0 ps at the tree stage, under its
+# 12 ps hold margin, as leads come out up to 2.5 ps under the aim there;
+# leads came out up to 4.4 ps over it once routed, so 60 stays out of reach.
+set sram_lead_aim 53.0
 
 proc fast_arrival {pin_name} {
     with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin_name]
