@@ -54,7 +54,8 @@ estimate_parasitics -global_routing
 
 source [file join [file dirname [info script]] net_limits.tcl]
 repair_design -max_wire_length $signal_max_wire_length
-repair_timing -setup -setup_margin $stage_margin(global_route,setup)
+# Setup to the stage margin and the ECO headroom's share (margins.tcl)
+repair_timing -setup -setup_margin [expr {max($stage_margin(global_route,setup), $groute_setup_repair)}]
 # Hold 1 ps over the margin and in func mode's view too, as at the tree
 repair_hold_except_sram_inputs [expr {$stage_margin(global_route,hold) + 1}]
 release_channel_outsiders global_route

@@ -14,3 +14,13 @@ set stage_margin(detail_route,setup) 0
 set stage_margin(cts,hold) 12
 set stage_margin(global_route,hold) 8
 set stage_margin(detail_route,hold) 0
+
+# HEADROOM FOR A METAL ECO
+# The routed setup at SS keeps 45 ps for the next metal ECO (specification,
+# Goals). With the global route repaired to its 4 ps margin only, detailed
+# routing gained 7.9 to 17.9 ps on the global route's estimate in the
+# layouts of both cells, and the rectangle's route came out at +41.9 ps. So
+# the global-route stage repairs setup to 38 ps: 45 less the smallest gain,
+# 37.1 ps, rounded up.
+set eco_setup_headroom 45
+set groute_setup_repair 38
