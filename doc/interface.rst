@@ -462,6 +462,7 @@ ID fields
 A metal-only release changes bits 7:0 only, by rewiring tie cells, and its ID
 is the only value that software needs to tell it from the release that it
 changes. A base-layer release raises bits 15:8 and starts bits 7:0 at 0 again.
+A new layout of unchanged RTL keeps its ``ID`` (release 5.1).
 The fields hold from release 2.0 on, so release 1.1's low byte is no metal
 revision of release 1.0.
 
@@ -496,6 +497,10 @@ revision of release 1.0.
      - 0x4952_0500
      - the rectangular cell ``implied_pricer_rect``, with release 4.0's
        function and clock; the L stays at release 4.0 and reads 0x4950_0400
+   * - 5.1
+     - 0x4950_0400, 0x4952_0500
+     - both cells laid out again from the same RTL, with the SRAM's setup
+       and hold checks derated in the constraints
 
 The two cells differ in ``ID`` alone. The define ``IMPLIED_PRICER_RECT``
 selects the rectangle's part and base-layer fields; without it the RTL is the

@@ -251,6 +251,10 @@ Release 4.0's RTL synthesizes to 83,405 standard cells and ten SRAMs at
 end-cap cells and 996 spare cells and input ties; 16,013 cells are added after
 synthesis, 799 of them hold cells (*Release 4.0, 1 GHz speed grade*).
 
+Release 5.1 synthesizes with the SRAM's derated checks to 83,445 standard
+cells (the L) and 83,484 (the rectangle), and routes to 99,775 and 100,113
+instances.
+
 The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
 came before the cycle-level design and was not split by unit. The walkers
 hold 63% of the built cells. Each carries 32-bit quantities and prices for 20
@@ -1168,6 +1172,9 @@ The losses and the schedule are in the run records *First route* and *Stage
 margin schedule*. The margins are set in one file, ``flow/margins.tcl``,
 which the stage scripts take as their repair targets and which
 ``make stage-margins`` reads to hold every stage of a run to its margin.
+The global-route stage repairs setup to 38 ps, above its 4 ps margin, so
+that the route keeps the 45 ps kept for a metal ECO (*Goals*): detailed
+routing gained at least 7.9 ps on the global route's estimate.
 
 Floorplan
 =========
@@ -1366,7 +1373,8 @@ each other. Each has its own tree.
 - The SRAM needs 50 ps of input hold at every corner (55 ps with its 10%
   derate), more than a flop's clock-to-output at FF. We therefore clock each
   SRAM ahead of the registers that drive it, by 40 to 60 ps at FF, where SRAM
-  hold binds, as a skew target of the clock tree. The lead is taken from the
+  hold binds, as a skew target of the clock tree aimed at 53 ps, which keeps
+  the tree stage's 12 ps hold margin on the SRAM inputs. The lead is taken from the
   mean clock arrival of the SRAM's driving registers. The read path, with
   about 900 ps to spare after a clock-to-output of about 240 ps, absorbs it.
   The tree and global-route stages trim each lead on estimates with the

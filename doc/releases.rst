@@ -7,6 +7,28 @@ block ``implied_pricer`` and, from release 5.0, the rectangular derivative
 ``implied_pricer_rect``. Each release below builds and signs off from its own
 commit, in a checkout of its own. The run records are in ``runs/``.
 
+Release 5.1, the SRAM's derated checks
+======================================
+
+Release 5.1 is commit 4aec1ee. It lays out both cells again from release 4.0's RTL (the L) and release
+5.0's (the rectangle), whose ``ID`` values they keep, with three changes: both SDCs derate the SRAM's
+setup and hold checks by 10% (``-cell_check``), as the specification states, which changes the
+synthesized netlists; the SRAM clock lead is aimed at 53 ps; and the global-route stage repairs setup to
+38 ps, so that the route keeps the 45 ps kept for a metal ECO. The spare tables are written again from
+the new layouts.
+
+Its recording run, ``make signoff SIGNOFF_FLAGS=--record`` at a11d929 in a clone with an empty build
+folder (133 minutes, with other layout runs beside it), ended ``SIGNOFF PASS implied_pricer: 29 passed``
+and ``SIGNOFF PASS implied_pricer_rect: 29 passed`` (not applicable: frozen, antenna, rebuilt, levels,
+record) and wrote both cells' rows of ``runs/signoff.csv``. Every project check of the L passed; on the
+rectangle the power and area case ``cells_area_off`` failed one stage later than its expect file, since
+the cell it grew is one that the new layout's tree stage resizes, so ``make`` ended with exit 2 and the
+register-gating and slack-by-unit cases did not run. 4aec1ee makes the case grow a cell that the tree
+stage keeps, which fails the script at the tree stage on both layouts. The rectangle's RC correlation
+passes (worst path +4.28%), so ``signoff/pending`` holds no row.
+
+The record of the release is ``runs/release_5_1.rst``.
+
 Release 5.0, the rectangular cell
 =================================
 

@@ -328,6 +328,39 @@ commit and the command that made it.
      - 0; sign-off drc passes on both
      - L 99,061, rectangle 99,549
      - L 14,291, rectangle 14,412 standard cells
+   * - Release 5.1, SRAM checks derated, lead aimed at 50 ps (``release_5_1.rst``)
+     - 9b6c29d
+     - ``make route sram-input-slack rc-correlation stage-margins`` for each cell
+     - to GDS
+     - L +54.0, rectangle +44.6 (layout)
+     - 0
+     - L +10.7, rectangle +11.4; the rectangle's tree stage +11.0 against its 12 ps margin
+     - 0
+     - 0
+     - L 99,400, rectangle 99,508
+     - RC correlation worst path L +2.37%, rectangle +4.21%
+   * - Release 5.1, lead aimed at 53 ps (``release_5_1.rst``)
+     - ac8f4dc
+     - ``make route sram-input-slack rc-correlation stage-margins clock-lead`` for each cell
+     - to GDS
+     - L +49.8, rectangle +41.9 (layout)
+     - 0
+     - L +10.8, rectangle +8.4
+     - 0
+     - 0
+     - L 99,628, rectangle 99,970
+     - RC correlation worst path L +4.03%, rectangle +3.60%
+   * - Release 5.1 recording run (``release_5_1.rst``)
+     - a11d929
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clone with an empty build folder
+     - both cells to GDS, views, whole sign-off of each: SIGNOFF PASS for both, 29 passed each
+     - L +70.8, rectangle +74.0 (sign-off, SS)
+     - 0
+     - L +11.5, rectangle +8.8 (FF)
+     - 0
+     - 0; sign-off drc passes on both
+     - L 99,775, rectangle 100,113
+     - L 14,416, rectangle 14,409 standard cells
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.
