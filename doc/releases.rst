@@ -15,7 +15,11 @@ Release 5.1 is commit 4aec1ee. It lays out both cells again from release 4.0's R
 setup and hold checks by 10% (``-cell_check``), as the specification states, which changes the
 synthesized netlists; the SRAM clock lead is aimed at 53 ps; and the global-route stage repairs setup to
 38 ps, so that the route keeps the 45 ps kept for a metal ECO. The spare tables are written again from
-the new layouts.
+the new layouts. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, with an
+empty build folder, built the recording run's final DEFs again (c36f957c, d381faf9) and ended ``SIGNOFF
+PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record
+check passing 21 of 21, the 28 planted faults caught and every project check of the L passing, the
+power and area cases included. The rectangle's part of the run had not ended when this was written, so the rectangle's sign-off rests on the recording run (SIGNOFF PASS implied_pricer_rect: 29 passed).
 
 Its recording run, ``make signoff SIGNOFF_FLAGS=--record`` at a11d929 in a clone with an empty build
 folder (133 minutes, with other layout runs beside it), ended ``SIGNOFF PASS implied_pricer: 29 passed``

@@ -186,3 +186,15 @@ The rectangle's RC correlation now passes, so its row of ``signoff/pending`` wen
 (c3ba6d1). The losses from placement to the tree over the 74 ps margin did not fail a stage: the tree
 stage's own repair reached +45.5 ps (L) and +40.5 ps (rectangle) against its 22 ps margin.
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 4aec1ee with an empty
+build folder, built the same final DEFs (c36f957c, d381faf9). The L's verdicts:
+
+.. code-block:: text
+
+   PASS  faults       28 of 28 items passed, 701 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every project check of the L passed in it, the power and area cases with the mended case included.
+The rectangle's part of that run had not ended when this was written, so the rectangle's sign-off rests on the recording run (SIGNOFF PASS implied_pricer_rect: 29 passed).
+
