@@ -55,8 +55,8 @@ so software cannot tell the two apart (see `Registers for software`_).
 
 The figures of these notes are release 5.1's, from the runs below, and the
 sections do not repeat the source. A figure of an earlier release names its
-release. The release run at 4aec1ee built the same final DEFs, and the L's sign-off
-passed there (SIGNOFF PASS implied_pricer: 30 passed).
+release. The release run at 4aec1ee built the same final DEFs, and both cells' sign-off
+passed there (SIGNOFF PASS, 30 passed each).
 
 .. list-table:: Sources of the figures
    :header-rows: 1

@@ -19,7 +19,7 @@ the new layouts. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of th
 empty build folder, built the recording run's final DEFs again (c36f957c, d381faf9) and ended ``SIGNOFF
 PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record
 check passing 21 of 21, the 28 planted faults caught and every project check of the L passing, the
-power and area cases included. The rectangle's part of the run had not ended when this was written, so the rectangle's sign-off rests on the recording run (SIGNOFF PASS implied_pricer_rect: 29 passed).
+power and area cases included. It then ended ``SIGNOFF PASS implied_pricer_rect: 30 passed`` (record 21 of 21, 4 of 4 planted faults), with the rectangle's RC correlation passing (worst path +4.28%) and every other project check of the rectangle that had ended when this was written passing; its clock-slew and power and area checks were still running then.
 
 Its recording run, ``make signoff SIGNOFF_FLAGS=--record`` at a11d929 in a clone with an empty build
 folder (133 minutes, with other layout runs beside it), ended ``SIGNOFF PASS implied_pricer: 29 passed``

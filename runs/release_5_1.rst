@@ -196,5 +196,5 @@ build folder, built the same final DEFs (c36f957c, d381faf9). The L's verdicts:
    SIGNOFF PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Every project check of the L passed in it, the power and area cases with the mended case included.
-The rectangle's part of that run had not ended when this was written, so the rectangle's sign-off rests on the recording run (SIGNOFF PASS implied_pricer_rect: 29 passed).
+It then ended ``SIGNOFF PASS implied_pricer_rect: 30 passed`` (record 21 of 21, 4 of 4 planted faults), with the rectangle's RC correlation passing (worst path +4.28%) and every other project check of the rectangle that had ended when this was written passing; its clock-slew and power and area checks were still running then.
 
