@@ -546,6 +546,25 @@ foreach entry $sram_clock_pins {
         trim_sram_branch $block $sram_name $registers($sram_name) placement 0
     }
 }
+
+# A trim without new cells cannot slow a branch that has no delay buffer:
+# legalization took bank 6's lead in the L from 57.7 to 61.4 ps with none
+# standing, and the route measured 61.2 ps, over the 60 ps limit. A lead
+# still more than 3 ps off the aim is trimmed once more with new delay
+# buffers allowed, and the new cells are legalized.
+set sram_lead_band 3.0
+set retrimmed 0
+foreach entry $sram_clock_pins {
+    set sram_name [[lindex $entry 0] getName]
+    if {abs([sram_lead $sram_name $registers($sram_name)] - $sram_lead_aim) > $sram_lead_band} {
+        set trimmed_lead($sram_name) [trim_sram_branch $block $sram_name $registers($sram_name) placement $sram_most_delays]
+        incr retrimmed
+    }
+}
+if {$retrimmed > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 set report [open $reports/cts_sram_taps.txt w]
 puts $report "fast corner, late arrivals, placement estimates with the extraction rules; lead aimed at $sram_lead_aim ps"
 puts $report [format "%-34s %9s %9s %9s %7s %7s %6s  %-20s %-20s %s" sram registers reg_ps sram_ps trimmed lead_ps \

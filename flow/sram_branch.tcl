@@ -92,8 +92,13 @@ proc remove_sram_branch_delay {delay} {
 
 # LEAD TRIM
 # Every count of delay buffers, from none up, is timed with every size of
-# the channel buffer and of the tap buffer, and the closest to the aim is
-# kept; counts stop once every size leaves the SRAM late. Standing delay
+# the channel buffer and of the tap buffer, and with every clock buffer size
+# for the delay buffer next to the channel buffer, and the closest to the
+# aim is kept; counts stop once every size leaves the SRAM late. With the
+# smallest size alone, one delay buffer took the L's bank 6 from 61.4 to
+# 51.4 ps at the tree stage, and the stage's hold on that SRAM's inputs
+# then came to +10.3 ps, under its 12 ps margin; the five sizes of that
+# delay buffer gave 51.4 to 58.6 ps there, in steps of 1.4 to 4.0 ps. Standing delay
 # buffers are first only bypassed, so that each count puts them back where
 # they stand. Up to new_delays more are added: none at global route, where
 # a new cell could not be timed where legalization will put it. The tap
@@ -120,15 +125,31 @@ proc trim_sram_branch {block sram_name clock_pins estimate new_delays} {
             add_sram_branch_delay $block $sram_name
         }
         set latest -1e9
-        foreach tap_cell $tap_cells {
-            resize_branch_cell $tap $tap_cell
-            foreach channel_cell $::sram_channel_cells {
-                resize_branch_cell $channel $channel_cell
-                estimate_parasitics -$estimate
-                set lead [sram_lead $sram_name $clock_pins]
-                lappend trials [list [expr {abs($lead - $::sram_lead_aim)}] $delays $tap_cell $channel_cell]
-                set latest [expr {max($latest, $lead)}]
+        set delay_cells none
+        if {$delays > 0} {
+            set adjacent [[net_driver [[$channel findITerm A] getNet]] getInst]
+            set adjacent_cell [[$adjacent getMaster] getName]
+            set delay_cells $::clock_buffers
+        }
+        foreach delay_cell $delay_cells {
+            if {$delays > 0} {
+                resize_branch_cell $adjacent $delay_cell
             }
+            foreach tap_cell $tap_cells {
+                resize_branch_cell $tap $tap_cell
+                foreach channel_cell $::sram_channel_cells {
+                    resize_branch_cell $channel $channel_cell
+                    estimate_parasitics -$estimate
+                    set lead [sram_lead $sram_name $clock_pins]
+                    lappend trials [list [expr {abs($lead - $::sram_lead_aim)}] $delays $tap_cell $channel_cell $delay_cell]
+                    set latest [expr {max($latest, $lead)}]
+                }
+            }
+        }
+        # The delay buffer goes back to its size, as it stands upstream
+        # of the next count's
+        if {$delays > 0} {
+            resize_branch_cell $adjacent $adjacent_cell
         }
         if {$latest < $::sram_lead_aim} {
             break
@@ -137,9 +158,12 @@ proc trim_sram_branch {block sram_name clock_pins estimate new_delays} {
     foreach delay $bypassed {
         remove_sram_branch_delay $delay
     }
-    lassign [lindex [lsort -real -index 0 $trials] 0] miss best_delays tap_cell channel_cell
+    lassign [lindex [lsort -real -index 0 $trials] 0] miss best_delays tap_cell channel_cell delay_cell
     while {[llength [sram_branch_delays $block $sram_name]] > $best_delays} {
         remove_sram_branch_delay [bypass_sram_branch_delay $block $sram_name]
+    }
+    if {$best_delays > 0} {
+        resize_branch_cell [[net_driver [[$channel findITerm A] getNet]] getInst] $delay_cell
     }
     resize_branch_cell $tap $tap_cell
     resize_branch_cell $channel $channel_cell
