@@ -18,7 +18,10 @@ delays, and synthesis reads the same SDC, so the netlist and the layout are
 new. The flow aims the SRAM clock lead at 53 ps and repairs setup at the
 global route to 38 ps. The outline, the pins and their order, the layers,
 the supply grid, the clocks, the modes, the function and the tests are
-release 4.0's.
+release 4.0's. Commit 319a290 lays both cells out again with the placement
+setup margin raised from 74 to 82 ps and a finer SRAM lead trim; no sign-off
+run had ended on those layouts when these notes were written, so the notes
+describe release 5.1's layouts, and a chip takes release 5.1's views.
 
 Release 4.0's layout was also timed and powered at 1.2412 ns, the 805.66 MHz
 grade's period, by the power and slack groups of the sign-off alone. It keeps
@@ -1050,7 +1053,9 @@ CELL=implied_pricer_rect views``) into ``build/rect/views``, and every view
 names the cell ``implied_pricer_rect``. The figures of this section come
 from release 5.1's recording run (``make signoff SIGNOFF_FLAGS=--record`` at
 a11d929 in a clone of its own) and the layout of its build. The rectangle is
-signed off with the L in release 5.1; its RC correlation passes (worst path
+not signed off: release 5.1's release run gave SIGNOFF PASS for it, but was
+stopped before its unit benches, clock-slew check and power and area reports
+had ended, and no later run has ended. Its RC correlation passes (worst path
 +4.28%).
 
 What differs for the chip:

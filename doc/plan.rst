@@ -1166,10 +1166,15 @@ Stage margins
 
 Each layout stage repairs setup to a margin above zero, and the stages from
 the clock tree on repair hold likewise. A stage's margin covers the largest
-loss of slack that this block has shown from that stage to the next, over
-runs of the same placement, rounded up, and routing closes at zero or better.
-The losses and the schedule are in the run records *First route* and *Stage
-margin schedule*. The margins are set in one file, ``flow/margins.tcl``,
+loss of slack from that stage to the next, each loss measured within one
+run, that this block has shown in the runs that set the schedule and in the
+final layout of every release of either cell, rounded up, and routing closes
+at zero or better. The placement margin is 82 ps, for the 81.0 ps that
+release 5.1's L lost from placement to the tree. The losses and the schedule
+are in the run records *First route* and *Stage margin schedule*. One loss
+shown is not covered: a trial floorplan of the rectangle in release 5.0,
+which was dropped, lost 93.9 ps from placement to the tree (run record
+*Release 5.0*). The margins are set in one file, ``flow/margins.tcl``,
 which the stage scripts take as their repair targets and which
 ``make stage-margins`` reads to hold every stage of a run to its margin.
 The global-route stage repairs setup to 38 ps, above its 4 ps margin, so
@@ -2316,7 +2321,7 @@ A trial layout of release 3.0's sources with only the period changed
 shows what the flow alone does. Synthesis meets 1.000 ns by its own
 estimate with 3 ps to spare. Placement's repair, which changes only the
 cells of the failing paths, makes no change and leaves -105.5 ps, 179 ps
-short of the placement margin of 74 ps. The tree stage's repair then
+short of the placement margin, then 74 ps. The tree stage's repair then
 resizes about 33,700 cells and adds 3,700, and the route closes at +43.5
 ps setup and +11.2 ps hold, but the schedule of stage margins fails at
 placement. The RTL must therefore take the deep paths out, so that
@@ -2326,8 +2331,8 @@ Measures
 --------
 
 Each measure gives the paths it addresses, what it changes and its cost.
-None adds a cycle of latency or a multicycle path. Each aims at the 74 ps
-placement margin on its own paths (DR-58), so that placement closes by
+None adds a cycle of latency or a multicycle path. Each aims at the
+placement margin of that release, 74 ps, on its own paths (DR-58), so that placement closes by
 changing a few cells, as in release 3.0. The placement figures below are
 each unit's own trial placement at 1.000 ns; the release record gives the
 whole design's.
@@ -2715,9 +2720,9 @@ the core period at most 1.000 ns, standard-cell power at most 12.229 mW
 area at most 15,005.1 um2 (105% of release 4.0's 14,290.6 um2). Stage
 margins are the L's (``flow/margins.tcl``) unless this outline's measured
 losses call for more. The rectangle's first layout lost 41.4 ps of setup from
-placement to the tree (margin 74), 5.0 ps of setup and 7.3 ps of hold from
-the tree to global route (margins 22 and 12), and gained 8.2 ps from global
-to detailed route, so the L's schedule holds for it (``make
+placement to the tree (the margin was then 74), 5.0 ps of setup and 7.3 ps
+of hold from the tree to global route (margins 22 and 12), and gained 8.2 ps
+from global to detailed route, so the L's schedule holds for it (``make
 CELL=implied_pricer_rect stage-margins``).
 
 Verification plan

@@ -4,8 +4,17 @@ Releases
 
 The repository holds two hard cells built from one set of sources: the L
 block ``implied_pricer`` and, from release 5.0, the rectangular derivative
-``implied_pricer_rect``. Each release below builds and signs off from its own
-commit, in a checkout of its own. The run records are in ``runs/``.
+``implied_pricer_rect``. Each release below builds from its own commit, in a
+checkout of its own, and its sign-off is judged there. The run records are in ``runs/``.
+
+After release 5.1
+=================
+
+Commit dc31969 raises the placement setup margin from 74 to 82 ps, for the 81.0 ps that release 5.1's L
+lost from placement to the tree, and 319a290 makes the SRAM lead trim finer, so that the new placement's
+leads stay within 40 to 60 ps. Both cells' layouts at 319a290 meet every stage margin; no sign-off run
+had ended on them when this was written, and they are not a release. The record is
+``runs/layouts_319a290.rst``.
 
 Release 5.1, the SRAM's derated checks
 ======================================
@@ -14,22 +23,11 @@ Release 5.1 is commit 4aec1ee. It lays out both cells again from release 4.0's R
 5.0's (the rectangle), whose ``ID`` values they keep, with three changes: both SDCs derate the SRAM's
 setup and hold checks by 10% (``-cell_check``), as the specification states, which changes the
 synthesized netlists; the SRAM clock lead is aimed at 53 ps; and the global-route stage repairs setup to
-38 ps, so that the route keeps the 45 ps kept for a metal ECO. The spare tables are written again from
-the new layouts. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, with an
-empty build folder, built the recording run's final DEFs again (c36f957c, d381faf9) and ended ``SIGNOFF
-PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record
-check passing 21 of 21, the 28 planted faults caught and every project check of the L passing, the
-power and area cases included. It then ended ``SIGNOFF PASS implied_pricer_rect: 30 passed`` (record 21 of 21, 4 of 4 planted faults), with the rectangle's RC correlation passing (worst path +4.28%) and every other project check of the rectangle that had ended when this was written passing; its clock-slew and power and area checks were still running then.
-
-Its recording run, ``make signoff SIGNOFF_FLAGS=--record`` at a11d929 in a clone with an empty build
-folder (133 minutes, with other layout runs beside it), ended ``SIGNOFF PASS implied_pricer: 29 passed``
-and ``SIGNOFF PASS implied_pricer_rect: 29 passed`` (not applicable: frozen, antenna, rebuilt, levels,
-record) and wrote both cells' rows of ``runs/signoff.csv``. Every project check of the L passed; on the
-rectangle the power and area case ``cells_area_off`` failed one stage later than its expect file, since
-the cell it grew is one that the new layout's tree stage resizes, so ``make`` ended with exit 2 and the
-register-gating and slack-by-unit cases did not run. 4aec1ee makes the case grow a cell that the tree
-stage keeps, which fails the script at the tree stage on both layouts. The rectangle's RC correlation
-passes (worst path +4.28%), so ``signoff/pending`` holds no row.
+38 ps, so that the route keeps the 45 ps kept for a metal ECO. Its L is signed off at that commit: its
+release run gave SIGNOFF PASS, and every project check of the L passed in it. Its rectangle is not
+signed off: the same run was stopped before the rectangle's unit benches, clock-slew check and power and
+area reports had ended, and the recording run before it had failed a power and area case of the
+rectangle, which 4aec1ee mends.
 
 The record of the release is ``runs/release_5_1.rst``.
 

@@ -207,6 +207,42 @@ release (724e2a9)               44.0         0.6         8.0          -7.6      
 
 Every loss of the release layout lies inside the schedule.
 
+Releases 3.0 to 5.1 and 319a290
+-------------------------------
+
+The final layout of each later release, from ``make stage-margins`` in its recording run, and the
+layouts of 319a290 (``make route stage-margins`` for each cell, in a clone at six layout threads), which
+no sign-off run had judged when this was written:
+
+=================================== ============ ============ ============ ============ ============
+Layout                               Place, tree  Tree to      Tree to      Global to    Placement
+                                                  global,      global,      detailed,    margin
+                                                  setup        hold         setup
+=================================== ============ ============ ============ ============ ============
+release 3.0, L, 1.2412 ns            36.2         18.9         4.6          -31.3        74
+release 4.0, L                       56.6         6.0          11.2         -6.0         74
+release 5.0, rectangle               41.4         5.0          7.3          -8.2         74
+release 5.1, L                       81.0         -0.1         12.4         -5.5         74
+release 5.1, rectangle               76.3         11.4         5.3          -6.8         74
+319a290, L                           70.3         8.7          7.4          -11.0        82
+319a290, rectangle                   79.0         13.6         4.3          -9.5         82
+=================================== ============ ============ ============ ============ ============
+
+- Release 5.1's L lost 81.0 ps from placement to the tree, over the 74 ps that release 2.0's 73.5 ps had
+  set, and its rectangle 76.3 ps. No stage failed, since the tree stage's own repair reached +45.5 and
+  +40.5 ps against its 22 ps margin, but a placement that just met 74 ps would have started the tree
+  about 7 ps under zero. The placement margin is 82 ps from dc31969 on, 81.0 rounded up.
+- With it, the placements of 319a290 reached +125.0 ps (L) and +129.4 ps (rectangle), against +115.8
+  and +124.7 ps in release 5.1, and every loss of both layouts lies inside the schedule; the routes
+  closed at +81.7 and +77.4 ps of setup and +9.3 and +12.0 ps of hold.
+- Release 5.1's L lost 12.4 ps of hold from the tree to global route, over the tree's 12 ps hold margin,
+  which stays for the reason in *Causes*; the layouts of 319a290 lost 7.4 and 4.3 ps.
+- Not covered: the third trial floorplan of the rectangle in release 5.0 (559969a, a region of 40 x
+  56.16 um for the output arbiter), which was dropped for the first floorplan, went from +118.0 ps at
+  placement to +24.1 ps at the tree, a loss of 93.9 ps (``release_5_0.rst``). The schedule counts
+  the released layouts and the runs above; a floorplan like that one would need a placement margin of
+  94 ps.
+
 The check
 ---------
 

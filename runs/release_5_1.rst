@@ -184,7 +184,8 @@ slack-by-unit cases did not run in this run.
 
 The rectangle's RC correlation now passes, so its row of ``signoff/pending`` went with the recording
 (c3ba6d1). The losses from placement to the tree over the 74 ps margin did not fail a stage: the tree
-stage's own repair reached +45.5 ps (L) and +40.5 ps (rectangle) against its 22 ps margin.
+stage's own repair reached +45.5 ps (L) and +40.5 ps (rectangle) against its 22 ps margin. dc31969
+raises the placement margin to 82 ps (``margin_schedule.rst``).
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 4aec1ee with an empty
 build folder, built the same final DEFs (c36f957c, d381faf9). The L's verdicts:
@@ -196,5 +197,11 @@ build folder, built the same final DEFs (c36f957c, d381faf9). The L's verdicts:
    SIGNOFF PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Every project check of the L passed in it, the power and area cases with the mended case included.
-It then ended ``SIGNOFF PASS implied_pricer_rect: 30 passed`` (record 21 of 21, 4 of 4 planted faults), with the rectangle's RC correlation passing (worst path +4.28%) and every other project check of the rectangle that had ended when this was written passing; its clock-slew and power and area checks were still running then.
-
+The rectangle's sign-off command then ended ``SIGNOFF PASS implied_pricer_rect: 30 passed`` (record 21 of
+21, 4 of 4 planted faults), and its project checks passed up to the revision turn, RC correlation
+(worst path +4.28%), stage margins, pin tables, SRAM clock lead and spare table included. The run was
+then stopped, with the machine, while the rectangle's unit benches were compiling: those benches, the
+route-check cases, the clock-slew check and its case, and the power and area reports with all their
+cases did not run, and ``make`` gave no exit status. No ``make signoff`` has shown every project check
+of release 5.1's rectangle passing, so that rectangle is not signed off. 319a290 lays both cells out
+again (``layouts_319a290.rst``).

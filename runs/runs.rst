@@ -361,6 +361,17 @@ commit and the command that made it.
      - 0; sign-off drc passes on both
      - L 99,775, rectangle 100,113
      - L 14,416, rectangle 14,409 standard cells
+   * - Layouts with the 82 ps placement margin and the finer lead trim (``layouts_319a290.rst``)
+     - 319a290
+     - ``make route stage-margins clock-lead spare-table-check`` for each cell in a clone with release 5.1's synthesis
+     - to GDS; no sign-off run ended
+     - L +81.7, rectangle +77.4 (layout)
+     - 0
+     - L +9.3, rectangle +12.0 (layout)
+     - not read
+     - 0 in the router's report of each
+     - L 99,571, rectangle 99,667
+     - L 18,109.1, rectangle 18,157.3 (every cell but fill, SRAMs included, as the stage report counts them)
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.

@@ -1,0 +1,107 @@
+Layouts of 319a290, the placement margin at 82 ps
+=================================================
+
+Release 5.1's L lost 81.0 ps of setup from placement to the tree, over the 74 ps placement margin. dc31969
+raises that margin to 82 ps (``margin_schedule.rst``), and 319a290 mends the SRAM lead trim that the new
+placement showed wanting. The RTL, the constraints and the synthesized netlists are release 5.1's
+(83,445 cells in the L, 83,484 in the rectangle), and so are the ``ID`` values.
+
+.. image:: cells_319a290.png
+   :width: 600
+
+The placement margin
+--------------------
+
+``make route stage-margins clock-lead`` for each cell, at six layout threads, in a clone of dc31969 with
+release 5.1's synthesis: the placement's repair to 82 ps gave +125.0 ps (L) and +129.4 ps (rectangle),
+against +115.8 and +124.7 ps in release 5.1, and every stage met its margin (route +76.5 and +74.1 ps
+setup). But ``make signoff SIGNOFF_FLAGS=--record`` on those layouts reported, among the L's project
+checks:
+
+.. code-block:: text
+
+   FAIL sram_lead: g_bank[6].u_bank.u_sram.u_macro leads by 61.2 ps at fast, outside 40 to 60
+
+and that run was stopped there; none of its figures is used. The tree stage's report
+(``cts_sram_taps.txt``) shows the cause: bank 6's branch had no delay buffer, its trim came to 57.7 ps,
+and legalization took the lead to 61.4 ps; the trim that follows legalization adds no cells, so it could
+not slow the branch again.
+
+The lead trim
+-------------
+
+Letting the second trim add a delay buffer took bank 6 to 51.4 ps, but the tree stage's hold on that
+SRAM's inputs then came to +10.3 ps, under the 12 ps margin (``stage-margins`` failed; worst path
+``g_bank[6].u_bank.move_data[37]`` to ``wd_in[37]``). The trim had a single delay size. Resizing that
+one delay buffer on the tree stage's database (``6_cts.odb``), with the lead on the extraction rules and
+the hold on the set-up's wire values, as the stage reports them:
+
+.. list-table:: Bank 6 of the L at the tree stage, by the size of its delay buffer
+   :header-rows: 1
+
+   * - Delay buffer
+     - Lead (ps)
+     - Worst SRAM input hold (ps)
+   * - BUFx4
+     - 51.4
+     - +10.3
+   * - BUFx6f
+     - 58.6
+     - +17.9
+   * - BUFx8
+     - 52.8
+     - +11.7
+   * - BUFx12f
+     - 56.8
+     - +16.4
+   * - BUFx16f
+     - 54.0
+     - +13.4
+
+So 319a290 times every clock buffer size for the delay buffer next to the channel buffer in each trim
+(``flow/sram_branch.tcl``), and the tree stage trims a lead still more than 3 ps off the aim once more,
+with new delay buffers allowed, before legalizing again (``flow/cts.tcl``).
+
+The layouts
+-----------
+
+``make route stage-margins clock-lead spare-table-check`` for each cell in the same clone at 319a290
+(final DEFs c67d05c5 and cad07f77):
+
+.. code-block:: text
+
+   L     pass place setup: +125.0 ps (layout +125.0, func +125.0), margin 82 ps
+         pass cts setup: +54.1 ps (layout +54.1, func +54.1), margin 22 ps
+         pass cts hold: +13.0 ps (layout +13.0, func +13.0), margin 12 ps
+         pass global_route setup: +70.7 ps (layout +70.7, func +70.7), margin 4 ps
+         pass global_route hold: +11.9 ps (layout +11.9, func +11.9), margin 8 ps
+         pass detail_route setup: +81.7 ps (layout +81.7, func +81.7), margin 0 ps, route closes at 0 or better
+         pass detail_route hold: +9.3 ps (layout +9.3, func +9.3), margin 0 ps, route closes at 0 or better
+         loss place to tree: setup +70.3 ps
+         loss cts to groute_first: setup +8.7 ps, hold +7.4 ps
+         loss global_route to detail_route: setup -11.0 ps, hold +2.6 ps
+         PASS stage_margins: 4 stages at or above their margins, the route at or above zero
+         PASS sram_lead: 10 SRAMs lead by 51.4 to 56.5 ps at fast, within 40 to 60
+   rect  pass place setup: +129.4 ps (layout +129.4, func +129.4), margin 82 ps
+         pass cts setup: +50.4 ps (layout +50.4, func +50.4), margin 22 ps
+         pass cts hold: +13.0 ps (layout +13.0, func +13.0), margin 12 ps
+         pass global_route setup: +67.9 ps (layout +67.9, func +67.9), margin 4 ps
+         pass global_route hold: +11.4 ps (layout +11.4, func +11.4), margin 8 ps
+         pass detail_route setup: +77.4 ps (layout +77.4, func +77.4), margin 0 ps, route closes at 0 or better
+         pass detail_route hold: +12.0 ps (layout +12.0, func +12.0), margin 0 ps, route closes at 0 or better
+         loss place to tree: setup +79.0 ps
+         loss cts to groute_first: setup +13.6 ps, hold +4.3 ps
+         loss global_route to detail_route: setup -9.5 ps, hold -0.6 ps
+         PASS stage_margins: 4 stages at or above their margins, the route at or above zero
+         PASS sram_lead: 10 SRAMs lead by 51.6 to 54.2 ps at fast, within 40 to 60
+
+Both routes keep more than the 45 ps of setup kept for a metal ECO, and every loss lies inside the
+schedule. The spare tables of ``doc/`` are those of these layouts (``spare-table-check`` passed on both).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` was started at 15:07 UTC in a fresh clone of 319a290 with an
+empty build folder, and had not ended when this was written. Until a run has ended with SIGNOFF PASS and
+every project check passing, neither layout of 319a290 is signed off. ``runs/signoff.csv`` holds release
+5.1's figures.
