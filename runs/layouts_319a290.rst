@@ -102,6 +102,27 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_FLAGS=--release`` was started at 15:07 UTC in a fresh clone of 319a290 with an
-empty build folder, and had not ended when this was written. Until a run has ended with SIGNOFF PASS and
-every project check passing, neither layout of 319a290 is signed off. ``runs/signoff.csv`` holds release
-5.1's figures.
+empty build folder. It built the same final DEFs (c67d05c5, cad07f77) and judged the L first:
+
+.. code-block:: text
+
+   PASS  faults       28 of 28 items passed, 701 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS implied_pricer: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every project check of the L passed in it, the power and area reports and all their cases included
+(no log of the L's checks holds a failure). The L's figures from that run (``report.json`` and the
+project checks):
+
+.. code-block:: text
+
+   setup SS/TT/FF +89.3/+184.7/+230.0 ps, hold SS/FF +24.2/+10.4 ps, shift setup SS +745 ps
+   standard cells 11.919 mW (power_by_class), 70.17 mW in all; 14,374.0 um2 of standard cells
+   83,445 synthesized cells, 95,324 placed cells; 644.2 mm of wire; router and drc violations 0
+   IR 1.35% (worst rail); port skew 13.2 ps; clock-pin slew 33.1 ps (sign-off)
+   clock-network slew 48.9 ps at SS, 44.4 ps at TT (at most 60)
+   RC correlation: capacitance +0.87%, mean path delay +1.19%, worst path +4.61% (0 of 200 over 5%)
+   PASS stage_margins, PASS sram_lead (51.4 to 56.5 ps at FF)
+
+The record check compares with ``runs/signoff.csv``, which holds release 5.1's figures; every figure
+lies within its 2%. The rectangle's part had not ended when this was written.
