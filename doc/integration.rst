@@ -19,9 +19,10 @@ new. The flow aims the SRAM clock lead at 53 ps and repairs setup at the
 global route to 38 ps. The outline, the pins and their order, the layers,
 the supply grid, the clocks, the modes, the function and the tests are
 release 4.0's. Commit 319a290 lays both cells out again with the placement
-setup margin raised from 74 to 82 ps and a finer SRAM lead trim; no sign-off
-run had ended on those layouts when these notes were written, so the notes
-describe release 5.1's layouts, and a chip takes release 5.1's views.
+setup margin raised from 74 to 82 ps and a finer SRAM lead trim. Its L is
+signed off (``runs/layouts_319a290.rst``), and a chip takes the views that
+``make views`` builds at that commit; the figures of these notes are still
+release 5.1's, and those of 319a290 are in that record.
 
 Release 4.0's layout was also timed and powered at 1.2412 ns, the 805.66 MHz
 grade's period, by the power and slack groups of the sign-off alone. It keeps
