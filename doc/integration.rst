@@ -19,8 +19,8 @@ new. The flow aims the SRAM clock lead at 53 ps and repairs setup at the
 global route to 38 ps. The outline, the pins and their order, the layers,
 the supply grid, the clocks, the modes, the function and the tests are
 release 4.0's. Commit 319a290 lays both cells out again with the placement
-setup margin raised from 74 to 82 ps and a finer SRAM lead trim. Its L is
-signed off (``runs/layouts_319a290.rst``), and a chip takes the views that
+setup margin raised from 74 to 82 ps and a finer SRAM lead trim. Both cells
+are signed off there (``runs/layouts_319a290.rst``), and a chip takes the views that
 ``make views`` builds at that commit; the figures of these notes are still
 release 5.1's, and those of 319a290 are in that record.
 
@@ -1053,11 +1053,10 @@ Its views are built by ``make views`` beside the L's (or by ``make
 CELL=implied_pricer_rect views``) into ``build/rect/views``, and every view
 names the cell ``implied_pricer_rect``. The figures of this section come
 from release 5.1's recording run (``make signoff SIGNOFF_FLAGS=--record`` at
-a11d929 in a clone of its own) and the layout of its build. The rectangle is
-not signed off: release 5.1's release run gave SIGNOFF PASS for it, but was
-stopped before its unit benches, clock-slew check and power and area reports
-had ended, and no later run has ended. Its RC correlation passes (worst path
-+4.28%).
+a11d929 in a clone of its own) and the layout of its build. Release 5.1's
+rectangle was not signed off (its release run was stopped before its last
+project checks); the rectangle is signed off with the L at 319a290, where
+its RC correlation passes (worst path +3.59%).
 
 What differs for the chip:
 

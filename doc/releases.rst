@@ -13,8 +13,8 @@ After release 5.1
 Commit dc31969 raises the placement setup margin from 74 to 82 ps, for the 81.0 ps that release 5.1's L
 lost from placement to the tree, and 319a290 makes the SRAM lead trim finer, so that the new placement's
 leads stay within 40 to 60 ps. Both cells' layouts at 319a290 meet every stage margin. A release run in
-a fresh clone of 319a290 signed off the L (SIGNOFF PASS, every project check passing); the rectangle's
-part had not ended when this was written. The record is ``runs/layouts_319a290.rst``.
+a fresh clone of 319a290 signed off both (SIGNOFF PASS for each, every project check passing, ``make``
+exit 0). The record is ``runs/layouts_319a290.rst``.
 
 Release 5.1, the SRAM's derated checks
 ======================================

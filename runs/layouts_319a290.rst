@@ -124,5 +124,29 @@ project checks):
    RC correlation: capacitance +0.87%, mean path delay +1.19%, worst path +4.61% (0 of 200 over 5%)
    PASS stage_margins, PASS sram_lead (51.4 to 56.5 ps at FF)
 
-The record check compares with ``runs/signoff.csv``, which holds release 5.1's figures; every figure
-lies within its 2%. The rectangle's part had not ended when this was written.
+It then judged the rectangle:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 252 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS implied_pricer_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every project check of the rectangle passed as well: its unit benches, route-check cases, clock slew and
+its case, view renaming, and the power and area reports with every case (power by class 4, cells by
+cause 3, register gating 4, slack by unit 2). ``make`` ended with exit 0 at 17:12 UTC. The rectangle's
+figures:
+
+.. code-block:: text
+
+   setup SS/TT/FF +80.2/+170.8/+218.3 ps, hold SS/FF +29.6/+11.8 ps, shift setup SS +632 ps
+   standard cells 11.988 mW (power_by_class), 70.24 mW in all; 14,433.1 um2 of standard cells
+   83,484 synthesized cells, 95,794 placed cells; 643.1 mm of wire; router and drc violations 0
+   IR 1.40% (worst rail); port skew 18.6 ps; clock-pin slew 33.2 ps (sign-off)
+   clock-network slew 51.3 ps at SS, 44.0 ps at TT (at most 60)
+   RC correlation: capacitance +0.89%, mean path delay +1.45%, worst path +3.59% (0 of 200 over 5%)
+   PASS stage_margins, PASS sram_lead (51.6 to 54.2 ps at FF)
+
+Both cells are signed off at 319a290. The record check compares with ``runs/signoff.csv``, which holds
+release 5.1's figures; every figure of both cells lies within its 2%, and the file was not recorded
+again.

@@ -364,8 +364,8 @@ commit and the command that made it.
    * - Layouts with the 82 ps placement margin and the finer lead trim (``layouts_319a290.rst``)
      - 319a290
      - ``make route stage-margins clock-lead spare-table-check`` for each cell in a clone with release 5.1's synthesis
-     - to GDS; no sign-off run ended
-     - L +81.7, rectangle +77.4 (layout)
+     - to GDS; the release run in a fresh clone of 319a290 built the same DEFs and gave SIGNOFF PASS for both, every project check passing, make exit 0
+     - L +81.7, rectangle +77.4 (layout); sign-off SS L +89.3, rectangle +80.2
      - 0
      - L +9.3, rectangle +12.0 (layout)
      - not read
