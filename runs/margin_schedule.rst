@@ -212,7 +212,7 @@ Releases 3.0 to 5.1 and 319a290
 
 The final layout of each later release, from ``make stage-margins`` in its recording run, and the
 layouts of 319a290 (``make route stage-margins`` for each cell, in a clone at six layout threads), which
-no sign-off run had judged when this was written:
+the release run of 319a290 built again and signed off (``layouts_319a290.rst``):
 
 =================================== ============ ============ ============ ============ ============
 Layout                               Place, tree  Tree to      Tree to      Global to    Placement
