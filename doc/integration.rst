@@ -10,30 +10,29 @@ floorplan are in the block's specification (*Implied pricer specification*),
 and every port and register in the interface specification (*Implied pricer
 interface*).
 
-Release 5.1 lays the block out again from release 4.0's RTL, for the
-product's 1 GHz grade. The core clock runs at 1.000 GHz (period 1.000 ns) at
-SS, 0.63 V, 100 C, with 5% OCV, 37 ps setup and 8 ps hold uncertainty. Both
-SDCs derate the SRAM's setup and hold checks by 10%, as they derate its
-delays, and synthesis reads the same SDC, so the netlist and the layout are
-new. The flow aims the SRAM clock lead at 53 ps and repairs setup at the
-global route to 38 ps. The outline, the pins and their order, the layers,
-the supply grid, the clocks, the modes, the function and the tests are
-release 4.0's. Commit 319a290 lays both cells out again with the placement
-setup margin raised from 74 to 82 ps and a finer SRAM lead trim. Both cells
-are signed off there (``runs/layouts_319a290.rst``), and a chip takes the views that
-``make views`` builds at that commit; the figures of these notes are still
-release 5.1's, and those of 319a290 are in that record.
+The block handed over is the layout of commit 319a290, signed off there
+(``runs/layouts_319a290.rst``), and a chip takes the views that ``make
+views`` builds at that commit. Its RTL and constraints are release 5.1's,
+which laid the block out again from release 4.0's RTL for the product's
+1 GHz grade. The core clock runs at 1.000 GHz (period 1.000 ns) at SS,
+0.63 V, 100 C, with 5% OCV, 37 ps setup and 8 ps hold uncertainty. Both SDCs
+derate the SRAM's setup and hold checks by 10%, as they derate its delays,
+and synthesis reads the same SDC, so the netlist and the layout are new
+against release 4.0. The flow repairs setup to 82 ps at placement and to
+38 ps at the global route, and aims the SRAM clock lead at 53 ps. The
+outline, the pins and their order, the layers, the supply grid, the clocks,
+the modes, the function and the tests are release 4.0's.
 
 Release 4.0's layout was also timed and powered at 1.2412 ns, the 805.66 MHz
 grade's period, by the power and slack groups of the sign-off alone. It keeps
 +315.1 ps of setup at SS and the same hold, and its standard cells take 9.466
 mW on the workload against release 3.0's 9.700 mW (``runs/release_4_0.rst``,
 *Release 4.0 at 805.66 MHz*). These figures apply to release 4.0's layout
-only. Release 5.1 was not timed or powered at 1.2412 ns. A chip of that grade
-that takes release 4.0 uses its views with the ``func`` SDC's core period set
-to 1.2412 ns.
+only; the layout of 319a290 was not timed or powered at 1.2412 ns. A chip of
+that grade that takes release 4.0 uses its views with the ``func`` SDC's core
+period set to 1.2412 ns.
 
-What changes for the chip:
+What changes for the chip against release 4.0:
 
 - The timing views. The netlist, the SPEF, the Liberty models and the views'
   SDC are new (see `Views`_), and the chip must time the block with them.
@@ -43,24 +42,23 @@ What changes for the chip:
   SPEF with that SDC checks 55 ps of setup and hold where the SRAM's Liberty
   gives 50 ps.
 - The clock latency. The mean clock arrival at the block's registers, which
-  the chip's tree must balance, is 4.6, 3.9 and 2.9 ps later than release
-  4.0's on ``clk_core`` at SS, TT and FF, and 3.2, 3.5 and 3.7 ps later on
+  the chip's tree must balance, is 12.6, 10.3 and 9.0 ps later than release
+  4.0's on ``clk_core`` at SS, TT and FF, and 4.8, 3.5 and 2.6 ps later on
   ``clk_fabric`` (see `Clocks`_).
 - The spare cells' places. The 36 grid and 6 channel groups stand where they
   stood in release 4.0; the 20 groups at the units and the 16 revision tie
   cells stand in new places (see `Spare cells and the metal revision`_).
-- Power. On the workload the block takes 70.09 mW, the standard cells 11.84
-  mW and 14,416.0 um2, against 69.90 mW, 11.65 mW and 14,290.6 um2 in release
+- Power. On the workload the block takes 70.17 mW, the standard cells 11.92
+  mW and 14,374.0 um2, against 69.90 mW, 11.65 mW and 14,290.6 um2 in release
   4.0. The sign-off's goals (at most 13.244 mW and 14,586.8 um2 of standard
   cells) pass.
 
-The ``ID`` does not change: release 5.1 reads 0x4950_0400 like release 4.0,
-so software cannot tell the two apart (see `Registers for software`_).
+The ``ID`` does not change: the block reads 0x4950_0400 like releases 4.0
+and 5.1, so software cannot tell them apart (see `Registers for software`_).
 
-The figures of these notes are release 5.1's, from the runs below, and the
-sections do not repeat the source. A figure of an earlier release names its
-release. The release run at 4aec1ee built the same final DEFs, and both cells' sign-off
-passed there (SIGNOFF PASS, 30 passed each).
+The figures of these notes are those of the layouts of 319a290, from the
+runs below, and the sections do not repeat the source. A figure of an
+earlier release names its release.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -70,12 +68,15 @@ passed there (SIGNOFF PASS, 30 passed each).
      - Run
    * - power, static drop, sign-off timing, clock arrival, clock-pin slew,
        port register skew, DRC, LVS
-     - ``make signoff SIGNOFF_FLAGS=--record`` at a11d929 (the recording
-       run) in a clone of its own, which runs the sign-off command over every group on the layout
-       of its build (SIGNOFF PASS implied_pricer, 29 groups passed; not
-       applicable: frozen, antenna, rebuilt, levels and record): the report
-       ``build/signoff/release/report/report.json`` and each group's logs
-       beside it
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 319a290
+       with an empty build folder (the release run), which built the final
+       DEFs c67d05c5 (the L) and cad07f77 (the rectangle) and ran the
+       sign-off command over every group on each (SIGNOFF PASS
+       implied_pricer and implied_pricer_rect, 30 passed each; not
+       applicable: frozen, antenna, rebuilt, levels): the reports
+       ``build/signoff/release/report/report.json`` and
+       ``build/rect/signoff/release/report/report.json`` and each group's
+       logs beside them
    * - clock trees and clock-network slew, SRAM clock leads, clock gates,
        scan chains, spare cells, views and their read-back checks
      - the layout of that run's build, made by the ``make all`` that
@@ -84,7 +85,8 @@ passed there (SIGNOFF PASS, 30 passed each).
        ``clock_route_fast.txt``), the tree stage's log
        ``build/layout/logs/cts.log``, the chain file
        ``build/layout/scan_chains_cts.txt`` and the views in ``build/views``
-       with their checks in ``build/views/check``
+       with their checks in ``build/views/check``, and the same under
+       ``build/rect`` for the rectangle
    * - the scan shift, the turn of a revision bit, the RC correlation, the
        clock-network slew check, the SRAM clock lead check, the floorplan
        check, the table checks and the power and area reports
@@ -98,16 +100,10 @@ passed there (SIGNOFF PASS, 30 passed each).
      - ``make signoff SIGNOFF_FLAGS=--record`` at commit 7ce1e67 in a clone of
        its own (SIGNOFF PASS implied_pricer-2.1, 30 groups)
 
-Every project check of that ``make signoff`` passed on the L, and each of
-their cases failed as it must (the floorplan case, for example, with
-``west_arm is 107.7% full``, ``build/dft/utilization_case/run.log``). On the
-rectangle one check failed, ``power-area-cases``: its case ``cells_area_off``,
-which makes one cell of the tree stage 1 um2 larger, stopped the cell area
-script at the global-route stage (``global_route does not add up``) where
-the case expects the tree stage, and the register gating and slack cases
-after it did not run (``build/rect/signoff/release/power-area-cases.log``).
-Every other project check of the rectangle passed, and ``make signoff``
-ended with make's exit 2.
+Every project check of that ``make signoff`` passed on both cells, and each
+of their cases failed as it must (the floorplan case of the L, for example,
+with ``west_arm is 107.7% full``, ``build/dft/utilization_case/run.log``);
+``make signoff`` ended with exit 0.
 
 The outline, supply and pin tables are generated from the block's LEF (see
 `Views`_).
@@ -146,9 +142,9 @@ tracks across the notch's edges.
 
 The floorplan places the ``upd_`` pins by script and every other signal pin
 from a table of release 1.0's pins (``flow/pins_release_1_0.txt``), so each
-pin of release 5.1 has release 1.0's place, layer and order. The tables
-above are unchanged from release 2.0. Two checks of the recording run show
-that release 5.1's LEF keeps the outline and the pins:
+pin has release 1.0's place, layer and order. The tables above are
+unchanged from release 2.0. Two checks of the release run show that the
+LEF of 319a290 keeps the outline and the pins:
 ``make integration-pins-check`` passes on it, so its 288 signal and 2 supply
 pins give these tables unchanged
 (``build/signoff/release/integration-pins-check.log``), and the LEF check
@@ -190,10 +186,10 @@ that abuts the block at its edge does not reach the block's straps. We have
 not tried either joint in a chip flow.
 
 On the bench's workload at TT (0.70 V), with ``clk_core`` at 1.000 GHz, the
-sign-off gives the block 70.09 mW in all, of which the SRAMs take 58.25 mW and
-the standard cells 11.84 mW (release 4.0: 69.90, 58.25 and 11.65 mW). By the
-sign-off's groups the standard cells' power is 3.70 mW of clock, 6.23 mW
-sequential and 1.92 mW combinational. The SRAM figure counts 3 mW for
+sign-off gives the block 70.17 mW in all, of which the SRAMs take 58.25 mW and
+the standard cells 11.92 mW (release 4.0: 69.90, 58.25 and 11.65 mW). By the
+sign-off's groups the standard cells' power is 3.75 mW of clock, 6.23 mW
+sequential and 1.94 mW combinational. The SRAM figure counts 3 mW for
 each SRAM at full access on top of what its Liberty model gives, so the total
 and the drop below are estimates.
 
@@ -212,9 +208,9 @@ of the VDD budget and two thirds of the VSS budget. The last column is 2% of
      - Worst point
      - Left for the chip's grid
    * - VDD
-     - 1.11% (7.75 mV)
+     - 1.11% (7.76 mV)
      - bank 1's SRAM, (41.192, 162) um
-     - 0.89% (6.25 mV)
+     - 0.89% (6.24 mV)
    * - VSS
      - 1.35% (9.42 mV)
      - bank 4's SRAM, (119.384, 161.616) um
@@ -240,13 +236,13 @@ The core tree runs through 89 clock gates, each the kit's
 2.0: one for each of the 40 leg slots, the 10 update engines, the two price
 stages and the definition shadow. Release 3.0 adds 36, one for each of the
 trigger's 24 leg masks and the output arbiter's 12 record entries, and each
-opens only in the cycles that load its registers. Releases 4.0 and 5.1 keep
-these 89 gates. On the workload 13,115 of the 16,428 registers (79.8%) are
+opens only in the cycles that load its registers. Releases 4.0 and 5.1 and
+the layouts of 319a290 keep these 89 gates. On the workload 13,115 of the 16,428 registers (79.8%) are
 behind a gate, 960 of them behind the leg mask gates and 912 behind the
 record entry gates (``scripts/register_gating.tcl``, in the power and area
-reports). On 2 gates whose net was over the slew aim the tree stage put a
-``BUFx4_ASAP7_75t_L`` behind the gate: the bid and the offer price stages'
-gates (release 4.0: 15 gates). In shift ``scan_en`` opens every gate.
+reports). On 8 gates whose net was over the slew aim the tree stage put a
+``BUFx4_ASAP7_75t_L`` behind the gate: seven of the trigger's leg mask gates
+and the offer price stage's gate (release 4.0: 15 gates). In shift ``scan_en`` opens every gate.
 
 The insertion delay below is the late rising arrival at the register clock
 pins, counted from the clock pin with its driving cell, derates included
@@ -267,49 +263,49 @@ of their registers by design and are left out.
      - Clock-pin slew (ps)
    * - ``clk_core``
      - SS
-     - 299.0
-     - 308.2
-     - 318.4
-     - 19.3
-     - 46.8
+     - 305.2
+     - 316.1
+     - 326.0
+     - 20.8
+     - 47.1
    * - ``clk_core``
      - TT
-     - 220.0
-     - 227.7
-     - 236.3
-     - 16.3
-     - 35.1
+     - 224.8
+     - 234.0
+     - 242.8
+     - 18.0
+     - 34.6
    * - ``clk_core``
      - FF
-     - 173.9
-     - 182.5
-     - 190.9
-     - 16.9
-     - 29.7
+     - 179.5
+     - 188.3
+     - 196.5
+     - 17.0
+     - 28.9
    * - ``clk_fabric``
      - SS
-     - 83.2
-     - 85.4
-     - 86.6
-     - 3.3
-     - 41.5
+     - 83.6
+     - 86.7
+     - 88.8
+     - 5.2
+     - 42.1
    * - ``clk_fabric``
      - TT
-     - 61.2
-     - 63.6
-     - 64.9
-     - 3.6
-     - 30.9
+     - 60.6
+     - 63.2
+     - 65.2
+     - 4.7
+     - 29.7
    * - ``clk_fabric``
      - FF
-     - 48.9
-     - 51.6
-     - 52.9
-     - 4.0
-     - 26.0
+     - 47.7
+     - 50.1
+     - 52.2
+     - 4.4
+     - 23.7
 
-At SS the core tree's mean arrival is 5.0 ps later than release 4.0's (303.2
-ps) and its spread 23.9 ps smaller (43.2 ps). The same report reads the slew at
+At SS the core tree's mean arrival is 12.9 ps later than release 4.0's
+(303.2 ps) and its spread 22.4 ps smaller (43.2 ps). The same report reads the slew at
 every pin of the clock network: clock buffers, clock gates, register and SRAM
 clock pins.
 
@@ -324,81 +320,82 @@ clock pins.
      - FF (ps)
      - Worst pin
    * - ``clk_core``
-     - buffer inputs, 844
-     - 48.2
-     - 34.4
-     - 31.8
-     - ``clkbuf_leaf_154_clk_core/A`` at SS and TT,
-       ``clkbuf_leaf_0_u_walker_offer_u_price__00555_/A`` at FF
+     - buffer inputs, 910
+     - 48.9
+     - 44.4
+     - 43.4
+     - ``clkbuf_0_g_bank_2__u_bank__0408_/A`` at SS,
+       ``sram_clock_delay28808/A`` at TT and FF
    * - ``clk_core``
-     - buffer outputs, 844
-     - 47.6
-     - 33.0
-     - 26.8
-     - ``sram_clock28700/Y`` at SS,
-       ``clkbuf_leaf_10_u_walker_bid_u_price__00552_/Y`` at TT and FF
+     - buffer outputs, 910
+     - 47.8
+     - 32.5
+     - 25.2
+     - ``sram_clock28797/Y`` at SS, ``sram_clock28781/Y`` at TT,
+       ``clkbuf_leaf_3_u_walker_offer_g_slot_4__u_slot__0034_/Y`` at FF
    * - ``clk_core``
      - clock gate inputs, 89
-     - 32.5
-     - 25.7
-     - 23.2
-     - ``u_walker_bid.g_slot[2].u_slot.u_gate.u_icg/CLK`` at SS,
-       ``g_bank[3].u_bank.u_gate.u_icg/CLK`` at TT and FF
+     - 37.6
+     - 31.0
+     - 28.5
+     - ``u_walker_offer.g_slot[15].u_slot.u_gate.u_icg/CLK`` at SS,
+       ``g_bank[9].u_bank.u_gate.u_icg/CLK`` at TT and FF
    * - ``clk_core``
      - clock gate outputs, 89
-     - 40.6
-     - 27.9
-     - 21.6
-     - ``g_bank[8].u_bank.u_gate.u_icg/GCLK``
+     - 48.9
+     - 33.3
+     - 25.5
+     - ``g_bank[2].u_bank.u_gate.u_icg/GCLK``
    * - ``clk_core``
      - register clock pins, 15,967
-     - 46.8
-     - 35.1
-     - 29.7
-     - ``u_walker_bid.u_price.carry_save[10]$_DFF_P_/CLK``
+     - 47.1
+     - 34.6
+     - 28.9
+     - ``u_walker_bid.g_slot[3].u_slot.next_quantity[19]$_DFFE_PP_/CLK``
    * - ``clk_core``
      - SRAM clock pins, 10
-     - 36.0
-     - 24.6
-     - 18.7
-     - ``g_bank[6].u_bank.u_sram.u_macro/clk``
+     - 36.1
+     - 24.9
+     - 19.0
+     - ``g_bank[0].u_bank.u_sram.u_macro/clk``
    * - ``clk_fabric``
-     - buffer inputs, 10
-     - 33.9
-     - 26.9
-     - 24.2
-     - ``clkbuf_leaf_5_clk_fabric/A``
+     - buffer inputs, 20
+     - 40.3
+     - 31.9
+     - 28.7
+     - ``clkbuf_leaf_7_clk_fabric/A``
    * - ``clk_fabric``
-     - buffer outputs, 10
-     - 40.7
-     - 29.6
-     - 24.2
-     - ``clkbuf_leaf_5_clk_fabric/Y``
+     - buffer outputs, 20
+     - 41.7
+     - 29.0
+     - 23.0
+     - ``clkbuf_leaf_9_clk_fabric/Y`` at SS and TT,
+       ``clkbuf_0_clk_fabric/Y`` at FF
    * - ``clk_fabric``
      - register clock pins, 461
-     - 41.5
-     - 30.9
-     - 26.0
-     - ``u_ahb_regs.definition[14][6]$_DFFE_PP_/CLK``
+     - 42.1
+     - 29.7
+     - 23.7
+     - ``u_ahb_regs.definition[0][13]$_DFFE_PP_/CLK``
 
-The worst slew in the whole network is 48.2 ps at SS, at the input of the
-core tree's leaf buffer ``clkbuf_leaf_154_clk_core``, 35.1 ps at TT, at the
-clock pin of ``u_walker_bid.u_price.carry_save[10]``, and 31.8 ps at FF, at
-the input of the buffer ``clkbuf_leaf_0_u_walker_offer_u_price__00555_``.
-Every one of the 18,324 pins is within 60 ps at SS and at TT, which ``make
+The worst slew in the whole network is 48.9 ps at SS, at the input of the
+core tree's buffer ``clkbuf_0_g_bank_2__u_bank__0408_`` (four more pins, at
+two gate outputs and two buffers, also read 48.9 ps), and 44.4 ps at TT and 43.4
+ps at FF, at the input of the SRAM delay buffer ``sram_clock_delay28808``.
+Every one of the 18,476 pins is within 60 ps at SS and at TT, which ``make
 clock-slew`` checks on the routed layout (``build/clock_slew``). Release 4.0
 had 53.1 ps at SS, on the net from the bid price stage's gate to its first
 buffer, over 18,208 pins.
 
-The ten SRAM clocks lead the mean arrival at their driving registers by 51.6
-to 57.4 ps at FF, inside the specification's 40 to 60 ps (``make
-clock-lead``, ``build/clock_lead/clock_lead.txt``), and by 64.9 to 73.8 ps
-at TT and 88.5 to 104.2 ps at SS. No hold buffer sits at an SRAM input
+The ten SRAM clocks lead the mean arrival at their driving registers by 51.4
+to 56.5 ps at FF, inside the specification's 40 to 60 ps (``make
+clock-lead``, ``build/clock_lead/clock_lead.txt``), and by 64.9 to 73.9 ps
+at TT and 89.9 to 106.1 ps at SS. No hold buffer sits at an SRAM input
 (release 4.0: 45.5 to 53.8 ps at FF).
 
 Every port budget counts from the mean clock arrival at the block's registers,
 as the sign-off computes it. The table gives that arrival at each corner,
-about 7 to 10% below the late means of the table above, and the sign-off's
+about 7 to 9% below the late means of the table above, and the sign-off's
 port register skew, the largest distance of a register on a port path from
 that mean.
 
@@ -413,54 +410,55 @@ that mean.
      - Bound (ps)
    * - ``clk_core``
      - SS
-     - 284.2
-     - 208
-     - 11.2
+     - 292.2
+     - 207
+     - 13.2
      - 50
    * - ``clk_core``
      - TT
-     - 211.0
-     - 208
-     - 10.8
+     - 217.4
+     - 207
+     - 11.2
      - 50
    * - ``clk_core``
      - FF
-     - 169.7
-     - 208
-     - 10.5
+     - 175.8
+     - 207
+     - 10.1
      - 50
    * - ``clk_fabric``
      - SS
-     - 77.3
+     - 78.9
      - 447
-     - 2.1
+     - 2.0
      - 125
    * - ``clk_fabric``
      - TT
      - 57.9
      - 447
-     - 2.2
+     - 1.8
      - 125
    * - ``clk_fabric``
      - FF
-     - 47.2
+     - 46.1
      - 447
-     - 2.5
+     - 1.8
      - 125
 
 The chip's tree must therefore balance the registers that talk to the block
 (the decoder, the trigger block and the AHB-Lite fabric) against the block's
-clock pin plus this mean, at each corner. The mean is 4.6 ps (SS), 3.9 ps
-(TT) and 2.9 ps (FF) later than release 4.0's on ``clk_core`` (279.6,
-207.1 and 166.8 ps), and 3.2, 3.5 and 3.7 ps later on ``clk_fabric``
+clock pin plus this mean, at each corner. The mean is 12.6 ps (SS), 10.3 ps
+(TT) and 9.0 ps (FF) later than release 4.0's on ``clk_core`` (279.6,
+207.1 and 166.8 ps), and 4.8, 3.5 and 2.6 ps later on ``clk_fabric``
 (74.1, 54.4 and 43.5 ps); a chip tree balanced for release 4.0 must take up
 that difference. The spread about the mean is the block's own. The
 sign-off's clocks check passes in both modes, with the clock-pin slew at TT
-at 33.9 ps by its own extraction (at most 60 ps) and the port registers
+at 33.1 ps by its own extraction (at most 60 ps) and the port registers
 within the bound, 5% of the period (50 ps on ``clk_core`` at 1.000 ns, as in
 release 4.0), at every corner. Its worst port registers are
-``g_bank[7].u_bank.job_row[0]`` on ``clk_core`` and
-``u_ahb_regs.definition[20][1]`` on ``clk_fabric``, at every corner.
+``g_bank[7].u_bank.job_row[0]`` on ``clk_core`` at every corner, and
+``u_ahb_regs.definition[4][10]`` (SS and TT) and
+``u_ahb_regs.definition[19][2]`` (FF) on ``clk_fabric``.
 
 The Liberty models carry the tree as minimum and maximum clock tree path
 arcs on both clock pins, which a chip's clock tree tool can read as the
@@ -480,18 +478,18 @@ values are these.
      - FF max (ps)
    * - ``clk_core``
      - 175.3
-     - 291.9
-     - 135.1
-     - 218.8
-     - 111.9
-     - 178.1
+     - 295.3
+     - 136.2
+     - 222.9
+     - 113.8
+     - 181.9
    * - ``clk_fabric``
-     - 65.2
-     - 74.9
-     - 50.2
-     - 57.9
-     - 41.5
-     - 48.4
+     - 67.1
+     - 76.7
+     - 50.7
+     - 58.1
+     - 41.2
+     - 47.5
 
 Resets
 ======
@@ -536,8 +534,8 @@ synchronizers, and the tester holds both high while it shifts.
 Registers for software
 ======================
 
-``ID`` reads 0x4950_0400 in release 5.1, as in release 4.0, whose RTL it
-keeps. Its fields tell software the part, the base-layer release and the
+``ID`` reads 0x4950_0400 in the layout of 319a290, as in releases 4.0 and
+5.1, whose RTL it keeps. Its fields tell software the part, the base-layer release and the
 metal revision (interface specification, *ID fields*, which also lists the
 ``ID`` of every release). The bench checks every read of ``ID`` against
 0x4950_0400, and it passes on the RTL and on the final netlist in the
@@ -550,7 +548,7 @@ revision ties give 0x00 (see `Metal revision`_).
 
    * - Bits
      - Field
-     - Releases 4.0 and 5.1
+     - Releases 4.0, 5.1 and 319a290
    * - 31:16
      - part
      - 0x4950
@@ -631,12 +629,13 @@ register, and every input goes into a register of its clock.
 A ``BUFx4_ASAP7_75t_L`` drives every input, and every output meets a
 transition limit of 320 ps. In ``shift`` every port has 2.5 ns each way and
 8 fF of load. The sign-off times all of these in both modes at every
-corner, and all are met. In ``func`` its worst setup slack is 70.8 ps at SS
-(``u_walker_offer.group_step_minimum[34]`` to
-``u_walker_offer.g_slot[3].u_slot.remaining[31]``) and its worst hold slack
-11.5 ps at FF, and the outputs keep at least 252.9 ps of setup slack (SS, at
-``imp_data[20]``) and 40.0 ps of hold slack (FF, at ``imp_data[36]``) to
-their budgets (release 4.0: 73.9, 9.8, 259.6 and 36.2 ps).
+corner, and all are met. In ``func`` its worst setup slack is 89.3 ps at SS
+(from the input ``upd_data[71]`` to ``u_ingest.q_offer[7]``) and its worst
+hold slack 10.4 ps at FF (from ``scan_in[15]`` to the scan input of
+``u_ahb_regs.definition[14][9]``), and the outputs keep at least 262.8 ps of
+setup slack (SS, at ``imp_data[20]``) and 40.9 ps of hold slack (FF, at
+``imp_data[53]``) to their budgets (release 4.0: 73.9, 9.8, 259.6 and 36.2
+ps).
 
 The constraints are written by mode, ``constraints/implied_pricer_func.sdc``
 and ``constraints/implied_pricer_shift.sdc``, arranged by clock and interface.
@@ -665,7 +664,7 @@ command's SDC procedures once the tree is built. The views' SDC is the same
 constraints as ``write_sdc`` resolves them on the final layout, plain commands
 that refer each budget to a register clock pin at the mean arrival
 (``-reference_pin``), so it needs no procedure. In the views' SDC of the
-recording run's build ``clk_core`` is 1000 ps in ``func`` and 10000 ps in
+release run's build ``clk_core`` is 1000 ps in ``func`` and 10000 ps in
 ``shift``, and each bound between the clocks is 1000 ps.
 
 The Liberty models are written by ``flow/views_corner.tcl``, one corner in
@@ -754,7 +753,7 @@ revision`_).
      - 453
      - 4
 
-The chains hold 16,414 flops, as in release 4.0, whose RTL release 5.1
+The chains hold 16,414 flops, as in release 4.0, whose RTL the block
 keeps, and the fabric chain has 453 of them. The order of the chains is new,
 and so are the chains that hold the spare flops.
 
@@ -797,7 +796,7 @@ logic was placed.
   and price stage, the trigger and the output arbiter.
 
 Every standard cell lies within 21.3 um of a group that holds each kind, and
-every ``clk_fabric`` register within 17.6 um of a fabric spare flop, centre
+every ``clk_fabric`` register within 17.5 um of a fabric spare flop, centre
 to centre (floorplan and scan check, on the placed and on the routed
 layout, against a bound of 25 um; release 4.0: 21.3 and 21.9 um).
 
@@ -886,7 +885,7 @@ spare-table-cases`` runs the script on four changed layouts (a spare removed,
 one moved, one wired, a revision bit turned), each of which must fail. The
 committed table is written from the routed layout of a build of ac8f4dc
 (f803f0d), and ``make spare-table-check`` passes on the layout of the
-recording run's build (934 spares, 62 input ties and 16 revision ties,
+release run's build (934 spares, 62 input ties and 16 revision ties,
 revision 0x00), as do the four cases. Against release 4.0's table, the 673
 cells of the 36 grid groups and the 6 channel groups keep the places that
 they have held since release 2.0; the 323 cells of the 20 groups at the
@@ -899,8 +898,8 @@ Metal revision
 ``ID`` bits 7:0 come from ``u_ahb_regs.u_revision``, which has an abutted
 pair of tie cells for each bit i, ``g_bit[i].u_tie_high`` and
 ``g_bit[i].u_tie_low``. In a base-layer release every bit's net leaves its
-tie-low cell, and the tie-high cell has no load. In release 5.1 the 16
-cells stand in one row by the west edge, from x 4.752 to 7.344 um at y
+tie-low cell, and the tie-high cell has no load. In the layout of 319a290
+the 16 cells stand in one row by the west edge, from x 4.752 to 7.344 um at y
 59.130 um (centre (6.048, 59.265) um), near the read multiplexer cells that
 the bits feed, and every bit reads 0 (release 4.0: x 2.646 to 5.238 um at y
 58.320 um). They and their eight nets are fixed
@@ -932,7 +931,7 @@ added, moved or resized. Only the changed nets are routed again.
   tie-high cell's pin of the same pair, in the abutted cell beside it, and
   both nets are routed again. ``make revision-turn`` turns bit 0 so on a
   copy of the release's routed database and proves the netlist equal to the
-  RTL with the revision at 0x01, and it passes on release 5.1's layout
+  RTL with the revision at 0x01, and it passes on the layout of 319a290
   (one load moved, pins 0.205 um apart).
   Release 2.1 turned the bit the same way on release 2.0's layout, and the
   router took the bit's net up to M5.
@@ -959,9 +958,9 @@ Release 2.1's change
 Release 2.1 used nine spares of release 2.0, eight of group ``ahb_regs`` and
 one inverter of grid group ``g08``, and turned revision bit 0, for
 ``STATUS.dropped_again``. Its spare table, at commit 31fa3d1, names each used
-spare with the patch cell that it became. Releases 3.0, 4.0 and 5.1 have
-the flag as an ordinary register of ``ahb_regs``, and all their spares are
-free.
+spare with the patch cell that it became. Releases 3.0, 4.0 and 5.1 and
+the layouts of 319a290 have the flag as an ordinary register of
+``ahb_regs``, and all their spares are free.
 
 Views
 =====
@@ -986,9 +985,9 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
        (``scripts/gds_merge.py``)
      - the sign-off's LVS and DRC read the same file and pass. The DRC deck
        ran 258 rules on 98 of the die's 486 windows with no judged marker
-       (106,773 markers in 14 rules that stock blocks break too are not
+       (106,564 markers in 14 rules that stock blocks break too are not
        judged), and the other 388 windows were not checked. LVS traced the
-       metal and vias to the cells' pins, 97,943 nets with no open or short,
+       metal and vias to the cells' pins, 97,726 nets with no open or short,
        and extracted no device, since the kit has no LVS deck
    * - LEF, ``implied_pricer.lef``
      - ``flow/views.tcl``: the router's abstract with every layer in use
@@ -1010,11 +1009,11 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
      - ``flow/views_corner.tcl``
      - ``flow/views_check_liberty.tcl`` in OpenSTA: 288 pins with their
        directions at each corner, and the clock to output of each of 128
-       outputs growing from fast to typical to slow (latest 358.2, 450.6
-       and 618.3 ps; release 4.0: 345.8, 430.5 and 579.0 ps). Passes
+       outputs growing from fast to typical to slow (latest 344.2, 429.7
+       and 588.6 ps; release 4.0: 345.8, 430.5 and 579.0 ps). Passes
    * - SPEF, ``implied_pricer_slow.spef`` and the others
      - ``flow/views_corner.tcl``, OpenRCX with the kit's rules
-     - read back in the same session. 1,004 drivers have no parasitics (see
+     - read back in the same session. 1,014 drivers have no parasitics (see
        `Caveats`_)
    * - SDC, ``implied_pricer_func.sdc`` and ``implied_pricer_shift.sdc``
      - ``flow/views_sdc.tcl``, with both corners loaded as in the flow
@@ -1037,10 +1036,15 @@ Liberty and SPEF in a session of its own, with the same read-back checks.
 
 The kit's extraction rules hold one model, so the three SPEF files carry the
 same parasitics under different names. Each corner's session extracts
-again, and in the recording run's build the files differ in 92 lines (slow
-against fast) and 84 lines (slow against typical). Of these, 82 and 74 lines
-differ in one value, by at most 0.9%, and the other 10 list the nodes of two
-nets in another order or numbering, with the same total capacitance.
+again, and in the release run's build the L's files differ in 404 lines
+over 48 nets (slow against fast) and 376 lines over 47 nets (slow against
+typical). Every net keeps its total capacitance and, within 0.4%, its total
+resistance. Inside those nets single values differ by up to 166% (a node
+capacitance) and 73% (a resistance), where the extractor split a wire at
+other points; five of the nets (four against typical) have other node
+numbers. The rectangle's files differ in 118 and 103 lines over 22 nets, in
+values alone, by at most 1.0%. We compared the files with a script of our
+own, which is not in the repository.
 
 The rectangular cell
 ====================
@@ -1051,12 +1055,9 @@ function, clocks, modes, port names and directions, budgets and constraints,
 and the notes above hold for it except where this section says otherwise.
 Its views are built by ``make views`` beside the L's (or by ``make
 CELL=implied_pricer_rect views``) into ``build/rect/views``, and every view
-names the cell ``implied_pricer_rect``. The figures of this section come
-from release 5.1's recording run (``make signoff SIGNOFF_FLAGS=--record`` at
-a11d929 in a clone of its own) and the layout of its build. Release 5.1's
-rectangle was not signed off (its release run was stopped before its last
-project checks); the rectangle is signed off with the L at 319a290, where
-its RC correlation passes (worst path +3.59%).
+names the cell ``implied_pricer_rect``. Its figures come from the same
+release run of 319a290, which signed the rectangle off after the L, and the
+layout of its build (``build/rect``).
 
 What differs for the chip:
 
@@ -1083,8 +1084,8 @@ What differs for the chip:
 The tables are generated from the rectangle's LEF by ``make
 CELL=implied_pricer_rect integration-pins``, and its sign-off run checks them.
 
-On the bench's workload at TT the sign-off gives the rectangle 70.13 mW, of
-which the standard cells take 11.87 mW (the L: 11.84 mW). Its static drop is
+On the bench's workload at TT the sign-off gives the rectangle 70.24 mW, of
+which the standard cells take 11.99 mW (the L: 11.92 mW). Its static drop is
 1.40% (9.81 mV) on VDD and 1.20% (8.37 mV) on VSS, both worst at bank 4's SRAM
 in the north-east corner, at (213.992, 138.24) um and (213.992, 137.856) um.
 That leaves the chip's grid 0.60% (4.19 mV) of VDD and 0.80% (5.63 mV) of VSS.
@@ -1101,51 +1102,63 @@ That leaves the chip's grid 0.60% (4.19 mV) of VDD and 0.80% (5.63 mV) of VSS.
      - Clock-pin slew (ps)
    * - ``clk_core``
      - SS
-     - 284.0
-     - 298.3
-     - 311.0
-     - 27.0
-     - 47.2
+     - 278.6
+     - 300.7
+     - 318.8
+     - 40.2
+     - 46.5
    * - ``clk_core``
      - TT
-     - 207.7
-     - 220.0
-     - 231.3
-     - 23.5
-     - 33.1
+     - 206.4
+     - 221.7
+     - 236.4
+     - 30.0
+     - 33.8
    * - ``clk_core``
      - FF
-     - 165.7
-     - 176.6
-     - 187.3
-     - 21.7
-     - 27.6
+     - 165.3
+     - 178.4
+     - 191.0
+     - 25.6
+     - 28.6
    * - ``clk_fabric``
      - SS
-     - 102.3
-     - 106.0
-     - 108.2
-     - 5.9
-     - 37.7
+     - 102.5
+     - 106.5
+     - 108.3
+     - 5.8
+     - 45.1
    * - ``clk_fabric``
      - TT
-     - 76.4
-     - 79.1
-     - 80.6
-     - 4.2
-     - 29.1
+     - 76.0
+     - 78.9
+     - 81.0
+     - 5.0
+     - 31.5
    * - ``clk_fabric``
      - FF
-     - 61.2
-     - 63.9
-     - 65.3
-     - 4.2
-     - 25.5
+     - 60.4
+     - 63.3
+     - 65.6
+     - 5.2
+     - 24.7
 
 The figures are measured as for the L (``scripts/clock_report.tcl`` on the
 routed layout and its SPEF, one corner per session). Both clocks enter at
 the middle of the west edge, and the core tree's mean insertion at SS is
-9.9 ps earlier than the L's.
+15.4 ps earlier than the L's. The core tree has 15,979 register clock pins
+and the fabric tree 462, with the 79 spare flops among them, and the tree
+stage put no buffer behind a clock gate.
+
+The sign-off's mean clock arrival, from which the port budgets count, is
+277.6, 205.7 and 166.2 ps on ``clk_core`` at SS, TT and FF, and 98.1, 73.0
+and 58.8 ps on ``clk_fabric``. The port register skew is at most 18.6 ps on
+``clk_core`` (SS, at the spare flop ``spare_g00_flop_1``) and 2.0 ps on
+``clk_fabric``, within the L's bounds. The ten SRAM clocks lead their
+registers by 51.6 to 54.2 ps at FF. The Liberty models' clock tree path
+arcs, rising at 20 ps input transition, run from 169.4 to 288.2 ps (SS),
+129.0 to 216.6 ps (TT) and 104.9 to 176.5 ps (FF) on ``clk_core``, and from
+85.8 to 94.9, 65.6 to 72.9 and 53.6 to 60.1 ps on ``clk_fabric``.
 
 Caveats
 =======
@@ -1158,27 +1171,32 @@ Caveats
   its power, and with that the static drop.
 - The kit's extraction rules and technology LEF give vias no resistance, so
   the SPEF and every extracted figure count none. The global-route
-  estimate, which does, is up to 3.44% slower on one of the 200 worst paths
-  at SS (the path to ``u_ingest.q_offer[4]``) and 0.94% slower on their
-  mean, with 1.03% more wire capacitance over the 96,996 signal nets, all
-  inside the specification's 5% (``make rc-correlation`` on the routed
+  estimate, which does, is up to 4.61% slower on one of the 200 worst paths
+  at SS (the path to ``u_walker_bid.first_bank[3]``) and 1.19% slower on
+  their mean, with 0.87% more wire capacitance over the 96,703 signal nets,
+  all inside the specification's 5% (``make rc-correlation`` on the routed
   database of that run's build, ``build/rc/rc_correlation.txt``). The worst
-  path is 1.56 points under the bound (release 4.0: 2.79%). On the 945 clock
-  nets, which the bound does not cover, the estimate has 13.55% more
-  capacitance. Over the same paths the estimate's slack is 7.0 ps lower on
-  the mean.
-- Of the 1,004 drivers without parasitics in the SPEF, 868 are the open
+  path is 0.39 points under the bound (release 4.0: 2.79%). On the 1,021
+  clock nets, which the bound does not cover, the estimate has 12.71% more
+  capacitance. Over the same paths the estimate's slack is 9.5 ps lower on
+  the mean. The rectangle's estimate is up to 3.59% slower (the path to
+  ``u_walker_bid.group_minimum[41]``), 1.45% on the mean, with 0.89% more
+  wire capacitance over its 97,063 signal nets.
+- Of the 1,014 drivers without parasitics in the SPEF, 868 are the open
   outputs of the spare gates and spare ties, 8 are the unread tie-high cells
-  of the metal revision and 128 are ``CON`` outputs of full adder cells
-  (``FAx1_ASAP7_75t_L``) that drive no load (release 4.0: 1,005, with 129
-  ``CON`` outputs). None has a wire. We counted them with OpenSTA's
-  ``report_parasitic_annotation`` on the views' netlist and typical SPEF of
-  the recording run's build; each corner's views log gives the same 1,004.
+  of the metal revision and 138 are ``CON`` outputs of full adder cells
+  (``FAx1_ASAP7_75t_L``, one ``FAx1_ASAP7_75t_SL``) that drive no load
+  (release 4.0: 1,005, with 129 ``CON`` outputs). None has a wire. We
+  counted them with OpenSTA's ``report_parasitic_annotation`` on the views'
+  netlist and typical SPEF of the release run's build; each corner's views
+  log gives the same 1,014. The rectangle has 1,186: 1,036 spare outputs, 8
+  revision tie-high cells and 142 full adder outputs (141 ``CON``, one
+  ``SN``).
 - The joint of the chip's grid to the M9 straps, by Pad to M9 vias or M9
   shapes on the pin shapes, is untried in a chip flow (see `Power`_). The LEF
   leaves Pad open over the whole L, so a chip router may take signals over
   the block on Pad.
 - The 66 spare flops are clocked in every cycle and add to the clock power,
   which the workload's figure includes. The spares take 0.081 mW of the
-  standard cells' 11.84 mW (``scripts/power_by_class.tcl``, in the power and
+  standard cells' 11.92 mW (``scripts/power_by_class.tcl``, in the power and
   area reports).

@@ -253,7 +253,8 @@ synthesis, 799 of them hold cells (*Release 4.0, 1 GHz speed grade*).
 
 Release 5.1 synthesizes with the SRAM's derated checks to 83,445 standard
 cells (the L) and 83,484 (the rectangle), and routes to 99,775 and 100,113
-instances.
+instances. The signed-off layouts of 319a290, from the same netlists, route
+to 99,571 and 99,667 instances.
 
 The first estimate of about 50,000 instances (8,000 to 10,000 um2 of cells)
 came before the cycle-level design and was not split by unit. The walkers

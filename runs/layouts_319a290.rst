@@ -150,3 +150,29 @@ figures:
 Both cells are signed off at 319a290. The record check compares with ``runs/signoff.csv``, which holds
 release 5.1's figures; every figure of both cells lies within its 2%, and the file was not recorded
 again.
+
+Figures for the hand-off documents
+----------------------------------
+
+The README's results table and the integration notes give the figures of these layouts from the
+release run's build (``report.json`` of each cell, the project checks' logs, ``build/layout/reports``
+and ``build/views``, and the same under ``build/rect``). Four sets of figures come from commands run
+afterwards on that build, outside ``make``:
+
+- the SRAM input slack, ``scripts/sram_input_slack.tcl`` with the settings that ``make
+  sram-input-slack`` gives it, at each corner on each routed layout:
+
+  .. code-block:: text
+
+     L     slow     worst setup slack 167.0 ps at g_bank[0].u_bank.u_sram.u_macro/addr_in[3]
+     L     fast     worst hold slack 19.1 ps at g_bank[6].u_bank.u_sram.u_macro/wd_in[33]
+     rect  slow     worst setup slack 180.1 ps at g_bank[4].u_bank.u_sram.u_macro/addr_in[3]
+     rect  fast     worst hold slack 21.1 ps at g_bank[4].u_bank.u_sram.u_macro/wd_in[21]
+
+- the drivers without parasitics, OpenSTA's ``report_parasitic_annotation -report_unannotated`` on
+  each cell's views netlist and typical SPEF (L 1,014, rectangle 1,186; each corner's views log gives
+  the same counts);
+- the Liberty models' clock tree path arcs, read from each model at the 20 ps index of the input
+  transition;
+- the comparison of the three SPEF files of each cell, net by net, with a script that is not in the
+  repository.
