@@ -147,9 +147,27 @@ figures:
    RC correlation: capacitance +0.89%, mean path delay +1.45%, worst path +3.59% (0 of 200 over 5%)
    PASS stage_margins, PASS sram_lead (51.6 to 54.2 ps at FF)
 
-Both cells are signed off at 319a290. The record check compares with ``runs/signoff.csv``, which holds
-release 5.1's figures; every figure of both cells lies within its 2%, and the file was not recorded
-again.
+Both cells are signed off at 319a290. The record check compared with ``runs/signoff.csv``, which then
+held release 5.1's figures; every figure of both cells lay within its 2%.
+
+Recording
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran on the release run's build, in the same clone brought
+to 01da592 (documents alone changed since 319a290, so no stage was built again), from 18:38 to
+20:14 UTC. A first start with ``SIGNOFF_FLAGS="--release --record"`` was stopped after the sign-off
+command refused the pair (``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``). The recording run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS implied_pricer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS implied_pricer_rect: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+with every project check of both cells passing and ``make`` exit 0. It wrote the rows of both cells in
+``runs/signoff.csv``, and every figure equals the release run's: setup 0.089286 and 0.080212 ns, hold
+0.010365 and 0.011844 ns, 70.1696 and 70.2397 mW in all, 11.9193 and 11.9876 mW and 14,374 and 14,433.1
+um2 of standard cells, 644,202 and 643,062 um of wire.
 
 Figures for the hand-off documents
 ----------------------------------

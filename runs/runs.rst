@@ -372,6 +372,17 @@ commit and the command that made it.
      - 0 in the router's report of each
      - L 99,571, rectangle 99,667
      - L 18,109.1, rectangle 18,157.3 (every cell but fill, SRAMs included, as the stage report counts them)
+   * - Recording run of the layouts of 319a290 (``layouts_319a290.rst``)
+     - 01da592 (flow, RTL and constraints of 319a290)
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the release run's build
+     - no stage built again; whole sign-off of each: SIGNOFF PASS for both, 29 passed each, every project check passing, make exit 0; wrote ``signoff.csv``
+     - sign-off SS L +89.3, rectangle +80.2
+     - 0
+     - L +10.4, rectangle +11.8 (FF)
+     - not read
+     - 0; sign-off drc passes on both
+     - L 99,571, rectangle 99,667
+     - L 14,374.0, rectangle 14,433.1 standard cells
 
 The first whole sign-off run, on the first route's layout, is recorded in ``first_signoff.rst``, and the
 RC correlation of that layout in ``rc_correlation.rst``.

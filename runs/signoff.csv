@@ -3,21 +3,21 @@ implied_pricer,bench_drop_flag_fabric_cycles,7.65
 implied_pricer,bench_level_interval_cycles,3
 implied_pricer,bench_top_latency_cycles,22
 implied_pricer,bench_update_interval_cycles,16
-implied_pricer,cell_area_um2,14416
+implied_pricer,cell_area_um2,14374
 implied_pricer,core_area_um2,43640.2
 implied_pricer,die_area_um2,45500.8
 implied_pricer,excepted_endpoints,116
 implied_pricer,exceptions,15
-implied_pricer,hold_slack_ns,0.011481
+implied_pricer,hold_slack_ns,0.010365
 implied_pricer,max_delays_ns,1
 implied_pricer,period_ns,1
-implied_pricer,power_mw,70.0947
-implied_pricer,setup_slack_ns,0.07076
-implied_pricer,standard_cell_area_um2,14416
-implied_pricer,standard_cell_power_mw,11.8438
+implied_pricer,power_mw,70.1696
+implied_pricer,setup_slack_ns,0.089286
+implied_pricer,standard_cell_area_um2,14374
+implied_pricer,standard_cell_power_mw,11.9193
 implied_pricer,synth_cells,83445
 implied_pricer,timed_endpoints,67346
-implied_pricer,wire_length_um,643943
+implied_pricer,wire_length_um,644202
 implied_pricer-2.1,bench_drop_flag_fabric_cycles,7.95
 implied_pricer-2.1,bench_level_interval_cycles,3
 implied_pricer-2.1,bench_top_latency_cycles,22
@@ -56,18 +56,18 @@ implied_pricer_rect,bench_drop_flag_fabric_cycles,7.65
 implied_pricer_rect,bench_level_interval_cycles,3
 implied_pricer_rect,bench_top_latency_cycles,22
 implied_pricer_rect,bench_update_interval_cycles,16
-implied_pricer_rect,cell_area_um2,14409.2
+implied_pricer_rect,cell_area_um2,14433.1
 implied_pricer_rect,core_area_um2,32360.6
 implied_pricer_rect,die_area_um2,33965.6
 implied_pricer_rect,excepted_endpoints,116
 implied_pricer_rect,exceptions,15
-implied_pricer_rect,hold_slack_ns,0.008819
+implied_pricer_rect,hold_slack_ns,0.011844
 implied_pricer_rect,max_delays_ns,1
 implied_pricer_rect,period_ns,1
-implied_pricer_rect,power_mw,70.1251
-implied_pricer_rect,setup_slack_ns,0.074003
-implied_pricer_rect,standard_cell_area_um2,14409.2
-implied_pricer_rect,standard_cell_power_mw,11.8704
+implied_pricer_rect,power_mw,70.2397
+implied_pricer_rect,setup_slack_ns,0.080212
+implied_pricer_rect,standard_cell_area_um2,14433.1
+implied_pricer_rect,standard_cell_power_mw,11.9876
 implied_pricer_rect,synth_cells,83484
 implied_pricer_rect,timed_endpoints,67372
-implied_pricer_rect,wire_length_um,640774
+implied_pricer_rect,wire_length_um,643062
